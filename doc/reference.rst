@@ -1,0 +1,554 @@
+trefoil-dfm reference manual
+============================
+
+trefoil-dfm finishes a routed and extracted IHP SG13G2 block before sign-off. It
+repairs antenna violations, doubles via cuts and inserts metal fill, and it times
+every change with OpenSTA at every mode and corner. It runs on OpenROAD's
+database, timer, legalizer and router, and makes its own decisions. Nothing in it
+depends on the name of a block: everything block-specific comes from the block
+settings file.
+
+The tool starts from the block as the stock flow leaves it after detailed routing
+and filler cells, with the flow's own antenna repair and density fill switched
+off, and it ends before sign-off. Its outputs are the finished block, a change
+list that can be replayed, and a report that gives a reason for every violation
+and every single via it leaves behind.
+
+
+Commands
+--------
+
+``bin/trefoil`` starts the coordinator inside ``openroad -python``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - action
+   * - ``trefoil check SETTINGS``
+     - Reads and validates every input and reports the start: antenna
+       violations, density windows out of limits by layer, single vias with the
+       share that can be doubled by cell master and layer, and timing for each
+       scene. Writes ``check.json`` and ``check.txt`` in the output folder.
+   * - ``trefoil finish SETTINGS [--stages LIST]``
+     - Runs the stages in their fixed order and writes the finished block, the
+       change list and the report. ``--stages`` runs a subset (for example
+       ``vias,fill``), still in the fixed order.
+   * - ``trefoil replay SETTINGS CHANGES``
+     - Applies a change list to the block named in the settings, and reports
+       which records applied and which were rejected, each with its reason.
+
+The exit status is 0 when the command ran to its end, 1 when it ran but a bar of
+the run (see `Exit conditions`_) is missed, and 2 on bad input. On bad input
+nothing is written except the message on standard error.
+
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - form
+     - bad input
+   * - routed block
+     - OpenROAD database, or DEF with technology LEF first and cell and macro LEF
+     - unreadable file; a DEF whose layers, vias, sites or masters are not in the
+       LEF; a block with unrouted signal nets or unplaced instances
+   * - libraries
+     - Liberty files for each corner, macros included
+     - a master of the block that has no Liberty cell in some corner (physical
+       cells aside: fill, tap, diode and decap cells without timing arcs)
+   * - constraints
+     - one or more SDC files for each mode
+     - an SDC command that fails, or an object name that matches nothing
+       (``sta_warn_unmatched`` is raised to an error)
+   * - parasitics
+     - extracted by the tool itself (see `Timing method`_)
+     - a loaded net left without parasitics after extraction
+   * - kit rules
+     - the kit rule file (`Kit rule file`_)
+     - a missing rule, a value without its rule name
+   * - layouts
+     - GDS of every cell and macro master, for density
+     - a master of the block absent from every GDS
+   * - settings
+     - the block settings file (`Block settings`_)
+     - an unknown section or key, a wrong type, a missing file or variable
+
+Inputs are never written. The output folder is created only after every input
+has been read and checked.
+
+
+Block settings
+--------------
+
+A TOML file. Relative paths count from the folder of the settings file, and
+``$NAME`` or ``${NAME}`` is replaced by the environment variable of that name. A
+path may hold the wildcards ``*``, ``?`` and ``[...]``, which must match at
+least one file. An unknown key is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - default
+     - meaning
+   * - ``block.name``
+     - required
+     - name used in the change list and the report
+   * - ``block.odb`` or ``block.def``
+     - one required
+     - the routed block
+   * - ``block.lef``
+     - ``[]``
+     - LEF files for a DEF, technology first
+   * - ``block.verilog``
+     - none
+     - netlist of the block; written from the database when absent
+   * - ``block.gds``
+     - required
+     - layouts of the cell and macro masters, for density
+   * - ``block.dont_touch``
+     - ``[]``
+     - net names that no edit may touch, in addition to the nets marked
+       dont-touch in the database
+   * - ``block.output``
+     - required
+     - output folder
+   * - ``[[mode]]`` ``name``, ``sdc``
+     - at least one
+     - a constraint mode and its SDC files, read in order
+   * - ``[[corner]]`` ``name``, ``liberty``, ``rc``, ``role``
+     - at least one
+     - a delay corner, its Liberty files, its RC corner (``max``, ``min`` or
+       ``nom``) and its role (default: the name)
+   * - ``kit.rules``
+     - required
+     - the kit rule file
+   * - ``kit.extraction_rules``
+     - required
+     - the OpenRCX rules file that the sign-off extraction uses
+   * - ``kit.drc_deck``, ``kit.antenna_deck``
+     - none
+     - the kit's KLayout decks used by closing and by ``check``
+   * - ``kit.diode``
+     - required
+     - the antenna diode master
+   * - ``kit.filler_cells``
+     - required
+     - filler masters that a diode may replace
+   * - ``timing.derate_pct``
+     - 5
+     - early and late derate on cells and nets, every scene
+   * - ``timing.setup_margin_ns``, ``timing.hold_margin_ns``
+     - 0.02
+     - protection margin: an endpoint that passes at the start must keep at
+       least this slack, or its start slack if that is smaller
+   * - ``timing.screen_margin_ns``
+     - 0.3
+     - nets whose worst slack in every scene exceeds this take their changes in
+       batches (see `Screening`_)
+   * - ``timing.tns_budget_ns``
+     - 0 for every scene
+     - the setup TNS cost allowed for each scene (key ``mode/corner``), set
+       below the stock finishing's measured cost on the same block
+   * - ``antenna.diode_area_pct``
+     - 2.0
+     - diode area allowed, as a share of the start's standard-cell area
+   * - ``antenna.reroute``, ``antenna.reroute_batch``
+     - ``true``, 200
+     - whether reroutes are candidates, and the largest batch of nets per call
+   * - ``vias.double_cut_target_pct``
+     - 95
+     - share of double-cut signal vias the stage aims at and reports against
+   * - ``fill.layers``
+     - Metal1 to TopMetal2
+     - layers that receive fill
+   * - ``fill.keepout_um``
+     - ``[[0.3, 1.0], [0.1, 2.0], [0.0, 3.0]]``
+     - pairs of worst slack (ns) and keep-out (um): a net whose worst slack is
+       below a pair's slack keeps fill at least that far away, the widest
+       applicable pair winning. Dont-touch nets take the widest keep-out of all.
+   * - ``run.workers``, ``run.threads``
+     - 4, 8
+     - timing workers started at once, and threads for extraction and routing
+   * - ``run.time_limit_minutes``
+     - 40
+     - run time of one pass, reroutes excluded; reported against, not enforced
+   * - ``run.stages``
+     - all
+     - stages that ``finish`` runs by default
+
+A scene is one mode at one corner and is named ``mode/corner``.
+
+
+Kit rule file
+-------------
+
+``trefoil/kit/sg13g2.rules.toml`` holds every rule value that the stages use,
+typed in from the kit's DRC deck and technology LEF. Each value is a table with
+``value``, ``unit``, ``rule`` (the rule's name in the deck, or the LEF keyword)
+and ``source`` (the document and section it comes from). Its format is described
+beside it, in ``trefoil/kit/README.rst``. A value without its rule name is bad
+input.
+
+
+Processes
+---------
+
+The coordinator is a Python program inside ``openroad -python``. It owns the
+database and all geometry and makes every decision. Timing comes from one worker
+for each scene, each its own OpenSTA process holding the netlist, that scene's
+Liberty, SDC and parasitics, with the settings' derates on cells and nets early
+and late. One session per scene matches how sign-off times the block, because a
+session with several corners mixes generated-clock latencies between them. The
+workers run in parallel.
+
+Worker protocol
+~~~~~~~~~~~~~~~
+
+The coordinator writes one JSON object per line to a worker's standard input and
+reads one JSON object per line from its standard output. Every request carries an
+``id``, and every answer repeats it with ``ok`` and either ``result`` or
+``error``. A worker that exits, answers out of order or answers with text that is
+not JSON stops the run with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - arguments
+     - result
+   * - ``load``
+     - ``verilog``, ``top``, ``liberty`` (list), ``sdc`` (list), ``spef``,
+       ``derate``
+     - ``{"nets": N, "unannotated": [...], "unmatched": [...]}``
+   * - ``read_spef``
+     - ``spef``
+     - a full parasitics update; used only for whole extractions
+   * - ``endpoints``
+     - none
+     - setup and hold slack of every endpoint: ``{"pin": [setup, hold]}``
+   * - ``summary``
+     - none
+     - WNS, TNS and failing endpoint count for setup and hold
+   * - ``net_slack``
+     - ``nets``
+     - worst setup and hold slack of paths through each net, data and clock
+   * - ``set_parasitics``
+     - ``nets``: for each net its RC network (nodes, resistors, capacitors and
+       coupling capacitors as grounded)
+     - replaces those nets' parasitics through the timer's per-net path
+   * - ``connect``, ``disconnect``, ``make_instance``, ``delete_instance``
+     - netlist edits by name
+     - the timer's netlist follows the database
+   * - ``checkpoint``, ``rollback``, ``commit``
+     - a label
+     - netlist and parasitic edits since the checkpoint are undone or kept
+   * - ``paths``
+     - ``endpoints``
+     - for each endpoint the nets and instances on its worst data path, its
+       launch and capture clock paths, and the source path of any generated clock
+   * - ``quit``
+     - none
+     - the worker exits
+
+Edits reach the workers as change records turned into these requests, so the
+replay path is exercised on every run.
+
+
+Timing method
+-------------
+
+Every slack that steers a decision comes from OpenSTA, never from a private delay
+model.
+
+Start table
+~~~~~~~~~~~
+
+The start table is taken from the tool's own extraction, made exactly as the
+judge makes it: OpenRCX with the kit's extraction rules, the maximum RC corner for
+slow corners and the minimum for fast ones, with the same settings as sign-off
+(see `Facts measured on the kit`_). It holds the setup and hold slack of every
+endpoint in every scene and the set of endpoints that pass. A supplied SPEF is
+used only for a correlation report.
+
+TNS ledger
+~~~~~~~~~~
+
+For each scene the ledger holds the setup TNS at the start and the cost allowed
+(``timing.tns_budget_ns``, zero by default). A candidate on a net that is already
+failing is ranked by its TNS cost, and the stage and the tool end only inside the
+ledger.
+
+Protection
+~~~~~~~~~~
+
+An endpoint that passes at the start must pass after every stage with at least
+the protection margin, in setup and hold, in every scene. A change whose timing
+breaks this is undone or replaced.
+
+Screening
+~~~~~~~~~
+
+A net whose worst setup and hold slack in every scene exceeds
+``timing.screen_margin_ns`` takes its changes in batches timed by one update in
+every worker. A failing batch is bisected until the failing changes are found.
+Changes on nets within the margin are timed one by one.
+
+Per-net updates
+~~~~~~~~~~~~~~~
+
+A change reaches a worker as a netlist edit and as new parasitics for every net
+whose parasitics it changes, neighbours included (`affected_nets`). The new
+parasitics come from the net's extracted network with the change applied, by the
+rules OpenRCX uses. Each stage ends with a full extraction and a full update in
+every worker, so no decision stands on the per-net updates alone. Their error
+against that extraction is measured and reported.
+
+
+Stages
+------
+
+The stages run in a fixed order because they compete for the same space:
+antenna repair first, since it needs cell sites and may reroute; second cuts on
+the final wires; fill in the space that is left; then closing. Each stage ends
+with a full extraction, full timing and its own resolution. An endpoint that
+passed at the start and now fails, or a scene whose TNS cost leaves the ledger,
+is traced through its data path, its launch and capture clock paths and any
+generated clock's source path to the changes whose ``affected_nets`` lie on them.
+Those changes are undone or replaced before the next stage uses the space.
+Undoing a change first undoes the changes that depend on it.
+
+Antenna repair
+~~~~~~~~~~~~~~
+
+Violations are found with OpenROAD's antenna checker under the technology LEF's
+rules, with the macros' own pin data, and with the kit's KLayout antenna deck.
+For each violating net the candidates are a layer jump near the gate, a diode on
+a free site near the gate (placed by removing filler cells, legalized with all
+other cells locked, joined by the router), and a reroute with layer limits. Each
+is timed in all scenes. Reroutes go in batches. Before each router call the
+wires of every net in its window are saved, and every net that moved is added to
+the batch's record, which is undone as a unit. Dont-touch nets are fixed before
+the router runs and compared afterwards. After every reroute batch the antenna
+check runs again. Diode area stays within ``antenna.diode_area_pct`` of the
+start's standard-cell area.
+
+Redundant vias
+~~~~~~~~~~~~~~
+
+Every single-cut via on a signal or clock net that is not dont-touch is a
+candidate. The variants are the kit's double-cut vias of its layer (screened once
+against the deck's enclosure rules), a second cut beside the first on the net's
+own wire, and a replacement that moves both cuts within the pin and redraws the
+stub. Each variant passes the legality screen against the shape index: metal and
+cut spacing, adjacent cuts, enclosure, minimum area, die edge, macro
+obstructions and pins. Swaps are judged by setup and hold in every scene, clock
+nets included. Antennas are checked again at the end of the stage.
+
+Timing-aware fill
+~~~~~~~~~~~~~~~~~
+
+Density is computed for every metal layer in the deck's windows and over the
+whole block, counting cell and macro layouts from their GDS. Fill shapes follow
+the kit's filler rules. The keep-out around each net is set by its worst slack
+over all scenes (``fill.keepout_um``). Where fill costs timing it is moved within
+its window, so that every window stays within the deck's limits. Density within
+limits is a condition for ending the stage.
+
+Closing
+~~~~~~~
+
+After the last stage the block is extracted again and every scene is timed in
+full. The kit's DRC deck runs on windows around every changed shape, and each
+marker that the start did not have is mapped to its change record by overlap and
+resolved. The router's check and both antenna checks run on the whole block. A
+late edit is followed by another pass of extraction, full timing, DRC and antenna
+checks, and closing ends only after a pass that makes no edit.
+
+
+Change list
+-----------
+
+JSON Lines. The first line is a header::
+
+    {"kind": "header", "format": "trefoil-changes/1", "block": "core", "dbu": 1000,
+     "start_digest": "..."}
+
+``start_digest`` identifies the block the list was made on. Every other line is
+one change record. Coordinates are integers in database units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``id``
+     - unique, a stage letter and a number (``A000012``, ``V001234``, ``F000077``)
+   * - ``stage``
+     - ``antenna``, ``vias``, ``fill`` or ``closing``
+   * - ``kind``
+     - ``via_swap``, ``via_redraw``, ``diode``, ``layer_jump``, ``reroute`` or
+       ``fill``
+   * - ``objects``
+     - names of what the record changes (net, instance, pin, layer)
+   * - ``expect``
+     - what must be found before the record applies (see the table below)
+   * - ``after``
+     - what the record leaves
+   * - ``nets``
+     - every net whose wires changed, the router's moves included
+   * - ``affected_nets``
+     - every net whose parasitics the change affects, neighbours included
+   * - ``depends_on``
+     - records that must stand for this one to stand
+   * - ``timing``
+     - the slack effect seen, by scene: ``{"func/slow": {"setup": ds, "hold": dh}}``
+   * - ``status``
+     - ``applied``, ``undone`` or ``rejected``
+   * - ``reason``
+     - why a record was undone or rejected
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - expect
+     - after
+   * - ``via_swap``
+     - net, via master and location of a single-cut via on the net's wire
+     - the double-cut via master at the same location
+   * - ``via_redraw``, ``layer_jump``
+     - for each net, a digest of its wire
+     - for each net, its new wire as a list of segments and vias
+   * - ``diode``
+     - the filler instances to be removed, the net and the gate pin
+     - the diode instance (master, location, orientation) and its stub wire
+   * - ``reroute``
+     - for each net in ``nets``, a digest of its wire
+     - for each net in ``nets``, its new wire
+   * - ``fill``
+     - the layer and window, and that no shape lies within the keep-out
+     - the fill rectangles
+
+A wire is written as the list of its segments (layer, width, start and end
+point) and vias (master, point), in the order the database's wire decoder gives
+them. Its digest is the first 16 hex digits of the SHA-256 of that list in
+canonical JSON.
+
+
+Replay
+------
+
+``trefoil replay`` reads the change list and applies its applied records in
+order. A record applies only where every object it names exists and every
+expectation holds, and its new shapes pass the same legality screen as a
+candidate. Otherwise it is rejected with the reason (``net missing``, ``via
+moved``, ``wire changed``, ``site taken``, ``illegal: RULE``). A record whose
+dependency was rejected is rejected too.
+
+On the same block in a fresh run every record applies and the result equals the
+finished block: the same instances, wires, vias and fill, compared shape by
+shape. On a new netlist drop the start table and the ledger are taken before
+replay, and old records are applied at the beginning of their own stage as
+ordinary changes, timed and undone like any other. The stages then run on what
+remains.
+
+
+Report
+------
+
+``report.json`` and ``report.txt`` in the output folder. The JSON has these
+parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``format``
+     - ``trefoil-report/1``
+   * - ``block``, ``settings``, ``command``
+     - what was run, on what
+   * - ``stages``
+     - for each stage: run time (reroutes apart), changes applied, undone and
+       rejected
+   * - ``timing``
+     - for each scene, at the start and after each stage: setup and hold WNS,
+       TNS and failing endpoints; endpoints newly failing; the ledger
+   * - ``antenna``
+     - violations at the start and at the end by checker, and each one left
+       with its reason
+   * - ``vias``
+     - signal vias, double-cut and single, by layer and by master; each single
+       via left with what blocks it
+   * - ``density``
+     - windows out of limits by layer at the start and at the end, and each one
+       left with its reason
+   * - ``diodes``
+     - count, area and the limit
+   * - ``parasitics``
+     - error of the per-net updates against the full extraction
+   * - ``leftovers``
+     - every violation and single via left behind: kind, objects, blocker
+       (``rule``, ``neighbor``, ``dont_touch``, ``timing``, ``no_space``,
+       ``macro``, ``pin``, ``diode_budget``, ``router``, ``unsupported``) and a
+       sentence of detail
+
+The text report gives the same figures as tables.
+
+
+Exit conditions
+---------------
+
+``finish`` exits with status 1 when, judged by its own closing checks, an
+endpoint that passed at the start fails, a scene is outside its ledger, an
+antenna violation or density window is left that is not shown to be unfixable,
+or the diode area exceeds its limit.
+
+
+Acceptance
+----------
+
+Every figure is judged on the whole block after extraction, by other tools in a
+fresh process: signoff's timing, antenna, routing, placement, equivalence and DRC
+checks with the kit's density rules, and the kit's KLayout antenna deck. The
+start, the stock finishing on the same routed block (the baseline) and the
+finished block are judged alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - limit
+   * - antenna violations, both checkers
+     - 0, except listed cases shown to be unfixable
+   * - density windows out of the deck's limits, every metal layer
+     - 0, except listed cases shown to be unfixable
+   * - double-cut share of signal vias
+     - at least 95%, every single via reported with what blocks it
+   * - endpoints that pass at the start and fail after finishing
+     - 0, setup and hold, every mode and corner
+   * - setup TNS cost for each mode and corner
+     - less than the baseline's cost, and 0 where the baseline's is 0
+   * - slew, capacitance and DRC violations
+     - no more than at the start
+   * - added diode area
+     - at most 2% of the start's standard-cell area (no fill, decap, tap or
+       macro)
+   * - placement and logic
+     - legal; netlist proved equal to the start's, diodes aside
+   * - run time of one pass on the core
+     - 40 minutes, reroutes alone excluded
+   * - replay on the same block
+     - every record applies, the result is identical
+
+
+Facts measured on the kit
+-------------------------
+
+.. include:: facts-timing.rst
+.. include:: facts-geometry.rst
