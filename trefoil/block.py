@@ -8,27 +8,30 @@ from .errors import InputError
 SIGNAL_TYPES = ("SIGNAL", "CLOCK")
 
 
-def open_block(settings, db=None):
-    db = db or odb.dbDatabase.create()
+def open_block(settings):
+    """Read the block into OpenROAD's own database, so that its Tcl commands see it."""
+    import openroad
+
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
     if settings.odb:
-        db = odb.read_db(db, str(settings.odb))
-        if db is None:
-            raise InputError(f"cannot read {settings.odb}")
+        design.readDb(str(settings.odb))
     else:
-        for index, lef in enumerate(settings.lef):
-            if index == 0:
-                tech = odb.read_lef(db, str(lef))
-            else:
-                odb.read_lef(db, str(lef))
-        if db.getTech() is None:
+        for lef in settings.lef:
+            tech.readLef(str(lef))
+        if tech.getDB().getTech() is None:
             raise InputError("no technology LEF read")
-        chip = odb.read_def(db.getTech(), str(settings.def_file))
-        if chip is None:
-            raise InputError(f"cannot read {settings.def_file}")
+        design.readDef(str(settings.def_file))
+    # openroad.get_db() is another, empty database under -python
+    db = tech.getDB()
     chip = db.getChip()
     if chip is None or chip.getBlock() is None:
         raise InputError("the database holds no block")
-    return db, chip.getBlock()
+    return design, db, chip.getBlock()
+
+
+def tcl(design, command):
+    return design.evalTclString(command)
 
 
 def signal_nets(block):
@@ -72,14 +75,17 @@ def wire_items(net):
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             items.append(["tech_via", decoder.getTechVia().getName()])
         elif opcode == odb.dbWireDecoder.RECT:
-            items.append(["rect", *decoder.getRect()])
+            # getRect takes output references that the Python binding cannot pass,
+            # so the four offsets are read from the wire's own data
+            index = decoder.getJunctionId()
+            items.append(["rect", *(wire.getData(index + k) for k in range(4))])
         elif opcode == odb.dbWireDecoder.ITERM:
             items.append(["iterm", decoder.getITerm().getMTerm().getName(),
                           decoder.getITerm().getInst().getName()])
         elif opcode == odb.dbWireDecoder.BTERM:
             items.append(["bterm", decoder.getBTerm().getName()])
         elif opcode == odb.dbWireDecoder.RULE:
-            items.append(["rule", decoder.getRule().getName()])
+            items.append(["rule", decoder.getRule().getNonDefaultRule().getName()])
         opcode = decoder.next()
     return items
 
@@ -87,3 +93,40 @@ def wire_items(net):
 def wire_digest(items):
     text = json.dumps(items, separators=(",", ":"))
     return hashlib.sha256(text.encode()).hexdigest()[:16]
+
+
+def check_routed(block):
+    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+    if unplaced:
+        raise InputError(f"{len(unplaced)} instances are not placed (first: {unplaced[0]})")
+    unrouted = []
+    for net in signal_nets(block):
+        pins = len(net.getITerms()) + len(net.getBTerms())
+        if pins > 1 and net.getWire() is None:
+            unrouted.append(net.getName())
+    if unrouted:
+        raise InputError(f"{len(unrouted)} signal nets are not routed (first: {unrouted[0]})")
+
+
+def block_digest(block):
+    """Identifies a block by its instances, their places and its nets' wires."""
+    state = hashlib.sha256()
+    for inst in sorted(block.getInsts(), key=lambda i: i.getName()):
+        x, y = inst.getLocation()
+        state.update(f"{inst.getName()} {inst.getMaster().getName()} {x} {y} "
+                     f"{inst.getOrient()}\n".encode())
+    for net in sorted(signal_nets(block), key=lambda n: n.getName()):
+        state.update(f"{net.getName()} {wire_digest(wire_items(net))}\n".encode())
+    for fill in block.getFills():
+        box = fill.getRect()
+        state.update(f"fill {fill.getTechLayer().getName()} {box.xMin()} {box.yMin()} "
+                     f"{box.xMax()} {box.yMax()}\n".encode())
+    return state.hexdigest()[:16]
+
+
+def write_block(context, odb_path, def_path, verilog_path):
+    import odb
+
+    odb.write_db(context.db, str(odb_path))
+    odb.write_def(context.block, str(def_path))
+    tcl(context.design, f"write_verilog {verilog_path}")

@@ -18,6 +18,7 @@ class StageClock:
 class Context:
     settings: object
     rules: object
+    design: object
     db: object
     block: object
     changes: object

@@ -1,0 +1,8 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from trefoil.cli import main
+
+sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan and working concrete cases through it. A second round of cases came from a
+later reading of the plan. Each row gives the failing case, its severity, the fix
+in the design (or the reason for none) and the test or run that covers it. A row
+whose test or run does not exist yet, or has not passed, is marked open.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An endpoint already at -30 ps has a violating antenna net on its path. A
+       rule that no slack may drop below the margin either refuses every repair
+       (and the violation is left without being unfixable) or accepts any cost,
+       and nothing holds the setup TNS bar.
+     - serious
+     - A TNS ledger per scene, with the cost allowed set below the stock
+       finishing's measured cost and zero where that cost is zero. Candidates on
+       failing nets are ranked by TNS cost, and every stage ends inside the
+       ledger.
+     - open: unit test with a failing path through a violating net; TNS table of
+       the full-size run against the baseline
+   * - R2
+     - Closing undoes a reroute after fill and second cuts have used the space
+       it freed. The old wires short to Metal5 fill or break spacing to a
+       neighbour's second cut, and removing fill near a critical net drops a
+       window below its minimum density.
+     - serious
+     - New failures are resolved at the end of each stage, before the next
+       stage uses the space. Records carry their dependencies, and undo cascades
+       to dependents. Fill that costs timing moves within its window, and
+       density is an exit condition.
+     - open: unit test undoing a reroute with dependent cuts and fill; density
+       after the full-size run
+   * - R3
+     - A batched reroute of net P rips up and re-lays clean net Q, whose new
+       Metal3 run breaks the antenna rule and fails a +4 ps path. Q is in no
+       record, so closing cannot undo it, replay puts P on Q's old track, and a
+       dont-touch net may move.
+     - serious
+     - Every net in the router's window is saved before each call, and every net
+       that moved goes into the batch's record, undone as a unit. The antenna
+       check runs after every batch. Dont-touch nets are fixed before routing,
+       compared after, and left out of via and fill edits.
+     - open: test that compares the nets around a reroute; replay of the
+       full-size run
+   * - R4
+     - The start slack table comes from a supplied SPEF and later tables from
+       the tool's own extraction, so every net shifts at once and endpoints near
+       zero cross both ways. The kit holds one extraction model, so maximum and
+       minimum RC cannot come from it alone. A SPEF from another run loads with
+       warnings only.
+     - serious
+     - The start table comes from the tool's own extraction, made as the judge
+       makes it. A supplied SPEF only feeds a correlation report. ``check``
+       fails on any unannotated net or unmatched SDC object.
+     - open: correlation of worker slacks with the judge's on the start block;
+       bad-input tests
+   * - R5
+     - Second cuts on a clock leaf net move the capture edge about 1 ps each,
+       and four on one branch fail a +3 ps setup path. Swaps near the
+       divide-by-two flop move the whole generated clock. Vias were judged for
+       hold only, and tracing followed data paths only.
+     - serious
+     - Via swaps are judged by setup and hold in every scene. Tracing follows
+       the data path, the launch and capture clock paths and the generated
+       clock's source path.
+     - open: unit test with swaps on a capture clock branch
+   * - R6
+     - The router's check does not see pre-existing fixed shapes or fill, so a
+       closing reroute beside Metal2 fill goes unseen until the acceptance deck.
+       One of the kit's double-cut Via1 masters has 0.005 um of Metal1
+       enclosure at one end against a rule of 0.01 um. No DRC count was kept at
+       the start.
+     - serious
+     - The kit's DRC deck runs on the start and on windows around every change,
+       and each new marker is mapped to its record by overlap. Kit vias are
+       screened once against the deck's enclosure rules. Closing reroutes clear
+       fill from their window and fill it again.
+     - open: test that plants a spacing error and finds its record; deck counts
+       at start and finish
+   * - R7
+     - Each candidate sent as a SPEF fragment makes every worker time the whole
+       block again, because reading SPEF invalidates every delay. 250,000 vias at
+       a second each is 69 hours against 40 minutes.
+     - serious
+     - Parasitic changes go through the timer's per-net path only. Nets clear of
+       the screening margin take changes in batches with bisection, and only
+       near-margin candidates are timed alone.
+     - open: time per stage of the full-size run
+   * - R8
+     - A second cut beside the router's first does not fit on the flop's CLK or
+       RESET_B pin (0.57 um of Metal1 room against 0.62 needed), and 51 of 279
+       signal pins of the library have no room for one. Flops alone leave about
+       6,000 single vias, half of the 5% allowance.
+     - serious
+     - A replacement variant that moves both cuts within the pin and redraws the
+       stub, and generated minimum-enclosure pairs. ``check`` reports the share
+       that can be doubled by master and layer.
+     - open: unit tests on flop pins; doubled share of the full-size run
+   * - R9
+     - The 2% diode budget had no fixed denominator: with fill and decap cells it
+       allows about 2,000 diodes, with macros several times more.
+     - minor
+     - The denominator is the start's standard-cell area without fill, decap,
+       tap cells or macros, as the judge counts cell area.
+     - open: diode area in the full-size report
+   * - R10
+     - The budget left every router call out of the 40 minutes, where only
+       reroutes may be left out, so the final DRC and router checks must fit.
+     - minor
+     - Only reroutes are excluded from the run time.
+     - open: run time per stage of the full-size run
+   * - R11
+     - The kit's KLayout antenna deck applies a cumulative via ratio on nets from
+       block inputs, where the LEF limits each via layer alone, so a block can
+       pass OpenROAD's checker and fail the deck.
+     - minor
+     - Both the LEF checker and the kit deck are cleared and judged.
+     - open: the deck's count at start and finish
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - If the extraction gives a double-cut via the resistance of a single one,
+       six doubled vias on a hold path that passes by 1 ps remove about 1.35 ps
+       that neither the workers nor the judge see. If it ignores fill, fill costs
+       nothing anywhere.
+     - serious
+     - Measured on the kit first (see the reference manual, facts measured on
+       the kit). Where the extraction does not scale via resistance by cut count
+       or ignores fill, the same stated correction is applied in the tool's
+       extraction and in the judge's, and tested on a hand-calculated net.
+     - open: extraction facts run
+   * - S2
+     - Closing times the block and then makes late edits (restoring a single
+       cut that the deck flags on a capture clock branch), which are never timed
+       again, so a 1 ps hold margin can turn into a failure that the report
+       does not show.
+     - serious
+     - Closing repeats extraction, full timing, DRC and antenna checks after any
+       late edit and ends only after a pass that makes no edit.
+     - open: closing test with a late edit
+   * - S3
+     - After a netlist drop, replay applies an old diode that now costs 5 ps on
+       an endpoint with 3 ps of slack. The stages then take the damaged block as
+       their start, so the endpoint is not protected and the ledger starts from
+       the damaged TNS.
+     - serious
+     - The start table and the ledger are taken before replay, and old records
+       are applied at the start of their own stage as ordinary changes, timed
+       and undone like any other.
+     - open: replay test on a changed netlist
+   * - S4
+     - A layer jump on net A runs beside net B and costs B's endpoint 3 ps, but
+       only A's parasitics reach the workers, and the record lists only A, so
+       the failure cannot be traced to its change.
+     - serious
+     - Each record lists every net whose parasitics it affects, neighbours
+       included (``affected_nets``). Workers get new parasitics for all of them,
+       and tracing uses that list.
+     - open: test with a coupling neighbour
+   * - S5
+     - The core's bus runs on an internal divided clock with no clock or phase
+       at its boundary. A device that divides the core clock itself in the
+       opposite phase sees a request accepted twice.
+     - serious
+     - The core forwards the bus clock on an output port (``bus_clk``), and the
+       bus timing, port constraints and testbench count from it.
+     - open: core testbench check of single acceptance under the forwarded
+       clock

@@ -1,0 +1,163 @@
+import argparse
+import importlib
+import logging
+import shutil
+import sys
+import time
+from pathlib import Path
+
+from . import config, kitrules, records, report
+from .context import Context, StageClock
+from .errors import InputError, Rejected
+
+ORDER = ("antenna", "vias", "fill")
+
+
+def stage_module(name):
+    return importlib.import_module(f"trefoil.stages.{name}")
+
+
+def prepare(settings_path):
+    """Read and check every input; nothing is written here."""
+    from . import block as blocks
+    from .timing.judge import Judge
+
+    settings = config.load(settings_path)
+    rules = kitrules.load(settings.kit_rules)
+    design, db, block = blocks.open_block(settings)
+    blocks.check_routed(block)
+    dont_touch = blocks.dont_touch_nets(block, settings.dont_touch)
+    changes = records.ChangeList(settings.name, block.getDbUnitsPerMicron(),
+                                 blocks.block_digest(block))
+    context = Context(settings=settings, rules=rules, design=design, db=db, block=block,
+                      changes=changes, timing=None, dont_touch=dont_touch)
+    context.timing = Judge(context)
+    return context
+
+
+def open_output(context):
+    folder = context.settings.output
+    folder.mkdir(parents=True, exist_ok=True)
+    handler = logging.FileHandler(folder / "trefoil.log", mode="w")
+    handler.setFormatter(logging.Formatter("%(asctime)s %(levelname)s %(message)s"))
+    context.log.addHandler(handler)
+    return folder
+
+
+def command_check(arguments):
+    context = prepare(arguments.settings)
+    context.timing.start()
+    folder = open_output(context)
+    figures = {"timing": context.timing.summary()}
+    for name in ORDER:
+        figures[name] = stage_module(name).census(context)
+    result = {"format": "trefoil-check/1", "block": context.settings.name, **figures}
+    context.figures = figures
+    (folder / "check.json").write_text(report.json.dumps(result, indent=1, sort_keys=True) + "\n")
+    (folder / "check.txt").write_text(
+        report.json.dumps(result, indent=2, sort_keys=True) + "\n")
+    context.timing.close()
+    return 0
+
+
+def run_stage(context, name):
+    clock = StageClock(name)
+    context.clocks.append(clock)
+    figures = stage_module(name).run(context)
+    clock.stop()
+    context.figures[name if name != "fill" else "density"] = figures
+    return figures
+
+
+def write_outputs(context, folder):
+    from . import block as blocks
+
+    name = context.settings.name
+    blocks.write_block(context, folder / f"{name}.odb", folder / f"{name}.def",
+                       folder / f"{name}.v")
+    context.changes.write(folder / "changes.jsonl")
+
+
+def command_finish(arguments):
+    context = prepare(arguments.settings)
+    stages = arguments.stages.split(",") if arguments.stages else context.settings.stages
+    for name in stages:
+        if name not in ORDER:
+            raise InputError(f"--stages: unknown stage {name}")
+    stages = [name for name in ORDER if name in stages]
+    context.timing.start()
+    folder = open_output(context)
+    for name in stages:
+        context.log.info("stage %s", name)
+        run_stage(context, name)
+    from .stages import closing
+    closing_clock = StageClock("closing")
+    context.clocks.append(closing_clock)
+    verdict = closing.run(context, stages)
+    closing_clock.stop()
+    context.figures["timing"] = context.timing.summary()
+    write_outputs(context, folder)
+    result = report.build(context, f"finish --stages {','.join(stages)}")
+    missing = report.missing_parts(result, stages)
+    report.write(result, folder)
+    context.timing.close()
+    if missing:
+        print(f"trefoil: report lacks {', '.join(missing)}", file=sys.stderr)
+        return 1
+    return 0 if verdict else 1
+
+
+def command_replay(arguments):
+    from .stages.base import apply_record
+
+    context = prepare(arguments.settings)
+    old = records.ChangeList.read(arguments.changes)
+    for name in ORDER:
+        stage_module(name)
+    folder = open_output(context)
+    applied = rejected = 0
+    outcome = []
+    failed = set()
+    for record in old.records:
+        if record.status != "applied":
+            continue
+        try:
+            lost = failed.intersection(record.depends_on)
+            if lost:
+                raise Rejected(f"depends on rejected {sorted(lost)[0]}")
+            apply_record(context, record)
+            context.changes.add(record)
+            applied += 1
+            outcome.append({"id": record.id, "status": "applied"})
+        except Rejected as error:
+            failed.add(record.id)
+            rejected += 1
+            outcome.append({"id": record.id, "status": "rejected", "reason": error.reason})
+    write_outputs(context, folder)
+    summary = {"format": "trefoil-replay/1", "block": context.settings.name,
+               "changes": str(arguments.changes), "applied": applied, "rejected": rejected,
+               "records": outcome}
+    (folder / "replay.json").write_text(report.json.dumps(summary, indent=1) + "\n")
+    print(f"replay: {applied} applied, {rejected} rejected")
+    return 0
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(prog="trefoil")
+    commands = parser.add_subparsers(dest="command", required=True)
+    check = commands.add_parser("check")
+    check.add_argument("settings")
+    finish = commands.add_parser("finish")
+    finish.add_argument("settings")
+    finish.add_argument("--stages", default="")
+    replay = commands.add_parser("replay")
+    replay.add_argument("settings")
+    replay.add_argument("changes")
+    arguments = parser.parse_args(argv)
+    logging.basicConfig(level=logging.INFO, format="%(asctime)s %(message)s", stream=sys.stderr)
+    handlers = {"check": command_check, "finish": command_finish, "replay": command_replay}
+    try:
+        return handlers[arguments.command](arguments)
+    except InputError as error:
+        print(f"trefoil: error: {error}", file=sys.stderr)
+        return 2
