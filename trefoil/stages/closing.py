@@ -21,18 +21,31 @@ def undo_all(context, records, reason):
     return undone
 
 
-def deck_markers(context):
-    """New DRC markers of the kit deck in windows around changed shapes, with their records."""
-    try:
-        drc = importlib.import_module("trefoil.drc")
-    except ImportError:
+def deck_markers(context, start_layouts):
+    """New markers of the kit deck in windows around the applied records, each with
+    the records it overlaps; None when the settings name no deck."""
+    from .. import drc
+    from .fill import block_layout
+
+    if context.settings.drc_deck is None:
         return None
-    return drc.new_markers(context)
+    if not start_layouts:
+        start_layouts.append(drc.start_layout(context.settings, context.rules))
+    applied = context.changes.applied()
+    folder = context.settings.output / "drc" / f"pass{len(context.figures.get('drc', [])) + 1}"
+    result = drc.check(context, block_layout(context, fresh=True), start_layouts[0], applied,
+                       folder, threads=context.settings.threads)
+    markers = result.pop("new")
+    context.figures.setdefault("drc", []).append({**result, "new": len(markers)})
+    for marker in markers:
+        marker.records = [context.changes.by_id[i] for i in marker.records]
+    return markers
 
 
 def run(context, stages):
     """Time, check and resolve until a pass makes no edit; True when every bar of the run holds."""
     timing = None
+    start_layouts = []
     for number in range(1, MAX_PASSES + 1):
         edits = []
         timing = context.timing.stage_end("closing")
@@ -40,17 +53,17 @@ def run(context, stages):
         if suspects:
             edits += undo_all(context, suspects, "closing: on a newly failing path")
 
-        markers = deck_markers(context)
+        markers = deck_markers(context, start_layouts)
         if markers is None:
             context.leave(Leftover("drc", {}, "unsupported",
-                                   "the windowed kit DRC deck is not available in this build",
+                                   "the settings name no DRC deck, so closing ran none",
                                    "closing"))
         else:
             for marker in markers:
                 if marker.records:
                     edits += undo_all(context, marker.records, f"closing: {marker.rule}")
                 else:
-                    context.leave(Leftover("drc", {"rule": marker.rule, "box": marker.box},
+                    context.leave(Leftover("drc", {"rule": marker.rule, "box": list(marker.box)},
                                            "rule", "new marker that overlaps no change",
                                            "closing"))
         context.log.info("closing pass %d: %d edits", number, len(edits))

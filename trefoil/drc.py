@@ -1,0 +1,289 @@
+import os
+import re
+import subprocess
+import time
+import xml.etree.ElementTree as ElementTree
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from .errors import CheckFailed
+
+HALO_UM = 5.0
+POINT_UM = 2.0
+EDGE_UM = 1.0
+WHOLE_SHARE = 0.5
+FINISHED = re.compile(r"KLayout DRC run for tables '[\w ]+' completed")
+NUMBER = r"-?\d+(?:\.\d+)?(?:e[-+]?\d+)?"
+
+
+@dataclass
+class Marker:
+    rule: str
+    box: tuple
+    text: str = ""
+    records: list = field(default_factory=list)
+
+    def to_json(self):
+        return {"rule": self.rule, "box": list(self.box), "records": list(self.records)}
+
+
+# the deck
+
+def deck_command(deck, gds, top, report, log, threads=1, feol=False):
+    """The kit's main deck as sign-off runs its back-end half: flat, without the
+    front-end tables unless asked for."""
+    values = {"input": gds, "report": report, "topcell": top, "top_cell": top, "thr": threads,
+              "threads": threads, "run_mode": "flat", "log": log, "no_recommended": "false"}
+    if not feol:
+        values["no_feol"] = "true"
+    command = ["klayout", "-b", "-r", str(deck)]
+    for key, value in values.items():
+        command += ["-rd", f"{key}={value}"]
+    return command
+
+
+def start_deck(deck, gds, top, folder, name, threads=1, feol=False):
+    if deck is None:
+        raise CheckFailed("kit.drc_deck is not set, so the DRC deck cannot run")
+    deck = Path(deck)
+    if not deck.is_file():
+        raise CheckFailed(f"no DRC deck at {deck}")
+    folder = Path(folder).resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    report = folder / f"{name}.lyrdb"
+    report.unlink(missing_ok=True)
+    log = folder / f"{name}.log"
+    command = deck_command(deck, Path(gds).resolve(), top, report, os.devnull, threads, feol)
+    with open(log, "w") as stream:
+        try:
+            process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, text=True)
+        except FileNotFoundError:
+            raise CheckFailed("klayout is not installed") from None
+    return process, report, log
+
+
+def finish_deck(job, top, dbu, minutes=90):
+    """Wait for a deck run and read its markers; a run that does not finish fails."""
+    process, report, log = job
+    try:
+        process.wait(timeout=minutes * 60)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        raise CheckFailed(f"the DRC deck ran past {minutes} minutes; see {log}") from None
+    text = log.read_text()
+    if process.returncode != 0 or not FINISHED.search(text):
+        raise CheckFailed(f"the DRC deck stopped early (exit {process.returncode}); see {log}")
+    return read_report(report, top, dbu)
+
+
+def run_deck(deck, gds, top, folder, name, dbu, threads=1, feol=False, minutes=90):
+    """Run the deck on one GDS and return its markers."""
+    return finish_deck(start_deck(deck, gds, top, folder, name, threads, feol), top, dbu, minutes)
+
+
+def read_report(path, top, dbu):
+    """Markers of a KLayout report database, boxes in database units."""
+    try:
+        root = ElementTree.parse(path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        raise CheckFailed(f"no readable DRC report at {path}: {error}") from None
+    if root.findtext("top-cell") != top or root.find("items") is None:
+        raise CheckFailed(f"{path} is no DRC report on {top}")
+    markers = []
+    for item in root.iterfind("items/item"):
+        rule = (item.findtext("category") or "").strip("'\"")
+        cell = (item.findtext("cell") or top).split(":")[0]
+        if cell != top:
+            raise CheckFailed(f"{path}: a marker of {rule} lies in cell {cell}, not in {top}")
+        shapes = [value.text or "" for value in item.iterfind("values/value")]
+        geometry = " ".join(text for text in shapes if not text.startswith("text:"))
+        points = re.findall(rf"({NUMBER}),({NUMBER})", geometry)
+        if not points:
+            raise CheckFailed(f"{path}: a marker of {rule} has no shape that can be read")
+        xs = [float(x) for x, _ in points]
+        ys = [float(y) for _, y in points]
+        box = (round(min(xs) * dbu), round(min(ys) * dbu), round(max(xs) * dbu), round(max(ys) * dbu))
+        markers.append(Marker(rule, box, geometry[:200]))
+    return markers
+
+
+# windows around changes
+
+def record_boxes(record, reach):
+    """Boxes around what a change record draws: rectangles in its after part, and
+    points grown by reach."""
+    found = []
+
+    def walk(value):
+        if isinstance(value, dict):
+            for item in value.values():
+                walk(item)
+        elif isinstance(value, (list, tuple)):
+            if len(value) == 4 and all(isinstance(item, int) and not isinstance(item, bool) for item in value):
+                x0, y0, x1, y1 = value
+                if x0 <= x1 and y0 <= y1:
+                    found.append((x0, y0, x1, y1))
+                    return
+            if len(value) == 2 and all(isinstance(item, int) and not isinstance(item, bool) for item in value):
+                found.append((value[0] - reach, value[1] - reach, value[0] + reach, value[1] + reach))
+                return
+            for item in value:
+                walk(item)
+
+    walk(record.after)
+    return found
+
+
+def windows(records, dbu, halo_um=HALO_UM):
+    """The area to check: every record's boxes grown by the halo, merged."""
+    import klayout.db as kdb
+
+    halo = int(round(halo_um * dbu))
+    region = kdb.Region()
+    for record in records:
+        for x0, y0, x1, y1 in record_boxes(record, int(round(POINT_UM * dbu))):
+            region.insert(kdb.Box(x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+    return region.merged()
+
+
+def clip_boxes(region):
+    """Rectangles that tile the region without overlapping."""
+    return [(box.left, box.bottom, box.right, box.top)
+            for box in (piece.bbox() for piece in region.decompose_trapezoids_to_region().each())]
+
+
+def away_from_edge(markers, area, edge):
+    """Markers wholly inside the area shrunk by edge; the rest may come from the clipping."""
+    import klayout.db as kdb
+
+    probes = kdb.Region()
+    probes.merged_semantics = False
+    for marker in markers:
+        probes.insert(kdb.Box(*marker.box).enlarged(1, 1))
+    inside = {(box.left + 1, box.bottom + 1, box.right - 1, box.top - 1)
+              for box in (polygon.bbox() for polygon in probes.inside(area.sized(-edge)).each())}
+    return [marker for marker in markers if tuple(marker.box) in inside]
+
+
+# comparing and mapping
+
+def overlaps(a, b, grow=0):
+    return a[0] - grow <= b[2] and b[0] - grow <= a[2] and a[1] - grow <= b[3] and b[1] - grow <= a[3]
+
+
+def new_markers(start, now, tolerance=0):
+    """Markers of now that the start does not have (same rule at the same place)."""
+    by_rule = {}
+    for marker in start:
+        by_rule.setdefault(marker.rule, []).append(marker.box)
+    return [marker for marker in now
+            if not any(overlaps(marker.box, box, tolerance) and
+                       all(abs(a - b) <= tolerance for a, b in zip(marker.box, box))
+                       for box in by_rule.get(marker.rule, []))]
+
+
+# the deck names its rules after the layer they check (M2.b, M2Fil.c, V2.a, TV1.b)
+RULE_LAYERS = {"M1": ("Metal1",), "M2": ("Metal2",), "M3": ("Metal3",), "M4": ("Metal4",),
+               "M5": ("Metal5",), "TM1": ("TopMetal1",), "TM2": ("TopMetal2",),
+               "V1": ("Metal1", "Metal2"), "V2": ("Metal2", "Metal3"), "V3": ("Metal3", "Metal4"),
+               "V4": ("Metal4", "Metal5"), "TV1": ("Metal5", "TopMetal1"),
+               "TV2": ("TopMetal1", "TopMetal2")}
+
+
+def rule_layers(rule):
+    match = re.match(r"(TM\d|TV\d|M\d|V\d)(?:Fil)?\.", rule)
+    return RULE_LAYERS.get(match.group(1)) if match else None
+
+
+def map_to_records(markers, records, dbu, halo_um=0.5):
+    """Each marker gets the ids of the records whose shapes it overlaps; a record that
+    names its layer is left out for markers of rules on other layers."""
+    halo = int(round(halo_um * dbu))
+    point = int(round(POINT_UM * dbu))
+    shapes = [(record, box) for record in records for box in record_boxes(record, point)]
+    for marker in markers:
+        layers = rule_layers(marker.rule)
+        marker.records = sorted({record.id for record, box in shapes
+                                 if overlaps(marker.box, box, halo)
+                                 and (layers is None or record.objects.get("layer") in (None, *layers))})
+    return markers
+
+
+def fill_shorts(layout, boxes=None):
+    """Filler lying on drawn metal of its layer, which the deck's space rule does not see."""
+    import klayout.db as kdb
+
+    from .layout import ROUTING
+
+    found = []
+    for layer in ROUTING:
+        fill = layout.fill_region(layer)
+        if fill.is_empty():
+            continue
+        if boxes:
+            area = kdb.Region()
+            for box in boxes:
+                area.insert(kdb.Box(*box))
+            fill = fill.interacting(area)
+        short = ("TM" + layer[-1]) if layer.startswith("Top") else ("M" + layer[-1])
+        for polygon in fill.interacting(layout.drawn(layer)).each():
+            box = polygon.bbox()
+            found.append(Marker(f"{short}Fil.overlap", (box.left, box.bottom, box.right, box.top),
+                                "filler on drawn metal of its layer"))
+    return found
+
+
+def check(context, layout, start_layout, records, folder, threads=1, feol=False):
+    """The kit's deck on windows around the records' shapes, on the start and on the
+    block as it stands; the markers that are new, each with its records."""
+    dbu = layout.dbu
+    area = windows(records, dbu)
+    if area.is_empty():
+        return {"windows": 0, "new": [], "seconds": 0.0}
+    chip = layout.chip()
+    whole = float(area.area()) > WHOLE_SHARE * float(chip.width()) * float(chip.height())
+    clip = None if whole else clip_boxes(area)
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    top = context.block.getName()
+    started = time.monotonic()
+    jobs = {}
+    for name, source in (("start", start_layout), ("now", layout)):
+        gds = source.write_gds(folder / f"{name}.gds", clip=clip)
+        jobs[name] = start_deck(context.settings.drc_deck, gds, top, folder, name, threads, feol)
+    results = {}
+    try:
+        for name, job in jobs.items():
+            markers = finish_deck(job, top, dbu)
+            if clip:
+                markers = away_from_edge(markers, area, int(round(EDGE_UM * dbu)))
+            results[name] = markers
+    finally:
+        for process, _, _ in jobs.values():
+            if process.poll() is None:
+                process.kill()
+    results["start"] += fill_shorts(start_layout, clip)
+    results["now"] += fill_shorts(layout, clip)
+    seconds = time.monotonic() - started
+    found = map_to_records(new_markers(results["start"], results["now"]), records, dbu)
+    return {"windows": area.count(), "whole_block": whole, "start": len(results["start"]),
+            "now": len(results["now"]), "new": found, "seconds": round(seconds, 1)}
+
+
+def start_layout(settings, rules):
+    """The input block in a database of its own, as a layout, for the start's markers."""
+    import odb
+
+    from .layout import BlockLayout
+
+    database = odb.dbDatabase.create()
+    if settings.odb:
+        odb.read_db(database, str(settings.odb))
+    else:
+        for lef in settings.lef:
+            odb.read_lef(database, str(lef))
+        odb.read_def(database.getTech(), str(settings.def_file))
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise CheckFailed("the start block cannot be read again for the DRC comparison")
+    return BlockLayout(chip.getBlock(), rules, settings.gds)
