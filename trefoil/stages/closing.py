@@ -43,11 +43,15 @@ def deck_markers(context, start_layouts):
 
 
 def run(context, stages):
-    """Time, check and resolve until a pass makes no edit; True when every bar of the run holds."""
+    """Time, check and resolve until a pass makes no edit; True when every bar of the run holds.
+
+    Leftovers are those of the last pass only, since each pass judges the block anew.
+    """
     timing = None
     start_layouts = []
     for number in range(1, MAX_PASSES + 1):
         edits = []
+        left = []
         timing = context.timing.stage_end("closing")
         suspects = [r for r in timing.suspects if r.status == "applied"]
         if suspects:
@@ -55,27 +59,30 @@ def run(context, stages):
 
         markers = deck_markers(context, start_layouts)
         if markers is None:
-            context.leave(Leftover("drc", {}, "unsupported",
-                                   "the settings name no DRC deck, so closing ran none",
-                                   "closing"))
+            left.append(Leftover("drc", {}, "unsupported",
+                                 "the settings name no DRC deck, so closing ran none", "closing"))
         else:
             for marker in markers:
                 if marker.records:
                     edits += undo_all(context, marker.records, f"closing: {marker.rule}")
                 else:
-                    context.leave(Leftover("drc", {"rule": marker.rule, "box": list(marker.box)},
-                                           "rule", "new marker that overlaps no change",
-                                           "closing"))
+                    left.append(Leftover("drc", {"rule": marker.rule, "box": list(marker.box)},
+                                         "rule", "new marker that overlaps no change", "closing"))
+
+        for name in stages:
+            module = importlib.import_module(f"trefoil.stages.{name}")
+            if hasattr(module, "closing_pass"):
+                edits += module.closing_pass(context)
         context.log.info("closing pass %d: %d edits", number, len(edits))
         if not edits:
             break
     else:
-        context.leave(Leftover("closing", {"passes": MAX_PASSES}, "unsupported",
-                               "closing still made edits in its last pass", "closing"))
+        left.append(Leftover("closing", {"passes": MAX_PASSES}, "unsupported",
+                             "closing still made edits in its last pass", "closing"))
+        for item in left:
+            context.leave(item)
         return False
 
-    for name in stages:
-        module = importlib.import_module(f"trefoil.stages.{name}")
-        if hasattr(module, "final_check"):
-            module.final_check(context)
+    for item in left:
+        context.leave(item)
     return not timing.new_failures and not timing.outside_ledger
