@@ -24,6 +24,7 @@ class Context:
     changes: object
     timing: object
     dont_touch: set
+    shapes: object = None
     leftovers: list = field(default_factory=list)
     figures: dict = field(default_factory=dict)
     clocks: list = field(default_factory=list)
