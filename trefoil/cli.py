@@ -17,12 +17,14 @@ def stage_module(name):
     return importlib.import_module(f"trefoil.stages.{name}")
 
 
-def prepare(settings_path):
+def prepare(settings_path, output=None):
     """Read and check every input; nothing is written here."""
     from . import block as blocks
     from .timing.judge import Judge
 
     settings = config.load(settings_path)
+    if output:
+        settings.output = Path(output).resolve()
     rules = kitrules.load(settings.kit_rules)
     design, db, block = blocks.open_block(settings)
     blocks.check_routed(block)
@@ -69,6 +71,12 @@ def run_stage(context, name):
     return figures
 
 
+def blocks_digest(context):
+    from . import block as blocks
+
+    return blocks.block_digest(context.block)
+
+
 def write_outputs(context, folder):
     from . import block as blocks
 
@@ -79,7 +87,7 @@ def write_outputs(context, folder):
 
 
 def command_finish(arguments):
-    context = prepare(arguments.settings)
+    context = prepare(arguments.settings, arguments.output)
     stages = arguments.stages.split(",") if arguments.stages else context.settings.stages
     for name in stages:
         if name not in ORDER:
@@ -98,6 +106,7 @@ def command_finish(arguments):
     context.figures["timing"] = context.timing.summary()
     write_outputs(context, folder)
     result = report.build(context, f"finish --stages {','.join(stages)}")
+    result["digest"] = blocks_digest(context)
     missing = report.missing_parts(result, stages)
     report.write(result, folder)
     context.timing.close()
@@ -110,7 +119,7 @@ def command_finish(arguments):
 def command_replay(arguments):
     from .stages.base import apply_record
 
-    context = prepare(arguments.settings)
+    context = prepare(arguments.settings, arguments.output)
     old = records.ChangeList.read(arguments.changes)
     for name in ORDER:
         stage_module(name)
@@ -136,7 +145,7 @@ def command_replay(arguments):
     write_outputs(context, folder)
     summary = {"format": "trefoil-replay/1", "block": context.settings.name,
                "changes": str(arguments.changes), "applied": applied, "rejected": rejected,
-               "records": outcome}
+               "digest": blocks_digest(context), "records": outcome}
     (folder / "replay.json").write_text(report.json.dumps(summary, indent=1) + "\n")
     print(f"replay: {applied} applied, {rejected} rejected")
     return 0
@@ -150,9 +159,11 @@ def main(argv):
     finish = commands.add_parser("finish")
     finish.add_argument("settings")
     finish.add_argument("--stages", default="")
+    finish.add_argument("--output", default="")
     replay = commands.add_parser("replay")
     replay.add_argument("settings")
     replay.add_argument("changes")
+    replay.add_argument("--output", default="")
     arguments = parser.parse_args(argv)
     logging.basicConfig(level=logging.INFO, format="%(asctime)s %(message)s", stream=sys.stderr)
     handlers = {"check": command_check, "finish": command_finish, "replay": command_replay}

@@ -1,0 +1,16 @@
+#!/usr/bin/env bash
+# usage: stream.sh SIZE VARIANT FINISHED.odb [EXTRA.gds ...]
+# Puts a finished database where the flow's last stages expect a routed one, and
+# lets the flow write its final database, DEF, netlist and GDS as it does for the start.
+set -euo pipefail
+source "$(dirname "$0")/../core/flow/orfs.sh" "$1"
+variant=$2
+finished=$3
+shift 3
+extra="$*"
+
+[ -f "$finished" ] || { echo "stream: no $finished" >&2; exit 1; }
+fresh "$variant"
+cp "$finished" "$results/$variant/5_route.odb"
+cp "$results/start/5_route.sdc" "$results/$variant/5_route.sdc"
+orfs "$variant" USE_FILL=0 ${extra:+ADDITIONAL_GDS="$extra"} do-finish do-gds

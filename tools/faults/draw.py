@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Draw fault rows: a line of a target file and an operator from the fixed list.
+
+Rows are only ever added: an existing table is read first and its rows kept.
+"""
+import argparse
+import csv
+import random
+import re
+from pathlib import Path
+
+OPERATORS = {
+    "python": [
+        ("compare_flip", re.compile(r"(?<![<>=!])(<=|>=|<|>|==|!=)(?![<>=])")),
+        ("arith_swap", re.compile(r"(?<=\s)([+-])(?=\s)")),
+        ("bool_swap", re.compile(r"\b(and|or)\b")),
+        ("const_shift", re.compile(r"(?<![\w.])(\d+(?:\.\d+)?)(?![\w.])")),
+        ("negate_condition", re.compile(r"^\s*(if|elif|while)\s+(.+):\s*$")),
+        ("drop_statement", re.compile(r"^\s*(?!def |class |return\b|if |elif |else|for |while |try|except|finally|with |@|#)\S.*$")),
+    ],
+    "sdc": [
+        ("number_scale", re.compile(r"(?<![\w.\[$])(\d+(?:\.\d+)?)(?![\w.\]])")),
+        ("drop_command", re.compile(r"^\s*(set_\w+|create_\w+)\b.*$")),
+    ],
+    "toml": [
+        ("number_scale", re.compile(r"=\s*(\d+(?:\.\d+)?)\s*$")),
+    ],
+}
+
+FIELDS = ["id", "file", "line", "text", "operator", "check", "status", "note"]
+
+
+def language(path):
+    return {".py": "python", ".sdc": "sdc", ".toml": "toml"}.get(Path(path).suffix)
+
+
+def eligible(path):
+    kind = language(path)
+    lines = Path(path).read_text().splitlines()
+    found = []
+    in_docstring = False
+    for number, text in enumerate(lines, start=1):
+        stripped = text.strip()
+        if stripped.count('"""') == 1:
+            in_docstring = not in_docstring
+            continue
+        if in_docstring or not stripped or stripped.startswith("#"):
+            continue
+        if kind == "python" and (stripped.startswith(("import ", "from ")) or "logging" in text):
+            continue
+        for name, pattern in OPERATORS[kind]:
+            if pattern.search(text):
+                found.append((number, text, name))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--seed", type=int, required=True)
+    parser.add_argument("--draw", nargs=3, action="append", metavar=("FILE", "COUNT", "CHECK"),
+                        required=True, help="target file, number of rows, check command")
+    arguments = parser.parse_args()
+
+    table = Path(arguments.table)
+    rows = []
+    if table.exists():
+        with table.open() as stream:
+            rows = list(csv.DictReader(stream))
+    taken = {(row["file"], row["text"].strip()) for row in rows}
+    generator = random.Random(arguments.seed)
+    for target, count, check in arguments.draw:
+        choices = [c for c in eligible(target) if (target, c[1].strip()) not in taken]
+        generator.shuffle(choices)
+        for number, text, operator in choices[:int(count)]:
+            rows.append({"id": f"F{len(rows) + 1:03d}", "file": target, "line": number,
+                         "text": text.strip(), "operator": operator, "check": check,
+                         "status": "active", "note": ""})
+            taken.add((target, text.strip()))
+    table.parent.mkdir(parents=True, exist_ok=True)
+    with table.open("w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+if __name__ == "__main__":
+    main()
