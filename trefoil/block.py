@@ -8,12 +8,17 @@ from .errors import InputError
 SIGNAL_TYPES = ("SIGNAL", "CLOCK")
 
 
+_HANDLES = []
+
+
 def open_block(settings):
     """Read the block into OpenROAD's own database, so that its Tcl commands see it."""
     import openroad
 
     tech = openroad.Tech()
     design = openroad.Design(tech)
+    # the database dies with the last Python handle on Tech, so hold one for the process
+    _HANDLES.extend((tech, design))
     if settings.odb:
         design.readDb(str(settings.odb))
     else:

@@ -228,8 +228,9 @@ def load(path):
         raise InputError("no [[corner]] given")
     for items, what in ((modes, "mode"), (corners, "corner")):
         names = [item.name for item in items]
-        if len(set(names)) != len(names):
-            raise InputError(f"duplicate {what} name")
+        for name in names:
+            if names.count(name) > 1:
+                raise InputError(f"duplicate {what} name {name}")
 
     kit = tables["kit"]
     timing = tables["timing"]
@@ -270,7 +271,8 @@ def load(path):
         setup_margin_ns=timing["setup_margin_ns"],
         hold_margin_ns=timing["hold_margin_ns"],
         screen_margin_ns=timing["screen_margin_ns"],
-        tns_budget_ns={key: float(value) for key, value in timing["tns_budget_ns"].items()},
+        tns_budget_ns={name: float(timing["tns_budget_ns"].get(name, 0.0))
+                       for name in sorted(scene_names)},
         diode_area_pct=tables["antenna"]["diode_area_pct"],
         reroute=tables["antenna"]["reroute"],
         reroute_batch=tables["antenna"]["reroute_batch"],

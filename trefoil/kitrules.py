@@ -40,17 +40,30 @@ class Rules:
             return False
 
 
+UNITS = {"um", "um2", "pct", "ratio", "pwl_um2_ratio", "ohm", "ohm_per_square", "fF", "gds",
+         "rules", "count", "per_um", "name"}
+
+
 def check_entries(node, where, path):
-    if isinstance(node, dict) and "value" in node:
-        missing = {"value", "rule", "source"} - set(node)
+    """Every leaf is a table of exactly value, unit, rule and source."""
+    if not isinstance(node, dict):
+        raise InputError(f"{path}: {where} is a bare value, not a rule entry")
+    if ENTRY_KEYS & set(node) and not all(isinstance(child, dict) for child in node.values()):
+        extra = sorted(set(node) - ENTRY_KEYS)
+        if extra:
+            raise InputError(f"{path}: {where} has an unknown key {extra[0]}")
+        missing = sorted(ENTRY_KEYS - set(node))
         if missing:
-            raise InputError(f"{path}: {where} lacks {sorted(missing)[0]}")
-        if not str(node["rule"]).strip():
+            raise InputError(f"{path}: {where} lacks {missing[0]}")
+        if not isinstance(node["rule"], str) or not node["rule"].strip():
             raise InputError(f"{path}: {where} has no rule name")
+        if not isinstance(node["source"], str) or not node["source"].strip():
+            raise InputError(f"{path}: {where} has no source")
+        if node["unit"] not in UNITS:
+            raise InputError(f"{path}: {where} has an unknown unit {node['unit']}")
         return
-    if isinstance(node, dict):
-        for key, child in node.items():
-            check_entries(child, f"{where}.{key}" if where else key, path)
+    for key, child in node.items():
+        check_entries(child, f"{where}.{key}" if where else key, path)
 
 
 def load(path):
@@ -59,5 +72,6 @@ def load(path):
         data = tomllib.loads(path.read_text())
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise InputError(f"{path}: {error}") from None
-    check_entries(data, "", path)
+    for key, child in data.items():
+        check_entries(child, key, path)
     return Rules(path, data)

@@ -6,6 +6,7 @@ from pathlib import Path
 from .errors import InputError
 
 FORMAT = "trefoil-changes/1"
+STAGES = ("antenna", "vias", "fill", "closing")
 KINDS = ("via_swap", "via_redraw", "diode", "layer_jump", "reroute", "fill")
 STATUSES = ("applied", "undone", "rejected")
 BLOCKERS = ("rule", "neighbor", "dont_touch", "timing", "no_space", "macro", "pin",
@@ -34,6 +35,11 @@ class ChangeRecord:
             raise InputError(f"change {self.id}: unknown status {self.status}")
         if not self.id or not self.stage:
             raise InputError("change record without id or stage")
+        if self.stage not in STAGES:
+            raise InputError(f"change {self.id}: unknown stage {self.stage}")
+        if self.id[0] != self.stage[0].upper() or not self.id[1:].isdigit():
+            raise InputError(f"change {self.id}: the id must be the stage letter "
+                             f"{self.stage[0].upper()} and a number")
 
     def to_json(self):
         return json.dumps(asdict(self), sort_keys=True, separators=(",", ":"))
@@ -78,6 +84,8 @@ class ChangeList:
                 raise ValueError(f"change {record.id} depends on unknown {parent}")
         self.records.append(record)
         self.by_id[record.id] = record
+        prefix, number = record.id[0], int(record.id[1:])
+        self.counters[prefix] = max(self.counters.get(prefix, 0), number)
         return record
 
     def applied(self, stage=None):
@@ -115,6 +123,9 @@ class ChangeList:
             raise InputError(f"{path}:1: {error}") from None
         if header.get("kind") != "header" or header.get("format") != FORMAT:
             raise InputError(f"{path}:1: not a {FORMAT} change list")
+        for key in ("block", "dbu"):
+            if key not in header:
+                raise InputError(f"{path}:1: the header has no {key}")
         changes = cls(header["block"], header["dbu"], header.get("start_digest", ""))
         for number, line in enumerate(lines[1:], start=2):
             try:

@@ -14,7 +14,7 @@ def build(context, command):
         counts = Counter(r.status for r in changes if r.stage == clock.name)
         stages.append({
             "name": clock.name,
-            "seconds": round(clock.seconds, 1),
+            "seconds": round(clock.seconds - clock.reroute_seconds, 1),
             "reroute_seconds": round(clock.reroute_seconds, 1),
             "applied": counts.get("applied", 0),
             "undone": counts.get("undone", 0),

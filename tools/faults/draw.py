@@ -37,6 +37,9 @@ def language(path):
 def eligible(path):
     kind = language(path)
     lines = Path(path).read_text().splitlines()
+    counts = {}
+    for line in lines:
+        counts[line.strip()] = counts.get(line.strip(), 0) + 1
     found = []
     in_docstring = False
     for number, text in enumerate(lines, start=1):
@@ -45,6 +48,9 @@ def eligible(path):
             in_docstring = not in_docstring
             continue
         if in_docstring or not stripped or stripped.startswith("#"):
+            continue
+        # a planted fault finds its line by text, so the text must be unique in the file
+        if counts[stripped] > 1:
             continue
         if kind == "python" and (stripped.startswith(("import ", "from ")) or "logging" in text):
             continue
@@ -72,7 +78,13 @@ def main():
     for target, count, check in arguments.draw:
         choices = [c for c in eligible(target) if (target, c[1].strip()) not in taken]
         generator.shuffle(choices)
-        for number, text, operator in choices[:int(count)]:
+        drawn = 0
+        for number, text, operator in choices:
+            if drawn == int(count):
+                break
+            if (target, text.strip()) in taken:
+                continue
+            drawn += 1
             rows.append({"id": f"F{len(rows) + 1:03d}", "file": target, "line": number,
                          "text": text.strip(), "operator": operator, "check": check,
                          "status": "active", "note": ""})

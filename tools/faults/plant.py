@@ -17,7 +17,7 @@ import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from draw import OPERATORS, language  # noqa: E402
+from draw import FIELDS, OPERATORS, language  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[2]
 SWAPS = {"<": ">=", ">=": "<", ">": "<=", "<=": ">", "==": "!=", "!=": "==",
@@ -25,10 +25,15 @@ SWAPS = {"<": ">=", ">=": "<", ">": "<=", "<=": ">", "==": "!=", "!=": "==",
 
 
 def mutate(text, operator, kind):
-    pattern = dict(OPERATORS[kind])[operator]
-    match = pattern.search(text)
+    operators = dict(OPERATORS[kind])
+    if operator not in operators:
+        raise ValueError(f"unknown operator {operator}")
+    match = operators[operator].search(text)
     if match is None:
         return None
+    if operator in ("drop_statement", "drop_command"):
+        indent = text[:len(text) - len(text.lstrip())]
+        return indent + ("pass" if kind == "python" else "# dropped")
     start, end = match.span(1)
     token = match.group(1)
     if operator in ("compare_flip", "arith_swap", "bool_swap"):
@@ -40,9 +45,6 @@ def mutate(text, operator, kind):
     elif operator == "negate_condition":
         condition = match.group(2)
         return text[:match.start(2)] + f"not ({condition})" + text[match.end(2):]
-    elif operator in ("drop_statement", "drop_command"):
-        indent = text[:len(text) - len(text.lstrip())]
-        return indent + ("pass" if kind == "python" else "# dropped")
     else:
         raise ValueError(f"unknown operator {operator}")
     return text[:start] + new + text[end:]
@@ -105,7 +107,12 @@ def main():
     parser.add_argument("--only", default="")
     arguments = parser.parse_args()
     with open(arguments.table) as stream:
-        rows = list(csv.DictReader(stream))
+        reader = csv.DictReader(stream)
+        rows = list(reader)
+        missing = set(FIELDS) - set(reader.fieldnames or [])
+    if missing:
+        print(f"fault table lacks the column {sorted(missing)[0]}", file=sys.stderr)
+        return 1
     if not rows:
         print("fault table is empty", file=sys.stderr)
         return 1
@@ -118,7 +125,10 @@ def main():
         if row["status"] == "equivalent":
             print(f"{row['id']} listed as equivalent: {row['note']}")
             continue
-        verdict, detail = plant(row, scratch)
+        try:
+            verdict, detail = plant(row, scratch)
+        except ValueError as error:
+            verdict, detail = "bad_row", str(error)
         print(f"{row['id']} {row['file']} {row['operator']}: {verdict}: {detail}")
         if verdict == "caught":
             caught += 1
