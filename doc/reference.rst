@@ -434,10 +434,15 @@ one change record. Coordinates are integers in database units.
      - the layer and window, and that no shape lies within the keep-out
      - the fill rectangles
 
-A wire is written as the list of its segments (layer, width, start and end
-point) and vias (master, point), in the order the database's wire decoder gives
-them. Its digest is the first 16 hex digits of the SHA-256 of that list in
-canonical JSON.
+A wire is written as the database wire decoder's item list, in decoder order:
+``["path", layer, wire type]``, ``["point", x, y]``, ``["point_ext", x, y,
+extension]``, ``["tech_via", master]`` or ``["via", master]``, ``["junction",
+index, wire type]``, ``["rect", x0, y0, x1, y1]`` (a patch relative to the last
+point), ``["iterm", pin, instance]``, ``["bterm", pin]`` and ``["rule", name]``.
+A plain list of segments and vias would lose the router's patches, the wire
+extensions and the junctions, so it could not be encoded back into the same wire.
+A via sits at the point before it. The digest of a wire is the first 16 hex
+digits of the SHA-256 of this list in canonical JSON.
 
 
 Replay

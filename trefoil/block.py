@@ -1,5 +1,6 @@
 import hashlib
 import json
+import re
 
 import odb
 
@@ -19,20 +20,50 @@ def open_block(settings):
     design = openroad.Design(tech)
     # the database dies with the last Python handle on Tech, so hold one for the process
     _HANDLES.extend((tech, design))
-    if settings.odb:
-        design.readDb(str(settings.odb))
-    else:
-        for lef in settings.lef:
-            tech.readLef(str(lef))
-        if tech.getDB().getTech() is None:
-            raise InputError("no technology LEF read")
-        design.readDef(str(settings.def_file))
+    try:
+        if settings.odb:
+            design.readDb(str(settings.odb))
+        else:
+            for lef in settings.lef:
+                tech.readLef(str(lef))
+            if tech.getDB().getTech() is None:
+                raise InputError("no technology LEF read")
+            check_def_against_lef(tech.getDB(), settings.def_file)
+            design.readDef(str(settings.def_file))
+    except RuntimeError as error:
+        source = settings.odb or settings.def_file
+        raise InputError(f"cannot read {source}: {error}") from None
     # openroad.get_db() is another, empty database under -python
     db = tech.getDB()
     chip = db.getChip()
     if chip is None or chip.getBlock() is None:
         raise InputError("the database holds no block")
     return design, db, chip.getBlock()
+
+
+DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+DEF_LAYER = re.compile(r"\b(?:ROUTED|FIXED|COVER|NEW|LAYER)\s+(\w+)")
+
+
+def check_def_against_lef(db, path):
+    """Name the first master or layer of the DEF that the LEF files do not define."""
+    tech = db.getTech()
+    section = None
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), start=1):
+        words = line.split()
+        if words and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS"):
+            section = words[0]
+        elif words[:1] == ["END"]:
+            section = None
+        if section == "COMPONENTS":
+            match = DEF_COMPONENT.match(line)
+            if match and db.findMaster(match.group(2)) is None:
+                raise InputError(f"{path}:{number}: master {match.group(2)} of instance "
+                                 f"{match.group(1)} is in no LEF")
+        if section in ("PINS", "NETS", "SPECIALNETS"):
+            for layer in DEF_LAYER.findall(line):
+                if tech.findLayer(layer) is None:
+                    raise InputError(f"{path}:{number}: layer {layer} is in no LEF")
 
 
 def tcl(design, command):
@@ -135,3 +166,51 @@ def write_block(context, odb_path, def_path, verilog_path):
     odb.write_db(context.db, str(odb_path))
     odb.write_def(context.block, str(def_path))
     tcl(context.design, f"write_verilog {verilog_path}")
+
+
+PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE",
+                  "ENDCAP_POST", "CORE_TIEHIGH", "CORE_TIELOW")
+
+
+def used_masters(block):
+    return sorted({inst.getMaster() for inst in block.getInsts()}, key=lambda m: m.getName())
+
+
+def is_physical(master, settings):
+    name = master.getName()
+    if name in settings.filler_cells or name == settings.diode:
+        return True
+    if master.getType() in PHYSICAL_TYPES:
+        return True
+    signal = [term for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
+    return not signal
+
+
+LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', re.MULTILINE)
+
+
+def check_views(block, settings):
+    """Every master has a layout in some GDS, and a Liberty cell in every corner unless
+    it is a physical cell without timing."""
+    import klayout.db
+
+    in_gds = set()
+    for path in settings.gds:
+        layout = klayout.db.Layout()
+        try:
+            layout.read(str(path))
+        except RuntimeError as error:
+            raise InputError(f"cannot read {path}: {error}") from None
+        in_gds.update(cell.name for cell in layout.each_cell())
+    masters = used_masters(block)
+    for master in masters:
+        if master.getName() not in in_gds:
+            raise InputError(f"master {master.getName()} is in no GDS of block.gds")
+    for corner in settings.corners:
+        cells = set()
+        for path in corner.liberty:
+            cells.update(LIBERTY_CELL.findall(path.read_text(errors="replace")))
+        for master in masters:
+            if master.getName() not in cells and not is_physical(master, settings):
+                raise InputError(f"master {master.getName()} has no Liberty cell at corner "
+                                 f"{corner.name}")

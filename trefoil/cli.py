@@ -28,6 +28,7 @@ def prepare(settings_path, output=None):
     rules = kitrules.load(settings.kit_rules)
     design, db, block = blocks.open_block(settings)
     blocks.check_routed(block)
+    blocks.check_views(block, settings)
     dont_touch = blocks.dont_touch_nets(block, settings.dont_touch)
     changes = records.ChangeList(settings.name, block.getDbUnitsPerMicron(),
                                  blocks.block_digest(block))
@@ -165,7 +166,7 @@ def main(argv):
     replay.add_argument("changes")
     replay.add_argument("--output", default="")
     arguments = parser.parse_args(argv)
-    logging.basicConfig(level=logging.INFO, format="%(asctime)s %(message)s", stream=sys.stderr)
+    logging.basicConfig(level=logging.INFO, format="%(asctime)s %(message)s", stream=sys.stdout)
     handlers = {"check": command_check, "finish": command_finish, "replay": command_replay}
     try:
         return handlers[arguments.command](arguments)

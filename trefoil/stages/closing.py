@@ -24,11 +24,11 @@ def undo_all(context, records, reason):
 def deck_markers(context, start_layouts):
     """New markers of the kit deck in windows around the applied records, each with
     the records it overlaps; None when the settings name no deck."""
+    if context.settings.drc_deck is None:
+        return None
     from .. import drc
     from .fill import block_layout
 
-    if context.settings.drc_deck is None:
-        return None
     if not start_layouts:
         start_layouts.append(drc.start_layout(context.settings, context.rules))
     applied = context.changes.applied()
@@ -49,6 +49,7 @@ def run(context, stages):
     """
     timing = None
     start_layouts = []
+    checked = True
     for number in range(1, MAX_PASSES + 1):
         edits = []
         left = []
@@ -58,6 +59,7 @@ def run(context, stages):
             edits += undo_all(context, suspects, "closing: on a newly failing path")
 
         markers = deck_markers(context, start_layouts)
+        checked = markers is not None
         if markers is None:
             left.append(Leftover("drc", {}, "unsupported",
                                  "the settings name no DRC deck, so closing ran none", "closing"))
@@ -85,4 +87,4 @@ def run(context, stages):
 
     for item in left:
         context.leave(item)
-    return not timing.new_failures and not timing.outside_ledger
+    return checked and not timing.new_failures and not timing.outside_ledger
