@@ -1,0 +1,347 @@
+Antenna repair stage
+====================
+
+The antenna stage clears the block's antenna violations with layer jumps, diodes
+and reroutes, chosen net by net, and times every change in every scene through the
+timing judge. It is the first stage because a diode needs a free site and a reroute
+may move any wire, and the later stages use what is left. Its code is
+``trefoil/stages/antenna.py``; the router calls are in ``trefoil/routing.py`` and
+the wire encoding used by undo and replay in ``trefoil/wires.py``.
+
+
+Checkers
+--------
+
+Three checkers find violations. A net flagged by any of them is repaired, and the
+stage is done with a net only when all three pass it.
+
+OpenROAD's checker
+~~~~~~~~~~~~~~~~~~
+
+``check_antennas`` runs under the technology LEF's rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - LEF keyword
+     - value
+   * - Metal1 to TopMetal2
+     - ``ANTENNACUMAREARATIO``
+     - 200
+   * - Metal1 to TopMetal2
+     - ``ANTENNACUMDIFFAREARATIO``
+     - PWL (0, 200) (0.159, 200) (0.16, 3200) (100, 2000000)
+   * - Via1 to TopVia2
+     - ``ANTENNAAREARATIO``
+     - 20
+   * - Via1 to TopVia2
+     - ``ANTENNADIFFAREARATIO``
+     - PWL (0, 20) (0.159, 20) (0.16, 80) (100, 50000)
+
+Its report is read line by line into net, pin (with master), layer and ratio. Each
+ratio line is paired with the ``Required ratio`` line after it, whose basis names
+the ratio (``Gate area`` PAR, ``Cumulative area`` CAR, ``Side area`` PSR,
+``Cumulative side area`` CSR). A violation is a pair marked ``(VIOLATED)``. A line
+of any other form fails the check, and so does a net count in the command's answer
+that differs from the nets in the report.
+
+Macro pins
+~~~~~~~~~~
+
+OpenROAD's checker reads only the ``ANTENNAGATEAREA`` of a macro's input pin and
+ignores its ``ANTENNAMAXAREACAR``, the cumulative ratio already built up inside the
+macro (measured on a block with a kit SRAM: removing or scaling the other antenna
+values of the SRAM's LEF changed no ratio). For every input pin of a macro that has
+``ANTENNAMAXAREACAR``, its net is checked alone with ``-verbose`` and the macro's
+value is added to the pin's CAR on every routing layer at or above the layer the
+value is given for. A sum above the required ratio is a violation with rule
+``ANTENNAMAXAREACAR``.
+
+The kit's deck
+~~~~~~~~~~~~~~
+
+The kit's KLayout deck (``kit.antenna_deck``) runs in a stricter copy made at run
+time. The plain deck counts every diffusion on a net as protection, even one that
+only a higher layer joins to the gate, so it passes gates that are exposed while
+the lower layers are etched. The copy makes three edits, each of which must find
+its text in the deck or the check fails:
+
+- the net-wide diode flag is always 0, so rules ``Ant.b`` (cumulative metal ratio
+  200) and ``Ant.d`` (cumulative via ratio 20, summed over Via1 to TopVia2) apply
+  to every gate;
+- each layer's ratio is taken together with the diffusion joined at that layer;
+- a layer's ratio counts as 0 where that diffusion is larger than 0.16 um2 (rule
+  ``Ant.g``, the minimum diode).
+
+The deck runs on a GDS of the block written from the database with the cells' and
+macros' layouts (``block.gds``). Its markers are gate polygons. Each is traced to
+its net through the layout's connectivity from GatPoly up to TopMetal2, to a text
+label that is put on the first point of every signal net's wire; the pin is the
+input pin of that net whose instance holds the marker. A marker that cannot be
+traced is reported as unnamed. The GDS layers of the trace come from the kit rule
+file (``kit.gate_poly``, ``kit.contact``, ``layer.NAME.gds``, ``via.NAME.gds``), and
+so do the deck's limits (``antenna.deck``) and its diode area (``diode_credit_area``)
+that the copy's edits use.
+
+Note that on a net from a block input no diffusion lies in the block, so the plain
+deck applies ``Ant.d`` there as well, while the LEF limits each via layer alone. A
+block can therefore pass OpenROAD's checker and fail the deck. The figure
+``cumulative_via`` counts the deck's ``Ant.d`` markers.
+
+
+Candidates
+----------
+
+Violations are grouped by net: the pins with their violating layers, the lowest
+violating metal layer (a via layer counts as the metal below it) and the checkers
+that saw them. A net is driven when one of its output pins has an
+``ANTENNADIFFAREA``. Dont-touch nets are not edited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - kind
+     - nets
+     - layers of the net's new route
+   * - 1
+     - ``layer_jump``
+     - driven
+     - from one above the lowest violating metal to the top of the signal range, so
+       that the lower layers keep only the short pieces at the pins
+   * - 2
+     - ``diode``
+     - all
+     - a diode is placed near the gate and the net is rerouted to join it (see
+       below)
+   * - 3
+     - ``reroute``
+     - driven
+     - from the bottom of the signal range up to the violating metal, so that the
+       driver joins every gate on that layer
+   * - 4
+     - ``reroute``
+     - driven
+     - from two above the violating metal (the next layer of the same direction) to
+       the top of the signal range
+
+A jump or a reroute cannot help a net without a driver's diffusion, since the whole
+net's area stays on its gates once the top layer joins it, so such a net gets only
+diodes. A route needs two layers of the signal range at least, one of each
+direction, so a candidate whose lowest layer is the top of the range is dropped.
+
+Diodes
+~~~~~~
+
+The diode master is ``kit.diode``. Its spot is the run of abutting filler cells
+(``kit.filler_cells``) nearest the gate pin, measured from the pin's centre along
+x and y, within 25 um of it (50 um for a macro pin). The diode's origin is put as
+close to the pin as the run allows and on the site grid. The fillers it overlaps
+are removed and the rest of their span is refilled with the widest fillers that
+fit. The batch's diodes are then legalized together with every other instance
+locked (``detailed_placement``); a diode that the legalizer moves is taken out
+again and its fillers put back. The diode's supply pins join the supply nets of the
+gate's cell and its signal pin joins the net. The net is then rerouted with its
+lowest layer one above the lowest violating metal (within the signal range), so that
+the gate keeps only its stub below that layer and the diode is joined on the layer
+where the rest of the net is. Left to itself, the router often joins the diode
+above the violating layer, which leaves the gate exposed.
+
+The diode area is held within ``antenna.diode_area_pct`` of the block's
+standard-cell area at the start, counted from the masters' sizes without fillers,
+decaps (``CORE SPACER``), tap and end cells, macros and pads.
+
+Timing
+~~~~~~
+
+Every change is timed through the judge (``try_changes``), which keeps every
+endpoint that passes within its margin in every scene. A net on a path that fails
+already (worst setup slack below 0 in some scene, from ``criticality``) is tried
+with each of its candidates in turn; each trial is routed, timed and undone, and
+the candidate of least TNS cost is applied in the next round. The TNS cost is the
+sum over scenes of the setup loss in the verdict's deltas (``tns``, else
+``setup``). Other nets take their first candidate that passes.
+
+
+Batches and the router
+----------------------
+
+Changes go in batches of at most ``antenna.reroute_batch`` nets, one router call
+each. Reroutes, jumps and the diodes' joins share the batch. With
+``antenna.reroute`` off, jumps and reroutes are not tried.
+
+A router call works in an OpenROAD process of its own, on a copy of the database
+written just before, so that the coordinator's database stays the only state and a
+failing router leaves it untouched:
+
+1. Dont-touch nets are flagged in the copy (the router does not honour the flag,
+   so they are compared afterwards).
+2. For each group of nets with the same layer range, the layers are set, the nets'
+   wires are removed and the global router routes those nets alone. The global
+   router keeps every net it was given, so each group's guides are saved after its
+   own pass and put back at the end.
+3. The detailed router runs on the block within the signal layer range.
+4. Every signal net whose wire changed shape is returned with its wire, the block
+   vias it uses and its guides, together with the count of the router's DRC
+   markers and any net left unrouted. The detailed router rewrites some wires it
+   did not move, in another order; a net whose digest changed but whose merged
+   shapes are the same on every layer keeps its old wire and does not count as
+   moved.
+
+The coordinator rebuilds each returned wire and checks that its digest is the one
+returned. The signal layer range is the kit rule file's ``router.signal_layers``
+where it has one. Otherwise it is inferred from the block: the lowest layer that
+carries at least 1% of the signal wire length, and the highest routing layer below
+the lowest power stripe or ring above the highest signal layer (the highest signal
+layer where none lies above).
+
+A batch is undone as a unit, split in halves and retried down to single members
+when the router fails or runs past 6 hours, moves a dont-touch net, leaves a net
+unrouted, or leaves more DRC markers than the block had. The block's own count is
+taken with the router's check the first time a batch leaves any.
+
+Otherwise the antenna check (OpenROAD and macro pins) runs on the whole block, and
+all of the batch's records are timed. A member stands when its verdict passes and
+its violation is gone: for a diode, its gate pin is clear; for a jump or a reroute,
+the net is clear. When a member fails, the batch is undone, the failing members go
+on to their next candidate, and the others are retried as a new batch. When only
+the record of the nets the router moved besides the members fails, the batch is
+split in halves.
+
+A net that the router moved and that now violates joins the work as a new net, and
+a net cleared earlier that a later batch breaks again is reopened.
+
+Rounds and stage end
+~~~~~~~~~~~~~~~~~~~~
+
+A round gives every open net its next candidate. Up to 4 rounds run, then the
+judge's stage end (full extraction and timing) names the records that made
+endpoints fail; the batch of each is undone, its members are reopened and a
+suspect member goes on to its next candidate. All three checkers then run, and a
+net that any of them still flags goes on to its next candidate. When anything was
+reopened, a second attempt of up to 4 rounds follows. The router's check on the
+whole block closes the stage.
+
+
+Change records
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - objects
+     - expect
+     - after
+   * - ``diode``
+     - net, gate pin, diode instance, lowest layer
+     - the fillers removed (name, master, location, orientation), the net and the
+       pin; the net's wire digest
+     - the diode (name, master, location, orientation, signal pin, supply nets),
+       the new fillers and the net's new wire
+   * - ``layer_jump``
+     - net, violating layer, lowest and highest layer, gate pin
+     - the net's wire digest
+     - the net's new wire
+   * - ``reroute`` (member)
+     - net, violating layer, lowest and highest layer
+     - the net's wire digest
+     - the net's new wire
+   * - ``reroute`` (batch)
+     - the member records of the batch
+     - the digest of every other net the router moved
+     - their new wires
+
+A wire is kept as its decoded item list with its digest and the definitions of the
+block vias it uses (generate rule and parameters, or boxes). The batch record
+depends on the batch's members, so undoing a member undoes it first. A diode is
+named ``trefoil_diode_ID`` and its new fillers ``trefoil_fill_ID_N``, after the
+record's id. Records of trials and of rejected batches stay in the list as
+``undone`` with the reason (``trial``, ``rejected in its batch``, ``suspect at the
+stage end``, ``batch undone``, ``not routed``).
+
+Replay
+~~~~~~
+
+A diode applies only when the net, the pin and every removed filler (same master,
+location and orientation) are found and the diode's name is free (``net missing``,
+``site taken``). Every record with wires applies only when each net's wire has the
+expected digest (``wire changed``); its block vias are created where missing, and
+an existing via of the same name must have the same definition. The new wires are
+then rebuilt item by item and must come back with their recorded digests.
+
+
+Leftovers
+---------
+
+Every violation left at the end is reported with one blocker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - blocker
+     - when
+   * - ``dont_touch``
+     - the net is dont-touch, or the router moved a dont-touch net while repairing it
+   * - ``diode_budget``
+     - the net needs a diode and the diode area limit is reached
+   * - ``no_space``
+     - no filler run fits the diode within reach, or the legalizer moved it
+   * - ``timing``
+     - every remaining candidate failed its timing verdict or was a stage-end suspect
+   * - ``router``
+     - the router failed, left the net unrouted or left DRC markers
+   * - ``rule``
+     - a candidate stood but a checker still flags the net
+   * - ``macro``
+     - as ``no_space`` or ``rule``, where every violating pin is a macro's pin
+   * - ``unsupported``
+     - ``antenna.reroute`` is off, or the violation appeared after the last round
+
+
+Figures
+-------
+
+``census`` (for ``trefoil check``) and ``run`` return these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``openroad``, ``macro``, ``deck``
+     - violations and nets by checker (``start`` and ``end`` in ``run``); for the
+       deck also unnamed markers, run time and ``cumulative_via``; for macros the
+       pins checked
+   * - ``violations``, ``deck_unnamed``
+     - each violation at the start (census only)
+   * - ``cell_area_um2``, ``diode_budget_um2``
+     - the standard-cell area and the diode area allowed
+   * - ``diodes``
+     - count, area, limit and the cell area
+   * - ``changes``, ``undone``
+     - records applied by kind, and records undone
+   * - ``router_calls``, ``reroute_seconds``, ``router_drc``
+     - router calls, their time (outside the stage's time budget) and the router's
+       DRC markers at the end; when no batch was routed the wires are unchanged,
+       the end figures are the start's and ``router_drc`` is null
+   * - ``leftovers``, ``seconds``
+     - violations left, and the stage's time
+
+The stage writes its working files under ``OUTPUT/antenna``: ``census`` and
+``run`` hold the checker reports, the deck copy, the GDS and the deck's report
+databases; ``route`` holds every router call's request, log, DRC report and answer.
+
+
+Test case
+---------
+
+``tests/cases/antenna/make_case.py`` writes a block of 440 um by 440 um on the
+kit's LEF and, with ``--run``, places and routes it with ``flow.tcl`` on Metal2 and
+Metal3 only. It holds two kinds of long net: block inputs that run 300 um on Metal3
+into a flop's data pin (``sg13g2_dfrbpq_1``, gate area 0.1092 um2), which only a
+diode repairs; and flop-to-flop nets whose 300 um Metal2 run reaches the data pin
+while a Metal2 blockage above every other driver makes the route leave it on
+Metal3, so that the Metal2 run belongs to the gate alone and a layer jump repairs
+it. The generated netlist, layout and logs stay under the build folder.

@@ -1,0 +1,336 @@
+import json
+import subprocess
+import sys
+import time
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from . import wires
+from .errors import CheckFailed, Rejected
+from .wires import digest as wire_digest
+from .wires import items_of as wire_items
+
+SIGNAL_TYPES = ("SIGNAL", "CLOCK")
+
+WORKER_TIMEOUT_SECONDS = 6 * 3600
+MIN_LAYER_SHARE = 0.01
+
+
+@dataclass
+class RouteJob:
+    net: str
+    min_layer: str
+    max_layer: str
+
+
+@dataclass
+class RouteResult:
+    moved: dict = field(default_factory=dict)
+    before: dict = field(default_factory=dict)
+    guides: dict = field(default_factory=dict)
+    old_guides: dict = field(default_factory=dict)
+    drc: int = 0
+    seconds: float = 0.0
+    dont_touch_moved: list = field(default_factory=list)
+    unrouted: list = field(default_factory=list)
+    log: str = ""
+
+
+def routed_nets(block):
+    return [net for net in block.getNets()
+            if net.getSigType() in SIGNAL_TYPES and not net.isSpecial()]
+
+
+def digests(block):
+    return {net.getName(): wire_digest(wire_items(net)) for net in routed_nets(block)}
+
+
+def save(block, names):
+    found = {}
+    for name in names:
+        net = block.findNet(name)
+        if net is not None:
+            found[name] = wires.state(block, net)
+    return found
+
+
+def guides_of(net):
+    rows = []
+    for guide in net.getGuides():
+        box = guide.getBox()
+        via = guide.getViaLayer()
+        rows.append([guide.getLayer().getName(), via.getName() if via else "",
+                     box.xMin(), box.yMin(), box.xMax(), box.yMax(), bool(guide.isCongested()),
+                     bool(guide.isJumper()), bool(guide.isConnectedToTerm())])
+    return rows
+
+
+def set_guides(block, net, rows):
+    import odb
+
+    tech = block.getDb().getTech()
+    for guide in list(net.getGuides()):
+        odb.dbGuide.destroy(guide)
+    for layer, via, x1, y1, x2, y2, congested, jumper, term in rows:
+        via_layer = tech.findLayer(via) if via else tech.findLayer(layer)
+        guide = odb.dbGuide.create(net, tech.findLayer(layer), via_layer,
+                                   odb.Rect(x1, y1, x2, y2), congested)
+        guide.setIsJumper(jumper)
+        guide.setIsConnectedToTerm(term)
+
+
+def signal_layers(context):
+    """Layer range of the signal router: the kit rule file's, else the block's own."""
+    rules = context.rules
+    if rules is not None and rules.has("router.signal_layers"):
+        low, high = rules.value("router.signal_layers")
+        return low, high
+    return inferred_layers(context.block)
+
+
+def inferred_layers(block):
+    """Lowest layer that carries a fair share of the signal wire, and the highest routing
+    layer below the block's power stripes and rings (or its highest signal layer where
+    none lies above). Metal1 pin hookups and via pads of the grid are left out."""
+    tech = block.getDb().getTech()
+    levels = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers()
+              if layer.getType() == "ROUTING"}
+    lengths = {}
+    for net in routed_nets(block):
+        wire = net.getWire()
+        if wire is None:
+            continue
+        layer, last = None, None
+        for item in wire_items(net):
+            if item[0] in ("path", "junction", "short", "vwire"):
+                layer = item[1] if item[0] in ("path", "short", "vwire") else layer
+                last = None
+            elif item[0] in ("point", "point_ext"):
+                if last is not None and layer is not None:
+                    lengths[layer] = lengths.get(layer, 0) + abs(item[1] - last[0]) + abs(item[2] - last[1])
+                last = (item[1], item[2])
+            elif item[0] in ("via", "tech_via"):
+                last = None
+    total = sum(lengths.values())
+    if total == 0:
+        raise CheckFailed("the block has no signal wire, so the router's layers are unknown")
+    used = [name for name, length in lengths.items() if length >= MIN_LAYER_SHARE * total]
+    strap_levels = set()
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = box.getTechLayer()
+                if (not box.isVia() and layer is not None and layer.getName() in levels
+                        and box.getWireShapeType() in ("STRIPE", "RING")):
+                    strap_levels.add(levels[layer.getName()])
+    low = min(levels[name] for name in used)
+    high = max(levels[name] for name in used)
+    above = sorted(level for level in strap_levels if level > high)
+    if above:
+        high = above[0] - 1
+    by_level = {level: name for name, level in levels.items()}
+    return by_level[low], by_level[high]
+
+
+def layer_above(block, name, steps=1):
+    tech = block.getDb().getTech()
+    level = tech.findLayer(name).getRoutingLevel() + steps
+    for layer in tech.getLayers():
+        if layer.getType() == "ROUTING" and layer.getRoutingLevel() == level:
+            return layer.getName()
+    return None
+
+
+def level(block, name):
+    return block.getDb().getTech().findLayer(name).getRoutingLevel()
+
+
+def route(context, jobs, folder, label):
+    """Reroute the nets of jobs in a router process of their own and bring every net
+    that moved into the database. The router works on a copy written just before, so
+    the coordinator's database stays the only state and a router failure leaves it as
+    it was."""
+    import odb
+
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    block = context.block
+    low, high = signal_layers(context)
+    started = time.monotonic()
+
+    copy = folder / f"{label}.odb"
+    odb.write_db(context.db, str(copy))
+    groups = {}
+    for job in jobs:
+        groups.setdefault((job.min_layer, job.max_layer), []).append(job.net)
+    request = {
+        "odb": str(copy),
+        "threads": context.settings.threads,
+        "layers": [low, high],
+        "groups": [{"layers": list(key), "nets": sorted(nets)} for key, nets in sorted(groups.items())],
+        "dont_touch": sorted(context.dont_touch),
+        "drc": str(folder / f"{label}.drc.rpt"),
+        "result": str(folder / f"{label}.json"),
+    }
+    request_path = folder / f"{label}.request.json"
+    request_path.write_text(json.dumps(request, indent=1))
+    log_path = folder / f"{label}.log"
+    root = Path(__file__).resolve().parent.parent
+    runner = folder / "router_worker.py"
+    runner.write_text(f"import sys\nsys.path.insert(0, {str(root)!r})\n"
+                      "from trefoil.routing import main\nmain(sys.argv[1])\n")
+    with open(log_path, "w") as log:
+        try:
+            process = subprocess.run(["openroad", "-python", "-exit", str(runner),
+                                      str(request_path)],
+                                     stdout=log, stderr=subprocess.STDOUT,
+                                     timeout=WORKER_TIMEOUT_SECONDS)
+        except subprocess.TimeoutExpired:
+            raise CheckFailed(f"router timed out, see {log_path}") from None
+    result_path = Path(request["result"])
+    if process.returncode != 0 or not result_path.is_file():
+        raise CheckFailed(f"router failed (status {process.returncode}), see {log_path}")
+    answer = json.loads(result_path.read_text())
+    copy.unlink()
+
+    result = RouteResult(drc=answer["drc"], log=str(log_path), unrouted=answer["unrouted"])
+    names = sorted(answer["moved"])
+    result.before = save(block, names)
+    result.old_guides = {name: guides_of(block.findNet(name)) for name in names
+                         if block.findNet(name) is not None}
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            raise CheckFailed(f"router returned an unknown net {name}")
+        state = answer["moved"][name]
+        wires.restore(block, net, state)
+        set_guides(block, net, answer["guides"].get(name, []))
+        result.moved[name] = state
+        result.guides[name] = answer["guides"].get(name, [])
+    result.dont_touch_moved = sorted(set(names) & context.dont_touch)
+    result.seconds = time.monotonic() - started
+    return result
+
+
+def undo(context, result):
+    """Put every net the router moved back as it was."""
+    block = context.block
+    for name, state in result.before.items():
+        net = block.findNet(name)
+        wires.restore(block, net, state)
+        set_guides(block, net, result.old_guides.get(name, []))
+
+
+def drc_count(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckFailed(f"router wrote no DRC report {path}")
+    count = 0
+    for line in path.read_text().splitlines():
+        if line.startswith("violation type:"):
+            count += 1
+    return count
+
+
+def check_drc(context, folder, label):
+    """The router's own check on the whole block, in a process of its own."""
+    import odb
+
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / f"{label}.odb"
+    odb.write_db(context.db, str(copy))
+    report = folder / f"{label}.drc.rpt"
+    script = folder / f"{label}.tcl"
+    low, high = signal_layers(context)
+    script.write_text(f"read_db {copy}\nset_thread_count {context.settings.threads}\n"
+                      f"set_routing_layers -signal {low}-{high} -clock {low}-{high}\n"
+                      f"drt::check_drc -output_file {report}\n")
+    log_path = folder / f"{label}.log"
+    with open(log_path, "w") as log:
+        process = subprocess.run(["openroad", "-no_init", "-exit", str(script)], stdout=log,
+                                 stderr=subprocess.STDOUT, timeout=WORKER_TIMEOUT_SECONDS)
+    copy.unlink()
+    if process.returncode != 0:
+        raise CheckFailed(f"the router's check failed, see {log_path}")
+    return drc_count(report)
+
+
+def worker(request_path):
+    import odb
+    import openroad
+
+    request = json.loads(Path(request_path).read_text())
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(request["odb"])
+    block = design.getBlock()
+    router = design.getGlobalRouter()
+    evaluate = design.evalTclString
+    evaluate(f"set_thread_count {request['threads']}")
+    before = digests(block)
+    before_shapes = {net.getName(): wires.shapes(net) for net in routed_nets(block)}
+
+    # the router honours neither flag, so dont-touch nets are compared afterwards too
+    for name in request["dont_touch"]:
+        net = block.findNet(name)
+        if net is not None:
+            net.setDoNotTouch(True)
+            net.setWireType("FIXED")
+
+    # the global router keeps every net it was given, so a later group routes the
+    # earlier ones again with its own layers; each group's guides are kept aside
+    started = time.monotonic()
+    kept = {}
+    for group in request["groups"]:
+        low, high = group["layers"]
+        evaluate(f"set_routing_layers -signal {low}-{high} -clock {low}-{high}")
+        for name in group["nets"]:
+            net = block.findNet(name)
+            if net is None:
+                raise SystemExit(f"no net {name}")
+            if net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+            router.addNetToRoute(net)
+        evaluate("global_route -allow_congestion -verbose")
+        for name in group["nets"]:
+            kept[name] = guides_of(block.findNet(name))
+    for name, rows in kept.items():
+        set_guides(block, block.findNet(name), rows)
+    global_seconds = time.monotonic() - started
+
+    low, high = request["layers"]
+    evaluate(f"set_routing_layers -signal {low}-{high} -clock {low}-{high}")
+    started = time.monotonic()
+    evaluate(f"detailed_route -output_drc {request['drc']} -verbose 1")
+    detailed_seconds = time.monotonic() - started
+
+    # the detailed router rewrites some wires it did not move, in another order;
+    # those keep their old encoding and are not counted as moved
+    moved, guides, unrouted, rewritten = {}, {}, [], []
+    for net in routed_nets(block):
+        name = net.getName()
+        items = wire_items(net)
+        if wire_digest(items) == before.get(name):
+            continue
+        if items and wires.same_geometry(before_shapes.get(name, []), wires.shapes(net)):
+            rewritten.append(name)
+            continue
+        moved[name] = wires.state(block, net)
+        guides[name] = guides_of(net)
+        if not items:
+            unrouted.append(name)
+    answer = {"moved": moved, "guides": guides, "unrouted": unrouted, "rewritten": rewritten,
+              "drc": drc_count(request["drc"]),
+              "seconds": {"global": global_seconds, "detailed": detailed_seconds}}
+    Path(request["result"]).write_text(json.dumps(answer))
+
+
+def main(request_path):
+    try:
+        worker(request_path)
+    except Rejected as error:
+        print(f"router worker: {error.reason}", file=sys.stderr)
+        sys.exit(1)

@@ -1,0 +1,1285 @@
+import re
+import subprocess
+import time
+import xml.etree.ElementTree as ElementTree
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from .. import routing, wires
+from ..errors import CheckFailed, InputError, Rejected
+from ..records import ChangeRecord, Leftover
+from .base import EDITORS, Editor, editor
+
+STAGE = "antenna"
+MAX_ROUNDS = 4
+DIODE_REACH_UM = 25.0
+STACK = ("GatPoly", "Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4",
+         "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2")
+BASIS = {"Gate area": "PAR", "Cumulative area": "CAR", "Side area": "PSR",
+         "Cumulative side area": "CSR"}
+
+
+@dataclass
+class Violation:
+    checker: str
+    net: str
+    pin: str
+    layer: str
+    ratio: str
+    value: float
+    limit: float
+    rule: str = ""
+
+    def as_dict(self):
+        return {"checker": self.checker, "net": self.net, "pin": self.pin, "layer": self.layer,
+                "ratio": self.ratio, "value": round(self.value, 3), "limit": self.limit,
+                "rule": self.rule}
+
+
+# OpenROAD's checker
+
+NET_LINE = re.compile(r"^Net:\s+(\S+)\s*$")
+PIN_LINE = re.compile(r"^\s+Pin:\s+(\S+)\s+\((\S+)\)\s*$")
+LAYER_LINE = re.compile(r"^\s+Layer:\s+(\S+)\s*$")
+RATIO_LINE = re.compile(r"^\s+(Partial|Cumulative) area ratio:\s+(\S+)\s*$")
+REQUIRED_LINE = re.compile(r"^\s+Required ratio:\s+(\S+)\s+\(([^)]+)\)\s*(\(VIOLATED\))?\s*$")
+
+
+def parse_report(path):
+    """Every ratio of the checker's report as {net: {pin: {layer: {basis: (ratio, limit,
+    violated)}}}} and its master by pin. A line the parser does not know fails the check."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckFailed(f"the antenna checker wrote no report {path}")
+    nets, masters = {}, {}
+    net = pin = layer = value = None
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        if not line.strip():
+            continue
+        if match := NET_LINE.match(line):
+            net = match[1]
+            nets.setdefault(net, {})
+            pin = layer = None
+        elif match := PIN_LINE.match(line):
+            if net is None:
+                raise CheckFailed(f"{path}:{number}: pin outside a net")
+            pin = match[1]
+            masters[pin] = match[2]
+            nets[net].setdefault(pin, {})
+            layer = None
+        elif match := LAYER_LINE.match(line):
+            if pin is None:
+                raise CheckFailed(f"{path}:{number}: layer outside a pin")
+            layer = match[1]
+            nets[net][pin].setdefault(layer, {})
+        elif match := RATIO_LINE.match(line):
+            value = float(match[2])
+        elif match := REQUIRED_LINE.match(line):
+            if layer is None or value is None or match[2] not in BASIS:
+                raise CheckFailed(f"{path}:{number}: cannot read {line.strip()!r}")
+            nets[net][pin][layer][BASIS[match[2]]] = (value, float(match[1]), bool(match[3]))
+            value = None
+        else:
+            raise CheckFailed(f"{path}:{number}: cannot read {line.strip()!r}")
+    return nets, masters
+
+
+def quiet(context, command):
+    """Run a Tcl command with its log output captured, and return its result."""
+    evaluate = context.design.evalTclString
+    evaluate("utl::redirectStringBegin")
+    try:
+        return evaluate(command)
+    finally:
+        evaluate("utl::redirectStringEnd")
+
+
+def checker_violations(context, folder, label, net=None):
+    """Run check_antennas on the block (or one net) and list its violations."""
+    report = Path(folder) / f"{label}.rpt"
+    if report.exists():
+        report.unlink()
+    target = f" -net {{{net}}}" if net else ""
+    answer = quiet(context, f"check_antennas -report_file {report}{target}")
+    nets, _ = parse_report(report)
+    found = []
+    for name, pins in nets.items():
+        for pin, layers in pins.items():
+            for layer, ratios in layers.items():
+                for basis, (value, limit, violated) in ratios.items():
+                    if violated:
+                        found.append(Violation("openroad", name, pin, layer, basis, value, limit))
+    if net is None:
+        counted = len({violation.net for violation in found})
+        if answer.strip().isdigit() and int(answer) != counted:
+            raise CheckFailed(f"check_antennas counted {answer} nets, its report {counted}")
+    return found
+
+
+# macro pins: OpenROAD reads only their gate area, so their own cumulative ratio is added
+
+def macro_pins(block):
+    pins = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            net = iterm.getNet()
+            if net is None or mterm.getIoType() != "INPUT" or not mterm.hasDefaultAntennaModel():
+                continue
+            entries = mterm.getDefaultAntennaModel().getMaxAreaCAR()
+            if entries:
+                value, layer = max(entries, key=lambda entry: entry[0])
+                pins[iterm.getName()] = (net.getName(), float(value), layer.getName())
+    return pins
+
+
+def macro_violations(context, folder):
+    block = context.block
+    tech = block.getDb().getTech()
+    pins = macro_pins(block)
+    found, checked = [], 0
+    by_net = {}
+    for pin, (net, car, layer) in pins.items():
+        by_net.setdefault(net, []).append((pin, car, layer))
+    for net, entries in sorted(by_net.items()):
+        report = Path(folder) / "macro_net.rpt"
+        if report.exists():
+            report.unlink()
+        quiet(context, f"check_antennas -verbose -report_file {report} -net {{{net}}}")
+        nets, _ = parse_report(report)
+        for pin, inner, layer in entries:
+            layers = nets.get(net, {}).get(pin)
+            if layers is None:
+                raise CheckFailed(f"check_antennas reported nothing for macro pin {pin}")
+            checked += 1
+            base = tech.findLayer(layer).getRoutingLevel()
+            for name, ratios in layers.items():
+                if "CAR" not in ratios:
+                    continue
+                routing_layer = tech.findLayer(name)
+                if routing_layer.getType() != "ROUTING" or routing_layer.getRoutingLevel() < base:
+                    continue
+                value, limit, _ = ratios["CAR"]
+                if limit > 0 and value + inner > limit:
+                    found.append(Violation("macro", net, pin, name, "CAR", value + inner, limit,
+                                           "ANTENNAMAXAREACAR"))
+    return found, checked
+
+
+# the kit's deck, in its stricter use
+
+def strict_deck(source, folder, credit):
+    """A copy of the kit's antenna deck that counts a diffusion only on the layers that
+    already join it to the gate. The plain deck counts a driver reached only on a higher
+    layer, so it passes gates that are exposed while the lower layers are etched."""
+    text = Path(source).read_text()
+    edits = [(f"area(d) > {credit:g} ? 1 : 0", "0"),
+             ("{ var =>", '{ "d" => diode, var =>'),
+             ("area(#{var}) / area", f"area(d) > {credit:g} ? 0 : area(#{{var}}) / area")]
+    for old, new in edits:
+        if old not in text:
+            raise CheckFailed(f"{source}: the deck no longer holds {old!r}")
+        text = text.replace(old, new)
+    text = re.sub(r"^( *)script_dir = .*$", rf"\1script_dir = '{Path(source).resolve().parent}'",
+                  text, count=1, flags=re.M)
+    deck = Path(folder) / "antenna_strict.drc"
+    deck.write_text(text)
+    return deck
+
+
+def gds_layer(rules, name):
+    """GDS layer of a layer the trace connects, from the kit rule file."""
+    keys = {"GatPoly": "kit.gate_poly", "Cont": "kit.contact"}
+    key = keys.get(name) or (f"via.{name}.gds" if name.startswith(("Via", "TopVia"))
+                             else f"layer.{name}.gds")
+    number, datatype = rules.value(key)
+    return int(number), int(datatype)
+
+
+def write_gds(context, path):
+    from ..layout import BlockLayout
+
+    return BlockLayout(context.block, context.rules, context.settings.gds).write_gds(path)
+
+
+def run_deck(context, folder, label):
+    settings = context.settings
+    if settings.antenna_deck is None:
+        raise CheckFailed("kit.antenna_deck is not set, so the kit's antenna deck cannot run")
+    folder = Path(folder).resolve()
+    gds = write_gds(context, folder / f"{label}.gds")
+    deck = strict_deck(settings.antenna_deck, folder,
+                       context.rules.value("antenna.deck.diode_credit_area"))
+    report = folder / f"{label}.lyrdb"
+    log = folder / f"{label}.deck.log"
+    for stale in (report, log):
+        if stale.exists():
+            stale.unlink()
+    top = context.block.getName()
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={top}",
+               "-rd", f"report={report}", "-rd", f"log={log}", "-rd",
+               f"threads={settings.threads}"]
+    started = time.monotonic()
+    with open(folder / f"{label}.deck.out", "w") as out:
+        process = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
+    seconds = time.monotonic() - started
+    if process.returncode != 0 or not report.is_file():
+        raise CheckFailed(f"the antenna deck failed (status {process.returncode}), see {log}")
+    if "Executing rule Ant.i" not in (folder / f"{label}.deck.out").read_text():
+        raise CheckFailed(f"the antenna deck stopped before its last rule, see {log}")
+    markers = read_markers(report)
+    return gds, markers, seconds
+
+
+def read_markers(path):
+    """[(rule, polygon, values)] of a KLayout report database."""
+    import klayout.db as kdb
+
+    try:
+        root = ElementTree.parse(path).getroot()
+    except ElementTree.ParseError as error:
+        raise CheckFailed(f"{path}: {error}") from None
+    markers = []
+    for item in root.iterfind("items/item"):
+        rule = (item.findtext("category") or "").strip().strip("'\"")
+        polygon, values = None, {}
+        for value in item.iterfind("values/value"):
+            text = (value.text or "").strip()
+            if text.startswith("polygon:"):
+                polygon = kdb.DPolygon.from_s(text.split(":", 1)[1].strip())
+            elif text.startswith("box:"):
+                polygon = kdb.DPolygon(kdb.DBox.from_s(text.split(":", 1)[1].strip()))
+            elif match := re.match(r"\[#(\w+)\]\s*float:\s*(\S+)", text):
+                values[match[1]] = float(match[2])
+        if polygon is None:
+            raise CheckFailed(f"{path}: a marker of {rule} has no shape")
+        markers.append((rule, polygon, values))
+    return markers
+
+
+def inner_point(polygon):
+    import klayout.db as kdb
+
+    centre = polygon.bbox().center()
+    if polygon.inside(centre):
+        return centre
+    region = kdb.Region(polygon.to_itype(0.001))
+    for part in region.decompose_trapezoids_to_region().each():
+        return part.bbox().center().to_dtype(0.001)
+    return centre
+
+
+def trace_markers(context, gds, markers):
+    """Name the net of each marker's gate by tracing it through the layout to a label
+    put on the net's wire. Returns [(rule, net or None, point)]."""
+    import klayout.db as kdb
+
+    block = context.block
+    layout = kdb.Layout()
+    layout.read(str(gds))
+    top = layout.cell(block.getName())
+    if top is None:
+        raise CheckFailed(f"{gds}: no cell {block.getName()}")
+    labels = {}
+    scale = 1.0 / block.getDbUnitsPerMicron() / layout.dbu
+    for net in routing.routed_nets(block):
+        point = label_point(net)
+        if point is None:
+            continue
+        layer, x, y = point
+        if layer not in labels:
+            labels[layer] = layout.layer()
+        top.shapes(labels[layer]).insert(kdb.Text(net.getName(),
+                                                  kdb.Trans(round(x * scale), round(y * scale))))
+    netlist = kdb.LayoutToNetlist(kdb.RecursiveShapeIterator(layout, top, []))
+    layers = {}
+    for name in STACK:
+        index = layout.find_layer(*gds_layer(context.rules, name))
+        if index is None:
+            index = layout.layer(*gds_layer(context.rules, name))
+        layers[name] = netlist.make_layer(index, name)
+    for name in STACK:
+        netlist.connect(layers[name])
+    for lower, upper in zip(STACK, STACK[1:]):
+        netlist.connect(layers[lower], layers[upper])
+    for layer, index in labels.items():
+        netlist.connect(layers[layer], netlist.make_text_layer(index, f"{layer}_label"))
+    netlist.extract_netlist()
+
+    found = []
+    for rule, polygon, _ in markers:
+        point = inner_point(polygon)
+        net = netlist.probe_net(layers["GatPoly"], point)
+        found.append((rule, net.name if net is not None and net.name else None, point))
+    return found
+
+
+def label_point(net):
+    layer = None
+    for item in wires.items_of(net):
+        if item[0] == "path":
+            layer = item[1]
+        elif item[0] in ("point", "point_ext") and layer is not None:
+            return layer, item[1], item[2]
+    return None
+
+
+def gate_pin(block, net_name, point):
+    """The input pin on net_name whose instance holds point (um), if one does."""
+    net = block.findNet(net_name)
+    if net is None:
+        return ""
+    dbu = block.getDbUnitsPerMicron()
+    x, y = point.x * dbu, point.y * dbu
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getIoType() not in ("INPUT", "INOUT"):
+            continue
+        box = iterm.getInst().getBBox()
+        if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
+            return iterm.getName()
+    return ""
+
+
+def deck_limits(rules):
+    """The deck's ratio limits by rule, from the kit rule file."""
+    return {"Ant.b": rules.value("antenna.deck.metal_no_diode"),
+            "Ant.d": rules.value("antenna.deck.via_no_diode"),
+            "Ant.e": rules.value("antenna.deck.metal_with_diode"),
+            "Ant.f": rules.value("antenna.deck.via_with_diode")}
+
+
+def deck_violations(context, folder, label):
+    limits = deck_limits(context.rules)
+    gds, markers, seconds = run_deck(context, folder, label)
+    traced = trace_markers(context, gds, markers) if markers else []
+    found, unnamed = [], []
+    for (rule, _, values), (_, net, point) in zip(markers, traced):
+        if net is None:
+            unnamed.append({"rule": rule, "x_um": round(point.x, 3), "y_um": round(point.y, 3)})
+            continue
+        layer = rule.split("_", 1)[1] if "_" in rule else ""
+        value = max(values.values()) if values else 0.0
+        limit = limits.get(rule.split("_", 1)[0], 0.0)
+        found.append(Violation("deck", net, gate_pin(context.block, net, point), layer, rule,
+                               value, limit, rule))
+    return found, unnamed, seconds
+
+
+# start figures
+
+def cell_area_um2(block):
+    """Standard-cell area as the diode budget counts it: no fill, decap, tap or macro."""
+    skip = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
+    dbu = block.getDbUnitsPerMicron()
+    total = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        kind = str(master.getType())
+        if master.isBlock() or kind in skip or kind.startswith(("PAD", "COVER", "RING")):
+            continue
+        total += master.getWidth() * master.getHeight()
+    return total / dbu / dbu
+
+
+def diode_master(context):
+    master = context.db.findMaster(context.settings.diode)
+    if master is None:
+        raise InputError(f"kit.diode: no master {context.settings.diode}")
+    pins = [mterm for mterm in master.getMTerms() if mterm.getSigType() == "SIGNAL"]
+    if len(pins) != 1:
+        raise InputError(f"kit.diode: {context.settings.diode} must have exactly one signal pin")
+    return master, pins[0]
+
+
+def find_violations(context, folder, label, deck=True):
+    result = {"openroad": checker_violations(context, folder, f"{label}_openroad")}
+    result["macro"], result["macro_pins"] = macro_violations(context, folder)
+    if deck:
+        result["deck"], result["deck_unnamed"], result["deck_seconds"] = deck_violations(
+            context, folder, f"{label}_deck")
+    return result
+
+
+def counts(found):
+    figures = {}
+    for checker in ("openroad", "macro", "deck"):
+        if checker in found:
+            nets = {violation.net for violation in found[checker]}
+            figures[checker] = {"violations": len(found[checker]), "nets": len(nets)}
+    if "deck" in found:
+        figures["deck"]["unnamed"] = len(found["deck_unnamed"])
+        figures["deck"]["seconds"] = round(found["deck_seconds"], 1)
+        figures["deck"]["cumulative_via"] = sum(1 for violation in found["deck"]
+                                                if violation.rule.startswith("Ant.d"))
+    figures["macro"]["pins_checked"] = found["macro_pins"]
+    return figures
+
+
+def census(context):
+    folder = work_folder(context, "census")
+    found = find_violations(context, folder, "start")
+    area = cell_area_um2(context.block)
+    figures = counts(found)
+    figures["violations"] = [violation.as_dict() for checker in ("openroad", "macro", "deck")
+                             for violation in found[checker]]
+    figures["deck_unnamed"] = found["deck_unnamed"]
+    figures["cell_area_um2"] = round(area, 3)
+    figures["diode_budget_um2"] = round(area * context.settings.diode_area_pct / 100.0, 3)
+    return figures
+
+
+def work_folder(context, name):
+    folder = Path(context.settings.output) / "antenna" / name
+    folder.mkdir(parents=True, exist_ok=True)
+    return folder
+
+
+# diode sites
+
+class Sites:
+    """Filler cells of the rows as arrays, kept up to date as diodes take their place."""
+
+    def __init__(self, context):
+        import numpy
+
+        self.numpy = numpy
+        block = context.block
+        names = set(context.settings.filler_cells)
+        self.masters = sorted((context.db.findMaster(name) for name in names
+                               if context.db.findMaster(name) is not None),
+                              key=lambda master: -master.getWidth())
+        if not self.masters:
+            raise InputError("kit.filler_cells: none of the masters is in the library")
+        self.rows = []
+        for inst in block.getInsts():
+            if inst.getMaster().getName() in names:
+                x, y = inst.getLocation()
+                self.rows.append((inst.getName(), x, y, inst.getMaster().getWidth(),
+                                  str(inst.getOrient())))
+        self.index = {row[0]: position for position, row in enumerate(self.rows)}
+        self.alive = [True] * len(self.rows)
+        self.arrays = None
+        rows = block.getRows()
+        self.site = rows[0].getSite().getWidth() if rows else 1
+
+    def table(self):
+        if self.arrays is None:
+            numpy = self.numpy
+            data = numpy.array([row[1:4] for row in self.rows], dtype=numpy.int64).reshape(-1, 3)
+            self.arrays = (data[:, 0], data[:, 1], data[:, 2], numpy.array(self.alive, dtype=bool))
+        return self.arrays
+
+    def runs(self, x, y, reach):
+        """Runs of abutting fillers near (x, y): (distance, row y, orient, [names], x0, x1)."""
+        xs, ys, _, alive = self.table()
+        near = self.numpy.nonzero(alive & (abs(ys - y) <= reach) & (abs(xs - x) <= reach))[0]
+        by_row = {}
+        for position in near.tolist():
+            name, fx, fy, width, orient = self.rows[position]
+            by_row.setdefault((fy, orient), []).append((fx, fx + width, name))
+        found = []
+        for (fy, orient), pieces in by_row.items():
+            pieces.sort()
+            start = 0
+            for index in range(1, len(pieces) + 1):
+                if index == len(pieces) or pieces[index][0] != pieces[index - 1][1]:
+                    run = pieces[start:index]
+                    x0, x1 = run[0][0], run[-1][1]
+                    distance = abs(min(max(x, x0), x1) - x) + abs(fy - y)
+                    found.append((distance, fy, orient, [piece[2] for piece in run], x0, x1))
+                    start = index
+        found.sort()
+        return found
+
+    def take(self, x, y, width, reach):
+        """A spot of width near (x, y): its origin and orient, the fillers it replaces and
+        the filler pieces that refill the rest of them."""
+        for distance, row_y, orient, names, x0, x1 in self.runs(x, y, reach):
+            if x1 - x0 < width:
+                continue
+            origin = min(max(x - width // 2, x0), x1 - width)
+            origin = x0 + ((origin - x0) // self.site) * self.site
+            covered = [name for name in names if self.rows[self.index[name]][1] < origin + width
+                       and self.rows[self.index[name]][1] + self.rows[self.index[name]][3] > origin]
+            left = min(self.rows[self.index[name]][1] for name in covered)
+            right = max(self.rows[self.index[name]][1] + self.rows[self.index[name]][3]
+                        for name in covered)
+            refill = self.pack(left, origin) + self.pack(origin + width, right)
+            return {"x": origin, "y": row_y, "orient": orient, "fillers": covered,
+                    "refill": refill, "distance": distance}
+        return None
+
+    def pack(self, x0, x1):
+        pieces = []
+        x = x0
+        while x < x1:
+            for master in self.masters:
+                if master.getWidth() <= x1 - x:
+                    pieces.append((master.getName(), x))
+                    x += master.getWidth()
+                    break
+            else:
+                raise CheckFailed(f"no filler fits a gap of {x1 - x} database units")
+        return pieces
+
+    def remove(self, names):
+        for name in names:
+            position = self.index.get(name)
+            if position is not None and self.alive[position]:
+                self.alive[position] = False
+                if self.arrays is not None:
+                    self.arrays[3][position] = False
+
+    def add(self, name, x, y, width, orient):
+        position = self.index.get(name)
+        if position is not None and self.rows[position][1:] == (x, y, width, orient):
+            self.alive[position] = True
+            if self.arrays is not None:
+                self.arrays[3][position] = True
+            return
+        self.index[name] = len(self.rows)
+        self.rows.append((name, x, y, width, orient))
+        self.alive.append(True)
+        self.arrays = None
+
+
+def filler_row(inst):
+    x, y = inst.getLocation()
+    return {"name": inst.getName(), "master": inst.getMaster().getName(), "x": x, "y": y,
+            "orient": str(inst.getOrient())}
+
+
+def supplies_of(inst):
+    found = {}
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is not None:
+            found[iterm.getMTerm().getName()] = iterm.getNet().getName()
+    return found
+
+
+def place(block, db, row):
+    import odb
+
+    master = db.findMaster(row["master"])
+    if master is None:
+        raise Rejected(f"illegal: no master {row['master']}")
+    if block.findInst(row["name"]) is not None:
+        raise Rejected(f"site taken: {row['name']} exists")
+    inst = odb.dbInst.create(block, master, row["name"])
+    inst.setOrient(row["orient"])
+    inst.setLocation(row["x"], row["y"])
+    inst.setPlacementStatus("PLACED")
+    return inst
+
+
+def connect_supplies(block, inst, supplies):
+    for pin, name in supplies.items():
+        iterm = inst.findITerm(pin)
+        net = block.findNet(name)
+        if iterm is not None and net is not None:
+            iterm.connect(net)
+
+
+def legalize(context, new_names):
+    """Legalize the new cells alone, every other instance locked meanwhile. Returns the
+    names of the new cells the legalizer moved."""
+    block = context.block
+    saved = []
+    for inst in block.getInsts():
+        if inst.getName() in new_names:
+            continue
+        status = str(inst.getPlacementStatus())
+        if status not in ("LOCKED", "FIRM", "COVER"):
+            saved.append((inst, status))
+            inst.setPlacementStatus("LOCKED")
+    before = {name: tuple(block.findInst(name).getLocation()) for name in new_names}
+    try:
+        context.design.evalTclString("detailed_placement")
+    finally:
+        for inst, status in saved:
+            inst.setPlacementStatus(status)
+    return [name for name in new_names if tuple(block.findInst(name).getLocation()) != before[name]]
+
+
+# candidates
+
+@dataclass
+class Work:
+    net: str
+    pins: dict
+    layers: dict
+    checkers: set
+    driven: bool
+    failing: bool
+    candidates: list = field(default_factory=list)
+    trials: list = field(default_factory=list)
+    done: bool = False
+    note: str = ""
+    blocker: str = ""
+
+
+@dataclass
+class Member:
+    work: Work
+    kind: str
+    target: object = None
+    record: object = None
+    diode: dict = None
+    pin: str = ""
+    jobs: list = field(default_factory=list)
+
+
+def drivers_have_diffusion(net):
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getIoType() in ("OUTPUT", "INOUT") and iterm.getMTerm().getDiffArea():
+            return True
+    return False
+
+
+def collect(context, found):
+    """Violations grouped by net: the pins with their layers, the metal layers by level
+    and the checkers that saw them."""
+    tech = context.block.getDb().getTech()
+    by_net = {}
+    for checker in ("openroad", "macro", "deck"):
+        for violation in found.get(checker, []):
+            entry = by_net.setdefault(violation.net, {"pins": {}, "layers": {}, "checkers": set()})
+            entry["checkers"].add(checker)
+            if violation.pin:
+                entry["pins"].setdefault(violation.pin, set()).add(violation.layer)
+            layer = tech.findLayer(violation.layer) if violation.layer else None
+            if layer is not None and layer.getType() != "ROUTING":
+                layer = layer.getLowerLayer()
+            if layer is not None and layer.getType() == "ROUTING":
+                entry["layers"][layer.getName()] = layer.getRoutingLevel()
+    return by_net
+
+
+def candidates_for(block, entry, driven, low, high):
+    """Layer jump, diode, then reroutes, each with the layer range its router call gets.
+    A jump or a reroute cannot help a net without a driver's diffusion, whose whole
+    area stays on the gates once the top layer joins it."""
+    found = []
+    layer = min(entry["layers"], key=entry["layers"].get) if entry["layers"] else None
+    if driven and layer is not None:
+        jump = routing.layer_above(block, layer, 1)
+        if room(block, jump, high):
+            found.append(("layer_jump", (jump, high)))
+    found.append(("diode", None))
+    if driven and layer is not None:
+        # kept at or below the violating layer, the driver joins every gate there
+        if room(block, low, layer):
+            found.append(("reroute", (low, layer)))
+        over = routing.layer_above(block, layer, 2)
+        if room(block, over, high):
+            found.append(("reroute", (over, high)))
+    return found
+
+
+def room(block, low, high):
+    """A route needs two layers at least, one of each direction."""
+    return low is not None and routing.level(block, low) < routing.level(block, high)
+
+
+def tns_cost(deltas):
+    cost = 0.0
+    for values in (deltas or {}).values():
+        if isinstance(values, dict):
+            change = values.get("tns", values.get("setup", 0.0))
+            cost += max(0.0, -float(change))
+    return cost
+
+
+class Stage:
+    def __init__(self, context):
+        self.context = context
+        self.block = context.block
+        self.settings = context.settings
+        self.dbu = self.block.getDbUnitsPerMicron()
+        self.folder = work_folder(context, "run")
+        self.route_folder = work_folder(context, "route")
+        self.low, self.high = routing.signal_layers(context)
+        self.master, self.diode_pin = diode_master(context)
+        self.sites = Sites(context)
+        self.cell_area = cell_area_um2(self.block)
+        self.budget = self.cell_area * self.settings.diode_area_pct / 100.0
+        self.diode_area = 0.0
+        self.diodes = 0
+        self.batches = []
+        self.requeue = []
+        self.extra_nets = {}
+        self.works = {}
+        self.router_calls = 0
+        self.router_seconds = 0.0
+        self.start_drc = None
+
+    # members
+
+    def member(self, work):
+        kind, target = work.candidates[0]
+        return Member(work, kind, target)
+
+    def prepare(self, member):
+        """Make the member's record and router jobs; a diode is placed here."""
+        work = member.work
+        if member.kind == "diode":
+            self.apply_diode(member)
+            return
+        if not self.settings.reroute:
+            raise Rejected("antenna.reroute is off")
+        layer = min(work.layers, key=work.layers.get)
+        low, high = member.target
+        objects = {"net": work.net, "layer": layer, "min_layer": low, "max_layer": high}
+        if member.kind == "layer_jump":
+            objects["pin"] = self.gate_pin(work)
+        member.jobs = [routing.RouteJob(work.net, low, high)]
+        member.record = ChangeRecord(id=self.context.changes.new_id(STAGE), stage=STAGE,
+                                     kind=member.kind, objects=objects, expect={}, after={})
+
+    def advance(self, work, blocker, reason):
+        work.note, work.blocker = reason, blocker
+        work.candidates = work.candidates[1:]
+
+    # one batch: apply, route once, record, check, time, then keep or undo
+
+    def run_batch(self, members, trial):
+        context = self.context
+        label = f"batch{self.router_calls + 1:03d}"
+        applied = []
+        for member in members:
+            try:
+                self.prepare(member)
+            except Rejected as error:
+                blocker = "diode_budget" if error.reason == "diode budget" else (
+                    "unsupported" if "reroute is off" in error.reason else "no_space")
+                self.advance(member.work, blocker, error.reason)
+                continue
+            applied.append(member)
+        applied = self.settle_diodes(applied)
+        if not applied:
+            return
+        jobs = [job for member in applied for job in member.jobs]
+
+        self.router_calls += 1
+        try:
+            result = routing.route(context, jobs, self.route_folder, label)
+        except CheckFailed as error:
+            for member in applied:
+                self.remove_diode(member, "not routed")
+            self.split(applied, "router", str(error), trial)
+            return
+        self.router_seconds += result.seconds
+        if context.clocks:
+            context.clocks[-1].reroute_seconds += result.seconds
+        if result.drc > 0 and result.drc > self.drc_baseline():
+            result.unrouted = result.unrouted or [f"{result.drc} DRC markers"]
+        if result.dont_touch_moved or result.unrouted:
+            routing.undo(context, result)
+            for member in applied:
+                self.remove_diode(member, "batch undone")
+            if result.dont_touch_moved:
+                self.split(applied, "dont_touch",
+                           f"the router moved dont-touch net {result.dont_touch_moved[0]}", trial)
+            else:
+                self.split(applied, "router", f"the router left {result.unrouted[0]} unrouted "
+                           f"or with DRC markers", trial)
+            return
+
+        records = self.make_records(applied, result)
+        batch = {"label": label, "members": applied, "records": records, "trial": trial}
+        self.batches.append(batch)
+
+        # antenna check after every batch
+        current = {"openroad": checker_violations(context, self.folder, f"{label}_openroad")}
+        current["macro"], _ = macro_violations(context, self.folder)
+        now = collect(context, current)
+        verdicts = {id(verdict.record): verdict for verdict in context.timing.try_changes(records)}
+
+        bad, costs = [], {}
+        for member in applied:
+            verdict = verdicts.get(id(member.record))
+            deltas = verdict.deltas if verdict is not None else {}
+            member.record.timing = deltas
+            costs[member.work.net] = tns_cost(deltas)
+            if verdict is None or not verdict.ok:
+                bad.append((member, "timing", verdict.reason if verdict else "no timing verdict"))
+            elif not self.cleared(member, now):
+                bad.append((member, "rule", f"{member.kind} left the violation in place"))
+        collateral = [record for record in records if record.objects.get("batch")]
+        collateral_ok = all(verdicts[id(record)].ok for record in collateral
+                            if id(record) in verdicts)
+        members_net = {member.work.net for member in applied}
+        new_nets = set(now) - members_net - set(self.works)
+
+        if trial:
+            self.undo_batch(batch, "trial")
+            failed = {id(entry[0]): entry for entry in bad}
+            for member in applied:
+                if id(member) in failed:
+                    _, blocker, reason = failed[id(member)]
+                    self.advance(member.work, blocker, reason)
+                else:
+                    member.work.trials.append((costs[member.work.net], member.kind, member.target))
+                    member.work.candidates = member.work.candidates[1:]
+            return
+        if bad or not collateral_ok:
+            self.undo_batch(batch, "rejected in its batch")
+            failed = [entry[0] for entry in bad]
+            for member, blocker, reason in bad:
+                self.advance(member.work, blocker, reason)
+            kept = [Member(member.work, member.kind, member.target) for member in applied
+                    if member not in failed]
+            if not bad:
+                self.split(applied, "timing", "nets the router moved cost timing", False)
+            elif kept:
+                self.requeue.append((kept, False))
+            return
+
+        for member in applied:
+            work = member.work
+            if work.net in now:
+                work.pins = {pin: layers for pin, layers in now[work.net]["pins"].items()}
+                work.layers = now[work.net]["layers"] or work.layers
+                work.note = "partly cleared"
+            else:
+                work.done = True
+        for name in new_nets:
+            self.extra_nets[name] = now[name]
+        for name, entry in now.items():
+            work = self.works.get(name)
+            if work is not None and work.done and name not in members_net:
+                work.done = False
+                work.pins, work.layers = dict(entry["pins"]), dict(entry["layers"])
+                work.note = "broken again when the router moved it for another net"
+
+    def drc_baseline(self):
+        """The router's markers on the block before this stage, counted only when a
+        batch leaves some, because the check costs a full pin-access run."""
+        if self.start_drc is None:
+            self.start_drc = routing.check_drc(self.context, self.route_folder, "start_check")
+        return self.start_drc
+
+    def cleared(self, member, now):
+        entry = now.get(member.work.net)
+        if entry is None:
+            return True
+        if member.kind == "diode":
+            return member.pin not in entry["pins"]
+        return False
+
+    def split(self, applied, blocker, reason, trial):
+        if len(applied) == 1:
+            self.advance(applied[0].work, blocker, reason)
+            return
+        half = len(applied) // 2
+        for part in (applied[:half], applied[half:]):
+            self.requeue.append(([Member(member.work, member.kind, member.target)
+                                  for member in part], trial))
+
+    # records
+
+    def make_records(self, applied, result):
+        changes = self.context.changes
+        records, owned = [], set()
+        for member in applied:
+            net, record = member.work.net, member.record
+            if net in result.moved:
+                record.after.setdefault("wires", {})[net] = result.moved[net]
+                record.expect.setdefault("wires", {})[net] = result.before[net]["digest"]
+                owned.add(net)
+                EDITORS[record.kind].keep(record, {net: result.before[net]})
+            record.nets = [net]
+            record.affected_nets = [net]
+            changes.add(record)
+            records.append(record)
+        others = sorted(set(result.moved) - owned)
+        if others:
+            record = ChangeRecord(
+                id=changes.new_id(STAGE), stage=STAGE, kind="reroute",
+                objects={"batch": [member.record.id for member in applied]},
+                expect={"wires": {name: result.before[name]["digest"] for name in others}},
+                after={"wires": {name: result.moved[name] for name in others}},
+                nets=others, affected_nets=others,
+                depends_on=[member.record.id for member in applied])
+            EDITORS["reroute"].keep(record, {name: result.before[name] for name in others})
+            changes.add(record)
+            records.append(record)
+        return records
+
+    def undo_batch(self, batch, reason):
+        context = self.context
+        for record in reversed(batch["records"]):
+            if record.status != "applied":
+                continue
+            EDITORS[record.kind].undo(context, record)
+            record.status = "undone"
+            record.reason = reason
+        context.timing.forget(batch["records"])
+        for member in batch["members"]:
+            if member.kind == "diode" and member.diode:
+                self.release(member)
+        batch["undone"] = True
+
+    # diodes
+
+    def master_area(self):
+        return self.master.getWidth() * self.master.getHeight() / self.dbu / self.dbu
+
+    def gate_pin(self, work):
+        levels = {pin: min((self.level(layer) for layer in layers), default=99)
+                  for pin, layers in work.pins.items()}
+        return min(levels, key=lambda pin: (levels[pin], pin)) if levels else ""
+
+    def level(self, name):
+        layer = self.block.getDb().getTech().findLayer(name)
+        return layer.getRoutingLevel() if layer is not None and layer.getRoutingLevel() else 99
+
+    def apply_diode(self, member):
+        """Take the filler run nearest the gate and put the diode there; legalizing,
+        refilling and connecting follow for the whole batch at once."""
+        import odb
+
+        context, block, work = self.context, self.block, member.work
+        if self.diode_area + self.master_area() > self.budget + 1e-9:
+            raise Rejected("diode budget")
+        pin = self.gate_pin(work)
+        iterm = block.findITerm(pin) if pin else None
+        if iterm is None:
+            raise Rejected("no gate pin is known for the violation")
+        reach = DIODE_REACH_UM * (2 if iterm.getInst().getMaster().isBlock() else 1)
+        box = iterm.getBBox()
+        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        spot = self.sites.take(x, y, self.master.getWidth(), int(reach * self.dbu))
+        if spot is None:
+            raise Rejected(f"no filler run of {self.master.getWidth() / self.dbu:.2f} um "
+                           f"within {reach:.0f} um of {pin}")
+
+        record_id = context.changes.new_id(STAGE)
+        name = f"trefoil_diode_{record_id}"
+        removed = [filler_row(block.findInst(filler)) for filler in spot["fillers"]]
+        refill = [{"name": f"trefoil_fill_{record_id}_{index}", "master": master,
+                   "x": fx, "y": spot["y"], "orient": spot["orient"]}
+                  for index, (master, fx) in enumerate(spot["refill"])]
+        diode = {"name": name, "master": self.master.getName(), "x": spot["x"], "y": spot["y"],
+                 "orient": spot["orient"], "pin": self.diode_pin.getName(),
+                 "supplies": supplies_of(iterm.getInst())}
+        for row in removed:
+            odb.dbInst.destroy(block.findInst(row["name"]))
+        place(block, context.db, diode)
+        self.sites.remove(spot["fillers"])
+        member.pin = pin
+        member.diode = {"instance": diode, "removed": removed, "refill": refill}
+        member.record = ChangeRecord(
+            id=record_id, stage=STAGE, kind="diode",
+            objects={"net": work.net, "pin": pin, "instance": name,
+                     "min_layer": self.diode_layer(work)},
+            expect={"fillers": removed, "net": work.net, "pin": pin},
+            after={"instance": diode, "fillers": refill})
+        member.jobs = [routing.RouteJob(work.net, self.diode_layer(work), self.high)]
+        self.diodes += 1
+        self.diode_area += self.master_area()
+
+    def diode_layer(self, work):
+        """Lowest layer of the net's route once it has a diode: one above the violating
+        metal, so that the gate keeps only its stub below and the diode is joined on the
+        layer where the rest of the net is. The router would otherwise often join the
+        diode above the violating layer and leave the gate exposed below it."""
+        if work.layers:
+            layer = min(work.layers, key=work.layers.get)
+            jump = routing.layer_above(self.block, layer, 1)
+            if room(self.block, jump, self.high):
+                return max(jump, self.low, key=lambda name: routing.level(self.block, name))
+        return self.low
+
+    def settle_diodes(self, members):
+        """Legalize the batch's diodes with every other cell locked, then refill and
+        connect those that stayed; a diode the legalizer moved is taken out again."""
+        import odb
+
+        context, block = self.context, self.block
+        diodes = [member for member in members if member.kind == "diode" and member.diode]
+        if not diodes:
+            return members
+        names = {member.diode["instance"]["name"] for member in diodes}
+        try:
+            moved = set(legalize(context, names))
+            reason = "the legalizer moved the diode"
+        except RuntimeError as error:
+            moved, reason = names, f"the legalizer failed: {str(error)[:120]}"
+        kept = []
+        for member in members:
+            if member not in diodes:
+                kept.append(member)
+                continue
+            diode = member.diode["instance"]
+            if diode["name"] in moved:
+                odb.dbInst.destroy(block.findInst(diode["name"]))
+                for row in member.diode["removed"]:
+                    place(block, context.db, row)
+                self.release(member, refilled=False)
+                self.advance(member.work, "no_space", reason)
+                continue
+            inst = block.findInst(diode["name"])
+            for row in member.diode["refill"]:
+                place(block, context.db, row)
+                self.sites.add(row["name"], row["x"], row["y"],
+                               context.db.findMaster(row["master"]).getWidth(), row["orient"])
+            connect_supplies(block, inst, diode["supplies"])
+            inst.findITerm(diode["pin"]).connect(block.findNet(member.work.net))
+            kept.append(member)
+        return kept
+
+    def release(self, member, refilled=True):
+        if refilled:
+            for row in member.diode["refill"]:
+                self.sites.remove([row["name"]])
+        for row in member.diode["removed"]:
+            master = self.context.db.findMaster(row["master"])
+            self.sites.add(row["name"], row["x"], row["y"], master.getWidth(), row["orient"])
+        self.diodes -= 1
+        self.diode_area -= self.master_area()
+        member.diode = None
+
+    def remove_diode(self, member, reason):
+        if member.kind != "diode" or not member.diode:
+            return
+        EDITORS["diode"].unplace(self.context, member.record)
+        self.release(member)
+        member.record.status = "undone"
+        member.record.reason = reason
+        self.context.changes.add(member.record)
+
+    # the stage
+
+    def rounds(self, criticality):
+        for _ in range(MAX_ROUNDS):
+            queue = [work for work in self.works.values() if not work.done and work.candidates]
+            if not queue and not self.requeue:
+                return
+            keep = [self.member(work) for work in queue if not work.failing]
+            trial = [self.member(work) for work in queue if work.failing]
+            size = max(1, self.settings.reroute_batch)
+            for members, is_trial in ((keep, False), (trial, True)):
+                for index in range(0, len(members), size):
+                    self.run_batch(members[index:index + size], is_trial)
+            for member in trial:
+                work = member.work
+                if not work.candidates and work.trials:
+                    _, kind, target = min(work.trials, key=lambda entry: entry[0])
+                    work.candidates = [(kind, target)]
+                    work.failing = False
+                    work.note = f"cheapest of {len(work.trials)} timed candidates"
+            while self.requeue:
+                members, is_trial = self.requeue.pop(0)
+                self.run_batch(members, is_trial)
+            for name, entry in sorted(self.extra_nets.items()):
+                if name in self.works or name in self.context.dont_touch:
+                    continue
+                work = self.plan(name, entry, criticality)
+                work.note = "made by the router while it moved another net"
+            self.extra_nets = {}
+
+    def plan(self, name, entry, criticality):
+        net = self.block.findNet(name)
+        driven = drivers_have_diffusion(net)
+        setup, _ = criticality.get(name, (float("inf"), float("inf")))
+        work = Work(name, dict(entry["pins"]), dict(entry["layers"]), set(entry["checkers"]),
+                    driven, setup < 0)
+        work.candidates = candidates_for(self.block, entry, driven, self.low, self.high)
+        self.works[name] = work
+        return work
+
+    def run(self):
+        context = self.context
+        started = time.monotonic()
+        found = find_violations(context, self.folder, "start")
+        start_counts = counts(found)
+        by_net = collect(context, found)
+        criticality = context.timing.criticality()
+        for name in sorted(by_net):
+            if name in context.dont_touch:
+                continue
+            self.plan(name, by_net[name], criticality)
+
+        final = found
+        for attempt in range(2):
+            self.rounds(criticality)
+            timing = context.timing.stage_end(STAGE)
+            suspects = set(id(record) for record in (getattr(timing, "suspects", None) or []))
+            for batch in self.batches:
+                if batch.get("undone") or not suspects & {id(r) for r in batch["records"]}:
+                    continue
+                self.undo_batch(batch, "suspect at the stage end")
+                for member in batch["members"]:
+                    work = member.work
+                    work.done = False
+                    if id(member.record) in suspects:
+                        self.advance(work, "timing", "undone at the stage end for timing")
+            if not self.batches:
+                break
+            final = find_violations(context, self.folder, f"end{attempt + 1}")
+            for name, entry in collect(context, final).items():
+                work = self.works.get(name)
+                if work is None or not work.done:
+                    continue
+                work.done = False
+                work.pins, work.layers = dict(entry["pins"]), dict(entry["layers"])
+                work.checkers |= entry["checkers"]
+                self.advance(work, "rule", "a checker still flags the net after the change")
+            again = any(not work.done and work.candidates for work in self.works.values())
+            if not again and not suspects:
+                break
+
+        left = collect(context, final)
+        for name, entry in sorted(left.items()):
+            work = self.works.get(name)
+            if name in context.dont_touch:
+                blocker, detail = "dont_touch", "the net is dont-touch, so no edit may touch it"
+            elif work is None:
+                blocker, detail = "unsupported", "the violation appeared after the last round"
+            else:
+                blocker = work.blocker or "rule"
+                detail = work.note or "no candidate cleared the violation"
+            self.leave(name, entry, blocker, detail)
+        # with no router call the wires are as they came, and so is the router's count
+        router_drc = (routing.check_drc(context, self.route_folder, "final_check")
+                      if self.batches else None)
+
+        applied = context.changes.applied(STAGE)
+        return {
+            "start": start_counts,
+            "end": counts(final),
+            "diodes": {"count": self.diodes, "area_um2": round(self.diode_area, 3),
+                       "limit_um2": round(self.budget, 3),
+                       "cell_area_um2": round(self.cell_area, 3)},
+            "changes": {kind: sum(1 for record in applied if record.kind == kind)
+                        for kind in ("diode", "layer_jump", "reroute")},
+            "undone": sum(1 for record in context.changes.records
+                          if record.stage == STAGE and record.status == "undone"),
+            "router_calls": self.router_calls,
+            "reroute_seconds": round(self.router_seconds, 1),
+            "router_drc": router_drc,
+            "leftovers": sum(1 for leftover in context.leftovers if leftover.stage == STAGE),
+            "seconds": round(time.monotonic() - started, 1),
+        }
+
+    def leave(self, name, entry, blocker, detail):
+        pins = [self.block.findITerm(pin) for pin in entry["pins"]]
+        if (blocker in ("no_space", "rule") and pins
+                and all(pin is not None and pin.getInst().getMaster().isBlock() for pin in pins)):
+            blocker = "macro"
+        self.context.leave(Leftover(kind="antenna", objects={
+            "net": name, "pins": sorted(entry["pins"]), "layers": sorted(entry["layers"]),
+            "checkers": sorted(entry["checkers"])}, blocker=blocker, detail=detail, stage=STAGE))
+
+
+def run(context):
+    return Stage(context).run()
+
+
+# editors
+
+class WireEditor(Editor):
+    """Records whose change is the wires of their nets."""
+
+    def __init__(self):
+        self.before = {}
+
+    def keep(self, record, states):
+        self.before.setdefault(record.id, {}).update(states)
+
+    def check(self, context, record):
+        block = context.block
+        for name, expected in record.expect.get("wires", {}).items():
+            net = block.findNet(name)
+            if net is None:
+                raise Rejected(f"net missing: {name}")
+            wires.check_digest(net, expected)
+
+    def apply_wires(self, context, record):
+        block = context.block
+        saved = {}
+        for name in record.after.get("wires", {}):
+            saved[name] = wires.state(block, block.findNet(name))
+        for name, state in sorted(record.after.get("wires", {}).items()):
+            wires.restore(block, block.findNet(name), state)
+        self.keep(record, saved)
+
+    def apply(self, context, record):
+        self.check(context, record)
+        self.apply_wires(context, record)
+
+    def undo(self, context, record):
+        block = context.block
+        for name, state in sorted(self.before.get(record.id, {}).items()):
+            wires.restore(block, block.findNet(name), state)
+
+
+@editor("reroute")
+class RerouteEditor(WireEditor):
+    pass
+
+
+@editor("layer_jump")
+class LayerJumpEditor(WireEditor):
+    pass
+
+
+@editor("diode")
+class DiodeEditor(WireEditor):
+    def apply(self, context, record):
+        block = context.block
+        objects = record.objects
+        net = block.findNet(objects["net"])
+        if net is None:
+            raise Rejected(f"net missing: {objects['net']}")
+        if block.findITerm(objects["pin"]) is None:
+            raise Rejected(f"net missing: pin {objects['pin']}")
+        diode = record.after["instance"]
+        if block.findInst(diode["name"]) is not None:
+            raise Rejected(f"site taken: {diode['name']} exists")
+        for row in record.expect.get("fillers", []):
+            inst = block.findInst(row["name"])
+            if inst is None or filler_row(inst) != row:
+                raise Rejected(f"site taken: filler {row['name']} is not where it was")
+        self.check(context, record)
+        import odb
+
+        for row in record.expect.get("fillers", []):
+            odb.dbInst.destroy(block.findInst(row["name"]))
+        inst = place(block, context.db, diode)
+        for row in record.after.get("fillers", []):
+            place(block, context.db, row)
+        connect_supplies(block, inst, diode.get("supplies", {}))
+        inst.findITerm(diode["pin"]).connect(net)
+        self.apply_wires(context, record)
+
+    def undo(self, context, record):
+        super().undo(context, record)
+        self.unplace(context, record)
+
+    def unplace(self, context, record):
+        import odb
+
+        block = context.block
+        for row in record.after.get("fillers", []):
+            inst = block.findInst(row["name"])
+            if inst is not None:
+                odb.dbInst.destroy(inst)
+        inst = block.findInst(record.after["instance"]["name"])
+        if inst is not None:
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None:
+                    iterm.disconnect()
+            odb.dbInst.destroy(inst)
+        for row in record.expect.get("fillers", []):
+            place(block, context.db, row)
+
+    def timing_edits(self, context, record):
+        diode = record.after["instance"]
+        return [{"op": "make_instance", "instance": diode["name"], "master": diode["master"]},
+                {"op": "connect", "instance": diode["name"], "pin": diode["pin"],
+                 "net": record.objects["net"]}]
