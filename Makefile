@@ -11,7 +11,7 @@ unit:
 include tests/cases/core/Makefile.inc
 include tests/cases/tool.mk
 
-ci: unit core-small-start core-small-judge-start core-small-tool faults
+ci: unit core-small-bars faults
 
 faults:
 	$(PYTHON) tools/faults/plant.py --table tests/faults/table.csv

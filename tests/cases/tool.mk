@@ -32,3 +32,16 @@ endef
 
 $(eval $(call tool_block,core-small,small,build/core-small,signoff/core-small.toml))
 $(eval $(call tool_block,core,full,build/core,signoff/core.toml))
+
+# acceptance bars of a finished block against the known issues of the README
+core-small-bars: core-small-tool
+	$(TOOL_PYTHON) tools/bars.py --block core-small --start build/core-small/judge/start \
+	  --finished build/core-small/judge/finished --report build/core-small/finish/report.json \
+	  --replay build/core-small/replay/replay.json --known README.md --out build/core-small/judge/bars.json \
+	  | tee build/core-small/judge/bars.md
+
+core-bars: core-tool core-judge-baseline
+	$(TOOL_PYTHON) tools/bars.py --block core --start build/core/judge/start --baseline build/core/judge/baseline \
+	  --finished build/core/judge/finished --report build/core/finish/report.json \
+	  --replay build/core/replay/replay.json --known README.md --out build/core/judge/bars.json \
+	  | tee build/core/judge/bars.md
