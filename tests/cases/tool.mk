@@ -38,10 +38,10 @@ core-small-bars: core-small-tool
 	$(TOOL_PYTHON) tools/bars.py --block core-small --start build/core-small/judge/start \
 	  --finished build/core-small/judge/finished --report build/core-small/finish/report.json \
 	  --replay build/core-small/replay/replay.json --known README.md --out build/core-small/judge/bars.json \
-	  | tee build/core-small/judge/bars.md
+	  > build/core-small/judge/bars.md; status=$$?; cat build/core-small/judge/bars.md; exit $$status
 
 core-bars: core-tool core-judge-baseline
 	$(TOOL_PYTHON) tools/bars.py --block core --start build/core/judge/start --baseline build/core/judge/baseline \
 	  --finished build/core/judge/finished --report build/core/finish/report.json \
 	  --replay build/core/replay/replay.json --known README.md --out build/core/judge/bars.json \
-	  | tee build/core/judge/bars.md
+	  > build/core/judge/bars.md; status=$$?; cat build/core/judge/bars.md; exit $$status
