@@ -1,0 +1,286 @@
+import json
+import re
+
+import pytest
+
+import settings
+import tiny_block
+from conftest import openroad_result
+
+GENERATED = re.compile(r"tf_(Via\d|TopVia\d)_(\d+)x(\d+)_o(m?\d+)_(m?\d+)"
+                       r"_b(m?\d+)_(m?\d+)_(m?\d+)_(m?\d+)_t(m?\d+)_(m?\d+)_(m?\d+)_(m?\d+)")
+
+
+def block_folder(tmp_path_factory, variant="routed", change=None):
+    folder = tmp_path_factory.mktemp("vias")
+    tiny_block.write(folder, variant)
+    data = tiny_block.settings_data()
+    if change:
+        change(data)
+    settings.write(folder, data)
+    return folder
+
+
+def run_vias(folder, *options):
+    result = openroad_result("run_stage.py", folder / "block.toml", "vias",
+                             folder / "changes.jsonl", *options, cwd=folder)
+    result["records"] = [json.loads(line) for line in
+                         (folder / "changes.jsonl").read_text().splitlines()[1:]]
+    return result
+
+
+@pytest.fixture(scope="module")
+def plain(tmp_path_factory):
+    folder = block_folder(tmp_path_factory)
+    return folder, run_vias(folder, "--census")
+
+
+def swaps(result, net=None):
+    return [r for r in result["records"] if r["kind"] == "via_swap"
+            and (net is None or r["expect"]["net"] == net)]
+
+
+def replay(folder, *options, changes=None):
+    return openroad_result("replay.py", folder / "block.toml", changes or folder / "changes.jsonl",
+                           *options, cwd=folder)
+
+
+def edited_list(folder, edit):
+    lines = (folder / "changes.jsonl").read_text().splitlines()
+    records = [json.loads(line) for line in lines[1:]]
+    edit(records)
+    path = folder / "edited.jsonl"
+    path.write_text("\n".join([lines[0]] + [json.dumps(r) for r in records]) + "\n")
+    return path
+
+
+# the stage on the tiny block
+
+def test_every_single_cut_via_becomes_a_swap(plain):
+    folder, result = plain
+    records = swaps(result)
+    points = sorted(tuple(r["expect"]["point"]) for r in records)
+    assert points == sorted([(5280, 9660), (6250, 10000), (6250, 13000), (24480, 13000),
+                             (24480, 9660), (25450, 10000)])
+    assert result["finished"] != result["start"]
+    assert result["figures"]["start"]["vias"] == 6
+    assert result["figures"]["end"]["multi"] == 6
+
+
+def test_swap_records_have_the_documented_fields(plain):
+    folder, result = plain
+    for record in swaps(result):
+        assert re.fullmatch(r"V\d{6}", record["id"])
+        assert record["stage"] == "vias"
+        assert record["status"] == "applied"
+        net = record["expect"]["net"]
+        assert record["objects"]["net"] == net
+        assert record["objects"]["layer"] in ("Via1", "Via2")
+        assert record["objects"]["point"] == record["expect"]["point"]
+        assert record["expect"]["via"] in ("Via1_YX", "Via2_YX")
+        assert record["after"]["cuts"] == 2
+        assert record["after"]["via"] != record["expect"]["via"]
+        assert record["nets"] == [net]
+        assert net in record["affected_nets"]
+        assert set(record["timing"]) == {"func/slow"}
+
+
+def test_generated_vias_are_named_from_their_parameters(plain):
+    folder, result = plain
+    generated = [r for r in swaps(result) if "params" in r["after"]]
+    assert generated
+    for record in generated:
+        params = record["after"]["params"]
+        numbers = [params["origin"], params["bottom_enclosure"], params["bottom_offset"],
+                   params["top_enclosure"], params["top_offset"]]
+        parts = [str(v).replace("-", "m") for pair in numbers for v in pair]
+        expected = (f"tf_{params['cut']}_{params['rows']}x{params['columns']}"
+                    f"_o{parts[0]}_{parts[1]}_b{'_'.join(parts[2:6])}_t{'_'.join(parts[6:10])}")
+        assert record["after"]["via"] == expected
+        assert GENERATED.fullmatch(record["after"]["via"])
+        assert {params["rows"], params["columns"]} == {1, 2}
+
+
+def test_census_is_a_dry_run(plain):
+    folder, result = plain
+    assert result["after_census"] == result["start"]
+    census = result["census"]
+    for key in ("vias", "single", "multi", "multi_pct", "by_layer", "by_master",
+                "single_at_pins", "doublable", "reachable_pct", "dont_touch_single",
+                "blocked_by", "kit_vias_screened_out", "rounds", "seconds"):
+        assert key in census, key
+    assert census["vias"] == 6 and census["single"] == 6
+    assert census["doublable"] == 6
+
+
+def test_census_lists_the_kit_via_that_fails_enclosure(plain):
+    folder, result = plain
+    screened = result["census"]["kit_vias_screened_out"]
+    assert "Via1_DC2L" in json.dumps(screened)
+    assert "V1.c" in json.dumps(screened)
+
+
+def test_stage_end_is_called(plain):
+    folder, result = plain
+    assert result["stage_ends"] == ["vias"]
+
+
+# replay and undo
+
+def test_replay_on_the_same_block_is_identical(plain):
+    folder, result = plain
+    replayed = replay(folder, "--undo")
+    assert set(replayed["outcome"].values()) == {"applied"}
+    assert replayed["start"] == result["start"]
+    assert replayed["replayed"] == result["finished"]
+    assert replayed["undone"] == result["start"]
+
+
+def test_replay_rejects_a_via_of_another_master(plain):
+    folder, result = plain
+    target = swaps(result, "in")[0]["id"]
+
+    def edit(records):
+        for record in records:
+            if record["id"] == target:
+                record["expect"]["via"] = "Via1_XX"
+    outcome = replay(folder, changes=edited_list(folder, edit))["outcome"]
+    assert outcome[target] == "via moved"
+    assert [v for k, v in outcome.items() if k != target] == ["applied"] * 5
+
+
+def test_replay_rejects_a_via_at_another_point(plain):
+    folder, result = plain
+    target = swaps(result, "in")[0]["id"]
+
+    def edit(records):
+        for record in records:
+            if record["id"] == target:
+                record["expect"]["point"] = [5280, 9000]
+                record["objects"]["point"] = [5280, 9000]
+    assert replay(folder, changes=edited_list(folder, edit))["outcome"][target] == "via moved"
+
+
+def test_replay_rejects_records_of_a_missing_net(plain):
+    folder, result = plain
+    outcome = replay(folder, "--edit", "block.findNet('mid').rename('mid_renamed')")["outcome"]
+    for record in swaps(result):
+        expected = "net missing" if record["expect"]["net"] == "mid" else "applied"
+        assert outcome[record["id"]] == expected
+
+
+def test_replay_rejects_a_via_that_is_no_longer_legal(plain):
+    folder, result = plain
+    record = next(r for r in swaps(result) if r["expect"]["point"] == list(tiny_block.MID_VIA2))
+    x, y = tiny_block.MID_VIA2
+    # a Metal3 blockage 0.1 um beyond the old via's metal on every side
+    edit = ("import odb\n"
+            "layer = block.getTech().findLayer('Metal3')\n"
+            f"odb.dbObstruction_create(block, layer, {x - 900}, {y + 245}, {x + 900}, {y + 600})\n"
+            f"odb.dbObstruction_create(block, layer, {x - 900}, {y - 600}, {x + 900}, {y - 245})\n"
+            f"odb.dbObstruction_create(block, layer, {x - 900}, {y - 245}, {x - 345}, {y + 245})\n"
+            f"odb.dbObstruction_create(block, layer, {x + 345}, {y - 245}, {x + 900}, {y + 245})\n")
+    outcome = replay(folder, "--edit", edit)["outcome"]
+    assert outcome[record["id"]].startswith("illegal: "), outcome[record["id"]]
+    assert outcome[record["id"]] != "illegal: "
+
+
+def test_dependent_of_a_rejected_record_is_rejected(plain):
+    folder, result = plain
+    first, second = swaps(result, "mid")[:2]
+
+    def edit(records):
+        for record in records:
+            if record["id"] == first["id"]:
+                record["expect"]["via"] = "Via1_XX"
+            if record["id"] == second["id"]:
+                record["depends_on"] = [first["id"]]
+    outcome = replay(folder, changes=edited_list(folder, edit))["outcome"]
+    assert outcome[first["id"]] == "via moved"
+    assert outcome[second["id"]] != "applied"
+
+
+# neighbours, clocks, dont-touch, timing
+
+def test_affected_nets_include_a_neighbour_within_a_pitch(tmp_path_factory):
+    folder = block_folder(tmp_path_factory, "neighbour")
+    result = run_vias(folder)
+    near = next(r for r in swaps(result) if r["expect"]["point"] == list(tiny_block.MID_VIA2))
+    assert "side" in near["affected_nets"]
+    assert "in" not in near["affected_nets"]
+    far = next(r for r in swaps(result) if r["expect"]["point"] == [6250, 13000])
+    assert "side" not in far["affected_nets"]
+
+
+def test_clock_net_vias_are_candidates_and_timed(tmp_path_factory):
+    folder = block_folder(tmp_path_factory, "clock")
+    result = run_vias(folder)
+    clock = swaps(result, "mid")
+    assert len(clock) == 4
+    assert {r["id"] for r in clock} <= set(result["asked"])
+
+
+def test_dont_touch_net_keeps_its_vias(tmp_path_factory):
+    folder = block_folder(tmp_path_factory,
+                          change=lambda d: d["block"].update(dont_touch=["mid"]))
+    result = run_vias(folder)
+    assert swaps(result, "mid") == []
+    left = [item for item in result["leftovers"] if item["objects"].get("net") == "mid"]
+    assert len(left) == 4
+    assert {item["blocker"] for item in left} == {"dont_touch"}
+    assert all(item["detail"] for item in left)
+
+
+def test_refused_swap_is_undone_and_left_for_timing(tmp_path_factory):
+    folder = block_folder(tmp_path_factory)
+    result = run_vias(folder, "--refuse", "V000001")
+    refused = next(r for r in result["records"] if r["id"] == "V000001")
+    assert refused["status"] == "undone"
+    assert refused["reason"].startswith("timing")
+    assert refused["timing"]["func/slow"]["setup"] == pytest.approx(-0.01)
+    left = [item for item in result["leftovers"]
+            if item["objects"].get("point") == refused["expect"]["point"]]
+    assert [item["blocker"] for item in left] == ["timing"]
+    assert result["figures"]["end"]["multi"] == 5
+
+
+def test_swaps_depend_on_earlier_records_of_their_net(tmp_path_factory):
+    folder = block_folder(tmp_path_factory)
+    result = run_vias(folder, "--earlier", "mid")
+    for record in swaps(result):
+        expected = ["A000001"] if record["expect"]["net"] == "mid" else []
+        assert record["depends_on"] == expected
+
+
+def test_flop_clock_pin_via_is_counted_and_left_with_its_blocker(tmp_path_factory):
+    folder = block_folder(tmp_path_factory, "flop")
+    result = run_vias(folder, "--census")
+    clock_pin = result["census"]["single_at_pins"]["sg13g2_dfrbpq_1/CLK"]
+    assert sorted(clock_pin.values()) == [0, 1], clock_pin
+    assert swaps(result, "clk") == []
+    left = [item for item in result["leftovers"] if item["objects"].get("net") == "clk"]
+    assert len(left) == 1
+    assert left[0]["blocker"] in ("neighbor", "pin", "rule")
+    assert re.search(r"\d+ variants", left[0]["detail"]), left[0]["detail"]
+
+
+def test_second_cut_runs_along_the_wire(plain):
+    folder, result = plain
+    west_end = next(r for r in swaps(result) if r["expect"]["point"] == [6250, 13000])
+    east_end = next(r for r in swaps(result) if r["expect"]["point"] == list(tiny_block.MID_VIA2))
+    for record, sign in ((west_end, 1), (east_end, -1)):
+        params = record["after"].get("params")
+        assert params, f"{record['after']['via']} is a kit via; the run's direction is unknown"
+        assert params["origin"][1] == 0 and params["origin"][0] * sign > 0, params
+
+
+def test_suspect_at_the_stage_end_is_undone_and_left_for_timing(tmp_path_factory):
+    folder = block_folder(tmp_path_factory)
+    result = run_vias(folder, "--suspect", "V000002")
+    suspect = next(r for r in result["records"] if r["id"] == "V000002")
+    assert suspect["status"] == "undone" and suspect["reason"]
+    assert "V000002" in result["forgotten"]
+    assert result["stage_ends"] == ["vias", "vias"]
+    left = [item for item in result["leftovers"]
+            if item["objects"].get("point") == suspect["expect"]["point"]]
+    assert [item["blocker"] for item in left] == ["timing"]

@@ -1,0 +1,163 @@
+import subprocess
+import sys
+
+import pytest
+
+from trefoil.errors import CheckFailed
+from trefoil.timing import pool
+
+FAKE = '''#!{python}
+"""Stands in for a timing worker: answers each request line as told by FAKE_MODE."""
+import json
+import os
+import subprocess
+import sys
+
+mode = os.environ["FAKE_MODE"]
+answers = open(os.environ["TREFOIL_ANSWERS"], "w")
+
+
+def say(text):
+    answers.write(text + "\\n")
+    answers.flush()
+
+
+say(json.dumps({{"id": 0, "ok": True, "result": "ready"}}))
+for line in sys.stdin:
+    request = json.loads(line)
+    if request["op"] == "quit":
+        break
+    if mode == "not json":
+        say("Error: something went wrong")
+    elif mode == "out of order":
+        say(json.dumps({{"id": request["id"] + 1, "ok": True, "result": {{}}}}))
+    elif mode == "exit":
+        sys.exit(3)
+    elif mode == "error":
+        say(json.dumps({{"id": request["id"], "ok": False, "error": "no such net n9"}}))
+    elif mode == "list":
+        say("[1, 2]")
+    else:
+        say(json.dumps({{"id": request["id"], "ok": True,
+                         "result": {{"op": request["op"], "echo": request}}}}))
+'''
+
+
+@pytest.fixture
+def fake_worker(tmp_path, monkeypatch):
+    folder = tmp_path / "bin"
+    folder.mkdir()
+    script = folder / "openroad"
+    script.write_text(FAKE.format(python=sys.executable))
+    script.chmod(0o755)
+    monkeypatch.setenv("PATH", f"{folder}:{__import__('os').environ['PATH']}")
+
+    def start(mode):
+        monkeypatch.setenv("FAKE_MODE", mode)
+        work = tmp_path / "work"
+        work.mkdir(exist_ok=True)
+        return pool.Worker("func/slow", work)
+    return start
+
+
+def test_request_and_answer_carry_the_same_id(fake_worker):
+    worker = fake_worker("good")
+    try:
+        first = worker.request("summary")
+        second = worker.request("net_slack", nets=["a", "b"])
+        assert first["op"] == "summary"
+        assert second["echo"]["nets"] == ["a", "b"]
+        assert second["echo"]["id"] == first["echo"]["id"] + 1
+    finally:
+        worker.close()
+
+
+@pytest.mark.parametrize("mode", ["not json", "out of order", "exit", "list"])
+def test_worker_that_breaks_the_protocol_stops_the_run(fake_worker, mode):
+    worker = fake_worker(mode)
+    with pytest.raises(CheckFailed):
+        worker.request("summary")
+    assert worker.process.poll() is not None, "the worker was left running"
+
+
+def test_error_answer_is_an_error(fake_worker):
+    worker = fake_worker("error")
+    try:
+        with pytest.raises(CheckFailed) as caught:
+            worker.request("net_slack", nets=["n9"])
+        assert "no such net n9" in str(caught.value)
+    finally:
+        worker.close()
+
+
+def test_pool_answers_every_scene(fake_worker, tmp_path, monkeypatch):
+    monkeypatch.setenv("FAKE_MODE", "good")
+    work = tmp_path / "pool"
+    work.mkdir()
+    scenes = pool.Pool(["func/slow", "func/fast", "test/slow"], work, limit=2)
+    try:
+        answers = scenes.start({scene: {"top": scene} for scene in scenes.scenes})
+        assert set(answers) == {"func/slow", "func/fast", "test/slow"}
+        assert all(answers[scene]["echo"]["top"] == scene for scene in answers)
+        assert all(answers[scene]["op"] == "load" for scene in answers)
+    finally:
+        scenes.close()
+
+
+SPECIFIED_OPS = ["load", "read_spef", "endpoints", "summary", "net_slack", "set_parasitics",
+                 "connect", "disconnect", "make_instance", "delete_instance", "checkpoint",
+                 "rollback", "commit", "paths"]
+
+
+@pytest.fixture(scope="module")
+def real_worker(tmp_path_factory):
+    from conftest import need_tool
+
+    need_tool("openroad")
+    worker = pool.Worker("func/slow", tmp_path_factory.mktemp("worker"))
+    yield worker
+    worker.close()
+
+
+@pytest.mark.parametrize("op", SPECIFIED_OPS)
+def test_worker_knows_every_specified_op(real_worker, op):
+    try:
+        real_worker.request(op, timeout=60)
+    except CheckFailed as error:
+        assert f"unknown op {op}" not in str(error), str(error)
+        assert real_worker.process.poll() is None, f"the worker died on {op}"
+
+
+EXTRACT = """read_lef {tech}
+read_lef {cells}
+read_def {folder}/tiny.def
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file {rules}
+write_spef {folder}/tiny.spef
+"""
+
+
+def test_load_takes_the_specified_arguments(tmp_path):
+    import tiny_block
+    from conftest import need_tool
+
+    need_tool("openroad")
+    tiny_block.write(tmp_path)
+    script = tmp_path / "extract.tcl"
+    script.write_text(EXTRACT.format(tech=tiny_block.TECH_LEF, cells=tiny_block.CELL_LEF,
+                                     folder=tmp_path, rules=tiny_block.RCX_RULES))
+    extraction = subprocess.run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)],
+                                capture_output=True, text=True, timeout=120)
+    assert (tmp_path / "tiny.spef").is_file(), extraction.stdout + extraction.stderr
+    worker = pool.Worker("func/slow", tmp_path)
+    try:
+        answer = worker.request("load", timeout=120, verilog=str(tmp_path / "tiny.v"), top="tiny",
+                                liberty=[str(tiny_block.SLOW_LIB)],
+                                sdc=[str(tmp_path / "tiny.sdc")],
+                                spef=str(tmp_path / "tiny.spef"), derate=5.0)
+        assert answer["nets"] == 3
+        assert answer["unannotated"] == [] and answer["unmatched"] == []
+        slacks = worker.request("endpoints")
+        assert "out" in slacks and len(slacks["out"]) == 2
+    finally:
+        worker.close()
