@@ -68,7 +68,10 @@ def run_stage(context, name):
     context.clocks.append(clock)
     figures = stage_module(name).run(context)
     clock.stop()
+    clock.reroute_seconds = float((figures or {}).get("reroute_seconds", 0.0))
     context.figures[name if name != "fill" else "density"] = figures
+    if name == "antenna":
+        context.figures["diodes"] = (figures or {}).get("diodes")
     return figures
 
 
@@ -105,9 +108,15 @@ def command_finish(arguments):
     verdict = closing.run(context, stages)
     closing_clock.stop()
     context.figures["timing"] = context.timing.summary()
+    context.figures["parasitics"] = context.timing.parasitics_figures()
     write_outputs(context, folder)
     result = report.build(context, f"finish --stages {','.join(stages)}")
     result["digest"] = blocks_digest(context)
+    diodes = context.figures.get("diodes") or {}
+    if diodes and diodes.get("area_um2", 0.0) > diodes.get("limit_um2", float("inf")):
+        context.log.info("diode area %.1f um2 is over its limit %.1f um2", diodes["area_um2"],
+                         diodes["limit_um2"])
+        verdict = False
     missing = report.missing_parts(result, stages)
     report.write(result, folder)
     context.timing.close()
@@ -124,6 +133,8 @@ def command_replay(arguments):
     old = records.ChangeList.read(arguments.changes)
     for name in ORDER:
         stage_module(name)
+    # the start table and the ledger are taken from the block before any record applies
+    context.timing.start()
     folder = open_output(context)
     applied = rejected = 0
     outcome = []
@@ -144,6 +155,7 @@ def command_replay(arguments):
             rejected += 1
             outcome.append({"id": record.id, "status": "rejected", "reason": error.reason})
     write_outputs(context, folder)
+    context.timing.close()
     summary = {"format": "trefoil-replay/1", "block": context.settings.name,
                "changes": str(arguments.changes), "applied": applied, "rejected": rejected,
                "digest": blocks_digest(context), "records": outcome}

@@ -32,6 +32,7 @@ class TimingJudge:
     stage_end: full extraction and full update in every worker; endpoints that
     passed at the start and now fail, scenes outside the ledger, and the applied
     records whose affected nets lie on the traced paths (suspects).
+    parasitics_figures: the report's parasitics part.
     """
 
     def start(self):
@@ -50,6 +51,10 @@ class TimingJudge:
         raise NotImplementedError
 
     def summary(self):
+        raise NotImplementedError
+
+    def parasitics_figures(self):
+        """Error of the per-net updates against each full extraction, for the report."""
         raise NotImplementedError
 
     def close(self):
