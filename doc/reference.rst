@@ -37,6 +37,12 @@ Commands
    * - ``trefoil replay SETTINGS CHANGES``
      - Applies a change list to the block named in the settings, and reports
        which records applied and which were rejected, each with its reason.
+   * - ``trefoil finish SETTINGS --replay CHANGES``
+     - On a new netlist drop: applies the earlier list's records at the start of
+       their own stage, as ordinary changes, then runs the stages on what
+       remains.
+
+``--output DIR`` on ``finish`` and ``replay`` replaces ``block.output``.
 
 The exit status is 0 when the command ran to its end, 1 when it ran but a bar of
 the run (see `Exit conditions`_) is missed, and 2 on bad input. On bad input
@@ -457,10 +463,14 @@ dependency was rejected is rejected too.
 
 On the same block in a fresh run every record applies and the result equals the
 finished block: the same instances, wires, vias and fill, compared shape by
-shape. On a new netlist drop the start table and the ledger are taken before
-replay, and old records are applied at the beginning of their own stage as
-ordinary changes, timed and undone like any other. The stages then run on what
-remains.
+shape. On a new netlist drop (``finish --replay``) the start table and the ledger are
+taken before any record applies, and old records are applied at the beginning of
+their own stage as ordinary changes: those that apply are timed together, and
+each that the timer refuses is undone and rejected with the timer's reason. The
+stage then runs on what remains, so diodes, second cuts and fill keep the stage
+order. The report's ``replay`` part lists every old record with its outcome.
+``trefoil replay`` alone also takes the start table first, so its timing report
+starts from the block as given.
 
 
 Report

@@ -81,6 +81,45 @@ def blocks_digest(context):
     return blocks.block_digest(context.block)
 
 
+def replay_stage(context, old, stage):
+    """Apply an earlier list's records of one stage as ordinary changes: those whose objects
+    and expectations still hold are timed like any candidate, the rest are rejected."""
+    from .stages.base import EDITORS, apply_record
+
+    outcome = []
+    applied = []
+    failed = set()
+    for record in old.records:
+        if record.stage != stage or record.status != "applied":
+            continue
+        entry = {"id": record.id, "stage": stage}
+        try:
+            lost = failed.intersection(record.depends_on)
+            if lost:
+                raise Rejected(f"depends on rejected {sorted(lost)[0]}")
+            apply_record(context, record)
+            context.changes.add(record)
+            applied.append(record)
+            entry["status"] = "applied"
+        except Rejected as error:
+            failed.add(record.id)
+            entry.update(status="rejected", reason=error.reason)
+        outcome.append(entry)
+    if applied:
+        verdicts = context.timing.try_changes(applied)
+        for verdict in verdicts:
+            if not verdict.ok:
+                EDITORS[verdict.record.kind].undo(context, verdict.record)
+                verdict.record.status = "rejected"
+                verdict.record.reason = f"replay: {verdict.reason}"
+                failed.add(verdict.record.id)
+                for entry in outcome:
+                    if entry["id"] == verdict.record.id:
+                        entry.update(status="rejected", reason=verdict.record.reason)
+    context.figures.setdefault("replay", []).extend(outcome)
+    return outcome
+
+
 def write_outputs(context, folder):
     from . import block as blocks
 
@@ -97,9 +136,13 @@ def command_finish(arguments):
         if name not in ORDER:
             raise InputError(f"--stages: unknown stage {name}")
     stages = [name for name in ORDER if name in stages]
+    old = records.ChangeList.read(arguments.replay) if arguments.replay else None
     context.timing.start()
     folder = open_output(context)
+    replayed = []
     for name in stages:
+        if old is not None:
+            replayed += replay_stage(context, old, name)
         context.log.info("stage %s", name)
         run_stage(context, name)
     from .stages import closing
@@ -173,6 +216,8 @@ def main(argv):
     finish.add_argument("settings")
     finish.add_argument("--stages", default="")
     finish.add_argument("--output", default="")
+    finish.add_argument("--replay", default="", help="an earlier change list to apply first, "
+                        "stage by stage, as ordinary changes")
     replay = commands.add_parser("replay")
     replay.add_argument("settings")
     replay.add_argument("changes")

@@ -34,6 +34,7 @@ def build(context, command):
         "diodes": figures.get("diodes"),
         "parasitics": figures.get("parasitics"),
         "leftovers": [asdict(item) for item in context.leftovers],
+        "replay": figures.get("replay"),
     }
 
 
