@@ -5,7 +5,7 @@
 set -uo pipefail
 settings=$1
 output=$2
-bin/trefoil finish "$settings"
+bin/trefoil finish "$settings" --output "$output"
 status=$?
 echo "$status" > "$output/exit_status"
 case $status in
