@@ -1,0 +1,2 @@
+set core_mode func
+source [file join [file dirname [info script]] core.sdc]

@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] dont_touch.tcl]
+
+# Port budgets count from the mean clock arrival, which exists only once the tree is built,
+# so the block's own SDC is read again here and timing is repaired against it.
+set ::clock_tree_built 1
+source $::env(CORE_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose

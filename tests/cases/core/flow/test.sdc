@@ -1,0 +1,2 @@
+set core_mode test
+source [file join [file dirname [info script]] core.sdc]
