@@ -52,6 +52,10 @@ def eligible(path):
         # a planted fault finds its line by text, so the text must be unique in the file
         if counts[stripped] > 1:
             continue
+        # only whole statements: a line that continues onto the next would break the syntax
+        if stripped.endswith("\\") or any(stripped.count(a) != stripped.count(b)
+                                            for a, b in ("()", "[]", "{}")):
+            continue
         if kind == "python" and (stripped.startswith(("import ", "from ")) or "logging" in text):
             continue
         for name, pattern in OPERATORS[kind]:
