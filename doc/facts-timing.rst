@@ -154,37 +154,25 @@ A partial SPEF holds the header, a name map cut down to the names that its nets 
 changed nets' ``*D_NET`` sections. Reading it replaces exactly those nets. It must be read with
 the divider from its header, as in the session's step 3. Reading one with the default divider
 moved output-port slacks on gcd by up to 134.498 ps. The first full update after loading took
-64 ms. Nothing is known yet about how either path scales to the 30,000-cell core.
+64 ms. On core-small (20,049 nets) a partial read took 0.04 s and the full update after it 1.4 to
+2.4 s, against 3.5 to 4.0 s for a full read.
 
-The per-net path through Sta::makeParasiticNetwork cannot be reached, so the tool uses two
-paths:
-
-- Batches of changes on nets outside the screening margin go to every worker as one partial SPEF
-  and one full update. The result is exactly that of a full read.
-- A single near-margin candidate goes in through ``set_pi_model_cmd`` and ``set_elmore_cmd``, for
-  every driver of every changed net, for rise and fall, min and max. The values are the tool's
-  reduction of the changed RC network to OpenSTA's pi model and Elmore delays, with the load
-  pins' Liberty capacitance included. This is a reduction of the network, not a delay estimate,
-  because the delays stay OpenSTA's own. When fed OpenSTA's own values for a changed net, this
-  path gave slacks equal to a full read (largest difference 0.000000 ps, on an edit that moved
-  slacks by up to 20.257 ps). As a hand check, a net of one resistor R between a driver-side
-  capacitance Ca and a load-side Cb must reduce to C1 = Ca, Rpi = R and C2 = Cb, with an Elmore
-  delay of R x Cb. After each batch read the tool compares its reduction with OpenSTA's
-  (``sta::find_pi_elmore`` and ``sta::find_elmore``) on the nets that the batch changed, and
-  reports the largest difference. Its agreement with OpenSTA has not been measured yet.
-
-A pi model set this way replaces the reduced model of the net, not its network. Any later read
-of that net rebuilds the reduction from the network. The worker therefore keeps a list of its
-overrides and clears it at each partial or full read. Every stage ends with a full extraction and
-a full read in every worker, so that no decision stands on the overrides alone. Getting
-OpenSTA's reduction of a new network from the session itself needs a read and a delay
-calculation (36 ms for ``report_dcalc`` after a partial read on gcd), which costs as much as the
-full update it is meant to avoid.
+The per-net path through Sta::makeParasiticNetwork cannot be reached. A partial SPEF of the
+changed nets gives exactly the slacks of a full read, and its cost is that of a full update.
+``set_pi_model_cmd`` and ``set_elmore_cmd``, set for every driver of a changed net for rise and
+fall, min and max, gave slacks equal to a full read when fed OpenSTA's own values for the changed
+net (largest difference 0.000000 ps, on an edit that moved slacks by up to 20.257 ps). That path
+needs a reduction of the new network that matches OpenSTA's, with the load pins' Liberty
+capacitance included. Getting OpenSTA's own reduction of a new network from the session needs a
+read and a delay calculation (36 ms for ``report_dcalc`` after a partial read on gcd), which
+costs as much as the full update it is meant to avoid. A pi model set this way replaces the
+reduced model of the net and not its network, and any later read of the net rebuilds the
+reduction from the network. The tool's timing method uses the partial SPEF alone.
 
 Timing workers
 --------------
 
-A worker is an ``openroad`` process that loads one scene as above. It then reads one Tcl command
+The probe's worker is an ``openroad`` process that loads one scene as above. It then reads one Tcl command
 a line on stdin and answers each with one line on stdout, ``OK`` followed by the result or
 ``ERR`` followed by the message. ``quit`` ends the loop. Output is flushed after every answer.
 On gcd, loading took 494 ms and the worst setup slack through the worker equalled signoff's

@@ -215,11 +215,13 @@ workers run in parallel.
 Worker protocol
 ~~~~~~~~~~~~~~~
 
-The coordinator writes one JSON object per line to a worker's standard input and
-reads one JSON object per line from its standard output. Every request carries an
-``id``, and every answer repeats it with ``ok`` and either ``result`` or
-``error``. A worker that exits, answers out of order or answers with text that is
-not JSON stops the run with an error.
+The coordinator writes one JSON object per line to a worker's standard input. The worker answers
+each with one JSON object per line on a pipe of its own, named by ``TREFOIL_ANSWERS``, so that the
+timer's messages on standard output go to the worker's log and never mix with the answers. Every
+request carries an ``id`` and every answer repeats it with ``ok`` and either ``result`` or
+``error``. A worker that exits, answers out of order, answers an error or answers text that is not
+JSON stops the run with an error that quotes the end of its log. Starting is allowed 120 s, and
+every answer 3600 s.
 
 .. list-table::
    :header-rows: 1
@@ -228,35 +230,26 @@ not JSON stops the run with an error.
      - arguments
      - result
    * - ``load``
-     - ``verilog``, ``top``, ``liberty`` (list), ``sdc`` (list), ``spef``,
-       ``derate``
-     - ``{"nets": N, "unannotated": [...], "unmatched": [...]}``
+     - ``odb`` (the flat copy), ``liberty`` (list), ``sdc`` (list), ``spef``, ``vars``,
+       ``root``, ``derate_pct``
+     - ``nets``, ``unannotated``, ``unmatched``, ``no_view`` (lists), ``derate`` (``sdc`` or
+       ``settings``), ``load_ms``, ``update_ms``
    * - ``read_spef``
-     - ``spef``
-     - a full parasitics update; used only for whole extractions
+     - ``spef``, a whole or a partial SPEF
+     - ``ms``; the named nets' parasitics are replaced
    * - ``endpoints``
      - none
-     - setup and hold slack of every endpoint: ``{"pin": [setup, hold]}``
-   * - ``summary``
-     - none
-     - WNS, TNS and failing endpoint count for setup and hold
+     - ``{"pin": [setup, hold]}``, the worst slack over every path group in ns, ``null`` where
+       unconstrained
    * - ``net_slack``
-     - ``nets``
-     - worst setup and hold slack of paths through each net, data and clock
-   * - ``set_parasitics``
-     - ``nets``: for each net its RC network (nodes, resistors, capacitors and
-       coupling capacitors as grounded)
-     - replaces those nets' parasitics through the timer's per-net path
-   * - ``connect``, ``disconnect``, ``make_instance``, ``delete_instance``
-     - netlist edits by name
-     - the timer's netlist follows the database
-   * - ``checkpoint``, ``rollback``, ``commit``
-     - a label
-     - netlist and parasitic edits since the checkpoint are undone or kept
+     - ``nets`` (all signal and clock nets when absent)
+     - ``{"net": [setup, hold]}``, see `Criticality`_
+   * - ``make_instance``, ``delete_instance``, ``connect``, ``disconnect``
+     - ``instance``, ``master``, ``pin``, ``net``
+     - the session's netlist follows the database
    * - ``paths``
-     - ``endpoints``
-     - for each endpoint the nets and instances on its worst data path, its
-       launch and capture clock paths, and the source path of any generated clock
+     - ``endpoints``: ``[[pin, "setup" or "hold"], ...]``
+     - for each endpoint its worst slack and the nets of its worst path (see `Tracing`_)
    * - ``quit``
      - none
      - the worker exits

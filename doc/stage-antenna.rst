@@ -13,12 +13,17 @@ Checkers
 --------
 
 Three checkers find violations. A net flagged by any of them is repaired, and the
-stage is done with a net only when all three pass it.
+stage is done with a net only when all three pass it. OpenROAD's checker and the
+macro pins are judged on the whole block at the start and at the end, and on the
+nets that changed after every router call and after every stage end. The kit's deck
+runs at the start and at the end only, and only on the nets where it can see
+something that OpenROAD's checker cannot (see `Scope of the deck`_).
 
 OpenROAD's checker
 ~~~~~~~~~~~~~~~~~~
 
-``check_antennas`` runs under the technology LEF's rules:
+``check_antennas -verbose`` runs on the whole block, or with ``-net`` on each
+changed net in turn, under the technology LEF's rules:
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +48,11 @@ Its report is read line by line into net, pin (with master), layer and ratio. Ea
 ratio line is paired with the ``Required ratio`` line after it, whose basis names
 the ratio (``Gate area`` PAR, ``Cumulative area`` CAR, ``Side area`` PSR,
 ``Cumulative side area`` CSR). A violation is a pair marked ``(VIOLATED)``. A line
-of any other form fails the check, and so does a net count in the command's answer
-that differs from the nets in the report.
+of any other form fails the check, and so does a count of violating nets in the
+commands' answers that is missing or differs from the violating nets in the report.
+
+The verbose report gives every ratio of every gate pin, so the same report also
+serves the macro pins and the deck's scope.
 
 Macro pins
 ~~~~~~~~~~
@@ -53,10 +61,10 @@ OpenROAD's checker reads only the ``ANTENNAGATEAREA`` of a macro's input pin and
 ignores its ``ANTENNAMAXAREACAR``, the cumulative ratio already built up inside the
 macro (measured on a block with a kit SRAM: removing or scaling the other antenna
 values of the SRAM's LEF changed no ratio). For every input pin of a macro that has
-``ANTENNAMAXAREACAR``, its net is checked alone with ``-verbose`` and the macro's
-value is added to the pin's CAR on every routing layer at or above the layer the
-value is given for. A sum above the required ratio is a violation with rule
-``ANTENNAMAXAREACAR``.
+``ANTENNAMAXAREACAR``, the macro's value is added to the pin's CAR from the report
+on every routing layer at or above the layer the value is given for. A sum above the
+required ratio is a violation with rule ``ANTENNAMAXAREACAR``. A macro pin on a
+checked net that is missing from the report fails the check.
 
 The kit's deck
 ~~~~~~~~~~~~~~
@@ -74,20 +82,73 @@ its text in the deck or the check fails:
 - a layer's ratio counts as 0 where that diffusion is larger than 0.16 um2 (rule
   ``Ant.g``, the minimum diode).
 
-The deck runs on a GDS of the block written from the database with the cells' and
-macros' layouts (``block.gds``). Its markers are gate polygons. Each is traced to
-its net through the layout's connectivity from GatPoly up to TopMetal2, to a text
-label that is put on the first point of every signal net's wire; the pin is the
-input pin of that net whose instance holds the marker. A marker that cannot be
-traced is reported as unnamed. The GDS layers of the trace come from the kit rule
-file (``kit.gate_poly``, ``kit.contact``, ``layer.NAME.gds``, ``via.NAME.gds``), and
-so do the deck's limits (``antenna.deck``) and its diode area (``diode_credit_area``)
-that the copy's edits use.
+The deck runs on a GDS written from the database with the cells' and macros'
+layouts (``block.gds``). Its markers are gate polygons. Each is traced to its net
+through the layout's connectivity from GatPoly up to TopMetal2, to a text label
+that is put on the first point of the wire of every net in the GDS; the pin is the
+input pin of that net whose instance holds the marker. The GDS layers of the trace
+come from the kit rule file (``kit.gate_poly``, ``kit.contact``,
+``layer.NAME.gds``, ``via.NAME.gds``), and so do the deck's limits
+(``antenna.deck``) and its diode area (``diode_credit_area``) that the copy's
+edits use.
 
 Note that on a net from a block input no diffusion lies in the block, so the plain
 deck applies ``Ant.d`` there as well, while the LEF limits each via layer alone. A
 block can therefore pass OpenROAD's checker and fail the deck. The figure
 ``cumulative_via`` counts the deck's ``Ant.d`` markers.
+
+Scope of the deck
+~~~~~~~~~~~~~~~~~
+
+With the strict edits, the deck and the LEF rules judge a gate alike in all but
+three respects: the deck adds the via ratios of all layers below the one where a
+diffusion joins (the LEF limits each via layer alone), it measures areas on the
+drawn layout rather than from the LEF, and it sees the gates inside a macro. The
+deck therefore runs on these nets only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - nets
+   * - ``input``
+     - nets with a block input or inout port, which have no diffusion in the block
+   * - ``macro``
+     - nets with a pin on a macro
+   * - ``metal_ratio``
+     - nets where some gate's cumulative metal ratio, summed as the deck sums it,
+       reaches 80% of ``Ant.b`` (160)
+   * - ``via_ratio``
+     - nets where some gate's cumulative via ratio, summed as the deck sums it,
+       reaches 80% of ``Ant.d`` (16)
+
+The deck's sums are formed from the verbose report. Going up the layers of each pin,
+a metal layer adds its partial ratio when the CAR's required ratio is no higher than
+200, and a via layer adds its partial ratio when its required ratio is no higher
+than 20. A higher required ratio means that a diffusion of 0.16 um2 or more joins
+the gate at that layer (see the PWL tables above), where the strict deck counts 0.
+The largest sum of any pin is the net's ratio. The margin of 20% covers the
+difference between the LEF's and the layout's areas, which was at most 1.8% on the
+15 violating nets of core-small.
+
+The deck does not run on the whole block but on a GDS of the nets in scope alone:
+their wires, vias and port pins, and every cell and macro that has a pin on them,
+placed whole, so that the layout keeps its hierarchy. Every shape that the deck
+joins to a gate of such a net is in this GDS, so its ratios are those of the whole
+block. Gates of other nets in these cells are isolated there, so a marker traced to
+a net outside the scope, or traced to no net, is dropped and counted. When the scope
+holds more than half of the routed nets, the whole block is written instead, and
+then every marker is kept.
+
+The deck's findings are kept net by net. At the end of the stage it runs again on
+the nets in scope among those that a record of the stage changed, applied or
+undone (the nets of the record, those in its wires, and the diode's net); for the
+other changed nets its findings are dropped, and every other net keeps what the
+start found.
+
+On core-small the deck on the 414 nets in scope (39 inputs, 346 macro nets and 35
+by metal ratio) gave the same 110 markers on the same 15 nets, pins and values as
+the deck on the whole block, in 18 s instead of 241 s.
 
 
 Candidates
@@ -136,7 +197,10 @@ Diodes
 
 The diode master is ``kit.diode``. Its spot is the run of abutting filler cells
 (``kit.filler_cells``) nearest the gate pin, measured from the pin's centre along
-x and y, within 25 um of it (50 um for a macro pin). The diode's origin is put as
+x and y, within 25 um of it, or within 100 um where no run fits nearer (both doubled
+for a macro pin). A diode away from its gate still protects it, because the gate
+keeps only its stub below the layer on which the route joins the diode (see below),
+and the checkers judge the result. The diode's origin is put as
 close to the pin as the run allows and on the site grid. The fillers it overlaps
 are removed and the rest of their span is refilled with the widest fillers that
 fit. The batch's diodes are then legalized together with every other instance
@@ -156,12 +220,23 @@ Timing
 ~~~~~~
 
 Every change is timed through the judge (``try_changes``), which keeps every
-endpoint that passes within its margin in every scene. A net on a path that fails
-already (worst setup slack below 0 in some scene, from ``criticality``) is tried
-with each of its candidates in turn; each trial is routed, timed and undone, and
-the candidate of least TNS cost is applied in the next round. The TNS cost is the
-sum over scenes of the setup loss in the verdict's deltas (``tns``, else
-``setup``). Other nets take their first candidate that passes.
+endpoint that passes within its margin in every scene and every scene within its
+TNS ledger. A diode reaches the judge's workers as the netlist edits of the worker
+protocol, ``make_instance`` (instance, master) and ``connect`` (instance, signal
+pin, net); its supply pins are not sent. The judge undoes them with
+``delete_instance`` and ``disconnect``.
+
+A verdict's ``deltas`` give, for each scene, the change of the worst setup and hold
+slack over the record's ``nets`` and ``affected_nets``; they are kept as the
+record's ``timing``. A net on a path that fails already (worst setup slack below 0
+in some scene, from ``criticality``) is tried with each of its candidates in turn;
+each trial is routed, timed and undone, and the candidate of least TNS cost is
+applied in the next round. The TNS cost is the sum over scenes of the setup loss in
+the deltas. Other nets take their first candidate that passes.
+
+After a batch is undone, ``criticality`` is asked at once, before the next batch is
+applied, because the judge brings its workers to the database on its next
+question and would otherwise take the next batch as its baseline.
 
 
 Batches and the router
@@ -175,14 +250,19 @@ A router call works in an OpenROAD process of its own, on a copy of the database
 written just before, so that the coordinator's database stays the only state and a
 failing router leaves it untouched:
 
-1. Dont-touch nets are flagged in the copy (the router does not honour the flag,
-   so they are compared afterwards).
+1. Dont-touch nets are flagged in the copy and their wires are kept aside, because
+   the router honours neither the flag nor a fixed wire.
 2. For each group of nets with the same layer range, the layers are set, the nets'
    wires are removed and the global router routes those nets alone. The global
    router keeps every net it was given, so each group's guides are saved after its
    own pass and put back at the end.
 3. The detailed router runs on the block within the signal layer range.
-4. Every signal net whose wire changed shape is returned with its wire, the block
+4. A dont-touch net whose wire the router changed gets its kept wire back, and the
+   router's check (``drt::check_drc``) then counts the markers of the block as it
+   stands. On the core the router redraws the connection of ``u_core.core_clock`` to
+   the clock multiplexer's output pin in the same way on every call, whatever the
+   batch holds.
+5. Every signal net whose wire changed shape is returned with its wire, the block
    vias it uses and its guides, together with the count of the router's DRC
    markers and any net left unrouted. The detailed router rewrites some wires it
    did not move, in another order; a net whose digest changed but whose merged
@@ -201,13 +281,17 @@ when the router fails or runs past 6 hours, moves a dont-touch net, leaves a net
 unrouted, or leaves more DRC markers than the block had. The block's own count is
 taken with the router's check the first time a batch leaves any.
 
-Otherwise the antenna check (OpenROAD and macro pins) runs on the whole block, and
-all of the batch's records are timed. A member stands when its verdict passes and
-its violation is gone: for a diode, its gate pin is clear; for a jump or a reroute,
-the net is clear. When a member fails, the batch is undone, the failing members go
-on to their next candidate, and the others are retried as a new batch. When only
-the record of the nets the router moved besides the members fails, the batch is
-split in halves.
+Otherwise OpenROAD's checker with the macro pins runs on the nets the router moved
+and on the members' nets, the only nets whose ratios the batch can change, and all
+of the batch's records are timed. A member stands when its verdict passes and its
+violation is gone: for a diode, its gate pin is clear; for a jump or a reroute, the
+net is clear. A violation that only the deck saw counts as gone here, and the deck
+judges it at the end. When a member fails its timing verdict, the batch is undone,
+the failing members go on to their next candidate, and the others are retried as a
+new batch. When only the record of the nets the router moved besides the members
+fails, the batch is split in halves. A member that passes its timing verdict but
+leaves its violation is kept, because the router has laid the batch's other wires
+around it, and its net goes on to its next candidate from where it stands.
 
 A net that the router moved and that now violates joins the work as a new net, and
 a net cleared earlier that a later batch breaks again is reopened.
@@ -218,10 +302,16 @@ Rounds and stage end
 A round gives every open net its next candidate. Up to 4 rounds run, then the
 judge's stage end (full extraction and timing) names the records that made
 endpoints fail; the batch of each is undone, its members are reopened and a
-suspect member goes on to its next candidate. All three checkers then run, and a
-net that any of them still flags goes on to its next candidate. When anything was
-reopened, a second attempt of up to 4 rounds follows. The router's check on the
-whole block closes the stage.
+suspect member goes on to its next candidate. OpenROAD's checker with the macro
+pins then runs on every net that a record of the stage changed, and a net that it
+still flags goes on to its next candidate. When anything was reopened, a second attempt of up to 4 rounds and
+a second stage end follow.
+
+OpenROAD's checker with the macro pins then runs on the whole block and the kit's
+deck on the changed nets in its scope. A net that either still flags goes on to its
+next candidate without another attempt, so its violation is left. The router's check on the whole block closes the stage. When no batch was
+routed, the deck and the router's check do not run again and the end figures are
+the start's.
 
 
 Change records
@@ -254,12 +344,61 @@ Change records
      - their new wires
 
 A wire is kept as its decoded item list with its digest and the definitions of the
-block vias it uses (generate rule and parameters, or boxes). The batch record
-depends on the batch's members, so undoing a member undoes it first. A diode is
-named ``trefoil_diode_ID`` and its new fillers ``trefoil_fill_ID_N``, after the
-record's id. Records of trials and of rejected batches stay in the list as
-``undone`` with the reason (``trial``, ``rejected in its batch``, ``suspect at the
-stage end``, ``batch undone``, ``not routed``).
+block vias it uses (generate rule and parameters, or boxes). A member record's
+``nets`` is its own net; the batch record's ``nets`` are the other nets the router
+moved, clock-tree nets among them. ``affected_nets`` adds the neighbours (see
+`Neighbours`_). A diode is named ``trefoil_diode_ID`` and its new fillers
+``trefoil_fill_ID_N``, after the record's id. Records of trials and of rejected
+batches stay in the list as ``undone`` with the reason (``trial``, ``rejected in its
+batch``, ``suspect at the stage end``, ``batch undone``, ``not routed``, ``depends on
+ID, undone``).
+
+Dependencies
+~~~~~~~~~~~~
+
+The batch record depends on the batch's members. A record also depends on the last
+applied record of the stage that set the wire of one of its nets, and a diode on the
+diodes whose new fillers it removes, because its expectations hold only after them.
+Undoing a batch first undoes every later batch that depends on one of its records;
+the members of those are reopened with the candidate they had, and their records are
+left ``undone`` with the reason ``depends on ID, undone``.
+
+Neighbours
+~~~~~~~~~~
+
+``affected_nets`` lists the record's own nets and every net whose parasitics the
+change can move. OpenRCX numbers the nodes of a net afresh when its wire changes,
+which rewrites every coupling to the net, and it takes the metal above and below a
+wire as the wire's context on every layer. A neighbour is therefore a net with a
+wire or a via within the coupling reach of any shape of the old or the new wire of
+one of the record's nets, on any routing layer, measured as a gap along x and y. For
+a diode the shapes of the new cell count as well. The shapes of other nets are found
+in the shape index (``trefoil/shapes.py``), which the stage keeps up to date with
+every wire, diode and filler it changes and hands on to the next stage.
+
+The reach between two layers is that of the lower one: the larger of the largest
+spacing of its tables in ``kit.extraction_rules`` and 10 pitches, the lateral
+context that ``extract_parasitics`` searches with its default ``-cc_model``, which
+the extraction keeps.
+
+============ ==================== ========== ==========
+layer        largest table spacing 10 pitches reach
+============ ==================== ========== ==========
+Metal1       2.16 um              4.20 um    4.20 um
+Metal2       2.52 um              4.80 um    4.80 um
+Metal3       2.52 um              4.20 um    4.20 um
+Metal4       2.52 um              4.80 um    4.80 um
+Metal5       2.52 um              4.20 um    4.20 um
+TopMetal1    19.68 um             22.80 um   22.80 um
+TopMetal2    24.00 um             40.00 um   40.00 um
+============ ==================== ========== ==========
+
+On core-small, 2,889 net sections of the extraction changed between the start and
+the block after the stage (29 nets rewired, 9 diodes). The neighbours by this rule
+name all of them. With the tables' spacing alone as reach 12 were missed, all within
+5 um of a changed shape, and with neighbours only on the same and the next layers
+and around the changed shapes alone 459 were missed. The rule names 5,186 nets in
+all, so 2,268 are named without a change.
 
 Replay
 ~~~~~~
@@ -293,7 +432,8 @@ Every violation left at the end is reported with one blocker:
    * - ``router``
      - the router failed, left the net unrouted or left DRC markers
    * - ``rule``
-     - a candidate stood but a checker still flags the net
+     - a candidate stood but a checker still flags the net, the deck at the end
+       among them
    * - ``macro``
      - as ``no_space`` or ``rule``, where every violating pin is a macro's pin
    * - ``unsupported``
@@ -303,7 +443,8 @@ Every violation left at the end is reported with one blocker:
 Figures
 -------
 
-``census`` (for ``trefoil check``) and ``run`` return these figures:
+``census`` (for ``trefoil check``) and ``run`` return these figures. The census is
+the stage's start check; in one process it is made once and shared with ``run``.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +453,10 @@ Figures
      - content
    * - ``openroad``, ``macro``, ``deck``
      - violations and nets by checker (``start`` and ``end`` in ``run``); for the
-       deck also unnamed markers, run time and ``cumulative_via``; for macros the
-       pins checked
+       deck also unnamed markers, ``cumulative_via``, its time and ``runs``, one
+       entry for each deck run with the nets in scope by reason, whether the whole
+       block was written, the markers, those kept and dropped, and the times; for
+       macros the pins checked
    * - ``violations``, ``deck_unnamed``
      - each violation at the start (census only)
    * - ``cell_area_um2``, ``diode_budget_um2``
@@ -322,16 +465,25 @@ Figures
      - count, area, limit and the cell area
    * - ``changes``, ``undone``
      - records applied by kind, and records undone
-   * - ``router_calls``, ``reroute_seconds``, ``router_drc``
-     - router calls, their time (outside the stage's time budget) and the router's
-       DRC markers at the end; when no batch was routed the wires are unchanged,
-       the end figures are the start's and ``router_drc`` is null
-   * - ``leftovers``, ``seconds``
-     - violations left, and the stage's time
+   * - ``router_calls``, ``reroute_seconds``, ``router_check_seconds``,
+       ``router_drc``, ``dont_touch_restored``
+     - router calls and their time (outside the stage's time budget), the time of
+       the router's checks, the router's DRC markers at the end (null when no batch
+       was routed), and the dont-touch nets whose wires were put back after a call
+   * - ``leftovers``, ``seconds``, ``seconds_without_router``
+     - violations left, the stage's time, and that time without the router's
+       calls and checks
 
-The stage writes its working files under ``OUTPUT/antenna``: ``census`` and
-``run`` hold the checker reports, the deck copy, the GDS and the deck's report
-databases; ``route`` holds every router call's request, log, DRC report and answer.
+The stage writes its working files under ``OUTPUT/antenna``: ``start`` holds the
+start's checker report, the deck copy, the GDS and the deck's report database;
+``run`` holds the reports of the batches and the end; ``route`` holds every router
+call's request, log, DRC report and answer.
+
+
+Run time
+--------
+
+TBD
 
 
 Test case

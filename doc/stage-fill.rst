@@ -6,7 +6,10 @@ the kit's density deck. It draws filler rectangles as ``dbFill`` shapes in the
 space that antenna repair and via doubling have left, so the finished DEF
 carries them. Each net is kept clear of fill by a distance that follows its
 worst slack, and fill that still costs timing is moved away from the nets on the
-failing paths and drawn again elsewhere in its tile. The stage is
+failing paths and drawn again elsewhere in its tile. Activ and GatPoly, which
+the database does not hold, are filled outside the cells and written as a GDS
+overlay for the stream step. In every pass of closing the stage measures the
+density again where the block changed and fills what fell short. The stage is
 ``trefoil/stages/fill.py``. It reads the block as a layout through
 ``trefoil/layout.py``, which also serves the density census of ``trefoil check``
 and the windowed DRC of closing (``trefoil/drc.py``).
@@ -85,7 +88,10 @@ A rule is broken when the density is below the minimum or above the maximum.
    * - ``out_of_limits``
      - for each layer, the number of broken rules by rule name
    * - ``total_out_of_limits``
-     - the sum over all layers
+     - the sum over all metal layers
+   * - ``frontend``
+     - ``density``, ``out_of_limits`` and ``total_out_of_limits`` of Activ and
+       GatPoly (see `Front-end fill`_)
 
 
 Filler shapes
@@ -225,9 +231,11 @@ field             content
 ================= =============================================================
 ``id``            ``F`` and a number
 ``objects``       ``layer`` and ``window``, the tile as ``[x0, y0, x1, y1]``
-``expect``        ``layer``, ``window`` and ``keepout``, the keep-out of every
-                  net that had one when the record was made and whose keep-out
-                  reaches into the tile (net name to database units)
+``expect``        ``layer``, ``window`` and ``keepout``: net name to keep-out in
+                  database units, for every net that had a keep-out when the
+                  record was made and has a shape on the layer or the layers
+                  just above and below within that keep-out of the tile. A net
+                  without such a shape is left out even when it has a keep-out.
 ``after``         ``rects``, the filler rectangles
 ``nets``          empty
 ``affected_nets`` as above
@@ -285,9 +293,14 @@ blocker         when
 ``unsupported`` the layer is not in ``fill.layers``, or the density is above a
                 maximum with drawn metal alone
 ``timing``      the candidates without any keep-out would cover the shortfall
+``rule``        closing undid filler in the window for a deck marker, and its
+                places are left empty (see `Closing`_)
 ``macro``       obstructions and nofill areas cover more than half of the window
 ``no_space``    otherwise, with the density that the filler rules still allow
 =============== ================================================================
+
+The blockers are tried in this order. Activ and GatPoly rules still broken are
+left the same way with ``unsupported`` or ``no_space``.
 
 
 Figures
@@ -322,6 +335,212 @@ Figures
      - records that ``stage_end`` named
    * - ``seconds``
      - run time of the stage
+   * - ``frontend``
+     - for Activ and GatPoly, ``layers`` (as above), ``out_of_limits`` at ``start``
+       and ``end``, the path of the ``overlay`` and its ``seconds``
+
+Each closing pass appends its own figures to ``closing``, a list in the same
+part of the report: ``changed_records`` (records whose status changed),
+``boxes_measured`` (tiles and windows measured again), ``refilled_tiles``,
+``added`` and ``undone`` (new records that stayed applied and that timing
+refused), ``frontend_refilled`` and ``seconds``.
+
+
+Closing
+-------
+
+Closing calls ``closing_pass`` after the timing and the windowed DRC of each of
+its passes. The stage keeps the metal area of every layer in each tile and in
+each deck window, taken from the whole layout when the stage ends. The tiles cut
+the chip without overlap, so their sum is the layer's area. A pass starts from
+the records whose status has changed since the last measure.
+
+* A fill record adds or takes away exactly its rectangles in the tiles and
+  windows they overlap, because filler lies clear of all other metal.
+* Around any other record the tiles and windows that it touches are measured
+  again from the layout, on every layer. A record touches the places it names
+  (see `Windowed DRC`_) grown by 5 um, and the shapes that its nets have now, so
+  that a wire put back by an undo is counted where it lies.
+* Every window below its minimum is measured again as well.
+
+Fill records that closing undid are treated by their reason. For
+``closing: on a newly failing path`` their nets are escalated as the stage does
+for suspects. For ``closing: RULE`` (a deck marker) every rectangle of the
+record is banned, and no later filler comes within the filler space of one,
+because closing names no place for the marker. The keep-out of each net is the
+wider of the one from the start slack with its escalations and the one from its
+slack in this pass.
+
+A tile of a layer in ``fill.layers`` is filled again when a changed record
+touches it and the layer is below its global minimum, or a window over the tile
+is below its window minimum. Other tiles have no more room than when they were
+last filled. The tiles are drawn, recorded and timed as in the stage, for at most
+four rounds, and rejected records are undone. ``closing_pass`` returns the new
+records that stay applied, so an empty list means that the pass changed nothing.
+
+The stage then replaces its own density leftovers in ``context.leftovers`` with
+those of the block as it stands, so each rule broken at the end is left exactly
+once. A leftover whose density has not moved keeps the blocker found before.
+When an instance outline has changed, the front-end fill is drawn again and its
+overlay written anew.
+
+
+Front-end fill
+--------------
+
+The density deck also judges Activ and GatPoly, and the cells alone fall short
+of the Activ minimum (26.9% on gcd and 30.8% on core-small, against 35%). The
+stock finishing does not help, because the platform's fill configuration
+(``fill.json``) lists Metal1 to TopMetal2 only. The database has no front-end
+layers, so the stage draws Activ and GatPoly filler itself and writes it as
+``NAME.frontend_fill.gds`` in the output folder, where NAME is ``block.name``.
+The overlay holds one cell named like the block's top cell, with the filler as
+plain rectangles on Activ:filler (1/22) and GatPoly:filler (5/22).
+
+The flow's stream step (``def2stream.py``) reads every file of ``in_files``
+into the layout of the DEF, and a cell of the same name is merged into the
+block's own top cell. The overlay is therefore merged by adding it to
+``GDS_FILES`` after the cell and macro layouts, and its shapes end up in the top
+cell itself, as sign-off requires of fill.
+
+Density
+~~~~~~~
+
+Activ counts its drawing (1/0), mask (1/20) and filler, merged, and GatPoly its
+drawing (5/0) and filler, over the same chip area as the metal layers. Window
+placement is the deck's, as for metal. The SRAM layouts hold millions of
+front-end shapes, so the cells' area over the chip is merged hierarchically,
+which gives the deck's figure. In a tile or window the standard cells are
+merged flat and clipped to it, and a macro adds the share of its area that its
+extent has inside, which assumes its shapes spread evenly. The stage's filler
+lies clear of every cell shape, so its area adds to the cells'.
+
+======= ======================================= ====================================
+layer   global                                  800 um windows, 400 um step
+======= ======================================= ====================================
+Activ   AFil.g 35% to AFil.g1 55%               AFil.g2 25% to AFil.g3 65%
+GatPoly GFil.g 15% at least                     none
+======= ======================================= ====================================
+
+Where fill may go
+~~~~~~~~~~~~~~~~~
+
+Sign-off rejects a device layer drawn over a cell, so filler is drawn only
+outside every instance's outline (standard cells, fill and tap cells and macros,
+as placed in the database) and keeps the filler space from it. The other
+distances are the deck's, measured from the cells' shapes as their layouts draw
+them, so a shape that reaches beyond its outline counts.
+
+============================= ======================== ========================
+from                          Activ filler             GatPoly filler
+============================= ======================== ========================
+instance outline              0.42 (the filler space)  0.8 (the filler space)
+filler of the same layer,     AFil.b 0.42              GFil.c 0.8
+cells' own included
+Activ                         AFil.c1 0.42             GFil.d 1.1
+GatPoly, Cont                 AFil.c 1.1               GFil.d 1.1
+pSD, nSD:block, SalBlock      none                     GFil.d 1.1
+Activ filler                  (own layer)              1.1
+NWell, nBuLay                 AFil.d 1.0               GFil.e 1.1
+TRANS                         AFil.e 1.0               GFil.f 1.1
+PWell:block                   AFil.i 1.5               none
+nofill (1/23, 5/23)           0                        0
+chip edge                     1.5                      1.1
+============================= ======================== ========================
+
+Filler is never placed inside a well, although the deck allows Activ filler
+enclosed by NWell by 1.0 um, and never inside PWell:block, so AFil.j does not
+arise. GatPoly filler keeps clear of Activ filler, so no filler gate forms and
+GFil.j (end cap over Activ filler) does not arise. The chip edge is kept clear
+by the layer's widest distance, because a neighbour in the top level is not
+known. Distances are measured as for metal, as the larger of the horizontal and
+vertical gap.
+
+Once a layer's filler is chosen, it is checked again against every row of the
+table, each source grown by its distance, and against the width limits. A filler
+that fails stops the run with ``CheckFailed``, since it means a fault in the
+stage rather than in the block.
+
+Sizes
+~~~~~
+
+Each layer has four sizes, tried in this order: the largest square, a strip of
+the maximum width by twice the minimum width in either orientation, and the
+square of twice the minimum width. Every size is laid out on three grids with
+the filler space, as for metal, from the chip's lower left corner inset by the
+chip-edge distance.
+
+======= ============================================ ============================
+layer   sizes (um)                                   widths
+======= ============================================ ============================
+Activ   5.0 x 5.0, 5.0 x 2.0, 2.0 x 5.0, 2.0 x 2.0   AFil.a1 1.0 to AFil.a 5.0
+GatPoly 5.0 x 5.0, 5.0 x 1.4, 1.4 x 5.0, 1.4 x 1.4   GFil.b 0.7 to GFil.a 5.0
+======= ============================================ ============================
+
+How much
+~~~~~~~~
+
+Activ is filled first and GatPoly second, in the room that Activ leaves. Each
+layer is planned over the same 400 um tiles as metal, with the same targets:
+every tile to the global minimum plus one point (36% Activ, 16% GatPoly), all
+tiles raised together while the global density stays short, and tiles under a
+short window raised by 2 points at a time. No tile goes past the smaller
+maximum less one point (54% Activ). GatPoly has no maximum rule, so its cap is
+99%. The candidates of a tile are taken by grid and then by the spreading key.
+
+Records and figures
+~~~~~~~~~~~~~~~~~~~
+
+Front-end filler changes no net and has no place in the database, so it makes no
+change record and is not timed. It is a function of the instances' placement and
+the kit alone. ``trefoil replay`` does not write the overlay. The run's figures
+carry it under ``frontend``, and ``census`` reports the start.
+
+Kit values
+~~~~~~~~~~
+
+Every value above is read from the kit rule file under the keys below where the
+file has them, and otherwise from the table ``FRONT_END_KIT`` in the stage, which
+holds each value with its rule name and source.
+
+=============================== =============================================================
+key                             entries
+=============================== =============================================================
+``frontend.Activ``              ``gds``, ``mask``, ``filler``, ``nofill``; ``min_width``,
+                                ``max_width``, ``space``, ``space_to_activ``,
+                                ``space_to_gate``, ``space_to_well``, ``space_to_trans``,
+                                ``space_to_pwell_block``; ``global_min``, ``global_max``,
+                                ``window``, ``step``, ``window_min``, ``window_max``
+``frontend.GatPoly``            ``gds``, ``filler``, ``nofill``; ``min_width``,
+                                ``max_width``, ``space``, ``space_to_devices``,
+                                ``space_to_well``, ``space_to_trans``; ``global_min``
+``frontend.layers``             ``Cont``, ``nSD_block``, ``pSD``, ``SalBlock``, ``NWell``,
+                                ``nBuLay``, ``PWell_block``
+=============================== =============================================================
+
+The kit's filler script
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit ships a filler script (``libs.tech/klayout/tech/scripts/filler.py``),
+which runs its KLayout macro ``sg13g2_filler_ActGatP.lym`` for Activ and
+GatPoly. It does not serve a block as it stands. The macro fills only the holes
+of the EdgeSeal layer (39/0), the inside of a seal ring, and on gcd's GDS it drew
+no filler at all. With an EdgeSeal frame added around the GDS it did fill, and
+none of its fillers lay over an instance outline, although its exclusions are
+built from layers alone.
+
+========== ======== ========== ============================ ====================
+block      run time memory     Activ fillers (um2)          GatPoly fillers (um2)
+========== ======== ========== ============================ ====================
+gcd        8 s      not taken  408 (4716)                   408 (2856)
+core-small 162 s    2.4 GB     2505 (28958)                 2505 (17535)
+========== ======== ========== ============================ ====================
+
+Using it on a block would take such a frame, a copy of its filler shapes into an
+overlay and a check against the outlines. It fills every free spot with its
+fixed pattern and cannot aim at a density. With the cells' own Activ, its filler
+on core-small comes to 35.7% by area, 0.7 points above the minimum (computed from
+the shapes; the density deck was not run on it). The stage's own fill was kept.
 
 
 Windowed DRC
@@ -329,10 +548,19 @@ Windowed DRC
 
 Closing checks the changed parts of the block with the kit's DRC deck
 (``kit.drc_deck``, the main rules) through ``drc.check``. The area checked is
-the box of every rectangle in a record's ``after`` part (a list of four
-integers) and a 4 um square around every point (a list of two integers,
-``POINT_UM``), grown by 5 um (``HALO_UM``) and merged. When it covers more than
-half of the chip, the whole block is checked instead. Otherwise the area is cut
+built from the places each record names in its ``objects``, ``expect`` and
+``after`` parts.
+
+* Rectangles in a list under the key ``rects`` (four integers each).
+* Points under the key ``point`` (two integers), or listed under ``points``.
+* Instances, as a table with a ``master`` and integer ``x`` and ``y``.
+* Wires, as lists of decoder items, in which each segment runs between two
+  consecutive ``point`` or ``point_ext`` items of one path.
+
+Points and segments are grown by 2 um (``POINT_UM``), and every box by a further
+5 um (``HALO_UM``), and the boxes are merged. Other lists of two or four integers,
+such as a via's enclosures and offsets, are not places. When the area covers more
+than half of the chip, the whole block is checked instead. Otherwise the area is cut
 into rectangles that do not overlap, and the layout is clipped to them. Pieces
 of one shape that the cuts separate abut, so the deck joins them again when it
 merges the layer.
@@ -343,23 +571,29 @@ time, each by its own KLayout process. The deck runs flat, with its back-end
 tables only unless the front end is asked for, as sign-off runs its back-end
 half. Markers that do not lie wholly inside the area shrunk by 1 um
 (``EDGE_UM``) may come from the clipping and are dropped. A marker is new when
-the start has no marker of the same rule with the same box.
+the start has no marker of the same rule with the same box. The start does not
+change, so when a later pass checks exactly the same area, the start's markers
+of the earlier pass are used and only the block as it stands is checked.
 
 The deck misses filler that lies across a wire of its own layer, which is a
 short, so the same windows are also searched for filler overlapping drawn metal.
 Such a marker is named after the layer (``M3Fil.overlap``).
 
-Each new marker is mapped to the records whose shapes (rectangles, and the 4 um
-squares around points), grown by 0.5 um, overlap it. A rule named after a layer
-(``M2.b``, ``M2Fil.c``, ``V2.a``, ``TV1.b``) is not mapped to a record that
-names another layer. ``check`` returns the number of separate pieces of the
+Each new marker is mapped to the records whose places (as above, grown by 2 um
+only) overlap it within 0.5 um. A rule named after a layer (``M2.b``,
+``M2Fil.c``, ``V2.a``, ``TV1.b``) is mapped only to records that name no layer
+or one of the layers it can come from: a metal rule to its metal and the cut
+layers above and below, a cut rule to its cut layer and the metals on both
+sides. ``check`` returns the number of separate pieces of the
 area, whether the whole block ran, the marker counts at the start and now, the
 new markers with their records, and the run time.
 
 A check that cannot run raises ``CheckFailed``: no deck set or found, no
-``klayout``, a run over 90 minutes, a log without the deck's closing line, a
-report that cannot be read or belongs to another top cell, or a marker without a
-readable shape or in a cell below the top.
+``klayout``, a run over 90 minutes, a log without the deck's closing line (the
+main deck's ``KLayout DRC run for tables '...' completed`` or the extended deck's
+``KLayout DRC run for maximum ruleSet completed``), a report that cannot be read
+or belongs to another top cell, or a marker without a readable shape or in a
+cell below the top.
 
 
 Checks against the kit's decks
@@ -376,3 +610,27 @@ report every window. The windows were the same in every case, and the densities
 agreed within 0.0005 points. With 200 um windows on the SRAM block, the deck and
 the stage reported the same five windows left below M2Fil.h and M3Fil.h, with
 the same densities.
+
+The front-end fill was checked by streaming each block's DEF with its overlay
+through the flow's ``def2stream.py``, adding the chip's prBoundary as sign-off
+does, and running the density deck, the main deck's Activ:filler and
+GatPoly:filler tables, and the extended deck's filler rules on the filler, TRANS
+and PWell:block layers (``tests/cases/fill/frontend_decks.py``). Metal fill was
+drawn with a timer that accepts every change, except on core-small, where the
+timing judge ran.
+
+========== ============== ========================= ========================= ===================
+block      die (um)       Activ, start to deck      GatPoly, start to deck    filler markers
+========== ============== ========================= ========================= ===================
+gcd        186 x 186      26.90% to 36.06% (127)    21.26% (none drawn)       none
+SRAM block 520 x 560      27.07% to 36.02% (1042)   14.68% to 16.00% (457)    none
+core-small 770 x 775      30.71% to 36.01% (1264)   15.84% to 16.00% (55)     none
+core       2492 x 680     28.14% to 36.01% (5344)   17.08% to 17.15% (221)    none
+========== ============== ========================= ========================= ===================
+
+The figures in parentheses are the numbers of fillers. Every front-end rule of
+the density deck (AFil.g to AFil.g3, GFil.g) passed on all four. With the
+``--plant`` option the same script adds an oversize Activ filler, a 0.5 um wide
+GatPoly filler and an Activ filler over the cells, and the decks reported
+AFil.a, GFil.b and AFil.c with AFil.d on gcd. The stock finishing's GDS of core
+has no Activ or GatPoly filler, and its Activ comes to 28.15% by area.

@@ -2,11 +2,14 @@ Redundant vias
 ==============
 
 The via stage replaces single-cut vias on the wires of signal and clock nets by
-two-cut vias at the same point. The first cut stays where the router put it and
-a second cut is added one cut pitch away, so the net's wires and every other
-net stay untouched. Each replacement passes a legality screen against the shape
-index before it is applied, is timed by the timing judge in every scene, and is
-written to the change list as a ``via_swap`` record. The stage runs after
+two-cut vias. Every new via is a block via generated from the cut layer's via
+rule (``via1Array`` to ``via4Array``) and is placed at the router's via point, so
+the path of the net's wire does not change. A swap keeps the router's cut and
+adds a second one a cut pitch away. A redraw moves both cuts to where the pin and
+the neighbours leave room, and the via's own metal joins the pair to the wire.
+Each replacement passes a legality screen against the shape index before it is
+applied, is timed by the timing judge in every scene, and is written to the
+change list as a ``via_swap`` or a ``via_redraw`` record. The stage runs after
 antenna repair and before fill (module ``trefoil/stages/vias.py``).
 
 
@@ -22,52 +25,87 @@ dont-touch nets are left as they are and reported with the blocker
 ``dont_touch``.
 
 
-Variants
---------
+Placements
+----------
 
-The variants of a candidate depend only on its via master and are built once
-for each master. Each puts a second cut, of the same size as the first, one cut
-pitch away toward east, west, north or south. The cut pitch is the cut width plus
-the cut spacing of the layer (0.41 um on Via1 to Via4). A master whose cut is not
-square at the layer's cut width has no variants, and its vias are left with the
-blocker ``rule``.
+A placement is the pair of cuts that replaces a single cut. Both cuts have the
+size of the old one, and their centres are one cut pitch apart, which is the cut
+width plus the cut spacing (0.41 um on Via1 to Via4). A master whose cut is not
+square at the layer's cut width has no placements, and its vias are left with the
+blocker ``rule``. Placements come in two families, and the second is tried only
+for vias that no placement of the first can double.
 
-Kit vias
-    The technology LEF's two-cut vias of the same cut layer (``ViaN_DC1*`` and
-    ``ViaN_DC2*``) whose cuts are the candidate's cut and the second cut. Each
-    kit via is screened once against the deck's enclosure rules (see
-    `Enclosure`_). ``Via1_DC2L`` fails V1.c, because its Metal1 encloses one cut
-    by 0.005 um, and is never used.
+Line family
+    Pairs on the two lines through the router's cut, toward east, west, north
+    and south. With shift 0 the first cut is the router's own and the second lies
+    a pitch away (a swap). The pair is also slid back along its line by 0.100,
+    0.205 and 0.310 um (a quarter, half and three quarters of the pitch, on the
+    manufacturing grid), so that both cuts move and the pair still overlaps the
+    router's cut (a redraw). These are 16 placements for each master.
+
+Offset family
+    Pairs beside the router's cut, horizontal and vertical. The first cut is
+    moved across the pair's line by -0.070, -0.045, -0.020, 0.020, 0.045 or
+    0.070 um, and along it in steps of 0.05 um from -0.55 to 0.15 um. Every pair
+    overlaps the router's cut. These are 180 placements for each master, all
+    redraws. An offset of 0.07 um is the most that a vertical pair can move a
+    0.2 um Metal2 wire off its 0.48 um track and keep the 0.21 um spacing to a
+    wire on the next track.
+
+Metal shapes
+~~~~~~~~~~~~
+
+Each placement offers up to four rectangles on each metal layer, every one of
+which encloses both cuts:
+
+1. the pair's own box, grown by the endcap enclosure along the pair and by the
+   minimum enclosure across it,
+2. the pair's own box, grown by the minimum enclosure along the pair and by the
+   endcap enclosure across it,
+3. and 4. the first two grown to contain the old via's rectangle on that layer,
+   so that they cover whatever the old one covered. For a swap the old rectangle
+   is grown around the second cut only.
+
+In the offset family the lower metal offers the first two alone, because the
+lower metal grown from the old via's box seldom fits beside a pin and leaving it
+out halves the cost of the family. Where a two-cut via of the technology LEF
+(``ViaN_DC1*``, ``ViaN_DC2*``) has exactly the cuts of a swap placement and
+passes the enclosure screen, its two rectangles are added as further options.
+``Via1_DC2L`` fails V1.c, because its Metal1 encloses one cut by 0.005 um, and
+is never used.
+
+A via rule describes a rectangle centred on the cut array, so a rectangle whose
+two sides along one axis sum to an odd number of grid steps is grown by one grid
+step (0.005 um) on its east or north side before it is screened.
 
 Generated vias
-    A block via made with odb's via generation (``dbVia`` with
-    ``dbViaParams``): a 2 by 1 or 1 by 2 cut array, with one metal rectangle on
-    each layer. Each metal rectangle is the old via's rectangle grown to enclose
-    the second cut in one of two ways: the endcap enclosure at the far end and
-    the minimum enclosure across, or the endcap enclosure across and the minimum
-    enclosure at the far end. The two choices on the two layers give up to four
-    generated variants for each direction. Enclosure and offset of a via
-    parameter set describe a rectangle centred on the cut array, so a rectangle
-    whose two sides sum to an odd number of grid steps is grown by one grid step
-    (0.005 um) on its east or north side. A generated variant equal to a kit
-    variant is dropped. Generated vias are named from their parameters
-    (``tf_Via2_1x2_o205_0_b10_50_0_0_t50_5_0_0``: cut layer, rows by columns,
-    array origin, bottom enclosure and offset, top enclosure and offset, with
-    ``m`` for a minus sign).
+~~~~~~~~~~~~~~
 
-A replacement that moves both cuts within a pin and redraws the stub
-(``via_redraw``) is not built. The record kind exists in the change-list format,
-but no editor is registered for it.
+Every chosen combination of placement and rectangles is drawn as a block via
+(``dbVia`` with ``dbViaParams``) with the layer's via rule set, never as a
+technology via: a 2 by 1 or 1 by 2 cut array, the array's centre as origin
+relative to the via point, and one rectangle on each metal layer given by
+enclosure and offset. The rule keeps the via in DEF as ``VIARULE`` with its
+parameters. A via with the shapes of a kit via repeats them box for box. The
+reason is the via's resistance (see `Via resistance`_). Generated vias are named
+from their parameters (``tf_Via2_1x2_o205_0_b10_50_0_0_t50_5_0_0``: cut layer,
+rows by columns, array origin, bottom enclosure and offset, top enclosure and
+offset, with ``m`` for a minus sign).
 
-Order of the variants
-~~~~~~~~~~~~~~~~~~~~~
 
-The variants of each candidate are tried in order of the new metal they add:
-the area of the new rectangles on both layers less the part already covered by
-the old via or by one shape of the net's own metal (wire, via or pin) at the
-via's point. A variant that runs along the net's wire therefore comes first. On
-equal area, kit vias come before generated ones, and then the order is east,
-west, north, south.
+Choice
+------
+
+A variant is one placement with one rectangle on each metal layer. Its cost is
+the new metal it adds: the area of its two rectangles less, on each layer, the
+part already covered by the old via's rectangle or by one shape of the net's own
+metal (wire, via or pin) at the via's point. A pair along the net's wire
+therefore costs least. A redraw costs 10\ :sup:`12` more than any swap, so it is
+taken only where no swap fits. Among the legal variants of a via the cheapest is
+taken. The legality of a variant is the legality of its three parts, the lower
+metal, the upper metal and the cuts, each of which is checked on its own layer
+only, so the cheapest legal variant combines the cheapest legal rectangle on each
+metal layer of the cheapest placement whose cuts are legal.
 
 
 Legality screen
@@ -75,9 +113,10 @@ Legality screen
 
 A variant is legal when every check below passes against the shape index, which
 holds every wire, via, pin, obstruction, blockage, fill and special-net shape of
-the block with its owner (see `Shape index`_). The checks are vectorized over
-all candidates of a round. A failed check names a reason, the neighbour's owner
-where there is one, and the distance found.
+the block with its owner (see `Shape index`_). The old via's own cut and metal
+are left out of every check, since the variant replaces them. The checks are
+vectorized over all candidates of a round. A failed check names a reason, the
+neighbour's owner where there is one, and the distance found.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +127,14 @@ where there is one, and the distance found.
    * - new metal and cuts inside the die area
      - die edge
      - ``die``
+   * - new metal and cuts beyond the old via's shapes stay out of every macro's
+       outline
+     - the macro's layout, which the stage does not see
+     - ``macro``
    * - spacing from each new metal rectangle to every shape of another owner
      - the layer's LEF spacing table, by the wider width and the parallel run
-       length (`Spacing`_); the net's non-default rule spacing where larger
+       length (`Spacing`_); the non-default rule spacing of either net where
+       larger
      - ``spacing``, ``short``, ``pin``, ``macro``
    * - no gap below the spacing between a new rectangle and a shape of the same
        net that it does not touch, unless one shape of the net fills the gap
@@ -99,17 +143,21 @@ where there is one, and the distance found.
    * - metal of the old via outside the new via lies on the net's own shapes
      - coverage
      - ``cover``
-   * - spacing from the second cut to every cut on its layer
+   * - spacing from each new cut to every other cut on its layer
      - cut spacing (V1.b, Vn.b, TV1.b, TV2.b)
      - ``cut_spacing``
-   * - adjacent cuts, for the second cut, the first cut and every cut within
-       reach of the second cut
+   * - adjacent cuts, for both new cuts and every cut within reach of them
      - LEF ``SPACING ... ADJACENTCUTS``
      - ``adjacent_cuts``
 
 A neighbour that is a pin of another net or of an unconnected instance pin gives
 the reason ``pin``; a shape of a macro instance gives ``macro``; any other shape
 of another owner gives ``spacing``, or ``short`` when it touches the new metal.
+
+The stage sees a macro only through its LEF abstract, while the kit's deck checks
+the macro's layout, so nothing is added inside a macro's outline beyond the old
+via's own shapes. On the test blocks this leaves at most five vias (blocker
+``macro``).
 
 Spacing
 ~~~~~~~
@@ -144,8 +192,11 @@ and every touching shape of the net that also lies within that longer reach.
      -
      -
 
-The technology LEF states no end-of-line, minimum-step or notch rule for these
-layers, so none is checked beyond the spacing above.
+Only shapes wider than 10 um can need the 0.60 um spacing, so they are kept
+in an index of their own and searched with that reach, and all other shapes with
+the largest spacing of narrower ones (0.22 um or 0.24 um). The technology LEF
+states no end-of-line, minimum-step or notch rule for these layers, so none is
+checked beyond the spacing above.
 
 Enclosure
 ~~~~~~~~~
@@ -153,25 +204,26 @@ Enclosure
 A metal encloses a cut when every side of the cut has at least the minimum
 enclosure and both sides in one direction have at least the endcap enclosure.
 This is the deck's Vn.c and Vn.c1 for the lower metal and Mn.c and Mn.c1 for the
-upper one. Generated variants meet it by construction and are checked once all
-the same; kit vias are checked once per master.
+upper one. Every rectangle of a placement meets it by construction and is
+checked once all the same; kit vias are checked once per master.
 
 Minimum area
 ~~~~~~~~~~~~
 
 No area check is made. The new via's metal together with the net's shapes covers
 the old via's metal (the coverage check), so the merged metal of the net only
-grows, and a shape that met the minimum area (M1.d, Mn.d) still meets it.
+grows, and a shape that met the minimum area (M1.d, Mn.d) still meets it. The
+same check keeps the net joined: every pair overlaps the router's cut, so its
+metal overlaps the old via's on both layers, and what the new metal leaves of the
+old lies on shapes of the net.
 
 Rule values
 ~~~~~~~~~~~
 
-Cut sizes, cut spacing and enclosures come from the kit rule file, table
-``via.<cut layer>``. Where the deck states no endcap rule (TopVia1, TopVia2) the
-minimum enclosure serves as the endcap. The adjacent-cut rule and the metal
-spacing tables come from the technology LEF in the database. odb's Python
-binding cannot return the adjacent-cut rule, so the stage writes the technology
-out as LEF once and reads the ``SPACING ... ADJACENTCUTS`` lines back.
+Cut sizes, cut spacing, enclosures and the adjacent-cut rule come from the kit
+rule file, table ``via.<cut layer>``. Where the deck states no endcap rule
+(TopVia1, TopVia2) the minimum enclosure serves as the endcap. The metal spacing
+tables come from the technology LEF in the database.
 
 .. list-table::
    :header-rows: 1
@@ -201,31 +253,46 @@ out as LEF once and reads the ``SPACING ... ADJACENTCUTS`` lines back.
      - 0.005 um (Mn.c), 0.05 um (Mn.c1)
      - 0.42 um (TV1.d)
      - 0.5 um (TV2.d)
-   * - adjacent cuts (LEF)
-     - 3 cuts within 0.311 um need 0.29 um
-     - 3 cuts within 0.311 um need 0.29 um
+   * - ``adjacent_cuts``, ``adjacent_within``, ``adjacent_space``
+     - 3, 0.311 um, 0.29 um (LEF ``SPACING 0.29 ADJACENTCUTS 3 WITHIN 0.311``)
+     - the same
      - none
      - none
 
 A cut counts toward the adjacent-cut rule when it is a via or special-net cut
 closer than the rule's reach (0.311 um). A cut with three or more such
-neighbours needs the rule's spacing (0.29 um) to each of them. The pair's own cuts are
-0.22 um apart, so the second cut may have at most one neighbour besides the
-first, and the first at most one besides the second.
+neighbours needs the rule's spacing (0.29 um) to each of them. The pair's own
+cuts are 0.22 um apart, so each new cut may have at most one neighbour besides
+its partner. For every other cut within reach of the new cuts the count is taken
+again with the new cuts in and the old cut out.
 
 
-Rounds
+Search
 ------
 
-The search runs in rounds over the open candidates. In each round the current
-variant of every open candidate is screened. The candidates that pass are
-checked against each other: two new metal rectangles on one layer closer than
-their spacing, or a new cut within the adjacent-cut reach of another
-candidate's new or old cut, clash. Of two clashing candidates the one of lower
-priority is deferred and tries the same variant again in the next round. The
-others win, are applied, and enter the index before the next round. A blocked
-candidate moves on to its next variant, and one without variants left is
-reported with the reason of its first variant.
+The search runs in rounds over the open candidates, in three stages.
+
+1. In the first round every candidate tries its cheapest variant, which is
+   screened whole. Most vias are doubled here.
+2. A candidate that this blocks is screened over every placement and rectangle of
+   the line family at once and takes the cheapest legal variant.
+3. A candidate that has none there is screened over the offset family in the
+   same way.
+
+In the second and third stage the lower metal is screened first, then the upper
+metal of the placements that kept a legal lower rectangle, then the cuts of the
+placements that kept both, so most of the offset family is never screened in
+full. A candidate with no legal variant after the third stage is left with the
+reason that blocked its cheapest variant.
+
+The winners of a round are checked against each other. Two new metal rectangles
+on one layer closer than their spacing (including the non-default rule spacing
+of either net), or a new cut within the adjacent-cut reach of another winner's
+new or old cut, clash. Winners whose new cuts lie apart but together give one
+cut three neighbours within the reach also clash, since each was screened alone.
+Of two clashing candidates the one of lower priority is deferred and screened
+again in the next round, with the other's shapes in the index. The others win,
+are applied, and enter the index before the next round.
 
 Priority follows the timing judge's criticality: candidates on the nets with the
 least setup slack come first, then by net name and point.
@@ -235,26 +302,30 @@ Applying and timing
 -------------------
 
 The winners of a round are applied in batches of 20,000. The records of a batch
-are added to the change list, the vias are swapped net by net, and the batch is
-handed to ``context.timing.try_changes``. A record that the judge refuses is
-undone and reported with the blocker ``timing``; its ``timing`` field holds the
-judge's deltas either way.
+are added to the change list and applied net by net: the swaps of a net in one
+pass over its wire, then each redraw on its own, since a redraw record holds the
+net's wire before and after it. The batch is then handed to
+``context.timing.try_changes``. A record that the judge refuses is undone (status
+``undone``, reason ``timing: ...``) and its via is reported with the blocker
+``timing``; its ``timing`` field holds the judge's deltas either way. A redraw of
+the batch that depends on a refused record is undone with it, and the judge
+forgets it.
 
-A swap rewrites the net's wire: the wire is decoded, the via opcode at the point
-is given the new master, and the wire is encoded again with junction ids mapped
-to the new encoding. The rewritten wire must decode to the same opcodes as
-before except the swapped vias, or the stage stops with an error. The index then
-reads the net's wire again.
+A swap or redraw rewrites the net's wire: the wire is decoded, the via opcode at
+the point is given the new master, and the wire is encoded again with junction
+ids mapped to the new encoding. The rewritten wire must decode to the same
+opcodes as before except the swapped vias, or the stage stops with an error. The
+index then reads the net's wire again.
 
 Antenna check
 ~~~~~~~~~~~~~
 
 Second cuts add cut and metal area, which the antenna rules count. After the
 search, OpenROAD's ``check_antennas -net`` runs on every net with a standing
-swap. The swaps of each failing net are undone and the net is checked again. A
-net that still fails failed before the stage, so its swaps are applied again; on
-a net that now passes the swaps stay undone (reason ``antenna``), and the judge
-forgets them.
+record. The records of each failing net are undone, the latest first, and the
+net is checked again. A net that still fails failed before the stage, so its
+records are applied again in their order; on a net that now passes they stay
+undone (reason ``antenna``), and the judge forgets them.
 
 Stage end
 ~~~~~~~~~
@@ -273,51 +344,134 @@ Change records
    :header-rows: 1
 
    * - field
-     - content
-   * - ``kind``
      - ``via_swap``
+     - ``via_redraw``
    * - ``objects``
      - ``net``, ``layer`` (the cut layer), ``point`` [x, y] in database units
+     - the same and ``via``, the single-cut master
    * - ``expect``
      - ``net``, ``via`` (the single-cut master) and ``point``
+     - ``wires``: the net's wire digest before the redraw
    * - ``after``
-     - ``via`` (the new master), ``cuts`` (2), and for a generated via its
-       ``params``: ``cut``, ``bottom``, ``top``, ``cut_size``, ``cut_spacing``,
-       ``rows``, ``columns``, ``origin``, ``bottom_enclosure``,
-       ``bottom_offset``, ``top_enclosure``, ``top_offset`` as in
-       ``dbViaParams``
+     - ``via`` (the new master), ``cuts`` (2), ``params`` and, where the
+       rectangles are a kit via's, ``shapes_of`` with its name
+     - the same and ``wires``: the net's wire after the redraw (items, digest,
+       and the definitions of its block vias)
    * - ``nets``
+     - the net
      - the net
    * - ``affected_nets``
      - the net and every other net with a wire, via or pin within one routing
        pitch of the new metal
+     - the same
    * - ``depends_on``
      - every applied record of an earlier stage that lists the net in its
        ``nets``, since the swap stands on the wire they left
+     - the same and every record of this stage standing on the net when it was
+       made, whose edits its wire digest holds
+
+``params`` holds ``cut``, ``bottom``, ``top``, ``rule`` (the via rule),
+``cut_size``, ``cut_spacing``, ``rows``, ``columns``, ``origin``,
+``bottom_enclosure``, ``bottom_offset``, ``top_enclosure`` and ``top_offset`` as
+in ``dbViaParams``. A wire is written as ``block.wire_items`` gives it, and its
+digest is the first 16 hex digits of the SHA-256 of that list in canonical JSON.
 
 Replay and undo
 ~~~~~~~~~~~~~~~
 
 The ``via_swap`` editor applies a record when the net exists (else ``net
 missing``) and a via of the expected master stands at the point on the net's
-wire (else ``via moved``). A generated via is created from ``params`` unless the
-block already holds a via of that name, which must then have the same
-parameters. The new via passes the legality screen against the current index,
-else the record is rejected with ``illegal:`` and the rule (for example
-``illegal: V2.b``). Undo puts the old master back at the point.
+wire (else ``via moved``). The ``via_redraw`` editor first requires the wire's
+digest to be the recorded one (else ``wire changed: NET``), creates the block
+vias the recorded wire needs, and requires the old master at the point. A
+generated via is created from ``params`` unless the block already holds a via of
+that name, which must then have the same parameters. The new via passes the
+legality screen against the current index, else the record is rejected with
+``illegal:`` and the rule (for example ``illegal: V2.b``). A redraw's wire must
+then have the recorded digest. Undo puts the old master back at the point. Both
+editors update the index in place, replacing the old via's shapes by the new
+ones, instead of reading the net's wire again.
+
+Both editors belong to the editor group ``vias``. Records applied through
+``base.apply_in_order`` reach them in runs of consecutive via records
+(``Editor.apply_group``), where ``base.apply_record`` hands them one at a time.
+Each net's wire is then decoded once for the expectations, and the run is
+screened in one vectorized pass. A record that an earlier record of the run could
+affect (new metal within the largest spacing that the two widths can need, new
+cuts within the adjacent-cut reach of the other's cuts or of a cut that both
+reach) or that the pass blocks is screened again on its own, in order, with the
+earlier records in the index. Every record so gets the outcome it would have had
+alone. The swaps of a net are written in one pass over its wire and each redraw
+on its own, after its digest is checked.
+
+
+Via resistance
+--------------
+
+The judge sets each cut layer's resistance to the technology LEF's value before
+OpenRCX runs (20 ohm a cut on Via1 to Via4). OpenRCX then takes a technology
+via's resistance from the via's own ``RESISTANCE`` statement, which is 20 ohm for
+the kit's single and double vias alike, and divides the cut layer's resistance by
+the number of cuts for a block via. The stage therefore never draws a kit via.
+
+One via of each kind was swapped on 12 nets for each of Via1 to Via4 of the
+core-small prototype, and the block was extracted as the judge extracts it
+(``trefoil/extract.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - via drawn
+     - change of net resistance, every net
+   * - kit double via (``ViaN_DC1B``)
+     - 0
+   * - block via from parameters, no via rule
+     - -10.0 ohm
+   * - block via from parameters, with the via rule
+     - -10.0 ohm
+   * - block via with the cut array moved off the via point
+     - -10.0 ohm
+   * - each of the above after writing DEF and reading it back
+     - the same; the via without a rule comes back as bare rectangles and
+       still gives -10.0 ohm
+
+The same check was made on every net of the stage's run on the core-small
+prototype and on the core-small block: the block was extracted before and after
+the stage, and each net's change of total resistance was compared with -10 ohm
+for every record on it (half of the cut layer's 20 ohm on Via1 to Via4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - nets with records
+     - change exactly -10 ohm a record
+     - other
+   * - core-small prototype
+     - 6,657
+     - 6,625
+     - 32, within 1.2 ohm
+   * - core-small
+     - 19,882
+     - 19,748
+     - 134, within 2.5 ohm
+
+The nets that differ all branch, and OpenRCX's reduction of the branches then
+places its nodes elsewhere, which moves the sum of the net's resistors by a
+little. Every swap and redraw of both runs is a block via, and none is a kit via.
 
 
 Leftovers
 ---------
 
 Every single-cut via that the stage does not double is left with one blocker and
-a sentence naming the variant that came first in its order, what it met, and how
-many variants were tried.
+a sentence naming the cheapest variant, what it met, and how many variants were
+tried.
 
 .. list-table::
    :header-rows: 1
 
-   * - reason of the first variant
+   * - reason of the cheapest variant
      - blocker
    * - ``spacing``, ``short``, ``cut_spacing``
      - ``neighbor``
@@ -328,7 +482,8 @@ many variants were tried.
    * - ``notch``, ``cover``, ``die``, ``adjacent_cuts``, no legal kit or
        generated variant (``enclosure``), undone for antenna
      - ``rule``
-   * - refused by the judge, or undone at the stage end
+   * - refused by the judge, undone with a refused record, or undone at the stage
+       end
      - ``timing``
    * - dont-touch net
      - ``dont_touch``
@@ -338,8 +493,8 @@ Figures
 -------
 
 ``census`` (for ``trefoil check``) runs the whole search as a dry run on the
-index, with every winner entered into the index and the index rolled back at the
-end. ``run`` returns the figures of the stage.
+index, with every winner entered into the index in place of the old via and the
+index rolled back at the end. ``run`` returns the figures of the stage.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +515,9 @@ end. ``run`` returns the figures of the stage.
      - single vias on a cell pin, and how many can be doubled, by
        ``master/pin``
      -
-   * - ``doublable``, ``reachable_pct``
-     - single vias the dry run doubles, and the double-cut share it reaches
+   * - ``doublable``, ``by_redraw``, ``reachable_pct``
+     - single vias the dry run doubles, how many of them by a redraw, and the
+       double-cut share it reaches
      -
    * - ``dont_touch_single``, ``blocked_by``, ``kit_vias_screened_out``
      - single vias on dont-touch nets, open vias by reason, kit vias that fail
@@ -369,8 +525,8 @@ end. ``run`` returns the figures of the stage.
      -
    * - ``swaps``
      -
-     - applied, refused by timing, undone for antenna, undone at the stage end,
-       generated
+     - applied (swaps and redraws), refused by timing, undone for antenna, undone
+       at the stage end, generated, redraws
    * - ``leftovers``
      -
      - single vias left, by blocker
@@ -387,11 +543,14 @@ Shape index
 
 ``trefoil/shapes.py`` holds the block's shapes for every stage. Each layer keeps
 arrays of rectangles with an owner, a kind and an item, and a tile grid of
-2 um tiles for box queries. Shapes added after the last grid build are searched
-directly while few and through a second grid otherwise; removed shapes are
-marked dead. The owner is a net (wires, vias, connected pins, terminal pins,
-special wires), an instance (obstructions, unconnected pins, the cell outline on
-the pseudo-layer ``@cells``), the block's blockages or its fill.
+2 um tiles for box queries. Shapes added after the last grid build are kept in a
+table of tiles for queries of up to 16 boxes, and searched directly or through a
+second grid for larger ones; the full grid is rebuilt once they exceed an eighth
+of the layer. Each pair of a query and a shape is reported once, in the tile that
+holds the lower left corner of their common part. Removed shapes are marked
+dead. The owner is a net (wires, vias, connected pins, terminal pins, special
+wires), an instance (obstructions, unconnected pins, the cell outline on the
+pseudo-layer ``@cells``), the block's blockages or its fill.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +558,7 @@ the pseudo-layer ``@cells``), the block's blockages or its fill.
    * - call
      - result
    * - ``ShapeIndex.build(block)``, ``index_for(context)``
-     - the index of a block, built once per context
+     - the index of a block, built once per context (``context.shapes``)
    * - ``join(layer, boxes, halo)``
      - every pair (query, shape) of a live shape touching a query box grown by
        ``halo``
@@ -407,8 +566,9 @@ the pseudo-layer ``@cells``), the block's blockages or its fill.
      - the shapes touching one box
    * - ``shapes(layer, ids)``
      - rectangles, owners, kinds and items
-   * - ``add``, ``remove``, ``refresh_net(net)``
-     - edits; ``refresh_net`` reads a net's wire again after it changed
+   * - ``add``, ``remove``, ``replace``, ``refresh_net(net)``
+     - edits; ``replace`` swaps given shapes of an owner for new ones,
+       ``refresh_net`` reads a net's wire again after it changed
    * - ``add_instance(inst)``, ``remove_instance(name)``
      - an instance's outline, obstructions and pins, for placed or removed cells
    * - ``checkpoint``, ``rollback``, ``commit``
@@ -423,16 +583,264 @@ Wires are read with odb's path walker, which leaves out rectangle patches
 (``RECT`` opcodes), so these are decoded from the wire's own data.
 
 
+Results on the test blocks
+--------------------------
+
+The stage was run on three routed blocks with a stand-in judge that accepts
+every change, so no record was refused for timing and the stage end found no
+suspect. The blocks were gcd (the flow's example), the core-small prototype and
+the core-small block, whose signal vias are all single-cut at the start. The runs
+used one core on a shared machine with a load of about 10 on 15 cores, so the
+times are upper bounds and vary by up to a factor of two between runs.
+
+The double-cut share on the prototype after each step of the work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - share
+     - Via1
+     - Via2
+     - Via3
+     - Via4
+     - redraws
+     - census
+   * - second cut beside the router's cut, metal grown from the old via, kit
+       vias first
+     - 77.81 %
+     - 63.8 %
+     - 91.2 %
+     - 88.7 %
+     - 87.1 %
+     - 0
+     - 45 s (run)
+   * - with the pair's own rectangles and the line family's redraws
+     - 81.97 %
+     - 72.2 %
+     - 91.6 %
+     - 88.9 %
+     - 87.2 %
+     - 1,450
+     - 43 to 58 s
+   * - with the offset family, eight offsets across, four lower rectangles
+     - 87.15 %
+     - 81.9 %
+     - 93.0 %
+     - 88.7 %
+     - 87.9 %
+     - 3,283
+     - 120 to 190 s
+   * - as described here (six offsets across, two lower rectangles)
+     - 86.41 %
+     - 81.4 %
+     - 91.8 %
+     - 88.7 %
+     - 87.2 %
+     - 3,019
+     - 56 s
+
+The last step gives up 0.74 points of share for half the screening time, so that
+a block of 250,000 vias stays within the stage's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - signal vias
+     - doubled
+     - share
+     - Via1
+     - Via2
+     - Via3
+     - Via4
+     - redraws
+     - census
+     - run
+   * - gcd
+     - 2,127
+     - 1,785
+     - 83.92 %
+     - 76.2 %
+     - 93.7 %
+     - 100 %
+     - 100 %
+     - 204
+     - 3.9 s
+     - 4.8 s
+   * - core-small prototype
+     - 35,694
+     - 30,842
+     - 86.41 %
+     - 81.4 %
+     - 91.8 %
+     - 88.7 %
+     - 87.2 %
+     - 3,019
+     - 56 s
+     - 89 s
+   * - core-small
+     - 125,124
+     - 108,784
+     - 86.94 %
+     - 83.6 %
+     - 89.8 %
+     - 91.3 %
+     - 88.2 %
+     - 14,405
+     - 343 s
+     - 523 s
+
+gcd reached 74.7 % before this work. Of the 523 s on core-small, 115 s went to
+``check_antennas -net`` on the 19,882 nets with records (25 records were undone
+there) and 402 s to the search and the wire edits.
+
+Single vias left, by blocker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - neighbor
+     - pin
+     - rule
+     - macro
+     - dont_touch
+   * - gcd
+     - 206
+     - 128
+     - 8
+     - 0
+     - 0
+   * - core-small prototype, before this work
+     - 4,613
+     - 3,061
+     - 229
+     - 5
+     - 14
+   * - core-small prototype
+     - 3,071
+     - 1,517
+     - 245
+     - 5
+     - 14
+   * - core-small
+     - 10,469
+     - 5,015
+     - 840
+     - 1
+     - 15
+
+On the prototype every via left was screened again over both families against
+the finished index, and sorted by which parts have a legal place anywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - Via1 (pins)
+     - Via2 to Via4 (wires)
+   * - lower metal blocked in every placement
+     - 1,366
+     - 6
+   * - upper metal blocked in every placement
+     - 1
+     - 6
+   * - lower and upper metal fit, but only in different placements
+     - 1,656
+     - 1,660
+   * - cuts blocked where both metals fit
+     - 65
+     - 4
+   * - legal now, lost to a neighbour's new via
+     - 63
+     - 12
+
+The router's check (``drt::check_drc``) found no marker on the prototype and on
+gcd after the stage, and none on the hand-made cases. The kit's deck without FEOL
+and density rules found the same 17 pSD.b markers on the prototype before and
+after the stage. DECK_REAL
+
+A replay of the stage's change list on a fresh copy of the start applied every
+record, gave the finished block net for net, and its undo gave the start back,
+on both core-small blocks. Applied one record at a time the prototype's records
+took 5.7 ms each. Applied in runs (``base.apply_in_order``) they took 2.0 ms
+each on the prototype and 1.7 ms each on core-small (108,784 records in 184 s),
+where 27 % of the prototype's records were screened again on their own.
+
+
+Hand-made cases
+---------------
+
+``tests/cases/vias/make_cases.py`` writes small blocks on the kit's LEF, each
+with the via under test and what the stage must do with it, into
+``cases.json``. The stage's result on each case was checked with the router's
+check, and on ``rail_run``, ``flop_clock``, ``xnor_pin`` and ``shared_cut`` with
+the kit's deck too. Neither found a marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - situation
+     - expected
+   * - ``open``
+     - nothing near the via
+     - doubled
+   * - ``crowded``
+     - wires on both neighbouring tracks of Metal2 and Metal3
+     - left, ``neighbor``
+   * - ``east_free``
+     - only the east side of Metal2 free, along the Metal3 wire
+     - doubled toward east
+   * - ``adjacent``
+     - three Via2 in a row 0.29 um apart
+     - the middle one left, the outer ones doubled
+   * - ``rail_run``
+     - a Via1 beside a Metal1 rail, where a swap east would make a run of over
+       1 um at 0.185 um
+     - redrawn a quarter pitch west
+   * - ``die_edge``
+     - a Via2 0.3 um from the die edge
+     - doubled, not toward west
+   * - ``dont_touch``
+     - a dont-touch net
+     - left, ``dont_touch``
+   * - ``notch``
+     - the net's own wire on the next track
+     - doubled, not toward east
+   * - ``flop_clock``
+     - the CLK pin of ``sg13g2_dfrbp_1``
+     - redrawn beside the router's cut (offset family)
+   * - ``xnor_pin``
+     - pin A of ``sg13g2_xnor2_1``
+     - left
+   * - ``shared_cut``
+     - two single Via1 whose swaps south would each come 0.29 um from the
+       upper cut of a double via
+     - both doubled, not both toward south
+
+
 Limits
 ------
 
-Most single vias that stay are Via1 on standard-cell pins. The pins of the
-small cells are shorter than a two-cut pair with its enclosure (0.62 um by
-0.21 um at least), so the second cut needs Metal1 outside the pin, where the
-cell's obstructions and the neighbouring pins leave no room. On the routed gcd
-block, 469 of the 530 Via1 left on pins sit on a pin rectangle too small for
-both cuts. A double-cut share of 95% cannot be reached there by via swaps alone.
+The specification's 95 % is not reached. The stage doubles 86 to 87 % of the
+signal vias of the core-small blocks and 84 % of gcd's, and every via left is
+reported with what blocks it. What stays out of reach is the following.
 
-OpenRCX gives a generated block via 1 ohm in this OpenROAD build, and a kit
-two-cut via the 20 ohm that the technology LEF states for it, the same as a
-single cut. Neither is half the single cut's resistance.
+- Via1 on cell pins whose Metal1 leaves no room for a pair anywhere around the
+  pin. Two cuts with their enclosure need 0.62 um of Metal1. Pin A of
+  ``sg13g2_xnor2_1`` lies 0.18 um from pin B and from an obstruction on all four
+  sides, which leaves 0.38 um each way, and pin A of ``sg13g2_buf_1`` has
+  0.615 um between two obstructions. On the prototype 432 vias on xnor2_1/A and
+  265 on xnor2_1/B are left.
+- Via1 where the placements with room on Metal1 have none on Metal2, because the
+  pair's Metal2 runs across its 0.48 um track into the wire on the next one, or
+  the other way round.
+- Via2 to Via4 where the same holds on the two routing layers: a pair along one
+  layer's wire widens the other layer's metal across its track, into the wire on
+  the next track (0.42 um on Metal3 and Metal5, 0.48 um on Metal2 and Metal4).
+
+In each of these a second cut needs a neighbouring wire moved, or a new piece of
+wire, such as a second cut at the other end of a short jog. That is a reroute,
+which this stage does not make, and it was not built.

@@ -12,7 +12,8 @@ HALO_UM = 5.0
 POINT_UM = 2.0
 EDGE_UM = 1.0
 WHOLE_SHARE = 0.5
-FINISHED = re.compile(r"KLayout DRC run for tables '[\w ]+' completed")
+START_MARKERS = {}
+FINISHED = re.compile(r"KLayout DRC run for (tables '[\w ]+'|maximum ruleSet) completed")
 NUMBER = r"-?\d+(?:\.\d+)?(?:e[-+]?\d+)?"
 
 
@@ -109,29 +110,57 @@ def read_report(path, top, dbu):
 
 # windows around changes
 
+def integer(value):
+    return isinstance(value, int) and not isinstance(value, bool)
+
+
 def record_boxes(record, reach):
-    """Boxes around what a change record draws: rectangles in its after part, and
-    points grown by reach."""
+    """Boxes around the places a change record names, in its objects, expect and after
+    parts: rectangles under "rects", points under "point" or "points", instances (a
+    master with x and y), and wires, each segment between two points of a path. Every
+    point and segment is grown by reach."""
     found = []
 
-    def walk(value):
-        if isinstance(value, dict):
-            for item in value.values():
-                walk(item)
-        elif isinstance(value, (list, tuple)):
-            if len(value) == 4 and all(isinstance(item, int) and not isinstance(item, bool) for item in value):
-                x0, y0, x1, y1 = value
-                if x0 <= x1 and y0 <= y1:
-                    found.append((x0, y0, x1, y1))
-                    return
-            if len(value) == 2 and all(isinstance(item, int) and not isinstance(item, bool) for item in value):
-                found.append((value[0] - reach, value[1] - reach, value[0] + reach, value[1] + reach))
-                return
-            for item in value:
-                walk(item)
+    def grown(x0, y0, x1, y1):
+        found.append((min(x0, x1) - reach, min(y0, y1) - reach, max(x0, x1) + reach, max(y0, y1) + reach))
 
-    walk(record.after)
-    return found
+    def wire(items):
+        last = None
+        for item in items:
+            if item[0] in ("point", "point_ext") and len(item) >= 3 and integer(item[1]) and integer(item[2]):
+                x, y = item[1], item[2]
+                grown(*(last or (x, y)), x, y)
+                last = (x, y)
+            elif item[0] in ("path", "junction", "short", "vwire"):
+                last = None
+
+    def walk(value, key=None):
+        if isinstance(value, dict):
+            if "master" in value and integer(value.get("x")) and integer(value.get("y")):
+                grown(value["x"], value["y"], value["x"], value["y"])
+            for name, item in value.items():
+                walk(item, name)
+        elif isinstance(value, (list, tuple)):
+            if key == "rects":
+                for rect in value:
+                    if len(rect) == 4 and all(map(integer, rect)) and rect[0] <= rect[2] and rect[1] <= rect[3]:
+                        found.append(tuple(rect))
+            elif key == "point" and len(value) == 2 and all(map(integer, value)):
+                grown(*value, *value)
+            elif key == "points":
+                for point in value:
+                    if len(point) == 2 and all(map(integer, point)):
+                        grown(*point, *point)
+            elif value and all(isinstance(item, (list, tuple)) and item and isinstance(item[0], str)
+                               for item in value):
+                wire(value)
+            else:
+                for item in value:
+                    walk(item)
+
+    for part in (record.objects, record.expect, record.after):
+        walk(part)
+    return sorted(set(found))
 
 
 def windows(records, dbu, halo_um=HALO_UM):
@@ -182,12 +211,15 @@ def new_markers(start, now, tolerance=0):
                        for box in by_rule.get(marker.rule, []))]
 
 
-# the deck names its rules after the layer they check (M2.b, M2Fil.c, V2.a, TV1.b)
-RULE_LAYERS = {"M1": ("Metal1",), "M2": ("Metal2",), "M3": ("Metal3",), "M4": ("Metal4",),
-               "M5": ("Metal5",), "TM1": ("TopMetal1",), "TM2": ("TopMetal2",),
-               "V1": ("Metal1", "Metal2"), "V2": ("Metal2", "Metal3"), "V3": ("Metal3", "Metal4"),
-               "V4": ("Metal4", "Metal5"), "TV1": ("Metal5", "TopMetal1"),
-               "TV2": ("TopMetal1", "TopMetal2")}
+# the deck names its rules after the layer they check (M2.b, M2Fil.c, V2.a, TV1.b); a
+# record that names a cut layer changes the metal on both sides of it
+RULE_LAYERS = {"M1": ("Metal1", "Via1"), "M2": ("Metal2", "Via1", "Via2"),
+               "M3": ("Metal3", "Via2", "Via3"), "M4": ("Metal4", "Via3", "Via4"),
+               "M5": ("Metal5", "Via4", "TopVia1"), "TM1": ("TopMetal1", "TopVia1", "TopVia2"),
+               "TM2": ("TopMetal2", "TopVia2"),
+               "V1": ("Via1", "Metal1", "Metal2"), "V2": ("Via2", "Metal2", "Metal3"),
+               "V3": ("Via3", "Metal3", "Metal4"), "V4": ("Via4", "Metal4", "Metal5"),
+               "TV1": ("TopVia1", "Metal5", "TopMetal1"), "TV2": ("TopVia2", "TopMetal1", "TopMetal2")}
 
 
 def rule_layers(rule):
@@ -247,11 +279,17 @@ def check(context, layout, start_layout, records, folder, threads=1, feol=False)
     folder.mkdir(parents=True, exist_ok=True)
     top = context.block.getName()
     started = time.monotonic()
+
+    # the start does not change, so its markers in the same area are taken from the last pass
+    key = (id(start_layout), tuple(clip) if clip else None, feol)
+    earlier = START_MARKERS.get(key)
+    results = {"start": list(earlier[1])} if earlier and earlier[0] is start_layout else {}
     jobs = {}
     for name, source in (("start", start_layout), ("now", layout)):
+        if name in results:
+            continue
         gds = source.write_gds(folder / f"{name}.gds", clip=clip)
         jobs[name] = start_deck(context.settings.drc_deck, gds, top, folder, name, threads, feol)
-    results = {}
     try:
         for name, job in jobs.items():
             markers = finish_deck(job, top, dbu)
@@ -262,6 +300,7 @@ def check(context, layout, start_layout, records, folder, threads=1, feol=False)
         for process, _, _ in jobs.values():
             if process.poll() is None:
                 process.kill()
+    START_MARKERS[key] = (start_layout, list(results["start"]))
     results["start"] += fill_shorts(start_layout, clip)
     results["now"] += fill_shorts(layout, clip)
     seconds = time.monotonic() - started

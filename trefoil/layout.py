@@ -357,6 +357,42 @@ class BlockLayout:
             region -= slits
         return region.merged()
 
+    def gds_region(self, pair, near=None):
+        """Shapes of the placed cells and macros on one GDS layer and datatype, flat; near,
+        a Region, keeps only the shapes that overlap it."""
+        index = self.layout.find_layer(*pair)
+        if index is None:
+            return self.kdb.Region()
+        if near is None:
+            return self.kdb.Region(self.top.begin_shapes_rec(index))
+        return self.kdb.Region(self.kdb.RecursiveShapeIterator(self.layout, self.top, index, near, True))
+
+    def outlines(self):
+        """Every instance's outline as placed, merged."""
+        key = ("outlines",)
+        if key not in self._regions:
+            region = self.kdb.Region()
+            for inst in self.block.getInsts():
+                box = inst.getBBox()
+                region.insert(self.kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            self._regions[key] = region.merged()
+        return self._regions[key]
+
+    def metal_area(self, layer, box):
+        """Area that the density deck counts on one layer inside a box, built from the
+        shapes near the box alone."""
+        kdb = self.kdb
+        clip = kdb.Box(*box)
+        region = self.drawn_near(layer, box) + self._cells_near(layer, "fill", box)
+        fill = self.fill_rows(layer)
+        mask = (fill[:, 0] < box[2]) & (fill[:, 2] > box[0]) & (fill[:, 1] < box[3]) & (fill[:, 3] > box[1])
+        region += boxes_region(fill[mask])
+        slits = self._cells_near(layer, "slit", box)
+        region = region.merged()
+        if not slits.is_empty():
+            region -= slits
+        return float((region & kdb.Region(clip)).area())
+
     def blocked(self, layer):
         """Places where the kit forbids filler on this layer: its nofill shapes, the
         NoMetFiller layer and obstructions of macros and of the block."""
@@ -512,28 +548,35 @@ def measure(metal, chip, dbu, rules):
     chip_area = float(chip.width()) * float(chip.height())
     result = {"chip": list(chip_box), "window_boxes": [], "layers": {}}
     for layer, region in metal.items():
-        limits = Limits(rules, layer)
-        area = float(region.area())
-        density = area / chip_area
-        entry = {"area_um2": area / dbu ** 2, "density": density, "windows": [], "violations": []}
-        if density < limits.global_min["value"]:
-            entry["violations"].append(violation(limits.global_min, chip_box, density))
-        if density > limits.global_max["value"]:
-            entry["violations"].append(violation(limits.global_max, chip_box, density))
-        if limits.has_windows:
-            boxes = windows(chip_box, limits.window * dbu, limits.step * dbu)
-            if len(boxes) > len(result["window_boxes"]):
-                result["window_boxes"] = boxes
-            for box in boxes:
-                window_area = float(box[2] - box[0]) * float(box[3] - box[1])
-                ratio = float(region.area(kdb.Box(*box))) / window_area
-                entry["windows"].append({"box": list(box), "density": ratio})
-                if ratio < limits.window_min["value"]:
-                    entry["violations"].append(violation(limits.window_min, box, ratio))
-                if ratio > limits.window_max["value"]:
-                    entry["violations"].append(violation(limits.window_max, box, ratio))
-        result["layers"][layer] = entry
+        layer_limits = Limits(rules, layer)
+        boxes = layer_windows(layer_limits, chip_box, dbu)
+        if len(boxes) > len(result["window_boxes"]):
+            result["window_boxes"] = boxes
+        areas = [float(region.area(kdb.Box(*box))) for box in boxes]
+        result["layers"][layer] = judge(layer_limits, chip_box, chip_area, dbu, float(region.area()),
+                                        boxes, areas)
     return result
+
+
+def layer_windows(limits, chip_box, dbu):
+    if not limits.has_windows:
+        return []
+    return windows(chip_box, limits.window * dbu, limits.step * dbu)
+
+
+def judge(limits, chip_box, chip_area, dbu, area, boxes, areas):
+    """A layer's density over the chip and in each window, and the rules it breaks."""
+    density = area / chip_area
+    entry = {"area_um2": area / dbu ** 2, "density": density, "windows": [], "violations": []}
+    checks = [(limits.global_min, chip_box, density, False), (limits.global_max, chip_box, density, True)]
+    for box, window_area in zip(boxes, areas):
+        ratio = window_area / (float(box[2] - box[0]) * float(box[3] - box[1]))
+        entry["windows"].append({"box": list(box), "density": ratio})
+        checks += [(limits.window_min, box, ratio, False), (limits.window_max, box, ratio, True)]
+    for limit, box, value, upper in checks:
+        if limit is not None and (value > limit["value"] if upper else value < limit["value"]):
+            entry["violations"].append(violation(limit, box, value))
+    return entry
 
 
 def gds_metal(layout, cell, rules, layer):

@@ -33,6 +33,8 @@ class RouteResult:
     seconds: float = 0.0
     dont_touch_moved: list = field(default_factory=list)
     unrouted: list = field(default_factory=list)
+    restored: list = field(default_factory=list)
+    shapes: dict = field(default_factory=dict)
     log: str = ""
 
 
@@ -195,7 +197,8 @@ def route(context, jobs, folder, label):
     answer = json.loads(result_path.read_text())
     copy.unlink()
 
-    result = RouteResult(drc=answer["drc"], log=str(log_path), unrouted=answer["unrouted"])
+    result = RouteResult(drc=answer["drc"], log=str(log_path), unrouted=answer["unrouted"],
+                         restored=answer["restored"])
     names = sorted(answer["moved"])
     result.before = save(block, names)
     result.old_guides = {name: guides_of(block.findNet(name)) for name in names
@@ -205,10 +208,13 @@ def route(context, jobs, folder, label):
         if net is None:
             raise CheckFailed(f"router returned an unknown net {name}")
         state = answer["moved"][name]
+        old = wires.shapes(net)
         wires.restore(block, net, state)
         set_guides(block, net, answer["guides"].get(name, []))
         result.moved[name] = state
         result.guides[name] = answer["guides"].get(name, [])
+        result.shapes[name] = (old, wires.shapes(net))
+    refresh_index(context, names)
     result.dont_touch_moved = sorted(set(names) & context.dont_touch)
     result.seconds = time.monotonic() - started
     return result
@@ -221,6 +227,18 @@ def undo(context, result):
         net = block.findNet(name)
         wires.restore(block, net, state)
         set_guides(block, net, result.old_guides.get(name, []))
+    refresh_index(context, result.before)
+
+
+def refresh_index(context, names):
+    """Bring the shape index, where one is built, to the nets' wires as they now stand."""
+    index = getattr(context, "shapes", None)
+    if index is None:
+        return
+    for name in names:
+        net = context.block.findNet(name)
+        if net is not None:
+            index.refresh_net(net)
 
 
 def drc_count(path):
@@ -274,11 +292,13 @@ def worker(request_path):
     before_shapes = {net.getName(): wires.shapes(net) for net in routed_nets(block)}
 
     # the router honours neither flag, so dont-touch nets are compared afterwards too
+    kept_wires = {}
     for name in request["dont_touch"]:
         net = block.findNet(name)
         if net is not None:
             net.setDoNotTouch(True)
             net.setWireType("FIXED")
+            kept_wires[name] = wires.state(block, net)
 
     # the global router keeps every net it was given, so a later group routes the
     # earlier ones again with its own layers; each group's guides are kept aside
@@ -307,6 +327,19 @@ def worker(request_path):
     evaluate(f"detailed_route -output_drc {request['drc']} -verbose 1")
     detailed_seconds = time.monotonic() - started
 
+    # the router redraws the pin connections of some nets on every call, dont-touch ones
+    # among them; those are put back, and the block is checked again as it then stands
+    restored = []
+    for name, state in kept_wires.items():
+        net = block.findNet(name)
+        if wire_digest(wire_items(net)) != state["digest"]:
+            wires.restore(block, net, state)
+            restored.append(name)
+    drc_report = request["drc"]
+    if restored:
+        drc_report = f"{request['drc']}.restored"
+        evaluate(f"drt::check_drc -output_file {drc_report}")
+
     # the detailed router rewrites some wires it did not move, in another order;
     # those keep their old encoding and are not counted as moved
     moved, guides, unrouted, rewritten = {}, {}, [], []
@@ -323,7 +356,7 @@ def worker(request_path):
         if not items:
             unrouted.append(name)
     answer = {"moved": moved, "guides": guides, "unrouted": unrouted, "rewritten": rewritten,
-              "drc": drc_count(request["drc"]),
+              "restored": restored, "drc": drc_count(drc_report),
               "seconds": {"global": global_seconds, "detailed": detailed_seconds}}
     Path(request["result"]).write_text(json.dumps(answer))
 

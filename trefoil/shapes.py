@@ -3,6 +3,8 @@ import numpy as np
 from .errors import CheckFailed
 
 WIRE, VIA, PIN, OBS, BLOCKAGE, SPECIAL, FILL, CELL = range(8)
+# queries of at most this many boxes are answered tile by tile
+SMALL_QUERY = 16
 KIND_NAMES = ("wire", "via", "pin", "obstruction", "blockage", "special", "fill", "cell")
 CELL_LAYER = "@cells"
 NO_ITEM = -1
@@ -40,9 +42,10 @@ class Owners:
 class LayerShapes:
     """The shapes of one layer, with a tile grid for box queries.
 
-    Shapes added after the last full build are searched directly while few, and
-    through a second grid of their own otherwise; the full grid is rebuilt once
-    they are many. Removed shapes stay in the arrays, marked dead.
+    Shapes added after the last full build are kept in a table of tiles for small
+    queries, and searched directly or through a second grid of their own for large
+    ones; the full grid is rebuilt once they are many. Removed shapes stay in the
+    arrays, marked dead.
     """
 
     def __init__(self, name, tile):
@@ -57,6 +60,7 @@ class LayerShapes:
         self.built = 0
         self.grid = None
         self.recent = None
+        self.pending = {}
 
     def __len__(self):
         return int(self.alive[:self.size].sum())
@@ -88,6 +92,12 @@ class LayerShapes:
         self.item[ids] = item
         self.alive[ids] = True
         self.size += count
+        if self.grid is not None:
+            tile = self.tile
+            for ident, (x0, y0, x1, y1) in zip(ids.tolist(), (self.box[ids] // tile).tolist()):
+                for tx in range(x0, x1 + 1):
+                    for ty in range(y0, y1 + 1):
+                        self.pending.setdefault((tx, ty), []).append(ident)
         return ids
 
     def remove(self, ids):
@@ -126,27 +136,46 @@ class LayerShapes:
             self.grid = self._grid(0, self.size)
             self.built = self.size
             self.recent = None
+            self.pending = {}
         grown = boxes + np.array([-halo, -halo, halo, halo], np.int64)
-        found = [_grid_pairs(self.grid, grown, self.tile)]
+        if len(boxes) <= SMALL_QUERY:
+            found = [(None, *_few_pairs(self.grid, grown, self.tile), None)]
+        else:
+            found = [(self.grid, *_grid_pairs(self.grid, grown, self.tile, self.box))]
         recent = self.size - self.built
-        if recent and recent * len(boxes) <= 1 << 20:
-            found.append(_all_pairs(grown, self.box[self.built:self.size], self.built))
+        if recent and len(boxes) <= SMALL_QUERY:
+            query, shape = [], []
+            tile = self.tile
+            for number, (x0, y0, x1, y1) in enumerate((grown // tile).tolist()):
+                for tx in range(x0, x1 + 1):
+                    for ty in range(y0, y1 + 1):
+                        members = self.pending.get((tx, ty))
+                        if members:
+                            shape.extend(members)
+                            query.extend([number] * len(members))
+            if query:
+                key = np.unique(np.array(query, np.int64) * np.int64(self.size)
+                                + np.array(shape, np.int64))
+                found.append((None, key // self.size, key % self.size, None))
+        elif recent and recent * len(boxes) <= 1 << 20:
+            found.append((None, *_all_pairs(grown, self.box[self.built:self.size], self.built), None))
         elif recent:
             if self.recent is None or self.recent["size"] != self.size:
                 self.recent = self._grid(self.built, self.size)
-            found.append(_grid_pairs(self.recent, grown, self.tile))
-        query = np.concatenate([q for q, _ in found])
-        shape = np.concatenate([s for _, s in found])
-        keep = self.alive[shape]
-        query, shape = query[keep], shape[keep]
-        box = self.box[shape]
-        near = ((box[:, 0] <= grown[query, 2]) & (box[:, 2] >= grown[query, 0])
+            found.append((self.recent, *_grid_pairs(self.recent, grown, self.tile, self.box)))
+        queries, shapes_found = [], []
+        for grid, query, shape, tiles in found:
+            box = self.box[shape]
+            keep = self.alive[shape] & (
+                (box[:, 0] <= grown[query, 2]) & (box[:, 2] >= grown[query, 0])
                 & (box[:, 1] <= grown[query, 3]) & (box[:, 3] >= grown[query, 1]))
-        query, shape = query[near], shape[near]
-        if len(query):
-            key = np.unique(query * np.int64(self.size) + shape)
-            query, shape = key // self.size, key % self.size
-        return query, shape
+            query, shape = query[keep], shape[keep]
+            if grid is not None:
+                first = _first_tile(grid, grown, self.box, self.tile, query, shape, tiles[keep])
+                query, shape = query[first], shape[first]
+            queries.append(query)
+            shapes_found.append(shape)
+        return np.concatenate(queries), np.concatenate(shapes_found)
 
     def query(self, box, halo=0):
         return self.join([box], halo)[1]
@@ -159,7 +188,31 @@ def _all_pairs(grown, boxes, first):
     return query.astype(np.int64), shape.astype(np.int64) + first
 
 
-def _grid_pairs(grid, grown, tile):
+def _few_pairs(grid, grown, tile):
+    """Pairs for a few query boxes, each pair once, gathered tile by tile."""
+    low = grid["low"].tolist()
+    columns, rows = grid["columns"], grid["rows"]
+    start, members = grid["start"], grid["members"]
+    query, shape = [], []
+    for number, (x0, y0, x1, y1) in enumerate((grown // tile).tolist()):
+        x0, x1 = max(x0 - low[0], 0), min(x1 - low[0], columns - 1)
+        y0, y1 = max(y0 - low[1], 0), min(y1 - low[1], rows - 1)
+        for row in range(y0, y1 + 1):
+            first = row * columns
+            for column in range(x0, x1 + 1):
+                found = members[start[first + column]:start[first + column + 1]]
+                if len(found):
+                    shape.append(found)
+                    query.append(np.full(len(found), number, np.int64))
+    if not shape:
+        return np.zeros(0, np.int64), np.zeros(0, np.int64)
+    size = max(1, grid["size"])
+    key = np.unique(np.concatenate(query) * size + np.concatenate(shape))
+    return key // size, key % size
+
+
+def _grid_pairs(grid, grown, tile, boxes):
+    """Pairs of query boxes and grid members that share a tile, each pair once."""
     low = grid["low"]
     columns, rows = grid["columns"], grid["rows"]
     x0 = grown[:, 0] // tile - low[0]
@@ -168,7 +221,7 @@ def _grid_pairs(grid, grown, tile):
     y1 = grown[:, 3] // tile - low[1]
     inside = np.nonzero((x1 >= 0) & (x0 < columns) & (y1 >= 0) & (y0 < rows))[0]
     if not len(inside):
-        return np.zeros(0, np.int64), np.zeros(0, np.int64)
+        return np.zeros(0, np.int64), np.zeros(0, np.int64), np.zeros(0, np.int64)
     query, tiles = _expand_tiles(np.clip(x0[inside], 0, columns - 1),
                                  np.clip(y0[inside], 0, rows - 1),
                                  np.clip(x1[inside], 0, columns - 1),
@@ -177,8 +230,22 @@ def _grid_pairs(grid, grown, tile):
     first = grid["start"][tiles]
     counts = grid["start"][tiles + 1] - first
     query = np.repeat(query, counts)
+    tiles = np.repeat(tiles, counts)
     offset = np.arange(counts.sum()) - np.repeat(np.cumsum(counts) - counts, counts)
-    return query, grid["members"][np.repeat(first, counts) + offset]
+    shape = grid["members"][np.repeat(first, counts) + offset]
+
+    return query, shape, tiles
+
+
+def _first_tile(grid, grown, boxes, tile, query, shape, tiles):
+    """A pair shows in every tile that both boxes share; it is kept in the tile that
+    holds the lower left corner of their common part."""
+    low = grid["low"]
+    home_x = np.clip(np.maximum(grown[query, 0], boxes[shape, 0]) // tile - low[0], 0,
+                     grid["columns"] - 1)
+    home_y = np.clip(np.maximum(grown[query, 1], boxes[shape, 1]) // tile - low[1], 0,
+                     grid["rows"] - 1)
+    return home_y * grid["columns"] + home_x == tiles
 
 
 def _expand_tiles(x0, y0, x1, y1, columns):
@@ -235,6 +302,25 @@ class ShapeIndex:
         self.layer(layer).remove(ids)
         if self.log is not None:
             self.log.append(("remove", layer, ids))
+
+    def replace(self, layer, old, old_owners, new, new_owners, kind):
+        """Remove the live shape of the kind and owner equal to each old box, then add the new boxes."""
+        found = self.layer(layer)
+        old = np.asarray(old, np.int64).reshape(-1, 4)
+        old_owners = np.broadcast_to(np.asarray(old_owners, np.int64), (len(old),))
+        if len(old):
+            query, shape = found.join(old, 0)
+            match = ((found.owner[shape] == old_owners[query]) & (found.kind[shape] == kind)
+                     & np.all(found.box[shape] == old[query], axis=1))
+            query, shape = query[match], shape[match]
+            _, first = np.unique(query, return_index=True)
+            self.remove(layer, shape[first])
+        new = np.asarray(new, np.int64).reshape(-1, 4)
+        new_owners = np.broadcast_to(np.asarray(new_owners, np.int64), (len(new),))
+        ids = self.add(layer, new, new_owners, kind)
+        for owner in np.unique(new_owners).tolist():
+            self.net_shapes.setdefault(owner, []).append((layer, ids[new_owners == owner]))
+        return ids
 
     def checkpoint(self):
         if self.log is not None:

@@ -42,3 +42,26 @@ def openroad_result(script, *arguments, cwd=None, timeout=300):
         tail = "\n".join((result.stdout + result.stderr).splitlines()[-30:])
         pytest.fail(f"{script} exited {result.returncode} without one RESULT line:\n{tail}")
     return json.loads(found[0][len("RESULT "):])
+
+
+def known_failures():
+    listed = {}
+    path = ROOT / "tests" / "known_failures.txt"
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            test, _, reason = line.partition("  ")
+            listed[test.strip()] = reason.strip()
+    return listed
+
+
+def pytest_collection_modifyitems(config, items):
+    listed = known_failures()
+    seen = set()
+    for item in items:
+        reason = listed.get(item.nodeid)
+        if reason is not None:
+            seen.add(item.nodeid)
+            item.add_marker(pytest.mark.xfail(strict=True, reason=f"known issue: {reason}"))
+    stale = sorted(set(listed) - seen)
+    if stale and not config.getoption("-k") and not config.args[1:]:
+        raise pytest.UsageError(f"known_failures.txt lists tests that do not exist: {stale[0]}")

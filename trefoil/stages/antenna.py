@@ -12,7 +12,16 @@ from .base import EDITORS, Editor, editor
 
 STAGE = "antenna"
 MAX_ROUNDS = 4
-DIODE_REACH_UM = 25.0
+# a diode far from its gate still protects it once the route joins it low enough, so a
+# wider search follows the near one
+DIODE_REACH_UM = (25.0, 100.0)
+# a net whose OpenROAD ratio reaches this share of the deck's no-diode limit goes to the deck
+DECK_SCREEN_SHARE = 0.8
+# a scope holding more of the routed nets than this is run on the whole block
+DECK_WHOLE_SHARE = 0.5
+EXACT = 1e-6
+# extract_parasitics runs with its default -cc_model, which searches this many tracks aside
+CONTEXT_TRACKS = 10
 STACK = ("GatPoly", "Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4",
          "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2")
 BASIS = {"Gate area": "PAR", "Cumulative area": "CAR", "Side area": "PSR",
@@ -94,25 +103,72 @@ def quiet(context, command):
         evaluate("utl::redirectStringEnd")
 
 
-def checker_violations(context, folder, label, net=None):
-    """Run check_antennas on the block (or one net) and list its violations."""
+def checker_violations(context, folder, label, nets=None):
+    """check_antennas -verbose on the whole block, or on the given nets one by one: the
+    violations of the LEF rules and of the macro pins, and every net's highest metal and
+    via ratios."""
     report = Path(folder) / f"{label}.rpt"
     if report.exists():
         report.unlink()
-    target = f" -net {{{net}}}" if net else ""
-    answer = quiet(context, f"check_antennas -report_file {report}{target}")
-    nets, _ = parse_report(report)
+    if nets is None:
+        answers = [quiet(context, f"check_antennas -verbose -report_file {report}")]
+    else:
+        answers, part = [], Path(folder) / f"{label}.net.rpt"
+        with open(report, "w") as combined:
+            for name in sorted(nets):
+                if part.exists():
+                    part.unlink()
+                answers.append(quiet(context, f"check_antennas -verbose -report_file {part} "
+                                              f"-net {{{name}}}"))
+                if not part.is_file():
+                    raise CheckFailed(f"the antenna checker wrote no report for {name}")
+                combined.write(part.read_text())
+        if part.exists():
+            part.unlink()
+    parsed, _ = parse_report(report)
     found = []
-    for name, pins in nets.items():
+    for name, pins in parsed.items():
         for pin, layers in pins.items():
             for layer, ratios in layers.items():
                 for basis, (value, limit, violated) in ratios.items():
                     if violated:
                         found.append(Violation("openroad", name, pin, layer, basis, value, limit))
-    if net is None:
-        counted = len({violation.net for violation in found})
-        if answer.strip().isdigit() and int(answer) != counted:
-            raise CheckFailed(f"check_antennas counted {answer} nets, its report {counted}")
+    counted = len({violation.net for violation in found})
+    if not all(answer.strip().isdigit() for answer in answers) or (
+            sum(int(answer) for answer in answers) != counted):
+        raise CheckFailed(f"check_antennas counted {'+'.join(answers)!r} nets, its report {counted}")
+    macro, checked = macro_violations(context, parsed, nets)
+    return {"openroad": found, "macro": macro, "macro_pins": checked,
+            "ratios": highest_ratios(context, parsed)}
+
+
+def highest_ratios(context, nets):
+    """{net: (metal, via)}: the highest cumulative metal and via ratio of any pin, summed
+    as the strict deck sums them. A layer counts only where no diffusion joins the gate
+    there, which the report shows as a required ratio no higher than the deck's limit
+    without a diode; with a diffusion of 0.16 um2 or more the LEF's tables ask far more."""
+    tech = context.block.getDb().getTech()
+    limits = deck_limits(context.rules)
+    order = [(layer.getName(), layer.getType() == "ROUTING") for layer in tech.getLayers()
+             if layer.getType() in ("ROUTING", "CUT")]
+    found = {}
+    for name, pins in nets.items():
+        metal = via = 0.0
+        for layers in pins.values():
+            metal_sum = via_sum = 0.0
+            for layer, is_metal in order:
+                ratios = layers.get(layer)
+                if not ratios or "PAR" not in ratios:
+                    continue
+                if is_metal:
+                    if "CAR" in ratios and ratios["CAR"][1] <= limits["Ant.b"] + EXACT:
+                        metal_sum += ratios["PAR"][0]
+                    metal = max(metal, metal_sum)
+                else:
+                    if ratios["PAR"][1] <= limits["Ant.d"] + EXACT:
+                        via_sum += ratios["PAR"][0]
+                    via = max(via, via_sum)
+        found[name] = (metal, via)
     return found
 
 
@@ -136,36 +192,29 @@ def macro_pins(block):
     return pins
 
 
-def macro_violations(context, folder):
-    block = context.block
-    tech = block.getDb().getTech()
-    pins = macro_pins(block)
+def macro_violations(context, nets, only=None):
+    """Macro input pins whose CAR from the verbose report, with the macro's own
+    ANTENNAMAXAREACAR added, passes the required ratio (on the nets in only, if given)."""
+    tech = context.block.getDb().getTech()
     found, checked = [], 0
-    by_net = {}
-    for pin, (net, car, layer) in pins.items():
-        by_net.setdefault(net, []).append((pin, car, layer))
-    for net, entries in sorted(by_net.items()):
-        report = Path(folder) / "macro_net.rpt"
-        if report.exists():
-            report.unlink()
-        quiet(context, f"check_antennas -verbose -report_file {report} -net {{{net}}}")
-        nets, _ = parse_report(report)
-        for pin, inner, layer in entries:
-            layers = nets.get(net, {}).get(pin)
-            if layers is None:
-                raise CheckFailed(f"check_antennas reported nothing for macro pin {pin}")
-            checked += 1
-            base = tech.findLayer(layer).getRoutingLevel()
-            for name, ratios in layers.items():
-                if "CAR" not in ratios:
-                    continue
-                routing_layer = tech.findLayer(name)
-                if routing_layer.getType() != "ROUTING" or routing_layer.getRoutingLevel() < base:
-                    continue
-                value, limit, _ = ratios["CAR"]
-                if limit > 0 and value + inner > limit:
-                    found.append(Violation("macro", net, pin, name, "CAR", value + inner, limit,
-                                           "ANTENNAMAXAREACAR"))
+    for pin, (net, inner, layer) in sorted(macro_pins(context.block).items()):
+        if only is not None and net not in only:
+            continue
+        layers = nets.get(net, {}).get(pin)
+        if layers is None:
+            raise CheckFailed(f"check_antennas reported nothing for macro pin {pin}")
+        checked += 1
+        base = tech.findLayer(layer).getRoutingLevel()
+        for name, ratios in layers.items():
+            if "CAR" not in ratios:
+                continue
+            routing_layer = tech.findLayer(name)
+            if routing_layer.getType() != "ROUTING" or routing_layer.getRoutingLevel() < base:
+                continue
+            value, limit, _ = ratios["CAR"]
+            if limit > 0 and value + inner > limit:
+                found.append(Violation("macro", net, pin, name, "CAR", value + inner, limit,
+                                       "ANTENNAMAXAREACAR"))
     return found, checked
 
 
@@ -199,18 +248,19 @@ def gds_layer(rules, name):
     return int(number), int(datatype)
 
 
-def write_gds(context, path):
+def run_deck(context, folder, label, nets=None):
+    """The strict copy of the kit's deck on a GDS of the block, or of the given nets alone."""
     from ..layout import BlockLayout
 
-    return BlockLayout(context.block, context.rules, context.settings.gds).write_gds(path)
-
-
-def run_deck(context, folder, label):
     settings = context.settings
     if settings.antenna_deck is None:
         raise CheckFailed("kit.antenna_deck is not set, so the kit's antenna deck cannot run")
     folder = Path(folder).resolve()
-    gds = write_gds(context, folder / f"{label}.gds")
+    layout = BlockLayout(context.block, context.rules, settings.gds)
+    if nets is None:
+        gds = layout.write_gds(folder / f"{label}.gds")
+    else:
+        gds = write_nets(context, layout, nets, folder / f"{label}.gds")
     deck = strict_deck(settings.antenna_deck, folder,
                        context.rules.value("antenna.deck.diode_credit_area"))
     report = folder / f"{label}.lyrdb"
@@ -232,6 +282,57 @@ def run_deck(context, folder, label):
         raise CheckFailed(f"the antenna deck stopped before its last rule, see {log}")
     markers = read_markers(report)
     return gds, markers, seconds
+
+
+def write_nets(context, layout, nets, path):
+    """A GDS of the nets alone: their wires, vias and port pins, and every cell and macro
+    with a pin on them, placed whole so that the layout keeps its hierarchy."""
+    import klayout.db as kdb
+
+    from ..layout import ORIENTS, gds_layer as layout_layer
+
+    block = context.block
+    keep = set()
+    for name in nets:
+        for iterm in block.findNet(name).getITerms():
+            transform = iterm.getInst().getTransform()
+            rotation, mirror = ORIENTS[transform.getOrient()]
+            x, y = transform.getOffset()
+            keep.add((iterm.getInst().getMaster().getName(), str(kdb.Trans(rotation, mirror, x, y))))
+    source = layout.layout
+    target = kdb.Layout()
+    target.assign(source)
+    full = target.cell(layout.top.name)
+    top = target.create_cell(f"{layout.top.name}_nets")
+    for inst in full.each_inst():
+        if (target.cell(inst.cell_index).name, str(inst.trans)) in keep:
+            top.insert(inst.cell_inst)
+    owners = {layout.net_index[name] for name in nets if name in layout.net_index}
+    for tables, purposes in ((layout.wires, ("gds",)), (layout.cuts, ("gds",)),
+                             (layout.pins, ("gds", "pin"))):
+        for layer, table in tables.items():
+            rows = table.array
+            rows = rows[numpy_isin(rows[:, 4], owners)] if len(rows) else rows
+            for purpose in purposes:
+                pair = layout_layer(context.rules, layer, purpose)
+                if pair is None:
+                    continue
+                shapes = top.shapes(target.layer(*pair))
+                for x0, y0, x1, y1, _ in rows.tolist():
+                    shapes.insert(kdb.Box(x0, y0, x1, y1))
+    top.name, full.name = full.name, f"{full.name}_full"
+    options = kdb.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.write_context_info = False
+    options.select_cell(top.cell_index())
+    target.write(str(path), options)
+    return path
+
+
+def numpy_isin(values, wanted):
+    import numpy
+
+    return numpy.isin(values, numpy.array(sorted(wanted), dtype=values.dtype))
 
 
 def read_markers(path):
@@ -272,9 +373,10 @@ def inner_point(polygon):
     return centre
 
 
-def trace_markers(context, gds, markers):
+def trace_markers(context, gds, markers, nets=None):
     """Name the net of each marker's gate by tracing it through the layout to a label
-    put on the net's wire. Returns [(rule, net or None, point)]."""
+    put on the net's wire (on the given nets' alone when nets is set). Returns
+    [(rule, net or None, point)]."""
     import klayout.db as kdb
 
     block = context.block
@@ -286,6 +388,8 @@ def trace_markers(context, gds, markers):
     labels = {}
     scale = 1.0 / block.getDbUnitsPerMicron() / layout.dbu
     for net in routing.routed_nets(block):
+        if nets is not None and net.getName() not in nets:
+            continue
         point = label_point(net)
         if point is None:
             continue
@@ -351,21 +455,209 @@ def deck_limits(rules):
             "Ant.f": rules.value("antenna.deck.via_with_diode")}
 
 
-def deck_violations(context, folder, label):
-    limits = deck_limits(context.rules)
-    gds, markers, seconds = run_deck(context, folder, label)
-    traced = trace_markers(context, gds, markers) if markers else []
-    found, unnamed = [], []
-    for (rule, _, values), (_, net, point) in zip(markers, traced):
-        if net is None:
-            unnamed.append({"rule": rule, "x_um": round(point.x, 3), "y_um": round(point.y, 3)})
+def net_kinds(net):
+    """Why the deck may see a net that OpenROAD's checker cannot judge alike: a block
+    input drives it, or it has a macro pin."""
+    kinds = set()
+    if any(bterm.getIoType() in ("INPUT", "INOUT") for bterm in net.getBTerms()):
+        kinds.add("input")
+    if any(iterm.getInst().getMaster().isBlock() for iterm in net.getITerms()):
+        kinds.add("macro")
+    return kinds
+
+
+class KitDeck:
+    """The kit's deck, run only on the nets where it can see what OpenROAD's checker
+    cannot, on a layout of those nets and their cells alone. Its findings are kept net by
+    net, so that a later run covers only the nets changed since."""
+
+    def __init__(self, context, folder):
+        self.context = context
+        self.folder = folder
+        self.flagged = {}
+        self.unnamed = []
+        self.runs = []
+        limits = deck_limits(context.rules)
+        self.metal_bar = DECK_SCREEN_SHARE * limits["Ant.b"]
+        self.via_bar = DECK_SCREEN_SHARE * limits["Ant.d"]
+
+    def scope(self, ratios, changed):
+        found = {}
+        for net in routing.routed_nets(self.context.block):
+            name = net.getName()
+            if changed is not None and name not in changed:
+                continue
+            kinds = net_kinds(net)
+            metal, via = ratios.get(name, (0.0, 0.0))
+            if metal >= self.metal_bar:
+                kinds.add("metal_ratio")
+            if via >= self.via_bar:
+                kinds.add("via_ratio")
+            if kinds:
+                found[name] = kinds
+        return found
+
+    def run(self, label, ratios, changed=None):
+        """Judge the nets in scope among changed (every net when None) and forget what
+        was known of the other changed nets, which the deck cannot flag."""
+        started = time.monotonic()
+        scope = self.scope(ratios, changed)
+        for name in (list(self.flagged) if changed is None else changed):
+            self.flagged.pop(name, None)
+        figures = {"label": label, "nets": len(scope),
+                   "by_reason": {reason: sum(1 for kinds in scope.values() if reason in kinds)
+                                 for reason in ("input", "macro", "metal_ratio", "via_ratio")}}
+        self.runs.append(figures)
+        if not scope:
+            figures.update(whole=False, markers=0, kept=0, dropped=0, seconds=0.0)
+            return
+        routed = len(routing.routed_nets(self.context.block))
+        whole = len(scope) > DECK_WHOLE_SHARE * routed
+        gds, markers, deck_seconds = run_deck(self.context, self.folder, label,
+                                              None if whole else sorted(scope))
+        traced = (trace_markers(self.context, gds, markers, None if whole else scope)
+                  if markers else [])
+        limits = deck_limits(self.context.rules)
+        kept = dropped = 0
+        for (rule, _, values), (_, net, point) in zip(markers, traced):
+            # a net outside the scope lacks its wires here, so only a whole run keeps it
+            relevant = net is not None and (changed is None or net in changed)
+            if not relevant or (net not in scope and not whole):
+                if net is None and whole and changed is None:
+                    self.unnamed.append({"rule": rule, "x_um": round(point.x, 3),
+                                         "y_um": round(point.y, 3)})
+                dropped += 1
+                continue
+            layer = rule.split("_", 1)[1] if "_" in rule else ""
+            value = max(values.values()) if values else 0.0
+            limit = limits.get(rule.split("_", 1)[0], 0.0)
+            self.flagged.setdefault(net, []).append(Violation(
+                "deck", net, gate_pin(self.context.block, net, point), layer, rule, value, limit,
+                rule))
+            kept += 1
+        figures.update(whole=whole, markers=len(markers), kept=kept, dropped=dropped,
+                       deck_seconds=round(deck_seconds, 1),
+                       seconds=round(time.monotonic() - started, 1))
+
+    def violations(self):
+        return [violation for name in sorted(self.flagged) for violation in self.flagged[name]]
+
+    def seconds(self):
+        return round(sum(run.get("seconds", 0.0) for run in self.runs), 1)
+
+
+# coupling neighbours
+
+RULES_HEADER = re.compile(r"^Metal\s+(\d+)\s+(OVER|UNDER|OVERUNDER|DIAGOVER|DIAGUNDER)\b")
+
+
+def table_reach(path):
+    """{metal number: um}: the largest spacing that the extraction rules tabulate for each
+    metal, over its coupling and fringe tables."""
+    reach, metal, inside = {}, None, False
+    with open(path) as rules:
+        for line in rules:
+            words = line.split()
+            if not words:
+                continue
+            if match := RULES_HEADER.match(line):
+                metal = int(match[1])
+            elif words[0] == "Metal":
+                metal = None
+            elif words[0] == "DIST":
+                inside = True
+            elif words[0] == "END":
+                inside = False
+            elif inside and metal is not None and len(words) == 4:
+                reach[metal] = max(reach.get(metal, 0.0), float(words[0]))
+    return reach
+
+
+def coupling_reach(settings, block):
+    """{routing layer: database units}: the larger of the layer's largest tabulated spacing
+    and the lateral context that OpenRCX searches, CONTEXT_TRACKS pitches. OpenRCX numbers
+    its metals by routing level."""
+    tables = table_reach(settings.extraction_rules)
+    dbu = block.getDbUnitsPerMicron()
+    found = {}
+    for layer in block.getDb().getTech().getLayers():
+        if layer.getType() != "ROUTING":
             continue
-        layer = rule.split("_", 1)[1] if "_" in rule else ""
-        value = max(values.values()) if values else 0.0
-        limit = limits.get(rule.split("_", 1)[0], 0.0)
-        found.append(Violation("deck", net, gate_pin(context.block, net, point), layer, rule,
-                               value, limit, rule))
-    return found, unnamed, seconds
+        level = layer.getRoutingLevel()
+        if level not in tables:
+            raise CheckFailed(f"{settings.extraction_rules}: no coupling table for metal {level} "
+                              f"({layer.getName()})")
+        found[layer.getName()] = max(int(round(tables[level] * dbu)),
+                                     CONTEXT_TRACKS * layer.getPitch())
+    return found
+
+
+class Neighbours:
+    """Nets whose parasitics a change reaches. OpenRCX numbers the nodes of a net afresh
+    when its wire changes, which rewrites every coupling to it, and it takes the metal
+    above and below a wire on every layer as the wire's context. A neighbour is therefore
+    a net with a wire or via within the coupling reach of any shape of the old or new
+    wire, on any routing layer, the reach being that of the lower of the two layers."""
+
+    def __init__(self, context):
+        self.context = context
+        self.index = None
+        self.reach = coupling_reach(context.settings, context.block)
+        tech = context.block.getDb().getTech()
+        routing_layers = sorted((layer for layer in tech.getLayers() if layer.getType() == "ROUTING"),
+                                key=lambda layer: layer.getRoutingLevel())
+        self.order = [layer.getName() for layer in routing_layers]
+
+    def of(self, changes):
+        """changes: {name: rows}, rows as wires.shapes gives them; {name: neighbour nets}."""
+        import numpy
+
+        from .. import shapes
+
+        if not changes:
+            return {}
+        if self.index is None:
+            self.index = shapes.index_for(self.context)
+        queries = {}
+        for name, rows in changes.items():
+            for layer, x0, y0, x1, y1 in rows:
+                if layer in self.reach:
+                    queries.setdefault(layer, []).append((name, x0, y0, x1, y1))
+        found = {name: set() for name in changes}
+        owners = self.index.owners
+        for layer, rows in queries.items():
+            boxes = numpy.array([row[1:] for row in rows], numpy.int64)
+            unique, inverse = numpy.unique(boxes, axis=0, return_inverse=True)
+            names_of = {}
+            for row, box_index in zip(rows, inverse.reshape(-1).tolist()):
+                names_of.setdefault(box_index, set()).add(row[0])
+            for other in self.order:
+                lower = min(self.order.index(layer), self.order.index(other))
+                query, shape = self.index.join(other, unique, self.reach[self.order[lower]])
+                if not len(query):
+                    continue
+                _, owner, kind, _ = self.index.shapes(other, shape)
+                keep = numpy.isin(kind, (shapes.WIRE, shapes.VIA))
+                for q, o in set(zip(query[keep].tolist(), owner[keep].tolist())):
+                    if owners.kinds[o] == "net":
+                        for name in names_of[q]:
+                            found[name].add(owners.names[o])
+        for name, nets in found.items():
+            nets.discard(name)
+        return found
+
+    def cell(self, name):
+        """Rows of a placed instance's pins and obstructions, from the shape index."""
+        from .. import shapes
+
+        if self.index is None:
+            self.index = shapes.index_for(self.context)
+        owner = self.index.owners.find("instance", name)
+        rows = []
+        for layer, ids in self.index.instance_shapes.get(owner, []):
+            if layer in self.reach:
+                rows += [(layer, *box) for box in self.index.layers[layer].box[ids].tolist()]
+        return rows
 
 
 # start figures
@@ -394,12 +686,15 @@ def diode_master(context):
     return master, pins[0]
 
 
-def find_violations(context, folder, label, deck=True):
-    result = {"openroad": checker_violations(context, folder, f"{label}_openroad")}
-    result["macro"], result["macro_pins"] = macro_violations(context, folder)
-    if deck:
-        result["deck"], result["deck_unnamed"], result["deck_seconds"] = deck_violations(
-            context, folder, f"{label}_deck")
+def find_violations(context, folder, label, deck=None, changed=None):
+    """OpenROAD's checker with the macro pins on the whole block and, with a KitDeck, the
+    kit's deck on the changed nets in its scope."""
+    result = checker_violations(context, folder, f"{label}_openroad")
+    if deck is not None:
+        deck.run(f"{label}_deck", result["ratios"], changed)
+        result["deck"] = deck.violations()
+        result["deck_unnamed"] = list(deck.unnamed)
+        result["deck_runs"] = deck.runs
     return result
 
 
@@ -411,16 +706,30 @@ def counts(found):
             figures[checker] = {"violations": len(found[checker]), "nets": len(nets)}
     if "deck" in found:
         figures["deck"]["unnamed"] = len(found["deck_unnamed"])
-        figures["deck"]["seconds"] = round(found["deck_seconds"], 1)
         figures["deck"]["cumulative_via"] = sum(1 for violation in found["deck"]
                                                 if violation.rule.startswith("Ant.d"))
+        figures["deck"]["runs"] = [dict(run) for run in found["deck_runs"]]
+        figures["deck"]["seconds"] = round(sum(run.get("seconds", 0.0)
+                                               for run in found["deck_runs"]), 1)
     figures["macro"]["pins_checked"] = found["macro_pins"]
     return figures
 
 
+def start_check(context):
+    """The start's three checks, made once in a process and kept with its deck, so that
+    the census and the stage share them."""
+    kept = getattr(context, "antenna_start", None)
+    if kept is not None:
+        return kept
+    folder = work_folder(context, "start")
+    deck = KitDeck(context, folder)
+    found = find_violations(context, folder, "start", deck)
+    context.antenna_start = (found, deck)
+    return context.antenna_start
+
+
 def census(context):
-    folder = work_folder(context, "census")
-    found = find_violations(context, folder, "start")
+    found, _ = start_check(context)
     area = cell_area_um2(context.block)
     figures = counts(found)
     figures["violations"] = [violation.as_dict() for checker in ("openroad", "macro", "deck")
@@ -575,6 +884,32 @@ def place(block, db, row):
     return inst
 
 
+def put(context, row):
+    """Place an instance and add it to the shape index, where one is built."""
+    inst = place(context.block, context.db, row)
+    index = getattr(context, "shapes", None)
+    if index is not None:
+        index.add_instance(inst)
+    return inst
+
+
+def drop(context, name):
+    import odb
+
+    index = getattr(context, "shapes", None)
+    if index is not None:
+        index.remove_instance(name)
+    odb.dbInst.destroy(context.block.findInst(name))
+
+
+def reindex(context, inst):
+    """Index a connected instance again, so that its pins belong to their nets."""
+    index = getattr(context, "shapes", None)
+    if index is not None:
+        index.remove_instance(inst.getName())
+        index.add_instance(inst)
+
+
 def connect_supplies(block, inst, supplies):
     for pin, name in supplies.items():
         iterm = inst.findITerm(pin)
@@ -715,6 +1050,10 @@ class Stage:
         self.router_calls = 0
         self.router_seconds = 0.0
         self.start_drc = None
+        self.batch_of = {}
+        self.check_seconds = 0.0
+        self.restored = set()
+        self.neighbours = Neighbours(context)
 
     # members
 
@@ -772,6 +1111,7 @@ class Stage:
             self.split(applied, "router", str(error), trial)
             return
         self.router_seconds += result.seconds
+        self.restored.update(result.restored)
         if context.clocks:
             context.clocks[-1].reroute_seconds += result.seconds
         if result.drc > 0 and result.drc > self.drc_baseline():
@@ -791,11 +1131,12 @@ class Stage:
         records = self.make_records(applied, result)
         batch = {"label": label, "members": applied, "records": records, "trial": trial}
         self.batches.append(batch)
+        for record in records:
+            self.batch_of[record.id] = batch
 
         # antenna check after every batch
-        current = {"openroad": checker_violations(context, self.folder, f"{label}_openroad")}
-        current["macro"], _ = macro_violations(context, self.folder)
-        now = collect(context, current)
+        now = collect(context, checker_violations(context, self.folder, f"{label}_openroad",
+                                                  self.changed_by(applied, result)))
         verdicts = {id(verdict.record): verdict for verdict in context.timing.try_changes(records)}
 
         bad, costs = [], {}
@@ -825,7 +1166,7 @@ class Stage:
                     member.work.trials.append((costs[member.work.net], member.kind, member.target))
                     member.work.candidates = member.work.candidates[1:]
             return
-        if bad or not collateral_ok:
+        if any(blocker == "timing" for _, blocker, _ in bad) or not collateral_ok:
             self.undo_batch(batch, "rejected in its batch")
             failed = [entry[0] for entry in bad]
             for member, blocker, reason in bad:
@@ -838,8 +1179,18 @@ class Stage:
                 self.requeue.append((kept, False))
             return
 
+        # a member that passed timing but left its violation is kept, because the router
+        # laid the batch's other wires around it; its net goes on from where it stands
+        for member, blocker, reason in bad:
+            work = member.work
+            work.pins = dict(now[work.net]["pins"])
+            work.layers = dict(now[work.net]["layers"]) or work.layers
+            self.advance(work, blocker, reason)
+        failed = {id(entry[0]) for entry in bad}
         for member in applied:
             work = member.work
+            if id(member) in failed:
+                continue
             if work.net in now:
                 work.pins = {pin: layers for pin, layers in now[work.net]["pins"].items()}
                 work.layers = now[work.net]["layers"] or work.layers
@@ -855,11 +1206,18 @@ class Stage:
                 work.pins, work.layers = dict(entry["pins"]), dict(entry["layers"])
                 work.note = "broken again when the router moved it for another net"
 
+    def changed_by(self, applied, result):
+        """Nets whose antenna ratios a batch can have changed: the nets the router moved
+        and the members' nets, which diodes join."""
+        return set(result.moved) | {member.work.net for member in applied}
+
     def drc_baseline(self):
         """The router's markers on the block before this stage, counted only when a
         batch leaves some, because the check costs a full pin-access run."""
         if self.start_drc is None:
+            checked = time.monotonic()
             self.start_drc = routing.check_drc(self.context, self.route_folder, "start_check")
+            self.check_seconds += time.monotonic() - checked
         return self.start_drc
 
     def cleared(self, member, now):
@@ -883,6 +1241,13 @@ class Stage:
 
     def make_records(self, applied, result):
         changes = self.context.changes
+        touched = {name: old + new for name, (old, new) in result.shapes.items()}
+        for member in applied:
+            if member.kind == "diode" and member.diode:
+                # the new cell is context for the wires above it
+                name = member.diode["instance"]["name"]
+                touched[member.work.net] = touched.get(member.work.net, []) + self.neighbours.cell(name)
+        around = self.neighbours.of(touched)
         records, owned = [], set()
         for member in applied:
             net, record = member.work.net, member.record
@@ -892,7 +1257,8 @@ class Stage:
                 owned.add(net)
                 EDITORS[record.kind].keep(record, {net: result.before[net]})
             record.nets = [net]
-            record.affected_nets = [net]
+            record.affected_nets = sorted({net} | around.get(net, set()))
+            record.depends_on = self.earlier(record)
             changes.add(record)
             records.append(record)
         others = sorted(set(result.moved) - owned)
@@ -902,15 +1268,45 @@ class Stage:
                 objects={"batch": [member.record.id for member in applied]},
                 expect={"wires": {name: result.before[name]["digest"] for name in others}},
                 after={"wires": {name: result.moved[name] for name in others}},
-                nets=others, affected_nets=others,
-                depends_on=[member.record.id for member in applied])
+                nets=others,
+                affected_nets=sorted(set(others).union(*(around.get(name, set())
+                                                         for name in others))))
+            record.depends_on = sorted(set(self.earlier(record))
+                                       | {member.record.id for member in applied})
             EDITORS["reroute"].keep(record, {name: result.before[name] for name in others})
             changes.add(record)
             records.append(record)
         return records
 
+    def earlier(self, record):
+        """Applied records whose work this one builds on: the last to set the wire of one of
+        its nets, and the diodes whose new fillers it takes."""
+        found = set()
+        nets = set(record.after.get("wires", {}))
+        for other in reversed(self.context.changes.records):
+            if other.status != "applied" or other.stage != STAGE or other.id == record.id:
+                continue
+            mine = nets & set(other.after.get("wires", {}))
+            if mine:
+                found.add(other.id)
+                nets -= mine
+        for row in record.expect.get("fillers", []):
+            match = re.fullmatch(r"trefoil_fill_(A\d+)_\d+", row["name"])
+            if match and match[1] in self.context.changes.by_id:
+                found.add(match[1])
+        return sorted(found)
+
     def undo_batch(self, batch, reason):
+        """Undo a batch as a unit, after every later batch that builds on it; the members of
+        those are reopened with the candidate they had."""
         context = self.context
+        for record in batch["records"]:
+            for dependent in context.changes.dependents(record.id):
+                later = self.batch_of.get(dependent.id)
+                if later is not None and later is not batch and not later.get("undone"):
+                    self.undo_batch(later, f"depends on {record.id}, undone")
+                    for member in later["members"]:
+                        member.work.done = False
         for record in reversed(batch["records"]):
             if record.status != "applied":
                 continue
@@ -918,6 +1314,9 @@ class Stage:
             record.status = "undone"
             record.reason = reason
         context.timing.forget(batch["records"])
+        # the judge brings its workers to the database on its next question, which must
+        # come before the next batch is applied, or that batch would be its baseline
+        context.timing.criticality()
         for member in batch["members"]:
             if member.kind == "diode" and member.diode:
                 self.release(member)
@@ -940,8 +1339,6 @@ class Stage:
     def apply_diode(self, member):
         """Take the filler run nearest the gate and put the diode there; legalizing,
         refilling and connecting follow for the whole batch at once."""
-        import odb
-
         context, block, work = self.context, self.block, member.work
         if self.diode_area + self.master_area() > self.budget + 1e-9:
             raise Rejected("diode budget")
@@ -949,13 +1346,16 @@ class Stage:
         iterm = block.findITerm(pin) if pin else None
         if iterm is None:
             raise Rejected("no gate pin is known for the violation")
-        reach = DIODE_REACH_UM * (2 if iterm.getInst().getMaster().isBlock() else 1)
         box = iterm.getBBox()
         x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-        spot = self.sites.take(x, y, self.master.getWidth(), int(reach * self.dbu))
-        if spot is None:
+        scale = 2 if iterm.getInst().getMaster().isBlock() else 1
+        for reach in DIODE_REACH_UM:
+            spot = self.sites.take(x, y, self.master.getWidth(), int(reach * scale * self.dbu))
+            if spot is not None:
+                break
+        else:
             raise Rejected(f"no filler run of {self.master.getWidth() / self.dbu:.2f} um "
-                           f"within {reach:.0f} um of {pin}")
+                           f"within {reach * scale:.0f} um of {pin}")
 
         record_id = context.changes.new_id(STAGE)
         name = f"trefoil_diode_{record_id}"
@@ -967,8 +1367,8 @@ class Stage:
                  "orient": spot["orient"], "pin": self.diode_pin.getName(),
                  "supplies": supplies_of(iterm.getInst())}
         for row in removed:
-            odb.dbInst.destroy(block.findInst(row["name"]))
-        place(block, context.db, diode)
+            drop(context, row["name"])
+        put(context, diode)
         self.sites.remove(spot["fillers"])
         member.pin = pin
         member.diode = {"instance": diode, "removed": removed, "refill": refill}
@@ -997,8 +1397,6 @@ class Stage:
     def settle_diodes(self, members):
         """Legalize the batch's diodes with every other cell locked, then refill and
         connect those that stayed; a diode the legalizer moved is taken out again."""
-        import odb
-
         context, block = self.context, self.block
         diodes = [member for member in members if member.kind == "diode" and member.diode]
         if not diodes:
@@ -1016,19 +1414,20 @@ class Stage:
                 continue
             diode = member.diode["instance"]
             if diode["name"] in moved:
-                odb.dbInst.destroy(block.findInst(diode["name"]))
+                drop(context, diode["name"])
                 for row in member.diode["removed"]:
-                    place(block, context.db, row)
+                    put(context, row)
                 self.release(member, refilled=False)
                 self.advance(member.work, "no_space", reason)
                 continue
             inst = block.findInst(diode["name"])
             for row in member.diode["refill"]:
-                place(block, context.db, row)
+                put(context, row)
                 self.sites.add(row["name"], row["x"], row["y"],
                                context.db.findMaster(row["master"]).getWidth(), row["orient"])
             connect_supplies(block, inst, diode["supplies"])
             inst.findITerm(diode["pin"]).connect(block.findNet(member.work.net))
+            reindex(context, inst)
             kept.append(member)
         return kept
 
@@ -1095,7 +1494,7 @@ class Stage:
     def run(self):
         context = self.context
         started = time.monotonic()
-        found = find_violations(context, self.folder, "start")
+        found, deck = start_check(context)
         start_counts = counts(found)
         by_net = collect(context, found)
         criticality = context.timing.criticality()
@@ -1104,7 +1503,8 @@ class Stage:
                 continue
             self.plan(name, by_net[name], criticality)
 
-        final = found
+        # between batches and stage ends OpenROAD's checker judges; the deck runs once more
+        # at the end, on the nets the stage touched
         for attempt in range(2):
             self.rounds(criticality)
             timing = context.timing.stage_end(STAGE)
@@ -1120,18 +1520,17 @@ class Stage:
                         self.advance(work, "timing", "undone at the stage end for timing")
             if not self.batches:
                 break
-            final = find_violations(context, self.folder, f"end{attempt + 1}")
-            for name, entry in collect(context, final).items():
-                work = self.works.get(name)
-                if work is None or not work.done:
-                    continue
-                work.done = False
-                work.pins, work.layers = dict(entry["pins"]), dict(entry["layers"])
-                work.checkers |= entry["checkers"]
-                self.advance(work, "rule", "a checker still flags the net after the change")
+            current = checker_violations(context, self.folder, f"end{attempt + 1}_openroad",
+                                         self.touched())
+            self.reopen(current, "a checker still flags the net after the change")
             again = any(not work.done and work.candidates for work in self.works.values())
             if not again and not suspects:
                 break
+        if self.batches:
+            final = find_violations(context, self.folder, "end", deck, self.touched())
+            self.reopen(final, "a checker still flags the net at the end of the stage")
+        else:
+            final = dict(found)
 
         left = collect(context, final)
         for name, entry in sorted(left.items()):
@@ -1145,10 +1544,14 @@ class Stage:
                 detail = work.note or "no candidate cleared the violation"
             self.leave(name, entry, blocker, detail)
         # with no router call the wires are as they came, and so is the router's count
-        router_drc = (routing.check_drc(context, self.route_folder, "final_check")
-                      if self.batches else None)
+        router_drc = None
+        if self.batches:
+            checked = time.monotonic()
+            router_drc = routing.check_drc(context, self.route_folder, "final_check")
+            self.check_seconds += time.monotonic() - checked
 
         applied = context.changes.applied(STAGE)
+        seconds = time.monotonic() - started
         return {
             "start": start_counts,
             "end": counts(final),
@@ -1161,10 +1564,36 @@ class Stage:
                           if record.stage == STAGE and record.status == "undone"),
             "router_calls": self.router_calls,
             "reroute_seconds": round(self.router_seconds, 1),
+            "router_check_seconds": round(self.check_seconds, 1),
             "router_drc": router_drc,
+            "dont_touch_restored": sorted(self.restored),
             "leftovers": sum(1 for leftover in context.leftovers if leftover.stage == STAGE),
-            "seconds": round(time.monotonic() - started, 1),
+            "seconds": round(seconds, 1),
+            "seconds_without_router": round(seconds - self.router_seconds - self.check_seconds, 1),
         }
+
+    def reopen(self, found, reason):
+        """Nets the stage took as done that a checker still flags go on to their next
+        candidate."""
+        for name, entry in collect(self.context, found).items():
+            work = self.works.get(name)
+            if work is None or not work.done:
+                continue
+            work.done = False
+            work.pins, work.layers = dict(entry["pins"]), dict(entry["layers"])
+            work.checkers |= entry["checkers"]
+            self.advance(work, "rule", reason)
+
+    def touched(self):
+        """Every net whose wire or pins a record of the stage changed, kept or not."""
+        found = set()
+        for record in self.context.changes.records:
+            if record.stage == STAGE:
+                found.update(record.nets)
+                found.update(record.after.get("wires", {}))
+                if record.kind == "diode":
+                    found.add(record.objects["net"])
+        return found
 
     def leave(self, name, entry, blocker, detail):
         pins = [self.block.findITerm(pin) for pin in entry["pins"]]
@@ -1206,6 +1635,7 @@ class WireEditor(Editor):
             saved[name] = wires.state(block, block.findNet(name))
         for name, state in sorted(record.after.get("wires", {}).items()):
             wires.restore(block, block.findNet(name), state)
+        routing.refresh_index(context, saved)
         self.keep(record, saved)
 
     def apply(self, context, record):
@@ -1214,8 +1644,10 @@ class WireEditor(Editor):
 
     def undo(self, context, record):
         block = context.block
-        for name, state in sorted(self.before.get(record.id, {}).items()):
+        saved = self.before.get(record.id, {})
+        for name, state in sorted(saved.items()):
             wires.restore(block, block.findNet(name), state)
+        routing.refresh_index(context, saved)
 
 
 @editor("reroute")
@@ -1246,15 +1678,14 @@ class DiodeEditor(WireEditor):
             if inst is None or filler_row(inst) != row:
                 raise Rejected(f"site taken: filler {row['name']} is not where it was")
         self.check(context, record)
-        import odb
-
         for row in record.expect.get("fillers", []):
-            odb.dbInst.destroy(block.findInst(row["name"]))
-        inst = place(block, context.db, diode)
+            drop(context, row["name"])
+        inst = put(context, diode)
         for row in record.after.get("fillers", []):
-            place(block, context.db, row)
+            put(context, row)
         connect_supplies(block, inst, diode.get("supplies", {}))
         inst.findITerm(diode["pin"]).connect(net)
+        reindex(context, inst)
         self.apply_wires(context, record)
 
     def undo(self, context, record):
@@ -1262,21 +1693,18 @@ class DiodeEditor(WireEditor):
         self.unplace(context, record)
 
     def unplace(self, context, record):
-        import odb
-
         block = context.block
         for row in record.after.get("fillers", []):
-            inst = block.findInst(row["name"])
-            if inst is not None:
-                odb.dbInst.destroy(inst)
+            if block.findInst(row["name"]) is not None:
+                drop(context, row["name"])
         inst = block.findInst(record.after["instance"]["name"])
         if inst is not None:
             for iterm in inst.getITerms():
                 if iterm.getNet() is not None:
                     iterm.disconnect()
-            odb.dbInst.destroy(inst)
+            drop(context, inst.getName())
         for row in record.expect.get("fillers", []):
-            place(block, context.db, row)
+            put(context, row)
 
     def timing_edits(self, context, record):
         diode = record.after["instance"]

@@ -1,5 +1,6 @@
 import math
 import time
+from pathlib import Path
 
 import numpy as np
 
@@ -15,6 +16,7 @@ PASSES = 3
 SPREAD = (0.7548776662466927, 0.5698402909980532)
 
 _layouts = {}
+_stages = {}
 
 
 def other_edits(context):
@@ -205,6 +207,18 @@ class Grid:
                                  self.nx, self.ny)
         return np.asarray(areas, dtype=float) > 0
 
+    def inside(self, region):
+        """Cells whose rectangle centre lies wholly inside the region (which was shrunk by
+        half a rectangle)."""
+        import klayout.db as kdb
+
+        if not self.nx or not self.ny:
+            return np.zeros((self.ny, self.nx), dtype=bool)
+        origin = kdb.Point(self.x + self.width // 2, self.y + self.height // 2)
+        areas = region.rasterize(origin, kdb.Vector(self.pitch_x, self.pitch_y), kdb.Vector(1, 1),
+                                 self.nx, self.ny)
+        return np.asarray(areas, dtype=float) > 1.0 - 1e-9
+
     def rects(self, mask):
         j, i = np.nonzero(mask)
         x0 = self.x + i.astype(np.int64) * self.pitch_x
@@ -234,6 +248,34 @@ class Grid:
         total = (table[j_high + 1, i_high + 1] - table[j_low, i_high + 1]
                  - table[j_high + 1, i_low] + table[j_low, i_low])
         return valid & (total > 0)
+
+
+def grid_candidates(grids, static, near, taken, keepout_rows, keepout_clearance, space, chip):
+    """Free filler rectangles: (x0, y0, x1, y1, near, grid, spread), in order of use.
+    taken holds arrays of rectangles that every candidate keeps the filler space from."""
+    found = []
+    taken = list(taken)
+    for number, grid in enumerate(grids):
+        free = static[number].copy()
+        for rows in taken:
+            if len(rows):
+                free &= ~grid.cover(rows, space)
+        if len(keepout_rows):
+            free &= ~grid.cover(keepout_rows, keepout_clearance)
+        rects, i, j = grid.rects(free)
+        if not len(rects):
+            continue
+        close = near[number][j, i].astype(np.int64)
+        ix = (rects[:, 0] - chip[0]) // grid.pitch_x
+        iy = (rects[:, 1] - chip[1]) // grid.pitch_y
+        spread = np.floor(((ix * SPREAD[0] + iy * SPREAD[1]) % 1.0) * 1e6).astype(np.int64)
+        found.append(np.column_stack([rects, close, np.full(len(rects), number), spread]))
+        taken.append(rects)
+    if not found:
+        return np.zeros((0, 7), dtype=np.int64)
+    rows = np.concatenate(found)
+    order = np.lexsort((rows[:, 6], rows[:, 5], rows[:, 4]))
+    return rows[order]
 
 
 class LayerGrids:
@@ -274,31 +316,9 @@ class LayerGrids:
             self.static.append(~grid.raster(grown[key]))
             self.near.append(grid.cover(signal[:, :4], int(round(far * layout.dbu))))
 
-    def candidates(self, fill_rows, keepout_rows, keepout_clearance, space, chip):
-        """Free filler rectangles: (x0, y0, x1, y1, near, grid, spread), in order of use."""
-        found = []
-        taken = [fill_rows]
-        for number, grid in enumerate(self.grids):
-            free = self.static[number].copy()
-            for rows in taken:
-                if len(rows):
-                    free &= ~grid.cover(rows, space)
-            if len(keepout_rows):
-                free &= ~grid.cover(keepout_rows, keepout_clearance)
-            rects, i, j = grid.rects(free)
-            if not len(rects):
-                continue
-            near = self.near[number][j, i].astype(np.int64)
-            ix = (rects[:, 0] - chip[0]) // grid.pitch_x
-            iy = (rects[:, 1] - chip[1]) // grid.pitch_y
-            spread = np.floor(((ix * SPREAD[0] + iy * SPREAD[1]) % 1.0) * 1e6).astype(np.int64)
-            found.append(np.column_stack([rects, near, np.full(len(rects), number), spread]))
-            taken.append(rects)
-        if not found:
-            return np.zeros((0, 7), dtype=np.int64)
-        rows = np.concatenate(found)
-        order = np.lexsort((rows[:, 6], rows[:, 5], rows[:, 4]))
-        return rows[order]
+    def candidates(self, taken, keepout_rows, keepout_clearance, space, chip):
+        return grid_candidates(self.grids, self.static, self.near, taken, keepout_rows,
+                               keepout_clearance, space, chip)
 
     def affected(self, layout, rows, reach):
         """Indices of the signal nets that a set of candidate rows reaches."""
@@ -361,8 +381,10 @@ class LayerPlan:
         return count
 
     def upper(self):
-        values = [self.limits.global_max["value"]]
-        if self.limits.has_windows:
+        values = [1.0]
+        if self.limits.global_max:
+            values.append(self.limits.global_max["value"])
+        if self.limits.has_windows and self.limits.window_max:
             values.append(self.limits.window_max["value"])
         return min(values) - MARGIN
 
@@ -546,12 +568,19 @@ def census(context):
     layout = block_layout(context, fresh=True)
     measured = density_figures(layout, context.rules, layouts.ROUTING)
     counts = violation_counts(measured)
+    front = FrontEndFill(context.rules, layout, measured["chip"], []).measure()
+    front_counts = violation_counts(front)
     return {
         "chip_um": [value / layout.dbu for value in measured["chip"]],
         "windows": len(measured["window_boxes"]),
         "density": {layer: round(entry["density"], 5) for layer, entry in measured["layers"].items()},
         "out_of_limits": counts,
         "total_out_of_limits": sum(sum(rules.values()) for rules in counts.values()),
+        "frontend": {
+            "density": {layer: round(entry["density"], 5) for layer, entry in front["layers"].items()},
+            "out_of_limits": front_counts,
+            "total_out_of_limits": sum(sum(rules.values()) for rules in front_counts.values()),
+        },
     }
 
 
@@ -561,6 +590,501 @@ def clipped_area(rects, box):
     width = np.clip(np.minimum(rects[:, 2], box[2]) - np.maximum(rects[:, 0], box[0]), 0, None)
     height = np.clip(np.minimum(rects[:, 3], box[3]) - np.maximum(rects[:, 1], box[1]), 0, None)
     return float((width * height).sum())
+
+
+# density kept current through closing
+
+class DensityLedger:
+    """Metal area of each layer in every tile and deck window. The tiles cut the chip
+    without overlap, so they add up to the layer's area."""
+
+    def __init__(self, layout, rules, layers, tile_boxes):
+        import klayout.db as kdb
+
+        chip = layout.chip()
+        self.chip = (chip.left, chip.bottom, chip.right, chip.top)
+        self.chip_area = float(chip.width()) * float(chip.height())
+        self.dbu = layout.dbu
+        self.tiles = np.asarray(tile_boxes, dtype=np.int64).reshape(-1, 4)
+        self.limits = {layer: layouts.Limits(rules, layer) for layer in layers}
+        self.windows = {layer: np.asarray(layouts.layer_windows(limits, self.chip, self.dbu),
+                                          dtype=np.int64).reshape(-1, 4)
+                        for layer, limits in self.limits.items()}
+        self.tile_area = {}
+        self.window_area = {}
+        for layer in layers:
+            metal = layout.metal(layer)
+            self.tile_area[layer] = np.array([float(metal.area(kdb.Box(*map(int, box)))) for box in self.tiles])
+            self.window_area[layer] = np.array([float(metal.area(kdb.Box(*map(int, box))))
+                                                for box in self.windows[layer]])
+
+    def update(self, layout, records, seen):
+        """Follow the records whose status differs from seen; returns how many tiles and
+        windows were measured again."""
+        # filler lies clear of all other metal, so a fill record adds or takes exactly its rectangles
+        for record in records:
+            if record.kind != "fill" or record.objects.get("layer") not in self.limits:
+                continue
+            sign = int(record.status == "applied") - int(seen.get(record.id) == "applied")
+            rects = np.asarray(record.after.get("rects", []), dtype=np.int64).reshape(-1, 4)
+            if not sign or not len(rects):
+                continue
+            layer = record.objects["layer"]
+            for table, areas in ((self.tiles, self.tile_area[layer]), (self.windows[layer], self.window_area[layer])):
+                for index in np.nonzero(touching(table, rects))[0]:
+                    areas[index] += sign * clipped_area(rects, table[index])
+        others = [record for record in records if record.kind != "fill"]
+        boxes = changed_boxes(others, self.dbu, list(self.limits), layout)
+        count = 0
+        for layer, limits in self.limits.items():
+            windows = self.windows[layer]
+            short = np.zeros(len(windows), dtype=bool)
+            if limits.has_windows and len(windows):
+                sizes = ((windows[:, 2] - windows[:, 0]) * (windows[:, 3] - windows[:, 1])).astype(float)
+                short = self.window_area[layer] / sizes < limits.window_min["value"]
+            for table, areas, extra in ((self.tiles, self.tile_area[layer], None),
+                                        (windows, self.window_area[layer], short)):
+                touched = touching(table, boxes[layer])
+                if extra is not None:
+                    touched |= extra
+                for index in np.nonzero(touched)[0]:
+                    areas[index] = layout.metal_area(layer, tuple(int(v) for v in table[index]))
+                count += int(touched.sum())
+        return count
+
+    def measured(self):
+        result = {"chip": list(self.chip), "window_boxes": [], "layers": {}}
+        for layer, limits in self.limits.items():
+            boxes = [tuple(int(v) for v in box) for box in self.windows[layer]]
+            if len(boxes) > len(result["window_boxes"]):
+                result["window_boxes"] = boxes
+            result["layers"][layer] = layouts.judge(limits, self.chip, self.chip_area, self.dbu,
+                                                    float(self.tile_area[layer].sum()), boxes,
+                                                    list(self.window_area[layer]))
+        return result
+
+
+def touching(table, boxes):
+    if boxes is None:
+        return np.ones(len(table), dtype=bool)
+    if not len(table) or not len(boxes):
+        return np.zeros(len(table), dtype=bool)
+    return ((table[:, None, 0] < boxes[None, :, 2]) & (boxes[None, :, 0] < table[:, None, 2]) &
+            (table[:, None, 1] < boxes[None, :, 3]) & (boxes[None, :, 1] < table[:, None, 3])).any(axis=1)
+
+
+def statuses(context):
+    return {record.id: record.status for record in context.changes.records}
+
+
+def changed_boxes(records, dbu, layers, layout=None):
+    """Boxes around the records' places by layer: a fill record's on its own layer, any
+    other's on every layer together with its nets' shapes as they are now, since an
+    undone wire is back where the record does not say. None means the whole layer."""
+    from .. import drc
+
+    found = {layer: [] for layer in layers}
+    reach = int(round(drc.HALO_UM * dbu))
+    owners = set()
+    for record in records:
+        boxes = drc.record_boxes(record, reach)
+        own = record.objects.get("layer") if record.kind == "fill" else None
+        for layer in ([own] if own in found else layers):
+            if found[layer] is not None:
+                found[layer] = found[layer] + boxes if boxes else None
+        if own is None and layout is not None:
+            owners.update(layout.net_index[net] for net in record.nets if net in layout.net_index)
+    grow = np.array([-1, -1, 1, 1], dtype=np.int64)
+    result = {}
+    for layer, boxes in found.items():
+        if boxes is None:
+            result[layer] = None
+            continue
+        array = np.asarray(boxes, dtype=np.int64).reshape(-1, 4)
+        if owners and layer in layouts.ROUTING:
+            rows = layout.net_rows(layer)
+            array = np.concatenate([array, rows[np.isin(rows[:, 4], list(owners))][:, :4]])
+        result[layer] = array + grow
+    return result
+
+
+# front-end fill
+
+def kit_value(value, unit, rule, source):
+    return {"value": value, "unit": unit, "rule": rule, "source": source}
+
+
+MAIN_DECK = "SG13G2 KLayout DRC deck"
+EXTRA_DECK = "SG13G2 KLayout DRC deck, extra rules"
+DENSITY_DECK = "SG13G2 KLayout density deck"
+ACTIV_FILLER = "5.6 Activ:filler"
+POLY_FILLER = "5.9 GatPoly:filler"
+
+# typed in from the kit's decks for as long as the kit rule file lacks them; an entry of
+# the rule file under the same key is taken first
+FRONT_END_KIT = {
+    "frontend.Activ.gds": kit_value([1, 0], "gds", "Activ.drawing", f"{MAIN_DECK}, layer definitions"),
+    "frontend.Activ.mask": kit_value([1, 20], "gds", "Activ.mask", f"{DENSITY_DECK}, layer definitions"),
+    "frontend.Activ.filler": kit_value([1, 22], "gds", "Activ.filler", f"{MAIN_DECK}, layer definitions"),
+    "frontend.Activ.nofill": kit_value([1, 23], "gds", "Activ.nofill", f"{MAIN_DECK}, layer definitions"),
+    "frontend.Activ.min_width": kit_value(1.0, "um", "AFil.a1", f"{EXTRA_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.max_width": kit_value(5.0, "um", "AFil.a", f"{EXTRA_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.space": kit_value(0.42, "um", "AFil.b", f"{EXTRA_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.space_to_activ": kit_value(0.42, "um", "AFil.c1", f"{MAIN_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.space_to_gate": kit_value(1.1, "um", "AFil.c", f"{MAIN_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.space_to_well": kit_value(1.0, "um", "AFil.d", f"{MAIN_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.space_to_trans": kit_value(1.0, "um", "AFil.e", f"{MAIN_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.space_to_pwell_block": kit_value(1.5, "um", "AFil.i", f"{EXTRA_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.global_min": kit_value(35.0, "pct", "AFil.g", f"{DENSITY_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.global_max": kit_value(55.0, "pct", "AFil.g1", f"{DENSITY_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.window": kit_value(800.0, "um", "AFil.g2", f"{DENSITY_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.step": kit_value(400.0, "um", "AFil.g2", f"{DENSITY_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.window_min": kit_value(25.0, "pct", "AFil.g2", f"{DENSITY_DECK}, {ACTIV_FILLER}"),
+    "frontend.Activ.window_max": kit_value(65.0, "pct", "AFil.g3", f"{DENSITY_DECK}, {ACTIV_FILLER}"),
+    "frontend.GatPoly.gds": kit_value([5, 0], "gds", "GatPoly.drawing", f"{MAIN_DECK}, layer definitions"),
+    "frontend.GatPoly.filler": kit_value([5, 22], "gds", "GatPoly.filler", f"{MAIN_DECK}, layer definitions"),
+    "frontend.GatPoly.nofill": kit_value([5, 23], "gds", "GatPoly.nofill", f"{MAIN_DECK}, layer definitions"),
+    "frontend.GatPoly.min_width": kit_value(0.7, "um", "GFil.b", f"{EXTRA_DECK}, {POLY_FILLER}"),
+    "frontend.GatPoly.max_width": kit_value(5.0, "um", "GFil.a", f"{EXTRA_DECK}, {POLY_FILLER}"),
+    "frontend.GatPoly.space": kit_value(0.8, "um", "GFil.c", f"{EXTRA_DECK}, {POLY_FILLER}"),
+    "frontend.GatPoly.space_to_devices": kit_value(1.1, "um", "GFil.d", f"{MAIN_DECK}, {POLY_FILLER}"),
+    "frontend.GatPoly.space_to_well": kit_value(1.1, "um", "GFil.e", f"{MAIN_DECK}, {POLY_FILLER}"),
+    "frontend.GatPoly.space_to_trans": kit_value(1.1, "um", "GFil.f", f"{EXTRA_DECK}, {POLY_FILLER}"),
+    "frontend.GatPoly.global_min": kit_value(15.0, "pct", "GFil.g", f"{DENSITY_DECK}, {POLY_FILLER}"),
+    "frontend.layers.Cont": kit_value([6, 0], "gds", "Cont.drawing", f"{MAIN_DECK}, layer definitions"),
+    "frontend.layers.nSD_block": kit_value([7, 21], "gds", "nSD.block", f"{MAIN_DECK}, layer definitions"),
+    "frontend.layers.pSD": kit_value([14, 0], "gds", "pSD.drawing", f"{MAIN_DECK}, layer definitions"),
+    "frontend.layers.SalBlock": kit_value([28, 0], "gds", "SalBlock.drawing", f"{MAIN_DECK}, layer definitions"),
+    "frontend.layers.NWell": kit_value([31, 0], "gds", "NWell.drawing", f"{MAIN_DECK}, layer definitions"),
+    "frontend.layers.nBuLay": kit_value([32, 0], "gds", "nBuLay.drawing", f"{MAIN_DECK}, layer definitions"),
+    "frontend.layers.PWell_block": kit_value([46, 21], "gds", "PWell.block", f"{MAIN_DECK}, layer definitions"),
+}
+
+WELLS = ("frontend.layers.NWell", "frontend.layers.nBuLay")
+
+# what each filler keeps its distance from; GatPoly filler also keeps clear of the Activ
+# filler, so that the two never form a gate
+FRONT_END_KEEPOUTS = {
+    "Activ": (("space", ("frontend.Activ.filler",)),
+              ("space_to_activ", ("frontend.Activ.gds",)),
+              ("space_to_gate", ("frontend.layers.Cont", "frontend.GatPoly.gds")),
+              ("space_to_well", WELLS),
+              ("space_to_trans", ("kit.trans",)),
+              ("space_to_pwell_block", ("frontend.layers.PWell_block",))),
+    "GatPoly": (("space", ("frontend.GatPoly.filler",)),
+                ("space_to_devices", ("frontend.Activ.gds", "frontend.GatPoly.gds", "frontend.layers.Cont",
+                                      "frontend.layers.pSD", "frontend.layers.nSD_block",
+                                      "frontend.layers.SalBlock", "frontend.Activ.filler")),
+                ("space_to_well", WELLS),
+                ("space_to_trans", ("kit.trans",))),
+}
+FRONT_END = ("Activ", "GatPoly")
+
+
+def front_end_entry(rules, key):
+    if rules.has(key):
+        return rules.entry(key)
+    if key not in FRONT_END_KIT:
+        raise InputError(f"{rules.path}: no rule value {key}")
+    return FRONT_END_KIT[key]
+
+
+def has_front_end_entry(rules, key):
+    return rules.has(key) or key in FRONT_END_KIT
+
+
+class FrontEndLimits:
+    """The density rules of Activ or GatPoly, shaped as layouts.Limits."""
+
+    def __init__(self, rules, layer):
+        base = f"frontend.{layer}"
+
+        def share(key):
+            if not has_front_end_entry(rules, f"{base}.{key}"):
+                return None
+            return layouts.share(front_end_entry(rules, f"{base}.{key}"))
+
+        self.layer = layer
+        self.global_min = share("global_min")
+        self.global_max = share("global_max")
+        self.has_windows = has_front_end_entry(rules, f"{base}.window_min")
+        self.window_min = share("window_min")
+        self.window_max = share("window_max")
+        self.window = float(front_end_entry(rules, f"{base}.window")["value"]) if self.has_windows else None
+        self.step = float(front_end_entry(rules, f"{base}.step")["value"]) if self.has_windows else None
+
+
+class FrontEndRules:
+    """Filler rules of one front-end layer, in database units."""
+
+    def __init__(self, rules, layer, dbu):
+        self.rules = rules
+        self.layer = layer
+        self.dbu = dbu
+        self.grid = max(1, round(float(rules.value("kit.grid")) * dbu))
+        base = f"frontend.{layer}"
+        self.drawn = [self.pair(f"{base}.gds")]
+        if has_front_end_entry(rules, f"{base}.mask"):
+            self.drawn.append(self.pair(f"{base}.mask"))
+        self.filler = self.pair(f"{base}.filler")
+        self.nofill = self.pair(f"{base}.nofill")
+        self.min_width = self.distance(f"{base}.min_width")
+        self.max_width = int(round(float(front_end_entry(rules, f"{base}.max_width")["value"]) * dbu
+                                   / self.grid)) * self.grid
+        self.space = self.distance(f"{base}.space")
+        self.space_rule = front_end_entry(rules, f"{base}.space")["rule"]
+        self.keepouts = [(self.distance(f"{base}.{key}"), front_end_entry(rules, f"{base}.{key}")["rule"],
+                          [self.pair(source) for source in sources])
+                         for key, sources in FRONT_END_KEEPOUTS[layer]]
+        self.edge = max(distance for distance, _, _ in self.keepouts)
+        self.limits = FrontEndLimits(rules, layer)
+
+        # the largest square, then strips and squares of twice the minimum width
+        long_side = self.max_width // (2 * self.grid) * 2 * self.grid
+        short_side = min(long_side, 2 * self.min_width // (2 * self.grid) * 2 * self.grid)
+        self.shapes = []
+        for size in ((long_side, long_side), (long_side, short_side), (short_side, long_side),
+                     (short_side, short_side)):
+            if size not in self.shapes:
+                self.shapes.append(size)
+
+    def pair(self, key):
+        return tuple(int(value) for value in front_end_entry(self.rules, key)["value"])
+
+    def distance(self, key):
+        microns = float(front_end_entry(self.rules, key)["value"])
+        return int(math.ceil(microns * self.dbu / self.grid - 1e-9)) * self.grid
+
+
+class FrontEndFill:
+    """Activ and GatPoly filler outside every instance's outline, kept for a GDS overlay
+    since the database has no such layers."""
+
+    def __init__(self, rules, layout, chip, tile_boxes):
+        self.layout = layout
+        self.dbu = layout.dbu
+        self.chip = tuple(chip)
+        self.chip_area = float(chip[2] - chip[0]) * float(chip[3] - chip[1])
+        self.tile_boxes = tile_boxes
+        self.layers = {layer: FrontEndRules(rules, layer, self.dbu) for layer in FRONT_END}
+        self.windows = {layer: layouts.layer_windows(item.limits, self.chip, self.dbu)
+                        for layer, item in self.layers.items()}
+        self.fills = {layer: np.zeros((0, 4), dtype=np.int64) for layer in FRONT_END}
+        self.rows = {layer: np.zeros((0, 7), dtype=np.int64) for layer in FRONT_END}
+        self.outlines = layout.outlines()
+        self.totals = {}
+        self.shares = {}
+        self.before = None
+        self.measured = None
+        self.seconds = 0.0
+
+    def cells_on(self, layer, cell, store):
+        """The deck's shapes of one layer in a cell's tree, as a hierarchical region."""
+        kdb = self.layout.kdb
+        rules = self.layers[layer]
+        region = kdb.Region()
+        for pair in rules.drawn + [rules.filler]:
+            index = self.layout.layout.find_layer(*pair)
+            if index is not None:
+                region += kdb.Region(cell.begin_shapes_rec(index), store)
+        return region
+
+    def drawn_area(self, layer, boxes=None):
+        """Area the deck counts of the cells' own shapes on this layer, over the chip or in
+        each of the boxes. Standard cells are merged flat; a macro adds the share of its
+        area that its extent has inside a box."""
+        kdb = self.layout.kdb
+        if layer not in self.totals:
+            # the SRAM arrays hold millions of shapes, so they are merged hierarchically
+            store = kdb.DeepShapeStore()
+            self.totals[layer] = float(self.cells_on(layer, self.layout.top, store).area())
+            macros = {self.layout.layout.cell(inst.getMaster().getName()).cell_index()
+                      for inst in self.layout.block.getInsts() if inst.getMaster().isBlock()}
+            flat = kdb.Region()
+            rules = self.layers[layer]
+            for pair in rules.drawn + [rules.filler]:
+                index = self.layout.layout.find_layer(*pair)
+                if index is not None:
+                    shapes = self.layout.top.begin_shapes_rec(index)
+                    shapes.unselect_cells(list(macros))
+                    flat += kdb.Region(shapes)
+            areas, rows = {}, []
+            for inst in self.layout.top.each_inst():
+                if inst.cell_index in macros:
+                    if inst.cell_index not in areas:
+                        areas[inst.cell_index] = float(self.cells_on(layer, inst.cell, store).area())
+                    box = inst.bbox()
+                    rows.append((box.left, box.bottom, box.right, box.top, areas[inst.cell_index]))
+            self.shares[layer] = (flat.merged(), np.asarray(rows, dtype=float).reshape(-1, 5))
+        if boxes is None:
+            return self.totals[layer]
+        flat, macros = self.shares[layer]
+        found = []
+        for box in boxes:
+            width = np.clip(np.minimum(macros[:, 2], box[2]) - np.maximum(macros[:, 0], box[0]), 0, None)
+            height = np.clip(np.minimum(macros[:, 3], box[3]) - np.maximum(macros[:, 1], box[1]), 0, None)
+            extent = np.maximum((macros[:, 2] - macros[:, 0]) * (macros[:, 3] - macros[:, 1]), 1.0)
+            share = float((macros[:, 4] * width * height / extent).sum())
+            found.append(float(flat.area(kdb.Box(*map(int, box)))) + share)
+        return found
+
+    def measure(self):
+        """Densities with the filler drawn so far, which lies clear of every cell shape, so
+        its area adds to the cells' own."""
+        result = {"chip": list(self.chip), "window_boxes": [], "layers": {}}
+        for layer in FRONT_END:
+            rects = self.fills[layer]
+            boxes = self.windows[layer]
+            if len(boxes) > len(result["window_boxes"]):
+                result["window_boxes"] = boxes
+            area = self.drawn_area(layer) + clipped_area(rects, self.chip)
+            areas = [share + clipped_area(rects, box)
+                     for share, box in zip(self.drawn_area(layer, boxes), boxes)]
+            result["layers"][layer] = layouts.judge(self.layers[layer].limits, self.chip, self.chip_area,
+                                                    self.dbu, area, boxes, areas)
+        return result
+
+    def run(self):
+        started = time.monotonic()
+        self.before = self.measure()
+        for layer in FRONT_END:
+            rules = self.layers[layer]
+            rows = self.candidates(layer)
+            plan = LayerPlan(layer, rules.limits, self.tile_boxes, self.drawn_area(layer, self.tile_boxes),
+                             rows, self.windows[layer], self.drawn_area(layer, self.windows[layer]),
+                             self.chip_area)
+            counts = plan.solve()
+            picked = [plan.rows[index][:counts.get(index, 0), :4] for index in range(len(self.tile_boxes))]
+            self.fills[layer] = np.concatenate(picked) if picked else np.zeros((0, 4), dtype=np.int64)
+            self.rows[layer] = rows
+            self.screen(layer)
+        self.measured = self.measure()
+        self.seconds = time.monotonic() - started
+
+    def candidates(self, layer):
+        """Free filler rectangles of one layer, in order of use, on grids inset from the
+        chip's edge by the layer's widest keep-out."""
+        kdb = self.layout.kdb
+        rules = self.layers[layer]
+        left, bottom, right, top = self.chip
+        inset = rules.edge
+        inner = kdb.Box(left + inset, bottom + inset, right - inset, top - inset)
+        if inner.empty():
+            return np.zeros((0, 7), dtype=np.int64)
+        free = kdb.Region(inner) - self.outlines
+        if free.is_empty():
+            return np.zeros((0, 7), dtype=np.int64)
+        # a shape farther from the free area than the widest keep-out cannot touch a filler
+        near = free.sized(rules.edge + rules.grid)
+        free -= (self.outlines & near).sized(rules.space, rules.space, 2)
+        blocked = self.layout.gds_region(rules.nofill, near)
+        for distance, _, pairs in rules.keepouts:
+            region = kdb.Region()
+            for pair in pairs:
+                region += self.layout.gds_region(pair, near)
+                for other, item in self.layers.items():
+                    if item.filler == pair and len(self.fills[other]):
+                        region += layouts.boxes_region(self.fills[other])
+            if not region.is_empty():
+                blocked += region.sized(distance, distance, 2)
+        blocked.merge()
+
+        grids, static, centres = [], [], {}
+        for width, height in rules.shapes:
+            for index in range(PASSES):
+                pitch = (width + rules.space, height + rules.space)
+                shift = tuple(pitch[k] * index // PASSES // rules.grid * rules.grid for k in (0, 1))
+                grid = Grid((width, height), rules.space, (left + inset + shift[0], bottom + inset + shift[1]),
+                            (right - inset, top - inset))
+                if (width, height) not in centres:
+                    # where a rectangle's centre may lie: inside the free area, and not near a keep-out
+                    centres[(width, height)] = (free.sized(-(width // 2), -(height // 2), 2),
+                                                blocked.sized(width // 2, height // 2, 2))
+                allowed, grown = centres[(width, height)]
+                grids.append(grid)
+                static.append(grid.inside(allowed) & ~grid.raster(grown))
+        near_masks = [np.zeros((grid.ny, grid.nx), dtype=bool) for grid in grids]
+        return grid_candidates(grids, static, near_masks, [], np.zeros((0, 4), dtype=np.int64),
+                               np.zeros(0, dtype=np.int64), rules.space, self.chip)
+
+    def screen(self, layer):
+        """The chosen filler against every keep-out once more, measured from the shapes
+        themselves; a filler that breaks one is a fault of the stage."""
+        rects = self.fills[layer]
+        if not len(rects):
+            return
+        rules = self.layers[layer]
+        region = layouts.boxes_region(rects)
+        near = region.sized(rules.edge + rules.grid)
+        if not (region & self.layout.gds_region(rules.nofill, near)).is_empty():
+            raise CheckFailed(f"front-end filler on {layer} lies on a nofill shape")
+        checks = [(self.outlines & near, rules.space, "the space to instance outlines")]
+        for distance, rule, pairs in rules.keepouts:
+            source = self.layout.kdb.Region()
+            for pair in pairs:
+                source += self.layout.gds_region(pair, near)
+                for other, item in self.layers.items():
+                    if other != layer and item.filler == pair and len(self.fills[other]):
+                        source += layouts.boxes_region(self.fills[other])
+            checks.append((source, distance, rule))
+        for source, distance, rule in checks:
+            # a gap of exactly the distance leaves the grown source touching, with no overlap
+            if not source.is_empty() and not (region & source.sized(distance, distance, 2)).is_empty():
+                raise CheckFailed(f"front-end filler on {layer} breaks {rule}")
+        widths = np.minimum(rects[:, 2] - rects[:, 0], rects[:, 3] - rects[:, 1])
+        lengths = np.maximum(rects[:, 2] - rects[:, 0], rects[:, 3] - rects[:, 1])
+        if widths.min() < rules.min_width or lengths.max() > rules.max_width:
+            raise CheckFailed(f"front-end filler on {layer} breaks its width rules")
+
+    def write(self, path, top_name):
+        kdb = self.layout.kdb
+        layout = kdb.Layout()
+        layout.dbu = 1.0 / self.dbu
+        top = layout.create_cell(top_name)
+        for layer, rects in self.fills.items():
+            shapes = top.shapes(layout.layer(*self.layers[layer].filler))
+            for x0, y0, x1, y1 in rects.tolist():
+                shapes.insert(kdb.Box(x0, y0, x1, y1))
+        options = kdb.SaveLayoutOptions()
+        options.format = "GDS2"
+        options.write_context_info = False
+        path = Path(path)
+        path.parent.mkdir(parents=True, exist_ok=True)
+        layout.write(str(path), options)
+
+    def blocker(self, layer, item):
+        density, limit, box = item["density"], item["limit"], item["box"]
+        if list(box) == list(self.chip):
+            where = "The block"
+        else:
+            where = "Window ({:.1f}, {:.1f}) to ({:.1f}, {:.1f}) um".format(*(v / self.dbu for v in box))
+        reached = f"reaches {100 * density:.2f}% against {100 * limit:.2f}% of {item['rule']}"
+        if density > limit:
+            return "unsupported", f"{where} {reached} with the cells' own shapes, which fill cannot lower."
+        rows = self.rows[layer]
+        used = {tuple(rect) for rect in self.fills[layer].tolist()}
+        spare = 0.0
+        if len(rows):
+            centre_x, centre_y = (rows[:, 0] + rows[:, 2]) // 2, (rows[:, 1] + rows[:, 3]) // 2
+            inside = rows[(centre_x >= box[0]) & (centre_x < box[2]) & (centre_y >= box[1]) & (centre_y < box[3])]
+            spare = sum(float((x1 - x0) * (y1 - y0)) for x0, y0, x1, y1 in inside[:, :4].tolist()
+                        if (x0, y0, x1, y1) not in used)
+        area = float(box[2] - box[0]) * float(box[3] - box[1])
+        return "no_space", (f"{where} {reached}; outside the instances' outlines the filler rules "
+                            f"leave room for only {100 * spare / area:.2f}% more.")
+
+    def figures(self, path):
+        layers = {}
+        for layer in FRONT_END:
+            rects = self.fills[layer]
+            area = float(((rects[:, 2] - rects[:, 0]) * (rects[:, 3] - rects[:, 1])).sum()) / self.dbu ** 2
+            layers[layer] = {"before": round(self.before["layers"][layer]["density"], 5),
+                             "after": round(self.measured["layers"][layer]["density"], 5),
+                             "fill_shapes": len(rects), "fill_area_um2": round(area, 3)}
+        return {"layers": layers,
+                "out_of_limits": {"start": violation_counts(self.before),
+                                  "end": violation_counts(self.measured)},
+                "overlay": str(path), "seconds": round(self.seconds, 1)}
 
 
 # the stage
@@ -594,6 +1118,14 @@ class FillStage:
         self.static = {}
         self.escalated = {}
         self.start = {}
+        self.now = {}
+        self.banned = {}
+        self.banned_rules = {}
+        self.free = {}
+        self.known = {}
+        self.ledger = None
+        self.seen = {}
+        self.frontend = None
         self.stats = {"rounds": 0, "timed": 0, "rejected": 0, "stage_end_passes": 0, "suspects": 0}
 
     def layer_grids(self, layer):
@@ -606,7 +1138,10 @@ class FillStage:
         return self.grids[layer]
 
     def distances(self):
-        return keepouts(self.context, self.start, self.escalated)
+        found = keepouts(self.context, self.start, self.escalated)
+        for net, um in keepouts(self.context, self.now, {}).items():
+            found[net] = max(found.get(net, 0.0), um)
+        return found
 
     def keepout_rows(self, layer, distances):
         """Shapes of the keep-out nets on this layer and the next ones, with each
@@ -624,7 +1159,8 @@ class FillStage:
     def candidates(self, layer, distances):
         grids = self.layer_grids(layer)
         rows, clearance = self.keepout_rows(layer, distances)
-        return grids.candidates(self.layout.fill_rows(layer), rows[:, :4], clearance,
+        banned = np.asarray(self.banned.get(layer, []), dtype=np.int64).reshape(-1, 4)
+        return grids.candidates([self.layout.fill_rows(layer), banned], rows[:, :4], clearance,
                                 self.fill_rules[layer].space, self.chip)
 
     def tile_keepouts(self, layer, box, distances):
@@ -771,15 +1307,140 @@ class FillStage:
             if not widened or self.stats["stage_end_passes"] >= ROUNDS:
                 # no wider keep-out is left to try, so the suspects stay undone
                 break
-        after = density_figures(self.layout, context.rules, layouts.ROUTING)
-        self.leave(after)
-        return self.figures(before, after, time.monotonic() - started)
+        self.ledger = DensityLedger(self.layout, context.rules, layouts.ROUTING, self.tile_boxes)
+        self.seen = statuses(context)
+        after = self.ledger.measured()
+        front = self.frontend_fill()
+        self.replace_leftovers()
+        _stages[id(context)] = self
+        figures = self.figures(before, after, time.monotonic() - started)
+        figures["frontend"] = front
+        return figures
+
+    # closing
+
+    def refresh(self):
+        """Follow the block's layout when closing has rebuilt it."""
+        layout = block_layout(self.context)
+        if layout is not self.layout:
+            self.layout = layout
+            self.grids.clear()
+            self.static.clear()
+
+    def closing_pass(self):
+        context = self.context
+        started = time.monotonic()
+        self.refresh()
+        changed = [record for record in context.changes.records
+                   if self.seen.get(record.id) != record.status]
+        boxes = changed_boxes(changed, self.dbu, layouts.ROUTING, self.layout)
+        measured_boxes = self.ledger.update(self.layout, changed, self.seen)
+        self.now = context.timing.criticality()
+
+        closed = [record for record in changed if record.stage == STAGE and record.status == "undone"
+                  and record.reason.startswith("closing")]
+        timed = [record for record in closed if record.reason.startswith("closing: on a newly failing path")]
+        if timed:
+            escalate(context, sorted(self.implicated(timed, self.now)), self.escalated, self.start)
+        for record in closed:
+            if record not in timed:
+                # the deck found a fault that the screen let through, and closing names no
+                # place for it, so every spot of the record stays empty
+                self.banned.setdefault(record.objects["layer"], []).extend(record.after.get("rects", []))
+                self.banned_rules.setdefault(record.objects["layer"], set()).add(
+                    record.reason.partition(":")[2].strip() or "closing")
+
+        created = []
+        open_tiles = self.short_tiles(boxes)
+        for _ in range(ROUNDS):
+            if not any(open_tiles.values()):
+                break
+            placed = self.place(open_tiles)
+            created += placed
+            open_tiles = self.time_records(placed)
+        self.ledger.update(self.layout, created, {})
+        self.seen = statuses(context)
+        refilled = self.frontend_check()
+        self.replace_leftovers()
+        added = [record for record in created if record.status == "applied"]
+        context.figures.setdefault("density", {}).setdefault("closing", []).append({
+            "changed_records": len(changed), "boxes_measured": measured_boxes,
+            "refilled_tiles": len({(r.objects["layer"], tuple(r.objects["window"])) for r in created}),
+            "added": len(added), "undone": len(created) - len(added), "frontend_refilled": refilled,
+            "seconds": round(time.monotonic() - started, 1)})
+        return added
+
+    def short_tiles(self, boxes):
+        """Tiles of each layer to fill again: those that a change touched, where the layer
+        is below its global minimum or a window over the tile is below its minimum. Other
+        tiles have no more room than when they were last filled."""
+        found = {}
+        measured = self.ledger.measured()
+        tiles = np.asarray(self.tile_boxes, dtype=np.int64).reshape(-1, 4)
+        for layer in self.layers:
+            touched = touching(tiles, boxes.get(layer, np.zeros((0, 4), dtype=np.int64)))
+            entry = measured["layers"][layer]
+            limits = self.ledger.limits[layer]
+            if entry["density"] >= limits.global_min["value"]:
+                short = np.asarray([window["box"] for window in entry["windows"]
+                                    if window["density"] < limits.window_min["value"]],
+                                   dtype=np.int64).reshape(-1, 4)
+                touched &= touching(tiles, short)
+            if touched.any():
+                found[layer] = set(np.nonzero(touched)[0].tolist())
+        return found
+
+    def replace_leftovers(self):
+        """The stage's density leftovers as the block stands now, in place of earlier ones."""
+        self.context.leftovers[:] = [item for item in self.context.leftovers
+                                     if not (item.kind == "density" and item.stage == STAGE)]
+        self.free = {}
+        self.leave(self.ledger.measured())
+        if self.frontend is not None:
+            for layer, entry in self.frontend.measured["layers"].items():
+                for item in entry["violations"]:
+                    blocker, detail = self.frontend.blocker(layer, item)
+                    self.context.leave(Leftover(kind="density", stage=STAGE,
+                                                objects={"layer": layer, "rule": item["rule"],
+                                                         "window": item["box"]},
+                                                blocker=blocker, detail=detail))
+
+    # front-end fill
+
+    def overlay_path(self):
+        return Path(self.settings.output) / f"{self.settings.name}.frontend_fill.gds"
+
+    def frontend_fill(self):
+        self.frontend = FrontEndFill(self.context.rules, self.layout, self.chip, self.tile_boxes)
+        self.frontend.run()
+        self.frontend.write(self.overlay_path(), self.context.block.getName())
+        return self.frontend.figures(self.overlay_path())
+
+    def frontend_check(self):
+        """Draw the front-end fill again when an instance has moved into it or out of its way."""
+        if self.frontend is None:
+            return False
+        if (self.layout.outlines() ^ self.frontend.outlines).is_empty():
+            return False
+        front = self.frontend_fill()
+        figures = self.context.figures.get("density")
+        if isinstance(figures, dict):
+            figures["frontend"] = front
+        return True
 
     def leave(self, measured):
-        """A leftover for every rule still broken, with what blocks it."""
+        """A leftover for every rule still broken, with what blocks it; one whose density
+        has not moved keeps the blocker found before."""
+        known, self.known = self.known, {}
         for layer, entry in measured["layers"].items():
             for item in entry["violations"]:
-                blocker, detail = self.blocker(layer, item)
+                key = (layer, item["rule"], tuple(item["box"]))
+                earlier = known.get(key)
+                if earlier and abs(earlier[0] - item["density"]) < 1e-9:
+                    blocker, detail = earlier[1:]
+                else:
+                    blocker, detail = self.blocker(layer, item)
+                self.known[key] = (item["density"], blocker, detail)
                 self.context.leave(Leftover(kind="density", stage=STAGE,
                                             objects={"layer": layer, "rule": item["rule"],
                                                      "window": item["box"]},
@@ -798,13 +1459,20 @@ class FillStage:
         if density > limit:
             return "unsupported", f"{where} {reached} with drawn metal alone, which fill cannot lower."
         area = float(box[2] - box[0]) * float(box[3] - box[1])
-        free = self.candidates(layer, {})
+        if layer not in self.free:
+            self.free[layer] = self.candidates(layer, {})
+        free = self.free[layer]
         centre_x, centre_y = (free[:, 0] + free[:, 2]) // 2, (free[:, 1] + free[:, 3]) // 2
         inside = free[(centre_x >= box[0]) & (centre_x < box[2]) & (centre_y >= box[1]) & (centre_y < box[3])]
         spare = float(((inside[:, 2] - inside[:, 0]) * (inside[:, 3] - inside[:, 1])).sum()) / area
         if spare >= limit - density:
-            return "timing", (f"{where} {reached}; the filler it lacks would lie within the keep-out "
-                              f"of nets that fail timing with filler beside them.")
+            return "timing", (f"{where} {reached}; the filler it lacks would lie within the timing "
+                              f"keep-outs of nets with little slack.")
+        banned = np.asarray(self.banned.get(layer, []), dtype=np.int64).reshape(-1, 4)
+        if len(touching(banned, np.asarray([box], dtype=np.int64)).nonzero()[0]):
+            rules = ", ".join(sorted(self.banned_rules.get(layer, [])))
+            return "rule", (f"{where} {reached}; the deck's {rules} markers on earlier filler here left "
+                            f"its places empty.")
         blocked = self.layout.blocked(layer)
         covered = float(blocked.area(self.layout.kdb.Box(*box))) / area if not blocked.is_empty() else 0.0
         if covered > 0.5:
@@ -854,3 +1522,16 @@ def path_nets(outcome):
 
 def run(context):
     return FillStage(context).run()
+
+
+def closing_pass(context):
+    """Re-measure where closing changed the block, fill again what fell short and return
+    the records added."""
+    stage = _stages.get(id(context))
+    if stage is None:
+        stage = FillStage(context)
+        stage.start = context.timing.criticality()
+        stage.ledger = DensityLedger(stage.layout, context.rules, layouts.ROUTING, stage.tile_boxes)
+        stage.seen = statuses(context)
+        _stages[id(context)] = stage
+    return stage.closing_pass()

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .. import shapes
+from .. import shapes, wires
 from ..errors import CheckFailed, InputError, Rejected
 from ..records import ChangeRecord, Leftover
 from .base import Editor, editor, undo_record
@@ -13,6 +13,16 @@ SIGNAL_TYPES = ("SIGNAL", "CLOCK")
 DIRECTIONS = ((1, 0), (-1, 0), (0, 1), (0, -1))
 BIG_LENGTH = 10 ** 7
 BATCH = 20000
+# offsets of the first cut of a redrawn pair from the router's cut, in cut pitches
+REDRAW_SHIFTS = (0.25, 0.5, 0.75)
+# pairs set beside the router's cut, tried where no pair on its lines fits: steps along the
+# pair and offsets across it, in database units
+OFFSET_ALONG_STEP = 50
+OFFSET_ACROSS = (-70, -45, -20, 20, 45, 70)
+FAMILIES = ("line", "offset")
+# a redraw is taken only where no swap fits
+REDRAW_COST = 1e12
+NO_BOX = (0, 0, 0, 0)
 
 # leftover blocker for the reason that stopped a via's first variant
 BLOCKER_OF = {
@@ -28,6 +38,7 @@ BLOCKER_OF = {
 CUT_RULE_KEYS = {"width": "cut_size", "spacing": "cut_space",
                  "below_enclosure": "enclosure_below", "below_endcap": "endcap_below",
                  "above_enclosure": "enclosure_above", "above_endcap": "endcap_above"}
+ADJACENT_KEYS = {"adjacent_spacing": "adjacent_space", "adjacent_within": "adjacent_within"}
 
 
 @dataclass
@@ -44,6 +55,7 @@ class CutRules:
     below_endcap: int
     above_enclosure: int
     above_endcap: int
+    generate_rule: str = ""
     names: dict = field(default_factory=dict)
 
     @property
@@ -51,11 +63,11 @@ class CutRules:
         return self.width + self.spacing
 
 
-def read_cut_rules(rules, tech, cut, adjacent):
-    """A cut layer's rules: sizes and enclosures from the kit rule file, adjacent cuts from the LEF.
+def read_cut_rules(rules, tech, cut):
+    """A cut layer's rules from the kit rule file, table via.<cut>.
 
     A layer for which the deck states no endcap rule takes its minimum enclosure
-    as the endcap.
+    as the endcap. A layer without the LEF's adjacent-cut entries has no such rule.
     """
     dbu = tech.getDbUnitsPerMicron()
     layer = tech.findLayer(cut)
@@ -70,46 +82,29 @@ def read_cut_rules(rules, tech, cut, adjacent):
         entry = rules.entry(dotted)
         values[key] = int(round(entry["value"] * dbu))
         names[key] = entry["rule"]
-    count, within, spacing = adjacent.get(cut, (0, 0, 0))
-    names["adjacent_spacing"] = f"{cut} SPACING ADJACENTCUTS"
-    return CutRules(name=cut, bottom=layer.getLowerLayer().getName(),
-                    top=layer.getUpperLayer().getName(), adjacent_count=count,
-                    adjacent_within=within, adjacent_spacing=spacing, names=names, **values)
+    values["adjacent_count"] = 0
+    values["adjacent_within"] = values["adjacent_spacing"] = 0
+    names["adjacent_spacing"] = ""
+    if rules.has(f"via.{cut}.adjacent_cuts"):
+        values["adjacent_count"] = int(rules.value(f"via.{cut}.adjacent_cuts"))
+        for key, name in ADJACENT_KEYS.items():
+            entry = rules.entry(f"via.{cut}.{name}")
+            values[key] = int(round(entry["value"] * dbu))
+            names[key] = f"{cut} {entry['rule']}"
+    bottom = layer.getLowerLayer().getName()
+    top = layer.getUpperLayer().getName()
+    return CutRules(name=cut, bottom=bottom, top=top, names=names,
+                    generate_rule=generate_rule_of(tech, bottom, cut, top), **values)
 
 
-def adjacent_cut_rules(tech):
-    """{cut layer: (cuts, within, spacing)} of the LEF's SPACING ... ADJACENTCUTS rules.
-
-    odb's Python binding cannot return these rules, so the technology is written
-    out as LEF and the rules are read back from it.
-    """
-    import os
-    import tempfile
-
-    import odb
-
-    dbu = tech.getDbUnitsPerMicron()
-    handle, path = tempfile.mkstemp(suffix=".lef")
-    os.close(handle)
-    try:
-        odb.write_tech_lef(tech, path)
-        with open(path) as stream:
-            text = stream.read()
-    finally:
-        os.unlink(path)
-    found = {}
-    layer = None
-    for line in text.splitlines():
-        words = line.replace(";", " ").split()
-        if len(words) >= 2 and words[0] == "LAYER":
-            layer = words[1]
-        elif "ADJACENTCUTS" in words and words[0] == "SPACING" and layer is not None:
-            at = words.index("ADJACENTCUTS")
-            if words[at + 2] != "WITHIN":
-                raise CheckFailed(f"technology LEF, layer {layer}: unread rule {line.strip()}")
-            found[layer] = (int(words[at + 1]), int(round(float(words[at + 3]) * dbu)),
-                            int(round(float(words[1]) * dbu)))
-    return found
+def generate_rule_of(tech, bottom, cut, top):
+    """Name of the technology's VIARULE GENERATE for the three layers, or ''."""
+    for rule in tech.getViaGenerateRules():
+        layers = {rule.getViaLayerRule(k).getLayer().getName()
+                  for k in range(rule.getViaLayerRuleCount())}
+        if layers == {bottom, cut, top}:
+            return rule.getName()
+    return ""
 
 
 class SpacingTable:
@@ -155,7 +150,7 @@ def _steps(function, low, high):
     return _steps(function, low, middle) + _steps(function, middle, high)
 
 
-# via masters and variants
+# via masters, placements and variants
 
 @dataclass
 class Master:
@@ -202,15 +197,37 @@ def _bbox(rects):
             int(array[:, 3].max()))
 
 
+def _shift(box, dx, dy):
+    return (box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy)
+
+
+def _union(a, b):
+    return (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
+
+
 @dataclass
 class Variant:
     name: str
-    kit: object
     params: dict
     direction: int
+    shift: int
     bottom_box: tuple
     top_box: tuple
-    new_cut: tuple
+    cuts: tuple
+    moved: bool
+    kit: str = ""
+
+
+@dataclass
+class Placement:
+    """Two cuts of a single-cut master's replacement, with the metal that may enclose them."""
+    master: object
+    direction: int
+    shift: int
+    cuts: tuple
+    bottom: list
+    top: list
+    kit: dict
 
 
 def enclosure_fault(cut, metal, minimum, endcap):
@@ -240,47 +257,145 @@ def screen_enclosure(cuts, bottom_box, top_box, rules):
     return ""
 
 
-def stretch(old, cut, direction, minimum, endcap, style):
-    """old metal grown to enclose a second cut: endcap at the far end, or across."""
+def grown(box, direction, along, across):
+    if direction[0]:
+        return (box[0] - along, box[1] - across, box[2] + along, box[3] + across)
+    return (box[0] - across, box[1] - along, box[2] + across, box[3] + along)
+
+
+def far_end(cut, direction, far, across):
+    """A cut grown by far at its end in direction and by across on both sides."""
     dx, dy = direction
-    far, across = (endcap, minimum) if style == "end" else (minimum, endcap)
     if dx:
-        grown = (cut[0] - (far if dx < 0 else 0), cut[1] - across,
-                 cut[2] + (far if dx > 0 else 0), cut[3] + across)
-    else:
-        grown = (cut[0] - across, cut[1] - (far if dy < 0 else 0),
-                 cut[2] + across, cut[3] + (far if dy > 0 else 0))
-    return (min(old[0], grown[0]), min(old[1], grown[1]), max(old[2], grown[2]),
-            max(old[3], grown[3]))
+        return (cut[0] - (far if dx < 0 else 0), cut[1] - across,
+                cut[2] + (far if dx > 0 else 0), cut[3] + across)
+    return (cut[0] - across, cut[1] - (far if dy < 0 else 0),
+            cut[2] + across, cut[3] + (far if dy > 0 else 0))
 
 
-def via_params(master, rules, direction, bottom_box, top_box, grid):
-    """odb via parameters for a two-cut array at the master's cut and its neighbour."""
+def representable(box, array, grid):
+    """box as a via rule can draw it around array: an odd sum of the two sides grows by a grid step."""
+    left, right = array[0] - box[0], box[2] - array[2]
+    low, high = array[1] - box[1], box[3] - array[3]
+    right += grid * (((left + right) // grid) % 2)
+    high += grid * (((low + high) // grid) % 2)
+    return (array[0] - left, array[1] - low, array[2] + right, array[3] + high)
+
+
+def make_placements(master, rules, kit_vias, grid, shifts):
+    """Every pair of cuts for a single-cut master, with the metal shapes that enclose both.
+
+    Shift 0 keeps the router's cut and adds one a cut pitch away (a swap); other
+    shifts move both cuts along the same line (a redraw). Each layer offers the
+    pair's own box with the endcap along the pair or across it, and the same
+    grown from the old via's box, so that it covers what the old one covered.
+    """
     cut = master.cuts[0]
-    dx, dy = direction
-    size_x, size_y = cut[2] - cut[0], cut[3] - cut[1]
-    center_x = (cut[0] + cut[2]) // 2 + dx * rules.pitch // 2
-    center_y = (cut[1] + cut[3]) // 2 + dy * rules.pitch // 2
-    array = (center_x - size_x // 2 - (rules.pitch // 2 if dx else 0),
-             center_y - size_y // 2 - (rules.pitch // 2 if dy else 0),
-             center_x + size_x // 2 + (rules.pitch // 2 if dx else 0),
-             center_y + size_y // 2 + (rules.pitch // 2 if dy else 0))
-    params = {"cut": master.cut, "bottom": master.bottom, "top": master.top,
-              "cut_size": [size_x, size_y], "cut_spacing": [rules.spacing, rules.spacing],
-              "rows": 1 if dx else 2, "columns": 2 if dx else 1,
-              "origin": [center_x, center_y]}
-    boxes = {}
+    found = []
+    if (cut[2] - cut[0], cut[3] - cut[1]) != (rules.width, rules.width):
+        return found
+    pitch = rules.pitch
+    for number, direction in enumerate(DIRECTIONS):
+        dx, dy = direction
+        for shift in shifts:
+            first = _shift(cut, dx * shift, dy * shift)
+            second = _shift(cut, dx * (shift + pitch), dy * (shift + pitch))
+            array = _union(first, second)
+            sides = []
+            for old, minimum, endcap in ((master.bottom_box, rules.below_enclosure, rules.below_endcap),
+                                         (master.top_box, rules.above_enclosure, rules.above_endcap)):
+                boxes = [grown(array, direction, endcap, minimum), grown(array, direction, minimum, endcap)]
+                if shift == 0:
+                    boxes += [_union(old, far_end(second, direction, endcap, minimum)),
+                              _union(old, far_end(second, direction, minimum, endcap))]
+                else:
+                    boxes += [_union(old, box) for box in boxes]
+                options = []
+                for box in boxes:
+                    box = representable(box, array, grid)
+                    if box not in options and all(not enclosure_fault(c, box, minimum, endcap)
+                                                  for c in (first, second)):
+                        options.append(box)
+                sides.append(options)
+            kits = {}
+            if shift == 0:
+                for kit in kit_vias:
+                    if sorted(kit.cuts) != sorted([first, second]):
+                        continue
+                    if (representable(kit.bottom_box, array, grid) != kit.bottom_box
+                            or representable(kit.top_box, array, grid) != kit.top_box):
+                        continue
+                    for side, box in ((0, kit.bottom_box), (1, kit.top_box)):
+                        if box not in sides[side]:
+                            sides[side].append(box)
+                    kits[(kit.bottom_box, kit.top_box)] = kit.name
+            found.append(Placement(master, number, shift, (first, second), sides[0], sides[1], kits))
+    return found
+
+
+def offset_placements(master, rules, grid, along_step, across):
+    """Pairs beside the router's cut: moved across the pair's line, and along it in steps.
+
+    Every pair overlaps the router's cut, so its metal overlaps the old via's and
+    the net stays joined where the coverage check holds.
+    """
+    cut = master.cuts[0]
+    found = []
+    if (cut[2] - cut[0], cut[3] - cut[1]) != (rules.width, rules.width) or not across:
+        return found
+    pitch = rules.pitch
+    span = pitch + rules.width
+    steps = range(-span + along_step, rules.width, along_step)
+    for number in (0, 2):
+        direction = DIRECTIONS[number]
+        dx, dy = direction
+        for along in steps:
+            for aside in across:
+                ox, oy = (along, aside) if dx else (aside, along)
+                first = _shift(cut, ox, oy)
+                second = _shift(first, dx * pitch, dy * pitch)
+                array = _union(first, second)
+                if (min(array[2], cut[2]) <= max(array[0], cut[0])
+                        or min(array[3], cut[3]) <= max(array[1], cut[1])):
+                    continue
+                sides = []
+                for side, old, minimum, endcap in (
+                        (0, master.bottom_box, rules.below_enclosure, rules.below_endcap),
+                        (1, master.top_box, rules.above_enclosure, rules.above_endcap)):
+                    boxes = [grown(array, direction, endcap, minimum),
+                             grown(array, direction, minimum, endcap)]
+                    # lower metal grown from the old via's box seldom fits beside a pin, and
+                    # leaving it out halves the cost of this family
+                    if side == 1:
+                        boxes += [_union(old, box) for box in boxes]
+                    options = []
+                    for box in boxes:
+                        box = representable(box, array, grid)
+                        if box not in options:
+                            options.append(box)
+                    sides.append(options)
+                found.append(Placement(master, number, 1, (first, second), sides[0], sides[1], {}))
+    return found
+
+
+def via_params(rules, cuts, bottom_box, top_box):
+    """odb via parameters for the two-cut array of cuts with the given metal boxes."""
+    first, second = cuts
+    array = _union(first, second)
+    across = first[1] == second[1]
+    params = {"cut": rules.name, "bottom": rules.bottom, "top": rules.top,
+              "rule": rules.generate_rule,
+              "cut_size": [rules.width, rules.width], "cut_spacing": [rules.spacing, rules.spacing],
+              "rows": 1 if across else 2, "columns": 2 if across else 1,
+              "origin": [(array[0] + array[2]) // 2, (array[1] + array[3]) // 2]}
     for side, box in (("bottom", bottom_box), ("top", top_box)):
         left, right = array[0] - box[0], box[2] - array[2]
         low, high = array[1] - box[1], box[3] - array[3]
-        # enclosure and offset describe a box centred on the array, so an odd sum
-        # of the two sides is grown by one grid step to keep both edges on grid
-        right += grid * (((left + right) // grid) % 2)
-        high += grid * (((low + high) // grid) % 2)
+        if (left + right) % 2 or (low + high) % 2:
+            raise CheckFailed(f"{rules.name}: metal {box} cannot be drawn around the cuts {cuts}")
         params[f"{side}_enclosure"] = [(left + right) // 2, (low + high) // 2]
         params[f"{side}_offset"] = [(right - left) // 2, (high - low) // 2]
-        boxes[side] = (array[0] - left, array[1] - low, array[2] + right, array[3] + high)
-    return params, boxes["bottom"], boxes["top"]
+    return params
 
 
 def params_name(params):
@@ -289,42 +404,6 @@ def params_name(params):
     origin = "_".join(str(v) for v in params["origin"])
     return (f"tf_{params['cut']}_{params['rows']}x{params['columns']}_o{origin}"
             f"_b{bottom}_t{top}").replace("-", "m")
-
-
-def make_variants(master, rules, kit_vias, grid):
-    """Every two-cut replacement of a single-cut master, kit vias first."""
-    cut = master.cuts[0]
-    found = []
-    seen = set()
-    if (cut[2] - cut[0], cut[3] - cut[1]) != (rules.width, rules.width):
-        return found
-    for number, direction in enumerate(DIRECTIONS):
-        dx, dy = direction
-        second = (cut[0] + dx * rules.pitch, cut[1] + dy * rules.pitch,
-                  cut[2] + dx * rules.pitch, cut[3] + dy * rules.pitch)
-        for kit in kit_vias:
-            if sorted(kit.cuts) != sorted([cut, second]):
-                continue
-            key = (kit.bottom_box, kit.top_box, second)
-            seen.add(key)
-            found.append(Variant(kit.name, kit.via, None, number, kit.bottom_box, kit.top_box,
-                                 second))
-        for bottom_style in ("end", "across"):
-            for top_style in ("end", "across"):
-                bottom = stretch(master.bottom_box, second, direction, rules.below_enclosure,
-                                 rules.below_endcap, bottom_style)
-                top = stretch(master.top_box, second, direction, rules.above_enclosure,
-                              rules.above_endcap, top_style)
-                params, bottom, top = via_params(master, rules, direction, bottom, top, grid)
-                key = (bottom, top, second)
-                if key in seen:
-                    continue
-                seen.add(key)
-                if screen_enclosure([cut, second], bottom, top, rules):
-                    continue
-                found.append(Variant(params_name(params), None, params, number, bottom, top,
-                                     second))
-    return found
 
 
 def create_generated(block, name, params):
@@ -355,6 +434,12 @@ def create_generated(block, name, params):
     values.setXTopOffset(params["top_offset"][0])
     values.setYTopOffset(params["top_offset"][1])
     via = odb.dbVia.create(block, name)
+    # the rule keeps the via in DEF as VIARULE and parameters, not as bare rectangles
+    if params.get("rule"):
+        rule = tech.findViaGenerateRule(params["rule"])
+        if rule is None:
+            raise Rejected(f"unsupported via rule {params['rule']}")
+        via.setViaGenerateRule(rule)
     via.setViaParams(values)
     return via
 
@@ -362,30 +447,35 @@ def create_generated(block, name, params):
 # the stage's view of the block
 
 class Kit:
-    """Rules, spacing tables, via masters and their variants, built once per block."""
+    """Rules, spacing tables, via masters, placements and variants, built once per block."""
 
-    def __init__(self, context):
+    def __init__(self, context, shifts=None):
         self.context = context
         self.block = context.block
         self.tech = context.block.getTech()
         self.index = shapes.index_for(context)
         self.dbu = self.tech.getDbUnitsPerMicron()
         self.grid = self.tech.getManufacturingGrid() if self.tech.hasManufacturingGrid() else 1
+        self.shift_fractions = REDRAW_SHIFTS if shifts is None else shifts
+        self.offset_along = OFFSET_ALONG_STEP
+        self.offset_across = OFFSET_ACROSS
         self.cut_rules = {}
         self.spacing = {}
         self.masters = {}
         self.master_list = []
-        self.variants = {}
         self.kit_doubles = {}
         self.screened_out = {}
         self.layer_names = []
         self.layer_codes = {}
+        self.placements = {}
+        self.placement_list = []
+        self.variants = {}
         self.variant_list = []
-        self.variant_boxes = np.zeros((0, 3, 4), np.int64)
-        self.variant_kit = np.zeros(0, bool)
-        self.variant_direction = np.zeros(0, np.int64)
+        self.variant_boxes = np.zeros((0, 4, 4), np.int64)
+        self.recorded = {}
+        self.table = None
+        self.wide = {}
         self.ndr = {}
-        self.adjacent = adjacent_cut_rules(self.tech)
         for layer in self.tech.getLayers():
             if layer.getType() == "ROUTING":
                 self.spacing[layer.getName()] = SpacingTable(layer)
@@ -424,8 +514,7 @@ class Kit:
     def rules(self, cut):
         found = self.cut_rules.get(cut)
         if found is None:
-            found = self.cut_rules[cut] = read_cut_rules(self.context.rules, self.tech, cut,
-                                                         self.adjacent)
+            found = self.cut_rules[cut] = read_cut_rules(self.context.rules, self.tech, cut)
         return found
 
     def master(self, via):
@@ -437,37 +526,103 @@ class Kit:
             self.master_list.append(found)
         return found
 
-    def variants_of(self, master):
-        """Global numbers of a single-cut master's variants."""
-        key = (master.generated, master.name)
+    def master_table(self):
+        """Layer codes and boxes of every master, as arrays by master number."""
+        if self.table is None or len(self.table["cut"]) != len(self.master_list):
+            masters = self.master_list
+            self.table = {
+                "cut": np.array([self.code(m.cut) for m in masters], np.int64),
+                "bottom": np.array([self.code(m.bottom) for m in masters], np.int64),
+                "top": np.array([self.code(m.top) for m in masters], np.int64),
+                "bottom_box": np.array([m.bottom_box or NO_BOX for m in masters],
+                                       np.int64).reshape(-1, 4),
+                "top_box": np.array([m.top_box or NO_BOX for m in masters], np.int64).reshape(-1, 4),
+                "cut_box": np.array([m.cuts[0] if m.cuts else NO_BOX for m in masters],
+                                    np.int64).reshape(-1, 4)}
+        return self.table
+
+    def shifts(self, rules):
+        steps = [int(round(fraction * rules.pitch / self.grid)) * self.grid
+                 for fraction in self.shift_fractions]
+        return [0] + [-step for step in steps if 0 < step < rules.pitch]
+
+    def placements_of(self, master, family="line"):
+        """Global numbers of a single-cut master's placements of one family."""
+        key = (master.generated, master.name, family)
+        found = self.placements.get(key)
+        if found is None:
+            rules = self.rules(master.cut)
+            if family == "line":
+                made = make_placements(master, rules, self.kit_doubles.get(master.cut, []),
+                                       self.grid, self.shifts(rules))
+            else:
+                made = offset_placements(master, rules, self.grid, self.offset_along,
+                                         self.offset_across)
+            first = len(self.placement_list)
+            self.placement_list.extend(made)
+            found = self.placements[key] = np.arange(first, first + len(made))
+        return found
+
+    def variant(self, placement, bottom, top):
+        """Global number of the variant made of a placement and one metal box on each layer."""
+        key = (placement, bottom, top)
         found = self.variants.get(key)
         if found is None:
-            made = make_variants(master, self.rules(master.cut),
-                                 self.kit_doubles.get(master.cut, []), self.grid)
-            first = len(self.variant_list)
-            self.variant_list.extend(made)
-            boxes = np.array([[v.bottom_box, v.top_box, v.new_cut] for v in made],
-                             np.int64).reshape(-1, 3, 4)
-            self.variant_boxes = np.concatenate([self.variant_boxes, boxes])
-            self.variant_kit = np.concatenate([self.variant_kit,
-                                               np.array([v.kit is not None for v in made], bool)])
-            self.variant_direction = np.concatenate(
-                [self.variant_direction, np.array([v.direction for v in made], np.int64)])
-            found = self.variants[key] = np.arange(first, first + len(made))
+            chosen = self.placement_list[placement]
+            master = chosen.master
+            rules = self.rules(master.cut)
+            bottom_box, top_box = chosen.bottom[bottom], chosen.top[top]
+            params = via_params(rules, chosen.cuts, bottom_box, top_box)
+            made = Variant(params_name(params), params, chosen.direction, chosen.shift,
+                           bottom_box, top_box, chosen.cuts, chosen.shift != 0,
+                           chosen.kit.get((bottom_box, top_box), ""))
+            found = self.variants[key] = self.register(made)
         return found
 
     def register(self, variant):
-        """Global number of a variant made outside make_variants, as on replay."""
-        for number, known in enumerate(self.variant_list):
-            if (known.name, known.bottom_box, known.top_box, known.new_cut) == \
-                    (variant.name, variant.bottom_box, variant.top_box, variant.new_cut):
-                return number
         self.variant_list.append(variant)
-        self.variant_boxes = np.concatenate([self.variant_boxes, np.array(
-            [[variant.bottom_box, variant.top_box, variant.new_cut]], np.int64)])
-        self.variant_kit = np.append(self.variant_kit, variant.kit is not None)
-        self.variant_direction = np.append(self.variant_direction, variant.direction)
+        boxes = np.array([[variant.bottom_box, variant.top_box, *variant.cuts]], np.int64)
+        self.variant_boxes = np.concatenate([self.variant_boxes, boxes])
         return len(self.variant_list) - 1
+
+    def near_shapes(self, layer, boxes):
+        """Pairs (query, shape) of the layer's shapes within the spacing that could apply.
+
+        Only shapes at least as wide as the table's widest step need its largest
+        spacing, so they are kept apart and joined with that halo, and all others
+        with the largest spacing of narrower shapes.
+        """
+        table = self.spacing[layer]
+        found = self.index.layers.get(layer)
+        if found is None:
+            return np.zeros(0, np.int64), np.zeros(0, np.int64)
+        if not len(table.width_steps):
+            return self.index.join(layer, boxes, table.largest)
+        narrow = int(table.table[:-1].max()) if len(table.table) > 1 else table.largest
+        query, shape = self.index.join(layer, boxes, narrow)
+        wide = self.wide.get(layer)
+        if wide is None or wide["size"] != found.size:
+            first = wide["size"] if wide is not None else 0
+            limit = int(table.width_steps[-1])
+            tail = found.box[first:found.size]
+            ids = first + np.nonzero(np.minimum(tail[:, 2] - tail[:, 0], tail[:, 3] - tail[:, 1])
+                                     >= limit)[0]
+            if wide is None or len(ids):
+                every = np.concatenate([wide["ids"], ids]) if wide is not None else ids
+                scratch = shapes.LayerShapes(layer, self.index.tile)
+                scratch.add(found.box[every], 0, shapes.WIRE)
+                wide = {"ids": every, "shapes": scratch}
+            wide["size"] = found.size
+            self.wide[layer] = wide
+        if len(wide["ids"]) and narrow < table.largest:
+            far_query, far = wide["shapes"].join(boxes, table.largest)
+            far = wide["ids"][far]
+            live = found.alive[far]
+            query = np.concatenate([query, far_query[live]])
+            shape = np.concatenate([shape, far[live]])
+            key = np.unique(query * np.int64(found.size) + shape)
+            query, shape = key // found.size, key % found.size
+        return query, shape
 
     def ndr_spacing(self, layer, owners):
         table = self.ndr.get(layer)
@@ -511,9 +666,12 @@ def signal_vias(kit):
 
 # legality screen
 
+PARTS = ("bottom", "top", "cut")
+
+
 @dataclass
 class Candidates:
-    """One variant for each of a set of via occurrences, as arrays."""
+    """One variant for each of a set of via occurrences, as arrays in block coordinates."""
     owner: np.ndarray
     point: np.ndarray
     cut: np.ndarray
@@ -524,26 +682,30 @@ class Candidates:
     old_cut: np.ndarray
     new_bottom: np.ndarray
     new_top: np.ndarray
-    new_cut: np.ndarray
+    cut_a: np.ndarray
+    cut_b: np.ndarray
 
     def __len__(self):
         return len(self.owner)
 
 
 def candidates(kit, occurrences, rows, variants):
-    masters = [kit.master_list[m] for m in occurrences.master[rows].tolist()]
+    new = kit.variant_boxes[variants]
+    return make_candidates(kit, occurrences, rows, new[:, 0], new[:, 1], new[:, 2], new[:, 3])
+
+
+def make_candidates(kit, occurrences, rows, bottom, top, cut_a, cut_b):
+    """Candidates from boxes relative to each occurrence's point."""
+    table = kit.master_table()
+    number = occurrences.master[rows]
     point = occurrences.point[rows]
     shift = np.concatenate([point, point], axis=1)
-    new = kit.variant_boxes[variants]
     return Candidates(
-        owner=occurrences.owner[rows], point=point,
-        cut=np.array([kit.code(m.cut) for m in masters], np.int64),
-        bottom=np.array([kit.code(m.bottom) for m in masters], np.int64),
-        top=np.array([kit.code(m.top) for m in masters], np.int64),
-        old_bottom=np.array([m.bottom_box for m in masters], np.int64).reshape(-1, 4) + shift,
-        old_top=np.array([m.top_box for m in masters], np.int64).reshape(-1, 4) + shift,
-        old_cut=np.array([m.cuts[0] for m in masters], np.int64).reshape(-1, 4) + shift,
-        new_bottom=new[:, 0] + shift, new_top=new[:, 1] + shift, new_cut=new[:, 2] + shift)
+        owner=occurrences.owner[rows], point=point, cut=table["cut"][number],
+        bottom=table["bottom"][number], top=table["top"][number],
+        old_bottom=table["bottom_box"][number] + shift, old_top=table["top_box"][number] + shift,
+        old_cut=table["cut_box"][number] + shift,
+        new_bottom=bottom + shift, new_top=top + shift, cut_a=cut_a + shift, cut_b=cut_b + shift)
 
 
 def _gaps(a, b):
@@ -585,49 +747,81 @@ class Verdicts:
 
 
 class Screen:
-    """Legality of candidate variants against the shape index, vectorized."""
+    """Legality of candidate variants against the shape index, vectorized.
+
+    The old via's own cut and metal are left out of every check, because the
+    variant replaces them.
+    """
 
     def __init__(self, kit):
         self.kit = kit
         self.index = kit.index
 
-    def check(self, cands):
+    def check(self, cands, parts=PARTS):
         verdicts = Verdicts(len(cands))
 
         # die edge
         x0, y0, x1, y1 = self.index.die
-        for boxes in (cands.new_bottom, cands.new_top, cands.new_cut):
-            outside = (boxes[:, 0] < x0) | (boxes[:, 1] < y0) | (boxes[:, 2] > x1) | (boxes[:, 3] > y1)
-            verdicts.mark(np.nonzero(outside)[0], "die")
+        boxes = {"bottom": [cands.new_bottom], "top": [cands.new_top],
+                 "cut": [cands.cut_a, cands.cut_b]}
+        for part in parts:
+            for box in boxes[part]:
+                outside = (box[:, 0] < x0) | (box[:, 1] < y0) | (box[:, 2] > x1) | (box[:, 3] > y1)
+                verdicts.mark(np.nonzero(outside)[0], "die")
+
+        # macro outlines: a macro's own layout can hold shapes that its LEF leaves out, so
+        # nothing is added inside one beyond the old via's own shapes
+        if self.index.owners.macros:
+            olds = {"bottom": [cands.old_bottom], "top": [cands.old_top],
+                    "cut": [cands.old_cut, cands.old_cut]}
+            added = [(box, old) for part in parts for box, old in zip(boxes[part], olds[part])]
+            box = np.concatenate([box for box, _ in added])
+            old = np.concatenate([old for _, old in added])
+            row = np.tile(np.arange(len(cands)), len(added))
+            beyond = np.nonzero(~((box[:, 0] >= old[:, 0]) & (box[:, 1] >= old[:, 1])
+                                  & (box[:, 2] <= old[:, 2]) & (box[:, 3] <= old[:, 3])))[0]
+            query, shape = self.index.join(shapes.CELL_LAYER, box[beyond], 0)
+            found, owners, _, _ = self.index.shapes(shapes.CELL_LAYER, shape)
+            mine = box[beyond][query]
+            inside = ((np.minimum(mine[:, 2], found[:, 2]) > np.maximum(mine[:, 0], found[:, 0]))
+                      & (np.minimum(mine[:, 3], found[:, 3]) > np.maximum(mine[:, 1], found[:, 1]))
+                      & np.isin(owners, np.array(sorted(self.index.owners.macros), np.int64)))
+            verdicts.mark(row[beyond[query[inside]]], "macro", owners[inside])
 
         # metal, by layer
-        for code in np.unique(np.concatenate([cands.bottom, cands.top])).tolist():
-            below = np.nonzero(cands.bottom == code)[0]
-            above = np.nonzero(cands.top == code)[0]
-            rows = np.concatenate([below, above])
-            new = np.concatenate([cands.new_bottom[below], cands.new_top[above]])
-            old = np.concatenate([cands.old_bottom[below], cands.old_top[above]])
-            self._metal(self.kit.layer_names[code], rows, new, old, cands, verdicts)
+        sides = [side for side in ("bottom", "top") if side in parts]
+        codes = np.unique(np.concatenate([getattr(cands, side) for side in sides] or [[]]))
+        for code in codes.astype(np.int64).tolist():
+            rows = [np.nonzero(getattr(cands, side) == code)[0] for side in sides]
+            new = np.concatenate([getattr(cands, f"new_{side}")[r] for side, r in zip(sides, rows)])
+            old = np.concatenate([getattr(cands, f"old_{side}")[r] for side, r in zip(sides, rows)])
+            self._metal(self.kit.layer_names[code], np.concatenate(rows), new, old, cands, verdicts)
 
         # cuts, by layer
-        for code in np.unique(cands.cut).tolist():
-            rows = np.nonzero(cands.cut == code)[0]
-            self._cut(self.kit.layer_names[code], rows, cands, verdicts)
+        if "cut" in parts:
+            for code in np.unique(cands.cut).tolist():
+                rows = np.nonzero(cands.cut == code)[0]
+                self._cut(self.kit.layer_names[code], rows, cands, verdicts)
         return verdicts
 
     def _metal(self, layer, rows, new, old, cands, verdicts):
         table = self.kit.spacing[layer]
         owner = cands.owner[rows]
-        query, shape = self.index.join(layer, new, table.largest)
+        query, shape = self.kit.near_shapes(layer, new)
         if len(query):
             boxes, owners, kinds, _ = self.index.shapes(layer, shape)
+            itself = ((owners == owner[query]) & (kinds == shapes.VIA)
+                      & np.all(boxes == old[query], axis=1))
+            query, boxes, owners, kinds = query[~itself], boxes[~itself], owners[~itself], kinds[~itself]
             mine = new[query]
             dx, dy = _gaps(mine, boxes)
             distance = np.hypot(dx, dy)
             length = _run_length(mine, boxes, dx, dy)
             need = table.lookup(np.maximum(_width(mine), _width(boxes)), length)
             same = owners == owner[query]
-            need = np.maximum(need, np.where(same, 0, self.kit.ndr_spacing(layer, owner[query])))
+            ndr = np.maximum(self.kit.ndr_spacing(layer, owner[query]),
+                             self.kit.ndr_spacing(layer, owners.astype(np.int64)))
+            need = np.maximum(need, np.where(same, 0, ndr))
             need = self._merged_run(table, query, mine, boxes, same, distance, dx, dy, need)
             bad = np.where(same, (distance > 0) & (distance < need), distance < need)
             bad &= ~self._bridged(query, mine, boxes, same, bad)
@@ -656,7 +850,8 @@ class Screen:
             mine = ~itself & (owners == owner[piece_rows[query]])
             covered = np.zeros(len(pieces), bool)
             covered[query[inside & mine]] = True
-            covered |= _covered_together(pieces, query[mine], boxes[mine], ~covered)
+            covered |= _covered_together(pieces, query[mine], boxes[mine], ~covered,
+                                         old[piece_rows])
             verdicts.mark(rows[piece_rows[~covered]], "cover")
 
     @staticmethod
@@ -737,63 +932,126 @@ class Screen:
 
     def _cut(self, cut, rows, cands, verdicts):
         rules = self.kit.rules(cut)
-        new = cands.new_cut[rows]
-        old = cands.old_cut[rows]
+        which = np.concatenate([rows, rows])
+        new = np.concatenate([cands.cut_a[rows], cands.cut_b[rows]])
         query, shape = self.index.join(cut, new, max(rules.spacing, rules.adjacent_within))
         boxes, owners, kinds, _ = self.index.shapes(cut, shape)
+        itself = ((owners == cands.owner[which[query]])
+                  & np.all(boxes == cands.old_cut[which[query]], axis=1))
+        query, shape = query[~itself], shape[~itself]
+        boxes, owners, kinds = boxes[~itself], owners[~itself], kinds[~itself]
         dx, dy = _gaps(new[query], boxes)
         distance = np.hypot(dx, dy)
         close = distance < rules.spacing
-        verdicts.mark(rows[query[close]], "cut_spacing", owners[close],
+        verdicts.mark(which[query[close]], "cut_spacing", owners[close],
                       np.round(distance[close]).astype(np.int64))
-
-        # adjacent cuts: the new cut, the old one and each neighbour of the new one
         if not rules.adjacent_count:
             return
+
+        # each new cut counts its partner and the cuts within reach
         counted = (kinds == shapes.VIA) | (kinds == shapes.SPECIAL)
         near = counted & (distance < rules.adjacent_within)
-        crowd = np.bincount(query[near], minlength=len(rows))
-        verdicts.mark(rows[crowd >= rules.adjacent_count], "adjacent_cuts")
-        around_old, _ = self._neighbours(cut, old, rules)
-        verdicts.mark(rows[around_old + 1 >= rules.adjacent_count], "adjacent_cuts")
-        others = near & ~np.all(boxes == old[query], axis=1)
-        if others.any():
-            their = boxes[others]
-            count, closest = self._neighbours(cut, their, rules)
-            crowded = (count + 1 >= rules.adjacent_count) & (
-                (distance[others] < rules.adjacent_spacing) | (closest < rules.adjacent_spacing))
-            verdicts.mark(rows[query[others][crowded]], "adjacent_cuts")
+        crowd = np.bincount(query[near], minlength=len(new)) + 1
+        verdicts.mark(which[crowd >= rules.adjacent_count], "adjacent_cuts")
 
-    def _neighbours(self, cut, boxes, rules):
-        """Count and nearest distance of the cuts within reach of each box, itself apart."""
+        # and every cut within reach gains the new cuts and loses the old one
+        if not near.any():
+            return
+        size = max(1, self.index.layers[cut].size)
+        key = np.unique(which[query[near]] * size + shape[near])
+        row, other = key // size, key % size
+        their = self.index.layers[cut].box[other]
+        count, closest = self._neighbours(cut, their, rules, cands.old_cut[row])
+        for added in (cands.cut_a[row], cands.cut_b[row]):
+            gx, gy = _gaps(their, added)
+            reach = np.hypot(gx, gy)
+            inside = reach < rules.adjacent_within
+            count = count + inside
+            closest = np.where(inside, np.minimum(closest, reach), closest)
+        crowded = (count >= rules.adjacent_count) & (closest < rules.adjacent_spacing)
+        verdicts.mark(row[crowded], "adjacent_cuts")
+
+    def _neighbours(self, cut, boxes, rules, skip):
+        """Count and nearest distance of the cuts within reach of each box, itself and skip apart."""
         query, shape = self.index.join(cut, boxes, rules.adjacent_within)
         found, _, kinds, _ = self.index.shapes(cut, shape)
         dx, dy = _gaps(boxes[query], found)
         distance = np.hypot(dx, dy)
         keep = ((distance < rules.adjacent_within)
                 & ((kinds == shapes.VIA) | (kinds == shapes.SPECIAL))
-                & ~np.all(found == boxes[query], axis=1))
+                & ~np.all(found == boxes[query], axis=1)
+                & ~np.all(found == skip[query], axis=1))
         count = np.bincount(query[keep], minlength=len(boxes))
         closest = np.full(len(boxes), np.inf)
         np.minimum.at(closest, query[keep], distance[keep])
         return count, closest
 
 
-def _covered_together(pieces, query, boxes, open_pieces):
-    """Pieces that several of the net's shapes cover between them."""
+def _covered_together(pieces, query, boxes, open_pieces, sources):
+    """Pieces that several of the net's shapes cover between them.
+
+    A piece that one shape covers except for parts that each lie in one other
+    shape is found with arrays. Pieces that need three or more shapes at once are
+    judged with KLayout, those cut from the same old via together.
+    """
+    covered = np.zeros(len(pieces), bool)
+    several = np.bincount(query, minlength=len(pieces)) >= 2
+    wanted = open_pieces & several
+    pick = np.nonzero(wanted[query])[0]
+    if not len(pick):
+        return covered
+    query, boxes = query[pick], boxes[pick]
+    order = np.argsort(query, kind="stable")
+    query, boxes = query[order], boxes[order]
+    start = np.searchsorted(query, np.arange(len(pieces) + 1))
+
+    # what is left of each piece beside one shape must lie in one other shape
+    left, pair = _difference(pieces[query], boxes)
+    owner = query[pair]
+    counts = start[owner + 1] - start[owner]
+    expanded = np.repeat(np.arange(len(left)), counts)
+    offset = np.arange(counts.sum()) - np.repeat(np.cumsum(counts) - counts, counts)
+    other = boxes[np.repeat(start[owner], counts) + offset]
+    part = left[expanded]
+    inside = ((other[:, 0] <= part[:, 0]) & (other[:, 1] <= part[:, 1])
+              & (other[:, 2] >= part[:, 2]) & (other[:, 3] >= part[:, 3]))
+    held = np.zeros(len(left), bool)
+    held[expanded[inside]] = True
+    bare = np.zeros(len(query), bool)
+    bare[pair[~held]] = True
+    covered[np.unique(query[~bare])] = True
+
+    rest = np.nonzero(wanted & ~covered & (np.bincount(query, minlength=len(pieces)) >= 3))[0]
+    if len(rest):
+        covered[rest] = _covered_by_regions(pieces, query, boxes, start, rest, sources)
+    return covered
+
+
+def _covered_by_regions(pieces, query, boxes, start, wanted, sources):
+    """Coverage of pieces by the union of their shapes, all pieces in one pass.
+
+    Shapes of one net never overlap another net's via, so the shapes of all
+    pieces can be merged. Old via boxes are left out of that union, because a
+    piece must not be covered by the box it was cut from; a piece that only
+    another old via of its net covers is left uncovered.
+    """
     import klayout.db as kdb
 
-    covered = np.zeros(len(pieces), bool)
-    for piece in np.nonzero(open_pieces)[0].tolist():
-        near = boxes[query == piece]
-        if len(near) < 2:
-            continue
-        region = kdb.Region(kdb.Box(*pieces[piece].tolist()))
-        cover = kdb.Region()
-        for box in near.tolist():
-            cover.insert(kdb.Box(*box))
-        covered[piece] = (region - cover).is_empty()
-    return covered
+    own = {tuple(box) for box in sources[wanted].tolist()}
+    cover = kdb.Region()
+    for piece in wanted.tolist():
+        for box in boxes[start[piece]:start[piece + 1]].tolist():
+            if tuple(box) not in own:
+                cover.insert(kdb.Box(*box))
+    unique, inverse = np.unique(pieces[wanted], axis=0, return_inverse=True)
+    region = kdb.Region()
+    region.merged_semantics = False
+    for box in unique.tolist():
+        region.insert(kdb.Box(*box))
+    bare = {(b.left, b.bottom, b.right, b.top) for b in
+            (polygon.bbox() for polygon in region.overlapping(region - cover).each())}
+    whole = np.array([tuple(box) not in bare for box in unique.tolist()], bool)
+    return whole[inverse.reshape(-1)]
 
 
 def _difference(old, new):
@@ -833,9 +1091,10 @@ def conflicts(kit, cands, priority):
     # which the screen could not see, so old cuts take part here too
     for code in np.unique(cands.cut).tolist():
         rows = np.nonzero(cands.cut == code)[0]
-        groups.append(("cut", code, np.concatenate([rows, rows]),
-                       np.concatenate([cands.new_cut[rows], cands.old_cut[rows]]),
-                       np.repeat([False, True], len(rows))))
+        kept = np.all(cands.cut_a[rows] == cands.old_cut[rows], axis=1)
+        groups.append(("cut", code, np.concatenate([rows, rows, rows]),
+                       np.concatenate([cands.cut_a[rows], cands.cut_b[rows], cands.old_cut[rows]]),
+                       np.concatenate([kept, np.zeros(len(rows), bool), np.ones(len(rows), bool)])))
     for kind, code, rows, boxes, old in groups:
         layer = kit.layer_names[code]
         if kind == "metal":
@@ -855,56 +1114,69 @@ def conflicts(kit, cands, priority):
             need = kit.spacing[layer].lookup(np.maximum(_width(a), _width(b)),
                                              _run_length(a, b, dx, dy))
             same = cands.owner[rows[first]] == cands.owner[rows[second]]
+            ndr = np.maximum(kit.ndr_spacing(layer, cands.owner[rows[first]]),
+                             kit.ndr_spacing(layer, cands.owner[rows[second]]))
+            need = np.maximum(need, np.where(same, 0, ndr))
             bad = np.where(same, (distance > 0) & (distance < need), distance < need)
         else:
             bad = distance < halo
         ra, rb = rows[first[bad]], rows[second[bad]]
         loser[np.where(priority[ra] > priority[rb], ra, rb)] = True
+    for code in np.unique(cands.cut).tolist():
+        rows = np.nonzero((cands.cut == code) & ~loser)[0]
+        _shared_neighbours(kit, kit.layer_names[code], rows, cands, priority, loser)
     return loser
 
 
-# one pass over the vias
+def _shared_neighbours(kit, cut, rows, cands, priority, loser):
+    """Winners whose new cuts, apart but together, crowd one cut beyond the adjacent-cut rule.
 
-def order_variants(kit, occurrences):
-    """Each occurrence's variants, least new metal first, counting the net's own metal."""
-    orders = [None] * len(occurrences)
-    index = kit.index
-    for number in np.unique(occurrences.master).tolist():
-        master = kit.master_list[number]
-        rows = np.nonzero(occurrences.master == number)[0]
-        variants = kit.variants_of(master) if master.single else np.zeros(0, np.int64)
-        if len(variants) < 2:
-            for row in rows.tolist():
-                orders[row] = variants
-            continue
-        new = kit.variant_boxes[variants]
-        cost = np.zeros((len(rows), len(variants)))
-        point = occurrences.point[rows]
-        spot = np.concatenate([point, point], axis=1)
-        for side, layer, old in ((0, master.bottom, master.bottom_box),
-                                 (1, master.top, master.top_box)):
-            boxes_new = new[:, side]
-            old_box = np.array([old], np.int64)
-            base = _area(_clip(boxes_new, old_box))
-            best = np.tile(base, (len(rows), 1))
-            query, shape = index.join(layer, spot, 0)
-            boxes, owners, _, _ = index.shapes(layer, shape)
-            mine = owners == occurrences.owner[rows][query]
-            query, boxes = query[mine], boxes[mine] - spot[query[mine]]
-            for chunk in range(0, len(query), 20000):
-                q = query[chunk:chunk + 20000]
-                own = boxes[chunk:chunk + 20000]
-                on_new = _clip4(boxes_new[None, :, :], own[:, None, :])
-                both = _clip4(on_new, old_box[None, :, :])
-                covered = base[None, :] + _area4(on_new) - _area4(both)
-                np.maximum.at(best, q, covered)
-            cost += _area(boxes_new)[None, :] - best
-        keys = np.lexsort((np.broadcast_to(kit.variant_direction[variants], cost.shape),
-                           np.broadcast_to(~kit.variant_kit[variants], cost.shape), cost), axis=1)
-        for local, row in enumerate(rows.tolist()):
-            orders[row] = variants[keys[local]]
-    return orders
+    Each winner was screened alone, so a cut that two winners' new cuts reach
+    from opposite sides is counted here with all of them.
+    """
+    rules = kit.rules(cut)
+    if not rules.adjacent_count or not len(rows):
+        return
+    moved = ~np.all(cands.cut_a[rows] == cands.old_cut[rows], axis=1)
+    owner = np.concatenate([rows, rows[moved]])
+    new = np.concatenate([cands.cut_b[rows], cands.cut_a[rows[moved]]])
+    query, shape = kit.index.join(cut, new, rules.adjacent_within)
+    layer = kit.index.layers[cut]
+    boxes, kinds = layer.box[shape], layer.kind[shape]
+    dx, dy = _gaps(new[query], boxes)
+    distance = np.hypot(dx, dy)
+    gone = np.all(boxes == cands.old_cut[owner[query]], axis=1) & ~np.all(
+        cands.cut_a[owner[query]] == cands.old_cut[owner[query]], axis=1)
+    keep = (distance < rules.adjacent_within) & ((kinds == shapes.VIA) | (kinds == shapes.SPECIAL)) & ~gone
+    query, shape, distance = query[keep], shape[keep], distance[keep]
+    if not len(query):
+        return
+    winner = owner[query]
+    shared = []
+    for target in np.unique(shape).tolist():
+        pick = shape == target
+        if len(np.unique(winner[pick])) >= 2:
+            shared.append(target)
+    if not shared:
+        return
+    shared = np.array(shared, np.int64)
+    count, closest = Screen(kit)._neighbours(cut, layer.box[shared], rules, layer.box[shared])
+    for number, target in enumerate(shared.tolist()):
+        pick = shape == target
+        touching = np.unique(winner[pick])
+        removed = 0
+        for row in touching.tolist():
+            if not np.array_equal(cands.cut_a[row], cands.old_cut[row]):
+                gx, gy = _gaps(layer.box[[target]], cands.old_cut[[row]])
+                removed += int(np.hypot(gx, gy)[0] < rules.adjacent_within)
+        total = count[number] - removed + int(pick.sum())
+        nearest = min(closest[number], float(distance[pick].min()))
+        if total >= rules.adjacent_count and nearest < rules.adjacent_spacing:
+            best = touching[np.argmin(priority[touching])]
+            loser[touching[touching != best]] = True
 
+
+# the search
 
 def _clip(a, b):
     return np.column_stack([np.maximum(a[:, 0], b[:, 0]), np.maximum(a[:, 1], b[:, 1]),
@@ -926,6 +1198,91 @@ def _area(box):
 def _area4(box):
     return (np.maximum(0, box[..., 2] - box[..., 0]).astype(float)
             * np.maximum(0, box[..., 3] - box[..., 1]))
+
+
+def option_costs(kit, occurrences, rows, layer, old, boxes):
+    """New metal of each option box at each occurrence: its area less the part that the
+    old via's box or one shape of the net at the via's point already covers."""
+    index = kit.index
+    old_box = np.array([old], np.int64)
+    base = _area(_clip(boxes, old_box))
+    best = np.tile(base, (len(rows), 1))
+    point = occurrences.point[rows]
+    spot = np.concatenate([point, point], axis=1)
+    query, shape = index.join(layer, spot, 0)
+    found, owners, _, _ = index.shapes(layer, shape)
+    mine = owners == occurrences.owner[rows][query]
+    query, found = query[mine], found[mine] - spot[query[mine]]
+    for chunk in range(0, len(query), 20000):
+        q = query[chunk:chunk + 20000]
+        own = found[chunk:chunk + 20000]
+        on_new = _clip4(boxes[None, :, :], own[:, None, :])
+        both = _clip4(on_new, old_box[None, :, :])
+        covered = base[None, :] + _area4(on_new) - _area4(both)
+        np.maximum.at(best, q, covered)
+    return _area(boxes)[None, :] - best
+
+
+class Menu:
+    """The placements and metal options of the occurrences of one master, with their costs."""
+
+    def __init__(self, kit, occurrences, rows, master, family="line"):
+        self.rows = rows
+        self.placements = kit.placements_of(master, family)
+        self.cuts = np.array([kit.placement_list[p].cuts for p in self.placements.tolist()],
+                             np.int64).reshape(-1, 2, 4)
+        self.penalty = np.array([REDRAW_COST if kit.placement_list[p].shift else 0.0
+                                 for p in self.placements.tolist()])
+        self.option_place, self.option_index, self.option_box, self.cost = [], [], [], []
+        for side, layer, old in ((0, master.bottom, master.bottom_box), (1, master.top, master.top_box)):
+            place, number, boxes = [], [], []
+            for local, p in enumerate(self.placements.tolist()):
+                options = kit.placement_list[p].bottom if side == 0 else kit.placement_list[p].top
+                place += [local] * len(options)
+                number += list(range(len(options)))
+                boxes += options
+            boxes = np.array(boxes, np.int64).reshape(-1, 4)
+            self.option_place.append(np.array(place, np.int64))
+            self.option_index.append(np.array(number, np.int64))
+            self.option_box.append(boxes)
+            self.cost.append(option_costs(kit, occurrences, rows, layer, old, boxes)
+                             if len(rows) and len(boxes) else np.zeros((len(rows), len(boxes))))
+
+    def combinations(self):
+        return sum(int((self.option_place[0] == p).sum() * (self.option_place[1] == p).sum())
+                   for p in range(len(self.placements)))
+
+    def choose(self, local, cut_ok=None, bottom_ok=None, top_ok=None):
+        """Cheapest placement and options for the given rows of this menu, among the legal
+        ones where verdicts are given: (placement, bottom, top) local numbers, -1 for none."""
+        count = len(local)
+        places = len(self.placements)
+        best = []
+        for side, ok in ((0, bottom_ok), (1, top_ok)):
+            cost = self.cost[side][local]
+            if ok is not None:
+                cost = np.where(ok, cost, np.inf)
+            lowest = np.full((count, places), np.inf)
+            which = np.full((count, places), -1, np.int64)
+            place = self.option_place[side]
+            for p in range(places):
+                columns = np.nonzero(place == p)[0]
+                if not len(columns):
+                    continue
+                pick = np.argmin(cost[:, columns], axis=1)
+                lowest[:, p] = cost[np.arange(count), columns[pick]]
+                which[:, p] = np.where(np.isfinite(lowest[:, p]), self.option_index[side][columns[pick]], -1)
+            best.append((lowest, which))
+        total = best[0][0] + best[1][0] + self.penalty[None, :]
+        if cut_ok is not None:
+            total = np.where(cut_ok, total, np.inf)
+        pick = np.argmin(total, axis=1) if places else np.zeros(count, np.int64)
+        rows = np.arange(count)
+        possible = np.isfinite(total[rows, pick]) if places else np.zeros(count, bool)
+        placement = np.where(possible, pick, -1)
+        bottom = np.where(possible, best[0][1][rows, pick] if places else -1, -1)
+        top = np.where(possible, best[1][1][rows, pick] if places else -1, -1)
+        return placement, bottom, top
 
 
 def describe(kit, variant, why, other, value):
@@ -951,85 +1308,185 @@ class Search:
     blocker: np.ndarray
     detail: np.ndarray
     rounds: int
+    parts: dict = field(default_factory=dict)
 
 
-def search(kit, occurrences, priority, apply_round):
+def screen_menu(kit, occurrences, menu, local, prune=True):
+    """Every placement and metal option of the given rows of a menu, screened part by part.
+
+    Returns {part: (blocked, reason)} with arrays of shape (rows, items). The parts
+    are independent, since each is checked on its own layer only, so the lower
+    metal goes first and a placement that it leaves without a legal option is
+    not screened further (reason 'pruned').
+    """
+    screen = Screen(kit)
+    rows = menu.rows[local]
+    count = len(rows)
+    places = len(menu.placements)
+    master = kit.master_list[occurrences.master[rows[0]]] if count else None
+    alive = np.ones((count, places), bool)
+    results = {}
+    for part in ("bottom", "top", "cut"):
+        if part == "cut":
+            item_place = np.arange(places)
+        else:
+            item_place = menu.option_place[0 if part == "bottom" else 1]
+        items = len(item_place)
+        blocked = np.ones((count, items), bool)
+        reason = np.full((count, items), "pruned", object)
+        pick, item = np.nonzero(alive[:, item_place] if prune else np.ones((count, items), bool))
+        if len(pick):
+            expanded = rows[pick]
+            size = len(expanded)
+            bottom = np.broadcast_to(np.array(master.bottom_box, np.int64), (size, 4))
+            top = np.broadcast_to(np.array(master.top_box, np.int64), (size, 4))
+            cut_a = cut_b = np.broadcast_to(np.array(master.cuts[0], np.int64), (size, 4))
+            if part == "cut":
+                cut_a, cut_b = menu.cuts[item, 0], menu.cuts[item, 1]
+            elif part == "bottom":
+                bottom = menu.option_box[0][item]
+            else:
+                top = menu.option_box[1][item]
+            verdicts = screen.check(make_candidates(kit, occurrences, expanded, bottom, top,
+                                                    cut_a, cut_b), (part,))
+            blocked[pick, item] = verdicts.blocked
+            reason[pick, item] = verdicts.reason
+        results[part] = (blocked, reason)
+        legal = ~blocked
+        if part == "cut":
+            alive &= legal
+        else:
+            for number in range(places):
+                columns = item_place == number
+                alive[:, number] &= legal[:, columns].any(axis=1) if columns.any() else False
+    return results
+
+
+def search(kit, occurrences, priority, apply_round, families=FAMILIES):
     """Find a legal variant for every occurrence, round by round.
 
-    Each round screens the current variant of every open occurrence against the
-    index and keeps the winners that clash with no winner of higher priority.
+    The first round screens each occurrence's cheapest variant. An occurrence
+    that it blocks is then screened over every placement and metal option of
+    the first family at once and takes the cheapest legal combination; where
+    there is none, the next family follows in the next round. Winners that clash
+    with a winner of higher priority are deferred to the next round.
     apply_round(rows, variants) must bring the index up to date and may refuse
-    some (it returns the rows it kept). A blocked occurrence moves on to its
-    next variant; a deferred one tries the same variant again.
+    some (it returns the rows it kept).
     """
     count = len(occurrences)
-    screen = Screen(kit)
-    orders = order_variants(kit, occurrences)
     found = Search(np.full(count, -1, np.int64), np.zeros(count, np.int64),
                    np.full(count, "", object), np.full(count, "", object), 0)
-    position = np.zeros(count, np.int64)
-    lengths = np.array([len(order) for order in orders], np.int64)
-    none = lengths == 0
+    first_menus = {}
+    for number in np.unique(occurrences.master).tolist():
+        master = kit.master_list[number]
+        if master.single:
+            rows = np.nonzero(occurrences.master == number)[0]
+            first_menus[number] = Menu(kit, occurrences, rows, master, families[0])
+    local_of = np.zeros(count, np.int64)
+    for menu in first_menus.values():
+        local_of[menu.rows] = np.arange(len(menu.rows))
+        found.tried[menu.rows] = menu.combinations()
+    none = found.tried == 0
     found.blocker[none] = "enclosure"
-    found.detail[none] = ("no two-cut via of this cut size and layer passes the enclosure "
-                          "screen")
+    found.detail[none] = "no two-cut via of this cut size and layer passes the enclosure screen"
+
+    # stage 0 tries the cheapest variant; stage k > 0 screens all of family k - 1
+    stage = np.zeros(count, np.int64)
     open_rows = np.nonzero(~none)[0]
+    screen = Screen(kit)
     while len(open_rows):
         found.rounds += 1
-        variants = np.array([orders[row][position[row]] for row in open_rows.tolist()], np.int64)
-        cands = candidates(kit, occurrences, open_rows, variants)
-        verdicts = screen.check(cands)
-        blocked = verdicts.blocked
-        found.tried[open_rows] += 1
-        first = blocked & (found.blocker[open_rows] == "")
-        for local in np.nonzero(first)[0].tolist():
-            row = open_rows[local]
-            found.blocker[row] = verdicts.reason[local]
-            found.detail[row] = describe(kit, kit.variant_list[variants[local]],
-                                         verdicts.reason[local], verdicts.other[local],
-                                         verdicts.value[local])
-        passed = np.nonzero(~blocked)[0]
+        variants = np.full(len(open_rows), -1, np.int64)
+        for number in np.unique(occurrences.master[open_rows]).tolist():
+            master = kit.master_list[number]
+            for level in np.unique(stage[open_rows]).tolist():
+                pick = np.nonzero((occurrences.master[open_rows] == number)
+                                  & (stage[open_rows] == level))[0]
+                if not len(pick):
+                    continue
+                rows = open_rows[pick]
+                if level == 0:
+                    menu = first_menus[number]
+                    placement, bottom, top = menu.choose(local_of[rows])
+                else:
+                    family = families[level - 1]
+                    menu = first_menus[number] if level == 1 else Menu(kit, occurrences, rows,
+                                                                      master, family)
+                    local = local_of[rows] if level == 1 else np.arange(len(rows))
+                    if level > 1:
+                        found.tried[rows] += menu.combinations()
+                    parts = screen_menu(kit, occurrences, menu, local)
+                    legal = [~parts[part][0] if part in parts else np.zeros((len(local), 0), bool)
+                             for part in ("cut", "bottom", "top")]
+                    placement, bottom, top = menu.choose(local, *legal)
+                good = placement >= 0
+                variants[pick[good]] = [kit.variant(int(menu.placements[p]), int(b), int(c))
+                                        for p, b, c in zip(placement[good], bottom[good], top[good])]
+
+        # first-stage variants are screened whole; the thorough ones are legal already
+        level = stage[open_rows]
+        advance = (level > 0) & (variants < 0)
+        trial = np.nonzero((level == 0) & (variants >= 0))[0]
+        if len(trial):
+            verdicts = screen.check(candidates(kit, occurrences, open_rows[trial], variants[trial]))
+            for local in np.nonzero(verdicts.blocked)[0].tolist():
+                row = open_rows[trial[local]]
+                found.blocker[row] = verdicts.reason[local]
+                found.detail[row] = describe(kit, kit.variant_list[variants[trial[local]]],
+                                             verdicts.reason[local], verdicts.other[local],
+                                             verdicts.value[local])
+            bad = trial[verdicts.blocked]
+            variants[bad] = -1
+            advance[bad] = True
+        passed = np.nonzero(variants >= 0)[0]
         deferred = np.zeros(len(open_rows), bool)
         if len(passed):
             sub = candidates(kit, occurrences, open_rows[passed], variants[passed])
             lost = conflicts(kit, sub, priority[open_rows[passed]])
             deferred[passed[lost]] = True
-            found.tried[open_rows[passed[lost]]] -= 1
             winners = passed[~lost]
             if len(winners):
                 kept = apply_round(open_rows[winners], variants[winners])
                 found.variant[kept] = variants[winners][np.isin(open_rows[winners], kept)]
-        position[open_rows[blocked]] += 1
-        again = deferred | (blocked & (position[open_rows] < lengths[open_rows]))
+        stage[open_rows[advance]] += 1
+        again = deferred | (advance & (stage[open_rows] <= len(families)))
         open_rows = open_rows[again]
     return found
 
 
-def add_to_index(kit, occurrences, rows, variants):
-    """Put the winners' new shapes into the index, leaving the database alone."""
+def index_swap(kit, occurrences, rows, variants):
+    """Put the winners' new shapes into the index in place of the old via's, leaving the database alone."""
     point = occurrences.point[rows]
     shift = np.concatenate([point, point], axis=1)
     new = kit.variant_boxes[variants]
     masters = [kit.master_list[m] for m in occurrences.master[rows].tolist()]
     owners = occurrences.owner[rows]
-    for side, layer_of in ((0, "bottom"), (1, "top"), (2, "cut")):
+    for side, layer_of, old_of in ((0, "bottom", "bottom_box"), (1, "top", "top_box"),
+                                   (2, "cut", None)):
         layers = np.array([kit.code(getattr(m, layer_of)) for m in masters], np.int64)
+        old = np.array([getattr(m, old_of) if old_of else m.cuts[0] for m in masters],
+                       np.int64).reshape(-1, 4) + shift
         for code in np.unique(layers).tolist():
             pick = layers == code
-            kit.index.add(kit.layer_names[code], new[pick, side] + shift[pick], owners[pick],
-                          shapes.VIA)
+            added = new[pick, side] + shift[pick]
+            added_owners = owners[pick]
+            if side == 2:
+                added = np.concatenate([added, new[pick, 3] + shift[pick]])
+                added_owners = np.concatenate([added_owners, owners[pick]])
+            kit.index.replace(kit.layer_names[code], old[pick], owners[pick], added, added_owners,
+                              shapes.VIA)
     return rows
 
 
 # wire edits
 
-def rewrite_vias(net, swaps):
+def rewrite_vias(net, swaps, ops=None):
     """Replace vias on a net's wire: swaps maps (x, y, old name) to the new via.
 
-    The wire is decoded and encoded again, and the result must decode to the
-    same ops except the swapped vias.
+    The wire is decoded (unless ops are given) and encoded again, and the result
+    must decode to the same ops except the swapped vias.
     """
-    ops = shapes.decode_wire(net)
+    ops = shapes.decode_wire(net) if ops is None else ops
     expected = []
     done = set()
     for op in ops:
@@ -1064,8 +1521,9 @@ def resolve_via(block, after):
 
 def read_params(via):
     values = via.getViaParams()
+    rule = via.getViaGenerateRule()
     return {"cut": values.getCutLayer().getName(), "bottom": values.getBottomLayer().getName(),
-            "top": values.getTopLayer().getName(),
+            "top": values.getTopLayer().getName(), "rule": rule.getName() if rule else "",
             "cut_size": [values.getXCutSize(), values.getYCutSize()],
             "cut_spacing": [values.getXCutSpacing(), values.getYCutSpacing()],
             "rows": values.getNumCutRows(), "columns": values.getNumCutCols(),
@@ -1081,49 +1539,220 @@ def find_via(block, name):
 
 
 def variant_from_via(kit, master, via):
+    """Global number of the variant that a recorded two-cut via makes of a single-cut master."""
+    key = (master.name, type(via).__name__, via.getName())
+    found = kit.recorded.get(key)
+    if found is not None:
+        return found
     other = kit.master(via)
-    new_cuts = [cut for cut in other.cuts if cut not in master.cuts]
-    if len(other.cuts) != 2 or len(new_cuts) != 1 or other.cut != master.cut:
+    if len(other.cuts) != 2 or other.cut != master.cut:
         raise Rejected(f"unsupported via {via.getName()}")
-    variant = Variant(via.getName(), via if not other.generated else None,
-                      read_params(via) if other.generated else None, -1,
-                      other.bottom_box, other.top_box, new_cuts[0])
-    return kit.register(variant)
+    variant = Variant(via.getName(), read_params(via) if other.generated and via.hasParams() else None,
+                      -1, 0, other.bottom_box, other.top_box, tuple(other.cuts),
+                      master.cuts[0] not in other.cuts)
+    found = kit.recorded[key] = kit.register(variant)
+    return found
+
+
+def index_via(kit, net_name, point, old, new):
+    """Swap one via's shapes in the index for another's at the same point."""
+    owner = kit.index.owners.net(net_name)
+    x, y = point
+    layers = {}
+    for side, via in ((0, old), (1, new)):
+        for layer, rect in kit.index.via_shapes(via):
+            layers.setdefault(layer, ([], []))[side].append(_shift(rect, x, y))
+    for layer, (before, after) in layers.items():
+        kit.index.replace(layer, np.array(before, np.int64).reshape(-1, 4), owner,
+                          np.array(after, np.int64).reshape(-1, 4), owner, shapes.VIA)
+
+
+class ViaEditor(Editor):
+    group = STAGE
+
+    def apply(self, context, record):
+        rejected = apply_recorded(context, [record], ())
+        if rejected:
+            raise Rejected(rejected[record.id])
+
+    def apply_group(self, context, records, failed):
+        return apply_recorded(context, records, failed)
 
 
 @editor("via_swap")
-class ViaSwap(Editor):
-    def apply(self, context, record):
-        block = context.block
-        net = block.findNet(record.expect["net"])
-        if net is None:
-            raise Rejected("net missing")
-        x, y = record.expect["point"]
-        old_name = record.expect["via"]
-        old = find_via(block, old_name)
-        if old is None or not any(op.code in ("VIA", "TECH_VIA") and op.point == (x, y)
-                                  and op.args[0].getName() == old_name
-                                  for op in shapes.decode_wire(net)):
-            raise Rejected("via moved")
-        kit = kit_for(context)
-        master = kit.master(old)
-        new = resolve_via(block, record.after)
-        number = variant_from_via(kit, master, new)
-        occurrences = Occurrences(kit, [(net.getName(), x, y, master)])
-        cands = candidates(kit, occurrences, np.array([0]), np.array([number]))
-        verdicts = Screen(kit).check(cands)
-        if verdicts.blocked[0]:
-            raise Rejected(f"illegal: {rule_name(kit, master.cut, verdicts.reason[0])}")
-        rewrite_vias(net, {(x, y, old_name): new})
-        kit.index.refresh_net(net)
-
+class ViaSwap(ViaEditor):
     def undo(self, context, record):
-        block = context.block
-        net = block.findNet(record.expect["net"])
-        x, y = record.expect["point"]
-        old = find_via(block, record.expect["via"])
-        rewrite_vias(net, {(x, y, record.after["via"]): old})
-        kit_for(context).index.refresh_net(net)
+        undo_one(context, record, record.objects["net"], record.expect["via"])
+
+
+@editor("via_redraw")
+class ViaRedraw(ViaEditor):
+    def undo(self, context, record):
+        undo_one(context, record, record.objects["net"], record.objects["via"])
+
+
+@dataclass
+class Recorded:
+    record: object
+    net: object
+    point: tuple
+    old: object
+    new: object
+    master: object
+    number: int = -1
+
+
+def apply_recorded(context, records, failed):
+    """Apply a run of via records; {record id: reason} of those that do not fit.
+
+    Each net's wire is decoded once for the expectations, and all records are
+    screened together. A record whose new shapes come near another record's is
+    screened again on its own, in the run's order, with the records before it
+    in the index, so every record gets the outcome it would have had alone. The
+    swaps of a net are then written in one pass and each redraw on its own, after
+    its wire digest is checked.
+    """
+    block = context.block
+    kit = kit_for(context)
+    failed = set(failed)
+    rejected = {}
+    ops_of = {}
+    chosen = []
+    for record in records:
+        try:
+            lost = (failed | set(rejected)).intersection(record.depends_on)
+            if lost:
+                raise Rejected(f"depends on rejected {sorted(lost)[0]}")
+            name = record.objects["net"]
+            net = block.findNet(name)
+            if net is None:
+                raise Rejected("net missing")
+            point = tuple(record.objects["point"])
+            old_name = _old_name(record)
+            old = find_via(block, old_name)
+            if name not in ops_of:
+                ops_of[name] = shapes.decode_wire(net)
+            if old is None or not any(op.code in ("VIA", "TECH_VIA") and op.point == point
+                                      and op.args[0].getName() == old_name
+                                      for op in ops_of[name]):
+                raise Rejected("via moved")
+            if record.kind == "via_redraw":
+                wires.ensure_vias(block, record.after["wires"][name].get("vias", {}))
+            new = resolve_via(block, record.after)
+            entry = Recorded(record, net, point, old, new, kit.master(old))
+            entry.number = variant_from_via(kit, entry.master, new)
+            chosen.append(entry)
+        except Rejected as error:
+            rejected[record.id] = error.reason
+    if not chosen:
+        return rejected
+
+    # legality, all at once and then one by one where records meet
+    occurrences = Occurrences(kit, [(e.net.getName(), e.point[0], e.point[1], e.master)
+                                    for e in chosen])
+    rows = np.arange(len(chosen))
+    numbers = np.array([e.number for e in chosen], np.int64)
+    cands = candidates(kit, occurrences, rows, numbers)
+    verdicts = Screen(kit).check(cands)
+    alone = ~_meeting(kit, cands) & ~verdicts.blocked
+    legal = ~verdicts.blocked
+    reason = verdicts.reason.copy()
+    settled = np.nonzero(alone & legal)[0]
+    if len(settled):
+        index_swap(kit, occurrences, settled, numbers[settled])
+    for row in np.nonzero(~alone)[0].tolist():
+        again = Screen(kit).check(candidates(kit, occurrences, np.array([row]), numbers[[row]]))
+        legal[row] = not again.blocked[0]
+        reason[row] = again.reason[0]
+        if legal[row]:
+            index_swap(kit, occurrences, np.array([row]), numbers[[row]])
+    for row in np.nonzero(~legal)[0].tolist():
+        entry = chosen[row]
+        rejected[entry.record.id] = f"illegal: {rule_name(kit, entry.master.cut, reason[row])}"
+
+    # wires, net by net in the run's order
+    by_net = {}
+    for row in np.nonzero(legal)[0].tolist():
+        by_net.setdefault(chosen[row].net.getName(), []).append(chosen[row])
+    for name, group in by_net.items():
+        net = group[0].net
+        ops = ops_of[name]
+        pending = {}
+        for entry in group:
+            record = entry.record
+            key = (*entry.point, entry.old.getName())
+            lost = set(rejected).intersection(record.depends_on)
+            if lost:
+                rejected[record.id] = f"depends on rejected {sorted(lost)[0]}"
+                index_via(kit, name, entry.point, entry.new, entry.old)
+                continue
+            if record.kind == "via_swap":
+                pending[key] = entry.new
+                continue
+            if pending:
+                rewrite_vias(net, pending, ops)
+                pending = {}
+            if wires.digest(wires.items_of(net)) != record.expect["wires"][name]:
+                rejected[record.id] = f"wire changed: {name}"
+                index_via(kit, name, entry.point, entry.new, entry.old)
+                continue
+            rewrite_vias(net, {key: entry.new}, ops)
+            if wires.digest(wires.items_of(net)) != record.after["wires"][name]["digest"]:
+                rewrite_vias(net, {(*entry.point, entry.new.getName()): entry.old}, ops)
+                rejected[record.id] = f"wire changed: {name} does not rebuild to its record"
+                index_via(kit, name, entry.point, entry.new, entry.old)
+        if pending:
+            rewrite_vias(net, pending, ops)
+    return rejected
+
+
+def _meeting(kit, cands):
+    """Rows that a row before them could affect: new metal within the largest spacing
+    that their widths can need, or new cuts within the adjacent-cut reach of the other's
+    cuts or of one cut that both reach."""
+    later = np.zeros(len(cands), bool)
+    order = np.arange(len(cands))
+    for code in np.unique(np.concatenate([cands.bottom, cands.top])).tolist():
+        layer = kit.layer_names[code]
+        below = np.nonzero(cands.bottom == code)[0]
+        above = np.nonzero(cands.top == code)[0]
+        rows = np.concatenate([below, above])
+        boxes = np.concatenate([cands.new_bottom[below], cands.new_top[above]])
+        table = kit.spacing[layer]
+        scratch = shapes.LayerShapes(layer, kit.index.tile)
+        scratch.add(boxes, 0, shapes.VIA)
+        first, second = scratch.join(boxes, table.largest)
+        keep = rows[first] < rows[second]
+        first, second = first[keep], second[keep]
+        dx, dy = _gaps(boxes[first], boxes[second])
+        reach = table.lookup(np.maximum(_width(boxes[first]), _width(boxes[second])), BIG_LENGTH)
+        reach = np.maximum(reach, np.maximum(kit.ndr_spacing(layer, cands.owner[rows[first]]),
+                                             kit.ndr_spacing(layer, cands.owner[rows[second]])))
+        later[rows[second[np.hypot(dx, dy) < reach]]] = True
+    for code in np.unique(cands.cut).tolist():
+        layer = kit.layer_names[code]
+        rules = kit.rules(layer)
+        rows = np.nonzero(cands.cut == code)[0]
+        boxes = np.concatenate([cands.cut_a[rows], cands.cut_b[rows], cands.old_cut[rows]])
+        owner = np.concatenate([rows, rows, rows])
+        scratch = shapes.LayerShapes(layer, kit.index.tile)
+        scratch.add(boxes, 0, shapes.VIA)
+        reach = max(rules.spacing, rules.adjacent_within)
+        first, second = scratch.join(boxes, reach)
+        keep = owner[first] < owner[second]
+        later[owner[second[keep]]] = True
+        _shared_neighbours(kit, layer, rows, cands, order, later)
+    return later
+
+
+def undo_one(context, record, name, old_name):
+    block = context.block
+    net = block.findNet(name)
+    point = tuple(record.objects["point"])
+    old = find_via(block, old_name)
+    new = find_via(block, record.after["via"])
+    rewrite_vias(net, {(*point, record.after["via"]): old})
+    index_via(kit_for(context), name, point, new, old)
 
 
 def rule_name(kit, cut, why):
@@ -1142,8 +1771,6 @@ def kit_for(context):
         kit = Kit(context)
         context.via_kit = kit
     return kit
-
-
 # census
 
 def _share(part, whole):
@@ -1225,11 +1852,13 @@ def census(context):
     kit.index.checkpoint()
     try:
         found = search(kit, open_vias, priority,
-                       lambda chosen, variants: add_to_index(kit, open_vias, chosen, variants))
+                       lambda chosen, variants: index_swap(kit, open_vias, chosen, variants))
     finally:
         kit.index.rollback()
     doubled = np.zeros(len(everything), bool)
     doubled[rows] = found.variant >= 0
+    moved = np.zeros(len(everything), bool)
+    moved[rows] = [kit.variant_list[v].moved if v >= 0 else False for v in found.variant.tolist()]
     by_layer, by_master, at_pins = tally(kit, everything, doubled)
     multi = int((~single).sum())
     blockers = {}
@@ -1242,6 +1871,7 @@ def census(context):
         "multi_pct": _share(multi, len(everything)),
         "dont_touch_single": int((single & ~touchable).sum()),
         "doublable": int(doubled.sum()),
+        "by_redraw": int(moved.sum()),
         "reachable_pct": _share(multi + int(doubled.sum()), len(everything)),
         "by_layer": by_layer,
         "by_master": by_master,
@@ -1285,14 +1915,20 @@ def make_records(context, kit, occurrences, rows, variants, depends):
     for local, row in enumerate(rows.tolist()):
         net, x, y, master = occurrences.items[row]
         variant = kit.variant_list[variants[local]]
-        after = {"via": variant.name, "cuts": 2}
-        if variant.params:
-            after["params"] = variant.params
+        after = {"via": variant.name, "cuts": 2, "params": variant.params}
+        if variant.kit:
+            after["shapes_of"] = variant.kit
+        objects = {"net": net, "layer": master.cut, "point": [x, y]}
+        if variant.moved:
+            kind = "via_redraw"
+            objects["via"] = master.name
+            expect = {"wires": {net: ""}}
+        else:
+            kind = "via_swap"
+            expect = {"net": net, "via": master.name, "point": [x, y]}
         records.append(ChangeRecord(
-            id=context.changes.new_id(STAGE), stage=STAGE, kind="via_swap",
-            objects={"net": net, "layer": master.cut, "point": [x, y]},
-            expect={"net": net, "via": master.name, "point": [x, y]},
-            after=after, nets=[net], affected_nets=[net] + around[local],
+            id="", stage=STAGE, kind=kind, objects=objects, expect=expect, after=after,
+            nets=[net], affected_nets=[net] + around[local],
             depends_on=list(depends.get(net, []))))
     return records
 
@@ -1300,30 +1936,66 @@ def make_records(context, kit, occurrences, rows, variants, depends):
 def _by_net(records):
     groups = {}
     for record in records:
-        groups.setdefault(record.expect["net"], []).append(record)
+        groups.setdefault(record.objects["net"], []).append(record)
     return groups
 
 
-def apply_records(context, kit, records):
-    """Apply via_swap records net by net and bring the index up to date."""
+def _old_name(record):
+    return record.objects["via"] if record.kind == "via_redraw" else record.expect["via"]
+
+
+def apply_records(context, kit, records, standing):
+    """Add the records to the change list and apply them, net by net.
+
+    Swaps of a net are written in one pass. Each redraw then follows on its own,
+    because its record holds the net's wire before and after it; it depends on
+    every standing record of this stage on the net, whose edits that wire holds.
+    """
+    block = context.block
+    for name, group in _by_net(records).items():
+        net = block.findNet(name)
+        swaps = [record for record in group if record.kind == "via_swap"]
+        if swaps:
+            changes = {}
+            for record in swaps:
+                record.id = context.changes.new_id(STAGE)
+                context.changes.add(record)
+                x, y = record.objects["point"]
+                changes[(x, y, record.expect["via"])] = resolve_via(block, record.after)
+            rewrite_vias(net, changes)
+            standing.setdefault(name, []).extend(record.id for record in swaps)
+        for record in group:
+            if record.kind != "via_redraw":
+                continue
+            record.id = context.changes.new_id(STAGE)
+            record.expect["wires"][name] = wires.digest(wires.items_of(net))
+            record.depends_on = record.depends_on + [
+                other for other in standing.get(name, [])
+                if context.changes.by_id[other].status == "applied"]
+            context.changes.add(record)
+            x, y = record.objects["point"]
+            rewrite_vias(net, {(x, y, record.objects["via"]): resolve_via(block, record.after)})
+            record.after["wires"] = {name: wires.state(block, net)}
+            standing.setdefault(name, []).append(record.id)
+        kit.index.refresh_net(net)
+
+
+def reapply_records(context, kit, records):
     for name, group in _by_net(records).items():
         net = context.block.findNet(name)
-        swaps = {}
         for record in group:
-            x, y = record.expect["point"]
-            swaps[(x, y, record.expect["via"])] = resolve_via(context.block, record.after)
-        rewrite_vias(net, swaps)
+            x, y = record.objects["point"]
+            rewrite_vias(net, {(x, y, _old_name(record)): resolve_via(context.block, record.after)})
         kit.index.refresh_net(net)
 
 
 def undo_records(context, kit, records):
+    """Put the old vias back, the latest record first."""
     for name, group in _by_net(records).items():
         net = context.block.findNet(name)
-        swaps = {}
-        for record in group:
-            x, y = record.expect["point"]
-            swaps[(x, y, record.after["via"])] = find_via(context.block, record.expect["via"])
-        rewrite_vias(net, swaps)
+        for record in reversed(group):
+            x, y = record.objects["point"]
+            rewrite_vias(net, {(x, y, record.after["via"]): find_via(context.block, _old_name(record))})
         kit.index.refresh_net(net)
 
 
@@ -1371,6 +2043,7 @@ def run(context):
     open_vias = Occurrences(kit, everything.subset(rows))
     priority = priorities(context, open_vias)
     depends = earlier_records(context)
+    standing = {}
     record_of = {}
     timing_seconds = [0.0]
     refused = []
@@ -1382,30 +2055,38 @@ def run(context):
             part = chosen[first:first + BATCH]
             records = make_records(context, kit, open_vias, part, variants[first:first + BATCH],
                                    depends)
-            for record in records:
-                context.changes.add(record)
-            apply_records(context, kit, records)
+            apply_records(context, kit, records, standing)
             begun = time.monotonic()
             verdicts = context.timing.try_changes(records)
             timing_seconds[0] += time.monotonic() - begun
-            row_of = {record.id: row for record, row in zip(records, part.tolist())}
-            if sorted(verdict.record.id for verdict in verdicts) != sorted(row_of):
+            row_of = {id(record): row for record, row in zip(records, part.tolist())}
+            if sorted(id(verdict.record) for verdict in verdicts) != sorted(row_of):
                 raise CheckFailed("the timer did not answer exactly once for each swap")
             refused_now = []
             for verdict in verdicts:
                 record = verdict.record
-                row = row_of[record.id]
+                row = row_of[id(record)]
                 record.timing = verdict.deltas
                 record_of[row] = record
                 if verdict.ok:
                     kept.append(row)
                 else:
-                    record.status = "rejected"
+                    record.status = "undone"
                     record.reason = f"timing: {verdict.reason}"
                     refused_now.append(record)
             if refused_now:
-                undo_records(context, kit, refused_now)
-                refused.extend(refused_now)
+                # a redraw stands on the wire of the records before it on its net
+                gone = {record.id for record in refused_now}
+                cascade = [record for record in records if record.status == "applied"
+                           and gone.intersection(record.depends_on)]
+                for record in cascade:
+                    record.status = "undone"
+                    record.reason = f"depends on {sorted(gone.intersection(record.depends_on))[0]}, undone"
+                    kept.remove(row_of[id(record)])
+                undo_records(context, kit, refused_now + cascade)
+                if cascade:
+                    context.timing.forget(cascade)
+                refused.extend(refused_now + cascade)
         return np.array(kept, np.int64)
 
     begun = time.monotonic()
@@ -1415,17 +2096,18 @@ def run(context):
 
     # second cuts add cut area, so the antenna rule is checked again
     begun = time.monotonic()
-    standing = [r for r in record_of.values() if r.status == "applied"]
-    failing = antenna_failures(context, {r.expect["net"] for r in standing})
+    standing_records = [r for r in record_of.values() if r.status == "applied"]
+    standing_records.sort(key=lambda r: r.id)
+    failing = antenna_failures(context, {r.objects["net"] for r in standing_records})
     antenna_undone = []
     if failing:
-        suspects = [r for r in standing if r.expect["net"] in failing]
+        suspects = [r for r in standing_records if r.objects["net"] in failing]
         undo_records(context, kit, suspects)
         still = antenna_failures(context, failing)
-        redo = [r for r in suspects if r.expect["net"] in still]
+        redo = [r for r in suspects if r.objects["net"] in still]
         if redo:
-            apply_records(context, kit, redo)
-        antenna_undone = [r for r in suspects if r.expect["net"] not in still]
+            reapply_records(context, kit, redo)
+        antenna_undone = [r for r in suspects if r.objects["net"] not in still]
         for record in antenna_undone:
             record.status = "undone"
             record.reason = "antenna: the second cut breaks the net's antenna rule"
@@ -1464,7 +2146,7 @@ def run(context):
         if record is not None and record.status == "applied":
             continue
         if record is not None:
-            blocker = "timing" if record.reason.startswith("timing") else "rule"
+            blocker = "rule" if record.reason.startswith("antenna") else "timing"
             detail = f"{record.kind} {record.id} was {record.status}: {record.reason}"
         else:
             blocker = BLOCKER_OF.get(found.blocker[local], "no_space")
@@ -1486,7 +2168,8 @@ def run(context):
         "target_pct": context.settings.double_cut_target_pct,
         "swaps": {"applied": len(kept), "timing_rejected": len(refused),
                   "antenna_undone": len(antenna_undone), "stage_end_undone": len(stage_undone),
-                  "generated": sum(1 for r in kept if "params" in r.after)},
+                  "generated": sum(1 for r in kept if r.after.get("params")),
+                  "redraws": sum(1 for r in kept if r.kind == "via_redraw")},
         "leftovers": leftovers,
         "rounds": found.rounds,
         "seconds": {key: round(value, 1) for key, value in clock.items()},

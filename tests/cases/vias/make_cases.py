@@ -133,10 +133,11 @@ def case_rail_run(block):
         .path("Metal2", (5500, 730), (5500, 3000)).via("Metal1", 5500, 730, "Via1_XY").done()
     Router(block, "m1_north").path("Metal1", (5000, 1200), (6500, 1200)).done()
     Router(block, "m2_west").path("Metal2", (4700, 0), (4700, 3000)).done()
-    return {"net": "a", "point": [5500, 730], "via": "Via1_XY", "expect": "blocked",
-            "blocker": "neighbor",
-            "why": "north, south and west are taken; east, the merged Metal1 would run over 1 um "
-                   "beside the 0.44 um rail at 0.185 um, where the spacing table asks 0.22 um"}
+    return {"net": "a", "point": [5500, 730], "via": "Via1_XY", "expect": "doubled",
+            "kind": "via_redraw", "not_direction": ["E"],
+            "why": "north, south and west are taken, and east the merged Metal1 would run over 1 um "
+                   "beside the 0.44 um rail at 0.185 um, where the spacing table asks 0.22 um; a pair "
+                   "moved a quarter pitch west keeps that run under 1 um"}
 
 
 def case_die_edge(block):
@@ -173,14 +174,41 @@ def case_flop_clock(block):
     net = clock.done()
     block.findInst("flop").findITerm("CLK").connect(net)
     return {"net": "clock", "point": [3840 + 6720, 3780 + 1680], "via": "Via1_YY",
-            "expect": "blocked", "why": "the CLK pin of sg13g2_dfrbp_1 has obstructions on both "
-                                        "sides and no room for a second cut"}
+            "expect": "doubled", "kind": "via_redraw",
+            "why": "the CLK pin of sg13g2_dfrbp_1 has obstructions on both sides, so no pair on "
+                   "the lines through the router's cut fits, but a pair set beside it does"}
+
+
+def case_xnor_pin(block):
+    place(block, "sg13g2_xnor2_1", "gate", 3840, 3780)
+    # the centre of pin A, RECT 1.76 1.525 2.075 1.9
+    x, y = 3840 + 1920, 3780 + 1710
+    net = Router(block, "a").path("Metal2", (x, y), (x, 9000)).via("Metal1", x, y, "Via1_YY").done()
+    block.findInst("gate").findITerm("A").connect(net)
+    return {"net": "a", "point": [x, y], "via": "Via1_YY", "expect": "blocked",
+            "why": "pin A of sg13g2_xnor2_1 is ringed by pin B and an obstruction at 0.18 um, which "
+                   "leaves 0.38 um of Metal1 each way against the 0.62 um that two cuts need"}
+
+
+def case_shared_cut(block):
+    # a double-cut via whose upper cut two single vias reach from either side
+    Router(block, "centre").path("Metal1", (6000, 4000), (6000, 6000)) \
+        .path("Metal2", (6000, 5435), (6000, 6000)).via("Metal1", 6000, 6000, "Via1_DC1T").done()
+    for name, x in (("left", 5520), ("right", 6480)):
+        Router(block, name).path("Metal1", (x, 6410), (x + (-500 if x < 6000 else 500), 6410)) \
+            .path("Metal2", (x, 6410), (x, 3000)).via("Metal1", x, 6410, "Via1_YY").done()
+    return {"net": "left", "point": [5520, 6410], "via": "Via1_YY", "expect": "doubled",
+            "also": [{"net": "right", "point": [6480, 6410], "via": "Via1_YY", "expect": "doubled"}],
+            "not_all": [["left", "S"], ["right", "S"]],
+            "why": "each second cut south would be 0.29 um from the double via's upper cut, which "
+                   "holds alone, but both would give that cut three neighbours within 0.311 um"}
 
 
 CASES = {
     "open": case_open, "crowded": case_crowded, "east_free": case_east_free,
     "adjacent": case_adjacent, "rail_run": case_rail_run, "die_edge": case_die_edge,
     "dont_touch": case_dont_touch, "notch": case_notch, "flop_clock": case_flop_clock,
+    "xnor_pin": case_xnor_pin, "shared_cut": case_shared_cut,
 }
 
 

@@ -63,6 +63,12 @@ def from_tech_lef(section, rule, key):
         return float(re.search(r"RESISTANCE\s+RPERSQ\s+(\S+)", text)[1])
     if rule == "MINIMUMCUT 2 WIDTH":
         return float(re.search(r"MINIMUMCUT\s+2\s+WIDTH\s+(\S+)", text)[1])
+    if rule == "SPACING ADJACENTCUTS":
+        found = re.search(r"SPACING\s+(\S+)\s+ADJACENTCUTS\s+(\d+)\s+WITHIN\s+(\S+)\s*;", text)
+        if not found:
+            raise LookupError(f"{section} has no {rule}")
+        return {"adjacent_space": float(found[1]), "adjacent_cuts": int(found[2]),
+                "adjacent_within": float(found[3])}[key]
     if rule == "DENSITYCHECKWINDOW":
         return float(re.search(r"DENSITYCHECKWINDOW\s+(\S+)", text)[1])
     if rule == "DIRECTION":

@@ -1,0 +1,813 @@
+import atexit
+import logging
+import math
+import re
+import shutil
+import tempfile
+import time
+from pathlib import Path
+
+from ..errors import CheckFailed, InputError
+from ..extract import Extractor
+from .interface import StageTiming, TimingJudge, Verdict
+from .pool import Pool, WorkerError
+from .spef import changed_nets, elmore, plain
+
+# slacks come back rounded to 1 fs, so anything smaller is no change
+EPSILON = 1e-6
+# probe updates that one try_changes call may spend on isolating culprits
+PROBE_BUDGET = 24
+# endpoints traced for each scene and kind of violation
+TRACE_LIMIT = 200
+
+INFINITE = math.inf
+log = logging.getLogger("trefoil")
+
+
+def worst(a, b):
+    if a is None:
+        return b
+    if b is None:
+        return a
+    return min(a, b)
+
+
+def figures(table):
+    result = {}
+    for index, check in enumerate(("setup", "hold")):
+        values = [pair[index] for pair in table.values() if pair[index] is not None]
+        failing = [value for value in values if value < 0]
+        result[f"{check}_wns"] = round(min(values), 6) if values else None
+        result[f"{check}_tns"] = round(sum(failing), 6)
+        result[f"{check}_failing"] = len(failing)
+    return result
+
+
+def setup_tns(table):
+    return sum(pair[0] for pair in table.values() if pair[0] is not None and pair[0] < 0)
+
+
+def as_table(answer):
+    return {pin: (pair[0], pair[1]) for pin, pair in answer.items()}
+
+
+class Violation:
+    def __init__(self, scene, variant, endpoint, check, start, now, limit, kind):
+        self.scene = scene
+        self.variant = variant
+        self.endpoint = endpoint
+        self.check = check
+        self.start = start
+        self.now = now
+        self.limit = limit
+        self.kind = kind
+        self.nets = []
+
+    def as_dict(self):
+        return {"scene": self.scene, "parasitics": self.variant, "endpoint": self.endpoint,
+                "check": self.check, "start": None if self.start == INFINITE else self.start,
+                "now": self.now, "limit": self.limit, "kind": self.kind, "nets": self.nets}
+
+    def sentence(self):
+        return (f"{self.scene} {self.check} at {self.endpoint} is {self.now:.4f} ns "
+                f"against {self.limit:.4f} ns")
+
+
+class Judge(TimingJudge):
+    def __init__(self, context):
+        self.context = context
+        self.settings = context.settings
+        self.scenes = [scene.name for scene in self.settings.scenes]
+        self.scene_of = {scene.name: scene for scene in self.settings.scenes}
+        self.folder = None
+        self.extractor = None
+        self.pool = None
+        self.variant = "blind"
+        self.held = {}
+        self.in_workers = set()
+        self.live_edits = {}
+        self.stale = False
+        self.spliced = False
+        self.start_tables = {}
+        self.tables = {}
+        self.net_slacks = {}
+        self.ledger = {}
+        self.points = {scene: {} for scene in self.scenes}
+        self.last_failures = []
+        self.last_outside = []
+        self.parasitics = {"stage_ends": []}
+        self.stats = {"calls": 0, "records": 0, "rejected": 0, "probes": 0, "extractions": 0,
+                      "unexplained_nets": 0, "untraced_failures": 0, "seconds": 0.0,
+                      "probe_budget_spent": 0}
+        self.loads = {}
+        self.liberty = {}
+
+    # start
+
+    def start(self):
+        settings = self.settings
+        self.folder = Path(tempfile.mkdtemp(prefix="trefoil-timing-"))
+        # a run that stops on an error must not leave workers or scratch files behind
+        atexit.register(self.close, False)
+        (self.folder / "workers").mkdir()
+        self.extractor = Extractor(settings, self.context.rules, self.folder / "extraction")
+        self.pool = Pool(self.scenes, self.folder / "workers", settings.workers)
+        for corner in settings.corners:
+            self.liberty[corner.name] = [self.timer_view(path) for path in corner.liberty]
+        self.names = self.worker_names()
+
+        extractions = self.extract_all()
+        try:
+            self.reload(extractions, check_input=True)
+        except WorkerError as error:
+            message = str(error)
+            if "load:" in message:
+                raise InputError(f"timing: {message.splitlines()[0]}") from None
+            raise
+        self.start_extraction = extractions["blind"]
+        self.ground(extractions)
+        self.record_point("start")
+        for variant in self.tables_by_variant:
+            self.start_tables[variant] = self.tables_by_variant[variant]
+        if "grounded" not in self.start_tables:
+            self.start_tables["grounded"] = self.start_tables["blind"]
+        for scene in self.scenes:
+            self.ledger[scene] = {
+                "start_tns": {variant: round(setup_tns(tables[scene]), 6)
+                              for variant, tables in self.start_tables.items()},
+                "budget": float(settings.tns_budget_ns.get(scene, 0.0)),
+            }
+        self.refresh_net_slacks()
+
+    def timer_view(self, path):
+        """The Liberty file, or a copy in which the SRAM views' read-data limit is given in pF,
+        as sign-off mends it."""
+        path = Path(path)
+        if not (path.suffix == ".lib" and path.name.startswith("RM_IHPSG13_")):
+            return path
+        text = path.read_text(errors="replace")
+        mended, count = re.subn(r'(\bmax_capacitance\s*:\s*)"6\.4e-14"', r"\g<1>0.064", text)
+        if not count:
+            return path
+        folder = self.folder / "liberty"
+        folder.mkdir(exist_ok=True)
+        copy = folder / path.name
+        copy.write_text(mended)
+        return copy
+
+    def worker_names(self):
+        """Database names whose form differs in the timer and in the SPEF, which drop the escapes
+        (a bus bit that is part of a name, an escaped slash)."""
+        renamed = {}
+        for net in self.context.block.getNets():
+            name = net.getName()
+            if "\\" in name:
+                renamed[plain(name)] = name
+        return renamed
+
+    def to_worker(self, name):
+        return plain(name)
+
+    def to_block(self, name):
+        return self.names.get(name, name)
+
+    def has_fill(self):
+        return len(self.context.block.getFills()) > 0
+
+    def extract_all(self):
+        variants = ("blind", "grounded") if self.has_fill() else ("blind",)
+        extractions, flat = self.extractor.run(self.context.db, variants, flat=True)
+        self.stats["extractions"] += 1
+        extractions["flat"] = flat
+        return extractions
+
+    def reload(self, extractions, check_input=False):
+        """Fresh workers on the flat copy with the blind parasitics, as sign-off loads them."""
+        spefs = self.corner_files(extractions["blind"], "blind")
+        loads = {}
+        for scene_name in self.scenes:
+            scene = self.scene_of[scene_name]
+            loads[scene_name] = {
+                "odb": str(extractions["flat"]),
+                "liberty": [str(path) for path in self.liberty[scene.corner.name]],
+                "sdc": [str(path) for path in scene.mode.sdc],
+                "spef": str(spefs[scene.corner.name]),
+                "vars": {"SIGNOFF_CORNER": scene.corner.name, "SIGNOFF_ROLE": scene.corner.role,
+                         "SIGNOFF_MODE": scene.mode.name},
+                "root": str(Path(self.settings.path).resolve().parent),
+                "derate_pct": self.settings.derate_pct,
+            }
+        started = time.monotonic()
+        answers = self.pool.start(loads)
+        self.loads[f"load {len(self.loads) + 1}"] = {
+            scene: {key: answers[scene][key] for key in ("load_ms", "update_ms", "derate")}
+            for scene in self.scenes}
+        log.info("timing workers loaded in %.1f s", time.monotonic() - started)
+        problems = []
+        for scene, answer in answers.items():
+            for what, items in (("unmatched SDC object", answer["unmatched"]),
+                                ("net without parasitics", answer["unannotated"]),
+                                ("master without a Liberty cell", answer["no_view"])):
+                if items:
+                    problems.append(f"{scene}: {len(items)} {what}(s), first {items[0]}")
+        if problems:
+            if check_input:
+                raise InputError("timing: " + "; ".join(problems))
+            raise CheckFailed("timing after a full extraction: " + "; ".join(problems))
+        self.held = {net: extractions["blind"] for net in extractions["blind"].sections}
+        self.variant = "blind"
+        self.tables = self.fetch_tables()
+        self.tables_by_variant = {"blind": self.tables}
+        self.live_edits = {}
+        self.in_workers = set()
+        for record in self.context.changes.applied():
+            self.in_workers.add(record.id)
+            edits, inverse = self.record_edits(record)
+            if edits:
+                self.live_edits[record.id] = inverse
+        self.stale = False
+        self.spliced = False
+
+    def ground(self, extractions):
+        """Move the workers to the parasitics with fill drawn as grounded metal, where there is fill."""
+        if "grounded" not in extractions:
+            return
+        self.read_changes(extractions["grounded"], "grounded")
+        self.tables = self.fetch_tables()
+        self.tables_by_variant["grounded"] = self.tables
+
+    def record_point(self, point):
+        for scene in self.scenes:
+            for variant, tables in self.tables_by_variant.items():
+                key = point if variant == "blind" else f"{point}, fill grounded"
+                self.points[scene][key] = figures(tables[scene])
+
+    def corner_files(self, extraction, variant, nets=None, tag="full"):
+        folder = self.folder / "spef"
+        folder.mkdir(exist_ok=True)
+        files = {}
+        for corner in self.settings.corners:
+            path = folder / f"{variant}_{tag}_{corner.name}.spef"
+            extraction.write(path, self.extractor.scale(corner.rc), nets)
+            files[corner.name] = path
+        return files
+
+    def read_changes(self, extraction, variant):
+        """Bring the workers to a new extraction by reading the nets that differ from what they hold."""
+        nets = changed_nets(self.held, extraction)
+        self.show({net: extraction for net in nets})
+        self.rebase(extraction, nets)
+        self.variant = variant
+        return nets
+
+    def rebase(self, extraction, changed):
+        """Sections equal to the new extraction's are taken from it, so old extractions are freed."""
+        for net in set(extraction.sections) - set(changed):
+            self.held[net] = extraction
+
+    def show(self, sources):
+        """Read the given sections into every worker: {net: Extraction}."""
+        if not sources:
+            return
+        groups = {}
+        for net, extraction in sources.items():
+            groups.setdefault(id(extraction), (extraction, []))[1].append(net)
+        for number, (extraction, nets) in enumerate(groups.values()):
+            files = self.corner_files(extraction, "part", nets, tag=f"{number}")
+            self.pool.each("read_spef", {scene: {"spef": str(files[self.scene_of[scene].corner.name])}
+                                         for scene in self.scenes})
+            for net in nets:
+                self.held[net] = extraction
+
+    def fetch_tables(self):
+        return {scene: as_table(answer) for scene, answer in self.pool.each("endpoints").items()}
+
+    def refresh_net_slacks(self):
+        self.net_slacks = {scene: {net: (pair[0], pair[1]) for net, pair in answer.items()}
+                           for scene, answer in self.pool.each("net_slack").items()}
+
+    # what the stages ask
+
+    def criticality(self):
+        if self.stale or self.spliced:
+            self.resync()
+        merged = {}
+        for table in self.net_slacks.values():
+            for net, (setup, hold) in table.items():
+                old = merged.get(net, (None, None))
+                merged[net] = (worst(old[0], setup), worst(old[1], hold))
+        return {self.to_block(net): (INFINITE if setup is None else setup, INFINITE if hold is None else hold)
+                for net, (setup, hold) in merged.items()}
+
+    def resync(self):
+        """After records were undone, bring the workers to the database as it now stands."""
+        variant = "grounded" if self.has_fill() else "blind"
+        extractions, _ = self.extractor.run(self.context.db, (variant,))
+        self.stats["extractions"] += 1
+        self.read_changes(extractions[variant], variant)
+        self.tables = self.fetch_tables()
+        self.refresh_net_slacks()
+        self.in_workers = set()
+        self.stale = False
+        self.spliced = False
+
+    def forget(self, records):
+        for record in records:
+            inverse = self.live_edits.pop(record.id, None)
+            if inverse:
+                self.send_edits(inverse)
+            if record.id in self.in_workers:
+                self.in_workers.discard(record.id)
+                self.stale = True
+
+    def send_edits(self, edits):
+        for edit in edits:
+            arguments = {key: (self.to_worker(value) if key in ("net", "instance") else value)
+                         for key, value in edit.items() if key != "op"}
+            self.pool.each(edit["op"], **arguments)
+
+    def record_edits(self, record):
+        from ..stages.base import EDITORS
+        editor = EDITORS.get(record.kind)
+        edits = editor.timing_edits(self.context, record) if editor is not None else []
+        inverse = []
+        for edit in reversed(edits):
+            if edit["op"] == "make_instance":
+                inverse.append({"op": "delete_instance", "instance": edit["instance"]})
+            elif edit["op"] == "connect":
+                inverse.append({"op": "disconnect", "instance": edit["instance"], "pin": edit["pin"]})
+            else:
+                raise CheckFailed(f"timing: no inverse for the netlist edit {edit['op']} of {record.id}")
+        return edits, inverse
+
+    # try_changes
+
+    def try_changes(self, records):
+        records = list(records)
+        if not records:
+            return []
+        started = time.monotonic()
+        if self.stale or self.spliced:
+            self.resync()
+        self.stats["calls"] += 1
+        self.stats["records"] += len(records)
+        before = self.net_slacks
+
+        edits = {}
+        for record in records:
+            forward, inverse = self.record_edits(record)
+            if forward:
+                self.send_edits(forward)
+                self.live_edits[record.id] = inverse
+                edits[record.id] = (forward, inverse)
+
+        variant = "grounded" if self.has_fill() else "blind"
+        extractions, _ = self.extractor.run(self.context.db, (variant,))
+        self.stats["extractions"] += 1
+        new = extractions[variant]
+        baseline = dict(self.held)
+        changed = changed_nets(self.held, new)
+        self.show({net: new for net in changed})
+        self.variant = variant
+
+        owners = {}
+        nets_of = {}
+        for index, record in enumerate(records):
+            nets = {self.to_worker(net) for net in list(record.nets) + list(record.affected_nets)}
+            nets_of[index] = nets
+            for net in nets:
+                owners.setdefault(net, []).append(index)
+        unexplained = [net for net in changed if net not in owners]
+        self.stats["unexplained_nets"] += len(unexplained)
+        if unexplained:
+            # a net that no record names belongs to the records whose nets it couples to; one that
+            # couples to none is shown only while the whole batch is, and the workers are brought
+            # in line with the database before the next decision
+            log.warning("timing: %d changed nets are named by no record (first %s)", len(unexplained),
+                        unexplained[0])
+            claimed = {}
+            for net in unexplained:
+                neighbours = new.coupled(net)
+                if net in baseline:
+                    neighbours |= baseline[net].coupled(net)
+                claimed[net] = sorted({index for other in neighbours for index in owners.get(other, ())})
+            for net, indices in claimed.items():
+                owners[net] = indices or None
+            log.info("timing: %d of them couple to a record's net", sum(1 for v in claimed.values() if v))
+
+        trial = Trial(self, records, nets_of, owners, changed, baseline, new, edits)
+        trial.run()
+
+        self.rebase(new, changed)
+
+        self.refresh_net_slacks()
+        self.tables = self.fetch_tables()
+        verdicts = []
+        for index, record in enumerate(records):
+            rejected = index in trial.rejected
+            after = trial.first_slacks if rejected else self.net_slacks
+            deltas = self.deltas(nets_of[index], before, after)
+            verdict = Verdict(record=record, ok=not rejected,
+                              reason=trial.reasons.get(index, ""), deltas=deltas)
+            verdict.nets = sorted(self.to_block(net) for net in trial.blamed.get(index, ()))
+            verdicts.append(verdict)
+            if rejected:
+                self.live_edits.pop(record.id, None)
+            else:
+                self.in_workers.add(record.id)
+        self.stats["rejected"] += len(trial.rejected)
+        # the workers hold the accepted records over sections that can still carry a rejected
+        # neighbour's coupling, so the next decision starts from a fresh extraction
+        self.spliced = bool(trial.rejected)
+        self.stats["seconds"] += time.monotonic() - started
+        log.info("timing: %d records, %d rejected, %d probes, %.1f s", len(records),
+                 len(trial.rejected), trial.probes, time.monotonic() - started)
+        return verdicts
+
+    def deltas(self, nets, before, after):
+        result = {}
+        for scene in self.scenes:
+            was, now = before.get(scene, {}), (after or {}).get(scene, {})
+            change = {}
+            for index, check in enumerate(("setup", "hold")):
+                old = [was[net][index] for net in nets if net in was and was[net][index] is not None]
+                new = [now[net][index] for net in nets if net in now and now[net][index] is not None]
+                if old and new:
+                    change[check] = round(min(new) - min(old), 6)
+            if change:
+                result[scene] = change
+        return result
+
+    # violations against the start
+
+    def violations(self, tables, variant, baseline=None):
+        """Endpoints below their protected limit and scenes outside their ledger. With a baseline
+        (the tables before a batch), what was already broken there counts only where it got worse."""
+        found = []
+        outside = []
+        margins = (self.settings.setup_margin_ns, self.settings.hold_margin_ns)
+        start_tables = self.start_tables[variant]
+        for scene in self.scenes:
+            start = start_tables[scene]
+            before_batch = baseline[scene] if baseline else {}
+            worsened = []
+            for pin, pair in tables[scene].items():
+                before = start.get(pin, (None, None))
+                earlier = before_batch.get(pin, (None, None))
+                for index, check in enumerate(("setup", "hold")):
+                    now = pair[index]
+                    if now is None:
+                        continue
+                    was = INFINITE if before[index] is None else before[index]
+                    limit = min(margins[index], was) if was >= 0 else was
+                    if now >= limit - EPSILON:
+                        continue
+                    if earlier[index] is not None and earlier[index] < limit - EPSILON and now >= earlier[index] - EPSILON:
+                        continue
+                    if was >= 0:
+                        found.append(Violation(scene, variant, pin, check, was, now, limit, "protected"))
+                    elif check == "hold":
+                        found.append(Violation(scene, variant, pin, check, was, now, was, "failing hold"))
+                    else:
+                        worsened.append(Violation(scene, variant, pin, check, was, now, was, "ledger"))
+            ledger = self.ledger[scene]
+            cost = ledger["start_tns"][variant] - setup_tns(tables[scene])
+            if baseline:
+                cost_before = ledger["start_tns"][variant] - setup_tns(baseline[scene])
+                if cost_before > ledger["budget"] + EPSILON and cost <= cost_before + EPSILON:
+                    cost = 0.0
+            if cost > ledger["budget"] + EPSILON:
+                worsened.sort(key=lambda item: item.now - item.start)
+                outside.append({"scene": scene, "parasitics": variant,
+                                "start_tns": ledger["start_tns"][variant],
+                                "now_tns": round(setup_tns(tables[scene]), 6), "cost": round(cost, 6),
+                                "budget": ledger["budget"], "endpoints": worsened})
+        return found, outside
+
+    def trace(self, violations):
+        """Fill in the nets on the worst path of each violating endpoint."""
+        by_scene = {}
+        for item in violations:
+            by_scene.setdefault(item.scene, []).append(item)
+        requests = {}
+        for scene, items in by_scene.items():
+            items.sort(key=lambda item: item.now - item.limit)
+            requests[scene] = {"endpoints": [[item.endpoint, item.check] for item in items[:TRACE_LIMIT]]}
+        if not requests:
+            return set()
+        answers = self.pool.each("paths", requests, scenes=list(requests))
+        nets = set()
+        for scene, items in by_scene.items():
+            found = answers[scene]
+            for item in items[:TRACE_LIMIT]:
+                entry = found.get(item.endpoint) or {}
+                item.nets = entry.get("nets", [])
+                nets.update(item.nets)
+        return nets
+
+    # stage end
+
+    def stage_end(self, stage):
+        started = time.monotonic()
+        extractions = self.extract_all()
+        error = self.update_error(stage, extractions)
+        self.reload(extractions)
+        failures, outside = self.violations(self.tables, "blind")
+        traced = self.trace(failures + [item for entry in outside for item in entry["endpoints"]])
+        if "grounded" in extractions:
+            self.ground(extractions)
+            more, beyond = self.violations(self.tables, "grounded")
+            traced |= self.trace(more + [item for entry in beyond for item in entry["endpoints"]])
+            failures += more
+            outside += beyond
+        self.record_point(stage)
+        suspects = self.blame(traced, extractions["blind"])
+        for item in failures[:10]:
+            log.info("timing: %s (%s, start %s)", item.sentence(), item.kind,
+                     "none" if item.start == INFINITE else f"{item.start:.4f} ns")
+        self.refresh_net_slacks()
+        self.last_failures = [item.as_dict() for item in failures]
+        for item in self.last_failures:
+            item["nets"] = [self.to_block(net) for net in item["nets"]]
+        self.last_outside = [{key: value for key, value in entry.items() if key != "endpoints"}
+                             | {"endpoints": [item.endpoint for item in entry["endpoints"][:TRACE_LIMIT]]}
+                             for entry in outside]
+        self.parasitics["stage_ends"].append(error)
+        self.context.figures["parasitics"] = self.parasitics_figures()
+        log.info("timing at the end of %s: %d endpoints below their limit, %d scenes outside "
+                 "the ledger, %d suspects, %.1f s", stage, len(failures), len(outside), len(suspects),
+                 time.monotonic() - started)
+        scenes = {scene: {point: values for point, values in self.points[scene].items()
+                          if point == stage or point.startswith(f"{stage},")} for scene in self.scenes}
+        return StageTiming(scenes=scenes, new_failures=self.last_failures,
+                           outside_ledger=self.last_outside, suspects=suspects)
+
+    def blame(self, traced, extraction):
+        """Applied records that own a traced net, or own a net coupled to a traced net whose
+        parasitics moved since the start and that no record owns."""
+        owners = {}
+        applied = self.context.changes.applied()
+        for record in applied:
+            for net in list(record.nets) + list(record.affected_nets):
+                owners.setdefault(self.to_worker(net), []).append(record)
+        start = self.start_extraction
+        found = {}
+        for net in traced:
+            if net in owners:
+                for record in owners[net]:
+                    found[record.id] = record
+                continue
+            if net not in extraction.sections or net not in start.sections:
+                continue
+            if start.same_names(extraction):
+                moved = start.sections[net] != extraction.sections[net]
+            else:
+                moved = start.resolved(net) != extraction.resolved(net)
+            if not moved:
+                continue
+            for other in extraction.coupled(net) | start.coupled(net):
+                for record in owners.get(other, ()):
+                    found[record.id] = record
+        return [record for record in applied if record.id in found]
+
+    def update_error(self, stage, extractions):
+        """How far the per-net updates the workers hold lie from a full extraction of the same block."""
+        entry = {"stage": stage}
+        if self.stale:
+            entry["skipped"] = "records were undone since the last update, so the workers hold them still"
+            return entry
+        variant = "grounded" if "grounded" in extractions else "blind"
+        if variant != self.variant:
+            entry["skipped"] = "the workers hold the other parasitics variant"
+            return entry
+        full = extractions[variant]
+        nets = changed_nets(self.held, full)
+        entry["nets_apart"] = len(nets)
+        largest_c = largest_r = 0.0
+        for net in nets:
+            if net in self.held:
+                was, now = self.held[net].summary(net), full.summary(net)
+                largest_c = max(largest_c, abs(was.total - now.total))
+                largest_r = max(largest_r, abs(was.resistance - now.resistance))
+        largest_elmore = 0.0
+        for net in nets:
+            if net in self.held:
+                was, now = elmore(self.held[net].sections[net]), elmore(full.sections[net])
+                for pin in set(was) & set(now):
+                    largest_elmore = max(largest_elmore, abs(was[pin] - now[pin]))
+        entry["largest_capacitance_pf"] = round(largest_c, 9)
+        entry["largest_resistance_ohm"] = round(largest_r, 4)
+        entry["largest_elmore_ps"] = round(largest_elmore, 4)
+        if nets:
+            held_tables = self.fetch_tables()
+            self.show({net: full for net in nets})
+            full_tables = self.fetch_tables()
+            entry["largest_slack_ns"] = {}
+            for scene in self.scenes:
+                apart = 0.0
+                for pin, pair in full_tables[scene].items():
+                    other = held_tables[scene].get(pin, (None, None))
+                    for a, b in zip(pair, other):
+                        if a is not None and b is not None:
+                            apart = max(apart, abs(a - b))
+                entry["largest_slack_ns"][scene] = round(apart, 6)
+        else:
+            entry["largest_slack_ns"] = {scene: 0.0 for scene in self.scenes}
+        return entry
+
+    def parasitics_figures(self):
+        times = self.extractor.seconds if self.extractor else []
+        return {
+            "method": "full OpenRCX extraction for every timed batch, read into the workers as a "
+                      "partial SPEF of the nets that changed",
+            "stage_ends": self.parasitics["stage_ends"],
+            "extractions": len(times),
+            "extraction_seconds": round(sum(times), 1),
+            "changed_nets_without_record": self.stats["unexplained_nets"],
+        }
+
+    # report
+
+    def summary(self):
+        ledger = {}
+        for scene, entry in self.ledger.items():
+            now = self.tables.get(scene)
+            ledger[scene] = {"start_tns": entry["start_tns"]["blind"], "budget": entry["budget"],
+                             "now_tns": round(setup_tns(now), 6) if now is not None else None}
+        return {
+            "scenes": self.points,
+            "new_failures": self.last_failures,
+            "outside_ledger": self.last_outside,
+            "ledger": ledger,
+            "margins": {"setup_ns": self.settings.setup_margin_ns, "hold_ns": self.settings.hold_margin_ns},
+            "workers": self.loads,
+            "judge": {key: (round(value, 1) if isinstance(value, float) else value)
+                      for key, value in self.stats.items()},
+        }
+
+    def close(self, keep_logs=True):
+        if self.pool is not None:
+            self.pool.close()
+            self.pool = None
+        output = Path(self.settings.output)
+        if keep_logs and self.folder is not None and output.is_dir():
+            keep = output / "timing"
+            keep.mkdir(exist_ok=True)
+            for path in (self.folder / "workers").glob("*.log"):
+                shutil.copy(path, keep / path.name)
+        if self.folder is not None:
+            shutil.rmtree(self.folder, ignore_errors=True)
+            self.folder = None
+
+
+class Trial:
+    """One try_changes call: the joint state is timed, failures are traced to records, and the
+    records on failing paths are isolated by probes that show or hide their nets."""
+
+    def __init__(self, judge, records, nets_of, owners, changed, baseline, new, edits):
+        self.judge = judge
+        self.records = records
+        self.nets_of = nets_of
+        self.owners = owners
+        self.changed = set(changed)
+        self.baseline = baseline
+        self.new = new
+        self.edits = edits
+        self.rejected = set()
+        self.hidden = set()
+        self.reasons = {}
+        self.blamed = {}
+        self.probes = 0
+        self.first_slacks = None
+        self.before = judge.tables
+        settings = judge.settings
+        criticality = judge.net_slacks
+        self.near = set()
+        for index, nets in nets_of.items():
+            for net in nets:
+                values = [table[net] for table in criticality.values() if net in table]
+                if any(value is not None and value < settings.screen_margin_ns
+                       for pair in values for value in pair):
+                    self.near.add(index)
+                    break
+
+    def run(self):
+        judge = self.judge
+        tables = judge.fetch_tables()
+        failures, outside = judge.violations(tables, judge.variant, self.before)
+        if not failures and not outside:
+            return
+        judge.refresh_net_slacks()
+        self.first_slacks = judge.net_slacks
+        while failures or outside:
+            listed = failures + [item for entry in outside for item in entry["endpoints"]]
+            traced = judge.trace(listed)
+            pending = [index for index in range(len(self.records)) if index not in self.rejected]
+            culprits = [index for index in pending if self.nets_of[index] & traced]
+            cause = listed[0].sentence() if listed else f"{outside[0]['scene']} left its TNS ledger"
+            if culprits:
+                self.isolate(culprits, traced, listed, cause)
+            else:
+                self.set_hidden(set(pending) | self.rejected)
+                if not self.passes():
+                    self.set_hidden(set(self.rejected))
+                    judge.stats["untraced_failures"] += 1
+                    log.info("timing: a failure remains with every record of the batch hidden: %s", cause)
+                    return
+                self.set_hidden(set(self.rejected))
+                self.isolate(pending, traced, listed, cause)
+            failures, outside = judge.violations(judge.fetch_tables(), judge.variant, self.before)
+            if self.passes_after_reject(failures, outside):
+                return
+
+    def passes_after_reject(self, failures, outside):
+        if not failures and not outside:
+            return True
+        if len(self.rejected) == len(self.records):
+            self.judge.stats["untraced_failures"] += 1
+            return True
+        return False
+
+    def isolate(self, candidates, traced, listed, cause):
+        """Hide the candidates, then show them again group by group; a group that brings a
+        failure back is split, and a single record that does is rejected. Near-margin records
+        are shown one at a time."""
+        judge = self.judge
+        self.set_hidden(self.hidden | set(candidates))
+        if not self.passes():
+            # the failure has other causes as well, so every record on the path goes
+            for index in candidates:
+                self.reject(index, traced, cause)
+            return
+        near = [index for index in candidates if index in self.near]
+        clear = [index for index in candidates if index not in self.near]
+        queue = [[index] for index in near] + ([clear] if clear else [])
+        while queue:
+            group = queue.pop(0)
+            if self.probes >= PROBE_BUDGET:
+                judge.stats["probe_budget_spent"] += 1
+                for index in group:
+                    self.reject(index, traced, f"{cause} (on the traced path, and the probe budget "
+                                               f"of {PROBE_BUDGET} updates was spent)")
+                continue
+            self.set_hidden(self.hidden - set(group))
+            if self.passes():
+                continue
+            if len(group) == 1:
+                self.reject(group[0], traced, cause)
+                continue
+            self.set_hidden(self.hidden | set(group))
+            half = len(group) // 2
+            queue[:0] = [group[:half], group[half:]]
+        self.set_hidden((self.hidden - set(candidates)) | self.rejected)
+
+    def reject(self, index, traced, cause):
+        self.rejected.add(index)
+        self.hidden.add(index)
+        self.reasons[index] = cause
+        self.blamed[index] = self.nets_of[index] & traced
+        self.set_hidden(self.hidden)
+
+    def passes(self):
+        self.probes += 1
+        self.judge.stats["probes"] += 1
+        failures, outside = self.judge.violations(self.judge.fetch_tables(), self.judge.variant, self.before)
+        return not failures and not outside
+
+    def set_hidden(self, hidden):
+        """Show every changed net as extracted unless all the records that claim it are hidden,
+        and keep the netlist edits of the shown records alone."""
+        judge = self.judge
+        hidden = set(hidden)
+        for index in sorted(set(self.hidden) | hidden):
+            record = self.records[index]
+            if record.id not in self.edits:
+                continue
+            forward, inverse = self.edits[record.id]
+            was = index in self.shown_edits_hidden
+            if index in hidden and not was:
+                judge.send_edits(inverse)
+                self.shown_edits_hidden.add(index)
+            elif index not in hidden and was:
+                judge.send_edits(forward)
+                self.shown_edits_hidden.discard(index)
+        sources = {}
+        for net in self.changed:
+            claims = self.owners.get(net, [])
+            if claims is None:
+                back = bool(hidden)
+            else:
+                back = bool(claims) and all(index in hidden for index in claims)
+            wanted = self.baseline.get(net) if back else self.new
+            if wanted is None:
+                wanted = self.new
+            if judge.held.get(net) is not wanted:
+                sources[net] = wanted
+        judge.show(sources)
+        self.hidden = hidden
+
+    @property
+    def shown_edits_hidden(self):
+        if not hasattr(self, "_edits_hidden"):
+            self._edits_hidden = set()
+        return self._edits_hidden
