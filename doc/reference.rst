@@ -212,100 +212,11 @@ and late. One session per scene matches how sign-off times the block, because a
 session with several corners mixes generated-clock latencies between them. The
 workers run in parallel.
 
-Worker protocol
-~~~~~~~~~~~~~~~
-
-The coordinator writes one JSON object per line to a worker's standard input. The worker answers
-each with one JSON object per line on a pipe of its own, named by ``TREFOIL_ANSWERS``, so that the
-timer's messages on standard output go to the worker's log and never mix with the answers. Every
-request carries an ``id`` and every answer repeats it with ``ok`` and either ``result`` or
-``error``. A worker that exits, answers out of order, answers an error or answers text that is not
-JSON stops the run with an error that quotes the end of its log. Starting is allowed 120 s, and
-every answer 3600 s.
-
-.. list-table::
-   :header-rows: 1
-
-   * - op
-     - arguments
-     - result
-   * - ``load``
-     - ``odb`` (the flat copy), ``liberty`` (list), ``sdc`` (list), ``spef``, ``vars``,
-       ``root``, ``derate_pct``
-     - ``nets``, ``unannotated``, ``unmatched``, ``no_view`` (lists), ``derate`` (``sdc`` or
-       ``settings``), ``load_ms``, ``update_ms``
-   * - ``read_spef``
-     - ``spef``, a whole or a partial SPEF
-     - ``ms``; the named nets' parasitics are replaced
-   * - ``endpoints``
-     - none
-     - ``{"pin": [setup, hold]}``, the worst slack over every path group in ns, ``null`` where
-       unconstrained
-   * - ``net_slack``
-     - ``nets`` (all signal and clock nets when absent)
-     - ``{"net": [setup, hold]}``, see `Criticality`_
-   * - ``make_instance``, ``delete_instance``, ``connect``, ``disconnect``
-     - ``instance``, ``master``, ``pin``, ``net``
-     - the session's netlist follows the database
-   * - ``paths``
-     - ``endpoints``: ``[[pin, "setup" or "hold"], ...]``
-     - for each endpoint its worst slack and the nets of its worst path (see `Tracing`_)
-   * - ``quit``
-     - none
-     - the worker exits
-
-Edits reach the workers as change records turned into these requests, so the
-replay path is exercised on every run.
+The workers, their requests and the timing method are described in the next
+section.
 
 
-Timing method
--------------
-
-Every slack that steers a decision comes from OpenSTA, never from a private delay
-model.
-
-Start table
-~~~~~~~~~~~
-
-The start table is taken from the tool's own extraction, made exactly as the
-judge makes it: OpenRCX with the kit's extraction rules, the maximum RC corner for
-slow corners and the minimum for fast ones, with the same settings as sign-off
-(see `Facts measured on the kit`_). It holds the setup and hold slack of every
-endpoint in every scene and the set of endpoints that pass. A supplied SPEF is
-used only for a correlation report.
-
-TNS ledger
-~~~~~~~~~~
-
-For each scene the ledger holds the setup TNS at the start and the cost allowed
-(``timing.tns_budget_ns``, zero by default). A candidate on a net that is already
-failing is ranked by its TNS cost, and the stage and the tool end only inside the
-ledger.
-
-Protection
-~~~~~~~~~~
-
-An endpoint that passes at the start must pass after every stage with at least
-the protection margin, in setup and hold, in every scene. A change whose timing
-breaks this is undone or replaced.
-
-Screening
-~~~~~~~~~
-
-A net whose worst setup and hold slack in every scene exceeds
-``timing.screen_margin_ns`` takes its changes in batches timed by one update in
-every worker. A failing batch is bisected until the failing changes are found.
-Changes on nets within the margin are timed one by one.
-
-Per-net updates
-~~~~~~~~~~~~~~~
-
-A change reaches a worker as a netlist edit and as new parasitics for every net
-whose parasitics it changes, neighbours included (`affected_nets`). The new
-parasitics come from the net's extracted network with the change applied, by the
-rules OpenRCX uses. Each stage ends with a full extraction and a full update in
-every worker, so no decision stands on the per-net updates alone. Their error
-against that extraction is measured and reported.
+.. include:: timing.rst
 
 
 Stages
