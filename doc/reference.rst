@@ -207,8 +207,8 @@ Processes
 The coordinator is a Python program inside ``openroad -python``. It owns the
 database and all geometry and makes every decision. Timing comes from one worker
 for each scene, each its own OpenSTA process holding the netlist, that scene's
-Liberty, SDC and parasitics, with the settings' derates on cells and nets early
-and late. One session per scene matches how sign-off times the block, because a
+Liberty, SDC and parasitics, with the SDC's derates on cells and nets early and
+late (the settings' derate is added only when the SDC sets none). One session per scene matches how sign-off times the block, because a
 session with several corners mixes generated-clock latencies between them. The
 workers run in parallel.
 

@@ -89,6 +89,48 @@ matters because the SDC asks the timer for clock arrivals while it is read (``at
 picks the register nearest the mean arrival as the reference pin of the ``halted`` output), and
 sign-off makes that choice on the finished block.
 
+Worker protocol
+~~~~~~~~~~~~~~~
+
+The coordinator writes one JSON object per line to a worker's standard input. The worker answers
+each with one JSON object per line on a pipe of its own, named by ``TREFOIL_ANSWERS``, so that the
+timer's messages on standard output go to the worker's log and never mix with the answers. Every
+request carries an ``id`` and every answer repeats it with ``ok`` and either ``result`` or
+``error``. A worker that exits, answers out of order, answers an error or answers text that is not
+JSON stops the run with an error that quotes the end of its log. Starting is allowed 120 s, and
+every answer 3600 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - arguments
+     - result
+   * - ``load``
+     - ``odb`` (the flat copy), ``liberty`` (list), ``sdc`` (list), ``spef``, ``vars``,
+       ``root``, ``derate_pct``
+     - ``nets``, ``unannotated``, ``unmatched``, ``no_view`` (lists), ``derate`` (``sdc`` or
+       ``settings``), ``load_ms``, ``update_ms``
+   * - ``read_spef``
+     - ``spef``, a whole or a partial SPEF
+     - ``ms``; the named nets' parasitics are replaced
+   * - ``endpoints``
+     - none
+     - ``{"pin": [setup, hold]}``, the worst slack over every path group in ns, ``null`` where
+       unconstrained
+   * - ``net_slack``
+     - ``nets`` (all signal and clock nets when absent)
+     - ``{"net": [setup, hold]}``, see `Criticality`_
+   * - ``make_instance``, ``delete_instance``, ``connect``, ``disconnect``
+     - ``instance``, ``master``, ``pin``, ``net``
+     - the session's netlist follows the database; an edit that names nothing is an error
+   * - ``paths``
+     - ``endpoints``: ``[[pin, "setup" or "hold"], ...]``
+     - for each endpoint its worst slack and the nets of its worst path (see `Tracing`_)
+   * - ``quit``
+     - none
+     - the worker exits
+
 Start table, protection and ledger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -232,7 +274,9 @@ full timing update                             1.2 to 2.4 s     1.0 to 1.6 s
 full SPEF read                                 3.4 to 4.0 s     2.5 s
 endpoint table                                 0.2 to 0.4 s     0.18 s
 criticality of every net                       0.9 to 1.3 s     1.0 s
-batch of 10,357 via swaps, none rejected       14.1 to 14.6 s
-batch of 20,000 via swaps, 155 rejected        49.9 s
-stage end                                      15 to 27 s       30 s
+batch of 20,000 via swaps, none rejected       10.5 to 14.1 s
+batch of 28 fill records, grounded             18.6 s
+batch of 2 fill records, one rejected          13.3 s           20.4 s
+stage end without fill                         19 to 27 s
+stage end with fill (both variants)            38 to 45 s       30 s
 ============================================== ================ ================
