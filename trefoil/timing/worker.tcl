@@ -297,11 +297,11 @@ namespace eval ::worker {
             set nets {}
             foreach side {max min} {
                 if {[sta::pin_direction $pin] eq "input"} {
-                    set ends [sta::find_timing_paths -from $pin -path_delay $side]
+                    set found [sta::find_timing_paths -from $pin -path_delay $side]
                 } else {
-                    set ends [sta::find_timing_paths -to $pin -path_delay $side]
+                    set found [sta::find_timing_paths -to $pin -path_delay $side]
                 }
-                foreach end $ends {
+                foreach end $found {
                     foreach clock [concat [get_property $end startpoint_clock] [list [$end target_clk]]] {
                         if {$clock in {NULL {}}} continue
                         foreach source [$clock sources] { lappend nets {*}[ancestors $source 0] }
@@ -401,8 +401,9 @@ namespace eval ::worker {
                 if {$value eq ""} continue
                 foreach net $nets {
                     if {!$all && ![dict exists $wanted $net]} continue
-                    if {[dict exists $worst($side) $net]} { set value2 [lesser [dict get $worst($side) $net] $value] } else { set value2 $value }
-                    dict set worst($side) $net $value2
+                    set merged $value
+                    if {[dict exists $worst($side) $net]} { set merged [lesser [dict get $worst($side) $net] $value] }
+                    dict set worst($side) $net $merged
                 }
             }
         }

@@ -41,6 +41,55 @@ The SDC changed twice during the day (periods 10, 11.2 and 11.7 ns) and the bloc
 once. A comparison is only valid on one database and one SDC, which is why the snapshot and the
 checksums were used.
 
-Not checked: the typical corner (the tool's settings have none), and any block after a stage has
-changed it. The per-net updates inside a stage are not compared with signoff here; their error
-against the tool's own full extraction is measured at each stage end and reported.
+## After the via and fill stages
+
+`bin/trefoil finish SETTINGS --stages vias,fill` then ran on the same snapshot (43 min, of which
+closing's whole-block DRC deck took 28). The judge timed 109,787 records in 11 batches in 137 s
+all told, with no rejection and no probe. The stage ends found no endpoint below its limit and no
+suspect.
+
+| scene | point | setup WNS (ns) | hold WNS (ns) |
+| --- | --- | --- | --- |
+| func/slow | start | 0.995079 | 0.241498 |
+| func/slow | vias | 1.017690 | 0.237177 |
+| func/slow | fill, fill grounded | 0.879784 | 0.242141 |
+| func/fast | start | 4.754384 | 0.073743 |
+| func/fast | vias | 4.755412 | 0.069124 |
+| func/fast | fill, fill grounded | 4.750163 | 0.070623 |
+
+The test scenes differ from func by at most 1 fs. Fill is invisible to signoff, so the blind
+points after fill equal those after vias, and the grounded ones show what the 28 fill records
+cost (138 ps of setup WNS at the slow corner, inside the 0.02 ns protection margin of every
+endpoint).
+
+signoff's timing on the finished database, against a fresh `start()` of the tool on it:
+
+    func/slow: 2611 setup and 2607 hold checks, largest difference 0.000000 ps setup, 0.000000 ps hold, 0 unmatched
+    (the same for the other three scenes)
+    signoff: setup_slack_ns=1.0177 hold_slack_ns=0.069124
+    correlate: SAME AS JUDGE
+
+So signoff and the workers read the stage's generated double-cut vias alike, and both ignore the
+dbFill shapes. `tools/probes/timing/via_check.py` compared each net's total resistance in the
+start and the finished extraction with what its via swaps predict (a generated two-cut via has
+half the cut resistance, 10 ohm less on Via1 to Via4):
+
+    generated Via1 2 cuts: 35551, Via2: 45819, Via3: 9677, Via4: 3184
+    nets with swapped vias alone matching the prediction exactly: 10381 of 10417; largest residual 2.6928 ohm
+    nets without any record whose resistance moved: 0 of 13
+    VIA RESISTANCE AS PREDICTED
+
+The 36 nets that are off by up to 2.7 ohm have cut pairs whose origin is offset by 0.205 um from
+the router's cut, which moves the junction of the wires and their length by that much. A cut that
+was not halved would be off by 10 ohm. Run against the unchanged start as the finished block, the
+same check fails on all 10,417 nets with swaps alone, as it must. Nets with a redrawn wire (9,486)
+are not predicted, since their wire changed too.
+
+The judge counted 25,374 changed nets that no record names in its batches, almost all of them
+coupled to a record's net. The via and fill stages name fewer neighbours than OpenRCX couples.
+The judge then attributes such a net by its coupling, but the stages should name them.
+
+Not checked: the typical corner (the tool's settings have none), a batch with rejections on the
+real stages (none occurred), and the antenna stage. The per-net update error was zero at the fill
+and closing ends. At the vias end it was not measured, because four records had been undone
+for antenna rules after their batch.
