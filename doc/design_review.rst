@@ -6,6 +6,8 @@ plan and working concrete cases through it. A second round of cases came from a
 later reading of the plan. Each row gives the failing case, its severity, the fix
 in the design (or the reason for none) and the test or run that covers it. A row
 whose test or run does not exist yet, or has not passed, is marked open.
+Where a fix changed the design, the reference manual describes the design as it
+now stands.
 
 First round
 -----------
@@ -29,8 +31,9 @@ First round
        finishing's measured cost and zero where that cost is zero. Candidates on
        failing nets are ranked by TNS cost, and every stage ends inside the
        ledger.
-     - open: unit test with a failing path through a violating net; TNS table of
-       the full-size run against the baseline
+     - ``test_judge`` (protection margin, TNS cost outside and inside the
+       ledger), ``test_antenna_parts`` (TNS cost ranking); TNS table of the
+       full-size run against the baseline (``runs/core-finish.md``)
    * - R2
      - Closing undoes a reroute after fill and second cuts have used the space
        it freed. The old wires short to Metal5 fill or break spacing to a
@@ -41,8 +44,9 @@ First round
        stage uses the space. Records carry their dependencies, and undo cascades
        to dependents. Fill that costs timing moves within its window, and
        density is an exit condition.
-     - open: unit test undoing a reroute with dependent cuts and fill; density
-       after the full-size run
+     - ``test_records``, ``test_editors`` and ``test_closing`` (undo cascades
+       to dependents), ``test_fill`` (refill after a closing undo); open: a real
+       reroute with dependent cuts and fill
    * - R3
      - A batched reroute of net P rips up and re-lays clean net Q, whose new
        Metal3 run breaks the antenna rule and fails a +4 ps path. Q is in no
@@ -53,8 +57,9 @@ First round
        that moved goes into the batch's record, undone as a unit. The antenna
        check runs after every batch. Dont-touch nets are fixed before routing,
        compared after, and left out of via and fill edits.
-     - open: test that compares the nets around a reroute; replay of the
-       full-size run
+     - replay of the full-size run (``runs/core-finish.md``); ``test_antenna``
+       replay rejections; open: a unit test comparing the nets around a
+       router call
    * - R4
      - The start slack table comes from a supplied SPEF and later tables from
        the tool's own extraction, so every net shifts at once and endpoints near
@@ -65,8 +70,9 @@ First round
      - The start table comes from the tool's own extraction, made as the judge
        makes it. A supplied SPEF only feeds a correlation report. ``check``
        fails on any unannotated net or unmatched SDC object.
-     - open: correlation of worker slacks with the judge's on the start block;
-       bad-input tests
+     - ``runs/correlation-core.md`` (every endpoint equal to sign-off's, 0.000
+       ps, in every scene); ``test_cli`` (master without Liberty, unmatched
+       and failing SDC)
    * - R5
      - Second cuts on a clock leaf net move the capture edge about 1 ps each,
        and four on one branch fail a +3 ps setup path. Swaps near the
@@ -76,7 +82,8 @@ First round
      - Via swaps are judged by setup and hold in every scene. Tracing follows
        the data path, the launch and capture clock paths and the generated
        clock's source path.
-     - open: unit test with swaps on a capture clock branch
+     - ``test_judge`` (a clock-branch change judged by hold and traced through
+       the capture clock); open: the generated clock's source path
    * - R6
      - The router's check does not see pre-existing fixed shapes or fill, so a
        closing reroute beside Metal2 fill goes unseen until the acceptance deck.
@@ -88,8 +95,9 @@ First round
        and each new marker is mapped to its record by overlap. Kit vias are
        screened once against the deck's enclosure rules. Closing reroutes clear
        fill from their window and fill it again.
-     - open: test that plants a spacing error and finds its record; deck counts
-       at start and finish
+     - ``test_drc`` (planted spacing and filler errors found and mapped to
+       their records, Via1_DC2L screened out); deck counts at start and finish
+       (``runs/core-finish.md``)
    * - R7
      - Each candidate sent as a SPEF fragment makes every worker time the whole
        block again, because reading SPEF invalidates every delay. 250,000 vias at
@@ -98,7 +106,9 @@ First round
      - Parasitic changes go through the timer's per-net path only. Nets clear of
        the screening margin take changes in batches with bisection, and only
        near-margin candidates are timed alone.
-     - open: time per stage of the full-size run
+     - time per stage of the full-size run (``runs/core-finish.md``); the
+       per-net path is a partial SPEF read of the changed nets (reference
+       manual, Timing method)
    * - R8
      - A second cut beside the router's first does not fit on the flop's CLK or
        RESET_B pin (0.57 um of Metal1 room against 0.62 needed), and 51 of 279
@@ -108,27 +118,29 @@ First round
      - A replacement variant that moves both cuts within the pin and redraws the
        stub, and generated minimum-enclosure pairs. ``check`` reports the share
        that can be doubled by master and layer.
-     - open: unit tests on flop pins; doubled share of the full-size run
+     - ``test_vias`` (flop clock pin); doubled share of the full-size run,
+       below 95% (README known issues)
    * - R9
      - The 2% diode budget had no fixed denominator: with fill and decap cells it
        allows about 2,000 diodes, with macros several times more.
      - minor
      - The denominator is the start's standard-cell area without fill, decap,
        tap cells or macros, as the judge counts cell area.
-     - open: diode area in the full-size report
+     - ``test_antenna_parts`` (cell-area denominator); diode area in the
+       full-size report
    * - R10
      - The budget left every router call out of the 40 minutes, where only
        reroutes may be left out, so the final DRC and router checks must fit.
      - minor
      - Only reroutes are excluded from the run time.
-     - open: run time per stage of the full-size run
+     - run time per stage of the full-size run (``runs/core-finish.md``)
    * - R11
      - The kit's KLayout antenna deck applies a cumulative via ratio on nets from
        block inputs, where the LEF limits each via layer alone, so a block can
        pass OpenROAD's checker and fail the deck.
      - minor
      - Both the LEF checker and the kit deck are cleared and judged.
-     - open: the deck's count at start and finish
+     - the deck's count at start and finish (``runs/core-finish.md``)
 
 Second round
 ------------
@@ -152,7 +164,9 @@ Second round
        the kit). Where the extraction does not scale via resistance by cut count
        or ignores fill, the same stated correction is applied in the tool's
        extraction and in the judge's, and tested on a hand-calculated net.
-     - open: extraction facts run
+     - ``runs/facts-timing.md`` and ``tools/probes/timing/via_check.py``
+       (10,381 of 10,417 swapped nets drop by exactly 10 ohm per two-cut via);
+       open: the external judge times fill-blind only, as sign-off does
    * - S2
      - Closing times the block and then makes late edits (restoring a single
        cut that the deck flags on a capture clock branch), which are never timed
@@ -161,7 +175,7 @@ Second round
      - serious
      - Closing repeats extraction, full timing, DRC and antenna checks after any
        late edit and ends only after a pass that makes no edit.
-     - open: closing test with a late edit
+     - four ``test_closing`` tests with late edits
    * - S3
      - After a netlist drop, replay applies an old diode that now costs 5 ps on
        an endpoint with 3 ps of slack. The stages then take the damaged block as
@@ -171,7 +185,8 @@ Second round
      - The start table and the ledger are taken before replay, and old records
        are applied at the start of their own stage as ordinary changes, timed
        and undone like any other.
-     - open: replay test on a changed netlist
+     - ``test_commands`` (replay takes the start table first);
+       ``finish --replay`` built; open: a run on a changed netlist
    * - S4
      - A layer jump on net A runs beside net B and costs B's endpoint 3 ps, but
        only A's parasitics reach the workers, and the record lists only A, so
@@ -180,7 +195,9 @@ Second round
      - Each record lists every net whose parasitics it affects, neighbours
        included (``affected_nets``). Workers get new parasitics for all of them,
        and tracing uses that list.
-     - open: test with a coupling neighbour
+     - ``test_vias`` and ``test_fill`` (neighbour within reach); open: the
+       stages name only part of the nets that extraction couples (README known
+       issues)
    * - S5
      - The core's bus runs on an internal divided clock with no clock or phase
        at its boundary. A device that divides the core clock itself in the
@@ -188,5 +205,5 @@ Second round
      - serious
      - The core forwards the bus clock on an output port (``bus_clk``), and the
        bus timing, port constraints and testbench count from it.
-     - open: core testbench check of single acceptance under the forwarded
-       clock
+     - the core testbench's single-acceptance check on every run
+       (``tests/cases/core/tb``)
