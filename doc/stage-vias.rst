@@ -62,9 +62,11 @@ which encloses both cuts:
    minimum enclosure across it,
 2. the pair's own box, grown by the minimum enclosure along the pair and by the
    endcap enclosure across it,
-3. and 4. the first two grown to contain the old via's rectangle on that layer,
-   so that they cover whatever the old one covered. For a swap the old rectangle
-   is grown around the second cut only.
+3. the first one grown to contain the old via's rectangle on that layer,
+4. the second one grown the same way.
+
+The last two cover whatever the old rectangle covered. For a swap they are the
+old rectangle grown around the second cut only.
 
 In the offset family the lower metal offers the first two alone, because the
 lower metal grown from the old via's box seldom fits beside a pin and leaving it
@@ -139,6 +141,12 @@ neighbour's owner where there is one, and the distance found.
    * - no gap below the spacing between a new rectangle and a shape of the same
        net that it does not touch, unless one shape of the net fills the gap
      - the same spacing, as a notch
+     - ``notch``
+   * - a new metal rectangle meets another via's metal of the same net broadly or
+       not at all: where the two touch or overlap, the strip they share is at least
+       the minimum width (0.16 um on Metal1, 0.2 um above), unless one holds the
+       other
+     - the router's check of same-net joints (NS Metal), with M1.a and Mn.a
      - ``notch``
    * - metal of the old via outside the new via lies on the net's own shapes
      - coverage
@@ -287,8 +295,9 @@ reason that blocked its cheapest variant.
 
 The winners of a round are checked against each other. Two new metal rectangles
 on one layer closer than their spacing (including the non-default rule spacing
-of either net), or a new cut within the adjacent-cut reach of another winner's
-new or old cut, clash. Winners whose new cuts lie apart but together give one
+of either net), two of one net joined in a strip narrower than the minimum width,
+or a new cut within the adjacent-cut reach of another winner's new or old cut,
+clash. Winners whose new cuts lie apart but together give one
 cut three neighbours within the reach also clash, since each was screened alone.
 Of two clashing candidates the one of lower priority is deferred and screened
 again in the next round, with the other's shapes in the index. The others win,
@@ -436,9 +445,10 @@ core-small prototype, and the block was extracted as the judge extracts it
        still gives -10.0 ohm
 
 The same check was made on every net of the stage's run on the core-small
-prototype and on the core-small block: the block was extracted before and after
-the stage, and each net's change of total resistance was compared with -10 ohm
-for every record on it (half of the cut layer's 20 ohm on Via1 to Via4).
+prototype and on core-small (there with the version before the joint rule): the
+block was extracted before and after the stage, and each net's change of total
+resistance was compared with -10 ohm for every record on it (half of the cut
+layer's 20 ohm on Via1 to Via4).
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +468,8 @@ for every record on it (half of the cut layer's 20 ohm on Via1 to Via4).
 
 The nets that differ all branch, and OpenRCX's reduction of the branches then
 places its nodes elsewhere, which moves the sum of the net's resistors by a
-little. Every swap and redraw of both runs is a block via, and none is a kit via.
+little. Every swap and redraw of both runs is a block via, and none is a kit via;
+two of the prototype's repeat a kit via's shapes.
 
 
 Leftovers
@@ -631,7 +642,7 @@ The double-cut share on the prototype after each step of the work:
      - 87.9 %
      - 3,283
      - 120 to 190 s
-   * - as described here (six offsets across, two lower rectangles)
+   * - with six offsets across and two lower rectangles
      - 86.41 %
      - 81.4 %
      - 91.8 %
@@ -639,9 +650,20 @@ The double-cut share on the prototype after each step of the work:
      - 87.2 %
      - 3,019
      - 56 s
+   * - with the joint rule against NS Metal, as described here
+     - 86.20 %
+     - 81.1 %
+     - 91.7 %
+     - 88.6 %
+     - 87.2 %
+     - 2,982
+     - 51 s
 
-The last step gives up 0.74 points of share for half the screening time, so that
-a block of 250,000 vias stays within the stage's time.
+Dropping two offsets and the grown lower rectangles gave up 0.74 points of share
+for half the screening time, so that a block of 250,000 vias stays near the
+stage's time. The joint rule was added after the router's check found four NS
+Metal markers on core-small, where a new via's Metal2 met the Metal2 of a via of
+the same net in a strip 0.065 to 0.14 um wide; it gives up another 0.21 points.
 
 .. list-table::
    :header-rows: 1
@@ -659,41 +681,42 @@ a block of 250,000 vias stays within the stage's time.
      - run
    * - gcd
      - 2,127
-     - 1,785
-     - 83.92 %
-     - 76.2 %
+     - 1,763
+     - 82.89 %
+     - 74.4 %
      - 93.7 %
      - 100 %
      - 100 %
-     - 204
-     - 3.9 s
-     - 4.8 s
+     - 207
+     - 3.6 s
+     - 4.3 s
    * - core-small prototype
      - 35,694
-     - 30,842
-     - 86.41 %
-     - 81.4 %
-     - 91.8 %
-     - 88.7 %
+     - 30,769
+     - 86.20 %
+     - 81.1 %
+     - 91.7 %
+     - 88.6 %
      - 87.2 %
-     - 3,019
-     - 56 s
-     - 89 s
+     - 2,982
+     - 51 s
+     - 76 s
    * - core-small
      - 125,124
-     - 108,784
-     - 86.94 %
-     - 83.6 %
-     - 89.8 %
+     - 108,265
+     - 86.53 %
+     - 82.8 %
+     - 89.7 %
      - 91.3 %
-     - 88.2 %
-     - 14,405
+     - 88.1 %
+     - 14,080
      - 343 s
-     - 523 s
+     - 415 s
 
-gcd reached 74.7 % before this work. Of the 523 s on core-small, 115 s went to
-``check_antennas -net`` on the 19,882 nets with records (25 records were undone
-there) and 402 s to the search and the wire edits.
+gcd reached 74.7 % before this work. The census time on core-small was taken on
+the version before the joint rule. Of the 415 s of the run on core-small, 94 s
+went to ``check_antennas -net`` on each net with records (25 records were undone
+there) and 315 s to the search and the wire edits.
 
 Single vias left, by blocker:
 
@@ -707,9 +730,9 @@ Single vias left, by blocker:
      - macro
      - dont_touch
    * - gcd
-     - 206
-     - 128
-     - 8
+     - 218
+     - 137
+     - 9
      - 0
      - 0
    * - core-small prototype, before this work
@@ -719,20 +742,21 @@ Single vias left, by blocker:
      - 5
      - 14
    * - core-small prototype
-     - 3,071
-     - 1,517
-     - 245
+     - 3,087
+     - 1,566
+     - 253
      - 5
      - 14
    * - core-small
-     - 10,469
-     - 5,015
-     - 840
+     - 9,986
+     - 5,218
+     - 1,639
      - 1
      - 15
 
-On the prototype every via left was screened again over both families against
-the finished index, and sorted by which parts have a legal place anywhere:
+On the prototype, with the version before the joint rule (86.44 %), every via
+left was screened again over both families against the finished index, and
+sorted by which parts have a legal place anywhere:
 
 .. list-table::
    :header-rows: 1
@@ -756,17 +780,19 @@ the finished index, and sorted by which parts have a legal place anywhere:
      - 63
      - 12
 
-The router's check (``drt::check_drc``) found no marker on the prototype and on
-gcd after the stage, and none on the hand-made cases. The kit's deck without FEOL
-and density rules found the same 17 pSD.b markers on the prototype before and
-after the stage. DECK_REAL
+The router's check (``drt::check_drc``) found no marker on gcd, the prototype
+and core-small after the stage, and none on the hand-made cases. The version
+before the joint rule had four NS Metal markers on core-small. The kit's deck
+without FEOL and density rules found the same 17 pSD.b markers on the prototype
+before and after the stage. The deck was not run on core-small.
 
 A replay of the stage's change list on a fresh copy of the start applied every
 record, gave the finished block net for net, and its undo gave the start back,
 on both core-small blocks. Applied one record at a time the prototype's records
-took 5.7 ms each. Applied in runs (``base.apply_in_order``) they took 2.0 ms
-each on the prototype and 1.7 ms each on core-small (108,784 records in 184 s),
-where 27 % of the prototype's records were screened again on their own.
+took 5.7 ms each. Applied in runs (``base.apply_in_order``) they took 1.3 to
+2.0 ms each on the prototype, where about a quarter of them were screened again
+on their own, and 1.7 ms each on core-small (108,784 records of the version
+before the joint rule in 184 s).
 
 
 Hand-made cases
@@ -825,7 +851,7 @@ Limits
 ------
 
 The specification's 95 % is not reached. The stage doubles 86 to 87 % of the
-signal vias of the core-small blocks and 84 % of gcd's, and every via left is
+signal vias of the core-small blocks and 83 % of gcd's, and every via left is
 reported with what blocks it. What stays out of reach is the following.
 
 - Via1 on cell pins whose Metal1 leaves no room for a pair anywhere around the
@@ -833,7 +859,7 @@ reported with what blocks it. What stays out of reach is the following.
   ``sg13g2_xnor2_1`` lies 0.18 um from pin B and from an obstruction on all four
   sides, which leaves 0.38 um each way, and pin A of ``sg13g2_buf_1`` has
   0.615 um between two obstructions. On the prototype 432 vias on xnor2_1/A and
-  265 on xnor2_1/B are left.
+  265 on xnor2_1/B were left by the version before the joint rule.
 - Via1 where the placements with room on Metal1 have none on Metal2, because the
   pair's Metal2 runs across its 0.48 um track into the wire on the next one, or
   the other way round.

@@ -475,6 +475,7 @@ class Kit:
         self.recorded = {}
         self.table = None
         self.wide = {}
+        self.min_width = {}
         self.ndr = {}
         for layer in self.tech.getLayers():
             if layer.getType() == "ROUTING":
@@ -623,6 +624,23 @@ class Kit:
             key = np.unique(query * np.int64(found.size) + shape)
             query, shape = key // found.size, key % found.size
         return query, shape
+
+    def thin_joint(self, layer, mine, boxes):
+        """Pairs that touch or overlap in a strip narrower than the layer's minimum width.
+
+        The router's check reports two shapes of one net joined so (NS Metal), so a
+        new via's metal must meet another via's metal of its net broadly or not at all.
+        """
+        width = self.min_width.get(layer)
+        if width is None:
+            width = self.min_width[layer] = int(round(
+                self.context.rules.value(f"layer.{layer}.min_width") * self.dbu))
+        across = np.minimum(mine[:, 2], boxes[:, 2]) - np.maximum(mine[:, 0], boxes[:, 0])
+        along = np.minimum(mine[:, 3], boxes[:, 3]) - np.maximum(mine[:, 1], boxes[:, 1])
+        touching = (across >= 0) & (along >= 0)
+        inside = (np.all(mine[:, :2] <= boxes[:, :2], axis=1) & np.all(mine[:, 2:] >= boxes[:, 2:], axis=1)) | (
+            np.all(boxes[:, :2] <= mine[:, :2], axis=1) & np.all(boxes[:, 2:] >= mine[:, 2:], axis=1))
+        return touching & ~inside & (np.minimum(across, along) < width)
 
     def ndr_spacing(self, layer, owners):
         table = self.ndr.get(layer)
@@ -825,6 +843,7 @@ class Screen:
             need = self._merged_run(table, query, mine, boxes, same, distance, dx, dy, need)
             bad = np.where(same, (distance > 0) & (distance < need), distance < need)
             bad &= ~self._bridged(query, mine, boxes, same, bad)
+            bad |= self._thin(query, mine, boxes, same, kinds, layer)
             hit_rows = rows[query[bad]]
             hit_owner = owners[bad]
             why = np.where(same[bad], "notch",
@@ -853,6 +872,32 @@ class Screen:
             covered |= _covered_together(pieces, query[mine], boxes[mine], ~covered,
                                          old[piece_rows])
             verdicts.mark(rows[piece_rows[~covered]], "cover")
+
+    def _thin(self, query, mine, boxes, same, kinds, layer):
+        """Joints with another via's metal of the net narrower than the minimum width,
+        where no third shape of the net holds the joint."""
+        thin = same & (kinds == shapes.VIA) & self.kit.thin_joint(layer, mine, boxes)
+        joints = np.nonzero(thin)[0]
+        if not len(joints):
+            return thin
+        a, b = mine[joints], boxes[joints]
+        joint = np.column_stack([np.maximum(a[:, 0], b[:, 0]), np.maximum(a[:, 1], b[:, 1]),
+                                 np.minimum(a[:, 2], b[:, 2]), np.minimum(a[:, 3], b[:, 3])])
+        others = np.nonzero(same)[0]
+        order = np.argsort(query[others], kind="stable")
+        others = others[order]
+        keys = query[others]
+        first = np.searchsorted(keys, query[joints], side="left")
+        counts = np.searchsorted(keys, query[joints], side="right") - first
+        pair = np.repeat(np.arange(len(joints)), counts)
+        offset = np.arange(counts.sum()) - np.repeat(np.cumsum(counts) - counts, counts)
+        filler = others[np.repeat(first, counts) + offset]
+        box = boxes[filler]
+        inside = ((box[:, 0] <= joint[pair, 0]) & (box[:, 1] <= joint[pair, 1])
+                  & (box[:, 2] >= joint[pair, 2]) & (box[:, 3] >= joint[pair, 3])
+                  & (filler != joints[pair]))
+        thin[joints[pair[inside]]] = False
+        return thin
 
     @staticmethod
     def _bridged(query, mine, boxes, same, bad):
@@ -1118,6 +1163,7 @@ def conflicts(kit, cands, priority):
                              kit.ndr_spacing(layer, cands.owner[rows[second]]))
             need = np.maximum(need, np.where(same, 0, ndr))
             bad = np.where(same, (distance > 0) & (distance < need), distance < need)
+            bad |= same & kit.thin_joint(layer, a, b)
         else:
             bad = distance < halo
         ra, rb = rows[first[bad]], rows[second[bad]]
