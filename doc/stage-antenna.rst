@@ -146,9 +146,16 @@ undone (the nets of the record, those in its wires, and the diode's net); for th
 other changed nets its findings are dropped, and every other net keeps what the
 start found.
 
-On core-small the deck on the 414 nets in scope (39 inputs, 346 macro nets and 35
-by metal ratio) gave the same 110 markers on the same 15 nets, pins and values as
-the deck on the whole block, in 18 s instead of 241 s.
+The deck on the nets in scope gave the same markers, shapes and values as the deck on
+the whole block, on the starts of both test blocks:
+
+============ ============================= ======= ====== ============ ==========
+block        nets in scope (input, macro,  markers nets   whole block  scope
+             ratio)
+============ ============================= ======= ====== ============ ==========
+core-small   414 (39, 346, 35)             110     15     241 s        18 s
+core         1,656 (39, 1,595, 66)         686     53     377 s        54 s
+============ ============================= ======= ====== ============ ==========
 
 
 Candidates
@@ -381,24 +388,31 @@ spacing of its tables in ``kit.extraction_rules`` and 10 pitches, the lateral
 context that ``extract_parasitics`` searches with its default ``-cc_model``, which
 the extraction keeps.
 
-============ ==================== ========== ==========
-layer        largest table spacing 10 pitches reach
-============ ==================== ========== ==========
-Metal1       2.16 um              4.20 um    4.20 um
-Metal2       2.52 um              4.80 um    4.80 um
-Metal3       2.52 um              4.20 um    4.20 um
-Metal4       2.52 um              4.80 um    4.80 um
-Metal5       2.52 um              4.20 um    4.20 um
-TopMetal1    19.68 um             22.80 um   22.80 um
-TopMetal2    24.00 um             40.00 um   40.00 um
-============ ==================== ========== ==========
+============ ====================== ========== ==========
+layer        largest table spacing  10 pitches reach
+============ ====================== ========== ==========
+Metal1       2.16 um                4.20 um    4.20 um
+Metal2       2.52 um                4.80 um    4.80 um
+Metal3       2.52 um                4.20 um    4.20 um
+Metal4       2.52 um                4.80 um    4.80 um
+Metal5       2.52 um                4.20 um    4.20 um
+TopMetal1    19.68 um               22.80 um   22.80 um
+TopMetal2    24.00 um               40.00 um   40.00 um
+============ ====================== ========== ==========
 
-On core-small, 2,889 net sections of the extraction changed between the start and
-the block after the stage (29 nets rewired, 9 diodes). The neighbours by this rule
-name all of them. With the tables' spacing alone as reach 12 were missed, all within
-5 um of a changed shape, and with neighbours only on the same and the next layers
-and around the changed shapes alone 459 were missed. The rule names 5,186 nets in
-all, so 2,268 are named without a change.
+The rule was measured by extracting the start and the finished block and comparing
+every net's section:
+
+============ ======= ============ ================ ============== ===============
+block        records nets rewired sections changed named by rule  named, unchanged
+============ ======= ============ ================ ============== ===============
+core-small   18      36           3,501            all            2,281
+core         59      80           6,162            all            4,280
+============ ======= ============ ================ ============== ===============
+
+On core-small, a reach of the tables' largest spacing alone missed 12 changed
+sections, all within 5 um of a changed shape, and neighbours taken only on the same
+and the next layers and only around the changed shapes missed 459.
 
 Replay
 ~~~~~~
@@ -483,7 +497,32 @@ call's request, log, DRC report and answer.
 Run time
 --------
 
-TBD
+The stage's own time is counted without the router's calls and checks, which lie
+outside the run's time budget. Measured with 3 threads and 3 timing workers for 4
+scenes, on a machine shared with other jobs:
+
+================================================== ============== ==============
+figure                                             core-small     core
+================================================== ============== ==============
+nets flagged at the start (OpenROAD, macro, deck)  15, 0, 15      50, 34, 53
+nets left at the end                               1              1
+records applied                                    18             59
+router calls, their time                           2, 522 s       3, 658 s
+router's checks                                    34.5 s         24.1 s
+stage                                              690 s          893 s
+stage without the router                           134 s          212 s
+deck at the start (nets in scope)                  11.4 s (414)   54.0 s (1,656)
+deck at the end (nets in scope)                    5.7 s (6)      41.1 s (38)
+================================================== ============== ==============
+
+Before the deck's scope was introduced, the deck ran on the whole block at the
+start and after each of up to two attempts, and once more in ``trefoil check``,
+taking 241 s a run on core-small; OpenROAD's checker ran on the whole block after
+every batch, with one more call for each macro net. On the core the
+time without the router goes mostly to the two deck runs, the judge's stage end
+(about 30 s) and the shape index (27 s), which the via stage would build otherwise.
+The deck's time on the core is that of the SRAM layouts, which every macro net
+brings into its GDS.
 
 
 Test case

@@ -116,6 +116,9 @@ class BlockLayout:
         for path in gds_files:
             options = kdb.LoadLayoutOptions()
             options.warn_level = 0
+            # the kit's SRAM files share their bit-cell library; a second copy of a cell
+            # must not add its shapes to the first
+            options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
             before = self.layout.dbu
             try:
                 self.layout.read(str(path), options)

@@ -332,9 +332,11 @@ def worker(request_path):
     restored = []
     for name, state in kept_wires.items():
         net = block.findNet(name)
-        if wire_digest(wire_items(net)) != state["digest"]:
-            wires.restore(block, net, state)
+        if wire_digest(wire_items(net)) == state["digest"]:
+            continue
+        if not wires.same_geometry(before_shapes.get(name, []), wires.shapes(net)):
             restored.append(name)
+        wires.restore(block, net, state)
     drc_report = request["drc"]
     if restored:
         drc_report = f"{request['drc']}.restored"

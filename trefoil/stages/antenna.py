@@ -12,8 +12,8 @@ from .base import EDITORS, Editor, editor
 
 STAGE = "antenna"
 MAX_ROUNDS = 4
-# a diode far from its gate still protects it once the route joins it low enough, so a
-# wider search follows the near one
+# a diode away from its gate still protects it, because the route leaves the gate only
+# its stub below the layer that joins the diode, so a wider search follows the near one
 DIODE_REACH_UM = (25.0, 100.0)
 # a net whose OpenROAD ratio reaches this share of the deck's no-diode limit goes to the deck
 DECK_SCREEN_SHARE = 0.8
@@ -288,6 +288,7 @@ def write_nets(context, layout, nets, path):
     """A GDS of the nets alone: their wires, vias and port pins, and every cell and macro
     with a pin on them, placed whole so that the layout keeps its hierarchy."""
     import klayout.db as kdb
+    import numpy
 
     from ..layout import ORIENTS, gds_layer as layout_layer
 
@@ -312,7 +313,7 @@ def write_nets(context, layout, nets, path):
                              (layout.pins, ("gds", "pin"))):
         for layer, table in tables.items():
             rows = table.array
-            rows = rows[numpy_isin(rows[:, 4], owners)] if len(rows) else rows
+            rows = rows[numpy.isin(rows[:, 4], sorted(owners))]
             for purpose in purposes:
                 pair = layout_layer(context.rules, layer, purpose)
                 if pair is None:
@@ -327,12 +328,6 @@ def write_nets(context, layout, nets, path):
     options.select_cell(top.cell_index())
     target.write(str(path), options)
     return path
-
-
-def numpy_isin(values, wanted):
-    import numpy
-
-    return numpy.isin(values, numpy.array(sorted(wanted), dtype=values.dtype))
 
 
 def read_markers(path):
@@ -541,9 +536,6 @@ class KitDeck:
 
     def violations(self):
         return [violation for name in sorted(self.flagged) for violation in self.flagged[name]]
-
-    def seconds(self):
-        return round(sum(run.get("seconds", 0.0) for run in self.runs), 1)
 
 
 # coupling neighbours
