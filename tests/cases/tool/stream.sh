@@ -13,4 +13,7 @@ extra="$*"
 fresh "$variant"
 cp "$finished" "$results/$variant/5_route.odb"
 cp "$results/start/5_route.sdc" "$results/$variant/5_route.sdc"
-orfs "$variant" USE_FILL=0 ${extra:+ADDITIONAL_GDS="$extra"} do-finish do-gds
+# extra layouts join the macros' own, which a command-line ADDITIONAL_GDS would replace
+macros=$(orfs "$variant" print-ADDITIONAL_GDS | sed -n 's/^ADDITIONAL_GDS: *//p')
+[ -n "$macros" ] || { echo "stream: the flow names no macro layouts" >&2; exit 1; }
+orfs "$variant" USE_FILL=0 ADDITIONAL_GDS="$macros $extra" do-finish do-gds
