@@ -1,0 +1,46 @@
+# core-small finished in a CI rehearsal
+
+`bash .ci/run` was run in a fresh clone of commit 2baedac with an empty build folder and
+an empty HOME. The unit tests passed (411 passed, 8 known failures), the flow built the
+start in 380 s and the tool finished it with exit status 0. The stream step then
+stopped, because a command-line `ADDITIONAL_GDS` replaced the macros' layouts
+(fixed in `tests/cases/tool/stream.sh`); the rest of the chain (`core-small-judge-start`,
+`core-small-tool-judge`, `core-small-tool-replay`) was run by hand in the same clone
+with the fixed stream script and the judged-start dependency added to the make rule.
+The stages' code is that of commit 2baedac. The later via fix (no joints below minimum
+width between a new via and another via of its net) and the later antenna changes
+were not in this run.
+
+| stage | seconds | router seconds | records applied | undone |
+| --- | --- | --- | --- | --- |
+| antenna | 114 | 372 | 18 | 0 |
+| vias | 673 | 0 | 108,746 | 25 |
+| fill | 120 | 0 | 28 | 0 |
+| closing | 1,598 | 0 | 0 | 0 |
+
+Closing's time is the kit deck on the whole block (fill covers more than half of it),
+flat and on one core, for the start and the finished block at once.
+
+Judged by signoff, the kit's antenna deck and the endpoint tables, against the judged
+start:
+
+| figure | start | finished |
+| --- | --- | --- |
+| OpenROAD antenna checker, violating nets | 15 | 1 (`req_ready`) |
+| kit antenna deck markers | 38 | 0 |
+| metal density markers | 7 global minimums | 3 (M2.j, M3.j, M4.j) |
+| double-cut share of signal vias | 0% | 86.9% |
+| setup WNS slow / hold WNS fast | +0.973 / +0.043 ns | +0.993 / +0.041 ns |
+| endpoints newly failing, setup TNS cost | | 0, 0.000 ns in every scene |
+| slew, capacitance, fanout violations | 0 | 0 |
+| router DRC markers | 0 | 4 |
+| KLayout DRC markers, density aside | 0 | 6 (M2.a) |
+| diodes | 0 | 15, 81.6 um2 (limit 5,702.7 um2) |
+| placement, equivalence | pass | pass |
+
+The 4 router markers are the joints that the later via fix forbids. The 6 M2.a markers
+were not seen by closing's own deck run (`finish/drc/pass1/now.lyrdb` holds no M2.a),
+so the layout the tool writes for its windowed DRC does not reproduce these places as
+the flow's stream does; the cause is not found yet. Of the single vias left, 9,999 are
+blocked by a neighbour, 4,817 by the pin, 1,594 by a rule, 15 are dont-touch and 1 is
+under a macro. Fill left Metal2 and Metal3 for want of space and Metal4 for timing.
