@@ -105,10 +105,18 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   the small block, so the TNS bar against the baseline is judged on the full core
   only.
 - Run time (`core-small:run_time`, `core:run_time`). Closing runs the kit's main
-  deck on the whole block once fill covers more than half of it, which takes
-  about 27 minutes on core-small, so one pass exceeds 40 minutes. Running only the
-  deck's back-end tables in tiles with more threads, as sign-off does, is the
-  next step.
+  deck flat on one core on the whole block once fill covers more than half of it:
+  1,598 s on core-small, so one pass there takes 42 minutes without reroutes
+  (`runs/core-small-finish.md`). On the full core the deck had run for over an
+  hour when this was written (`runs/core-finish.md`). Running only the deck's
+  back-end tables in tiles on several cores is the next step.
+- DRC (`core-small:drc`, `core:drc`). In the core-small rehearsal the finished
+  block had 4 router markers and 6 KLayout M2.a markers where the start had none.
+  The router markers are joints between a new via's metal and another via of its
+  net narrower than the minimum width, which the via stage now refuses (a later
+  change, not yet run end to end). The M2.a markers were not seen by closing's
+  own deck run, so the layout the tool writes for its windowed DRC differs from
+  the flow's stream at those places; the cause is not found yet.
 - Front-end density. The kit deck's Activ (AFil.g) and GatPoly (GFil.g) density
   rules fail on the start, the baseline and the reference alike, since the stock
   fill covers metal layers only. The tool writes Activ and GatPoly filler as a
