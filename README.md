@@ -63,14 +63,25 @@ and 23.4 ns (bus clock) in the func and test modes.
 
 ## Status
 
-The figures below come from commit 2baedac (tool) and the frozen core start
-(inputs digest `c8a25a2160271d2e...`, `runs/core-start.md`).
+The core's figures come from the frozen start (inputs digest
+`c8a25a2160271d2e...`, `runs/core-start.md`), rebuilt identically from a clean
+checkout of commit 199e48e with `make core-all` in 34 minutes
+(`runs/core-clean-rebuild.md`).
 
 | result | setup WNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | double-cut vias | diodes |
 | --- | --- | --- | --- | --- | --- | --- |
 | start | +0.166 ns | +0.095 ns | 50 / 34 | 7 | 0% | 0 |
 | stock baseline | +0.109 ns | +0.096 ns | 0 / 0 | 4 | 0% | 133, 724 um2 |
 | stock reference | +0.185 ns | +0.096 ns | 0 / 0 | 4 | 0% | 42, 229 um2 |
+
+On core-small, in a CI rehearsal of commit 2baedac judged by signoff
+(`runs/core-small-finish.md`), the tool took the OpenROAD antenna checker from 15
+violating nets to 1 and the kit deck from 38 markers to 0 with 15 diodes (81.6 um2
+against a limit of 5,702.7), doubled 86.9% of the signal vias, left three global
+metal density minimums, made no endpoint fail in any scene (setup TNS cost 0.000 ns
+everywhere), kept slew, capacitance and fanout clean, and replayed all 108,792
+records to an identical block. It added 4 router and 6 KLayout DRC markers, and one
+pass took 41.7 minutes. `tools/bars.py` finds every bar met or listed below.
 
 The stock baseline costs no setup TNS in any scene, so the tool must cost none
 either. The tool's own extraction and timing equal signoff's on every endpoint of
