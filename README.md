@@ -149,8 +149,9 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   core-small, 22 of 30 on the full core, in a run on copies of the configurations).
   The survivors are illegal decodes that the programs never execute, guards with
   no effect at the ports, and replacement choices that change only refill order.
-- CI time. `make ci` takes about an hour on this machine (flow 6 to 10 minutes,
-  judge 5, the tool on core-small 45, the faults 10), against an aim of twenty
-  minutes.
+- CI time. `make ci` took about 80 minutes in a rehearsal on this machine (unit
+  tests 2, flow 6, judge of the start 5, the tool on core-small 42, streaming and
+  judging the finished block 6, replay 10, faults 10), against an aim of twenty
+  minutes. Most of it is closing's whole-block deck run.
 - Not built: the L2 slice test block, and a run of `finish --replay` on a core
   netlist drop of a few hundred changed cells (the second release).
