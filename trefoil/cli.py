@@ -81,43 +81,50 @@ def blocks_digest(context):
     return blocks.block_digest(context.block)
 
 
-def replay_stage(context, old, stage):
-    """Apply an earlier list's records of one stage as ordinary changes: those whose objects
-    and expectations still hold are timed like any candidate, the rest are rejected."""
-    from .stages.base import EDITORS, apply_record
+def apply_listed(context, records, failed):
+    """Apply records in order, each only when its expectations hold and no record it
+    depends on failed; yields (record, reason), with '' for a record that applied."""
+    from .stages.base import apply_record
 
-    outcome = []
-    applied = []
-    failed = set()
-    for record in old.records:
-        if record.stage != stage or record.status != "applied":
-            continue
-        entry = {"id": record.id, "stage": stage}
+    for record in records:
         try:
             lost = failed.intersection(record.depends_on)
             if lost:
                 raise Rejected(f"depends on rejected {sorted(lost)[0]}")
             apply_record(context, record)
             context.changes.add(record)
-            applied.append(record)
-            entry["status"] = "applied"
+            yield record, ""
         except Rejected as error:
             failed.add(record.id)
-            entry.update(status="rejected", reason=error.reason)
-        outcome.append(entry)
+            yield record, error.reason
+
+
+def replay_stage(context, old, stage, failed):
+    """Apply an earlier list's records of one stage as ordinary changes: those whose objects
+    and expectations still hold are timed like any candidate, the rest are rejected."""
+    from .stages.base import EDITORS
+
+    wanted = [r for r in old.records if r.stage == stage and r.status == "applied"]
+    outcome = {}
+    applied = []
+    for record, reason in apply_listed(context, wanted, failed):
+        outcome[record.id] = {"id": record.id, "stage": stage,
+                              "status": "rejected" if reason else "applied"}
+        if reason:
+            outcome[record.id]["reason"] = reason
+        else:
+            applied.append(record)
     if applied:
-        verdicts = context.timing.try_changes(applied)
-        for verdict in verdicts:
+        for verdict in context.timing.try_changes(applied):
             if not verdict.ok:
                 EDITORS[verdict.record.kind].undo(context, verdict.record)
                 verdict.record.status = "rejected"
                 verdict.record.reason = f"replay: {verdict.reason}"
                 failed.add(verdict.record.id)
-                for entry in outcome:
-                    if entry["id"] == verdict.record.id:
-                        entry.update(status="rejected", reason=verdict.record.reason)
-    context.figures.setdefault("replay", []).extend(outcome)
-    return outcome
+                outcome[verdict.record.id].update(status="rejected",
+                                                  reason=verdict.record.reason)
+    context.figures.setdefault("replay", []).extend(outcome.values())
+    return list(outcome.values())
 
 
 def write_outputs(context, folder):
@@ -139,10 +146,10 @@ def command_finish(arguments):
     old = records.ChangeList.read(arguments.replay) if arguments.replay else None
     context.timing.start()
     folder = open_output(context)
-    replayed = []
+    failed = set()
     for name in stages:
         if old is not None:
-            replayed += replay_stage(context, old, name)
+            replay_stage(context, old, name, failed)
         context.log.info("stage %s", name)
         run_stage(context, name)
     from .stages import closing
@@ -170,8 +177,6 @@ def command_finish(arguments):
 
 
 def command_replay(arguments):
-    from .stages.base import apply_record
-
     context = prepare(arguments.settings, arguments.output)
     old = records.ChangeList.read(arguments.changes)
     for name in ORDER:
@@ -179,24 +184,15 @@ def command_replay(arguments):
     # the start table and the ledger are taken from the block before any record applies
     context.timing.start()
     folder = open_output(context)
-    applied = rejected = 0
+    wanted = [record for record in old.records if record.status == "applied"]
     outcome = []
-    failed = set()
-    for record in old.records:
-        if record.status != "applied":
-            continue
-        try:
-            lost = failed.intersection(record.depends_on)
-            if lost:
-                raise Rejected(f"depends on rejected {sorted(lost)[0]}")
-            apply_record(context, record)
-            context.changes.add(record)
-            applied += 1
-            outcome.append({"id": record.id, "status": "applied"})
-        except Rejected as error:
-            failed.add(record.id)
-            rejected += 1
-            outcome.append({"id": record.id, "status": "rejected", "reason": error.reason})
+    for record, reason in apply_listed(context, wanted, set()):
+        entry = {"id": record.id, "status": "rejected" if reason else "applied"}
+        if reason:
+            entry["reason"] = reason
+        outcome.append(entry)
+    rejected = sum(1 for entry in outcome if entry["status"] == "rejected")
+    applied = len(outcome) - rejected
     write_outputs(context, folder)
     context.timing.close()
     summary = {"format": "trefoil-replay/1", "block": context.settings.name,
