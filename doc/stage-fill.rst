@@ -560,20 +560,38 @@ built from the places each record names in its ``objects``, ``expect`` and
 Points and segments are grown by 2 um (``POINT_UM``), and every box by a further
 5 um (``HALO_UM``), and the boxes are merged. Other lists of two or four integers,
 such as a via's enclosures and offsets, are not places. When the area covers more
-than half of the chip, the whole block is checked instead. Otherwise the area is cut
-into rectangles that do not overlap, and the layout is clipped to them. Pieces
-of one shape that the cuts separate abut, so the deck joins them again when it
-merges the layer.
+than half of the chip, the whole chip is checked instead.
+
+``kit.drc_deck`` must name the kit's main deck (``ihp-sg13g2.drc``). It runs flat, one
+thread a run, with its back-end tables only unless the front end is asked for, as
+sign-off runs its back-end half. A run whose report does not declare the rules M1.a,
+M1.b, M2.a, V1.a and TM2.a fails the check, since the deck named is then not the main
+deck. The kit's extra deck (``sg13g2_maximal.drc``) is not run, as sign-off runs none
+on a block either.
+
+The chip is cut into tiles of about 250 um (``TILE_UM``), in equal columns and rows.
+Each tile that the area reaches is one run, on the layout clipped to the area within
+the tile grown by 12 um (``BORDER_UM``). The clip is cut into rectangles that do not
+overlap. Pieces of one shape that the cuts separate abut, so the deck joins them again
+when it merges the layer. Up to ``run.threads`` runs go at once. A marker belongs to
+the tile that holds the centre of its box, so a marker seen by two runs counts once.
+Markers that do not lie wholly inside the run's clip shrunk by 1 um (``EDGE_UM``) may
+come from the clipping and are dropped. The chip's own edge is no clipping edge, so
+markers along it are kept.
 
 The start block, read again from the input into a database of its own, and the
-block as it stands are written as GDS with the same clip and checked at the same
-time, each by its own KLayout process. The deck runs flat, with its back-end
-tables only unless the front end is asked for, as sign-off runs its back-end
-half. Markers that do not lie wholly inside the area shrunk by 1 um
-(``EDGE_UM``) may come from the clipping and are dropped. A marker is new when
+block as it stands are checked with the same tiles and clips. A marker is new when
 the start has no marker of the same rule with the same box. The start does not
-change, so when a later pass checks exactly the same area, the start's markers
-of the earlier pass are used and only the block as it stands is checked.
+change, so a tile whose clip is the same as in an earlier pass takes the start's
+markers of that pass, and only the block as it stands is checked again.
+
+Run on the whole of core-small's finished block (16 tiles, 32 runs, 12 at once), the
+check took 66 s, against 1,598 s for one flat run of the whole block, and found as new
+exactly the six M2.a markers that sign-off found on the streamed block
+(``tools/probes/geometry/closing_drc.py``, ``runs/closing-drc.md``). The start, as the
+tool draws it, carries 1,024 ``metal1_pin_Offgrid`` markers at macro pin corners that
+sign-off does not see in the flow's stream. They are the same in the finished block,
+so they are never new.
 
 The deck misses filler that lies across a wire of its own layer, which is a
 short, so the same windows are also searched for filler overlapping drawn metal.

@@ -23,7 +23,7 @@ One TOML file describes the block. The core test block's
     [kit]
     rules = "../../../trefoil/kit/sg13g2.rules.toml"
     extraction_rules = "${PDK_ROOT}/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
-    drc_deck = "${PDK_ROOT}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
+    drc_deck = "${PDK_ROOT}/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc"
     antenna_deck = "${PDK_ROOT}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
     diode = "sg13g2_antennanp"
     filler_cells = ["sg13g2_fill_1", "sg13g2_fill_2"]

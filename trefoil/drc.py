@@ -1,3 +1,4 @@
+import bisect
 import os
 import re
 import subprocess
@@ -12,6 +13,10 @@ HALO_UM = 5.0
 POINT_UM = 2.0
 EDGE_UM = 1.0
 WHOLE_SHARE = 0.5
+TILE_UM = 250.0
+BORDER_UM = 12.0
+# rules of the main deck's back-end tables that every closing run must have run
+BACK_END_RULES = {"M1.a", "M1.b", "M2.a", "V1.a", "TM2.a"}
 START_MARKERS = {}
 FINISHED = re.compile(r"KLayout DRC run for (tables '[\w ]+'|maximum ruleSet) completed")
 NUMBER = r"-?\d+(?:\.\d+)?(?:e[-+]?\d+)?"
@@ -74,12 +79,25 @@ def finish_deck(job, top, dbu, minutes=90):
     text = log.read_text()
     if process.returncode != 0 or not FINISHED.search(text):
         raise CheckFailed(f"the DRC deck stopped early (exit {process.returncode}); see {log}")
+    missing = sorted(BACK_END_RULES - declared_rules(report))
+    if missing:
+        raise CheckFailed(f"the DRC deck declared no rule {', '.join(missing)}, so it is not the kit's "
+                          f"main deck with its back-end tables; see {log}")
     return read_report(report, top, dbu)
 
 
 def run_deck(deck, gds, top, folder, name, dbu, threads=1, feol=False, minutes=90):
     """Run the deck on one GDS and return its markers."""
     return finish_deck(start_deck(deck, gds, top, folder, name, threads, feol), top, dbu, minutes)
+
+
+def declared_rules(path):
+    """The rules a KLayout report lists, with or without markers."""
+    try:
+        root = ElementTree.parse(path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        raise CheckFailed(f"no readable DRC report at {path}: {error}") from None
+    return {(name.text or "").strip("'\"") for name in root.iterfind(".//categories/category/name")}
 
 
 def read_report(path, top, dbu):
@@ -265,48 +283,130 @@ def fill_shorts(layout, boxes=None):
     return found
 
 
+def chip_tiles(chip, size):
+    """Tile cores of about size on a side that cover the chip, with their column and row edges."""
+    columns = max(1, -(-chip.width() // size))
+    rows = max(1, -(-chip.height() // size))
+    xs = [chip.left + chip.width() * i // columns for i in range(columns + 1)]
+    ys = [chip.bottom + chip.height() * j // rows for j in range(rows + 1)]
+    return xs, ys
+
+
+def owner(box, xs, ys):
+    """The tile, as (column, row), that holds the centre of a box."""
+    cx = (box[0] + box[2]) // 2
+    cy = (box[1] + box[3]) // 2
+    column = min(max(bisect.bisect_right(xs, cx) - 1, 0), len(xs) - 2)
+    row = min(max(bisect.bisect_right(ys, cy) - 1, 0), len(ys) - 2)
+    return column, row
+
+
+def tile_runs(area, chip, dbu, tile_um=TILE_UM, border_um=BORDER_UM):
+    """The deck's runs over the area: each tile that the area reaches, clipped to the area
+    within the tile grown by the border. A marker belongs to the tile that holds its centre."""
+    import klayout.db as kdb
+
+    xs, ys = chip_tiles(chip, int(round(tile_um * dbu)))
+    border = int(round(border_um * dbu))
+    runs = []
+    for row in range(len(ys) - 1):
+        for column in range(len(xs) - 1):
+            core = kdb.Box(xs[column], ys[row], xs[column + 1], ys[row + 1])
+            if (area & kdb.Region(core)).is_empty():
+                continue
+            piece = (area & kdb.Region(core.enlarged(border, border))).merged()
+            runs.append({"tile": (column, row), "clip": clip_boxes(piece), "region": piece})
+    return runs, xs, ys
+
+
+def run_tiles(jobs, top, dbu, lanes, minutes=60):
+    """Start each job's deck run when a lane is free; every run must end and be read."""
+    pending = list(jobs)
+    running = []
+    try:
+        while pending or running:
+            while pending and len(running) < lanes:
+                job = pending.pop(0)
+                gds = job["write"]()
+                job["run"] = start_deck(job["deck"], gds, top, job["folder"], job["name"], 1, job["feol"])
+                job["started"] = time.monotonic()
+                running.append(job)
+            time.sleep(0.2)
+            for job in list(running):
+                process = job["run"][0]
+                if process.poll() is None:
+                    if time.monotonic() - job["started"] > minutes * 60:
+                        process.kill()
+                        raise CheckFailed(f"the DRC deck ran past {minutes} minutes; see {job['run'][2]}")
+                    continue
+                running.remove(job)
+                job["markers"] = finish_deck(job["run"], top, dbu)
+    finally:
+        for job in running:
+            if job["run"][0].poll() is None:
+                job["run"][0].kill()
+
+
 def check(context, layout, start_layout, records, folder, threads=1, feol=False):
     """The kit's deck on windows around the records' shapes, on the start and on the
     block as it stands; the markers that are new, each with its records."""
+    import klayout.db as kdb
+
     dbu = layout.dbu
     area = windows(records, dbu)
     if area.is_empty():
         return {"windows": 0, "new": [], "seconds": 0.0}
     chip = layout.chip()
     whole = float(area.area()) > WHOLE_SHARE * float(chip.width()) * float(chip.height())
-    clip = None if whole else clip_boxes(area)
+    checked = kdb.Region(chip) if whole else area & kdb.Region(chip)
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     top = context.block.getName()
+    deck = context.settings.drc_deck
     started = time.monotonic()
 
-    # the start does not change, so its markers in the same area are taken from the last pass
-    key = (id(start_layout), tuple(clip) if clip else None, feol)
-    earlier = START_MARKERS.get(key)
-    results = {"start": list(earlier[1])} if earlier and earlier[0] is start_layout else {}
-    jobs = {}
-    for name, source in (("start", start_layout), ("now", layout)):
-        if name in results:
-            continue
-        gds = source.write_gds(folder / f"{name}.gds", clip=clip)
-        jobs[name] = start_deck(context.settings.drc_deck, gds, top, folder, name, threads, feol)
-    try:
-        for name, job in jobs.items():
-            markers = finish_deck(job, top, dbu)
-            if clip:
-                markers = away_from_edge(markers, area, int(round(EDGE_UM * dbu)))
-            results[name] = markers
-    finally:
-        for process, _, _ in jobs.values():
-            if process.poll() is None:
-                process.kill()
-    START_MARKERS[key] = (start_layout, list(results["start"]))
-    results["start"] += fill_shorts(start_layout, clip)
-    results["now"] += fill_shorts(layout, clip)
+    # the chip's own edge is no clipping edge
+    outside = kdb.Region(chip.enlarged(chip.width() + chip.height(), chip.width() + chip.height())) - \
+        kdb.Region(chip)
+    runs, xs, ys = tile_runs(checked, chip, dbu)
+    sources = {"start": start_layout, "now": layout}
+    built = {}
+    jobs = []
+    results = {"start": [], "now": []}
+    for number, run in enumerate(runs):
+        for name, source in sources.items():
+            # the start does not change, so its markers of an equal tile are kept from the last pass
+            key = (id(start_layout), tuple(run["clip"]), feol)
+            earlier = START_MARKERS.get(key) if name == "start" else None
+            if earlier and earlier[0] is start_layout:
+                results["start"] += earlier[1]
+                continue
+
+            def write(name=name, source=source, run=run, number=number):
+                if name not in built:
+                    built[name] = source.gds_layout()
+                return source.write_gds(folder / f"{name}-{number}.gds", clip=run["clip"], built=built[name])
+            jobs.append({"name": f"{name}-{number}", "source": name, "key": key, "run_area": run,
+                         "write": write, "deck": deck, "folder": folder, "feol": feol})
+    if jobs and deck is None:
+        raise CheckFailed("kit.drc_deck is not set, so the DRC deck cannot run")
+    run_tiles(jobs, top, dbu, max(1, threads))
+
+    edge = int(round(EDGE_UM * dbu))
+    for job in jobs:
+        run = job["run_area"]
+        kept = [marker for marker in away_from_edge(job["markers"], run["region"] | outside, edge)
+                if owner(marker.box, xs, ys) == run["tile"]]
+        results[job["source"]] += kept
+        if job["source"] == "start":
+            START_MARKERS[job["key"]] = (start_layout, kept)
+    results["start"] += fill_shorts(start_layout, None if whole else clip_boxes(area))
+    results["now"] += fill_shorts(layout, None if whole else clip_boxes(area))
     seconds = time.monotonic() - started
     found = map_to_records(new_markers(results["start"], results["now"]), records, dbu)
-    return {"windows": area.count(), "whole_block": whole, "start": len(results["start"]),
-            "now": len(results["now"]), "new": found, "seconds": round(seconds, 1)}
+    return {"windows": area.count(), "whole_block": whole, "tiles": len(runs), "runs": len(jobs),
+            "start": len(results["start"]), "now": len(results["now"]), "new": found,
+            "seconds": round(seconds, 1)}
 
 
 def start_layout(settings, rules):

@@ -442,8 +442,9 @@ class BlockLayout:
 
     # output
 
-    def write_gds(self, path, clip=None):
-        """Write the block as GDS; clip, a list of boxes that do not overlap, keeps only those."""
+    def gds_layout(self):
+        """The block as a KLayout layout of its own: the cells' GDS with the routing,
+        pins and fill drawn in the top cell."""
         kdb = self.kdb
         layout = kdb.Layout()
         layout.assign(self.layout)
@@ -464,19 +465,37 @@ class BlockLayout:
             target = top.shapes(layout.layer(*gds_layer(self.rules, layer, "fill")))
             for rect in store:
                 target.insert(kdb.Box(*rect))
+        return layout
+
+    def write_gds(self, path, clip=None, built=None):
+        """Write the block as GDS; clip, a list of boxes that do not overlap, keeps only those.
+        built, a layout from gds_layout, saves building it again for each clip."""
+        kdb = self.kdb
+        layout = built if built is not None else self.gds_layout()
+        top = layout.cell(self.top.name)
         options = kdb.SaveLayoutOptions()
         options.format = "GDS2"
         options.write_context_info = False
-        if clip:
-            pieces = layout.multi_clip(top.cell_index(), [kdb.Box(*box) for box in clip])
-            window = layout.create_cell(f"{top.name}_windows")
-            for piece in pieces:
-                window.insert(kdb.CellInstArray(piece, kdb.Trans()))
-            window.name, top.name = top.name, f"{top.name}_full"
-            options.select_cell(window.cell_index())
-        else:
+        if not clip:
             options.select_cell(top.cell_index())
+            layout.write(str(path), options)
+            return path
+
+        # the clipped copy is written under the top's name and then taken out again
+        before = {cell.cell_index() for cell in layout.each_cell()}
+        pieces = layout.multi_clip(top.cell_index(), [kdb.Box(*box) for box in clip])
+        window = layout.create_cell(f"{top.name}_windows")
+        for piece in pieces:
+            window.insert(kdb.CellInstArray(piece, kdb.Trans()))
+        name = top.name
+        top.name = f"{name}_full"
+        window.name = name
+        options.select_cell(window.cell_index())
         layout.write(str(path), options)
+        window.name = f"{name}_windows"
+        top.name = name
+        created = {cell.cell_index() for cell in layout.each_cell()} - before
+        layout.delete_cells(sorted(created))
         return path
 
 
