@@ -5,6 +5,7 @@ A fault is caught when its check fails on the copy. A mutated Python file that n
 longer compiles does not build, and is reported as such, never as caught.
 """
 import argparse
+import concurrent.futures
 import csv
 import difflib
 import os
@@ -20,6 +21,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from draw import FIELDS, OPERATORS, language  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[2]
+LANES = 5
 SWAPS = {"<": ">=", ">=": "<", ">": "<=", "<=": ">", "==": "!=", "!=": "==",
          "+": "-", "-": "+", "and": "or", "or": "and"}
 
@@ -118,17 +120,26 @@ def main():
         return 1
     only = set(arguments.only.split(",")) - {""}
     scratch = Path(tempfile.mkdtemp(prefix="faults-"))
-    caught = failed = 0
+    active = []
     for row in rows:
         if only and row["id"] not in only:
             continue
         if row["status"] == "equivalent":
             print(f"{row['id']} listed as equivalent: {row['note']}")
             continue
+        active.append(row)
+
+    # each fault has its own copy of the project, so the checks run side by side
+    def judge(row):
         try:
-            verdict, detail = plant(row, scratch)
+            return plant(row, scratch)
         except ValueError as error:
-            verdict, detail = "bad_row", str(error)
+            return "bad_row", str(error)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(len(active), LANES))) as pool:
+        verdicts = list(pool.map(judge, active))
+    caught = failed = 0
+    for row, (verdict, detail) in zip(active, verdicts):
         print(f"{row['id']} {row['file']} {row['operator']}: {verdict}: {detail}")
         if verdict == "caught":
             caught += 1
