@@ -363,18 +363,49 @@ order. A record applies only where every object it names exists and every
 expectation holds, and its new shapes pass the same legality screen as a
 candidate. Otherwise it is rejected with the reason (``net missing``, ``via
 moved``, ``wire changed``, ``site taken``, ``illegal: RULE``). A record whose
-dependency was rejected is rejected too.
+dependency was rejected is rejected too. The records are not timed. The timer is
+still loaded on the block as given before the first record applies, so a block
+whose timing inputs do not load is refused as bad input.
 
 On the same block in a fresh run every record applies and the result equals the
-finished block: the same instances, wires, vias and fill, compared shape by
-shape. On a new netlist drop (``finish --replay``) the start table and the ledger are
+finished block by the block digest, which covers every instance with its master
+and place, the wire of every signal net and every fill shape. The replay writes
+to its output folder the block (``NAME.odb``, ``NAME.def`` and ``NAME.v``), the
+records that applied (``changes.jsonl``), its log and ``replay.json``. When
+``fill`` is one of the settings' stages (``run.stages``), it also draws the
+front-end fill on the replayed block as the fill stage draws it, and writes it as
+``NAME.frontend_fill.gds``, the overlay that the stream step merges. On the same
+block this overlay holds the same shapes as the finished block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``format``
+     - ``trefoil-replay/1``
+   * - ``block``, ``changes``
+     - the block name, and the path of the change list replayed
+   * - ``applied``, ``rejected``
+     - numbers of records
+   * - ``digest``
+     - the block digest of the replayed block
+   * - ``frontend``
+     - only when the overlay is written: Activ and GatPoly density ``before`` and
+       ``after``, filler shapes and area, rules out of limits at ``start`` and
+       ``end``, the path of the ``overlay`` and its ``seconds``, as in the
+       report's ``density`` part
+   * - ``records``
+     - each applied record of the list in order, with its ``id``, ``status`` and,
+       when rejected, ``reason``
+
+On a new netlist drop (``finish --replay``) the start table and the ledger are
 taken before any record applies, and old records are applied at the beginning of
 their own stage as ordinary changes: those that apply are timed together, and
 each that the timer refuses is undone and rejected with the timer's reason. The
 stage then runs on what remains, so diodes, second cuts and fill keep the stage
-order. The report's ``replay`` part lists every old record with its outcome.
-``trefoil replay`` alone also takes the start table first, so its timing report
-starts from the block as given.
+order, and the fill stage writes the overlay as in any finish. The report's
+``replay`` part lists every old record with its outcome.
 
 
 Report
@@ -411,6 +442,9 @@ parts:
      - count, area and the limit
    * - ``parasitics``
      - error of the per-net updates against the full extraction
+   * - ``drc``
+     - for each closing pass: windows, whether the whole chip was checked, tiles,
+       deck runs, markers at the start and now, new markers and seconds
    * - ``leftovers``
      - every violation and single via left behind: kind, objects, blocker
        (``rule``, ``neighbor``, ``dont_touch``, ``timing``, ``no_space``,

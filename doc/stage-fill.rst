@@ -214,10 +214,53 @@ tiles are redrawn and timed, and ``stage_end`` runs again. The stage stops when
 a pass has no suspect, when no net could be escalated, or after four passes, and
 in the last two cases the suspects stay undone.
 
-A record's affected nets are the signal and clock nets with a shape on its layer
-or the layers just above and below within the widest keep-out band (3.0 um) of
-one of its rectangles, touching included. Its ``nets`` list is empty, since fill
-changes no wire.
+Affected nets
+~~~~~~~~~~~~~
+
+Grounded filler changes the parasitics of nets that have no shape near it on its
+own layer or the layers next to it. OpenRCX takes a wire's context from the layers
+above and below it, through the gaps in the layers between, and from ten tracks to
+either side on its own layer (the default of ``extract_parasitics -cc_model``). A
+Metal1 wire under TopMetal2 filler can therefore change where Metal2 to TopMetal1
+leave a gap over it.
+
+A record's affected nets are the signal and clock nets with a shape on any metal
+layer within 5 um (``CONTEXT_UM``) of one of its rectangles, touching included. The
+widest keep-out band replaces the 5 um where it is wider, and on the record's own
+layer the reach is at least ten of the layer's routing pitches (``CONTEXT_TRACKS``,
+22.8 um on TopMetal1 and 40 um on TopMetal2). Its ``nets`` list is empty, since fill
+changes no wire. In the blind variant OpenRCX ignores filler, so fill changes no
+net there and only the grounded extraction decides the list.
+
+The reach was set on the first fill batch of ``finish --stages fill`` on
+core-small, which fills every tile of every layer at once (28 records). The batch
+was applied and timed by the judge, and the nets that it found changed were
+compared with the records' lists. Under the earlier rule, the widest band on the
+record's layer and the layers next to it, 2,195 changed nets were named by no
+record. None of them had a shape within 3 um of filler on its own layer or a
+neighbouring one. 1,777 overlapped in plan view with filler two to six layers
+away, mostly Metal1 and Metal2 wires under Metal4 to TopMetal2 filler, and all lay
+within 5 um of filler on some layer. Their total capacitance moved by 0.004 fF at
+the median and by at most 5.1 fF (``test_mode``). Under that rule the four TopMetal2
+records named no net at all.
+
+========================================== =========== ============= ===========
+rule                                       named nets  record-nets   unnamed
+========================================== =========== ============= ===========
+3 um on the record's layer and next to it  16,365      43,738        2,195
+5 um on every layer                        19,823      107,004       0
+========================================== =========== ============= ===========
+
+A record-net is one net named by one record. The batch changed 17,208 nets, and
+under the new rule 2,615 nets are named that did not change (1,352 before), which
+is the price of not modelling the shielding by the layers between. Keep-outs still
+apply on the record's layer and the layers next to it only. A net that filler two
+or more layers away has hurt is therefore escalated without moving that filler, and
+its tile is drawn the same way again until the rounds run out.
+
+The whole ``finish --stages fill`` on core-small then ran one fill batch and no
+refill in closing, as before. The judge counted no unnamed net, against 2,195 with
+the earlier rule, and the fill and the block digest were the same under both rules.
 
 
 Change records
@@ -493,8 +536,17 @@ Records and figures
 
 Front-end filler changes no net and has no place in the database, so it makes no
 change record and is not timed. It is a function of the instances' placement and
-the kit alone. ``trefoil replay`` does not write the overlay. The run's figures
-carry it under ``frontend``, and ``census`` reports the start.
+the kit alone. The run's figures carry it under ``frontend``, and ``census``
+reports the start.
+
+``trefoil replay`` draws the front-end fill again on the replayed block, after the
+last record has applied, and writes it under the same name in its own output
+folder. It does so when ``fill`` is one of the settings' stages (``run.stages``), as
+a plain ``finish`` would, and ``replay.json`` then carries the same figures under
+``frontend``, the overlay's path included. The change list of ``finish --stages
+fill`` on core-small, replayed on the same start, gave the finished block's digest
+and an overlay with exactly its shapes: 1,268 Activ and 62 GatPoly fillers in both,
+and an empty XOR of each layer in KLayout.
 
 Kit values
 ~~~~~~~~~~

@@ -109,8 +109,9 @@ every answer 3600 s.
    * - ``load``
      - ``odb`` (the flat copy), ``liberty`` (list), ``sdc`` (list), ``spef``, ``vars``,
        ``root``, ``derate_pct``
-     - ``nets``, ``unannotated``, ``unmatched``, ``no_view`` (lists), ``derate`` (``sdc`` or
-       ``settings``), ``load_ms``, ``update_ms``
+     - ``nets`` (the count of the block's nets), ``unannotated``, ``unmatched``, ``no_view``
+       (lists of names), ``derate`` (``sdc`` when the SDC set one, else ``settings``),
+       ``load_ms``, ``update_ms``
    * - ``read_spef``
      - ``spef``, a whole or a partial SPEF
      - ``ms``; the named nets' parasitics are replaced
@@ -126,7 +127,9 @@ every answer 3600 s.
      - the session's netlist follows the database; an edit that names nothing is an error
    * - ``paths``
      - ``endpoints``: ``[[pin, "setup" or "hold"], ...]``
-     - for each endpoint its worst slack and the nets of its worst path (see `Tracing`_)
+     - a list in the order asked, one object for each pair with ``endpoint``, ``check``,
+       ``slack`` (ns, ``null`` without a path) and ``nets``, the nets of the worst path (see
+       `Tracing`_)
    * - ``quit``
      - none
      - the worker exits

@@ -193,11 +193,19 @@ def command_replay(arguments):
         outcome.append(entry)
     rejected = sum(1 for entry in outcome if entry["status"] == "rejected")
     applied = len(outcome) - rejected
+
+    # files that a stage writes beside the block, such as the front-end overlay
+    extra = {}
+    for name in ORDER:
+        write = getattr(stage_module(name), "replay_outputs", None)
+        if write is not None:
+            extra.update(write(context))
+
     write_outputs(context, folder)
     context.timing.close()
     summary = {"format": "trefoil-replay/1", "block": context.settings.name,
                "changes": str(arguments.changes), "applied": applied, "rejected": rejected,
-               "digest": blocks_digest(context), "records": outcome}
+               "digest": blocks_digest(context), **extra, "records": outcome}
     (folder / "replay.json").write_text(report.json.dumps(summary, indent=1) + "\n")
     print(f"replay: {applied} applied, {rejected} rejected")
     return 0

@@ -301,13 +301,13 @@ def owner(box, xs, ys):
     return column, row
 
 
-def tile_runs(area, chip, dbu, tile_um=TILE_UM, border_um=BORDER_UM):
+def tile_runs(area, chip, dbu, tile_um=None, border_um=None):
     """The deck's runs over the area: each tile that the area reaches, clipped to the area
     within the tile grown by the border. A marker belongs to the tile that holds its centre."""
     import klayout.db as kdb
 
-    xs, ys = chip_tiles(chip, int(round(tile_um * dbu)))
-    border = int(round(border_um * dbu))
+    xs, ys = chip_tiles(chip, int(round((tile_um or TILE_UM) * dbu)))
+    border = int(round((border_um or BORDER_UM) * dbu))
     runs = []
     for row in range(len(ys) - 1):
         for column in range(len(xs) - 1):

@@ -33,6 +33,7 @@ def build(context, command):
         "density": figures.get("density"),
         "diodes": figures.get("diodes"),
         "parasitics": figures.get("parasitics"),
+        "drc": figures.get("drc"),
         "leftovers": [asdict(item) for item in context.leftovers],
         "replay": figures.get("replay"),
     }
@@ -76,6 +77,11 @@ def text(report):
         if timing.get("new_failures"):
             parts += [f"Endpoints newly failing: {len(timing['new_failures'])}"]
             parts += [f"  {item}" for item in timing["new_failures"][:50]] + [""]
+    if report.get("drc"):
+        rows = [[number, item.get("tiles"), item.get("runs"), item.get("start"), item.get("now"),
+                 item.get("new"), item.get("seconds")] for number, item in enumerate(report["drc"], 1)]
+        parts += ["Closing DRC", table(rows, ["pass", "tiles", "runs", "start markers", "markers",
+                                              "new", "seconds"]), ""]
     for key in ("antenna", "vias", "density", "diodes", "parasitics"):
         if report.get(key) is not None:
             parts += [key.capitalize(), json.dumps(report[key], indent=2, sort_keys=True), ""]

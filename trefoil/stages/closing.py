@@ -37,6 +37,9 @@ def deck_markers(context, start_layouts):
                        folder, threads=context.settings.threads)
     markers = result.pop("new")
     context.figures.setdefault("drc", []).append({**result, "new": len(markers)})
+    context.log.info("closing DRC: %d tiles, %d runs, %d markers at the start, %d now, %d new, %.1f s",
+                     result.get("tiles", 0), result.get("runs", 0), result.get("start", 0),
+                     result.get("now", 0), len(markers), result.get("seconds", 0.0))
     for marker in markers:
         marker.records = [context.changes.by_id[i] for i in marker.records]
     return markers

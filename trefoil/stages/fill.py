@@ -15,6 +15,13 @@ ROUNDS = 4
 PASSES = 3
 SPREAD = (0.7548776662466927, 0.5698402909980532)
 
+# OpenRCX takes a wire's context from the layers above and below it, through the gaps of the
+# layers between, and from ten tracks aside on its own layer (extract_parasitics -cc_model), so
+# filler changes nets far beyond its keep-out layers. Every net that core-small's first fill
+# batch changed lay within 5 um of its filler.
+CONTEXT_UM = 5.0
+CONTEXT_TRACKS = 10
+
 _layouts = {}
 _stages = {}
 
@@ -320,22 +327,24 @@ class LayerGrids:
         return grid_candidates(self.grids, self.static, self.near, taken, keepout_rows,
                                keepout_clearance, space, chip)
 
-    def affected(self, layout, rows, reach):
-        """Indices of the signal nets that a set of candidate rows reaches."""
+    def affected(self, layout, rows, reaches):
+        """Indices of the signal nets that a set of candidate rows reaches, with the reach
+        in database units on each layer."""
         found = set()
         if not len(rows):
             return found
-        bound = (rows[:, 0].min() - reach, rows[:, 1].min() - reach, rows[:, 2].max() + reach,
-                 rows[:, 3].max() + reach)
-        boxes = np.concatenate([layout.net_boxes(other) for other in neighbours(self.layer)])
-        mask = ((boxes[:, 0] <= bound[2]) & (boxes[:, 2] >= bound[0]) &
-                (boxes[:, 1] <= bound[3]) & (boxes[:, 3] >= bound[1]))
-        boxes = boxes[mask]
+        parts = []
+        for other, reach in reaches.items():
+            boxes = layout.net_boxes(other)
+            mask = ((boxes[:, 0] <= rows[:, 2].max() + reach) & (boxes[:, 2] >= rows[:, 0].min() - reach) &
+                    (boxes[:, 1] <= rows[:, 3].max() + reach) & (boxes[:, 3] >= rows[:, 1].min() - reach))
+            parts.append(np.column_stack([boxes[mask], np.full(int(mask.sum()), reach, dtype=np.int64)]))
+        boxes = np.concatenate(parts)
         for number, grid in enumerate(self.grids):
             mine = rows[rows[:, 5] == number]
             if not len(mine) or not len(boxes):
                 continue
-            hit = grid.touching(grid.occupancy(mine), boxes, reach)
+            hit = grid.touching(grid.occupancy(mine), boxes[:, :5], boxes[:, 5])
             found.update(boxes[hit, 4].tolist())
         return found
 
@@ -1114,6 +1123,7 @@ class FillStage:
         bands = keepout_bands(self.settings)
         self.far = min((um for _, um in bands if um > 0), default=1.0)
         self.reach = int(round(max((um for _, um in bands), default=3.0) * self.dbu))
+        self.context_reach = max(self.reach, int(round(CONTEXT_UM * self.dbu)))
         self.grids = {}
         self.static = {}
         self.escalated = {}
@@ -1136,6 +1146,12 @@ class FillStage:
             self.static[layer] = ([float(metal.area(kdb.Box(*box))) for box in self.tile_boxes],
                                   [float(metal.area(kdb.Box(*box))) for box in self.window_boxes[layer]])
         return self.grids[layer]
+
+    def reaches(self, layer):
+        """How far a filler on the layer changes the parasitics of nets on each layer."""
+        pitch = self.context.db.getTech().findLayer(layer).getPitch()
+        return {other: max(self.context_reach, CONTEXT_TRACKS * pitch) if other == layer else self.context_reach
+                for other in layouts.ROUTING}
 
     def distances(self):
         found = keepouts(self.context, self.start, self.escalated)
@@ -1201,7 +1217,7 @@ class FillStage:
                 box = self.tile_boxes[index]
                 record = fill_record(self.context, layer, box, rows[:, :4].tolist(),
                                      self.tile_keepouts(layer, box, distances))
-                owners = self.grids[layer].affected(self.layout, rows, self.reach)
+                owners = self.grids[layer].affected(self.layout, rows, self.reaches(layer))
                 record.affected_nets = sorted(self.layout.nets[owner] for owner in owners)
                 self.context.changes.add(record)
                 try:
@@ -1522,6 +1538,13 @@ def path_nets(outcome):
 
 def run(context):
     return FillStage(context).run()
+
+
+def replay_outputs(context):
+    """The front-end overlay of a replayed block, drawn and written as the stage does it."""
+    if STAGE not in context.settings.stages:
+        return {}
+    return {"frontend": FillStage(context).frontend_fill()}
 
 
 def closing_pass(context):

@@ -498,9 +498,11 @@ class Judge(TimingJudge):
         answers = self.pool.each("paths", requests, scenes=list(requests))
         nets = set()
         for scene, items in by_scene.items():
-            found = answers[scene]
+            found = {(entry["endpoint"], entry["check"]): entry for entry in answers[scene]}
             for item in items[:TRACE_LIMIT]:
-                entry = found.get(item.endpoint) or {}
+                entry = found.get((item.endpoint, item.check))
+                if entry is None:
+                    raise CheckFailed(f"timing worker {scene} did not trace {item.endpoint} ({item.check})")
                 item.nets = entry.get("nets", [])
                 nets.update(item.nets)
         return nets

@@ -66,7 +66,8 @@ class Worker:
         if answer.get("id") != number:
             self._fail(f"answered request {answer.get('id')} where {number} ({op}) was due")
         if not answer.get("ok"):
-            raise WorkerError(f"timing worker {self.name}: {answer.get('error', 'no error text')}")
+            raise WorkerError(f"timing worker {self.name}: {answer.get('error', 'no error text')}; "
+                              f"log {self.log_path}\n{self._tail()}")
         if "result" not in answer:
             self._fail(f"answered {op} without a result")
         return answer["result"]
@@ -99,13 +100,15 @@ class Worker:
             self._fail(f"answered JSON that is not an object: {line[:200]!r}")
         return answer
 
-    def _fail(self, what):
+    def _tail(self):
         self.log.flush()
-        tail = ""
         try:
-            tail = "\n".join(self.log_path.read_text(errors="replace").splitlines()[-12:])
+            return "\n".join(self.log_path.read_text(errors="replace").splitlines()[-12:])
         except OSError:
-            pass
+            return ""
+
+    def _fail(self, what):
+        tail = self._tail()
         self.close(force=True)
         raise WorkerError(f"timing worker {self.name} {what}; log {self.log_path}\n{tail}")
 

@@ -4,6 +4,7 @@ namespace eval ::worker {
     variable answers [open $::env(TREFOIL_ANSWERS) w]
     variable warnings {}
     variable derated 0
+    variable derate_source settings
     variable defining
     variable above
     variable sinks {}
@@ -68,6 +69,7 @@ namespace eval ::worker {
     proc op_load {request} {
         variable warnings
         variable derated
+        variable derate_source
         variable loaded
         if {$loaded} { error "a scene is already loaded" }
         set start [clock milliseconds]
@@ -93,7 +95,7 @@ namespace eval ::worker {
             }
         }
         set nets [llength [[ord::get_db_block] getNets]]
-        return "{\"nets\":$nets,\"unannotated\":[names [unannotated]],\"no_view\":[names [without_view]],\"unmatched\":[names $unmatched],\"derate\":[quote [expr {$derated ? "sdc" : "settings"}]],\"load_ms\":$load_ms,\"update_ms\":$update_ms}"
+        return "{\"nets\":$nets,\"unannotated\":[names [unannotated]],\"no_view\":[names [without_view]],\"unmatched\":[names $unmatched],\"derate\":[quote $derate_source],\"load_ms\":$load_ms,\"update_ms\":$update_ms}"
     }
 
     proc constrain {request} {
@@ -159,6 +161,7 @@ namespace eval ::worker {
         sta::set_recovery_removal_checks_enabled 1
         sta::set_gated_clk_checks_enabled 1
         set percent [dict get $request derate_pct]
+        variable derate_source [expr {$derated ? "sdc" : "settings"}]
         if {!$derated && $percent > 0} {
             set_timing_derate -early [expr {1 - $percent / 100.0}]
             set_timing_derate -late [expr {1 + $percent / 100.0}]
@@ -433,7 +436,7 @@ namespace eval ::worker {
                 if {$worst eq "" || [$end slack] < [$worst slack]} { set worst $end }
             }
             if {$worst eq ""} {
-                lappend items "[quote $name]:{\"nets\":\[\],\"slack\":null}"
+                lappend items "{\"endpoint\":[quote $name],\"check\":[quote $check],\"nets\":\[\],\"slack\":null}"
                 continue
             }
             set nets [chain_nets [[$worst path] pins]]
@@ -442,9 +445,9 @@ namespace eval ::worker {
             set clock [$worst target_clk]
             if {$clock ne "NULL"} { foreach source [$clock sources] { lappend nets {*}[ancestors $source 0] } }
             set value [expr {[$worst slack] * 1e9}]
-            lappend items "[quote $name]:{\"nets\":[names [lsort -unique $nets]],\"slack\":[number $value]}"
+            lappend items "{\"endpoint\":[quote $name],\"check\":[quote $check],\"nets\":[names [lsort -unique $nets]],\"slack\":[number $value]}"
         }
-        return "{[join $items ,]}"
+        return "\[[join $items ,]\]"
     }
 
     proc serve {} {
