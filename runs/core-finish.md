@@ -1,33 +1,76 @@
-# Full core: first run of the tool
+# Full core: the tool from a clean checkout
 
-The tool ran on the frozen core start (`runs/core-start.md`) from a worktree of commit
-2baedac, with `tests/cases/core/core.trefoil.toml` (four timing workers, four threads),
-started at 12:29. Its log is `build/core/finish/trefoil.log`. The stages ran as follows,
-with the timer's verdicts:
+`make core-bars` ran in a fresh clone of commit 74b181b with an empty build folder
+(`/var/cache/clean-core-tool`, 15:21 to 16:23, 62 minutes of wall time). It built the
+core start through the stock flow, ran `trefoil finish` on it with
+`tests/cases/core/core.trefoil.toml` (four timing workers, twelve threads), streamed
+the finished block through the flow's last stages with the front-end overlay, judged
+start, finished block and stock baseline with signoff, the kit's antenna deck and the
+endpoint table, replayed the change list on the start, and checked the acceptance bars.
 
-| stage | start | end | minutes | records timed, rejected | stage end |
+The start came out with the stage digest of the frozen start (`548ae648...`), and its
+judged figures equal those of `runs/core-start.md` line for line (run times aside).
+
+## Stages
+
+| stage | minutes | reroutes (min) | records applied | undone | rejected |
 | --- | --- | --- | --- | --- | --- |
-| antenna | 12:29:34 | 12:42:24 | 12.8 (router calls included) | 59, 0 | no endpoint below its limit, no scene outside the ledger |
-| vias | 12:43:30 | 12:50:07 | 6.6 | 93,003, 0 | the same |
-| fill | 12:50:09 | 12:54:42 | 4.6 | 92, 0 | the same |
-| closing | 12:54:42 | not ended | | | timing as above at 12:55:53, then the kit deck |
+| antenna | 2.8 | 5.1 (3 router calls) | 59 (18 diodes, 38 layer jumps, 3 reroutes) | 0 | 0 |
+| vias | 8.5 | | 92,617 | 0 | 0 |
+| fill | 3.8 | | 92 | 0 | 0 |
+| closing | 4.9 | | 0 edits in its one pass | | |
 
-Closing timed the block at 12:55:53 and found no endpoint below its limit and no
-scene outside the ledger, then started the kit's main deck on the whole block (flat,
-one core each for the start and the finished block). The deck had not ended after 60
-minutes, when this record was written, so the finished database, the change list and
-the report had not been written, and the finished block has not been streamed,
-judged or replayed. The run goes on in the background (`build/lead/core_tool.sh`,
-which streams, judges and replays once the tool ends).
+The whole `finish` took 25.7 minutes, 20.0 without reroutes. Closing timed the block
+(22 s), ran the kit's main deck on the whole chip in tiles, found no new marker, and
+ended after one pass. Before the deck was tiled, this pass had not ended in an hour
+(the first run of this record, commit 2baedac; `runs/closing-drc.md`).
 
-The run's own figures for the antenna, via and fill stages are in its log only; the
-acceptance bars for the full core are therefore not judged yet. What was seen:
+## Judged
 
-- The antenna stage timed 59 records (diodes, layer jumps and reroutes) and kept
-  them all; a separate run of the later antenna code on the same start left one net
-  (`test_mode`, dont-touch) and lost 93 ps of setup WNS at the slow corner, still
-  above the margin.
-- The via stage timed 93,003 swaps in eight batches, each batch by one extraction and
-  one partial update in every worker (6 to 11 s a batch), and none was refused.
-- Closing's deck run is the cause of the run-time miss: the three stages took 24
-  minutes together, router calls included.
+| figure | start | finished | stock baseline |
+| --- | --- | --- | --- |
+| OpenROAD antenna checker, violating nets | 50 | 1 | 0 |
+| kit antenna deck, markers | 34 | 12 | 0 |
+| density markers (metal, Activ) | 8 | 0 | 5 |
+| double-cut share of signal vias | 0% | 88.3% | 0% |
+| setup WNS func/slow | +0.1659 ns | +0.0932 ns | +0.109 ns |
+| hold WNS func/fast | +0.0955 ns | +0.0928 ns | +0.096 ns |
+| endpoints failing, any scene | 0 | 0 | 0 |
+| router and KLayout DRC markers, density aside | 0 | 0 | 0 |
+| diodes | 0 | 18, 98.0 um2 | 133, 724.0 um2 |
+| placement, netlist equivalence | pass | pass | pass |
+
+The one violating net left is `test_mode`, which is dont-touch; its 12 deck markers
+(Ant.b on Metal5, TopMetal1 and TopMetal2, at `u_core.u_clock_mux/S`) are those of the
+one net. The report gives it with the blocker `dont_touch`, as it does its single vias.
+Every metal layer ends at or above 26% (TopMetal) and 36% (Metal1 to Metal5) global
+density, and the front-end overlay takes Activ from 28.1% to 36.0%.
+
+    | double-cut share of signal vias: at least 95% | 88.31% | no, listed |
+    | one pass within 40 minutes, reroutes excluded | 20.0 min | yes |
+    | replay on the same block: every record applies, identical result | 92768 applied, 0 rejected | yes |
+
+Every other bar is met. 12,257 items are left in the report with their reasons: 12,256
+single vias (7,403 `neighbor`, 4,152 `pin`, 663 `rule`, 26 `dont_touch`, 12 `macro`)
+and the antenna on `test_mode`.
+
+## Timing correlation and parasitics
+
+The tool's own extraction and workers were compared with signoff's timing of the
+finished block (`tools/probes/timing/correlate.py` on `core.odb` against the judge's
+`timing/` folder): 1,907 setup and 1,902 hold checks a scene, largest difference
+0.000000 ps in func/slow, func/fast, test/slow and test/fast, none unmatched. At every
+stage end the workers' state, built from partial SPEF reads, was compared with a fresh
+full extraction: no net apart, largest slack difference 0 in every scene (report,
+`parasitics.stage_ends`). 19,795 nets changed in extraction without a record naming
+them (all in via and fill batches); the judge owned them through coupling, and no
+failure was left untraced.
+
+## Replay
+
+`trefoil replay` of the 92,768 applied records on the start took 8.5 minutes, applied
+every record and gave the same block digest (`df66f9370b1a89bc`).
+
+Not judged in this run: the fill and via records' naming of coupled nets as changed
+after this commit (see the commit that follows it), and a later commit's code on the
+full core.
