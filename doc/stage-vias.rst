@@ -24,6 +24,13 @@ dont-touch (marked in the database or named in ``block.dont_touch``). Vias on
 dont-touch nets are left as they are and reported with the blocker
 ``dont_touch``.
 
+Clock nets are not treated apart. The Via1 on a flip-flop's clock pin is a
+candidate like any other and is doubled wherever a placement fits. On the CLK pin
+of ``sg13g2_dfrbp_1`` and ``sg13g2_dfrbpq_1`` the pin's obstructions leave no room
+on the pin's line, so the via is redrawn with a pair beside the router's cut
+(offset family). The lower resistance moves the clock arrival at the flop, so the
+swap is judged for setup and hold in every scene like a swap on a data net.
+
 
 Placements
 ----------
@@ -143,9 +150,7 @@ neighbour's owner where there is one, and the distance found.
      - the same spacing, as a notch
      - ``notch``
    * - a new metal rectangle meets another via's metal of the same net broadly or
-       not at all: where the two touch or overlap, the strip they share is at least
-       the minimum width (0.16 um on Metal1, 0.2 um above), unless one holds the
-       other
+       not at all (`Joints with vias of the same net`_)
      - the router's check of same-net joints (NS Metal), with M1.a and Mn.a
      - ``notch``
    * - metal of the old via outside the new via lies on the net's own shapes
@@ -205,6 +210,23 @@ in an index of their own and searched with that reach, and all other shapes with
 the largest spacing of narrower ones (0.22 um or 0.24 um). The technology LEF
 states no end-of-line, minimum-step or notch rule for these layers, so none is
 checked beyond the spacing above.
+
+Joints with vias of the same net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's check (``drt::check_drc``) reports an NS Metal marker where two
+shapes of one net touch or overlap in a strip narrower than the layer's minimum
+width. A new metal rectangle that touches or overlaps the metal of another via of
+its net must therefore share a strip with it that is at least the minimum width
+in both directions (0.16 um on Metal1 and 0.2 um on Metal2 to Metal5, from
+``layer.<layer>.min_width`` in the kit rule file). Two rectangles that only abut
+share a strip of zero width and are refused as well. The joint is accepted when
+one rectangle contains the other, or when a third shape of the net (a wire, a
+via or a pin) covers the whole strip, since the merged metal then has no narrow
+neck. A refused variant gets the reason ``notch`` and, on replay, the rejection
+``illegal: metal notch``. Only joints with the metal of other vias are checked
+this way, not joints with the net's wires. Two winners of one round on the same
+net are checked against each other by the same rule (see `Search`_).
 
 Enclosure
 ~~~~~~~~~
@@ -370,8 +392,7 @@ Change records
      - the net
      - the net
    * - ``affected_nets``
-     - the net and every other net with a wire, via or pin within one routing
-       pitch of the new metal
+     - the net and its coupling neighbours (`Coupling neighbours`_)
      - the same
    * - ``depends_on``
      - every applied record of an earlier stage that lists the net in its
@@ -385,19 +406,111 @@ Change records
 in ``dbViaParams``. A wire is written as ``block.wire_items`` gives it, and its
 digest is the first 16 hex digits of the SHA-256 of that list in canonical JSON.
 
+Coupling neighbours
+~~~~~~~~~~~~~~~~~~~
+
+The timing judge reads into its workers the nets whose extracted sections
+changed, and gives each to the records that name it in ``nets`` or
+``affected_nets``. A swap changes the sections of far more nets than those beside
+the new metal. OpenRCX numbers the nodes of a net's reduced network afresh when a
+via's resistance changes, so the net's node at the far end of every one of its
+couplings can get a new name while the coupling keeps its value. On the unit
+tests' block (neighbour case) the swap of the Via2 at the west end of the Metal3
+run of net ``mid`` renames the node ``mid:10`` to ``mid:9``, and the section of net
+``side``, which runs beside the east end about 14 um away, changes in that name
+alone. Every net that couples to the record's net, wherever along it, must
+therefore be named.
+
+A record's ``affected_nets`` holds its net and every net with a wire or via that
+faces a shape of the net on the same routing layer within the layer's coupling
+reach. The shapes of the net are its wire in the shape index and the new metal of
+every record of the batch on the net, so all records of a net in one batch name
+the same nets. Two shapes face each other when their projections overlap along
+x or along y, and the gap across is then measured. The reach is the antenna
+stage's, the larger of the layer's largest table spacing and ten pitches (4.2 um
+on Metal1, Metal3 and Metal5, 4.8 um on Metal2 and Metal4, 22.8 um on TopMetal1
+and 40 um on TopMetal2). Pins, special nets and fill are not counted. OpenRCX
+writes couplings between the wires of signal nets only, and the measurements
+below found no partner that a pin alone would have caught.
+
+``tools/probes/timing/via_neighbours.py`` measures the rule on a block. It
+compares the coupling partners of sampled nets in one extraction with the nets
+that the rule finds, then applies a batch of swaps on randomly chosen single vias
+as the stage applies them, extracts again and counts the changed sections that no
+record names. The probe fails when a partner or a changed section is missed. On
+the start block of core-small it gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - value
+   * - nets sampled, coupling partners in the extraction
+     - 1,500 nets, 16,827 partners (11.2 a net)
+   * - partners the rule misses
+     - 0
+   * - nets the rule names, a net
+     - 36.2
+   * - batch of swaps, nets with records, changed sections
+     - 2,641 records on 2,363 nets, 10,212 sections
+   * - changed sections of other nets, of which only node names differ
+     - 7,849, of which 7,277
+   * - named nets whose section did not change
+     - 8,909 of 19,121 named
+   * - changed sections named by no record
+     - 0
+
+With half the reach (``--reach-scale 0.5``) the probe missed partners, left 102
+changed sections of a batch of 454 records unnamed, and failed. In a separate
+sample of 1,500 nets every coupling partner had a facing shape on a common layer
+within the reach, and none was coupled across layers alone. Counting every shape
+on the same layer within the reach, facing or not, named 45.8 nets a net, and
+counting every shape on any layer within the lower layer's reach, as the antenna
+stage does, named about 81, and neither found a partner that the rule misses.
+
+The rule names about twice as many nets as change. Each record names about 37
+nets, but a batch spreads over the whole block, so the union over a batch is
+almost every net. For 12,000 nets sampled from the 19,903 signal nets with vias
+of core-small the union was 19,895 nets, found in 7.7 s. The judge puts a net's
+earlier section back only when every record that names it is hidden, so the
+wider the rule, the more records a hidden net waits for. The judge also takes a
+record's ``timing`` deltas over all the nets it names, so they show the worst
+slack change among the neighbours as well as on the record's own net.
+
 Replay and undo
 ~~~~~~~~~~~~~~~
 
-The ``via_swap`` editor applies a record when the net exists (else ``net
-missing``) and a via of the expected master stands at the point on the net's
-wire (else ``via moved``). The ``via_redraw`` editor first requires the wire's
-digest to be the recorded one (else ``wire changed: NET``), creates the block
-vias the recorded wire needs, and requires the old master at the point. A
-generated via is created from ``params`` unless the block already holds a via of
-that name, which must then have the same parameters. The new via passes the
-legality screen against the current index, else the record is rejected with
-``illegal:`` and the rule (for example ``illegal: V2.b``). A redraw's wire must
-then have the recorded digest. Undo puts the old master back at the point. Both
+The stage registers two editors, ``via_swap`` and ``via_redraw``, so that
+``trefoil replay`` and ``finish --replay`` can apply and undo both kinds of
+record. They share one apply path. A record is applied in the steps below, and
+the first that fails rejects it with the reason shown.
+
+1. No record in its ``depends_on`` has failed or been rejected (``depends on
+   rejected ID``).
+2. The net exists (``net missing``), and a via of the single-cut master stands at
+   the point on the net's wire (``via moved``). The master is ``expect.via`` for a
+   swap and ``objects.via`` for a redraw.
+3. For a redraw, the block vias that the recorded wire uses are created from
+   ``after.wires`` where the block lacks them. A via of the same name that the
+   block already holds must have the recorded definition (``illegal: via NAME
+   differs from the record``).
+4. The new via is created from ``params`` unless the block already holds a via of
+   that name, which must then have the same parameters (``via NAME exists with
+   other parameters``). A record without ``params`` names a technology via,
+   which must exist. The new via must have two cuts on the old via's cut layer.
+   Both failures give ``unsupported via NAME``.
+5. The new via passes the legality screen against the current index (``illegal:``
+   and the rule, for example ``illegal: V2.b`` or ``illegal: metal notch``).
+6. For a redraw, the net's wire must have the digest in ``expect.wires`` once the
+   swaps before it on the net are written (``wire changed: NET``). The via is then
+   replaced, and the wire must have the digest in ``after.wires``, or the redraw
+   is taken back (``wire changed: NET does not rebuild to its record``).
+
+A swap needs no digest, because it changes one via of the wire and the via's
+master and point are its expectation. A redraw's digest also covers the records
+of this stage that stood on the net when it was made, which is why it depends on
+them. Undo is the same for both kinds. The new via at the point is replaced by
+the single-cut master again, and the rest of the wire is left as it is. Both
 editors update the index in place, replacing the old via's shapes by the new
 ones, instead of reading the net's wire again.
 
@@ -793,6 +906,45 @@ took 5.7 ms each. Applied in runs (``base.apply_in_order``) they took 1.3 to
 2.0 ms each on the prototype, where about a quarter of them were screened again
 on their own, and 1.7 ms each on core-small (108,784 records of the version
 before the joint rule in 184 s).
+
+With the timing judge
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage was run alone on core-small with the timing judge (``trefoil finish
+--stages vias``, two workers of two threads), once with the earlier neighbour
+rule (every net with a wire, via or pin within one pitch of the new metal) and
+once with the rule of `Coupling neighbours`_. Both runs applied 108,245 records
+(14,118 redraws) in ten batches and reached a double-cut share of 86.51 %. The
+judge refused none, 25 were undone for the antenna rule, and the stage end found
+no suspect. The judge logs the changed nets that no record names in each batch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - batch
+     - records
+     - changed nets named by no record, earlier rule
+     - with coupling neighbours
+   * - 1
+     - 10,200
+     - 4,305
+     - 0
+   * - 2 to 5
+     - 20,000 each
+     - 2,463, 2,809, 2,898, 3,029
+     - 0
+   * - 6 to 10
+     - 5,099, 11,545, 1,310, 112, 4
+     - 975, 3,144, 2,456, 439, 28
+     - 0
+
+With the coupling neighbours the stage took 811.6 s, of which the judge took
+188.7 s over the ten batches against 137.1 s before, and the screen and the wire
+edits, which include the neighbour search, 371.5 s against 352.8 s. The judge's
+longer time is most likely the cost of about 37 nets a record, which was not
+measured apart. The machine was shared, so the times vary between runs. The
+earlier run's total time is not given, because a debug hook that wrote out the
+unnamed nets ran inside its judge calls and stopped the run after the stage.
 
 
 Hand-made cases

@@ -6,6 +6,7 @@ import numpy as np
 from .. import shapes, wires
 from ..errors import CheckFailed, InputError, Rejected
 from ..records import ChangeRecord, Leftover
+from .antenna import coupling_reach
 from .base import Editor, editor, undo_record
 
 STAGE = "vias"
@@ -13,6 +14,8 @@ SIGNAL_TYPES = ("SIGNAL", "CLOCK")
 DIRECTIONS = ((1, 0), (-1, 0), (0, 1), (0, -1))
 BIG_LENGTH = 10 ** 7
 BATCH = 20000
+# query boxes a neighbour search joins at once, which bounds its memory
+NEIGHBOUR_CHUNK = 20000
 # offsets of the first cut of a redrawn pair from the router's cut, in cut pitches
 REDRAW_SHIFTS = (0.25, 0.5, 0.75)
 # pairs set beside the router's cut, tried where no pair on its lines fits: steps along the
@@ -477,6 +480,7 @@ class Kit:
         self.wide = {}
         self.min_width = {}
         self.ndr = {}
+        self.coupling_reach = None
         for layer in self.tech.getLayers():
             if layer.getType() == "ROUTING":
                 self.spacing[layer.getName()] = SpacingTable(layer)
@@ -1931,28 +1935,67 @@ def census(context):
 
 # the stage
 
-def neighbour_nets(kit, occurrences, rows, variants):
-    """For each winner, the other nets with a shape within one pitch of its new metal."""
+def coupling_neighbours(kit, added):
+    """{net: the other nets that OpenRCX can couple to it}.
+
+    added maps each net to (layer, box) rows of its new via metal. A neighbour is a net
+    with a wire or via on the same routing layer that faces a shape of the net's wire or
+    new metal (their projections overlap along x or y) with a gap no larger than the
+    layer's coupling reach.
+    """
     index = kit.index
-    found = [set() for _ in rows]
+    if kit.coupling_reach is None:
+        kit.coupling_reach = coupling_reach(kit.context.settings, kit.block)
+    reach = kit.coupling_reach
+    names = list(added)
+    owner_of = np.array([index.owners.net(name) for name in names], np.int64)
+    is_net = np.array([kind == "net" for kind in index.owners.kinds], bool)
+    boxes_of, numbers_of = {}, {}
+    for number, name in enumerate(names):
+        for layer, ids in index.net_shapes.get(owner_of[number], []):
+            if layer in reach:
+                live = ids[index.layers[layer].alive[ids]]
+                boxes_of.setdefault(layer, []).append(index.layers[layer].box[live])
+                numbers_of.setdefault(layer, []).append(np.full(len(live), number, np.int64))
+        for layer, box in added[name]:
+            boxes_of.setdefault(layer, []).append(np.array([box], np.int64))
+            numbers_of.setdefault(layer, []).append(np.array([number], np.int64))
+    keys = []
+    span = np.int64(len(is_net))
+    for layer, parts in boxes_of.items():
+        boxes = np.concatenate(parts)
+        numbers = np.concatenate(numbers_of[layer])
+        for first in range(0, len(boxes), NEIGHBOUR_CHUNK):
+            part = boxes[first:first + NEIGHBOUR_CHUNK]
+            query, shape = index.join(layer, part, reach[layer])
+            other, owners, kinds, _ = index.shapes(layer, shape)
+            dx, dy = _gaps(part[query], other)
+            mine = numbers[first + query]
+            keep = (np.isin(kinds, (shapes.WIRE, shapes.VIA)) & is_net[owners]
+                    & (owners != owner_of[mine]) & (np.minimum(dx, dy) == 0))
+            keys.append(np.unique(mine[keep] * span + owners[keep]))
+    found = {name: set() for name in names}
+    if keys:
+        every = np.unique(np.concatenate(keys))
+        for number, owner in zip((every // span).tolist(), (every % span).tolist()):
+            found[names[number]].add(index.owners.names[owner])
+    return found
+
+
+def neighbour_nets(kit, occurrences, rows, variants):
+    """For each winner, the nets whose sections its swap can rewrite: the coupling
+    neighbours of its net's wire and of the new metal of every winner on that net."""
     point = occurrences.point[rows]
     shift = np.concatenate([point, point], axis=1)
     new = kit.variant_boxes[variants]
-    masters = [kit.master_list[m] for m in occurrences.master[rows].tolist()]
-    for side in (0, 1):
-        layers = np.array([kit.code(m.bottom if side == 0 else m.top) for m in masters], np.int64)
-        for code in np.unique(layers).tolist():
-            layer = kit.layer_names[code]
-            local = np.nonzero(layers == code)[0]
-            query, shape = index.join(layer, new[local, side] + shift[local],
-                                      kit.spacing[layer].pitch)
-            _, owners, kinds, _ = index.shapes(layer, shape)
-            keep = np.isin(kinds, (shapes.WIRE, shapes.VIA, shapes.PIN)) & (
-                owners != occurrences.owner[rows[local]][query])
-            for q, owner in zip(query[keep].tolist(), owners[keep].tolist()):
-                if index.owners.kinds[owner] == "net":
-                    found[local[q]].add(index.owners.names[owner])
-    return [sorted(names) for names in found]
+    added = {}
+    for local, row in enumerate(rows.tolist()):
+        master = kit.master_list[occurrences.master[row]]
+        metal = added.setdefault(occurrences.net[row], [])
+        metal.append((master.bottom, tuple((new[local, 0] + shift[local]).tolist())))
+        metal.append((master.top, tuple((new[local, 1] + shift[local]).tolist())))
+    around = coupling_neighbours(kit, added)
+    return [sorted(around[occurrences.net[row]]) for row in rows.tolist()]
 
 
 def make_records(context, kit, occurrences, rows, variants, depends):
