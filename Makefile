@@ -11,7 +11,10 @@ unit:
 include tests/cases/core/Makefile.inc
 include tests/cases/tool.mk
 
-ci: unit core-small-bars faults
+# the unit tests, the start's judge and the tool run side by side; the faults reuse the block
+ci:
+	$(MAKE) -j4 unit core-small-bars
+	$(MAKE) faults
 
 faults:
 	$(PYTHON) tools/faults/plant.py --table tests/faults/table.csv
