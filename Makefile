@@ -11,8 +11,10 @@ unit:
 include tests/cases/core/Makefile.inc
 include tests/cases/tool.mk
 
-# the unit tests, the start's judge and the tool run side by side; the faults reuse the block
+# The flow's own makefile is not safe in parallel, so the block is built first. Then the unit
+# tests, the start's judge and the tool run side by side, and the faults reuse the block.
 ci:
+	$(MAKE) core-small-start
 	$(MAKE) -j4 unit core-small-bars
 	$(MAKE) faults
 
