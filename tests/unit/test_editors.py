@@ -1,8 +1,12 @@
+import copy
 import importlib
+import json
 
 import pytest
 
-from trefoil.errors import Rejected
+import settings
+import tiny_block
+from conftest import openroad_result
 from trefoil.records import ChangeRecord, KINDS
 from trefoil.stages import base
 
@@ -19,13 +23,50 @@ def test_every_kind_the_stages_make_has_an_editor(editors):
     assert set(editors) <= set(KINDS)
 
 
-def test_via_redraw_has_no_editor_and_is_rejected_on_replay(editors):
-    record = ChangeRecord(id="V000001", stage="vias", kind="via_redraw", objects={"net": "a"},
-                          expect={}, after={})
-    assert "via_redraw" not in editors
-    with pytest.raises(Rejected) as caught:
-        base.apply_record(None, record)
-    assert "via_redraw" in caught.value.reason
+def flop_redraw(folder):
+    """The via stage's change list on the flop block, and its one via_redraw record."""
+    tiny_block.write(folder, "flop")
+    settings.write(folder, tiny_block.settings_data())
+    result = openroad_result("run_stage.py", folder / "block.toml", "vias",
+                             folder / "changes.jsonl", cwd=folder)
+    lines = (folder / "changes.jsonl").read_text().splitlines()
+    records = [json.loads(line) for line in lines[1:]]
+    redraws = [record for record in records if record["kind"] == "via_redraw"]
+    assert len(redraws) == 1, [record["kind"] for record in records]
+    return result, lines[0], records, redraws[0]
+
+
+def replay_outcome(folder, header, records, *options):
+    path = folder / "edited.jsonl"
+    path.write_text("\n".join([header] + [json.dumps(record) for record in records]) + "\n")
+    return openroad_result("replay.py", folder / "block.toml", path, *options, cwd=folder)
+
+
+def test_via_redraw_has_an_editor_and_is_checked_on_replay(editors, tmp_path):
+    assert "via_redraw" in editors
+    assert editors["via_redraw"].group == editors["via_swap"].group == "vias"
+
+    result, header, records, redraw = flop_redraw(tmp_path)
+    assert redraw["objects"]["net"] == "clk" and redraw["status"] == "applied"
+    same = replay_outcome(tmp_path, header, records, "--undo")
+    assert same["outcome"][redraw["id"]] == "applied"
+    assert same["replayed"] == result["finished"]
+    assert same["undone"] == same["start"]
+
+    renamed = replay_outcome(tmp_path, header, records, "--edit",
+                             "block.findNet('clk').rename('clk_renamed')")
+    assert renamed["outcome"][redraw["id"]] == "net missing"
+
+    other_master = copy.deepcopy(records)
+    next(r for r in other_master if r["id"] == redraw["id"])["objects"]["via"] = "Via1_YX"
+    moved = replay_outcome(tmp_path, header, other_master)
+    assert moved["outcome"][redraw["id"]] == "via moved"
+
+    other_wire = copy.deepcopy(records)
+    next(r for r in other_wire if r["id"] == redraw["id"])["expect"]["wires"]["clk"] = "0" * 16
+    changed = replay_outcome(tmp_path, header, other_wire)
+    assert changed["outcome"][redraw["id"]] == "wire changed: clk"
+    assert set(changed["outcome"].values()) == {"applied", "wire changed: clk"}
 
 
 def test_undo_takes_the_dependents_first(monkeypatch):

@@ -21,13 +21,15 @@ def trefoil(*arguments, cwd):
                           env=dict(os.environ, PYTHONDONTWRITEBYTECODE="1"), errors="replace")
 
 
-def tiny_settings(folder, output):
+def tiny_settings(folder, output, stages=None):
     for deck in (DECKS / "ihp-sg13g2.drc", DECKS / "rule_decks" / "antenna.drc"):
         if not deck.is_file():
             pytest.fail(f"the kit's deck {deck} is missing")
     data = tiny_block.settings_data(output)
     data["kit"]["drc_deck"] = str(DECKS / "ihp-sg13g2.drc")
     data["kit"]["antenna_deck"] = str(DECKS / "rule_decks" / "antenna.drc")
+    if stages is not None:
+        data["run"]["stages"] = stages
     return settings.write(folder, data, f"{output}.toml")
 
 
@@ -41,6 +43,9 @@ def runs(tmp_path_factory):
     found["finish"] = trefoil("finish", tiny_settings(folder, "finish"), cwd=folder)
     found["replay"] = trefoil("replay", tiny_settings(folder, "replay"),
                               folder / "finish" / "changes.jsonl", cwd=folder)
+    found["replay_without_fill"] = trefoil(
+        "replay", tiny_settings(folder, "replay_without_fill", ["antenna", "vias"]),
+        folder / "finish" / "changes.jsonl", cwd=folder)
     found["inputs_after"] = {name: (folder / name).read_bytes() for name in inputs}
     found["inputs"] = inputs
     return found
@@ -111,10 +116,39 @@ def test_inputs_are_never_written(runs):
     assert runs["inputs_after"] == runs["inputs"]
 
 
-def test_front_end_overlay_comes_from_finish_and_not_from_replay(runs):
+def overlay_shapes(path):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(str(path))
+    found = {"cells": sorted(cell.name for cell in layout.each_cell())}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        boxes = [shape.bbox() for shape in layout.top_cell().shapes(index).each()]
+        found[f"{info.layer}/{info.datatype}"] = sorted(
+            (box.left, box.bottom, box.right, box.top) for box in boxes)
+    return found
+
+
+def test_replay_draws_the_front_end_overlay_when_fill_is_a_stage(runs):
     folder = runs["folder"]
-    assert (folder / "finish" / "tiny.frontend_fill.gds").is_file()
-    assert not (folder / "replay" / "tiny.frontend_fill.gds").exists()
+    finished = folder / "finish" / "tiny.frontend_fill.gds"
+    replayed = folder / "replay" / "tiny.frontend_fill.gds"
+    assert finished.is_file()
+    assert replayed.is_file(), "replay wrote no front-end overlay"
+    shapes = overlay_shapes(finished)
+    assert shapes["cells"] == ["tiny"]
+    assert any(boxes for key, boxes in shapes.items() if key != "cells")
+    assert overlay_shapes(replayed) == shapes
+    summary = json.loads((folder / "replay" / "replay.json").read_text())
+    assert Path(summary["frontend"]["overlay"]).resolve() == replayed.resolve()
+
+    without = runs["replay_without_fill"]
+    assert without.returncode == 0, explain(without)
+    assert not (folder / "replay_without_fill" / "tiny.frontend_fill.gds").exists()
+    summary = json.loads((folder / "replay_without_fill" / "replay.json").read_text())
+    assert "frontend" not in summary
+    assert summary["rejected"] == 0
 
 
 def test_report_times_every_scene_at_the_start_and_after_each_stage(runs):

@@ -247,14 +247,75 @@ def test_records_keep_the_keepouts_of_nets_that_reach_their_tile(critical):
         assert record["expect"]["keepout"] == expected, layer
 
 
-def test_affected_nets_are_those_within_the_widest_band(critical):
-    folder, result = critical
-    shapes = tiny_block.drawn_shapes()
-    for record in result["records"]:
-        layer = record["objects"]["layer"]
-        expected = {net for shape_layer, net, box in shapes if shape_layer in ADJACENT[layer]
-                    and any(gap(rect, box) <= 3000 for rect in record["after"]["rects"])}
-        assert set(record["affected_nets"]) == expected, layer
+# probe nets placed against the TopMetal1 filler of the tiny block, which no Metal1 to
+# Metal4 net moves: (layer, net, box, DEF route)
+PROBES = [
+    ("Metal4", "near", (36900, 4900, 37100, 11100),
+     "+ ROUTED Metal4 ( 37000 5000 ) ( * 11000 )"),
+    ("Metal4", "far", (29100, 18200, 29300, 24100),
+     "+ ROUTED Metal4 ( 29200 18300 ) ( * 24000 )"),
+    ("Metal4", "beyond", (37800, 4900, 38000, 11100),
+     "+ ROUTED Metal4 ( 37900 5000 ) ( * 11000 )"),
+    ("TopMetal1", "top", (29680, 23180, 35320, 24820),
+     "+ ROUTED TopMetal1 ( 30500 24000 ) ( 34500 * )"),
+]
+TEN_PITCHES = {"Metal1": 4200, "Metal2": 4800, "Metal3": 4200, "Metal4": 4800,
+               "Metal5": 4200, "TopMetal1": 22800, "TopMetal2": 40000}
+
+
+def add_nets(folder, probes):
+    path = folder / "tiny.def"
+    text = path.read_text()
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    text = re.sub(r"^NETS \d+ ;", f"NETS {count + len(probes)} ;", text, flags=re.M)
+    lines = "".join(f"  - {net} {route} ;\n" for _, net, _, route in probes)
+    path.write_text(text.replace("END NETS", lines + "END NETS"))
+
+
+@pytest.fixture(scope="module")
+def probed(tmp_path_factory):
+    found = {}
+    for name, widest in (("default", 3.0), ("wide", 5.5)):
+        bands = [[0.3, 1.0], [0.1, 2.0], [0.0, widest]]
+        folder = block_folder(tmp_path_factory,
+                              change=lambda d: d.setdefault("fill", {}).update(keepout_um=bands))
+        add_nets(folder, PROBES)
+        found[name] = (widest, run_fill(folder, "--slack", "mid=0.05:0.4"))
+    return found
+
+
+def expected_affected(record, widest_um):
+    layer = record["objects"]["layer"]
+    reach = max(5000, round(widest_um * UM))
+    shapes = tiny_block.drawn_shapes() + [(shape_layer, net, box)
+                                          for shape_layer, net, box, _ in PROBES]
+    return {net for shape_layer, net, box in shapes
+            if any(gap(rect, box) <= (max(reach, TEN_PITCHES[layer]) if shape_layer == layer
+                                      else reach)
+                   for rect in record["after"]["rects"])}
+
+
+@pytest.mark.parametrize("run", ["default", "wide"])
+def test_affected_nets_are_those_within_reach_of_the_filler_on_any_layer(probed, run):
+    widest, result = probed[run]
+    records = {r["objects"]["layer"]: r for r in result["records"] if r["status"] == "applied"}
+    assert set(records) == set(METALS)
+    for layer, record in records.items():
+        assert record["nets"] == []
+        assert set(record["affected_nets"]) == expected_affected(record, widest), layer
+
+    # where the probes stand against the TopMetal1 filler
+    top = records["TopMetal1"]
+    nearest = {net: min(gap(rect, box) for rect in top["after"]["rects"])
+               for _, net, box, _ in PROBES}
+    assert nearest == {"near": 4900, "far": 5100, "beyond": 5800, "top": 5680}, nearest
+    named = set(top["affected_nets"])
+    assert "near" in named and "beyond" not in named
+    assert "top" in named, "ten TopMetal1 pitches reach 22.8 um on the record's own layer"
+    if run == "default":
+        assert "far" not in named
+    else:
+        assert "far" in named, "the 5.5 um band replaces the 5 um where wider"
 
 
 def test_refused_fill_is_undone_and_its_tile_drawn_again(tmp_path_factory):

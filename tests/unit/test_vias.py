@@ -202,14 +202,51 @@ def test_dependent_of_a_rejected_record_is_rejected(plain):
 
 # neighbours, clocks, dont-touch, timing
 
-def test_affected_nets_include_a_neighbour_within_a_pitch(tmp_path_factory):
+# probe nets beside mid's Metal3 run (12900 to 13100 in y), whose reach is 4.2 um
+PROBES = {
+    "inside": "+ ROUTED Metal3 ( 10000 17300 ) ( 14000 * )",
+    "outside": "+ ROUTED Metal3 ( 15000 17500 ) ( 19000 * )",
+    "below_layer": "+ ROUTED Metal2 ( 10000 13600 ) ( 18000 * )",
+    "diagonal": "+ ROUTED Metal3 ( 25500 12000 ) ( 30000 * )",
+}
+
+
+def add_nets(folder, nets):
+    path = folder / "tiny.def"
+    text = path.read_text()
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    text = re.sub(r"^NETS \d+ ;", f"NETS {count + len(nets)} ;", text, flags=re.M)
+    lines = "".join(f"  - {name} {route} ;\n" for name, route in nets.items())
+    path.write_text(text.replace("END NETS", lines + "END NETS"))
+
+
+def test_affected_nets_are_the_nets_facing_the_net_on_its_layer_within_reach(tmp_path_factory):
     folder = block_folder(tmp_path_factory, "neighbour")
+    add_nets(folder, PROBES)
     result = run_vias(folder)
-    near = next(r for r in swaps(result) if r["expect"]["point"] == list(tiny_block.MID_VIA2))
-    assert "side" in near["affected_nets"]
-    assert "in" not in near["affected_nets"]
-    far = next(r for r in swaps(result) if r["expect"]["point"] == [6250, 13000])
-    assert "side" not in far["affected_nets"]
+    records = swaps(result, "mid")
+    assert len(records) == 4
+    near = next(r for r in records if r["expect"]["point"] == list(tiny_block.MID_VIA2))
+    far = next(r for r in records if r["expect"]["point"] == [6250, 13000])
+    named = set(near["affected_nets"])
+
+    # every record of a net in one batch names the same nets
+    assert all(set(r["affected_nets"]) == named for r in records)
+    assert set(far["affected_nets"]) == named
+
+    # side runs 0.3 um from the run's east end, inside 4.1 um, outside 4.3 um
+    assert {"mid", "side", "inside"} <= named, sorted(named)
+    assert "outside" not in named
+    # 0.4 um from the Metal3 run in plan, but on Metal2 and facing none of mid's Metal2
+    assert "below_layer" not in named
+    # within the reach of the run's east end, but off both of its projections
+    assert "diagonal" not in named
+    # out's Metal2 faces mid's Metal2 0.68 um away
+    assert "out" in named
+    for record in swaps(result):
+        if record["expect"]["net"] != "mid":
+            assert not {"inside", "outside", "below_layer", "diagonal"} & set(
+                record["affected_nets"]), record["id"]
 
 
 def test_clock_net_vias_are_candidates_and_timed(tmp_path_factory):
@@ -252,16 +289,29 @@ def test_swaps_depend_on_earlier_records_of_their_net(tmp_path_factory):
         assert record["depends_on"] == expected
 
 
-def test_flop_clock_pin_via_is_counted_and_left_with_its_blocker(tmp_path_factory):
+def test_flop_clock_pin_via_is_counted_and_redrawn_beside_its_cut(tmp_path_factory):
     folder = block_folder(tmp_path_factory, "flop")
     result = run_vias(folder, "--census")
-    clock_pin = result["census"]["single_at_pins"]["sg13g2_dfrbpq_1/CLK"]
-    assert sorted(clock_pin.values()) == [0, 1], clock_pin
-    assert swaps(result, "clk") == []
-    left = [item for item in result["leftovers"] if item["objects"].get("net") == "clk"]
-    assert len(left) == 1
-    assert left[0]["blocker"] in ("neighbor", "pin", "rule")
-    assert re.search(r"\d+ variants", left[0]["detail"]), left[0]["detail"]
+    assert result["census"]["single_at_pins"]["sg13g2_dfrbpq_1/CLK"] == {"single": 1,
+                                                                          "doublable": 1}
+    records = [r for r in result["records"] if r["objects"]["net"] == "clk"]
+    assert len(records) == 1, records
+    record = records[0]
+    assert record["kind"] == "via_redraw" and record["status"] == "applied"
+    assert record["objects"]["via"] == "Via1_XX"
+    assert record["objects"]["point"] == [18720, 16800]
+    assert record["expect"]["wires"] and record["after"]["wires"]
+    assert record["after"]["cuts"] == 2
+    assert record["id"] in result["asked"]
+    assert not [item for item in result["leftovers"] if item["objects"].get("net") == "clk"]
+
+    # the pin's line has no room, so the pair lies beside it and still overlaps the old cut
+    params = record["after"]["params"]
+    assert params["cut"] == "Via1" and {params["rows"], params["columns"]} == {1, 2}
+    across, along = (1, 0) if params["rows"] == 1 else (0, 1)
+    assert abs(params["origin"][across]) in (20, 45, 70), params
+    centres = [params["origin"][along] + sign * 205 for sign in (-1, 1)]
+    assert min(abs(centre) for centre in centres) < 190, params
 
 
 def test_second_cut_runs_along_the_wire(plain):

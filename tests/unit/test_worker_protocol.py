@@ -104,9 +104,10 @@ def test_pool_answers_every_scene(fake_worker, tmp_path, monkeypatch):
         scenes.close()
 
 
-SPECIFIED_OPS = ["load", "read_spef", "endpoints", "summary", "net_slack", "set_parasitics",
-                 "connect", "disconnect", "make_instance", "delete_instance", "checkpoint",
-                 "rollback", "commit", "paths"]
+SPECIFIED_OPS = ["load", "read_spef", "endpoints", "net_slack", "make_instance",
+                 "delete_instance", "connect", "disconnect", "paths", "quit"]
+# ops that the protocol table does not name, those of its first version among them
+UNSPECIFIED_OPS = ["summary", "set_parasitics", "checkpoint", "rollback", "commit"]
 
 
 @pytest.fixture(scope="module")
@@ -119,22 +120,49 @@ def real_worker(tmp_path_factory):
     worker.close()
 
 
+def unknown_op_error(worker, op):
+    """The first part of the worker's error for op, with the op's name in braces."""
+    with pytest.raises(CheckFailed) as caught:
+        worker.request(op, timeout=60)
+    assert worker.process.poll() is None, f"the worker died on {op}"
+    return str(caught.value).split(";")[0].replace(op, "{op}")
+
+
 @pytest.mark.parametrize("op", SPECIFIED_OPS)
-def test_worker_knows_every_specified_op(real_worker, op):
+def test_worker_knows_every_specified_op(real_worker, tmp_path, op):
+    unknown = unknown_op_error(real_worker, "no_such_op")
+    assert "{op}" in unknown, unknown
+    if op == "quit":
+        worker = pool.Worker("func/slow", tmp_path)
+        try:
+            worker.send("quit")
+            assert worker.process.wait(timeout=30) == 0
+        finally:
+            worker.close(force=True)
+        return
     try:
         real_worker.request(op, timeout=60)
     except CheckFailed as error:
-        assert f"unknown op {op}" not in str(error), str(error)
-        assert real_worker.process.poll() is None, f"the worker died on {op}"
+        assert str(error).split(";")[0] != unknown.format(op=op), str(error)
+    assert real_worker.process.poll() is None, f"the worker died on {op}"
 
 
-EXTRACT = """read_lef {tech}
+@pytest.mark.parametrize("op", UNSPECIFIED_OPS)
+def test_worker_refuses_an_op_the_protocol_does_not_name(real_worker, op):
+    unknown = unknown_op_error(real_worker, "no_such_op")
+    assert unknown_op_error(real_worker, op) == unknown
+
+
+PREPARE = """read_lef {tech}
 read_lef {cells}
 read_def {folder}/tiny.def
+write_db {folder}/tiny.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file {rules}
 write_spef {folder}/tiny.spef
 """
+
+SCENE = {"SIGNOFF_CORNER": "slow", "SIGNOFF_ROLE": "max", "SIGNOFF_MODE": "func"}
 
 
 def test_load_takes_the_specified_arguments(tmp_path):
@@ -142,22 +170,42 @@ def test_load_takes_the_specified_arguments(tmp_path):
     from conftest import need_tool
 
     need_tool("openroad")
-    tiny_block.write(tmp_path)
-    script = tmp_path / "extract.tcl"
-    script.write_text(EXTRACT.format(tech=tiny_block.TECH_LEF, cells=tiny_block.CELL_LEF,
-                                     folder=tmp_path, rules=tiny_block.RCX_RULES))
+    block = tmp_path / "block"
+    tiny_block.write(block)
+    script = block / "prepare.tcl"
+    script.write_text(PREPARE.format(tech=tiny_block.TECH_LEF, cells=tiny_block.CELL_LEF,
+                                     folder=block, rules=tiny_block.RCX_RULES))
     extraction = subprocess.run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)],
                                 capture_output=True, text=True, timeout=120)
-    assert (tmp_path / "tiny.spef").is_file(), extraction.stdout + extraction.stderr
-    worker = pool.Worker("func/slow", tmp_path)
+    assert (block / "tiny.odb").is_file() and (block / "tiny.spef").is_file(), \
+        extraction.stdout + extraction.stderr
+    arguments = {"odb": str(block / "tiny.odb"), "liberty": [str(tiny_block.SLOW_LIB)],
+                 "sdc": ["tiny.sdc"], "spef": str(block / "tiny.spef"), "vars": SCENE,
+                 "root": str(block), "derate_pct": 5.0}
+
+    # the sdc is named relative to root, so the worker runs in a folder of its own
+    work = tmp_path / "work"
+    work.mkdir()
+    worker = pool.Worker("func/slow", work)
     try:
-        answer = worker.request("load", timeout=120, verilog=str(tmp_path / "tiny.v"), top="tiny",
-                                liberty=[str(tiny_block.SLOW_LIB)],
-                                sdc=[str(tmp_path / "tiny.sdc")],
-                                spef=str(tmp_path / "tiny.spef"), derate=5.0)
-        assert answer["nets"] == 3
-        assert answer["unannotated"] == [] and answer["unmatched"] == []
+        answer = worker.request("load", timeout=120, **arguments)
+        # in, mid and out, and the supply nets VDD and VSS
+        assert answer["nets"] == 5
+        for key in ("unannotated", "unmatched", "no_view"):
+            assert answer[key] == [], (key, answer)
+        assert answer["derate"] == "settings"
+        assert all(answer[key] >= 0 for key in ("load_ms", "update_ms")), answer
         slacks = worker.request("endpoints")
         assert "out" in slacks and len(slacks["out"]) == 2
+    finally:
+        worker.close()
+
+    # a load from a netlist without the database is refused
+    worker = pool.Worker("func/slow", work)
+    try:
+        old = {key: value for key, value in arguments.items() if key != "odb"}
+        with pytest.raises(CheckFailed):
+            worker.request("load", timeout=120, verilog=str(block / "tiny.v"), top="tiny", **old)
+        assert worker.process.poll() is None
     finally:
         worker.close()
