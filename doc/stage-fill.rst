@@ -144,9 +144,16 @@ Keep-outs
 ~~~~~~~~~
 
 The timer's ``criticality()`` gives each signal and clock net its worst setup
-and hold slack over every scene, taken once when the stage starts. A net's slack
-is the smaller of the two. Each pair of ``fill.keepout_um`` whose slack the
-net's slack is below applies, and the widest applicable keep-out wins.
+and hold slack over every scene, taken once when the stage starts, and
+``clock_nets()`` the nets on a launch or capture clock path or a generated clock's
+source path in any scene. For a net on a clock path the slack that sets the
+keep-out is the smaller of its setup and hold slack. For any other net it is the
+setup slack alone, because fill only adds delay to a data net, and a later data
+arrival cannot cost a hold check. The timer judges every fill record in both
+variants all the same, so a hold path that fill does hurt is still caught. Each
+pair of ``fill.keepout_um`` whose slack the net's slack is below applies, and the
+widest applicable keep-out wins. Where the timer cannot name its clock nets, every
+net counts its hold slack.
 
 ================================ =========== =========
 worst slack (default table)      keep-out    note

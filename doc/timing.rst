@@ -122,6 +122,10 @@ every answer 3600 s.
    * - ``net_slack``
      - ``nets`` (all signal and clock nets when absent)
      - ``{"net": [setup, hold]}``, see `Criticality`_
+   * - ``clock_nets``
+     - none
+     - the names of the nets on a launch or capture clock path or a generated clock's
+       source path, as the walk of `Criticality`_ finds them
    * - ``make_instance``, ``delete_instance``, ``connect``, ``disconnect``
      - ``instance``, ``master``, ``pin``, ``net``
      - the session's netlist follows the database; an edit that names nothing is an error

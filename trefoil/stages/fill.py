@@ -117,14 +117,23 @@ def keepout_bands(settings):
     return sorted(((float(slack), float(um)) for slack, um in settings.keepout_um), key=lambda band: band[1])
 
 
-def keepouts(context, criticality, escalated):
-    """Keep-out in um of every net that has one: by worst slack, dont-touch nets the
-    widest, and nets that fill has already hurt as far as they were escalated."""
+def keepout_slack(value, clock):
+    """The slack that sets a net's keep-out. Fill only delays a data net, which cannot cost
+    its hold paths, so only a net on a clock path counts its hold slack."""
+    if clock or not isinstance(value, (list, tuple)):
+        return worst_slack(value)
+    return worst_slack(value[:1])
+
+
+def keepouts(context, criticality, escalated, clocks=None):
+    """Keep-out in um of every net that has one: by its slack, dont-touch nets the
+    widest, and nets that fill has already hurt as far as they were escalated. Without
+    the clock nets every net counts its hold slack."""
     bands = keepout_bands(context.settings)
     widest = max((um for _, um in bands), default=0.0)
     found = {}
     for net, value in criticality.items():
-        slack = worst_slack(value)
+        slack = keepout_slack(value, clocks is None or net in clocks)
         if slack is None:
             continue
         distance = max((um for limit, um in bands if slack < limit), default=0.0)
@@ -137,12 +146,23 @@ def keepouts(context, criticality, escalated):
     return found
 
 
+_clock_nets = {}
+
+
+def clock_nets(context):
+    """The timer's clock-path nets, taken once a run; None where the timer cannot tell."""
+    if id(context) not in _clock_nets:
+        ask = getattr(getattr(context, "timing", None), "clock_nets", None)
+        _clock_nets[id(context)] = set(ask()) if ask else None
+    return _clock_nets[id(context)]
+
+
 def escalate(context, nets, escalated, start):
     """Widen the keep-out of nets on failing paths by one step: the next band of the
     table, then 1 um at a time up to twice the widest band."""
     bands = sorted({um for _, um in keepout_bands(context.settings)})
     widest = bands[-1] if bands else 1.0
-    current = keepouts(context, start, escalated)
+    current = keepouts(context, start, escalated, clock_nets(context))
     changed = []
     for net in nets:
         now = current.get(net, 0.0)
@@ -1154,8 +1174,9 @@ class FillStage:
                 for other in layouts.ROUTING}
 
     def distances(self):
-        found = keepouts(self.context, self.start, self.escalated)
-        for net, um in keepouts(self.context, self.now, {}).items():
+        clocks = clock_nets(self.context)
+        found = keepouts(self.context, self.start, self.escalated, clocks)
+        for net, um in keepouts(self.context, self.now, {}, clocks).items():
             found[net] = max(found.get(net, 0.0), um)
         return found
 

@@ -24,6 +24,8 @@ class TimingJudge:
     table and the ledger.
     criticality: worst setup and hold slack over all scenes of every signal net,
     data and clock paths alike, as {net: (setup_ns, hold_ns)}.
+    clock_nets: the nets on a clock path in any scene (launch, capture and a generated
+    clock's source path), where added delay can cost hold.
     try_changes: the records are already applied to the database; time them
     (batched with bisection where their nets are clear of the screening margin,
     one by one otherwise) and answer one Verdict each. Workers keep the accepted
@@ -39,6 +41,9 @@ class TimingJudge:
         raise NotImplementedError
 
     def criticality(self):
+        raise NotImplementedError
+
+    def clock_nets(self):
         raise NotImplementedError
 
     def try_changes(self, records):

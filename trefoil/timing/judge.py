@@ -299,6 +299,14 @@ class Judge(TimingJudge):
         return {self.to_block(net): (INFINITE if setup is None else setup, INFINITE if hold is None else hold)
                 for net, (setup, hold) in merged.items()}
 
+    def clock_nets(self):
+        """Nets on a launch or capture clock path, or a generated clock's source path, in
+        any scene."""
+        found = set()
+        for answer in self.pool.each("clock_nets").values():
+            found.update(self.to_block(net) for net in answer)
+        return found
+
     def resync(self):
         """After records were undone, bring the workers to the database as it now stands."""
         variant = "grounded" if self.has_fill() else "blind"

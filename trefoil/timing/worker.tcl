@@ -421,6 +421,15 @@ namespace eval ::worker {
         return "{[join $items ,]}"
     }
 
+    proc op_clock_nets {request} {
+        variable sinks
+        variable structure
+        if {![info exists structure]} { clock_structure; set structure 1 }
+        set found {}
+        foreach item $sinks { foreach net [lindex $item 0] { dict set found $net 1 } }
+        return "\[[join [lmap net [lsort [dict keys $found]] { quote $net }] ,]\]"
+    }
+
     # nets on the worst path to each endpoint: data path with its launch clock path, capture clock
     # path, and the source paths of the generated clocks on either
     proc op_paths {request} {
