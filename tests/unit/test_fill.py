@@ -103,6 +103,44 @@ def test_escalation_steps_through_the_bands_and_stops_at_twice_the_widest():
     assert steps == [1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 6.0, 6.0]
 
 
+# keep-outs of clock and data nets
+
+def test_data_net_keepout_ignores_its_hold_slack():
+    criticality = {"data": (0.5, 0.05)}
+    assert fill.keepouts(band_context(), criticality, {}, {"clk"}) == {}
+    assert fill.keepouts(band_context(), criticality, {}, set()) == {}
+
+
+def test_clock_net_keepout_follows_its_hold_slack():
+    found = fill.keepouts(band_context(), {"data": (0.5, 0.05)}, {}, {"data"})
+    assert found == {"data": 2.0}
+
+
+def test_data_net_keepout_follows_its_setup_slack():
+    criticality = {"data": (0.05, 0.5), "other": (0.5, -0.2)}
+    assert fill.keepouts(band_context(), criticality, {}, {"clk"}) == {"data": 2.0}
+
+
+def test_every_net_counts_its_hold_slack_when_no_clock_nets_are_named():
+    criticality = {"data": (0.5, 0.05), "clk": (0.5, 0.5)}
+    assert fill.keepouts(band_context(), criticality, {}, None) == {"data": 2.0}
+
+
+@pytest.mark.parametrize("slack, keepout", [
+    (0.3, None), (0.2999, 1.0), (0.1, 1.0), (0.0999, 2.0), (0.0, 2.0), (-0.0001, 3.0)])
+def test_band_edges_of_clock_and_data_nets(slack, keepout):
+    criticality = {"clock_hold": (1.0, slack), "clock_setup": (slack, 1.0),
+                   "data_hold": (1.0, slack), "data_setup": (slack, 1.0)}
+    found = fill.keepouts(band_context(), criticality, {}, {"clock_hold", "clock_setup"})
+    assert found.get("clock_hold") == keepout
+    assert found.get("clock_setup") == keepout
+    assert found.get("data_setup") == keepout
+    assert "data_hold" not in found
+
+    unnamed = fill.keepouts(band_context(), criticality, {}, None)
+    assert {net: unnamed.get(net) for net in criticality} == dict.fromkeys(criticality, keepout)
+
+
 # density windows
 
 @pytest.mark.parametrize("width, height, expected", [

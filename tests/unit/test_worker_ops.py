@@ -249,6 +249,34 @@ def test_paths_give_worst_slack_and_nets_in_the_order_asked(start):
     assert out_hold["slack"] is None
 
 
+def test_clock_nets_name_the_nets_of_the_clock_path(start):
+    worker, _ = start()
+    found = worker.request("clock_nets")
+    assert isinstance(found, list) and all(isinstance(net, str) for net in found), found
+    # clk is the only net between a clock source and the flop's clock pin
+    assert set(found) == {"clk"}, found
+
+
+def test_net_marked_as_clock_off_the_clock_path_is_no_clock_net(start, tmp_path_factory):
+    folder = tmp_path_factory.mktemp("marked")
+    tiny_block.write(folder, "flop+clock")
+    (folder / "tiny.sdc").write_text(SDC)
+    script = folder / "prepare.tcl"
+    script.write_text(PREPARE.format(tech=tiny_block.TECH_LEF, cells=tiny_block.CELL_LEF,
+                                     folder=folder, rules=tiny_block.RCX_RULES))
+    run = subprocess.run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)],
+                         capture_output=True, text=True, timeout=120)
+    assert (folder / "tiny.odb").is_file() and (folder / "tiny.spef").is_file(), \
+        run.stdout + run.stderr
+    assert "USE CLOCK" in (folder / "tiny.def").read_text().split("- mid ")[1].split(";")[0]
+
+    worker, _ = start(odb=str(folder / "tiny.odb"), spef=str(folder / "tiny.spef"),
+                      root=str(folder))
+    found = worker.request("clock_nets")
+    assert "mid" not in found, found
+    assert set(found) == {"clk"}, found
+
+
 def slacks_in(value):
     if isinstance(value, dict):
         return [item for key, part in value.items()

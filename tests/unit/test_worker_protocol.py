@@ -1,3 +1,4 @@
+import re
 import subprocess
 import sys
 
@@ -104,10 +105,29 @@ def test_pool_answers_every_scene(fake_worker, tmp_path, monkeypatch):
         scenes.close()
 
 
-SPECIFIED_OPS = ["load", "read_spef", "endpoints", "net_slack", "make_instance",
+SPECIFIED_OPS = ["load", "read_spef", "endpoints", "net_slack", "clock_nets", "make_instance",
                  "delete_instance", "connect", "disconnect", "paths", "quit"]
 # ops that the protocol table does not name, those of its first version among them
 UNSPECIFIED_OPS = ["summary", "set_parasitics", "checkpoint", "rollback", "commit"]
+
+
+def protocol_table_ops():
+    """The ops in the first column of the protocol table of the timing document."""
+    from conftest import ROOT
+
+    text = (ROOT / "doc" / "timing.rst").read_text()
+    section = text.split("\nWorker protocol\n", 1)[1].split("\n~~~", 1)[0]
+    section = section.rsplit("\n", 1)[0]
+    rows = re.findall(r"^   \* - (.+)$", section, re.M)
+    assert rows and rows[0] == "op", rows
+    return [op for row in rows[1:] for op in re.findall(r"``(\w+)``", row)]
+
+
+def test_specified_ops_are_those_of_the_protocol_table():
+    table = protocol_table_ops()
+    assert len(table) == 11, table
+    assert SPECIFIED_OPS == table
+    assert not set(UNSPECIFIED_OPS) & set(table)
 
 
 @pytest.fixture(scope="module")

@@ -146,15 +146,12 @@ def keepouts(context, criticality, escalated, clocks=None):
     return found
 
 
-_clock_nets = {}
-
-
 def clock_nets(context):
     """The timer's clock-path nets, taken once a run; None where the timer cannot tell."""
-    if id(context) not in _clock_nets:
+    if not hasattr(context, "fill_clock_nets"):
         ask = getattr(getattr(context, "timing", None), "clock_nets", None)
-        _clock_nets[id(context)] = set(ask()) if ask else None
-    return _clock_nets[id(context)]
+        context.fill_clock_nets = set(ask()) if ask else None
+    return context.fill_clock_nets
 
 
 def escalate(context, nets, escalated, start):
