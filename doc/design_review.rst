@@ -96,8 +96,11 @@ First round
        screened once against the deck's enclosure rules. Closing reroutes clear
        fill from their window and fill it again.
      - ``test_drc`` (planted spacing and filler errors found and mapped to
-       their records, Via1_DC2L screened out); deck counts at start and finish
-       (``runs/core-finish.md``)
+       their records, Via1_DC2L screened out), ``test_drc_tiles`` (tiles, marker
+       ownership, a deck that is not the main one fails); closing's deck on the
+       whole finished core and core-small, no new marker, and sign-off's router and
+       KLayout counts at start and finish, 0 and 0 (``runs/core-finish.md``,
+       ``runs/closing-drc.md``)
    * - R7
      - Each candidate sent as a SPEF fragment makes every worker time the whole
        block again, because reading SPEF invalidates every delay. 250,000 vias at
@@ -133,7 +136,8 @@ First round
        reroutes may be left out, so the final DRC and router checks must fit.
      - minor
      - Only reroutes are excluded from the run time.
-     - run time per stage of the full-size run (``runs/core-finish.md``)
+     - run time per stage of the full-size run, 20.0 minutes without reroutes
+       against 40 (``runs/core-finish.md``)
    * - R11
      - The kit's KLayout antenna deck applies a cumulative via ratio on nets from
        block inputs, where the LEF limits each via layer alone, so a block can
@@ -195,9 +199,10 @@ Second round
      - Each record lists every net whose parasitics it affects, neighbours
        included (``affected_nets``). Workers get new parasitics for all of them,
        and tracing uses that list.
-     - ``test_vias`` and ``test_fill`` (neighbour within reach); open: the
-       stages name only part of the nets that extraction couples (README known
-       issues)
+     - ``test_vias`` and ``test_fill`` (nets inside and outside the stated
+       reach); the judge's count of changed nets that no record names, 0 over
+       every via and fill batch of core-small (``runs/core-small-finish.md``);
+       the antenna stage on the full core, 6,162 of 6,162
    * - S5
      - The core's bus runs on an internal divided clock with no clock or phase
        at its boundary. A device that divides the core clock itself in the

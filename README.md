@@ -74,19 +74,31 @@ checkout of commit 199e48e with `make core-all` in 34 minutes
 | stock baseline | +0.109 ns | +0.096 ns | 0 / 0 | 4 | 0% | 133, 724 um2 |
 | stock reference | +0.185 ns | +0.096 ns | 0 / 0 | 4 | 0% | 42, 229 um2 |
 
-On core-small, in a CI rehearsal of commit 2baedac judged by signoff
-(`runs/core-small-finish.md`), the tool took the OpenROAD antenna checker from 15
-violating nets to 1 and the kit deck from 38 markers to 0 with 15 diodes (81.6 um2
-against a limit of 5,702.7), doubled 86.9% of the signal vias, left three global
-metal density minimums, made no endpoint fail in any scene (setup TNS cost 0.000 ns
-everywhere), kept slew, capacitance and fanout clean, and replayed all 108,792
-records to an identical block. It added 4 router and 6 KLayout DRC markers, and one
-pass took 41.7 minutes. `tools/bars.py` finds every bar met or listed below.
+The tool finished the full core from a clean checkout of commit 74b181b (`make
+core-bars`, 62 minutes for the flow, the tool, three judgements and the replay), and
+again with commit 4572d8a, whose figures are the same (`runs/core-finish.md`):
 
-The stock baseline costs no setup TNS in any scene, so the tool must cost none
-either. The tool's own extraction and timing equal signoff's on every endpoint of
-the core start in every scene (`runs/correlation-core.md`). The full-size finished
-core is recorded in `runs/core-finish.md`.
+| result | setup WNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | double-cut vias | diodes |
+| --- | --- | --- | --- | --- | --- | --- |
+| finished by the tool | +0.093 ns | +0.093 ns | 1 / 12 | 0 | 88.3% | 18, 98 um2 |
+
+No endpoint fails in any scene, the setup TNS cost is 0.000 ns everywhere (the
+baseline's is 0 too), slew, capacitance and fanout stay clean, the router and the
+KLayout deck find no marker, placement and netlist equivalence pass, one pass took
+20.0 minutes without reroutes (22.4 on a shared machine with 4572d8a), and the replay of all 92,768 records on the start gave
+an identical block. The one antenna net left is the dont-touch `test_mode` (its 12
+deck markers are that net's). The tool's own extraction and timing equal signoff's on
+every endpoint of the finished block in every scene (0.000 ps), as they do on the start
+(`runs/correlation-core.md`). `tools/bars.py` finds every bar met or listed below.
+
+On core-small, in a CI rehearsal of commit 4572d8a (`.ci/run` in a fresh clone with an
+empty HOME, passed in 44 minutes; `runs/core-small-finish.md`), the tool took the
+OpenROAD antenna checker from 15 violating nets to 1 and the kit deck from 38 markers
+to 0 with 15 diodes (81.6 um2 against a limit of 5,702.7), doubled 86.5% of the signal
+vias, left Metal2 and Metal3 below their global density minimum, made no endpoint fail
+in any scene (setup TNS cost 0.000 ns everywhere), kept slew, capacitance, fanout,
+router and KLayout DRC clean, and replayed all 108,283 records to an identical block.
+One pass took 20.8 minutes without reroutes.
 
 ## Known issues
 
@@ -94,54 +106,41 @@ Each item names the bar or part it concerns. A key in backquotes (`block:bar`) m
 a missed acceptance bar that `tools/bars.py` accepts as listed.
 
 - Double-cut share (`core:double_cut`, `core-small:double_cut`). The via stage
-  doubles 86.5% of signal vias on core-small against the bar of 95%, after three
-  attempts: the kit's double-cut vias in place (63% to 76% on the first blocks),
-  generated two-cut pairs on the line of the router's cut with their own minimal
-  metal (82%), and pairs beside the cut or moved within the pin (86.5%). What is
-  left needs a neighbouring wire moved: Via1 on cell pins ringed by other pins
-  and obstructions (the pair needs 0.62 um of Metal1), and vias whose pair fits on
-  each metal layer but never in one placement. Every single via is reported with
-  its blocker (`doc/stage-vias.rst`).
+  doubles 88.3% of signal vias on the core and 86.5% on core-small against
+  the bar of 95%, after three attempts: the kit's double-cut vias in place (63% to 76%
+  on the first blocks), generated two-cut pairs on the line of the router's cut with
+  their own minimal metal (82%), and pairs beside the cut or moved within the pin
+  (86.5% on core-small, 88.3% on the core). What is left needs a neighbouring wire
+  moved. On the core, 7,403 of the 12,256 single vias are blocked by a wire of another
+  net, 4,152 by the pin (Via1 on cell pins ringed by other pins and obstructions, where
+  the pair needs 0.62 um of Metal1), 663 by a rule and 26 by dont-touch nets. Every
+  single via is reported with its blocker (`doc/stage-vias.rst`).
 - Antenna leftovers (`core:antenna_openroad`, `core:antenna_deck`,
-  `core-small:antenna_openroad`, `core-small:antenna_deck`). On the core one
-  violating net is left: `test_mode`, which is dont-touch, and the stock baseline
-  put a diode on it only after the flow lifted the flag. On core-small one net
-  (`req_ready`) kept its violation after its only candidate, a diode, passed
-  timing without clearing it. Both are reported with their blockers.
+  `core-small:antenna_openroad`). On the core one violating net is left, `test_mode`, which
+  is dont-touch; the kit deck's 12 markers on the finished core are all on that net.
+  The stock baseline put a diode on it only after the flow lifted the flag.
+  On core-small one net (`req_ready`) keeps its OpenROAD violation after its only
+  candidate, a diode, passed timing without clearing it; the kit deck finds no marker
+  there. Both are reported with their blockers.
 - Metal density (`core-small:density_metal`). On core-small the fill stage leaves
-  Metal2 to Metal4 below the deck's 35% global minimum: Metal2 and Metal3 for want
-  of space beside the cells' own metal, Metal4 because of the keep-outs of
-  hold-critical nets. Each is reported with its blocker.
+  Metal2 at 28.6% and Metal3 at 31.6% against the deck's 35% global minimum, for want
+  of space: the filler rules leave room for about 2 and 3 points more beside the cells'
+  own metal. Metal4 reaches 36.0% since keep-outs count hold slack on clock-path nets
+  only (`runs/fill-keepouts.md`). Both are reported with their blocker.
 - TNS bar on core-small (`core-small:tns_cost`). CI builds no stock baseline for
   the small block, so the TNS bar against the baseline is judged on the full core
   only.
-- Run time (`core-small:run_time`, `core:run_time`). Closing runs the kit's main
-  deck flat on one core on the whole block once fill covers more than half of it:
-  1,598 s on core-small, so one pass there takes 42 minutes without reroutes
-  (`runs/core-small-finish.md`). On the full core the deck had run for over an
-  hour when this was written (`runs/core-finish.md`). Running only the deck's
-  back-end tables in tiles on several cores is the next step.
-- DRC (`core-small:drc`, `core:drc`). In the core-small rehearsal the finished
-  block had 4 router markers and 6 KLayout M2.a markers where the start had none.
-  The router markers are joints between a new via's metal and another via of its
-  net narrower than the minimum width, which the via stage now refuses (a later
-  change, not yet run end to end). The M2.a markers were not seen by closing's
-  own deck run, so the layout the tool writes for its windowed DRC differs from
-  the flow's stream at those places; the cause is not found yet.
-- Front-end density. The kit deck's Activ (AFil.g) and GatPoly (GFil.g) density
-  rules fail on the start, the baseline and the reference alike, since the stock
-  fill covers metal layers only. The tool writes Activ and GatPoly filler as a
-  GDS overlay (`<block>.frontend_fill.gds`) that the streaming step merges;
-  `trefoil replay` does not write that overlay yet.
-- Coupling neighbours. The via and fill stages name only part of the nets whose
-  parasitics extraction changes in `affected_nets`. The judge still blames a
-  failure on the records whose nets couple to the failing net, so nothing goes
-  untraced, but the records are incomplete.
-- Worker protocol. Six unit tests written against the first protocol table fail
-  and are kept as known failures (`tests/known_failures.txt`): the workers as
-  built load a flat database and take partial SPEF reads. Two via-stage tests
-  fail because the stage now doubles a flop clock pin via and registers a
-  `via_redraw` editor that its description does not state yet.
+- Front-end density. The tool writes Activ and GatPoly filler as a GDS overlay
+  (`<block>.frontend_fill.gds`) that the streaming step merges, and `trefoil replay`
+  writes the same overlay. A flow that streams the finished DEF without the overlay
+  fails the kit's AFil.g rule, as the start, the baseline and the reference do.
+- Coupling neighbours. Via and fill records name the nets that extraction changes
+  (none left unnamed on core-small, 2 on the full core against 19,795 before the
+  change; the judge owns such a net through coupling), but they name more than change:
+  a via record names about 36 nets against 11 that couple to it, and a fill record
+  every net within 5 um on any layer. Tracing then blames more records than needed
+  when a batch fails, which costs probes. It was not exercised, since no batch failed
+  on either block.
 - Core size. The full core has 17,097 standard cells against an estimate of about
   30,000, and core-small has 20,069, more than the full core, because its
   register file and tags are flip-flops. Neither was padded or cut.
@@ -149,9 +148,14 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   core-small, 22 of 30 on the full core, in a run on copies of the configurations).
   The survivors are illegal decodes that the programs never execute, guards with
   no effect at the ports, and replacement choices that change only refill order.
-- CI time. `make ci` took about 80 minutes in a rehearsal on this machine (unit
-  tests 2, flow 6, judge of the start 5, the tool on core-small 42, streaming and
-  judging the finished block 6, replay 10, faults 10), against an aim of twenty
-  minutes. Most of it is closing's whole-block deck run.
+- CI time. `.ci/run` took 44 minutes in a rehearsal on this machine, with a full-core
+  run beside it (flow 7, then unit tests, the start's judge and the tool side by side
+  25, stream and judge of the finished block beside the replay 10, faults 1), against
+  an aim of twenty minutes. The via stage (13.6 minutes on core-small) and the replay
+  of its 108,000 records (10 minutes) are most of it.
+- The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
+  (1,024 on core-small) that signoff does not see in the flow's stream. They are the
+  same at the start and the end, so closing never counts them as new, but they are
+  noise in its reports.
 - Not built: the L2 slice test block, and a run of `finish --replay` on a core
   netlist drop of a few hundred changed cells (the second release).

@@ -74,3 +74,28 @@ every record and gave the same block digest (`df66f9370b1a89bc`).
 Not judged in this run: the fill and via records' naming of coupled nets as changed
 after this commit (see the commit that follows it), and a later commit's code on the
 full core.
+
+## Second run, commit 4572d8a
+
+The same target ran again from a fresh clone of commit 4572d8a, in the same build
+folder: the flow stages and the judgements of the start and the baseline were taken
+as they were, because their input digests had not changed, and the tool, the stream,
+the judgement of the finished block, the replay and the bars ran anew (45.7 minutes,
+beside a CI rehearsal on the same machine). Since the first run, via and fill records
+name their coupled nets, and fill keep-outs count hold slack on clock-path nets only.
+
+| stage | minutes | reroutes (min) | records applied |
+| --- | --- | --- | --- |
+| antenna | 3.6 | 6.1 | 59 |
+| vias | 10.2 | | 92,617 |
+| fill | 3.5 | | 92 |
+| closing | 5.2 (deck 3.6, 30 tiles, 60 runs) | | 0 edits |
+
+Every judged figure of the first run came out the same: 1 / 12 antenna (`test_mode`),
+0 density markers, 88.3% double-cut, setup WNS +0.0932 ns slow, hold WNS +0.0928 ns
+fast, no endpoint failing, TNS cost 0.000 ns, no DRC marker, 18 diodes. One pass took
+22.4 minutes without reroutes, against 20.0 in the first run, with the machine shared.
+Metal4 ends at 37.6% (37.0% in the first run) with 326 keep-out nets. The judge counted 2 changed
+nets named by no record, against 19,795 in the first run. The replay applied all 92,768
+records to an identical block. The closing deck's start carries 4,096
+`metal1_pin_Offgrid` points at the ten macros' pin corners, none new.

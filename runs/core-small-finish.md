@@ -44,3 +44,46 @@ so the layout the tool writes for its windowed DRC does not reproduce these plac
 the flow's stream does; the cause is not found yet. Of the single vias left, 9,999 are
 blocked by a neighbour, 4,817 by the pin, 1,594 by a rule, 15 are dont-touch and 1 is
 under a macro. Fill left Metal2 and Metal3 for want of space and Metal4 for timing.
+
+## Second rehearsal, commit 4572d8a
+
+`.ci/run` ran in a fresh clone of commit 4572d8a with `env -i`, an empty HOME and an
+empty build folder, beside a full-core run on the same machine. It passed (exit 0) in
+44.4 minutes: the flow built the start in 400 s, then the unit tests (491 passed),
+the start's judge and the tool ran side by side, the finished block was streamed,
+judged and replayed, every bar was met or listed, and all 5 faults were caught
+(47 s). Since the first rehearsal, closing runs the kit's main deck in tiles
+(`runs/closing-drc.md`), via and fill records name their coupled nets, and fill
+keep-outs count hold slack on clock-path nets only (`runs/fill-keepouts.md`).
+
+| stage | seconds | router seconds | records applied | undone |
+| --- | --- | --- | --- | --- |
+| antenna | 118 | 223 | 18 | 0 |
+| vias | 814 | 0 | 108,237 | 25 |
+| fill | 128 | 0 | 28 | 0 |
+| closing | 186 (deck 72) | 0 | 0 | 0 |
+
+| figure | first rehearsal | second rehearsal |
+| --- | --- | --- |
+| OpenROAD antenna / kit deck | 1 / 0 | 1 / 0 |
+| metal density markers | 3 (M2.j, M3.j, M4.j) | 2 (M2.j, M3.j) |
+| Metal2 / Metal3 / Metal4 density | 26.2 / 28.4 / 29.1% | 28.6 / 31.6 / 36.0% |
+| double-cut share | 86.9% | 86.5% |
+| router / KLayout DRC markers | 4 / 6 (M2.a) | 0 / 0 |
+| hold WNS fast (start 0.0433 ns) | 0.041 ns | 0.041 ns |
+| endpoints newly failing, setup TNS cost | 0, 0.000 ns | 0, 0.000 ns |
+| changed nets named by no record | not counted | 0 |
+| one pass, reroutes excluded | 41.7 min | 20.8 min |
+| replay | 108,792 identical | 108,283 identical |
+
+    | router and KLayout DRC markers (density aside): no more than the start's (0) | 0 | yes |
+    | one pass within 40 minutes, reroutes excluded | 20.8 min | yes |
+    | density markers on metal layers: 0 | 2 | no, listed |
+
+The via stage now refuses the joints behind the router's markers, which also removes
+the places of the six M2.a markers, and 509 fewer swaps are made (108,237 against
+108,746). Closing's tiled deck found no new marker in 72 s. The replay of 108,283
+records took about 10 minutes of the CI run, beside the judge of the finished block. Left: the antenna on `req_ready` (its
+only candidate, a diode, did not clear it), Metal2 and Metal3 global density
+(`no_space`), and 16,935 single vias (10,059 `neighbor`, 5,211 `pin`, 1,649 `rule`,
+15 `dont_touch`, 1 `macro`).
