@@ -907,6 +907,21 @@ took 5.7 ms each. Applied in runs (``base.apply_in_order``) they took 1.3 to
 on their own, and 1.7 ms each on core-small (108,784 records of the version
 before the joint rule in 184 s).
 
+Replay hands the editor one record at a time. For a single record the legality
+screen runs in plain Python against the same shapes as the batch screen, and passes
+only what the batch screen would pass. A record it cannot pass (a failed check or an
+exact diagonal tie) goes to the batch screen, which gives the reason, so the reasons
+are the same. Each net's decoded wire is kept and reused while the net's stored wire
+entries are unchanged. With these, the replay of core-small's 108,245 via records
+took 81 s against about 450 s, and ``trefoil replay`` as a whole 2.4 minutes against
+8.5, with the same outcome for every record and the same block digest. On a list
+with 5,073 planted rejections the outcomes and reasons were the same too
+(``tools/probes/geometry/vias/replay_vias.py``, whose ``--cross-check`` runs both
+screens on every record: on core-small none passed a record that the batch screen
+blocked, and 288 went to the batch screen). The single-record screen repeats the
+batch screen's rules, so a change to one must be made in both; no unit test
+compares them.
+
 With the timing judge
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -8,6 +8,9 @@ SMALL_QUERY = 16
 KIND_NAMES = ("wire", "via", "pin", "obstruction", "blockage", "special", "fill", "cell")
 CELL_LAYER = "@cells"
 NO_ITEM = -1
+NO_IDS = np.zeros(0, np.int64)
+# adds of at most this many boxes are written element by element
+FEW_BOXES = 4
 
 
 class Owners:
@@ -61,6 +64,7 @@ class LayerShapes:
         self.grid = None
         self.recent = None
         self.pending = {}
+        self.staged = None
 
     def __len__(self):
         return int(self.alive[:self.size].sum())
@@ -82,23 +86,59 @@ class LayerShapes:
         boxes = np.asarray(boxes, np.int64).reshape(-1, 4)
         count = len(boxes)
         self._reserve(count)
-        ids = np.arange(self.size, self.size + count)
-        self.box[ids] = np.column_stack([np.minimum(boxes[:, 0], boxes[:, 2]),
-                                         np.minimum(boxes[:, 1], boxes[:, 3]),
-                                         np.maximum(boxes[:, 0], boxes[:, 2]),
-                                         np.maximum(boxes[:, 1], boxes[:, 3])])
-        self.owner[ids] = owner
-        self.kind[ids] = kind
-        self.item[ids] = item
-        self.alive[ids] = True
-        self.size += count
+        first = self.size
+        last = first + count
+        if count <= FEW_BOXES:
+            rows = [(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+                    for x0, y0, x1, y1 in boxes.tolist()]
+            if rows:
+                self.box[first:last] = rows
+        else:
+            self.box[first:last] = np.column_stack([np.minimum(boxes[:, 0], boxes[:, 2]),
+                                                    np.minimum(boxes[:, 1], boxes[:, 3]),
+                                                    np.maximum(boxes[:, 0], boxes[:, 2]),
+                                                    np.maximum(boxes[:, 1], boxes[:, 3])])
+            rows = None
+        self.owner[first:last] = owner
+        self.kind[first:last] = kind
+        self.item[first:last] = item
+        self.alive[first:last] = True
+        self.size = last
         if self.grid is not None:
             tile = self.tile
-            for ident, (x0, y0, x1, y1) in zip(ids.tolist(), (self.box[ids] // tile).tolist()):
-                for tx in range(x0, x1 + 1):
-                    for ty in range(y0, y1 + 1):
-                        self.pending.setdefault((tx, ty), []).append(ident)
-        return ids
+            if rows is None:
+                rows = self.box[first:last].tolist()
+            pending = self.pending
+            for ident, (x0, y0, x1, y1) in zip(range(first, last), rows):
+                for tx in range(x0 // tile, x1 // tile + 1):
+                    for ty in range(y0 // tile, y1 // tile + 1):
+                        pending.setdefault((tx, ty), []).append(ident)
+        return np.arange(first, last)
+
+    def stage(self, boxes, owner, kind, item=NO_ITEM):
+        """add, held back until flush; the ids are those that add would have given."""
+        if self.staged is None:
+            self.staged = ([], [], [], [])
+        box_list, owner_list, kind_list, item_list = self.staged
+        rows = boxes.tolist() if isinstance(boxes, np.ndarray) else list(boxes)
+        count = len(rows)
+        first = self.size + len(box_list)
+        box_list.extend(rows)
+        for values, value in ((owner_list, owner), (item_list, item)):
+            if isinstance(value, np.ndarray) and value.ndim:
+                values.extend(np.broadcast_to(value, (count,)).tolist())
+            else:
+                values.extend([value] * count)
+        kind_list.extend([kind] * count)
+        return np.arange(first, first + count)
+
+    def flush(self):
+        if self.staged is None:
+            return
+        boxes, owners, kinds, items = self.staged
+        self.staged = None
+        self.add(np.array(boxes, np.int64).reshape(-1, 4), np.array(owners, np.int64),
+                 np.array(kinds, np.int64), np.array(items, np.int64))
 
     def remove(self, ids):
         self.alive[np.asarray(ids, np.int64)] = False
@@ -123,8 +163,9 @@ class LayerShapes:
                                          columns)
         order = np.argsort(tiles, kind="stable")
         tiles = tiles[order]
+        start = np.searchsorted(tiles, np.arange(columns * rows + 1))
         return {"low": low, "columns": columns, "rows": rows, "members": ids[shape_ids[order]],
-                "start": np.searchsorted(tiles, np.arange(columns * rows + 1)), "size": last}
+                "start": start, "size": last, "corner": (int(low[0]), int(low[1]))}
 
     def join(self, boxes, halo=0):
         """Pairs (query, shape) of live shapes that touch each query box grown by halo."""
@@ -132,11 +173,7 @@ class LayerShapes:
         empty = (np.zeros(0, np.int64), np.zeros(0, np.int64))
         if not len(boxes) or not self.size:
             return empty
-        if self.grid is None or self.size - self.built > max(4096, self.built // 8):
-            self.grid = self._grid(0, self.size)
-            self.built = self.size
-            self.recent = None
-            self.pending = {}
+        self._current_grid()
         grown = boxes + np.array([-halo, -halo, halo, halo], np.int64)
         if len(boxes) <= SMALL_QUERY:
             found = [(None, *_few_pairs(self.grid, grown, self.tile), None)]
@@ -179,6 +216,66 @@ class LayerShapes:
 
     def query(self, box, halo=0):
         return self.join([box], halo)[1]
+
+    def _current_grid(self):
+        if self.grid is None or self.size - self.built > max(4096, self.built // 8):
+            self.grid = self._grid(0, self.size)
+            self.built = self.size
+            self.recent = None
+            self.pending = {}
+        return self.grid
+
+    def near(self, box, halo=0):
+        """Ids of the live shapes that touch one box grown by halo, in increasing order.
+
+        The same shapes as join gives for that box, found with a few array calls, so
+        that a single query costs little.
+        """
+        if not self.size:
+            return NO_IDS
+        grid = self._current_grid()
+        x0, y0, x1, y1 = box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo
+        tile = self.tile
+        lookup = grid.get("lookup")
+        if lookup is None:
+            lookup = grid["lookup"] = (*grid["corner"], grid["columns"], grid["rows"],
+                                       grid["start"].tolist(), grid["members"])
+        low_x, low_y, columns, rows, start, members = lookup
+        first_column = max(x0 // tile - low_x, 0)
+        last_column = min(x1 // tile - low_x, columns - 1)
+        first_row = max(y0 // tile - low_y, 0)
+        last_row = min(y1 // tile - low_y, rows - 1)
+        parts = []
+        if first_column <= last_column:
+            # the tiles of one row are adjacent in the member list
+            for row in range(first_row, last_row + 1):
+                begin = start[row * columns + first_column]
+                end = start[row * columns + last_column + 1]
+                if end > begin:
+                    parts.append(members[begin:end])
+        # a shape shows once in every tile it covers, so only a query over several tiles
+        # can meet it twice; grid ids all lie below the pending ones
+        repeated = len(parts) > 1 or first_column < last_column
+        if self.size > self.built:
+            recent = []
+            pending = self.pending
+            hits = 0
+            for tx in range(x0 // tile, x1 // tile + 1):
+                for ty in range(y0 // tile, y1 // tile + 1):
+                    found = pending.get((tx, ty))
+                    if found:
+                        recent.extend(found)
+                        hits += 1
+            if recent:
+                parts.append(np.array(recent, np.int64))
+                repeated = repeated or hits > 1
+        if not parts:
+            return NO_IDS
+        ids = parts[0] if len(parts) == 1 else np.concatenate(parts)
+        boxes = self.box[ids]
+        keep = (self.alive[ids] & (boxes[:, 0] <= x1) & (boxes[:, 2] >= x0)
+                & (boxes[:, 1] <= y1) & (boxes[:, 3] >= y0))
+        return np.unique(ids[keep]) if repeated else ids[keep]
 
 
 def _all_pairs(grown, boxes, first):
@@ -277,7 +374,9 @@ class ShapeIndex:
         self.instance_shapes = {}
         self.masters = {}
         self.via_boxes = {}
+        self.placed = {}
         self.log = None
+        self.staging = False
 
     def layer(self, name):
         found = self.layers.get(name)
@@ -292,6 +391,8 @@ class ShapeIndex:
     # edits
 
     def add(self, layer, boxes, owner, kind, item=NO_ITEM):
+        if self.staging:
+            return self.layer(layer).stage(boxes, owner, kind, item)
         ids = self.layer(layer).add(boxes, owner, kind, item)
         if self.log is not None:
             self.log.append(("add", layer, ids))
@@ -306,6 +407,9 @@ class ShapeIndex:
     def replace(self, layer, old, old_owners, new, new_owners, kind):
         """Remove the live shape of the kind and owner equal to each old box, then add the new boxes."""
         found = self.layer(layer)
+        if (isinstance(old_owners, int) and isinstance(new_owners, int)
+                and len(old) <= FEW_BOXES and len(new) <= FEW_BOXES):
+            return self._replace_few(found, layer, old, old_owners, new, new_owners, kind)
         old = np.asarray(old, np.int64).reshape(-1, 4)
         old_owners = np.broadcast_to(np.asarray(old_owners, np.int64), (len(old),))
         if len(old):
@@ -318,8 +422,41 @@ class ShapeIndex:
         new = np.asarray(new, np.int64).reshape(-1, 4)
         new_owners = np.broadcast_to(np.asarray(new_owners, np.int64), (len(new),))
         ids = self.add(layer, new, new_owners, kind)
+        if len(new) and (new_owners == new_owners[0]).all():
+            self.net_shapes.setdefault(int(new_owners[0]), []).append((layer, ids))
+            return ids
         for owner in np.unique(new_owners).tolist():
             self.net_shapes.setdefault(owner, []).append((layer, ids[new_owners == owner]))
+        return ids
+
+    def _replace_few(self, found, layer, old, old_owner, new, new_owner, kind):
+        """replace for a few boxes of one owner each, with the same edits in the same order."""
+        old = np.asarray(old, np.int64).reshape(-1, 4).tolist()
+        if old:
+            # the lowest id among equal shapes, as the join would give it first
+            gone = []
+            for box in old:
+                ids = found.near(box)
+                for ident, other, owner, other_kind in zip(
+                        ids.tolist(), found.box[ids].tolist(), found.owner[ids].tolist(),
+                        found.kind[ids].tolist()):
+                    if owner == old_owner and other_kind == kind and other == box:
+                        gone.append(ident)
+                        break
+            return self.exchange(layer, gone, new, new_owner, kind)
+        ids = self.add(layer, new, new_owner, kind)
+        if len(ids):
+            self.net_shapes.setdefault(new_owner, []).append((layer, ids))
+        return ids
+
+    def exchange(self, layer, gone, new, owner, kind):
+        """The second half of replace, where the ids it removes are known: remove gone,
+        then add the new boxes of one owner."""
+        self.layer(layer)
+        self.remove(layer, np.array(gone, np.int64))
+        ids = self.add(layer, new, owner, kind)
+        if len(ids):
+            self.net_shapes.setdefault(owner, []).append((layer, ids))
         return ids
 
     def checkpoint(self):
@@ -396,6 +533,9 @@ class ShapeIndex:
     def build(cls, block, tile=2000):
         die = block.getDieArea()
         index = cls(block.getTech(), (die.xMin(), die.yMin(), die.xMax(), die.yMax()), tile)
+        # shapes are gathered by layer and written at the end, with the ids that adding
+        # them one by one would give
+        index.staging = True
         index._add_instances(block)
         index._add_terminals(block)
         for net in block.getNets():
@@ -415,6 +555,9 @@ class ShapeIndex:
             grouped.setdefault(shape.getTechLayer().getName(), []).append(_rect(shape.getRect()))
         for layer, boxes in grouped.items():
             index.add(layer, boxes, fill, FILL)
+        index.staging = False
+        for layer_shapes in index.layers.values():
+            layer_shapes.flush()
         return index
 
     def via_shapes(self, via):
@@ -437,8 +580,17 @@ class ShapeIndex:
         if geometry is None:
             geometry = self.masters[master.getName()] = _master_geometry(master)
         transform = inst.getTransform()
-        orient = transform.getOrient()
+        orient = str(transform.getOrient())
         dx, dy = transform.getOffset()
+        shift = np.array([dx, dy, dx, dy], np.int64)
+        placed = self.placed.get((master.getName(), orient))
+        if placed is None:
+            placed = self.placed[(master.getName(), orient)] = {
+                "obs": {layer: transform_boxes(boxes, orient, 0, 0)
+                        for layer, boxes in geometry["obs"].items()},
+                "pins": {name: {layer: transform_boxes(boxes, orient, 0, 0)
+                                for layer, boxes in pins.items()}
+                         for name, pins in geometry["pins"].items()}}
         owner = self.owners.get("instance", inst.getName())
         if master.isBlock():
             self.owners.macros.add(owner)
@@ -446,19 +598,17 @@ class ShapeIndex:
 
         entries.append((CELL_LAYER, self.add(CELL_LAYER, [_rect(inst.getBBox())], owner, CELL,
                                              self.item((inst.getName(), master.getName(), "")))))
-        for layer, boxes in geometry["obs"].items():
-            entries.append((layer, self.add(layer, transform_boxes(boxes, orient, dx, dy),
-                                            owner, OBS)))
+        for layer, boxes in placed["obs"].items():
+            entries.append((layer, self.add(layer, boxes + shift, owner, OBS)))
         for iterm in inst.getITerms():
-            pins = geometry["pins"].get(iterm.getMTerm().getName())
+            pins = placed["pins"].get(iterm.getMTerm().getName())
             if not pins:
                 continue
             net = iterm.getNet()
             pin_owner = self.owners.net(net.getName()) if net is not None else owner
             item = self.item((inst.getName(), master.getName(), iterm.getMTerm().getName()))
             for layer, boxes in pins.items():
-                entries.append((layer, self.add(layer, transform_boxes(boxes, orient, dx, dy),
-                                                pin_owner, PIN, item)))
+                entries.append((layer, self.add(layer, boxes + shift, pin_owner, PIN, item)))
         self.instance_shapes[owner] = entries
 
     def remove_instance(self, name):
@@ -608,6 +758,9 @@ class WireOp:
         return f"WireOp({self.code}, {self.args}, {self.junction}, {self.point}, {self.layer})"
 
 
+OPCODE_NAMES = {}
+
+
 def decode_wire(net):
     """The net's wire as a list of WireOp, each with the point and layer it leaves."""
     import odb
@@ -616,25 +769,43 @@ def decode_wire(net):
     wire = net.getWire()
     if wire is None:
         return []
-    names = {getattr(decoder_type, name): name for name in
-             ("PATH", "JUNCTION", "SHORT", "VWIRE", "POINT", "POINT_EXT", "VIA", "TECH_VIA",
-              "RECT", "ITERM", "BTERM", "RULE")}
+    names = OPCODE_NAMES
+    if not names:
+        names.update({getattr(decoder_type, name): name for name in
+                      ("PATH", "JUNCTION", "SHORT", "VWIRE", "POINT", "POINT_EXT", "VIA",
+                       "TECH_VIA", "RECT", "ITERM", "BTERM", "RULE")})
     decoder = decoder_type()
     decoder.begin(wire)
+    next_code, junction_of, point_of = decoder.next, decoder.getJunctionId, decoder.getPoint
+    end = decoder_type.END_DECODE
     ops = []
     at = {}
     point = None
     layer = None
-    code = decoder.next()
-    while code != decoder_type.END_DECODE:
+    code = next_code()
+    while code != end:
         name = names.get(code)
-        junction = decoder.getJunctionId()
+        junction = junction_of()
         if name is None:
             raise CheckFailed(f"net {net.getName()}: unknown wire opcode {code}")
-        if name == "PATH":
+        if name == "POINT":
+            point = tuple(point_of())
+            args = point
+        elif name == "PATH":
             layer = decoder.getLayer()
             point = None
             args = (layer, decoder.getWireType())
+        elif name in ("VIA", "TECH_VIA"):
+            via = decoder.getVia() if name == "VIA" else decoder.getTechVia()
+            if layer is not None and via.getBottomLayer().getName() == layer.getName():
+                layer = via.getTopLayer()
+            else:
+                layer = via.getBottomLayer()
+            args = (via,)
+        elif name == "POINT_EXT":
+            x, y, ext = decoder.getPoint_ext()
+            point = (x, y)
+            args = (x, y, ext)
         elif name == "JUNCTION":
             value = decoder.getJunctionValue()
             point, layer = at[value]
@@ -644,20 +815,6 @@ def decode_wire(net):
             point = at[value][0]
             layer = decoder.getLayer()
             args = (value, layer, decoder.getWireType())
-        elif name == "POINT":
-            point = tuple(decoder.getPoint())
-            args = point
-        elif name == "POINT_EXT":
-            x, y, ext = decoder.getPoint_ext()
-            point = (x, y)
-            args = (x, y, ext)
-        elif name in ("VIA", "TECH_VIA"):
-            via = decoder.getVia() if name == "VIA" else decoder.getTechVia()
-            if layer is not None and via.getBottomLayer().getName() == layer.getName():
-                layer = via.getTopLayer()
-            else:
-                layer = via.getBottomLayer()
-            args = (via,)
         elif name == "RECT":
             args = tuple(wire.getData(junction + k) for k in range(4))
         elif name == "ITERM":
@@ -668,8 +825,18 @@ def decode_wire(net):
             args = (decoder.getRule(),)
         at[junction] = (point, layer)
         ops.append(WireOp(name, args, junction, point, layer))
-        code = decoder.next()
+        code = next_code()
     return ops
+
+
+def wire_data(net):
+    """The wire's stored opcodes and data, which identify its decode exactly."""
+    wire = net.getWire()
+    if wire is None:
+        return None
+    opcode, data = wire.getOpcode, wire.getData
+    count = range(wire.length())
+    return [opcode(k) for k in count], [data(k) for k in count]
 
 
 def encode_wire(net, ops):
@@ -683,9 +850,17 @@ def encode_wire(net, ops):
     encoder.begin(wire)
     new_id = {}
     count = len(ops)
+    add_point = encoder.addPoint
     index = 0
     while index < count:
         op = ops[index]
+        # points are most of a wire
+        if op.code == "POINT" or op.code == "POINT_EXT":
+            result = add_point(*op.args)
+            if isinstance(result, int):
+                new_id[op.junction] = result
+            index += 1
+            continue
         rule = None
         if op.code in ("PATH", "JUNCTION", "SHORT", "VWIRE") and index + 1 < count \
                 and ops[index + 1].code == "RULE":
@@ -705,10 +880,6 @@ def encode_wire(net, ops):
             value, layer, wire_type = op.args
             result = (encoder.newPathVirtualWire(new_id[value], layer, wire_type, rule) if rule
                       else encoder.newPathVirtualWire(new_id[value], layer, wire_type))
-        elif op.code == "POINT":
-            result = encoder.addPoint(*op.args)
-        elif op.code == "POINT_EXT":
-            result = encoder.addPoint(*op.args)
         elif op.code == "VIA":
             result = encoder.addVia(op.args[0])
         elif op.code == "TECH_VIA":

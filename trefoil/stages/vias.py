@@ -1,4 +1,5 @@
 import time
+from bisect import bisect_right
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -137,11 +138,19 @@ class SpacingTable:
             self.table = np.array([[find(int(w), int(p)) for p in [0, *self.length_steps]]
                                    for w in [0, *self.width_steps]], np.int64)
         self.largest = int(self.table.max())
+        self.narrow = int(self.table[:-1].max()) if len(self.table) > 1 else self.largest
+        self.widths = self.width_steps.tolist()
+        self.lengths = self.length_steps.tolist()
+        self.rows = self.table.tolist()
 
     def lookup(self, width, length):
         row = np.searchsorted(self.width_steps, width, side="right")
         column = np.searchsorted(self.length_steps, np.maximum(length, 0), side="right")
         return self.table[row, column]
+
+    def lookup_one(self, width, length):
+        row = self.rows[bisect_right(self.widths, width)]
+        return row[bisect_right(self.lengths, max(length, 0))]
 
 
 def _steps(function, low, high):
@@ -481,6 +490,9 @@ class Kit:
         self.min_width = {}
         self.ndr = {}
         self.coupling_reach = None
+        self.wire_cache = {}
+        self.macro_cells = None
+        self.checked_vias = {}
         for layer in self.tech.getLayers():
             if layer.getType() == "ROUTING":
                 self.spacing[layer.getName()] = SpacingTable(layer)
@@ -508,6 +520,19 @@ class Kit:
         return [layer.getName() for layer in self.tech.getLayers()
                 if layer.getType() == "CUT" and layer.getLowerLayer() is not None
                 and layer.getLowerLayer().getType() == "ROUTING"]
+
+    def wire_ops(self, net):
+        """The net's wire decoded and its stored entries; the ops are kept from the last
+        decode while the entries are unchanged."""
+        data = shapes.wire_data(net)
+        kept = self.wire_cache.get(net.getName())
+        if kept is not None and kept[1] == data:
+            return kept
+        kept = self.wire_cache[net.getName()] = (shapes.decode_wire(net), data)
+        return kept
+
+    def remember_wire(self, net, ops, data):
+        self.wire_cache[net.getName()] = (ops, data if data is not None else shapes.wire_data(net))
 
     def code(self, layer):
         found = self.layer_codes.get(layer)
@@ -603,8 +628,21 @@ class Kit:
             return np.zeros(0, np.int64), np.zeros(0, np.int64)
         if not len(table.width_steps):
             return self.index.join(layer, boxes, table.largest)
-        narrow = int(table.table[:-1].max()) if len(table.table) > 1 else table.largest
+        narrow = table.narrow
         query, shape = self.index.join(layer, boxes, narrow)
+        wide = self._wide(layer, found, table)
+        if len(wide["ids"]) and narrow < table.largest:
+            far_query, far = wide["shapes"].join(boxes, table.largest)
+            far = wide["ids"][far]
+            live = found.alive[far]
+            query = np.concatenate([query, far_query[live]])
+            shape = np.concatenate([shape, far[live]])
+            key = np.unique(query * np.int64(found.size) + shape)
+            query, shape = key // found.size, key % found.size
+        return query, shape
+
+    def _wide(self, layer, found, table):
+        """The layer's shapes at least as wide as the spacing table's widest step, kept up to date."""
         wide = self.wide.get(layer)
         if wide is None or wide["size"] != found.size:
             first = wide["size"] if wide is not None else 0
@@ -619,15 +657,42 @@ class Kit:
                 wide = {"ids": every, "shapes": scratch}
             wide["size"] = found.size
             self.wide[layer] = wide
-        if len(wide["ids"]) and narrow < table.largest:
-            far_query, far = wide["shapes"].join(boxes, table.largest)
-            far = wide["ids"][far]
-            live = found.alive[far]
-            query = np.concatenate([query, far_query[live]])
-            shape = np.concatenate([shape, far[live]])
-            key = np.unique(query * np.int64(found.size) + shape)
-            query, shape = key // found.size, key % found.size
-        return query, shape
+        return wide
+
+    def near_one(self, layer, box):
+        """Ids of the shapes that near_shapes pairs with one box, in increasing order."""
+        table = self.spacing[layer]
+        found = self.index.layers.get(layer)
+        if found is None:
+            return shapes.NO_IDS
+        if not len(table.width_steps):
+            return found.near(box, table.largest)
+        ids = found.near(box, table.narrow)
+        wide = self._wide(layer, found, table)
+        if len(wide["ids"]) and table.narrow < table.largest:
+            far = wide["ids"][wide["shapes"].near(box, table.largest)]
+            far = far[found.alive[far]]
+            if len(far):
+                ids = np.union1d(ids, far)
+        return ids
+
+    def macro_outlines(self, cells, macros):
+        """Live outlines of the macros among the cell shapes; the owners are looked up
+        again whenever shapes were added."""
+        key = (cells.size, len(macros))
+        if self.macro_cells is None or self.macro_cells[0] != key:
+            ids = np.nonzero(np.isin(cells.owner[:cells.size],
+                                     np.array(sorted(macros), np.int64)))[0]
+            self.macro_cells = (key, ids, cells.box[ids].tolist())
+        _, ids, boxes = self.macro_cells
+        return [box for box, live in zip(boxes, cells.alive[ids].tolist()) if live]
+
+    def min_width_of(self, layer):
+        width = self.min_width.get(layer)
+        if width is None:
+            width = self.min_width[layer] = int(round(
+                self.context.rules.value(f"layer.{layer}.min_width") * self.dbu))
+        return width
 
     def thin_joint(self, layer, mine, boxes):
         """Pairs that touch or overlap in a strip narrower than the layer's minimum width.
@@ -635,10 +700,7 @@ class Kit:
         The router's check reports two shapes of one net joined so (NS Metal), so a
         new via's metal must meet another via's metal of its net broadly or not at all.
         """
-        width = self.min_width.get(layer)
-        if width is None:
-            width = self.min_width[layer] = int(round(
-                self.context.rules.value(f"layer.{layer}.min_width") * self.dbu))
+        width = self.min_width_of(layer)
         across = np.minimum(mine[:, 2], boxes[:, 2]) - np.maximum(mine[:, 0], boxes[:, 0])
         along = np.minimum(mine[:, 3], boxes[:, 3]) - np.maximum(mine[:, 1], boxes[:, 1])
         touching = (across >= 0) & (along >= 0)
@@ -1034,6 +1096,263 @@ class Screen:
         closest = np.full(len(boxes), np.inf)
         np.minimum.at(closest, query[keep], distance[keep])
         return count, closest
+
+    # one candidate at a time
+
+    def legal_alone(self, one):
+        """True where one candidate passes every check of check over the same shapes,
+        False where it fails one or where check must decide.
+
+        Distances are compared as squared integers, which gives the rounded distance's
+        answer except where a diagonal distance equals its limit exactly, and such a
+        tie is left to check.
+        """
+        one.gone = {}
+        try:
+            return (self._die_alone(one) and self._macro_alone(one)
+                    and self._metal_alone(one, "bottom", one.new_bottom, one.old_bottom)
+                    and self._metal_alone(one, "top", one.new_top, one.old_top)
+                    and self._cut_alone(one))
+        except Undecided:
+            return False
+
+    def _die_alone(self, one):
+        x0, y0, x1, y1 = self.index.die
+        return all(box[0] >= x0 and box[1] >= y0 and box[2] <= x1 and box[3] <= y1
+                   for box in (one.new_bottom, one.new_top, one.cut_a, one.cut_b))
+
+    def _macro_alone(self, one):
+        macros = self.index.owners.macros
+        cells = self.index.layers.get(shapes.CELL_LAYER)
+        if not macros or cells is None:
+            return True
+        outlines = None
+        for box, old in ((one.new_bottom, one.old_bottom), (one.new_top, one.old_top),
+                         (one.cut_a, one.old_cut), (one.cut_b, one.old_cut)):
+            if _inside_one(box, old):
+                continue
+            if outlines is None:
+                outlines = self.kit.macro_outlines(cells, macros)
+            for found in outlines:
+                if (min(box[2], found[2]) > max(box[0], found[0])
+                        and min(box[3], found[3]) > max(box[1], found[1])):
+                    return False
+        return True
+
+    def _metal_alone(self, one, side, new, old):
+        kit = self.kit
+        layer, owner = getattr(one, side), one.owner
+        table = kit.spacing[layer]
+        found = self.index.layers.get(layer)
+        min_width = kit.min_width_of(layer)
+        old = list(old)
+        rows = []
+        every = []
+        # every shape that touches this box is among those found
+        seen = _grown_one(new, table.narrow if table.widths else table.largest)
+        if found is not None:
+            ids = kit.near_one(layer, new)
+            ndr = kit.ndr.get(layer) or {}
+            own_ndr = ndr.get(owner, 0)
+            new_width = _width_one(new)
+            itself = []
+            for ident, box, other, kind in zip(ids.tolist(), found.box[ids].tolist(),
+                                               found.owner[ids].tolist(), found.kind[ids].tolist()):
+                every.append((box, other, kind))
+                if other == owner and kind == shapes.VIA and box == old:
+                    itself.append(ident)
+                    continue
+                dx, dy = _gap_one(new, box)
+                width = max(new_width, _width_one(box))
+                if dx > 0:
+                    run = -1 if dy > 0 else min(new[3], box[3]) - max(new[1], box[1])
+                else:
+                    run = min(new[2], box[2]) - max(new[0], box[0])
+                need = table.lookup_one(width, run)
+                same = other == owner
+                if not same:
+                    need = max(need, own_ndr, ndr.get(other, 0))
+                rows.append([box, same, kind, dx, dy, width, need])
+            if _touch_one(old, seen):
+                one.gone[side] = itself[:1]
+
+        # a run measured on the new metal merged with the net's metal it touches
+        touching = [row[0] for row in rows if row[1] and not row[3] and not row[4]]
+        if touching:
+            for row in rows:
+                box, same, _, dx, dy, width, need = row
+                if same:
+                    continue
+                widest = table.lookup_one(width, BIG_LENGTH)
+                if not (need < widest and _below(dx, dy, widest)):
+                    continue
+                across = dy > 0
+                low, high = (new[0], new[2]) if across else (new[1], new[3])
+                merged_width = width
+                for part in touching:
+                    gx, gy = _gap_one(part, box)
+                    reach = table.lookup_one(max(_width_one(part), _width_one(box)), BIG_LENGTH)
+                    if _below(gx, gy, reach):
+                        low = min(low, part[0] if across else part[1])
+                        high = max(high, part[2] if across else part[3])
+                        merged_width = max(merged_width, _width_one(part))
+                edge_low, edge_high = (box[0], box[2]) if across else (box[1], box[3])
+                run = -1 if dx > 0 and dy > 0 else min(high, edge_high) - max(low, edge_low)
+                row[6] = max(need, table.lookup_one(merged_width, run))
+
+        # spacing, with same-net gaps that one shape of the net fills let through
+        own = [row[0] for row in rows if row[1]]
+        for row in rows:
+            box, same, _, dx, dy, _, need = row
+            if not same:
+                if _below(dx, dy, need):
+                    return False
+            elif (dx or dy) and _below(dx, dy, need):
+                gap = (min(new[2], box[2]), min(new[3], box[3]), max(new[0], box[0]),
+                       max(new[1], box[1]))
+                gap = (min(gap[0], gap[2]), min(gap[1], gap[3]), max(gap[0], gap[2]),
+                       max(gap[1], gap[3]))
+                if not any(_inside_one(gap, filler) for filler in own):
+                    return False
+
+        # thin joints with another via's metal of the net, unless a third shape holds them
+        for row in rows:
+            box, same, kind = row[0], row[1], row[2]
+            if not same or kind != shapes.VIA:
+                continue
+            across = min(new[2], box[2]) - max(new[0], box[0])
+            along = min(new[3], box[3]) - max(new[1], box[1])
+            if (across < 0 or along < 0 or _inside_one(new, box) or _inside_one(box, new)
+                    or min(across, along) >= min_width):
+                continue
+            joint = (max(new[0], box[0]), max(new[1], box[1]), min(new[2], box[2]),
+                     min(new[3], box[3]))
+            if not any(other is not row and other[1] and _inside_one(joint, other[0])
+                       for other in rows):
+                return False
+
+        # old metal outside the new metal must lie in one shape of the net; coverage by
+        # several shapes together is left to check
+        for piece in _difference_one(old, new):
+            if found is None:
+                return False
+            if _inside_one(piece, seen):
+                near = every
+            else:
+                ids = found.near(piece)
+                near = zip(found.box[ids].tolist(), found.owner[ids].tolist(),
+                           found.kind[ids].tolist())
+            if not any(other == owner and not (kind == shapes.VIA and box == old)
+                       and _inside_one(piece, box) for box, other, kind in near):
+                return False
+        return True
+
+    def _cut_alone(self, one):
+        rules = self.kit.rules(one.cut)
+        found = self.index.layers.get(one.cut)
+        if found is None:
+            return True
+        reach = max(rules.spacing, rules.adjacent_within)
+        old = list(one.old_cut)
+        counted = {}
+        for new in (one.cut_a, one.cut_b):
+            ids = found.near(new, reach)
+            crowd = 1
+            itself = []
+            for ident, box, other, kind in zip(ids.tolist(), found.box[ids].tolist(),
+                                               found.owner[ids].tolist(), found.kind[ids].tolist()):
+                if other == one.owner and box == old:
+                    if kind == shapes.VIA:
+                        itself.append(ident)
+                    continue
+                dx, dy = _gap_one(new, box)
+                if _below(dx, dy, rules.spacing):
+                    return False
+                if (rules.adjacent_count and kind in (shapes.VIA, shapes.SPECIAL)
+                        and _below(dx, dy, rules.adjacent_within)):
+                    crowd += 1
+                    counted[ident] = box
+            if rules.adjacent_count and crowd >= rules.adjacent_count:
+                return False
+            if new is one.cut_a and _touch_one(old, _grown_one(new, reach)):
+                one.gone["cut"] = itself[:1]
+        if not rules.adjacent_count:
+            return True
+
+        # every cut within reach gains the new cuts and loses the old one
+        for box in counted.values():
+            gaps = self._neighbours_one(found, box, rules, old)
+            for added in (one.cut_a, one.cut_b):
+                gx, gy = _gap_one(box, added)
+                if _below(gx, gy, rules.adjacent_within):
+                    gaps.append((gx, gy))
+            if len(gaps) >= rules.adjacent_count and any(
+                    _below(gx, gy, rules.adjacent_spacing) for gx, gy in gaps):
+                return False
+        return True
+
+    @staticmethod
+    def _neighbours_one(found, box, rules, skip):
+        ids = found.near(box, rules.adjacent_within)
+        gaps = []
+        for other, kind in zip(found.box[ids].tolist(), found.kind[ids].tolist()):
+            if kind not in (shapes.VIA, shapes.SPECIAL) or other == box or other == skip:
+                continue
+            dx, dy = _gap_one(box, other)
+            if _below(dx, dy, rules.adjacent_within):
+                gaps.append((dx, dy))
+        return gaps
+
+
+class Undecided(Exception):
+    """A comparison that only the array screen's own rounding can settle."""
+
+
+def _below(dx, dy, limit):
+    """hypot(dx, dy) < limit for integers."""
+    squared, bound = dx * dx + dy * dy, limit * limit
+    if squared == bound and dx and dy:
+        raise Undecided
+    return squared < bound
+
+
+def _gap_one(a, b):
+    return max(0, b[0] - a[2], a[0] - b[2]), max(0, b[1] - a[3], a[1] - b[3])
+
+
+def _width_one(box):
+    return min(box[2] - box[0], box[3] - box[1])
+
+
+def _grown_one(box, halo):
+    return (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+
+
+def _touch_one(a, b):
+    return a[0] <= b[2] and a[2] >= b[0] and a[1] <= b[3] and a[3] >= b[1]
+
+
+def _inside_one(inner, outer):
+    return (outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2]
+            and outer[3] >= inner[3])
+
+
+def _difference_one(old, new):
+    """Rectangles of old outside new, as _difference cuts them."""
+    x0, y0 = max(old[0], new[0]), max(old[1], new[1])
+    x1, y1 = min(old[2], new[2]), min(old[3], new[3])
+    if x0 >= x1 or y0 >= y1:
+        return [tuple(old)]
+    pieces = []
+    if old[0] < x0:
+        pieces.append((old[0], old[1], x0, old[3]))
+    if x1 < old[2]:
+        pieces.append((x1, old[1], old[2], old[3]))
+    if old[1] < y0:
+        pieces.append((x0, old[1], x1, y0))
+    if y1 < old[3]:
+        pieces.append((x0, y1, x1, old[3]))
+    return pieces
 
 
 def _covered_together(pieces, query, boxes, open_pieces, sources):
@@ -1530,37 +1849,143 @@ def index_swap(kit, occurrences, rows, variants):
 
 # wire edits
 
-def rewrite_vias(net, swaps, ops=None):
+# stored entries of swapped vias that a decode confirmed: by the old via's first opcode and
+# the new via's kind, (old opcodes, old data after the via's id, new opcodes, new data after it)
+SWAP_ENTRIES = {}
+# ops that hold junction ids, which move when a swap changes the number of entries
+JUNCTION_CODES = ("JUNCTION", "SHORT", "VWIRE")
+
+
+def rewrite_vias(net, swaps, ops=None, data=None):
     """Replace vias on a net's wire: swaps maps (x, y, old name) to the new via.
 
     The wire is decoded (unless ops are given) and encoded again, and the result
-    must decode to the same ops except the swapped vias.
+    must decode to the same ops except the swapped vias. Returns the ops after the
+    edit and, where data (the stored entries that ops decode from) is given, the
+    entries after it. The ops given are not changed, because a kit keeps them for
+    the net's next edit.
+
+    Given data, the result is first compared with the stored entries that the swap
+    should leave, which is much faster than a decode: every entry as before, except
+    each swapped via's, which must be replaced as in an earlier swap of the same
+    entries that a decode confirmed. Only a wire that fails this is decoded.
     """
     ops = shapes.decode_wire(net) if ops is None else ops
-    expected = []
+    written = []
+    swapped = []
     done = set()
+    points = {(x, y) for x, y, _ in swaps}
+    junctions = False
     for op in ops:
-        if op.code in ("VIA", "TECH_VIA"):
+        if op.code in JUNCTION_CODES:
+            junctions = True
+        elif op.code in ("VIA", "TECH_VIA") and op.point in points:
             key = (op.point[0], op.point[1], op.args[0].getName())
             if key in swaps and key not in done:
                 via = swaps[key]
-                op.code = "VIA" if type(via).__name__ == "dbVia" else "TECH_VIA"
-                op.args = (via,)
+                new = shapes.WireOp("VIA" if type(via).__name__ == "dbVia" else "TECH_VIA", (via,),
+                                    op.junction, op.point, op.layer)
+                swapped.append((op, new))
                 done.add(key)
-        expected.append(shapes.op_signature(op))
+                op = new
+        written.append(op)
     if set(swaps) - done:
         raise Rejected("via moved")
-    shapes.encode_wire(net, ops)
-    if [shapes.op_signature(op) for op in shapes.decode_wire(net)] != expected:
+    shapes.encode_wire(net, written)
+    after = shapes.wire_data(net) if data is not None else None
+    if after is not None and not junctions:
+        moved = _as_swapped(data, after, written, swapped)
+        if moved is not None:
+            return moved, after
+    decoded = shapes.decode_wire(net)
+    if [shapes.op_signature(op) for op in decoded] != [shapes.op_signature(op) for op in written]:
         raise CheckFailed(f"net {net.getName()}: wire does not decode as written after a via swap")
+    if after is not None and not junctions and len(swapped) == 1:
+        _learn_swap(data, after, written, decoded, *swapped[0])
+    return decoded, after
 
 
-def resolve_via(block, after):
+def _as_swapped(before, after, written, swapped):
+    """written with its junction ids as stored, where after holds exactly the entries
+    that the swaps make of before; None where it does not or cannot be told. The wire
+    holds no op with a junction id."""
+    if not swapped:
+        return None
+    codes, values = before
+    expected_codes, expected_values = list(codes), list(values)
+    spans = []
+    for old, new in reversed(swapped):
+        start = old.junction
+        for old_codes, old_rest, new_codes, new_rest in SWAP_ENTRIES.get((codes[start], new.code), ()):
+            end = start + len(old_codes)
+            if (tuple(codes[start:end]) == old_codes and values[start] == old.args[0].getId()
+                    and tuple(values[start + 1:end]) == old_rest):
+                expected_codes[start:end] = new_codes
+                expected_values[start:end] = (new.args[0].getId(), *new_rest)
+                spans.append((start, end, len(new_codes) - len(old_codes)))
+                break
+        else:
+            return None
+    if expected_codes != after[0] or expected_values != after[1]:
+        return None
+    if not any(shift for _, _, shift in spans):
+        return written
+    moved = []
+    for op in written:
+        shift = 0
+        for start, end, change in spans:
+            if start < op.junction < end:
+                return None
+            if op.junction >= end:
+                shift += change
+        moved.append(shapes.WireOp(op.code, op.args, op.junction + shift, op.point, op.layer)
+                     if shift else op)
+    return moved
+
+
+def _learn_swap(before, after, written, decoded, old, new):
+    """Keep the entries that one decoded swap replaced, with its junction ids checked. The
+    wire holds no op with a junction id."""
+    codes, values = before
+    new_codes, new_values = after
+    start = old.junction
+    if codes[:start] != new_codes[:start] or values[:start] != new_values[:start]:
+        return
+    same = 0
+    limit = min(len(codes), len(new_codes)) - start
+    while (same < limit and codes[-1 - same] == new_codes[-1 - same]
+           and values[-1 - same] == new_values[-1 - same]):
+        same += 1
+    end, new_end = len(codes) - same, len(new_codes) - same
+    if not (start < end <= start + 4 and start < new_end <= start + 4):
+        return
+    if values[start] != old.args[0].getId() or new_values[start] != new.args[0].getId():
+        return
+    shift = (new_end - start) - (end - start)
+    for mine, theirs in zip(written, decoded):
+        if start < mine.junction < end:
+            return
+        if theirs.junction != mine.junction + (shift if mine.junction >= end else 0):
+            return
+    entry = (tuple(codes[start:end]), tuple(values[start + 1:end]),
+             tuple(new_codes[start:new_end]), tuple(new_values[start + 1:new_end]))
+    known = SWAP_ENTRIES.setdefault((codes[start], new.code), [])
+    if entry not in known:
+        known.append(entry)
+
+
+def resolve_via(block, after, checked=None):
+    """The via a record's after names; checked maps names to the ids of block vias whose
+    parameters were found to match them, which never change once a via exists."""
     if after.get("params"):
         via = block.findVia(after["via"])
         if via is not None:
+            if checked is not None and checked.get(after["via"]) == via.getId():
+                return via
             if not via.hasParams() or params_name(read_params(via)) != after["via"]:
                 raise Rejected(f"via {after['via']} exists with other parameters")
+            if checked is not None:
+                checked[after["via"]] = via.getId()
             return via
         return create_generated(block, after["via"], after["params"])
     via = block.getTech().findVia(after["via"])
@@ -1655,12 +2080,15 @@ class Recorded:
 def apply_recorded(context, records, failed):
     """Apply a run of via records; {record id: reason} of those that do not fit.
 
-    Each net's wire is decoded once for the expectations, and all records are
+    Each net's wire is decoded once for the expectations (or taken from the kit,
+    where its stored entries are as the kit last saw them), and all records are
     screened together. A record whose new shapes come near another record's is
     screened again on its own, in the run's order, with the records before it
-    in the index, so every record gets the outcome it would have had alone. The
-    swaps of a net are then written in one pass and each redraw on its own, after
-    its wire digest is checked.
+    in the index, so every record gets the outcome it would have had alone. A run
+    of one record, as replay hands them, is screened by the one-candidate screen
+    first and by the array screen only where that cannot pass it. The swaps of a
+    net are then written in one pass and each redraw on its own, after its wire
+    digest is checked.
     """
     block = context.block
     kit = kit_for(context)
@@ -1681,14 +2109,14 @@ def apply_recorded(context, records, failed):
             old_name = _old_name(record)
             old = find_via(block, old_name)
             if name not in ops_of:
-                ops_of[name] = shapes.decode_wire(net)
+                ops_of[name] = kit.wire_ops(net)
             if old is None or not any(op.code in ("VIA", "TECH_VIA") and op.point == point
                                       and op.args[0].getName() == old_name
-                                      for op in ops_of[name]):
+                                      for op in ops_of[name][0]):
                 raise Rejected("via moved")
             if record.kind == "via_redraw":
                 wires.ensure_vias(block, record.after["wires"][name].get("vias", {}))
-            new = resolve_via(block, record.after)
+            new = resolve_via(block, record.after, kit.checked_vias)
             entry = Recorded(record, net, point, old, new, kit.master(old))
             entry.number = variant_from_via(kit, entry.master, new)
             chosen.append(entry)
@@ -1697,36 +2125,41 @@ def apply_recorded(context, records, failed):
     if not chosen:
         return rejected
 
-    # legality, all at once and then one by one where records meet
-    occurrences = Occurrences(kit, [(e.net.getName(), e.point[0], e.point[1], e.master)
-                                    for e in chosen])
-    rows = np.arange(len(chosen))
-    numbers = np.array([e.number for e in chosen], np.int64)
-    cands = candidates(kit, occurrences, rows, numbers)
-    verdicts = Screen(kit).check(cands)
-    alone = ~_meeting(kit, cands) & ~verdicts.blocked
-    legal = ~verdicts.blocked
-    reason = verdicts.reason.copy()
-    settled = np.nonzero(alone & legal)[0]
-    if len(settled):
-        index_swap(kit, occurrences, settled, numbers[settled])
-    for row in np.nonzero(~alone)[0].tolist():
-        again = Screen(kit).check(candidates(kit, occurrences, np.array([row]), numbers[[row]]))
-        legal[row] = not again.blocked[0]
-        reason[row] = again.reason[0]
-        if legal[row]:
-            index_swap(kit, occurrences, np.array([row]), numbers[[row]])
-    for row in np.nonzero(~legal)[0].tolist():
-        entry = chosen[row]
-        rejected[entry.record.id] = f"illegal: {rule_name(kit, entry.master.cut, reason[row])}"
+    # legality, all at once and then one by one where records meet; a record alone
+    # meets nothing, and the one-candidate screen is asked first
+    if len(chosen) == 1:
+        legal, reason = _screen_alone(kit, chosen[0])
+    else:
+        occurrences = Occurrences(kit, [(e.net.getName(), e.point[0], e.point[1], e.master)
+                                        for e in chosen])
+        numbers = np.array([e.number for e in chosen], np.int64)
+        cands = candidates(kit, occurrences, np.arange(len(chosen)), numbers)
+        verdicts = Screen(kit).check(cands)
+        alone = ~_meeting(kit, cands) & ~verdicts.blocked
+        legal = ~verdicts.blocked
+        reason = verdicts.reason.copy()
+        settled = np.nonzero(alone & legal)[0]
+        if len(settled):
+            index_swap(kit, occurrences, settled, numbers[settled])
+        for row in np.nonzero(~alone)[0].tolist():
+            again = Screen(kit).check(candidates(kit, occurrences, np.array([row]), numbers[[row]]))
+            legal[row] = not again.blocked[0]
+            reason[row] = again.reason[0]
+            if legal[row]:
+                index_swap(kit, occurrences, np.array([row]), numbers[[row]])
+        legal, reason = legal.tolist(), reason.tolist()
+    for row, entry in enumerate(chosen):
+        if not legal[row]:
+            rejected[entry.record.id] = f"illegal: {rule_name(kit, entry.master.cut, reason[row])}"
 
     # wires, net by net in the run's order
     by_net = {}
-    for row in np.nonzero(legal)[0].tolist():
-        by_net.setdefault(chosen[row].net.getName(), []).append(chosen[row])
+    for row, entry in enumerate(chosen):
+        if legal[row]:
+            by_net.setdefault(entry.net.getName(), []).append(entry)
     for name, group in by_net.items():
         net = group[0].net
-        ops = ops_of[name]
+        ops, data = ops_of[name]
         pending = {}
         for entry in group:
             record = entry.record
@@ -1740,20 +2173,87 @@ def apply_recorded(context, records, failed):
                 pending[key] = entry.new
                 continue
             if pending:
-                rewrite_vias(net, pending, ops)
+                ops, data = rewrite_vias(net, pending, ops, data)
                 pending = {}
             if wires.digest(wires.items_of(net)) != record.expect["wires"][name]:
                 rejected[record.id] = f"wire changed: {name}"
                 index_via(kit, name, entry.point, entry.new, entry.old)
                 continue
-            rewrite_vias(net, {key: entry.new}, ops)
+            ops, data = rewrite_vias(net, {key: entry.new}, ops, data)
             if wires.digest(wires.items_of(net)) != record.after["wires"][name]["digest"]:
-                rewrite_vias(net, {(*entry.point, entry.new.getName()): entry.old}, ops)
+                ops, data = rewrite_vias(net, {(*entry.point, entry.new.getName()): entry.old}, ops,
+                                         data)
                 rejected[record.id] = f"wire changed: {name} does not rebuild to its record"
                 index_via(kit, name, entry.point, entry.new, entry.old)
         if pending:
-            rewrite_vias(net, pending, ops)
+            ops, data = rewrite_vias(net, pending, ops, data)
+        kit.remember_wire(net, ops, data)
     return rejected
+
+
+@dataclass
+class One:
+    """One candidate of the screen, in block coordinates, as plain numbers."""
+    owner: int
+    cut: str
+    bottom: str
+    top: str
+    old_bottom: tuple
+    old_top: tuple
+    old_cut: tuple
+    new_bottom: tuple
+    new_top: tuple
+    cut_a: tuple
+    cut_b: tuple
+    gone: dict = field(default_factory=dict)
+
+
+def one_candidate(kit, entry):
+    x, y = entry.point
+    master = entry.master
+    variant = kit.variant_list[entry.number]
+
+    def placed(box):
+        return (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+
+    return One(owner=kit.index.owners.net(entry.net.getName()), cut=master.cut,
+               bottom=master.bottom, top=master.top,
+               old_bottom=placed(master.bottom_box or NO_BOX),
+               old_top=placed(master.top_box or NO_BOX),
+               old_cut=placed(master.cuts[0] if master.cuts else NO_BOX),
+               new_bottom=placed(variant.bottom_box), new_top=placed(variant.top_box),
+               cut_a=placed(variant.cuts[0]), cut_b=placed(variant.cuts[1]))
+
+
+def _screen_alone(kit, entry):
+    """([legal], [reason]) of one record, with its shapes put into the index where legal."""
+    one = one_candidate(kit, entry)
+    screen = Screen(kit)
+    if screen.legal_alone(one):
+        index_swap_one(kit, one)
+        return [True], [""]
+    occurrences = Occurrences(kit, [(entry.net.getName(), entry.point[0], entry.point[1],
+                                     entry.master)])
+    verdicts = screen.check(candidates(kit, occurrences, np.arange(1),
+                                       np.array([entry.number], np.int64)))
+    if verdicts.blocked[0]:
+        return [False], [verdicts.reason[0]]
+    index_swap_one(kit, one)
+    return [True], [""]
+
+
+def index_swap_one(kit, one):
+    """index_swap for one candidate, in the same order of edits. The old via's shapes that
+    the screen met on its way are taken as found."""
+    index = kit.index
+    gone = one.gone
+    for side, layer, old, new in (("bottom", one.bottom, one.old_bottom, [one.new_bottom]),
+                                  ("top", one.top, one.old_top, [one.new_top]),
+                                  ("cut", one.cut, one.old_cut, [one.cut_a, one.cut_b])):
+        if gone.get(side) is not None:
+            index.exchange(layer, gone[side], new, one.owner, shapes.VIA)
+        else:
+            index.replace(layer, [old], one.owner, new, one.owner, shapes.VIA)
 
 
 def _meeting(kit, cands):
