@@ -99,3 +99,7 @@ Metal4 ends at 37.6% (37.0% in the first run) with 326 keep-out nets. The judge 
 nets named by no record, against 19,795 in the first run. The replay applied all 92,768
 records to an identical block. The closing deck's start carries 4,096
 `metal1_pin_Offgrid` points at the ten macros' pin corners, none new.
+
+The change list of this run was replayed again after the replay of via records was
+made faster (commit ab4e53b, in a fresh clone, on the same start): all 92,768 records
+applied to an identical block (`99529e751c9a1d58`) in 3.0 minutes, against 8.5.
