@@ -91,14 +91,15 @@ deck markers are that net's). The tool's own extraction and timing equal signoff
 every endpoint of the finished block in every scene (0.000 ps), as they do on the start
 (`runs/correlation-core.md`). `tools/bars.py` finds every bar met or listed below.
 
-On core-small, in a CI rehearsal of commit 4572d8a (`.ci/run` in a fresh clone with an
-empty HOME, passed in 44 minutes; `runs/core-small-finish.md`), the tool took the
+On core-small, in CI rehearsals of commits 4572d8a and ab4e53b (`.ci/run` in a fresh
+clone with an empty HOME, each passed in 44 minutes with the same finished block;
+`runs/core-small-finish.md`), the tool took the
 OpenROAD antenna checker from 15 violating nets to 1 and the kit deck from 38 markers
 to 0 with 15 diodes (81.6 um2 against a limit of 5,702.7), doubled 86.5% of the signal
 vias, left Metal2 and Metal3 below their global density minimum, made no endpoint fail
 in any scene (setup TNS cost 0.000 ns everywhere), kept slew, capacitance, fanout,
 router and KLayout DRC clean, and replayed all 108,283 records to an identical block.
-One pass took 20.8 minutes without reroutes.
+One pass took 20.8 minutes without reroutes (24.2 at ab4e53b).
 
 ## Known issues
 
@@ -148,11 +149,12 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   core-small, 22 of 30 on the full core, in a run on copies of the configurations).
   The survivors are illegal decodes that the programs never execute, guards with
   no effect at the ports, and replacement choices that change only refill order.
-- CI time. `.ci/run` took 44 minutes in a rehearsal on this machine, with a full-core
-  run beside it (flow 7, then unit tests, the start's judge and the tool side by side
-  25, stream and judge of the finished block beside the replay 10, faults 1), against
-  an aim of twenty minutes. The via stage (13.6 minutes on core-small) and the replay
-  of its 108,000 records (10 minutes) are most of it.
+- CI time. `.ci/run` took 44 minutes in rehearsals of commits 4572d8a and ab4e53b on
+  this machine (flow 7, then the unit tests, the start's judge and the tool side by
+  side 29, the stream and judge of the finished block beside the replay 7, faults 1),
+  against an aim of twenty minutes. The via stage is most of it: 13.6 minutes on
+  core-small at 4572d8a and 16.1 at ab4e53b, whose faster replay (3.4 minutes against
+  10) shares the editors' code; the cause of the slower stage is not looked into yet.
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are

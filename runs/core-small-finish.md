@@ -87,3 +87,16 @@ records took about 10 minutes of the CI run, beside the judge of the finished bl
 only candidate, a diode, did not clear it), Metal2 and Metal3 global density
 (`no_space`), and 16,935 single vias (10,059 `neighbor`, 5,211 `pin`, 1,649 `rule`,
 15 `dont_touch`, 1 `macro`).
+
+## Third rehearsal, commit ab4e53b
+
+The same `.ci/run` on commit ab4e53b, whose via editors replay one record at a time
+without the batch machinery, passed in 43.7 minutes with the machine otherwise idle.
+The finished block is the one of the second rehearsal (digest `c7d1d9366dd81e0f`), and
+every bar came out the same. The replay took 3.4 minutes (about 10 before). The via
+stage took 968 s against 814 s; its batches were timed in about the same time, and the
+extra time lies between them, in the stage's own application. This was not looked
+into further.
+
+    | one pass within 40 minutes, reroutes excluded | 24.2 min | yes |
+    | replay on the same block: every record applies, identical result | 108283 applied, 0 rejected | yes |
