@@ -100,3 +100,7 @@ into further.
 
     | one pass within 40 minutes, reroutes excluded | 24.2 min | yes |
     | replay on the same block: every record applies, identical result | 108283 applied, 0 rejected | yes |
+
+The placement of the core-small start built in this rehearsal is in
+`runs/core-small-placement.png`, the flow's own `final_placement.webp.png` reduced with
+`convert IMAGE -resize 1000x -colors 32 -strip PNG8:runs/core-small-placement.png`.
