@@ -432,6 +432,7 @@ class ShapeIndex:
     def _replace_few(self, found, layer, old, old_owner, new, new_owner, kind):
         """replace for a few boxes of one owner each, with the same edits in the same order."""
         old = np.asarray(old, np.int64).reshape(-1, 4).tolist()
+        gone = None
         if old:
             # the lowest id among equal shapes, as the join would give it first
             gone = []
@@ -443,17 +444,14 @@ class ShapeIndex:
                     if owner == old_owner and other_kind == kind and other == box:
                         gone.append(ident)
                         break
-            return self.exchange(layer, gone, new, new_owner, kind)
-        ids = self.add(layer, new, new_owner, kind)
-        if len(ids):
-            self.net_shapes.setdefault(new_owner, []).append((layer, ids))
-        return ids
+        return self.exchange(layer, gone, new, new_owner, kind)
 
     def exchange(self, layer, gone, new, owner, kind):
-        """The second half of replace, where the ids it removes are known: remove gone,
-        then add the new boxes of one owner."""
+        """The second half of replace, where the ids it removes are known: remove gone
+        (nothing where it is None), then add the new boxes of one owner."""
         self.layer(layer)
-        self.remove(layer, np.array(gone, np.int64))
+        if gone is not None:
+            self.remove(layer, np.array(gone, np.int64))
         ids = self.add(layer, new, owner, kind)
         if len(ids):
             self.net_shapes.setdefault(owner, []).append((layer, ids))

@@ -46,6 +46,17 @@ SIGNAL_NETS = {"in", "mid", "out", "clk", "din"}
 
 # the block and its parasitics
 
+def prepare(folder):
+    """The flat database and the SPEF of the tiny block written in folder."""
+    script = folder / "prepare.tcl"
+    script.write_text(PREPARE.format(tech=tiny_block.TECH_LEF, cells=tiny_block.CELL_LEF,
+                                     folder=folder, rules=tiny_block.RCX_RULES))
+    run = subprocess.run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)],
+                         capture_output=True, text=True, timeout=120)
+    assert (folder / "tiny.odb").is_file() and (folder / "tiny.spef").is_file(), \
+        run.stdout + run.stderr
+
+
 def spef_parts(text):
     """Header with name map and ports, and each net's section by net name."""
     head = text[:text.index("*D_NET")]
@@ -86,13 +97,7 @@ def block(tmp_path_factory):
     for name, text in (("tiny.sdc", SDC), ("derate.sdc", SDC_DERATE),
                        ("unmatched.sdc", SDC_UNMATCHED)):
         (folder / name).write_text(text)
-    script = folder / "prepare.tcl"
-    script.write_text(PREPARE.format(tech=tiny_block.TECH_LEF, cells=tiny_block.CELL_LEF,
-                                     folder=folder, rules=tiny_block.RCX_RULES))
-    run = subprocess.run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)],
-                         capture_output=True, text=True, timeout=120)
-    assert (folder / "tiny.odb").is_file() and (folder / "tiny.spef").is_file(), \
-        run.stdout + run.stderr
+    prepare(folder)
 
     text = (folder / "tiny.spef").read_text()
     head, sections = spef_parts(text)
@@ -261,13 +266,7 @@ def test_net_marked_as_clock_off_the_clock_path_is_no_clock_net(start, tmp_path_
     folder = tmp_path_factory.mktemp("marked")
     tiny_block.write(folder, "flop+clock")
     (folder / "tiny.sdc").write_text(SDC)
-    script = folder / "prepare.tcl"
-    script.write_text(PREPARE.format(tech=tiny_block.TECH_LEF, cells=tiny_block.CELL_LEF,
-                                     folder=folder, rules=tiny_block.RCX_RULES))
-    run = subprocess.run(["openroad", "-no_splash", "-threads", "1", "-exit", str(script)],
-                         capture_output=True, text=True, timeout=120)
-    assert (folder / "tiny.odb").is_file() and (folder / "tiny.spef").is_file(), \
-        run.stdout + run.stderr
+    prepare(folder)
     assert "USE CLOCK" in (folder / "tiny.def").read_text().split("- mid ")[1].split(";")[0]
 
     worker, _ = start(odb=str(folder / "tiny.odb"), spef=str(folder / "tiny.spef"),

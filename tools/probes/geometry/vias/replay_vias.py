@@ -91,10 +91,9 @@ def replay(arguments):
     sys.path.insert(0, str(Path(__file__).resolve().parents[4]))
     from trefoil import block as blocks
     from trefoil import config, kitrules, records
+    from trefoil.cli import apply_listed
     from trefoil.context import Context
-    from trefoil.errors import Rejected
     from trefoil.stages import vias
-    from trefoil.stages.base import apply_record
 
     settings = config.load(arguments.settings)
     rules = kitrules.load(settings.kit_rules)
@@ -126,17 +125,9 @@ def replay(arguments):
     processor = time.process_time()
     if profiler:
         profiler.enable()
-    for record in wanted:
-        try:
-            lost = failed.intersection(record.depends_on)
-            if lost:
-                raise Rejected(f"depends on rejected {sorted(lost)[0]}")
-            apply_record(context, record)
-            changes.add(record)
-            outcome.append({"id": record.id, "status": "applied"})
-        except Rejected as error:
-            failed.add(record.id)
-            outcome.append({"id": record.id, "status": "rejected", "reason": error.reason})
+    for record, reason in apply_listed(context, wanted, failed):
+        outcome.append({"id": record.id, "status": "rejected", "reason": reason} if reason
+                       else {"id": record.id, "status": "applied"})
     if profiler:
         profiler.disable()
         profiler.dump_stats(arguments.profile)
