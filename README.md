@@ -149,12 +149,10 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   core-small, 22 of 30 on the full core, in a run on copies of the configurations).
   The survivors are illegal decodes that the programs never execute, guards with
   no effect at the ports, and replacement choices that change only refill order.
-- CI time. `.ci/run` took 44 minutes in rehearsals of commits 4572d8a and ab4e53b on
-  this machine (flow 7, then the unit tests, the start's judge and the tool side by
-  side 29, the stream and judge of the finished block beside the replay 7, faults 1),
-  against an aim of twenty minutes. The via stage is most of it: 13.6 minutes on
-  core-small at 4572d8a and 16.1 at ab4e53b, whose faster replay (3.4 minutes against
-  10) shares the editors' code; the cause of the slower stage is not looked into yet.
+- CI time. `.ci/run` took 33.5 minutes in a rehearsal of commit 8ddb6fb on this
+  machine (44 minutes in the two before it, one beside a full-core run), against an
+  aim of twenty minutes. The via stage on core-small is most of it, and its time
+  varied between 657 s and 968 s over the last three rehearsals with the same result.
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are

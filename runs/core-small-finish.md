@@ -104,3 +104,11 @@ into further.
 The placement of the core-small start built in this rehearsal is in
 `runs/core-small-placement.png`, the flow's own `final_placement.webp.png` reduced with
 `convert IMAGE -resize 1000x -colors 32 -strip PNG8:runs/core-small-placement.png`.
+
+## Fourth rehearsal, commit 8ddb6fb
+
+`.ci/run` passed in 33.5 minutes on an otherwise idle machine, with the same finished
+block (`c7d1d9366dd81e0f`) and the same bars. The stages took 107 s (antenna, 221 s of
+router calls apart), 657 s (vias), 88 s (fill) and 161 s (closing); one pass 16.9
+minutes. The via stage's 968 s in the third rehearsal was therefore not a lasting cost
+of the faster replay.
