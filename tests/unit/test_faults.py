@@ -113,6 +113,22 @@ def test_later_draws_only_add_rows(project):
     assert second[-1]["text"] != first[0]["text"]
 
 
+def test_draw_within_a_function_takes_only_its_lines(project):
+    table = project / "faults.csv"
+    draw(project, table, ("limit.py::over_limit", 10, "python3 check_limit.py"))
+    drawn = rows(table)
+    assert drawn
+    assert {row["text"] for row in drawn} <= {"limit = 3", "return value > limit"}
+    assert all(row["file"] == "limit.py" and "over_limit" in row["note"] for row in drawn)
+
+
+def test_draw_within_an_unknown_function_fails(project):
+    table = project / "faults.csv"
+    result = draw(project, table, ("limit.py::missing", 1, "python3 check_limit.py"))
+    assert result.returncode != 0
+    assert not table.exists()
+
+
 def test_plant_reports_a_caught_and_a_missed_fault(project):
     table = project / "faults.csv"
     write_rows(table, [("return value > limit", "compare_flip"),

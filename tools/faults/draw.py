@@ -4,6 +4,7 @@
 Rows are only ever added: an existing table is read first and its rows kept.
 """
 import argparse
+import ast
 import csv
 import random
 import re
@@ -34,9 +35,24 @@ def language(path):
     return {".py": "python", ".sdc": "sdc", ".toml": "toml"}.get(Path(path).suffix)
 
 
-def eligible(path):
+def scope_lines(path, name):
+    """Line numbers of a function or class of a Python file, named as Class.method or function."""
+    tree = ast.parse(Path(path).read_text())
+    nodes = tree.body
+    found = None
+    for part in name.split("."):
+        found = next((node for node in nodes if isinstance(node, (ast.FunctionDef, ast.ClassDef))
+                      and node.name == part), None)
+        if found is None:
+            raise SystemExit(f"draw: {path} has no {name}")
+        nodes = found.body
+    return range(found.lineno, found.end_lineno + 1)
+
+
+def eligible(path, scope=None):
     kind = language(path)
     lines = Path(path).read_text().splitlines()
+    inside = scope_lines(path, scope) if scope else None
     counts = {}
     for line in lines:
         counts[line.strip()] = counts.get(line.strip(), 0) + 1
@@ -48,6 +64,8 @@ def eligible(path):
             in_docstring = not in_docstring
             continue
         if in_docstring or not stripped or stripped.startswith("#"):
+            continue
+        if inside is not None and number not in inside:
             continue
         # a planted fault finds its line by text, so the text must be unique in the file
         if counts[stripped] > 1:
@@ -69,7 +87,8 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--draw", nargs=3, action="append", metavar=("FILE", "COUNT", "CHECK"),
-                        required=True, help="target file, number of rows, check command")
+                        required=True, help="target file (FILE or FILE::Class.function to draw "
+                        "from one function's lines only), number of rows, check command")
     arguments = parser.parse_args()
 
     table = Path(arguments.table)
@@ -79,8 +98,9 @@ def main():
             rows = list(csv.DictReader(stream))
     taken = {(row["file"], row["text"].strip()) for row in rows}
     generator = random.Random(arguments.seed)
-    for target, count, check in arguments.draw:
-        choices = [c for c in eligible(target) if (target, c[1].strip()) not in taken]
+    for spec, count, check in arguments.draw:
+        target, _, scope = spec.partition("::")
+        choices = [c for c in eligible(target, scope or None) if (target, c[1].strip()) not in taken]
         generator.shuffle(choices)
         drawn = 0
         for number, text, operator in choices:
@@ -91,7 +111,7 @@ def main():
             drawn += 1
             rows.append({"id": f"F{len(rows) + 1:03d}", "file": target, "line": number,
                          "text": text.strip(), "operator": operator, "check": check,
-                         "status": "active", "note": ""})
+                         "status": "active", "note": f"drawn from {scope}" if scope else ""})
             taken.add((target, text.strip()))
     table.parent.mkdir(parents=True, exist_ok=True)
     with table.open("w", newline="") as stream:
