@@ -42,6 +42,10 @@ typ_1p20V_25C       typ    nom    x 1.00          sg13g2_stdcell_typ_1p20V_25C.l
 fast_1p32V_m40C     fast   min    x 0.88          sg13g2_stdcell_fast_1p32V_m40C.lib
 =================== ====== ====== =============== ==================================
 
+The kit gives the SRAMs' fast views at 1.32 V and -55 C only (``*_fast_1p32V_m55C.lib``), while
+the standard cells' fast corner is at -40 C. The fast corner therefore times the macros 15 C
+colder than the logic around them, in the tool, in the flow and in sign-off alike.
+
 The extraction must run in a process that writes nothing back, because OpenRCX drops the
 router's patches from the database it works on. signoff's documentation states this, and the
 probes did not test it.

@@ -38,7 +38,10 @@ One TOML file describes the block. The core test block's
     liberty = [...]
 
 Every mode is timed at every corner. Give the slow corner the maximum RC and the
-fast one the minimum, as sign-off does. The SDC must set the derates that
+fast one the minimum, as sign-off does. A corner's Liberty list holds the cells' view and every
+macro's view for that corner. The kit gives the SRAMs' fast views at -55 C only,
+while the cells' fast corner is at -40 C, so the fast corner lists both and times
+the macros colder than the logic, as sign-off does. The SDC must set the derates that
 sign-off expects (5% early and late on cells and nets). Nets that no edit may
 touch are marked dont-touch in the database by the flow, or named under
 ``block.dont_touch``. The reference manual lists every key.
