@@ -45,8 +45,13 @@ First round
        to dependents. Fill that costs timing moves within its window, and
        density is an exit condition.
      - ``test_records``, ``test_editors`` and ``test_closing`` (undo cascades
-       to dependents), ``test_fill`` (refill after a closing undo); open: a real
-       reroute with dependent cuts and fill
+       to dependents), ``test_fill`` (refill after a closing undo),
+       ``test_review_rows`` (a real reroute undone by closing after second cuts
+       and fill used the space it freed: the second cuts on its wire are undone
+       with it, and no short or spacing error is left). Open, because the fill in
+       the freed space does not depend on the reroute. Closing removes it only
+       for the deck's markers and bans all of its rectangles, so Metal2 is left
+       at 24.03% and Metal3 at 32.81% against 35%.
    * - R3
      - A batched reroute of net P rips up and re-lays clean net Q, whose new
        Metal3 run breaks the antenna rule and fails a +4 ps path. Q is in no
@@ -58,8 +63,10 @@ First round
        check runs after every batch. Dont-touch nets are fixed before routing,
        compared after, and left out of via and fill edits.
      - replay of the full-size run (``runs/core-finish.md``); ``test_antenna``
-       replay rejections; open: a unit test comparing the nets around a
-       router call
+       replay rejections; ``test_review_rows`` (every net compared around a
+       router call that rips up a neighbour: each net that changed is in the
+       router's result and the batch's records, the batch is undone as a unit,
+       and a dont-touch neighbour keeps its wire)
    * - R4
      - The start slack table comes from a supplied SPEF and later tables from
        the tool's own extraction, so every net shifts at once and endpoints near
@@ -83,7 +90,9 @@ First round
        the data path, the launch and capture clock paths and the generated
        clock's source path.
      - ``test_judge`` (a clock-branch change judged by hold and traced through
-       the capture clock); open: the generated clock's source path
+       the capture clock); ``test_review_rows`` (a longer source branch of a
+       divide-by-two clock fails a hold check in the bus clock's domain, is
+       refused, and tracing names the branch and blames its record)
    * - R6
      - The router's check does not see pre-existing fixed shapes or fill, so a
        closing reroute beside Metal2 fill goes unseen until the acceptance deck.
@@ -170,7 +179,9 @@ Second round
        extraction and in the judge's, and tested on a hand-calculated net.
      - ``runs/facts-timing.md`` and ``tools/probes/timing/via_check.py``
        (10,381 of 10,417 swapped nets drop by exactly 10 ohm per two-cut via);
-       open: the external judge times fill-blind only, as sign-off does
+       ``test_review_rows`` (Metal3 fill beside a net costs its endpoint 10 ps
+       in the grounded table and is refused, where the blind table sees no
+       change); open: the external judge times fill-blind only, as sign-off does
    * - S2
      - Closing times the block and then makes late edits (restoring a single
        cut that the deck flags on a capture clock branch), which are never timed
