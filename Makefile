@@ -12,11 +12,10 @@ include tests/cases/core/Makefile.inc
 include tests/cases/tool.mk
 
 # The flow's own makefile is not safe in parallel, so the block is built first. Then the unit
-# tests, the start's judge and the tool run side by side, and the faults reuse the block.
+# tests, the faults, the start's judge and the tool run side by side.
 ci:
 	$(MAKE) core-small-start
-	$(MAKE) -j4 unit core-small-bars
-	$(MAKE) faults
+	$(MAKE) -j5 unit faults core-small-bars
 
 faults:
 	$(PYTHON) tools/faults/plant.py --table tests/faults/table.csv
