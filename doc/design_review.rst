@@ -47,11 +47,11 @@ First round
      - ``test_records``, ``test_editors`` and ``test_closing`` (undo cascades
        to dependents), ``test_fill`` (refill after a closing undo),
        ``test_review_rows`` (a real reroute undone by closing after second cuts
-       and fill used the space it freed: the second cuts on its wire are undone
-       with it, and no short or spacing error is left). Open, because the fill in
-       the freed space does not depend on the reroute. Closing removes it only
-       for the deck's markers and bans all of its rectangles, so Metal2 is left
-       at 24.03% and Metal3 at 32.81% against 35%.
+       and fill used the space it freed: the second cuts on its wire and the
+       fill drawn in the freed space depend on it and are undone with it, the
+       window is filled again to 36.0% on Metal2 and 36.1% on Metal3, and no
+       short or spacing error is left). A fill record undone for a deck marker
+       leaves empty only its rectangles at fault.
    * - R3
      - A batched reroute of net P rips up and re-lays clean net Q, whose new
        Metal3 run breaks the antenna rule and fails a +4 ps path. Q is in no

@@ -267,7 +267,11 @@ whole block, counting cell and macro layouts from their GDS. Fill shapes follow
 the kit's filler rules. The keep-out around each net is set by its worst slack
 over all scenes (``fill.keepout_um``). Where fill costs timing it is moved within
 its window, so that every window stays within the deck's limits. Density within
-limits is a condition for ending the stage.
+limits is a condition for ending the stage. A fill record depends on every
+change whose undo would put a shape back within the filler's space to metal of
+its rectangles, so that fill drawn in space freed by a reroute or a second cut
+is undone with that change and its window filled again. Filler undone for a deck
+marker leaves empty only the rectangles at fault.
 
 Closing
 ~~~~~~~

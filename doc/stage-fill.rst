@@ -289,7 +289,21 @@ field             content
 ``after``         ``rects``, the filler rectangles
 ``nets``          empty
 ``affected_nets`` as above
+``depends_on``    every applied record of another kind whose undo would put a
+                  shape of the layer back within the space to metal (MnFil.c)
+                  of one of the rectangles, overlap included (see below)
 ================= =============================================================
+
+Filler is drawn clear of the block as it stands, which may be space that an
+earlier record freed. The shapes that a record took away are the wires that its
+nets had before it, for a reroute, layer jump or diode, and the single-cut via
+that it replaced, for a via swap or redraw. The wires are the states that the
+record's editor keeps for its undo, and each must match the record's ``expect``
+digest. A record whose old shapes cannot be read fails the stage. A rectangle
+counts as within the space when its gaps to the old shape along x and along y are
+both below the space, which includes a few diagonal pairs that the deck would
+pass. Undoing such a record therefore undoes the fill record too, before the old
+shape returns, and the fill is drawn again as described under `Closing`_.
 
 The editor's ``apply`` runs the checks below in order, against the block as it
 stands, and raises ``Rejected`` with the reason of the first that fails. A
@@ -343,8 +357,8 @@ blocker         when
 ``unsupported`` the layer is not in ``fill.layers``, or the density is above a
                 maximum with drawn metal alone
 ``timing``      the candidates without any keep-out would cover the shortfall
-``rule``        closing undid filler in the window for a deck marker, and its
-                places are left empty (see `Closing`_)
+``rule``        closing undid filler in the window for a deck marker, and the
+                places at fault are left empty (see `Closing`_)
 ``macro``       obstructions and nofill areas cover more than half of the window
 ``no_space``    otherwise, with the density that the filler rules still allow
 =============== ================================================================
@@ -415,11 +429,19 @@ the records whose status has changed since the last measure.
 
 Fill records that closing undid are treated by their reason. For
 ``closing: on a newly failing path`` their nets are escalated as the stage does
-for suspects. For ``closing: RULE`` (a deck marker) every rectangle of the
-record is banned, and no later filler comes within the filler space of one,
-because closing names no place for the marker. The keep-out of each net is the
-wider of the one from the start slack with its escalations and the one from its
-slack in this pass.
+for suspects. For ``closing: RULE`` (a deck marker) the rectangles at fault are
+banned, and no later filler comes within the filler space of one. Closing passes
+no marker to the stage, so the fault is found again from the block as it stands.
+Each rectangle of the record is checked on its own as the editor checks a record
+(drawn metal and blockages within the space to metal, TRANS within the space to
+TRANS, other filler within the filler space), and the rectangles that fail are
+the ones that a marker of these rules touches or lies within the rule's distance
+of. When no rectangle fails, the deck has seen a fault that the screen does not
+model, and every rectangle of the record is banned. A fill record undone because
+a record it depends on was undone (``depends on ID, undone``) bans nothing, so
+its tile is filled again around the shapes that came back. The keep-out of each
+net is the wider of the one from the start slack with its escalations and the
+one from its slack in this pass.
 
 A tile of a layer in ``fill.layers`` is filled again when a changed record
 touches it and the layer is below its global minimum, or a window over the tile

@@ -5,6 +5,7 @@ from pathlib import Path
 import numpy as np
 
 from .. import layout as layouts
+from .. import wires
 from ..errors import CheckFailed, InputError, Rejected
 from ..records import ChangeRecord, Leftover
 from .base import EDITORS, Editor, editor, undo_record
@@ -482,7 +483,7 @@ class LayerPlan:
 
 # records and their editor
 
-def fill_record(context, layer, box, rects, distances):
+def fill_record(context, layer, box, rects, distances, depends_on=()):
     dbu = context.block.getDbUnitsPerMicron()
     return ChangeRecord(
         id=context.changes.new_id(STAGE),
@@ -492,7 +493,58 @@ def fill_record(context, layer, box, rects, distances):
         expect={"layer": layer, "window": list(box),
                 "keepout": {net: int(round(um * dbu)) for net, um in sorted(distances.items())}},
         after={"rects": [list(map(int, rect)) for rect in rects]},
+        depends_on=sorted(depends_on),
     )
+
+
+# what an undo puts back
+
+def old_via(record):
+    return record.expect["via"] if record.kind == "via_swap" else record.objects["via"]
+
+
+def replaced_shapes(context, record, vias):
+    """(layer, x0, y0, x1, y1) rows of the shapes that an applied record took away, which
+    its undo puts back: the single-cut via of a via record, or the wires that its nets had
+    before it. vias caches the boxes of each via by name."""
+    block = context.block
+    if record.kind in ("via_swap", "via_redraw"):
+        name = old_via(record)
+        if name not in vias:
+            via = block.getTech().findVia(name) or block.findVia(name)
+            if via is None:
+                raise CheckFailed(f"change {record.id}: the block has no via {name}")
+            vias[name] = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                          for box in via.getBoxes() if box.getTechLayer() is not None]
+        x, y = record.objects["point"]
+        return [(layer, x0 + x, y0 + y, x1 + x, y1 + y) for layer, x0, y0, x1, y1 in vias[name]]
+    kept = getattr(EDITORS.get(record.kind), "before", {}).get(record.id, {})
+    rows = []
+    for name, digest in sorted(record.expect.get("wires", {}).items()):
+        state = kept.get(name)
+        if state is None or state["digest"] != digest:
+            raise CheckFailed(f"change {record.id}: the wire that {name} had before it is not kept")
+        net = block.findNet(name)
+        if net is None:
+            raise CheckFailed(f"change {record.id}: the block has no net {name}")
+        try:
+            rows += earlier_shapes(block, net, state)
+        except Rejected as error:
+            raise CheckFailed(f"change {record.id}: the wire of {name} before it cannot be "
+                              f"read ({error.reason})") from None
+    return rows
+
+
+def earlier_shapes(block, net, state):
+    """The shapes of a net's wire in an earlier state."""
+    # the old wire is written to the net only while its shapes are read, and the wire of
+    # now goes back at once, so no shape index or layout ever sees it
+    now = wires.state(block, net)
+    try:
+        wires.restore(block, net, state)
+        return wires.shapes(net)
+    finally:
+        wires.restore(block, net, now)
 
 
 def rects_region(rects):
@@ -507,6 +559,41 @@ def rects_region(rects):
 def near_rows(rows, box):
     mask = (rows[:, 0] < box[2]) & (rows[:, 2] > box[0]) & (rows[:, 1] < box[3]) & (rows[:, 3] > box[1])
     return rows[mask]
+
+
+def screen_checks(layout, fill_rules, layer, search):
+    """What filler in the search box keeps clear of, in the editor's order: (shapes,
+    distance, rule)."""
+    return [(layout.drawn_near(layer, search), fill_rules.to_metal, fill_rules.rule("space_to_metal")),
+            (layout.blocked_near(layer, search), fill_rules.to_metal, "filler over a blockage or nofill area"),
+            (layout.trans(), fill_rules.to_trans, fill_rules.rule("space_to_trans")),
+            (rects_region(near_rows(layout.fill_rows(layer), search)), fill_rules.space, fill_rules.rule("space"))]
+
+
+def faulty_rects(layout, fill_rules, layer, rects):
+    """The rectangles that break a filler rule against the block as it stands, each
+    checked on its own."""
+    import klayout.db as kdb
+
+    array = np.asarray(rects, dtype=np.int64).reshape(-1, 4)
+    if not len(array):
+        return []
+    reach = max(fill_rules.to_metal, fill_rules.space, fill_rules.to_trans)
+    search = (int(array[:, 0].min()) - reach, int(array[:, 1].min()) - reach,
+              int(array[:, 2].max()) + reach, int(array[:, 3].max()) + reach)
+    found = np.zeros(len(array), dtype=bool)
+    for region, clearance, _ in screen_checks(layout, fill_rules, layer, search):
+        if region.is_empty():
+            continue
+        grow = clearance - 1
+        probes = kdb.Region()
+        probes.merged_semantics = False
+        for x0, y0, x1, y1 in array.tolist():
+            probes.insert(kdb.Box(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+        hit = {(box.left + grow, box.bottom + grow, box.right - grow, box.top - grow)
+               for box in (polygon.bbox() for polygon in probes.interacting(region).each())}
+        found |= np.array([tuple(rect) in hit for rect in array.tolist()])
+    return array[found].tolist()
 
 
 @editor("fill")
@@ -545,11 +632,7 @@ class FillEditor(Editor):
         search = (int(array[:, 0].min()) - reach, int(array[:, 1].min()) - reach,
                   int(array[:, 2].max()) + reach, int(array[:, 3].max()) + reach)
         shapes = rects_region(rects)
-        checks = [(layout.drawn_near(layer, search), fill_rules.to_metal, fill_rules.rule("space_to_metal")),
-                  (layout.blocked_near(layer, search), fill_rules.to_metal, "filler over a blockage or nofill area"),
-                  (layout.trans(), fill_rules.to_trans, fill_rules.rule("space_to_trans")),
-                  (rects_region(near_rows(layout.fill_rows(layer), search)), fill_rules.space, fill_rules.rule("space"))]
-        for region, clearance, rule in checks:
+        for region, clearance, rule in screen_checks(layout, fill_rules, layer, search):
             if not region.is_empty() and shapes.sized(clearance - 1).interacting(region).count():
                 raise Rejected(f"illegal: {rule}")
 
@@ -1148,6 +1231,9 @@ class FillStage:
         self.now = {}
         self.banned = {}
         self.banned_rules = {}
+        self.replaced = {}
+        self.replaced_table = {}
+        self.via_boxes = {}
         self.free = {}
         self.known = {}
         self.ledger = None
@@ -1205,6 +1291,44 @@ class FillStage:
         names = {self.layout.nets[owner] for owner in set(rows[near, 4].tolist())}
         return {net: distances[net] for net in sorted(names)}
 
+    def replaced_rows(self, layer):
+        """Shapes on the layer that applied records of other kinds took away: x0, y0, x1,
+        y1 and the record's place in the change list."""
+        key = other_edits(self.context)
+        if self.replaced_table.get(layer, (None,))[0] != key:
+            parts = [np.zeros((0, 5), dtype=np.int64)]
+            for number, record in enumerate(self.context.changes.records):
+                if record.kind == "fill" or record.status != "applied":
+                    continue
+                if record.id not in self.replaced:
+                    rows = {}
+                    for name, *box in replaced_shapes(self.context, record, self.via_boxes):
+                        rows.setdefault(name, []).append(box + [number])
+                    self.replaced[record.id] = {name: np.asarray(boxes, dtype=np.int64)
+                                                for name, boxes in rows.items()}
+                if layer in self.replaced[record.id]:
+                    parts.append(self.replaced[record.id][layer])
+            self.replaced_table[layer] = (key, np.concatenate(parts))
+        return self.replaced_table[layer][1]
+
+    def dependencies(self, layer, rows):
+        """Ids of the applied records whose undo would put a shape back within the
+        filler's space to metal of these candidate rows."""
+        old = self.replaced_rows(layer)
+        if not len(old) or not len(rows):
+            return []
+        reach = self.fill_rules[layer].to_metal - 1
+        old = old[(old[:, 0] <= rows[:, 2].max() + reach) & (old[:, 2] >= rows[:, 0].min() - reach) &
+                  (old[:, 1] <= rows[:, 3].max() + reach) & (old[:, 3] >= rows[:, 1].min() - reach)]
+        found = set()
+        for number, grid in enumerate(self.grids[layer].grids):
+            mine = rows[rows[:, 5] == number]
+            if len(mine) and len(old):
+                hit = grid.touching(grid.occupancy(mine), old[:, :4], reach)
+                found.update(old[hit, 4].tolist())
+        records = self.context.changes.records
+        return [records[number].id for number in sorted(found)]
+
     def plan(self, layer, distances, open_tiles):
         rows = self.candidates(layer, distances)
         tile_static, window_static = self.static[layer]
@@ -1234,7 +1358,8 @@ class FillStage:
                 rows = plan.rows[index][:count]
                 box = self.tile_boxes[index]
                 record = fill_record(self.context, layer, box, rows[:, :4].tolist(),
-                                     self.tile_keepouts(layer, box, distances))
+                                     self.tile_keepouts(layer, box, distances),
+                                     self.dependencies(layer, rows))
                 owners = self.grids[layer].affected(self.layout, rows, self.reaches(layer))
                 record.affected_nets = sorted(self.layout.nets[owner] for owner in owners)
                 self.context.changes.add(record)
@@ -1378,10 +1503,14 @@ class FillStage:
             escalate(context, sorted(self.implicated(timed, self.now)), self.escalated, self.start)
         for record in closed:
             if record not in timed:
-                # the deck found a fault that the screen let through, and closing names no
-                # place for it, so every spot of the record stays empty
-                self.banned.setdefault(record.objects["layer"], []).extend(record.after.get("rects", []))
-                self.banned_rules.setdefault(record.objects["layer"], set()).add(
+                layer = record.objects["layer"]
+                rects = record.after.get("rects", [])
+                faults = faulty_rects(self.layout, self.fill_rules[layer], layer, rects) \
+                    if layer in self.fill_rules else []
+                # without a rectangle at fault the deck saw what the screen does not model,
+                # and closing names no place for it, so every place of the record stays empty
+                self.banned.setdefault(layer, []).extend(faults or rects)
+                self.banned_rules.setdefault(layer, set()).add(
                     record.reason.partition(":")[2].strip() or "closing")
 
         created = []

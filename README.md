@@ -135,11 +135,6 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   (`<block>.frontend_fill.gds`) that the streaming step merges, and `trefoil replay`
   writes the same overlay. A flow that streams the finished DEF without the overlay
   fails the kit's AFil.g rule, as the start, the baseline and the reference do.
-- Fill after a closing undo of a reroute (`test_review_rows`, listed in
-  `tests/known_failures.txt`). Fill placed in the space that a reroute freed does not
-  depend on the reroute, so when closing undoes the reroute the old wire meets that
-  fill, and closing then removes the fill record and bans all of its rectangles. On
-  the small case Metal2 ends at 24.03% and Metal3 at 32.81% against the 35% minimum.
 - Coupling neighbours. Via and fill records name the nets that extraction changes
   (none left unnamed on core-small, 2 on the full core against 19,795 before the
   change; the judge owns such a net through coupling), but they name more than change:
