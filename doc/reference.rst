@@ -367,7 +367,8 @@ order. A record applies only where every object it names exists and every
 expectation holds, and its new shapes pass the same legality screen as a
 candidate. Otherwise it is rejected with the reason (``net missing``, ``via
 moved``, ``wire changed``, ``site taken``, ``illegal: RULE``). A record whose
-dependency was rejected is rejected too. The records are not timed. The timer is
+dependency was rejected is rejected too, and so is one whose dependency is not
+in the run (a record of a stage that ``finish --stages`` leaves out). The records are not timed. The timer is
 still loaded on the block as given before the first record applies, so a block
 whose timing inputs do not load is refused as bad input.
 

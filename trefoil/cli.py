@@ -91,6 +91,9 @@ def apply_listed(context, records, failed):
             lost = failed.intersection(record.depends_on)
             if lost:
                 raise Rejected(f"depends on rejected {sorted(lost)[0]}")
+            absent = [parent for parent in record.depends_on if parent not in context.changes.by_id]
+            if absent:
+                raise Rejected(f"depends on {absent[0]}, which is not in this run")
             apply_record(context, record)
             context.changes.add(record)
             yield record, ""

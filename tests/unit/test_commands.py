@@ -210,6 +210,17 @@ def test_replay_rejects_the_dependents_of_a_rejected_record(session, tmp_path):
     assert (result["applied"], result["rejected"]) == (1, 3)
 
 
+def test_finish_replay_rejects_a_record_whose_parent_is_not_replayed(session, tmp_path):
+    path = old_list(tmp_path, ("antenna", "applied", []), ("vias", "applied", ["A000001"]),
+                    ("vias", "applied", []))
+    assert cli.main(["finish", "block.toml", "--replay", str(path), "--stages", "vias"]) == 0
+    assert session.applied == ["V000002"]
+    outcome = {item["id"]: item for item in session.context.figures["replay"]}
+    assert outcome["V000001"]["status"] == "rejected"
+    assert "A000001" in outcome["V000001"]["reason"]
+    assert outcome["V000002"]["status"] == "applied"
+
+
 def test_replay_takes_the_start_table_before_replaying(session, tmp_path):
     path = old_list(tmp_path, ("antenna", "applied", []), ("vias", "applied", []))
     cli.main(["replay", "block.toml", str(path)])
