@@ -12,16 +12,21 @@ Settings
 --------
 
 One TOML file describes the block. The core test block's
-``tests/cases/core/core.trefoil.toml`` is a complete example::
+``tests/cases/core/core.trefoil.toml`` is a complete example. A block with two
+modes and one SRAM macro, timed at the slow and the fast corner, is described
+like this::
 
     [block]
-    name = "core"
-    odb = "../../../build/core/results/ihp-sg13g2/core/start/6_final.odb"
-    gds = ["${FLOW_HOME}/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", ...]
-    output = "../../../build/core/finish"
+    name = "my_block"
+    odb = "results/6_final.odb"
+    gds = [
+        "${FLOW_HOME}/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+        "${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds",
+    ]
+    output = "finish"
 
     [kit]
-    rules = "../../../trefoil/kit/sg13g2.rules.toml"
+    rules = "/path/to/trefoil-dfm/trefoil/kit/sg13g2.rules.toml"
     extraction_rules = "${PDK_ROOT}/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
     drc_deck = "${PDK_ROOT}/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc"
     antenna_deck = "${PDK_ROOT}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
@@ -30,12 +35,37 @@ One TOML file describes the block. The core test block's
 
     [[mode]]
     name = "func"
-    sdc = ["flow/func.sdc"]
+    sdc = ["constraints/func.sdc"]
+
+    [[mode]]
+    name = "test"
+    sdc = ["constraints/test.sdc"]
 
     [[corner]]
     name = "slow"
     rc = "max"
-    liberty = [...]
+    liberty = [
+        "${FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+        "${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib",
+    ]
+
+    [[corner]]
+    name = "fast"
+    rc = "min"
+    liberty = [
+        "${FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
+        "${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib",
+    ]
+
+    [run]
+    workers = 4
+    threads = 4
+
+Relative paths count from the folder of the settings file, and that includes
+the SDC files and the kit rule file. The kit rule file ships with the tool in
+``trefoil/kit``, so a settings file kept beside the block names it by an
+absolute path or a path relative to the settings file. ``$NAME`` and
+``${NAME}`` are taken from the environment.
 
 Every mode is timed at every corner. Give the slow corner the maximum RC and the
 fast one the minimum, as sign-off does. A corner's Liberty list holds the cells' view and every
@@ -45,6 +75,48 @@ the macros colder than the logic, as sign-off does. The SDC must set the derates
 sign-off expects (5% early and late on cells and nets). Nets that no edit may
 touch are marked dont-touch in the database by the flow, or named under
 ``block.dont_touch``. The reference manual lists every key.
+
+The views are found in these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - location
+   * - cell Liberty
+     - ``${FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_<corner>.lib``
+   * - cell GDS
+     - ``${FLOW_HOME}/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds``
+   * - SRAM Liberty
+     - ``${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/<macro>_<corner>.lib``
+   * - SRAM GDS
+     - ``${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/gds/<macro>.gds``
+   * - KLayout decks
+     - ``${PDK_ROOT}/ihp-sg13g2/libs.tech/klayout/tech/drc``
+
+The flow platform's own ``gds`` and ``lib`` folders hold only some of the SRAMs,
+so macros are taken from the kit's ``sg13g2_sram`` folder. Every master of the
+block needs its layout in ``block.gds``. Every master also needs a Liberty cell
+at every corner, except the fill, tap, decap and diode cells.
+
+Every ``[[corner]]`` needs ``name``, ``liberty`` and ``rc``. Its ``role``
+defaults to its name and reaches the SDC, with the corner and mode names, as
+``SIGNOFF_ROLE``, ``SIGNOFF_CORNER`` and ``SIGNOFF_MODE``. When the SDC
+branches on the role, name the corners ``slow`` and ``fast`` or set ``role``
+to those words. Each ``[[mode]]`` reads its SDC files in the order given, from
+the settings file's folder. An SDC that sources a file beside itself should
+therefore find it through ``[info script]``.
+
+``kit.filler_cells`` lists the filler masters that a diode may replace. The
+fillers placed in the block are the ones to list, usually ``sg13g2_fill_1`` and
+``sg13g2_fill_2``. Note that a filler name matching no master is not reported,
+and that ``check`` does not look at ``kit.diode``, so a misspelt diode is first
+reported by ``finish``.
+
+Every scene has its own timing process of one thread, and at most
+``run.workers`` of them compute at once. ``run.threads`` is used by extraction,
+the router and the KLayout decks. The defaults are 4 workers and 8 threads. On a
+machine that runs other jobs, set both to the cores the run may take.
 
 ``timing.tns_budget_ns`` stays at its default of zero for every scene unless the
 block already fails setup. In that case set it, per scene, below what the stock
@@ -69,18 +141,80 @@ the block), ``changes.jsonl``, ``report.txt`` and ``report.json``. The exit stat
 is 0 when every bar of the run held, 1 when the report lists a bar that did not,
 and 2 on bad input.
 
+``check`` and ``finish`` write to the same folder (``block.output``), and
+``finish`` leaves ``check.txt`` and ``check.json`` in place. The folder also
+holds ``trefoil.log`` with the progress from the first stage on, the front-end
+fill overlay (``NAME.frontend_fill.gds``) and the working folders ``antenna``,
+``drc`` and ``timing``. The same progress is printed while the run goes. The
+line ``no cut resistance in the kit rule file for Cont, database value kept``
+is printed on every run and needs no action.
+
+On 4 cores a block of 1.2 mm by 0.5 mm with two SRAMs and about 71,000 signal
+vias takes 4 minutes for ``check``, 19 minutes for ``finish`` and 2 minutes for
+``replay``.
+
 To have the flow write the GDS, put the finished database where the flow expects
 a routed one and run its last stages. ``tests/cases/tool/stream.sh`` does this for
 the core test block.
+
+Reading the check
+-----------------
+
+``check.txt`` holds the content of ``check.json``, indented and with its keys
+sorted. The figures to read first are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``antenna.openroad``, ``antenna.deck``, ``antenna.macro``
+     - violations and nets by checker (OpenROAD's checker, the kit's KLayout
+       deck, the macros' own pin data)
+   * - ``antenna.violations``
+     - each violation with net, pin, layer, ratio and limit
+   * - ``antenna.diode_budget_um2``
+     - the diode area allowed
+   * - ``fill.out_of_limits``
+     - windows out of limits, by layer and deck rule
+   * - ``fill.density``, ``fill.frontend``
+     - whole-block density of every metal layer, and of Activ and GatPoly
+   * - ``vias.single``, ``vias.doublable``, ``vias.reachable_pct``
+     - single-cut signal vias, those with a legal double-cut variant, and the
+       share of all signal vias that doubling can reach
+   * - ``vias.by_layer``, ``vias.single_at_pins``, ``vias.blocked_by``
+     - the same by via layer and by cell master and pin, and what blocks the
+       rest
+   * - ``timing.scenes``
+     - setup and hold WNS, TNS and failing endpoints of every scene at the start
+   * - ``timing.workers``
+     - each scene's load times, and ``derate`` set to ``sdc`` when the SDC's
+       own derates are used
+
+The deck counts markers and OpenROAD counts pin and layer pairs, so compare the
+checkers by their ``nets``. When ``vias.reachable_pct`` is below
+``vias.double_cut_target_pct`` (95%), ``finish`` will end near the reachable
+share, and the single vias left are listed with their blockers. A block whose
+global density rules (``M1.j`` and the like) are out of limits at the start is
+normal, since the flow's fill is switched off.
 
 Reading the report
 ------------------
 
 ``report.txt`` gives, in this order, each stage's run time with the router's time
 apart, the timing of every scene at the start and after each stage, the antenna,
-via, density and diode figures, and a table of everything left behind. Each row
-of that table names what was left (a violation, a density window or a single
-via), what blocks it, and a sentence on why. The blockers are:
+via, density and diode figures, and a table of everything left behind.
+
+The timing rows marked ``fill grounded`` are timed with every fill shape
+extracted as grounded metal, and the other rows as sign-off extracts the block,
+with fill ignored. An endpoint that passes at the start must pass in both. The
+``Closing DRC`` table compares the kit deck's markers with those of the start,
+and only its ``new`` column counts against the run. The antenna, via and density
+parts are printed as the report's JSON.
+
+Each row of the table of leftovers names what was left (a violation, a density
+window or a single via), what blocks it, and a sentence on why. The blockers
+are:
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +242,76 @@ via), what blocks it, and a sentence on why. The blockers are:
    * - ``unsupported``
      - the case lies outside what the tool does
 
+Most rows are single vias, so the table runs to thousands of lines. Count
+``leftovers`` in ``report.json`` by ``kind`` and ``blocker`` and read the
+antenna and density rows in full. The headline figures are found under these
+keys of ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - key
+   * - antenna violations at the start and the end
+     - ``antenna.start`` and ``antenna.end``, by checker
+   * - double-cut share
+     - ``vias.end.multi_pct`` against ``vias.target_pct``
+   * - density windows out of limits
+     - ``density.out_of_limits.start`` and ``.end``, with each layer's density
+       before and after in ``density.layers``
+   * - timing
+     - ``timing.scenes``, ``timing.new_failures``, ``timing.outside_ledger``
+   * - diodes
+     - ``diodes`` (count, area and limit)
+   * - block digest
+     - ``digest``
+
+The double-cut share is reported against its target but does not set the exit
+status, so a run can end with status 0 below 95%. A violation left on a
+dont-touch net counts as shown to be unfixable. The ``command`` field lists the
+stages that ran even when ``--stages`` was not given.
+
+Error messages
+--------------
+
+Bad input stops ``check`` or ``finish`` with status 2 and one line on standard
+error that starts with ``trefoil: error:``. Settings are checked in under a
+second, libraries and layouts in a few seconds, and the SDC once the timing
+workers have loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - meaning and remedy
+   * - ``run: unknown key thread``
+     - the key is misspelt or in the wrong table. The keys are listed in the
+       reference manual.
+   * - ``corner[1]: missing key rc``
+     - a required key is missing. Tables are counted from 0 in file order.
+   * - ``corner[1].rc: expected one of max, min, nom``
+     - a value outside its allowed set
+   * - ``kit.extraction_rules: environment variable PDKROOT is not set``
+     - a variable in a path is not set in the environment
+   * - ``mode[1].sdc: no such file /blocks/my_block/test.sdc``
+     - the file does not exist at the path resolved from the settings file's
+       folder
+   * - ``block.gds: ... matches no file``
+     - a wildcard pattern matched nothing
+   * - ``master RM_... has no Liberty cell at corner fast``
+     - the corner's Liberty list lacks that master's view
+   * - ``master RM_... is in no GDS of block.gds``
+     - the master's layout is missing from ``block.gds``
+   * - ``timing: func/fast: 2 unmatched SDC object(s), first STA-366 port
+       'no_such_port' not found.``
+     - an SDC object matches nothing in that scene. Every scene with the fault
+       is named.
+   * - ``kit.diode: no master sg13g2_antenna``
+     - the diode master does not exist. Only ``finish`` reports it.
+   * - ``no such change list out/changes.jsonl``
+     - the change list of ``replay`` is found from the working folder, not
+       from the settings file's folder
+
 Replaying
 ---------
 
@@ -118,3 +322,18 @@ instead: the earlier records apply at the start of their own stage where their
 objects still exist, are timed like any other change, and the stages then repair
 what is left. The report's ``replay`` part lists each earlier record with its
 outcome and reason.
+
+Give ``replay`` an output folder of its own with ``--output``. Without it the
+replay writes to ``block.output`` and replaces the finished block's database,
+DEF and netlist, ``trefoil.log`` and ``changes.jsonl``, which then holds only
+the records that applied::
+
+    bin/trefoil replay my_block.trefoil.toml finish/changes.jsonl --output replay
+
+``replay.json`` gives the numbers of records ``applied`` and ``rejected`` and the
+block ``digest``. The replay is identical when nothing is rejected and its
+digest equals the ``digest`` of the finish's ``report.json``. Undone records
+of the list are not replayed, so ``applied`` is the number of applied records
+in the list. The two front-end fill overlays differ in their GDS time stamps,
+so they are compared by shape (for example with KLayout's ``strmcmp``), not by
+bytes.
