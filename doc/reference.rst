@@ -29,7 +29,8 @@ Commands
      - Reads and validates every input and reports the start: antenna
        violations, density windows out of limits by layer, single vias with the
        share that can be doubled by cell master and layer, and timing for each
-       scene. Writes ``check.json`` and ``check.txt`` in the output folder.
+       scene. Writes ``check.json`` in the output folder, and ``check.txt`` with
+       the same figures as tables.
    * - ``trefoil finish SETTINGS [--stages LIST]``
      - Runs the stages in their fixed order and writes the finished block, the
        change list and the report. ``--stages`` runs a subset (for example
@@ -37,12 +38,16 @@ Commands
    * - ``trefoil replay SETTINGS CHANGES``
      - Applies a change list to the block named in the settings, and reports
        which records applied and which were rejected, each with its reason.
+       Refused when the output folder holds the change list (see `Replay`_).
    * - ``trefoil finish SETTINGS --replay CHANGES``
      - On a new netlist drop: applies the earlier list's records at the start of
        their own stage, as ordinary changes, then runs the stages on what
        remains.
 
-``--output DIR`` on ``finish`` and ``replay`` replaces ``block.output``.
+``--output DIR`` on ``finish`` and ``replay`` replaces ``block.output``. The
+change list given to ``replay`` or ``finish --replay`` and the folder given to
+``--output`` are resolved from the working folder, not from the folder of the
+settings file as the paths inside the settings file are.
 
 The exit status is 0 when the command ran to its end, 1 when it ran but a bar of
 the run (see `Exit conditions`_) is missed, and 2 on bad input. On bad input
@@ -75,16 +80,26 @@ Inputs
      - a loaded net left without parasitics after extraction
    * - kit rules
      - the kit rule file (`Kit rule file`_)
-     - a missing rule, a value without its rule name
+     - a missing rule, a value without its rule name, a fill size that breaks
+       the kit's fill width rules
+   * - kit cells
+     - ``kit.diode`` and ``kit.filler_cells``, masters of the LEF or database
+     - a diode that is no master, has other than one signal pin or is in no
+       GDS of ``block.gds``; a filler name that is no master or not of LEF class
+       ``CORE SPACER``
    * - layouts
      - GDS of every cell and macro master, for density
      - a master of the block absent from every GDS
    * - settings
      - the block settings file (`Block settings`_)
-     - an unknown section or key, a wrong type, a missing file or variable
+     - an unknown section or key, a wrong type, a missing file or variable, a
+       ``fill.layers`` entry that is no metal layer with density rules
 
 Inputs are never written. The output folder is created only after every input
-has been read and checked.
+has been read and checked. The via rules of every cut layer and the fill and
+density rules of every layer in ``fill.layers`` are read at that point too, even
+when ``--stages`` leaves their stage out, so a run refused as bad input leaves
+no output folder.
 
 
 Block settings
@@ -382,6 +397,12 @@ front-end fill on the replayed block as the fill stage draws it, and writes it a
 ``NAME.frontend_fill.gds``, the overlay that the stream step merges. On the same
 block this overlay holds the same shapes as the finished block's.
 
+The output folder is ``block.output`` unless ``--output`` is given. A replay
+whose output folder holds the change list it reads is refused as bad input
+(status 2) before anything is written, because its block and ``changes.jsonl``
+would overwrite the run being replayed. A finished run is therefore replayed with
+``--output`` naming another folder.
+
 .. list-table::
    :header-rows: 1
 
@@ -427,7 +448,9 @@ parts:
    * - ``format``
      - ``trefoil-report/1``
    * - ``block``, ``settings``, ``command``
-     - what was run, on what
+     - the block name, the settings file, and the command line as given (for
+       example ``trefoil finish core.toml``, with ``--stages`` only when it was
+       given)
    * - ``stages``
      - for each stage: run time (reroutes apart), changes applied, undone and
        rejected
@@ -456,7 +479,14 @@ parts:
        ``macro``, ``pin``, ``diode_budget``, ``router``, ``unsupported``) and a
        sentence of detail
 
-The text report gives the same figures as tables.
+``report.txt`` gives the same figures as tables: the stages, the timing of each
+scene at the start and after each stage with the TNS ledger, the closing DRC
+passes, antenna violations and nets by checker at the start and at the end with
+the repairs applied, the diodes, signal vias by layer with the double-cut share
+against its target and the single vias left by blocker, density before and after
+fill with the windows out of limits by layer and rule, the parasitic figures, and
+every violation and single via left behind with its blocker. The per-master via
+counts, each antenna violation and the deck runs are in the JSON only.
 
 
 Exit conditions

@@ -160,8 +160,8 @@ the core test block.
 Reading the check
 -----------------
 
-``check.txt`` holds the content of ``check.json``, indented and with its keys
-sorted. The figures to read first are these:
+``check.txt`` gives the figures as tables, and ``check.json`` holds them all
+under these keys, which are the ones to read first:
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +268,8 @@ keys of ``report.json``:
 
 The double-cut share is reported against its target but does not set the exit
 status, so a run can end with status 0 below 95%. A violation left on a
-dont-touch net counts as shown to be unfixable. The ``command`` field lists the
-stages that ran even when ``--stages`` was not given.
+dont-touch net counts as shown to be unfixable. The ``command`` field is the
+command line as given.
 
 Error messages
 --------------
@@ -324,9 +324,10 @@ what is left. The report's ``replay`` part lists each earlier record with its
 outcome and reason.
 
 Give ``replay`` an output folder of its own with ``--output``. Without it the
-replay writes to ``block.output`` and replaces the finished block's database,
-DEF and netlist, ``trefoil.log`` and ``changes.jsonl``, which then holds only
-the records that applied::
+replay writes to ``block.output``, and it refuses to start (status 2) when that
+folder holds the change list it reads, since it would replace the finished
+block and its change list. The change list and ``--output`` are taken from the
+working folder, not from the settings file's::
 
     bin/trefoil replay my_block.trefoil.toml finish/changes.jsonl --output replay
 

@@ -144,6 +144,23 @@ def check_routed(block):
         raise InputError(f"{len(unrouted)} signal nets are not routed (first: {unrouted[0]})")
 
 
+def check_kit_cells(db, settings):
+    """The diode and every filler named in kit are masters of the libraries read."""
+    diode = db.findMaster(settings.diode)
+    if diode is None:
+        raise InputError(f"kit.diode: no master {settings.diode}")
+    pins = [term for term in diode.getMTerms() if term.getSigType() == "SIGNAL"]
+    if len(pins) != 1:
+        raise InputError(f"kit.diode: {settings.diode} must have exactly one signal pin")
+    for name in settings.filler_cells:
+        master = db.findMaster(name)
+        if master is None:
+            raise InputError(f"kit.filler_cells: no master {name}")
+        if str(master.getType()) != "CORE_SPACER":
+            raise InputError(f"kit.filler_cells: {name} is no filler cell (LEF class "
+                             f"CORE SPACER)")
+
+
 def block_digest(block):
     """Identifies a block by its instances, their places and its nets' wires."""
     state = hashlib.sha256()
@@ -206,6 +223,8 @@ def check_views(block, settings):
     for master in masters:
         if master.getName() not in in_gds:
             raise InputError(f"master {master.getName()} is in no GDS of block.gds")
+    if settings.diode not in in_gds:
+        raise InputError(f"kit.diode: master {settings.diode} is in no GDS of block.gds")
     for corner in settings.corners:
         cells = set()
         for path in corner.liberty:

@@ -1,6 +1,7 @@
 import argparse
 import importlib
 import logging
+import shlex
 import shutil
 import sys
 import time
@@ -28,14 +29,33 @@ def prepare(settings_path, output=None):
     rules = kitrules.load(settings.kit_rules)
     design, db, block = blocks.open_block(settings)
     blocks.check_routed(block)
+    blocks.check_kit_cells(db, settings)
     blocks.check_views(block, settings)
     dont_touch = blocks.dont_touch_nets(block, settings.dont_touch)
     changes = records.ChangeList(settings.name, block.getDbUnitsPerMicron(),
                                  blocks.block_digest(block))
     context = Context(settings=settings, rules=rules, design=design, db=db, block=block,
                       changes=changes, timing=None, dont_touch=dont_touch)
+    check_stage_inputs(context)
     context.timing = Judge(context)
     return context
+
+
+def check_stage_inputs(context):
+    """The stages read their layers and kit rules only when they start, by which time the
+    output folder exists, so they are read once here as well."""
+    from . import layout
+    from .stages import fill, vias
+
+    tech = context.db.getTech()
+    for cut in layout.CUTS:
+        vias.read_cut_rules(context.rules, tech, cut)
+    dbu = context.block.getDbUnitsPerMicron()
+    for layer in context.settings.fill_layers:
+        if layer not in layout.ROUTING:
+            raise InputError(f"fill.layers: {layer} is not a metal layer with density rules")
+        fill.FillRules(context.rules, layer, dbu, fill.routing_direction(context, layer))
+        layout.Limits(context.rules, layer)
 
 
 def open_output(context):
@@ -57,8 +77,7 @@ def command_check(arguments):
     result = {"format": "trefoil-check/1", "block": context.settings.name, **figures}
     context.figures = figures
     (folder / "check.json").write_text(report.json.dumps(result, indent=1, sort_keys=True) + "\n")
-    (folder / "check.txt").write_text(
-        report.json.dumps(result, indent=2, sort_keys=True) + "\n")
+    (folder / "check.txt").write_text(report.check_text(result))
     context.timing.close()
     return 0
 
@@ -163,7 +182,7 @@ def command_finish(arguments):
     context.figures["timing"] = context.timing.summary()
     context.figures["parasitics"] = context.timing.parasitics_figures()
     write_outputs(context, folder)
-    result = report.build(context, f"finish --stages {','.join(stages)}")
+    result = report.build(context, arguments.command_line)
     result["digest"] = blocks_digest(context)
     diodes = context.figures.get("diodes") or {}
     if diodes and diodes.get("area_um2", 0.0) > diodes.get("limit_um2", float("inf")):
@@ -182,6 +201,12 @@ def command_finish(arguments):
 def command_replay(arguments):
     context = prepare(arguments.settings, arguments.output)
     old = records.ChangeList.read(arguments.changes)
+    # a replay writes changes.jsonl and the block, so in the list's own folder it would
+    # overwrite the run it replays
+    output = Path(context.settings.output).resolve()
+    if Path(arguments.changes).resolve().parent == output:
+        raise InputError(f"replay: the output folder {output} holds the change list "
+                         f"{arguments.changes}; give --output another folder")
     for name in ORDER:
         stage_module(name)
     # the start table and the ledger are taken from the block before any record applies
@@ -230,6 +255,7 @@ def main(argv):
     replay.add_argument("changes")
     replay.add_argument("--output", default="")
     arguments = parser.parse_args(argv)
+    arguments.command_line = shlex.join(["trefoil", *argv])
     logging.basicConfig(level=logging.INFO, format="%(asctime)s %(message)s", stream=sys.stdout)
     handlers = {"check": command_check, "finish": command_finish, "replay": command_replay}
     try:

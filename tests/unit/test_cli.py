@@ -1,6 +1,7 @@
 import json
 import os
 import subprocess
+import types
 
 import pytest
 
@@ -140,3 +141,109 @@ def test_replay_of_a_bad_change_list(tiny):
               "start_digest": ""}
     changes.write_text(json.dumps(header) + "\n{broken\n")
     assert_bad_input(trefoil("replay", path, changes, cwd=tiny), tiny, "changes.jsonl", "2")
+
+
+def test_check_names_a_diode_master_that_does_not_exist(tiny):
+    path = write_tiny_settings(tiny, lambda d: d["kit"].update(diode="sg13g2_antenna"))
+    assert_bad_input(trefoil("check", path, cwd=tiny), tiny,
+                     "kit.diode: no master sg13g2_antenna")
+
+
+@pytest.mark.parametrize("command", ["check", "finish"])
+def test_unknown_filler_cell(tiny, command):
+    path = write_tiny_settings(tiny, lambda d: d["kit"].update(
+        filler_cells=tiny_block.FILLERS + ["sg13g2_fill_16"]))
+    assert_bad_input(trefoil(command, path, cwd=tiny), tiny, "kit.filler_cells",
+                     "sg13g2_fill_16")
+
+
+def test_finish_with_a_bad_diode_writes_nothing(tiny):
+    path = write_tiny_settings(tiny, lambda d: d["kit"].update(diode="sg13g2_antenna"))
+    result = trefoil("finish", path, "--stages", "antenna", cwd=tiny)
+    assert_bad_input(result, tiny, "kit.diode: no master sg13g2_antenna")
+
+
+def test_replay_leaves_the_run_it_replays(tiny):
+    path = write_tiny_settings(tiny)
+    finished = tiny / "out"
+    finished.mkdir()
+    changes = finished / "changes.jsonl"
+    header = {"kind": "header", "format": "trefoil-changes/1", "block": "tiny", "dbu": 1000,
+              "start_digest": ""}
+    changes.write_text(json.dumps(header) + "\n")
+    (finished / "trefoil.log").write_text("the finish log\n")
+    before = {item.name: item.read_bytes() for item in finished.iterdir()}
+
+    result = trefoil("replay", path, changes, cwd=tiny)
+    assert result.returncode == 2, f"exit {result.returncode}\n{result.stdout}\n{result.stderr}"
+    lines = [line for line in result.stderr.splitlines() if line.strip()]
+    assert len(lines) == 1 and "--output" in lines[0], result.stderr
+    assert {item.name: item.read_bytes() for item in finished.iterdir()} == before
+
+
+# command line in the report
+
+def test_report_gives_the_command_line_as_given(tmp_path, monkeypatch):
+    from trefoil import cli
+    from trefoil.context import Context
+    from trefoil.records import ChangeList
+    from trefoil.stages import closing
+
+    class Judge:
+        def start(self):
+            pass
+
+        def summary(self):
+            return {"scenes": {}, "new_failures": [], "ledger": {}}
+
+        def parasitics_figures(self):
+            return {"nets": 0}
+
+        def close(self):
+            pass
+
+    settings = types.SimpleNamespace(name="tiny", output=tmp_path / "out", path=tmp_path /
+                                     "block.toml", stages=["antenna", "vias", "fill"])
+    figures = {"antenna": {"diodes": {"count": 0, "area_um2": 0.0, "limit_um2": 1.0}},
+               "vias": {}, "fill": {}}
+
+    def prepare(path, output=None):
+        return Context(settings=settings, rules=None, design=None, db=None, block=None,
+                       changes=ChangeList("tiny", 1000), timing=Judge(), dont_touch=set())
+    monkeypatch.setattr(cli, "prepare", prepare)
+    monkeypatch.setattr(cli, "stage_module", lambda name: types.SimpleNamespace(
+        run=lambda context: dict(figures[name])))
+    monkeypatch.setattr(closing, "run", lambda context, stages: True)
+    monkeypatch.setattr(cli, "write_outputs", lambda context, folder: None)
+    monkeypatch.setattr(cli, "blocks_digest", lambda context: "0" * 16)
+
+    for argv in (["finish", "block.toml"], ["finish", "block.toml", "--stages", "vias"]):
+        assert cli.main(argv) == 0
+        result = json.loads((tmp_path / "out" / "report.json").read_text())
+        assert result["command"] == "trefoil " + " ".join(argv)
+
+
+def without_line(tiny, start):
+    rules = tiny / "short.rules.toml"
+    lines = settings.KIT_RULES.read_text().splitlines(keepends=True)
+    rules.write_text("".join(line for line in lines if not line.startswith(start)))
+    return str(rules)
+
+
+@pytest.mark.parametrize("variant, named", [
+    ("fill layer", "GatPoly"),
+    ("fill rule", "fill.Metal3.max_width"),
+    ("cut rule", "TopVia1"),
+])
+def test_stage_inputs_are_checked_before_any_output(tiny, variant, named):
+    def change(data):
+        if variant == "fill layer":
+            data["fill"] = {"layers": ["Metal1", "GatPoly"]}
+        elif variant == "fill rule":
+            data["kit"]["rules"] = without_line(tiny, 'max_width = {value = 5.0, unit = "um", '
+                                                      'rule = "M3Fil.a2"')
+        else:
+            data["kit"]["rules"] = without_line(tiny, 'enclosure_above = {value = 0.42, unit = '
+                                                      '"um", rule = "TV1.d"')
+    path = write_tiny_settings(tiny, change)
+    assert_bad_input(trefoil("finish", path, "--stages", "fill", cwd=tiny), tiny, named)

@@ -48,12 +48,34 @@ def context():
     figures = {
         "timing": {"scenes": scenes, "new_failures": [], "ledger": {
             "func/slow": {"start_tns": -0.052, "allowed": 0.0, "cost": 0.0}}},
-        "antenna": {"openroad": {"start": 12, "end": 1}, "deck": {"start": 9, "end": 0}},
-        "vias": {"start": {"vias": 5123, "single": 2049}, "end": {"vias": 5123, "single": 311}},
-        "density": {"out_of_limits": {"start": {"Metal4": {"M4.j": 1}},
-                                      "end": {"Metal4": {"M4.j": 1}}}},
+        "antenna": {
+            "start": {"openroad": {"violations": 12, "nets": 7},
+                      "macro": {"violations": 4, "nets": 3, "pins_checked": 96},
+                      "deck": {"violations": 9, "nets": 6, "runs": [{"markers": 9}]}},
+            "end": {"openroad": {"violations": 1, "nets": 1},
+                    "macro": {"violations": 0, "nets": 0, "pins_checked": 96},
+                    "deck": {"violations": 0, "nets": 0, "runs": []}},
+            "changes": {"diode": 2, "layer_jump": 5},
+            "seconds": 61.2},
+        "vias": {
+            "start": {"vias": 5123, "multi": 0, "multi_pct": 0.0, "by_layer": {
+                "Via1": {"vias": 3074, "single": 3074, "multi": 0},
+                "Via2": {"vias": 2049, "single": 2049, "multi": 0}}},
+            "end": {"vias": 5123, "multi": 4812, "multi_pct": 93.93, "by_layer": {
+                "Via1": {"vias": 3074, "single": 205, "multi": 2869},
+                "Via2": {"vias": 2049, "single": 106, "multi": 1943}},
+                "by_master": {f"tf_Via1_{k}": {"vias": k, "single": 0} for k in range(40)}},
+            "leftovers": {"pin": 211, "neighbor": 100},
+            "target_pct": 95.0},
+        "density": {
+            "layers": {"Metal4": {"before": 0.21953, "after": 0.3417, "fill_area_um2": 5120.5,
+                                  "fill_shapes": 733}},
+            "out_of_limits": {"start": {"Metal4": {"M4.j": 3}}, "end": {"Metal4": {"M4.j": 1}}},
+            "frontend": {"layers": {"Activ": {"before": 0.28141, "after": 0.3601}},
+                         "out_of_limits": {"start": {"Activ": {"AFil.g": 1}}, "end": {}}}},
         "diodes": {"count": 3, "area_um2": 16.3296, "limit_um2": 412.5},
-        "parasitics": {"nets": 881, "worst_error_pct": 3.7},
+        "parasitics": {"extractions": 881, "extraction_seconds": 3.7, "stage_ends": [
+            {"stage": "antenna", "nets_apart": 2, "largest_capacitance_pf": 0.0042}]},
     }
     return SimpleNamespace(
         settings=SimpleNamespace(name="tiny", path=Path("/blocks/tiny/block.toml")),
@@ -66,14 +88,14 @@ def context():
 
 @pytest.fixture
 def built():
-    return report.build(context(), "finish --stages antenna,vias,fill")
+    return report.build(context(), "trefoil finish block.toml")
 
 
 def test_report_has_every_part(built):
     assert set(PARTS) <= set(built)
     assert built["format"] == "trefoil-report/1"
     assert built["block"] == "tiny"
-    assert built["command"] == "finish --stages antenna,vias,fill"
+    assert built["command"] == "trefoil finish block.toml"
     assert "block.toml" in built["settings"]
 
 
@@ -134,8 +156,55 @@ def leaf_numbers(node):
 def test_text_gives_the_same_figures(built):
     text = report.text(built)
     for part in ("antenna", "vias", "density", "diodes", "parasitics"):
-        for number in leaf_numbers(built[part]):
+        found = dict(built[part])
+        if part == "vias":
+            del found["end"]["by_master"]
+        for number in leaf_numbers(found):
             assert str(number) in text, f"{part}: {number}"
+
+
+def row(text, *words):
+    found = [line.split() for line in text.splitlines() if line.split()[:len(words)] ==
+             list(words)]
+    assert len(found) == 1, words
+    return found[0]
+
+
+def test_text_gives_the_parts_as_tables(built):
+    text = report.text(built)
+    assert "{" not in text.split("Left behind")[0]
+    assert row(text, "openroad") == ["openroad", "12", "7", "1", "1"]
+    assert row(text, "deck") == ["deck", "9", "6", "0", "0"]
+    assert row(text, "Via1") == ["Via1", "3074", "3074", "0", "3074", "205", "2869"]
+    assert row(text, "all") == ["all", "5123", "5123", "0", "5123", "311", "4812"]
+    assert row(text, "Metal4", "M4.j") == ["Metal4", "M4.j", "3", "1"]
+    assert row(text, "Activ", "AFil.g") == ["Activ", "AFil.g", "1", "0"]
+    assert row(text, "pin") == ["pin", "211"]
+    assert "tf_Via1_39" not in text
+
+
+def test_check_text_gives_the_census_as_tables():
+    census = {"format": "trefoil-check/1", "block": "tiny",
+              "timing": {"scenes": {"func/slow": {"start": {"setup_wns": 0.125,
+                                                            "hold_wns": 0.031}}}},
+              "antenna": {"openroad": {"violations": 3, "nets": 2},
+                          "violations": [{"checker": "openroad", "layer": "Metal3", "net": "a"},
+                                         {"checker": "openroad", "layer": "Metal3", "net": "a"},
+                                         {"checker": "openroad", "layer": "Metal4", "net": "b"}],
+                          "diode_budget_um2": 412.5},
+              "vias": {"by_layer": {"Via1": {"vias": 40, "single": 38, "multi": 2,
+                                             "doublable": 31}},
+                       "blocked_by": {"pin": 7}, "reachable_pct": 81.58},
+              "fill": {"density": {"Metal2": 0.18013},
+                       "out_of_limits": {"Metal2": {"M2.j": 1}}}}
+    text = report.check_text(census)
+    assert "{" not in text
+    assert row(text, "func/slow")[:3] == ["func/slow", "start", "0.125"]
+    assert row(text, "openroad", "Metal3") == ["openroad", "Metal3", "2", "1"]
+    assert row(text, "Via1") == ["Via1", "40", "38", "2", "31"]
+    assert row(text, "reachable_pct") == ["reachable_pct", "81.58"]
+    assert row(text, "Metal2", "M2.j") == ["Metal2", "M2.j", "1"]
+    assert "412.5" in text
 
 
 def test_write_gives_json_and_text(built, tmp_path):
