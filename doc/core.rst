@@ -274,16 +274,16 @@ instruction cache is never written by stores.
      - 1
    * - sets
      - 256
-     - 16
+     - 4
    * - size of each cache
      - 8 KB
-     - 256 B
+     - 64 B
    * - address bits: tag, index, word, byte
      - 30:12, 11:4, 3:2, 1:0
-     - 30:8, 7:4, 3:2, 1:0
+     - 30:6, 5:4, 3:2, 1:0
    * - data array of each way
      - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
-     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, lower 64 words
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, lower 16 words
    * - tag array of each way
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - flip-flops
@@ -520,15 +520,15 @@ Parameters
      - ways of each cache, 1 or 2
    * - ``SETS``
      - 256
-     - 16
-     - sets of each cache, a power of two from 16 to 256
+     - 4
+     - sets of each cache, a power of two from 4 to 256
    * - ``TAGS_IN_SRAM``
      - 1
      - 0
      - tags in SRAM macros (1) or flip-flops (0)
    * - ``REGFILE_IN_SRAM``
      - 1
-     - 0
+     - 1
      - register file in two 2-port SRAM macros (1) or flip-flops (0)
    * - ``NUM_REGS``
      - 32
@@ -570,10 +570,12 @@ Macros
    * - ``u_core.u_regfile.macro.u_bank_b``
      - ``RM_IHPSG13_2P_64x32_c2``
 
-The full block has these ten macros. The small block has two,
+The full block has these ten macros. The small block has four: the data arrays
 ``u_core.u_icache.ways.u_way0.data.u_sram`` and
 ``u_core.u_dcache.ways.u_way0.data.u_sram``, both
-``RM_IHPSG13_1P_256x32_c2_bm_bist``. The kit cells in the RTL are
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, and the register file copies
+``u_core.u_regfile.macro.u_bank_a`` and ``u_core.u_regfile.macro.u_bank_b``, as
+in the full block. The kit cells in the RTL are
 ``u_core.u_clock_mux`` and ``u_core.u_bus_clock_buffer``.
 
 
@@ -584,8 +586,8 @@ A cache way of the full block holds 256 sets of 16 bytes, 4 KB or 1024 words,
 which is exactly one 1024x32 macro. Its index takes address bits 11:4, so the tag
 is bits 30:12, 19 bits (bit 31 selects the uncached region and is never cached).
 With the dirty and valid bits a tag entry is 21 bits, one word of a 256x32 macro
-per set. The small block's 16 sets of 16 bytes are 64 words, the smallest macro
-being 256 words. Its tag is bits 30:8, 23 bits, kept in flip-flops.
+per set. The small block's 4 sets of 16 bytes are 16 words, the smallest macro
+being 256 words. Its tag is bits 30:6, 25 bits, kept in flip-flops.
 
 The register file needs 31 words of 32 bits and two read ports. The smallest
 2-port macro is 64x32, and two copies give the two read ports.
@@ -604,10 +606,61 @@ the bus clock runs at twice that period.
 
 A Yosys synthesis mapped by ABC to the slow-corner library, without buffering
 or sizing, gives about 9,400 cells for the full block besides its ten macros, of
-which about 1,200 are flip-flops, and about 10,000 cells for the small block
-besides its two macros, of which about 2,200 are flip-flops. The small block is
-the larger in logic because its tags (784 bits) and its register file (480 bits)
-are flip-flops with read multiplexers.
+which about 1,200 are flip-flops, and about 6,000 cells for the small block
+besides its four macros, of which about 1,100 are flip-flops. The pipeline is
+most of either, so the small block keeps about two thirds of the full block's
+logic. Its tags (216 bits) are its only storage in flip-flops. The flow about
+doubles these counts with buffers, tie cells, the clock tree and hold repair.
+
+
+Floorplan
+---------
+
+Both blocks place their SRAMs in two rows along the top and bottom core edges,
+with the logic in the band between them. Every SRAM pin is on the macro's bottom
+edge, so the upper row is placed upright (R0) and the lower row mirrored (MX),
+and every macro faces the band. A halo of 20 um around each macro is kept free
+of rows. Ports are placed only where the band meets the left and right die
+edges, never above or below a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - full
+     - small
+   * - die (um)
+     - 2491.68 x 680.4
+     - 1180.8 x 483.84
+   * - core (um)
+     - 2451.36 x 642.6
+     - 1140.48 x 446.04
+   * - upper row, left to right
+     - icache data, icache data, register file A, dcache tag, dcache tag
+     - icache data, register file A
+   * - lower row, left to right
+     - icache tag, icache tag, register file B, dcache data, dcache data
+     - register file B, dcache data
+   * - ports
+     - left edge 165 to 298 um, right edge 382 to 515 um
+     - left edge 116 to 324 um, right edge 160 to 368 um, at least 3 um apart
+
+The small block's width is set by its macros: a 256x32 macro (416.64 um), a
+channel of 20.16 um and a 64x32 2-port macro (702.83 um). The caches and the
+register file copies sit diagonally across the band, which leaves the band
+212 um tall at both edges. Its height was chosen for the cells after the clock
+tree and hold repair (about 165,000 um2) to fill about 66% of the rows that
+remain outside the macros and their halos (248,000 um2). The minimum distance
+between ports spreads them over both edges. With all ports on one edge, the
+hold delay cells of the bus ports gathered beside them and global routing
+overflowed there.
+
+The small block's clock mux ``u_core.u_clock_mux`` is fixed at (24.0, 238.14) um,
+at the left edge, and ``test_mode`` is placed beside it. The net is dont-touch,
+so it can take neither a buffer nor a diode. Placed freely, the mux went to the
+middle of the band, and the 600 um wire from the port broke the antenna rule at
+its select pin.
 
 
 Simulation

@@ -16,6 +16,9 @@ gds = "${gds}"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[macro]]
+name = "RM_IHPSG13_2P_64x32_c2"
+
 [[mode]]
 name = "func"
 sdc = ["tests/cases/core/flow/func.sdc"]

@@ -45,7 +45,7 @@ fail() { echo "FAIL: $*"; status=1; }
 for top in cpu_core_full cpu_core_small; do
   case $top in
     cpu_core_full)  expect_macros=10 ;;
-    cpu_core_small) expect_macros=2 ;;
+    cpu_core_small) expect_macros=4 ;;
   esac
 
   # lint; the waivers are in rtl/lint.vlt, SPECIFYIGN covers the kit models' specify blocks

@@ -21,9 +21,9 @@ module cpu_core_small (
 
   cpu_core #(
     .WAYS            (1),
-    .SETS            (16),
+    .SETS            (4),
     .TAGS_IN_SRAM    (1'b0),
-    .REGFILE_IN_SRAM (1'b0),
+    .REGFILE_IN_SRAM (1'b1),
     .NUM_REGS        (16),
     .HAS_MULDIV      (1'b0)
   ) u_core (

@@ -3,7 +3,7 @@
 module cpu_core_small_tb;
   localparam string DESIGN = "cpu_core_small";
   localparam bit FULL = 1'b0;
-  localparam int SETS = 16;
+  localparam int SETS = 4;
 
 `include "cpu_core_bench.svh"
 

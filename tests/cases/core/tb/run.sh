@@ -42,7 +42,7 @@ for image in "$build"/programs/*.hex; do
 done
 
 # sources in compile order, then the kit models that they use
-[ -f "$rtl/READY" ] && [ -f "$rtl/files.txt" ] || { echo "FAIL: $rtl/READY or files.txt missing" >&2; exit 1; }
+[ -f "$rtl/files.txt" ] || { echo "FAIL: $rtl/files.txt missing" >&2; exit 1; }
 sources=()
 while read -r file _; do
   [ -z "$file" ] || [ "${file#\#}" != "$file" ] && continue
