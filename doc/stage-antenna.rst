@@ -193,6 +193,11 @@ that saw them. A net is driven when one of its output pins has an
      - driven
      - from two above the violating metal (the next layer of the same direction) to
        the top of the signal range
+   * - 5
+     - ``diode``
+     - all
+     - the top two layers of the signal range, where the first diode's route starts
+       lower (see below)
 
 A jump or a reroute cannot help a net without a driver's diffusion, since the whole
 net's area stays on its gates once the top layer joins it, so such a net gets only
@@ -219,6 +224,17 @@ the gate keeps only its stub below that layer and the diode is joined on the lay
 where the rest of the net is. Left to itself, the router often joins the diode
 above the violating layer, which leaves the gate exposed.
 
+Where the violating metal is the top of the signal range, no layer lies above it
+and the first diode's route starts at the bottom of the range. The router may then
+bring the net's long run to the gate on a low layer and join a distant diode by a
+hop on a higher one. On core-small the input ``req_ready`` ran 119 um on Metal5 into
+``hold7791/A`` at the start (CAR 222.6 against 200). The nearest filler run lay 45 um
+aside and 23 um below the gate, the router brought the run in on Metal3 and joined
+the diode on Metal4 alone, so the gate was left at CAR 266.0 on Metal3. The second
+diode's route therefore keeps to the top two layers of the signal range (Metal4 and
+Metal5 on both test blocks), and the gate and the diode keep only their stubs below
+them.
+
 The diode area is held within ``antenna.diode_area_pct`` of the block's
 standard-cell area at the start, counted from the masters' sizes without fillers,
 decaps (``CORE SPACER``), tap and end cells, macros and pads.
@@ -235,11 +251,29 @@ pin, net); its supply pins are not sent. The judge undoes them with
 
 A verdict's ``deltas`` give, for each scene, the change of the worst setup and hold
 slack over the record's ``nets`` and ``affected_nets``; they are kept as the
-record's ``timing``. A net on a path that fails already (worst setup slack below 0
-in some scene, from ``criticality``) is tried with each of its candidates in turn;
-each trial is routed, timed and undone, and the candidate of least TNS cost is
-applied in the next round. The TNS cost is the sum over scenes of the setup loss in
-the deltas. Other nets take their first candidate that passes.
+record's ``timing``. The deltas see only the worst net of that set, and a net that
+did not move can hide a loss on another. The setup cost of a trial is therefore the
+sum over scenes of the setup loss in its deltas plus the largest loss of worst setup
+slack (from ``criticality``, before and after the trial) among its nets, its
+neighbours and the nets the router moved in its batch, counted on the nets that end
+below ``timing.screen_margin_ns``. A loss that leaves every endpoint within its
+margin is still a cost, because the margin is shared by every later change.
+
+A net is ranked when its worst setup slack from ``criticality`` is below 0 in some
+scene, or when it or a neighbour of its present wire (see `Neighbours`_) has a setup
+slack below ``timing.screen_margin_ns``. A candidate's new wire couples to the nets
+around it, so a net of ample slack can still cost a path that is close to its
+limit. A ranked net has each of its candidates routed, timed and undone in turn
+(``trial``). The cheapest candidate that passed its verdict and cleared its violation
+is then applied in the same round, and the others follow it in order of cost should
+it fail when applied. A later candidate goes first only when it is cheaper by more
+than ``COST_TOLERANCE_NS`` (1 ps), so that timing noise does not trade a wire edit for
+a diode. Other nets take their first candidate that passes.
+
+The trials of all ranked nets for the same place in their lists share one router
+call and one verdict, so a trial's cost can include what another net's trial did to
+the same paths. A candidate is also routed afresh when it is applied, beside other
+nets than in its trial, and its cost then is the one its record keeps.
 
 After a batch is undone, ``criticality`` is asked at once, before the next batch is
 applied, because the judge brings its workers to the database on its next
@@ -293,12 +327,13 @@ and on the members' nets, the only nets whose ratios the batch can change, and a
 of the batch's records are timed. A member stands when its verdict passes and its
 violation is gone: for a diode, its gate pin is clear; for a jump or a reroute, the
 net is clear. A violation that only the deck saw counts as gone here, and the deck
-judges it at the end. When a member fails its timing verdict, the batch is undone,
-the failing members go on to their next candidate, and the others are retried as a
-new batch. When only the record of the nets the router moved besides the members
-fails, the batch is split in halves. A member that passes its timing verdict but
-leaves its violation is kept, because the router has laid the batch's other wires
-around it, and its net goes on to its next candidate from where it stands.
+judges it at the end. A member that fails its timing verdict or leaves its violation
+is no repair. The batch is then undone, the failing members go on to their next
+candidate, and the others are retried as a new batch, so that a candidate which did
+not clear its violation never stays in the block or counts as a change. Its record
+stays ``undone`` with the reason ``KIND left the violation in place``. When only the
+record of the nets the router moved besides the members fails, the batch is split in
+halves.
 
 A net that the router moved and that now violates joins the work as a new net, and
 a net cleared earlier that a later batch breaks again is reopened.
@@ -306,19 +341,20 @@ a net cleared earlier that a later batch breaks again is reopened.
 Rounds and stage end
 ~~~~~~~~~~~~~~~~~~~~
 
-A round gives every open net its next candidate. Up to 4 rounds run, then the
+A round gives every open net that is not ranked its next candidate, and every
+ranked net its trials and then its cheapest candidate. Up to 4 rounds run, then the
 judge's stage end (full extraction and timing) names the records that made
 endpoints fail; the batch of each is undone, its members are reopened and a
 suspect member goes on to its next candidate. OpenROAD's checker with the macro
 pins then runs on every net that a record of the stage changed, and a net that it
-still flags goes on to its next candidate. When anything was reopened, a second attempt of up to 4 rounds and
-a second stage end follow.
+still flags goes on to its next candidate. When anything was reopened, a second
+attempt of up to 4 rounds and a second stage end follow.
 
 OpenROAD's checker with the macro pins then runs on the whole block and the kit's
 deck on the changed nets in its scope. A net that either still flags goes on to its
-next candidate without another attempt, so its violation is left. The router's check on the whole block closes the stage. When no batch was
-routed, the deck and the router's check do not run again and the end figures are
-the start's.
+next candidate without another attempt, so its violation is left. The router's check
+on the whole block closes the stage. When no batch was routed, the deck and the
+router's check do not run again and the end figures are the start's.
 
 
 Change records
@@ -357,8 +393,8 @@ moved, clock-tree nets among them. ``affected_nets`` adds the neighbours (see
 `Neighbours`_). A diode is named ``trefoil_diode_ID`` and its new fillers
 ``trefoil_fill_ID_N``, after the record's id. Records of trials and of rejected
 batches stay in the list as ``undone`` with the reason (``trial``, ``rejected in its
-batch``, ``suspect at the stage end``, ``batch undone``, ``not routed``, ``depends on
-ID, undone``).
+batch``, ``KIND left the violation in place``, ``suspect at the stage end``, ``batch
+undone``, ``not routed``, ``depends on ID, undone``).
 
 Dependencies
 ~~~~~~~~~~~~
@@ -446,8 +482,8 @@ Every violation left at the end is reported with one blocker:
    * - ``router``
      - the router failed, left the net unrouted or left DRC markers
    * - ``rule``
-     - a candidate stood but a checker still flags the net, the deck at the end
-       among them
+     - the last candidate left the violation in place, or a checker still flags the
+       net at the stage end, the deck among them
    * - ``macro``
      - as ``no_space`` or ``rule``, where every violating pin is a macro's pin
    * - ``unsupported``
@@ -477,8 +513,9 @@ the stage's start check; in one process it is made once and shared with ``run``.
      - the standard-cell area and the diode area allowed
    * - ``diodes``
      - count, area, limit and the cell area
-   * - ``changes``, ``undone``
-     - records applied by kind, and records undone
+   * - ``changes``, ``undone``, ``ranked``
+     - records applied by kind, records undone, and the nets whose candidates were
+       ranked by cost
    * - ``router_calls``, ``reroute_seconds``, ``router_check_seconds``,
        ``router_drc``, ``dont_touch_restored``
      - router calls and their time (outside the stage's time budget), the time of
@@ -498,29 +535,37 @@ Run time
 --------
 
 The stage's own time is counted without the router's calls and checks, which lie
-outside the run's time budget. Measured with 3 threads and 3 timing workers for 4
-scenes, on a machine shared with other jobs:
+outside the run's time budget. Measured with 4 threads and 3 timing workers for 4
+scenes, with the ranking of near-margin nets and the second diode:
 
 ================================================== ============== ==============
 figure                                             core-small     core
 ================================================== ============== ==============
 nets flagged at the start (OpenROAD, macro, deck)  15, 0, 15      50, 34, 53
-nets left at the end                               1              1
-records applied                                    18             59
-router calls, their time                           2, 522 s       3, 658 s
-router's checks                                    34.5 s         24.1 s
-stage                                              690 s          893 s
-stage without the router                           134 s          212 s
-deck at the start (nets in scope)                  11.4 s (414)   54.0 s (1,656)
-deck at the end (nets in scope)                    5.7 s (6)      41.1 s (38)
+nets ranked                                        0              45
+nets left at the end                               0              1
+records applied                                    17             63
+router calls, their time                           3, 470 s       10, 2,231 s
+router's checks                                    24.6 s         24.3 s
+stage                                              612 s          2,625 s
+stage without the router                           118 s          370 s
+deck at the start (nets in scope)                  11.1 s (414)   41.9 s (1,656)
+deck at the end (nets in scope)                    4.4 s (6)      35.1 s (39)
 ================================================== ============== ==============
+
+The net left on the core is ``test_mode``, which is dont-touch. Without the ranking the
+core took 3 router calls (531 s) and 170 s without the router. The trials of the 45
+ranked nets took four router calls, and two members that left their violations in the
+applied batch sent it through the router twice more.
 
 Before the deck's scope was introduced, the deck ran on the whole block at the
 start and after each of up to two attempts, and once more in ``trefoil check``,
 taking 241 s a run on core-small; OpenROAD's checker ran on the whole block after
 every batch, with one more call for each macro net. On the core the
 time without the router goes mostly to the two deck runs, the judge's stage end
-(about 30 s) and the shape index (27 s), which the via stage would build otherwise.
+(about 30 s), the shape index (27 s), which the via stage would build otherwise, and
+the verdicts of the batches with the extraction that brings the judge back after
+each trial.
 The deck's time on the core is that of the SRAM layouts, which every macro net
 brings into its GDS.
 
@@ -536,3 +581,14 @@ diode repairs; and flop-to-flop nets whose 300 um Metal2 run reaches the data pi
 while a Metal2 blockage above every other driver makes the route leave it on
 Metal3, so that the Metal2 run belongs to the gate alone and a layer jump repairs
 it. The generated netlist, layout and logs stay under the build folder.
+
+Further options build the case of a diode that passes its timing but leaves its
+violation. ``--layers`` sets the routing layers of the start, and the pins go on the
+lowest layer of each direction in that range. ``--avoid`` keeps the inputs' runs off
+a layer with blockages that are removed after routing, so that a reroute may use it.
+``--clear`` fills zones of rows around each input flop with decaps, so that no diode
+spot lies there, and ``--wall`` puts a blockage beside each input flop. The unit test
+builds one input on Metal2 to Metal5 with Metal3 avoided (its run lies on Metal5, the
+top of the signal range), decaps that keep every diode spot about 40 um from the
+flop and a Metal2 wall between them. The first diode is then joined on Metal4 alone
+and leaves the gate exposed on Metal3, and the second diode clears it.

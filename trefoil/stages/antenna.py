@@ -12,6 +12,9 @@ from .base import EDITORS, Editor, editor
 
 STAGE = "antenna"
 MAX_ROUNDS = 4
+INFINITE = float("inf")
+# setup cost, summed over scenes, by which a later candidate must beat an earlier one
+COST_TOLERANCE_NS = 0.001
 # a diode away from its gate still protects it, because the route leaves the gate only
 # its stub below the layer that joins the diode, so a wider search follows the near one
 DIODE_REACH_UM = (25.0, 100.0)
@@ -946,6 +949,11 @@ class Work:
     done: bool = False
     note: str = ""
     blocker: str = ""
+    near: bool = False
+
+    @property
+    def ranked(self):
+        return self.failing or self.near
 
 
 @dataclass
@@ -986,9 +994,9 @@ def collect(context, found):
 
 
 def candidates_for(block, entry, driven, low, high):
-    """Layer jump, diode, then reroutes, each with the layer range its router call gets.
-    A jump or a reroute cannot help a net without a driver's diffusion, whose whole
-    area stays on the gates once the top layer joins it."""
+    """Layer jump, diode, reroutes, then a second diode, each with the layer range its
+    router call gets. A jump or a reroute cannot help a net without a driver's diffusion,
+    whose whole area stays on the gates once the top layer joins it."""
     found = []
     layer = min(entry["layers"], key=entry["layers"].get) if entry["layers"] else None
     if driven and layer is not None:
@@ -1003,7 +1011,28 @@ def candidates_for(block, entry, driven, low, high):
         over = routing.layer_above(block, layer, 2)
         if room(block, over, high):
             found.append(("reroute", (over, high)))
+
+    # the router may join a distant diode on a layer above the run that reaches the gate
+    # first, so the second diode's route keeps to the top two layers and leaves the gate
+    # and the diode only their stubs below
+    upper = routing.layer_above(block, high, -1)
+    first = diode_floor(block, entry["layers"], low, high)
+    if room(block, upper, high) and routing.level(block, upper) > routing.level(block, first):
+        found.append(("diode", upper))
     return found
+
+
+def diode_floor(block, layers, low, high):
+    """Lowest layer of a net's route once it has a diode: one above the violating metal,
+    so that the gate keeps only its stub below and the diode is joined on the layer where
+    the rest of the net is. The router would otherwise often join the diode above the
+    violating layer and leave the gate exposed below it."""
+    if layers:
+        layer = min(layers, key=layers.get)
+        jump = routing.layer_above(block, layer, 1)
+        if room(block, jump, high):
+            return max(jump, low, key=lambda name: routing.level(block, name))
+    return low
 
 
 def room(block, low, high):
@@ -1046,6 +1075,7 @@ class Stage:
         self.check_seconds = 0.0
         self.restored = set()
         self.neighbours = Neighbours(context)
+        self.ranked_nets = 0
 
     # members
 
@@ -1079,6 +1109,7 @@ class Stage:
     def run_batch(self, members, trial):
         context = self.context
         label = f"batch{self.router_calls + 1:03d}"
+        before = context.timing.criticality() if trial else None
         applied = []
         for member in members:
             try:
@@ -1130,18 +1161,25 @@ class Stage:
         now = collect(context, checker_violations(context, self.folder, f"{label}_openroad",
                                                   self.changed_by(applied, result)))
         verdicts = {id(verdict.record): verdict for verdict in context.timing.try_changes(records)}
+        collateral = [record for record in records if record.objects.get("batch")]
 
+        # a trial's cost also counts the slack lost on nets near their limit, which the
+        # deltas miss wherever a worse net that did not move shares the record's set
+        after = context.timing.criticality() if trial else None
+        shared = {name for record in collateral for name in record.nets + record.affected_nets}
         bad, costs = [], {}
         for member in applied:
             verdict = verdicts.get(id(member.record))
             deltas = verdict.deltas if verdict is not None else {}
             member.record.timing = deltas
             costs[member.work.net] = tns_cost(deltas)
+            if trial:
+                nets = set(member.record.nets) | set(member.record.affected_nets) | shared
+                costs[member.work.net] += self.slack_loss(nets, before, after)
             if verdict is None or not verdict.ok:
                 bad.append((member, "timing", verdict.reason if verdict else "no timing verdict"))
             elif not self.cleared(member, now):
                 bad.append((member, "rule", f"{member.kind} left the violation in place"))
-        collateral = [record for record in records if record.objects.get("batch")]
         collateral_ok = all(verdicts[id(record)].ok for record in collateral
                             if id(record) in verdicts)
         members_net = {member.work.net for member in applied}
@@ -1153,15 +1191,21 @@ class Stage:
             for member in applied:
                 if id(member) in failed:
                     _, blocker, reason = failed[id(member)]
+                    if blocker == "rule":
+                        member.record.reason = reason
                     self.advance(member.work, blocker, reason)
                 else:
                     member.work.trials.append((costs[member.work.net], member.kind, member.target))
                     member.work.candidates = member.work.candidates[1:]
             return
-        if any(blocker == "timing" for _, blocker, _ in bad) or not collateral_ok:
+        # a member that failed its timing or left its violation is no repair, so the batch
+        # is undone and the others are routed again without it
+        if bad or not collateral_ok:
             self.undo_batch(batch, "rejected in its batch")
             failed = [entry[0] for entry in bad]
             for member, blocker, reason in bad:
+                if blocker == "rule":
+                    member.record.reason = reason
                 self.advance(member.work, blocker, reason)
             kept = [Member(member.work, member.kind, member.target) for member in applied
                     if member not in failed]
@@ -1171,18 +1215,8 @@ class Stage:
                 self.requeue.append((kept, False))
             return
 
-        # a member that passed timing but left its violation is kept, because the router
-        # laid the batch's other wires around it; its net goes on from where it stands
-        for member, blocker, reason in bad:
-            work = member.work
-            work.pins = dict(now[work.net]["pins"])
-            work.layers = dict(now[work.net]["layers"]) or work.layers
-            self.advance(work, blocker, reason)
-        failed = {id(entry[0]) for entry in bad}
         for member in applied:
             work = member.work
-            if id(member) in failed:
-                continue
             if work.net in now:
                 work.pins = {pin: layers for pin, layers in now[work.net]["pins"].items()}
                 work.layers = now[work.net]["layers"] or work.layers
@@ -1197,6 +1231,18 @@ class Stage:
                 work.done = False
                 work.pins, work.layers = dict(entry["pins"]), dict(entry["layers"])
                 work.note = "broken again when the router moved it for another net"
+
+    def slack_loss(self, nets, before, after):
+        """The largest loss of worst setup slack among the nets that end below the
+        screening margin."""
+        margin = self.settings.screen_margin_ns
+        loss = 0.0
+        for name in nets:
+            was = before.get(name, (INFINITE,))[0]
+            now = after.get(name, (INFINITE,))[0]
+            if now < margin and now < was < INFINITE:
+                loss = max(loss, was - now)
+        return loss
 
     def changed_by(self, applied, result):
         """Nets whose antenna ratios a batch can have changed: the nets the router moved
@@ -1367,24 +1413,17 @@ class Stage:
         member.record = ChangeRecord(
             id=record_id, stage=STAGE, kind="diode",
             objects={"net": work.net, "pin": pin, "instance": name,
-                     "min_layer": self.diode_layer(work)},
+                     "min_layer": self.diode_layer(member)},
             expect={"fillers": removed, "net": work.net, "pin": pin},
             after={"instance": diode, "fillers": refill})
-        member.jobs = [routing.RouteJob(work.net, self.diode_layer(work), self.high)]
+        member.jobs = [routing.RouteJob(work.net, self.diode_layer(member), self.high)]
         self.diodes += 1
         self.diode_area += self.master_area()
 
-    def diode_layer(self, work):
-        """Lowest layer of the net's route once it has a diode: one above the violating
-        metal, so that the gate keeps only its stub below and the diode is joined on the
-        layer where the rest of the net is. The router would otherwise often join the
-        diode above the violating layer and leave the gate exposed below it."""
-        if work.layers:
-            layer = min(work.layers, key=work.layers.get)
-            jump = routing.layer_above(self.block, layer, 1)
-            if room(self.block, jump, self.high):
-                return max(jump, self.low, key=lambda name: routing.level(self.block, name))
-        return self.low
+    def diode_layer(self, member):
+        if member.target:
+            return member.target
+        return diode_floor(self.block, member.work.layers, self.low, self.high)
 
     def settle_diodes(self, members):
         """Legalize the batch's diodes with every other cell locked, then refill and
@@ -1445,27 +1484,36 @@ class Stage:
 
     # the stage
 
+    def run_batches(self, members, trial):
+        size = max(1, self.settings.reroute_batch)
+        for index in range(0, len(members), size):
+            self.run_batch(members[index:index + size], trial)
+        while self.requeue:
+            part, is_trial = self.requeue.pop(0)
+            self.run_batch(part, is_trial)
+
     def rounds(self, criticality):
         for _ in range(MAX_ROUNDS):
             queue = [work for work in self.works.values() if not work.done and work.candidates]
             if not queue and not self.requeue:
                 return
-            keep = [self.member(work) for work in queue if not work.failing]
-            trial = [self.member(work) for work in queue if work.failing]
-            size = max(1, self.settings.reroute_batch)
-            for members, is_trial in ((keep, False), (trial, True)):
-                for index in range(0, len(members), size):
-                    self.run_batch(members[index:index + size], is_trial)
-            for member in trial:
-                work = member.work
-                if not work.candidates and work.trials:
-                    _, kind, target = min(work.trials, key=lambda entry: entry[0])
-                    work.candidates = [(kind, target)]
-                    work.failing = False
-                    work.note = f"cheapest of {len(work.trials)} timed candidates"
-            while self.requeue:
-                members, is_trial = self.requeue.pop(0)
-                self.run_batch(members, is_trial)
+            self.run_batches([self.member(work) for work in queue if not work.ranked], False)
+
+            # a ranked net has each candidate routed, timed and undone in turn, then the
+            # cheapest that cleared its violation is applied in the same round
+            ranked = [work for work in queue if work.ranked]
+            while True:
+                trial = [self.member(work) for work in ranked if work.candidates]
+                if not trial:
+                    break
+                self.run_batches(trial, True)
+            chosen = []
+            for work in ranked:
+                if work.trials:
+                    self.choose(work)
+                    chosen.append(self.member(work))
+            self.run_batches(chosen, False)
+
             for name, entry in sorted(self.extra_nets.items()):
                 if name in self.works or name in self.context.dont_touch:
                     continue
@@ -1473,12 +1521,41 @@ class Stage:
                 work.note = "made by the router while it moved another net"
             self.extra_nets = {}
 
+    def choose(self, work):
+        """Order a ranked net's timed candidates by cost. A later candidate goes first only
+        when it is cheaper by more than COST_TOLERANCE_NS, so that timing noise does not
+        trade a wire edit for a diode."""
+        best = work.trials[0]
+        for entry in work.trials[1:]:
+            if entry[0] < best[0] - COST_TOLERANCE_NS:
+                best = entry
+        others = sorted((entry for entry in work.trials if entry is not best),
+                        key=lambda entry: entry[0])
+        work.candidates = [(kind, target) for _, kind, target in [best] + others]
+        work.note = (f"cheapest of {len(work.trials)} timed candidates "
+                     f"({best[1]}, setup cost {best[0]:.4f} ns)")
+        work.trials = []
+        work.failing = work.near = False
+
+    def near_margin(self, name, criticality):
+        """Whether the net or a net beside its present wire has a setup slack within the
+        screening margin in some scene, where a candidate's coupling can cost a path that
+        is close to its limit."""
+        margin = self.settings.screen_margin_ns
+        if criticality.get(name, (INFINITE,))[0] < margin:
+            return True
+        net = self.block.findNet(name)
+        around = self.neighbours.of({name: wires.shapes(net)}).get(name, set())
+        return any(criticality.get(other, (INFINITE,))[0] < margin for other in around)
+
     def plan(self, name, entry, criticality):
         net = self.block.findNet(name)
         driven = drivers_have_diffusion(net)
-        setup, _ = criticality.get(name, (float("inf"), float("inf")))
+        setup, _ = criticality.get(name, (INFINITE, INFINITE))
         work = Work(name, dict(entry["pins"]), dict(entry["layers"]), set(entry["checkers"]),
                     driven, setup < 0)
+        work.near = self.near_margin(name, criticality)
+        self.ranked_nets += work.ranked
         work.candidates = candidates_for(self.block, entry, driven, self.low, self.high)
         self.works[name] = work
         return work
@@ -1554,6 +1631,7 @@ class Stage:
                         for kind in ("diode", "layer_jump", "reroute")},
             "undone": sum(1 for record in context.changes.records
                           if record.stage == STAGE and record.status == "undone"),
+            "ranked": self.ranked_nets,
             "router_calls": self.router_calls,
             "reroute_seconds": round(self.router_seconds, 1),
             "router_check_seconds": round(self.check_seconds, 1),

@@ -16,10 +16,14 @@ check_placement
 source $platform/pdn.tcl
 pdngen
 
-# Metal2 and Metal3 only, so that every long run stays low
-set_routing_layers -signal Metal2-Metal3
+# Metal2 and Metal3 unless told otherwise, so that every long run stays low
+set layers Metal2-Metal3
+if {[info exists ::env(CASE_LAYERS)]} { set layers $::env(CASE_LAYERS) }
+set_routing_layers -signal $layers
 global_route
 detailed_route -output_drc $case/route_drc.rpt -verbose 1
+# the blockages that kept the inputs' runs off a layer go, so that a reroute may use it
+foreach blockage $detours { odb::dbObstruction_destroy $blockage }
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 
