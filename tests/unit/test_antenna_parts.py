@@ -232,3 +232,92 @@ def test_run_beyond_reach_or_too_short_is_not_taken():
     spots = sites([("short", "sg13g2_fill_2", 12000, 7560),
                    ("far", "sg13g2_fill_8", 60000, 7560)])
     assert spots.take(12000, 8000, 1440, 25000) is None
+
+LEVELS = {"Metal1": 1, "Metal2": 2, "Metal3": 3, "Metal4": 4, "Metal5": 5,
+          "TopMetal1": 6, "TopMetal2": 7}
+
+class Layer:
+    def __init__(self, name, level):
+        self.name, self.level = name, level
+
+    def getName(self):
+        return self.name
+
+    def getType(self):
+        return "ROUTING"
+
+    def getRoutingLevel(self):
+        return self.level
+
+
+def kit_block():
+    """A block whose technology has the kit's seven routing layers, for the layer arithmetic."""
+    layers = {name: Layer(name, level) for name, level in LEVELS.items()}
+    tech = SimpleNamespace(findLayer=layers.get, getLayers=lambda: list(layers.values()))
+    return SimpleNamespace(getDb=lambda: SimpleNamespace(getTech=lambda: tech))
+
+
+def violating(*names):
+    return {"pins": {}, "layers": {name: LEVELS[name] for name in names}, "checkers": {"openroad"}}
+
+
+# candidates, in the order of the reference table, for the signal range Metal2 to Metal5
+
+def test_driven_net_on_metal2_gets_every_kind_in_order():
+    found = antenna.candidates_for(kit_block(), violating("Metal2"), True, "Metal2", "Metal5")
+    assert found == [("layer_jump", ("Metal3", "Metal5")), ("diode", None),
+                     ("reroute", ("Metal4", "Metal5")), ("diode", "Metal4")]
+
+
+def test_lowest_violating_metal_sets_the_layers():
+    found = antenna.candidates_for(kit_block(), violating("Metal4", "Metal3"), True, "Metal2", "Metal5")
+    assert found == [("layer_jump", ("Metal4", "Metal5")), ("diode", None),
+                     ("reroute", ("Metal2", "Metal3"))]
+
+
+def test_net_without_a_driver_gets_only_diodes():
+    found = antenna.candidates_for(kit_block(), violating("Metal2"), False, "Metal2", "Metal5")
+    assert [kind for kind, _ in found] == ["diode", "diode"]
+    assert found[-1] == ("diode", "Metal4")
+
+
+def test_candidate_starting_at_the_top_of_the_range_is_dropped():
+    found = antenna.candidates_for(kit_block(), violating("Metal4"), True, "Metal2", "Metal5")
+    assert ("layer_jump", ("Metal5", "Metal5")) not in found
+    assert all(kind != "layer_jump" for kind, _ in found)
+    assert ("reroute", ("Metal2", "Metal4")) in found
+
+
+# the cheapest timed candidate, with a tolerance that keeps the earlier one on a tie
+
+def ranked_work(trials):
+    work = antenna.Work("n", {}, {}, set(), True, False)
+    work.trials = list(trials)
+    work.near = True
+    return work
+
+
+def test_cheapest_timed_candidate_goes_first():
+    work = ranked_work([(0.040, "layer_jump", ("Metal3", "Metal5")), (0.000, "diode", "Metal4"),
+                        (0.020, "diode", None)])
+    antenna.Stage.choose(None, work)
+    assert work.candidates == [("diode", "Metal4"), ("diode", None), ("layer_jump", ("Metal3", "Metal5"))]
+    assert work.trials == []
+    assert not work.ranked
+
+
+def test_later_candidate_within_the_tolerance_does_not_go_first():
+    tolerance = antenna.COST_TOLERANCE_NS
+    work = ranked_work([(0.0100, "layer_jump", ("Metal3", "Metal5")),
+                        (0.0100 - tolerance / 2, "diode", None)])
+    antenna.Stage.choose(None, work)
+    assert work.candidates[0] == ("layer_jump", ("Metal3", "Metal5"))
+
+
+@pytest.mark.parametrize("saving", [2, 5])
+def test_later_candidate_cheaper_by_more_than_the_tolerance_goes_first(saving):
+    tolerance = antenna.COST_TOLERANCE_NS
+    work = ranked_work([(0.0100, "layer_jump", ("Metal3", "Metal5")),
+                        (0.0100 - saving * tolerance, "diode", None)])
+    antenna.Stage.choose(None, work)
+    assert work.candidates[0] == ("diode", None)
