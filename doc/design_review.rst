@@ -223,3 +223,55 @@ Second round
        bus timing, port constraints and testbench count from it.
      - the core testbench's single-acceptance check on every run
        (``tests/cases/core/tb``)
+
+Third round
+-----------
+
+Later work changed the antenna stage, the replay and the settings checks. Its cases
+came from tests written from the specification, a trial of the user guide on the CI
+block and a study of the full core's setup margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Only nets that fail setup compare their candidates, so a passing net takes
+       its first candidate that keeps the margin. On the full core a layer jump
+       and a diode laid beside the worst path's nets cost it 69 ps through
+       coupling (+0.166 to +0.073 ns) where the diode's alternative cost nothing.
+     - serious
+     - A net is ranked when it or a net beside its wire is within the screening
+       margin: each candidate is routed, timed and undone, and the cheapest that
+       clears the violation is applied, with a 1 ps tolerance towards the
+       earlier one.
+     - ``runs/setup-margin.md`` (+0.158 ns after the antenna stage);
+       ``test_antenna_parts`` (candidate list and choice)
+   * - T2
+     - A diode that passes timing but is joined above the violating layer leaves
+       the cumulative ratio at 266 against 200, and it was counted as a repair,
+       so the net had no further candidate.
+     - serious
+     - A candidate that leaves its violation is undone and the net goes on to its
+       next one, which includes a second diode routed on the top two layers.
+     - ``test_antenna`` (the reproduction case); ``runs/antenna-req-ready.md``
+   * - T3
+     - A replay without ``--output`` wrote into the finished run's folder and
+       replaced its database and change list. A misspelt diode or filler master
+       passed ``check``, and ``finish`` created its output before failing on it.
+     - serious
+     - Replay refuses an output folder that holds the list it reads. Kit cells,
+       cut rules and fill rules are checked before any output is written.
+     - ``test_cli``; ``runs/user-guide-trial.md``
+   * - T4
+     - A record whose dependency belongs to a stage that ``finish --replay
+       --stages`` leaves out stopped the run with a change-list error after it
+       had been applied.
+     - minor
+     - It is rejected before it applies, naming the missing dependency.
+     - ``test_commands``
