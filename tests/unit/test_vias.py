@@ -334,3 +334,149 @@ def test_suspect_at_the_stage_end_is_undone_and_left_for_timing(tmp_path_factory
     left = [item for item in result["leftovers"]
             if item["objects"].get("point") == suspect["expect"]["point"]]
     assert [item["blocker"] for item in left] == ["timing"]
+
+
+# the one-candidate screen of replay against the batch screen
+
+def kit_rule(cut, name):
+    import tomllib
+
+    return tomllib.loads(settings.KIT_RULES.read_text())["via"][cut][name]["value"]
+
+
+def pair_cuts(record):
+    params = record["after"]["params"]
+    x, y = record["expect"]["point"]
+    width, height = params["cut_size"]
+    step_x = (width + params["cut_spacing"][0]) * (params["columns"] - 1) / 2
+    step_y = (height + params["cut_spacing"][1]) * (params["rows"] - 1) / 2
+    centres = [(x + params["origin"][0] + sign * step_x, y + params["origin"][1] + sign * step_y)
+               for sign in (-1, 1)]
+    return [(cx - width / 2, cy - height / 2, cx + width / 2, cy + height / 2)
+            for cx, cy in centres]
+
+
+def cut_gap(a, b):
+    dx = max(0, b[0] - a[2], a[0] - b[2])
+    dy = max(0, b[1] - a[3], a[1] - b[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def special_cuts(folder, layer, boxes):
+    path = folder / "tiny.def"
+    rects = "".join(f"\n    + RECT {layer} ( {b[0]} {b[1]} ) ( {b[2]} {b[3]} )" for b in boxes)
+    text = path.read_text()
+    assert "( * VDD ) + USE POWER" in text
+    path.write_text(text.replace("( * VDD ) + USE POWER", "( * VDD ) + USE POWER" + rects, 1))
+
+
+# two VDD cuts north of mid's Via2 pair: the first sits 0.23 um from both new cuts, the
+# second 0.25 um above the first and out of the new cuts' reach
+CROWD = [(24180, 13325, 24370, 13515), (24180, 13765, 24370, 13955)]
+
+
+def test_replay_rejects_a_pair_that_crowds_an_existing_cut(plain, tmp_path_factory):
+    folder, result = plain
+    record = next(r for r in swaps(result) if r["expect"]["point"] == list(tiny_block.MID_VIA2))
+    assert record["objects"]["layer"] == "Via2"
+    within = kit_rule("Via2", "adjacent_within") * 1000
+    spacing = kit_rule("Via2", "adjacent_space") * 1000
+    count = kit_rule("Via2", "adjacent_cuts")
+    new = pair_cuts(record)
+    first, second = CROWD
+
+    # the first cut gets three neighbours, the new two 0.23 um away and the second
+    around = [cut_gap(first, box) for box in (*new, second)]
+    assert len([gap for gap in around if gap < within]) >= count
+    assert min(around) < spacing
+    # each new cut counts its partner and the first cut, one short of the rule's count
+    for box in new:
+        assert kit_rule("Via2", "cut_space") * 1000 <= cut_gap(box, first) < within
+        assert cut_gap(box, second) >= within
+    # before the swap the first cut had two neighbours, the old cut and the second
+    x, y = tiny_block.MID_VIA2
+    assert cut_gap(first, (x - 95, y - 95, x + 95, y + 95)) < within
+    assert 2 < count
+
+    edited = block_folder(tmp_path_factory)
+    special_cuts(edited, "Via2", CROWD)
+    outcome = replay(edited, changes=folder / "changes.jsonl")["outcome"]
+    assert outcome[record["id"]] == "illegal: Via2 SPACING ADJACENTCUTS", outcome
+    assert [v for k, v in outcome.items() if k != record["id"]] == ["applied"] * 5
+
+    # the stage on the same block places no such pair there
+    again = run_vias(edited)
+    placed = [r for r in swaps(again) if r["expect"]["point"] == list(tiny_block.MID_VIA2)]
+    assert all(r["after"]["via"] != record["after"]["via"] for r in placed), placed
+    for other in placed:
+        near = [gap for gap in [cut_gap(first, box) for box in (*pair_cuts(other), second)]
+                if gap < within]
+        assert len(near) < count or min(near) >= spacing, other["after"]["via"]
+
+
+def screen_cases():
+    x, y = tiny_block.MID_VIA2
+    here = {"net": "mid", "point": [x, y]}
+    cases = [{"name": f"bare {net} {vx} {vy}", "net": net, "point": [vx, vy]}
+             for net, vx, vy in (("in", 5280, 9660), ("mid", 6250, 10000),
+                                 ("mid", 6250, 13000), ("mid", 24480, 9660),
+                                 ("out", 25450, 10000), ("mid", x, y))]
+
+    # another net's cut east of and north of the old cut, across the kit's 0.22 um
+    for gap in (150, 200, 219, 220, 260, 300):
+        cases.append({**here, "name": f"cut east {gap}", "shapes": [
+            ["Via2", "out", "via", [x + 95 + gap, y - 95, x + 285 + gap, y + 95]]]})
+        cases.append({**here, "name": f"cut north {gap}", "shapes": [
+            ["Via2", "out", "via", [x - 300, y + 95 + gap, x - 110, y + 285 + gap]]]})
+
+    # an existing cut crowded by the pair, and a new cut crowded by existing ones
+    cases.append({**here, "name": "adjacent existing",
+                  "shapes": [["Via2", "VDD", "special", list(box)] for box in CROWD]})
+    cases.append({**here, "name": "adjacent new", "shapes": [
+        ["Via2", "VDD", "special", list(CROWD[0])],
+        ["Via2", "VDD", "special", [24180, 12485, 24370, 12675]]]})
+
+    # another net's metal above the Metal3 run and beside the Metal2 run
+    for gap in (150, 200, 210, 250, 300):
+        cases.append({**here, "name": f"metal3 north {gap}", "shapes": [
+            ["Metal3", "out", "wire", [23000, 13100 + gap, 26000, 13300 + gap]]]})
+        cases.append({**here, "name": f"metal2 east {gap}", "shapes": [
+            ["Metal2", "out", "wire", [24580 + gap, 11000, 24780 + gap, 15000]]]})
+
+    # a pin of another net, and a macro's obstruction, above the Metal3 run
+    for gap in (200, 250):
+        cases.append({**here, "name": f"pin north {gap}", "shapes": [
+            ["Metal3", "out", "pin", [24000, 13100 + gap, 24600, 13300 + gap]]]})
+        cases.append({**here, "name": f"obstruction north {gap}", "shapes": [
+            ["Metal3", "macro_b", "obs", [23000, 13100 + gap, 26000, 13300 + gap]]]})
+
+    # a macro outline and the die edge east of the via, the die edge north of it
+    for edge in (24600, 24700, 24800):
+        cases.append({**here, "name": f"macro east {edge}", "shapes": [
+            ["@cells", "macro_a", "cell", [edge, 11000, 30000, 15000]]]})
+        cases.append({**here, "name": f"die east {edge}", "die": [0, 0, edge, 30000]})
+    cases.append({**here, "name": "die north", "die": [0, 0, 40000, 13200]})
+    return cases
+
+
+def test_one_candidate_screen_agrees_with_the_batch_screen(plain):
+    folder, _ = plain
+    cases = screen_cases()
+    results = openroad_result("screen_pairs.py", folder / "block.toml", json.dumps(cases),
+                              cwd=folder)["results"]
+    assert {item["case"] for item in results} == {case["name"] for case in cases}
+
+    # no case holds an exact diagonal tie, which the one-candidate screen leaves to check
+    differ = [item for item in results if item["check"] != item["alone"]]
+    assert not differ, differ[:5]
+
+    # each group of cases has legal variants and variants refused for its own rule
+    expected = {"cut": "cut_spacing", "adjacent": "adjacent_cuts", "metal": "spacing",
+                "pin": "pin", "obstruction": "macro", "macro": "macro", "die": "die"}
+    for group, reason in expected.items():
+        mine = [item for item in results if item["case"].startswith(group)]
+        assert any(item["check"] for item in mine), group
+        assert any(item["reason"] == reason for item in mine), group
+    crowded = [item for item in results if item["case"] == "adjacent existing"
+               and item["reason"] == "adjacent_cuts"]
+    assert crowded
