@@ -1,5 +1,9 @@
 # core-small finished in a CI rehearsal
 
+These runs are of the earlier CI configuration (one-way caches of 16 sets, tags and register file in
+flip-flops, two SRAMs, 20,069 cells). The configuration was reduced later to 11,681 cells with four SRAMs
+(`runs/core-small-reduced.md`).
+
 `bash .ci/run` was run in a fresh clone of commit 2baedac with an empty build folder and
 an empty HOME. The unit tests passed (411 passed, 8 known failures), the flow built the
 start in 380 s and the tool finished it with exit status 0. The stream step then
@@ -101,8 +105,8 @@ into further.
     | one pass within 40 minutes, reroutes excluded | 24.2 min | yes |
     | replay on the same block: every record applies, identical result | 108283 applied, 0 rejected | yes |
 
-The placement of the core-small start built in this rehearsal is in
-`runs/core-small-placement.png`, the flow's own `final_placement.webp.png` reduced with
+The placement of the core-small start built in this rehearsal was in
+`runs/core-small-placement.png` (since replaced by the reduced block's), the flow's own `final_placement.webp.png` reduced with
 `convert IMAGE -resize 1000x -colors 32 -strip PNG8:runs/core-small-placement.png`.
 
 ## Fourth rehearsal, commit 8ddb6fb

@@ -1,5 +1,9 @@
 # Core start, small block for CI
 
+These runs are of the earlier CI configuration (one-way caches of 16 sets, tags and register file in
+flip-flops, two SRAMs, 20,069 cells). The configuration was reduced later to 11,681 cells with four SRAMs
+(`runs/core-small-reduced.md`).
+
 `cpu_core_small` is the same RTL with one-way caches of 16 sets, tags and register file in flip-flops, and no
 multiply and divide unit. It goes through the same flow, SDC and judge as the full block, with its two SRAMs at the
 top and bottom of a 729.6 x 737.1 um core, facing the logic between them. CI runs `make core-small-start` and

@@ -1,5 +1,9 @@
 # Timing correlation on core-small
 
+These runs are of the earlier CI configuration (one-way caches of 16 sets, tags and register file in
+flip-flops, two SRAMs, 20,069 cells). The configuration was reduced later to 11,681 cells with four SRAMs
+(`runs/core-small-reduced.md`).
+
 The tool's timing workers were compared with signoff's own timing sessions on the core-small
 start, endpoint by endpoint, in every scene. Both read the same database and the same SDC files
 (sha256 checked before and after the runs), on a copy of the second start of the block (about

@@ -1,5 +1,9 @@
 # The timing judge on core-small
 
+These runs are of the earlier CI configuration (one-way caches of 16 sets, tags and register file in
+flip-flops, two SRAMs, 20,069 cells). The configuration was reduced later to 11,681 cells with four SRAMs
+(`runs/core-small-reduced.md`).
+
 These runs built and checked the tool's timer side (`trefoil/timing/judge.py`, the workers, the
 extraction) on the core-small start, against stage code that other work was changing at the same
 time. Scripts and logs are under `build/judge`. The correlation with signoff is recorded
