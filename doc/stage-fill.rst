@@ -727,7 +727,8 @@ core-small 770 x 775      30.71% to 36.01% (1264)   15.84% to 16.00% (55)     no
 core       2492 x 680     28.14% to 36.01% (5344)   17.08% to 17.15% (221)    none
 ========== ============== ========================= ========================= ===================
 
-The figures in parentheses are the numbers of fillers. Every front-end rule of
+The figures in parentheses are the numbers of fillers. The core-small row is the
+earlier CI configuration with two SRAMs. Every front-end rule of
 the density deck (AFil.g to AFil.g3, GFil.g) passed on all four. With the
 ``--plant`` option the same script adds an oversize Activ filler, a 0.5 um wide
 GatPoly filler and an Activ filler over the cells, and the decks reported
