@@ -184,6 +184,13 @@ least one file. An unknown key is an error.
    * - ``vias.double_cut_target_pct``
      - 95
      - share of double-cut signal vias the stage aims at and reports against
+   * - ``vias.neighbour_reroute``
+     - ``false``
+     - whether vias blocked by another net's wire have that net rerouted around the
+       planned pair (see the via stage's neighbour reroutes)
+   * - ``vias.neighbour_nets_per_call``, ``vias.neighbour_calls``
+     - 800, 3
+     - the most blocker nets in one router call, and the most calls a run
    * - ``fill.layers``
      - Metal1 to TopMetal2
      - layers that receive fill
@@ -272,7 +279,11 @@ own wire, and a replacement that moves both cuts within the pin and redraws the
 stub. Each variant passes the legality screen against the shape index: metal and
 cut spacing, adjacent cuts, enclosure, minimum area, die edge, macro
 obstructions and pins. Swaps are judged by setup and hold in every scene, clock
-nets included. Antennas are checked again at the end of the stage.
+nets included. Where only other nets' wires block a via, those nets are rerouted
+around the planned pair in batched router calls, each call kept as one
+``reroute`` record of the stage and timed like any other, and the pair is then
+screened and placed as above. Dont-touch and clock nets are never moved.
+Antennas are checked again at the end of the stage.
 
 Timing-aware fill
 ~~~~~~~~~~~~~~~~~

@@ -368,6 +368,149 @@ this stage is left. Suspects still standing after three passes stop the stage
 with an error.
 
 
+Neighbour reroutes
+------------------
+
+A via whose cheapest variant meets another net's wire or via (reason
+``spacing``, ``short`` or ``cut_spacing``) can often be doubled once that wire
+has moved. After the search the stage plans a pair for each such via with the
+blocking wires taken away, routes the blocking nets again with the pairs drawn
+in, and then runs the ordinary search over the vias of every net involved
+(module ``trefoil/stages/vias_neighbours.py``). The pass runs before the
+antenna check and the stage end, so both cover its records. It runs only when
+``vias.neighbour_reroute`` is set, and it is off by default: on the full core it
+raised the stage's share by about one point, and closing then undid all of it
+(see Limits).
+
+Movable nets
+~~~~~~~~~~~~
+
+Only nets of signal type ``SIGNAL`` with a routed wire are moved. Dont-touch nets
+are never moved, and neither is a net on a clock path or a generated clock's
+source path in any scene (the judge's ``clock_nets``), because a detour there
+shifts the skew that clock tree synthesis balanced. Nets that the antenna stage
+rerouted, jumped or gave a diode keep the wires it chose, because a reroute over
+the whole layer range would undo a layer jump. A net that owns one of the blocked
+vias is not moved in the same call, since it is held in place while its pair is
+routed around.
+
+Planning
+~~~~~~~~
+
+Inside a checkpoint of the shape index, the wires and vias of every movable net
+within 1.2 um of a blocked via are taken out, which covers every placement of
+both families. The search then runs over the blocked vias alone, with each
+round's winners entered into the index, and the index is rolled back. The
+blockers of a planned pair are the removed nets with a shape within the widest
+spacing that can apply to the pair's new metal (`Spacing`_) or within the cut
+spacing of its cuts. The spacing is the widest one, so a net can be named that
+the exact rule would pass, and it is then moved as well. Pairs with more than two
+blocker nets are dropped.
+
+Batches
+~~~~~~~
+
+Pairs are taken in priority order until their blocker nets reach
+``vias.neighbour_nets_per_call`` (800) for one router call. A pair waits when one of its blockers owns a pair already in the
+batch, or when its own net is a blocker of the batch. At most ``vias.neighbour_calls`` (3) calls are
+made in a stage, and the plan is made again before each, since the router moves
+nets nobody asked for. A net asked for by an earlier call is not asked for again,
+and the vias of nets that an earlier call moved leave the plan, because the search
+after that call has already screened their new vias.
+
+Routing
+~~~~~~~
+
+The pairs of a batch are drawn into their nets' wires in the database, the
+blocking nets are rerouted by ``routing.route`` (global and detailed routing in a
+router process of its own, on a copy of the database, within the block's signal
+layers), and the pairs are then taken out again, so the held nets return exactly
+to their wires. The held nets are passed to the router as ``fixed`` and are
+treated like dont-touch nets for that call, that is, marked, compared afterwards
+and restored where the router redrew them. The router sees each pair as metal of
+another net and routes the blocking nets around it.
+
+The call is undone, and its vias stay single, when one of these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - check
+   * - the router moved a dont-touch net or a held net
+     - the digests of the nets' wires
+   * - the router left a net unrouted
+     - the router's own report
+   * - the router left more markers than before the first call
+     - the router's DRC report after the call, against ``drt::check_drc`` on the
+       block before the first call, which runs only when a call reports
+       markers
+   * - a moved net breaks an antenna rule that it met before, and its old wire
+       cannot be put back (below)
+     - ``check_antennas -net`` on every moved net; the blocking nets are checked
+       before the call, and any other moved net that fails is checked again with
+       the call undone, then the call is redone
+
+A moved net that breaks an antenna rule gets its old wire back, and so does every
+other moved net whose new wire or via comes within the widest narrow-wire spacing
+of an old wire put back (0.22 um on Metal1, 0.24 um on Metal2 to Metal5, the
+adjacent-cut reach of 0.311 um on cuts), until no new shape comes that close.
+Every other shape is where it was when the old wires were legal together, so the
+block stays legal. The vias these nets blocked then stay single in the search
+that follows. Where the put-back would take more than half of the moved nets, the
+call is undone instead. A net that a call leaves in antenna violation is not moved
+again. When the call is undone for it, the pairs that it blocked are given up and
+the other pairs of the batch are planned again for the next call, and where only
+nets moved unasked fail, the whole batch is given up.
+
+Records and timing
+~~~~~~~~~~~~~~~~~~
+
+Every net that a kept call moved is held in one ``reroute`` record of this stage,
+which is timed on its own by the timing judge in every scene before any second
+cut is added. A refused reroute is undone (reason ``timing``). The record's
+editor is the antenna stage's ``reroute`` editor, so it replays and undoes in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - ``reroute`` of the via stage
+   * - ``objects``
+     - ``nets``: the blocking nets that were asked for, and ``vias``: the
+       planned vias as [net, cut layer, x, y]
+   * - ``expect``
+     - ``wires``: the digest of each moved net's wire before the call
+   * - ``after``
+     - ``wires``: each moved net's new wire (items, digest, block via
+       definitions)
+   * - ``nets``
+     - every net the call moved, asked for or not
+   * - ``affected_nets``
+     - the moved nets and every net with a wire or via within the coupling reach
+       of their old or new wires, on any routing layer (the antenna stage's rule)
+   * - ``depends_on``
+     - every applied record that lists a moved net in ``nets`` or in
+       ``after.wires``, whose edits the digests hold
+
+After the reroute, the search runs over the batch's planned vias and over every
+single via on the moved nets, since the router draws single cuts. These become
+ordinary ``via_swap`` and ``via_redraw`` records, and each depends on the reroute
+record as well. If none of the planned vias is doubled, the reroute is undone
+together with the records that depend on it.
+
+Records of this stage on a moved net that were made before the reroute stay
+applied, because the reroute's digests hold their edits and a replay must apply
+them first. Their vias are no longer in the block. They are left out of the
+antenna check and of ``swaps.applied``, and counted as
+``swaps.replaced_by_reroute``. Undoing one of them undoes the reroute first, and
+with it the records that depend on the reroute.
+
+The windowed DRC of closing covers the moved nets, since its windows are drawn
+around every segment of the wires in a record's ``after``.
+
+
 Change records
 --------------
 
@@ -609,6 +752,9 @@ tried.
    * - refused by the judge, undone with a refused record, or undone at the stage
        end
      - ``timing``
+   * - a via whose batch of `Neighbour reroutes`_ failed, with the reason
+       appended to the detail
+     - ``neighbor``
    * - dont-touch net
      - ``dont_touch``
 
@@ -650,10 +796,26 @@ index rolled back at the end. ``run`` returns the figures of the stage.
    * - ``swaps``
      -
      - applied (swaps and redraws), refused by timing, undone for antenna, undone
-       at the stage end, generated, redraws
-   * - ``leftovers``
+       at the stage end, generated, redraws, and ``replaced_by_reroute``
+       (records whose via a later reroute of the stage took away)
+   * - ``neighbours``
      -
-     - single vias left, by blocker
+     - `Neighbour reroutes`_: vias blocked by another net's wire (``blocked``),
+       those with a planned pair in the first plan (``planned``), router calls,
+       kept calls (``batches_kept``), planned vias sent to the router
+       (``targets``) and doubled after it (``targets_doubled``), nets moved,
+       single vias on moved nets (``new_single``) and doubled (``new_doubled``),
+       nets given their old wires for antenna (``put_back``), reroute records
+       still applied at the end (``reroutes_kept``, ``moved_nets_kept``), the
+       failed calls with their reason, and the seconds of planning, of the router
+       and of its check
+   * - ``leftovers``, ``leftovers_by_layer``
+     -
+     - single vias left, by blocker, and by cut layer and blocker
+   * - ``reroute_seconds``, ``seconds_without_router``
+     -
+     - router time of the stage, and the stage's time without it and without
+       the router's check
    * - ``target_pct``
      -
      - ``vias.double_cut_target_pct`` from the settings
@@ -919,8 +1081,10 @@ with 5,073 planted rejections the outcomes and reasons were the same too
 (``tools/probes/geometry/vias/replay_vias.py``, whose ``--cross-check`` runs both
 screens on every record: on core-small none passed a record that the batch screen
 blocked, and 288 went to the batch screen). The single-record screen repeats the
-batch screen's rules, so a change to one must be made in both; no unit test
-compares them.
+batch screen's rules, so a change to one must be made in both. ``test_vias``
+runs both screens on 63,735 variants over 41 placed cases around a via (cut and
+adjacent-cut spacing, metal spacing, a pin, a macro and the die edge) and finds
+them equal.
 
 With the timing judge
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1034,6 +1198,12 @@ reported with what blocks it. What stays out of reach is the following.
   layer's wire widens the other layer's metal across its track, into the wire on
   the next track (0.42 um on Metal3 and Metal5, 0.48 um on Metal2 and Metal4).
 
-In each of these a second cut needs a neighbouring wire moved, or a new piece of
-wire, such as a second cut at the other end of a short jog. That is a reroute,
-which this stage does not make, and it was not built.
+In the last two a second cut needs a neighbouring wire moved, which `Neighbour
+reroutes`_ does where the wire belongs to a movable net. On the core, three calls
+of 800 nets took the stage from 88.29 % to 89.35 % (Via2 from 90.7 % to 92.5 %).
+The kit deck in closing then found seven new Metal2 and Metal3 spacing markers
+near these changes and undid the three reroutes with every record that depends on
+them, so the finished block kept 88.16 %. Even with every via blocked by another
+net's wire doubled, the core would reach about 92 %, because the Via1 beside a
+cell's own shapes and on crowded pins need a new piece of wire, such as a second
+cut at the other end of a short jog, which was not built.

@@ -62,6 +62,9 @@ class Settings:
     reroute: bool
     reroute_batch: int
     double_cut_target_pct: float
+    neighbour_reroute: bool
+    neighbour_nets_per_call: int
+    neighbour_calls: int
     fill_layers: list
     keepout_um: list
     workers: int
@@ -108,6 +111,9 @@ SCHEMA = {
     },
     "vias": {
         "double_cut_target_pct": (float, False, 95.0),
+        "neighbour_reroute": (bool, False, False),
+        "neighbour_nets_per_call": (int, False, 800),
+        "neighbour_calls": (int, False, 3),
     },
     "fill": {
         "layers": (list, False, ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5",
@@ -277,6 +283,9 @@ def load(path):
         reroute=tables["antenna"]["reroute"],
         reroute_batch=tables["antenna"]["reroute_batch"],
         double_cut_target_pct=tables["vias"]["double_cut_target_pct"],
+        neighbour_reroute=tables["vias"]["neighbour_reroute"],
+        neighbour_nets_per_call=tables["vias"]["neighbour_nets_per_call"],
+        neighbour_calls=tables["vias"]["neighbour_calls"],
         fill_layers=list(fill["layers"]),
         keepout_um=[(float(slack), float(keepout)) for slack, keepout in fill["keepout_um"]],
         workers=run["workers"],

@@ -149,11 +149,11 @@ def level(block, name):
     return block.getDb().getTech().findLayer(name).getRoutingLevel()
 
 
-def route(context, jobs, folder, label):
+def route(context, jobs, folder, label, fixed=()):
     """Reroute the nets of jobs in a router process of their own and bring every net
     that moved into the database. The router works on a copy written just before, so
     the coordinator's database stays the only state and a router failure leaves it as
-    it was."""
+    it was. Nets in fixed are held like dont-touch nets for this call only."""
     import odb
 
     folder = Path(folder)
@@ -173,6 +173,7 @@ def route(context, jobs, folder, label):
         "layers": [low, high],
         "groups": [{"layers": list(key), "nets": sorted(nets)} for key, nets in sorted(groups.items())],
         "dont_touch": sorted(context.dont_touch),
+        "fixed": sorted(set(fixed) - set(context.dont_touch)),
         "drc": str(folder / f"{label}.drc.rpt"),
         "result": str(folder / f"{label}.json"),
     }
@@ -228,6 +229,16 @@ def undo(context, result):
         wires.restore(block, net, state)
         set_guides(block, net, result.old_guides.get(name, []))
     refresh_index(context, result.before)
+
+
+def redo(context, result):
+    """Bring back every net of a call that undo put back."""
+    block = context.block
+    for name, state in result.moved.items():
+        net = block.findNet(name)
+        wires.restore(block, net, state)
+        set_guides(block, net, result.guides.get(name, []))
+    refresh_index(context, result.moved)
 
 
 def refresh_index(context, names):
@@ -293,7 +304,7 @@ def worker(request_path):
 
     # the router honours neither flag, so dont-touch nets are compared afterwards too
     kept_wires = {}
-    for name in request["dont_touch"]:
+    for name in request["dont_touch"] + request.get("fixed", []):
         net = block.findNet(name)
         if net is not None:
             net.setDoNotTouch(True)

@@ -46,6 +46,8 @@ def test_minimal_settings_take_the_documented_defaults(inputs):
     assert loaded.reroute is True
     assert loaded.reroute_batch == 200
     assert loaded.double_cut_target_pct == 95
+    assert loaded.neighbour_reroute is False
+    assert (loaded.neighbour_nets_per_call, loaded.neighbour_calls) == (800, 3)
     assert list(loaded.fill_layers) == ALL_LAYERS
     assert [list(pair) for pair in loaded.keepout_um] == [[0.3, 1.0], [0.1, 2.0], [0.0, 3.0]]
     assert loaded.workers == 4
@@ -98,13 +100,15 @@ def test_integer_for_a_number_is_accepted(inputs):
 def test_given_values_replace_the_defaults(inputs):
     def change(data):
         data["antenna"] = {"diode_area_pct": 1.5, "reroute": False, "reroute_batch": 50}
-        data["vias"] = {"double_cut_target_pct": 90}
+        data["vias"] = {"double_cut_target_pct": 90, "neighbour_reroute": True,
+                        "neighbour_nets_per_call": 30, "neighbour_calls": 2}
         data["fill"] = {"layers": ["Metal2", "Metal3"], "keepout_um": [[0.2, 1.5]]}
         data["run"] = {"workers": 2, "threads": 3, "time_limit_minutes": 10,
                        "stages": ["fill", "vias"]}
     loaded = load(inputs, edit(change))
     assert (loaded.diode_area_pct, loaded.reroute, loaded.reroute_batch) == (1.5, False, 50)
     assert loaded.double_cut_target_pct == 90
+    assert (loaded.neighbour_reroute, loaded.neighbour_nets_per_call, loaded.neighbour_calls) == (True, 30, 2)
     assert list(loaded.fill_layers) == ["Metal2", "Metal3"]
     assert [list(pair) for pair in loaded.keepout_um] == [[0.2, 1.5]]
     assert (loaded.workers, loaded.threads, loaded.time_limit_minutes) == (2, 3, 10)

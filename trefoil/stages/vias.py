@@ -24,6 +24,8 @@ REDRAW_SHIFTS = (0.25, 0.5, 0.75)
 OFFSET_ALONG_STEP = 50
 OFFSET_ACROSS = (-70, -45, -20, 20, 45, 70)
 FAMILIES = ("line", "offset")
+# screen reasons whose neighbour a reroute can move
+MOVING_REASONS = ("spacing", "short", "cut_spacing")
 # a redraw is taken only where no swap fits
 REDRAW_COST = 1e12
 NO_BOX = (0, 0, 0, 0)
@@ -2619,73 +2621,170 @@ def leave_single(context, item, blocker, detail):
                                           "via": master.name}, blocker, detail, STAGE))
 
 
+def key_of(item):
+    net, x, y, master = item
+    return (net, x, y, master.name)
+
+
+class Doubling:
+    """Rounds of the search applied to the block: records made, applied and timed, and
+    what became of every via the stage screened, by net, point and master."""
+
+    def __init__(self, context, kit, depends):
+        self.context = context
+        self.kit = kit
+        self.depends = depends
+        self.standing = {}
+        self.records = []
+        self.fate = {}
+        self.refused = []
+        self.timing_seconds = 0.0
+        self.recorded = set()
+        self.antenna_failures = antenna_failures
+
+    def apply_round(self, occurrences, depends):
+        context, kit = self.context, self.kit
+
+        def apply_round(chosen, variants):
+            kept = []
+            for first in range(0, len(chosen), BATCH):
+                part = chosen[first:first + BATCH]
+                records = make_records(context, kit, occurrences, part,
+                                       variants[first:first + BATCH], depends)
+                apply_records(context, kit, records, self.standing)
+                begun = time.monotonic()
+                verdicts = context.timing.try_changes(records)
+                self.timing_seconds += time.monotonic() - begun
+                row_of = {id(record): row for record, row in zip(records, part.tolist())}
+                if sorted(id(verdict.record) for verdict in verdicts) != sorted(row_of):
+                    raise CheckFailed("the timer did not answer exactly once for each swap")
+                refused_now = []
+                for verdict in verdicts:
+                    record = verdict.record
+                    row = row_of[id(record)]
+                    record.timing = verdict.deltas
+                    self.fate[key_of(occurrences.items[row])] = record
+                    self.recorded.add(row)
+                    self.records.append(record)
+                    if verdict.ok:
+                        kept.append(row)
+                    else:
+                        record.status = "undone"
+                        record.reason = f"timing: {verdict.reason}"
+                        refused_now.append(record)
+                if refused_now:
+                    # a redraw stands on the wire of the records before it on its net
+                    gone = {record.id for record in refused_now}
+                    cascade = [record for record in records if record.status == "applied"
+                               and gone.intersection(record.depends_on)]
+                    for record in cascade:
+                        record.status = "undone"
+                        record.reason = f"depends on {sorted(gone.intersection(record.depends_on))[0]}, undone"
+                        kept.remove(row_of[id(record)])
+                    undo_records(context, kit, refused_now + cascade)
+                    if cascade:
+                        context.timing.forget(cascade)
+                    self.refused.extend(refused_now + cascade)
+            return np.array(kept, np.int64)
+        return apply_round
+
+    def search(self, occurrences, depends):
+        priority = priorities(self.context, occurrences)
+        self.recorded = set()
+        found = search(self.kit, occurrences, priority, self.apply_round(occurrences, depends))
+        for row in np.nonzero(found.variant < 0)[0].tolist():
+            if row in self.recorded:
+                continue
+            detail = found.detail[row] or "No variant fits."
+            if found.tried[row] > 1:
+                detail = f"{detail}; {found.tried[row]} variants were tried"
+            self.fate[key_of(occurrences.items[row])] = (
+                BLOCKER_OF.get(found.blocker[row], "no_space"), detail)
+        return found
+
+    def note(self, item, blocker, detail):
+        fate = self.fate.get(key_of(item))
+        if isinstance(fate, tuple):
+            detail = f"{fate[1]}; {detail}"
+        self.fate[key_of(item)] = (blocker, detail)
+
+    def double(self, vias, record_id):
+        """Search the targets and the other vias of a reroute, each depending on it."""
+        targets, others = vias
+        items = targets + [item for item in others if item[0] not in self.context.dont_touch]
+        if not items:
+            return {"targets": {}, "others": 0, "others_doubled": 0, "records": []}
+        occurrences = Occurrences(self.kit, items)
+        depends = {net: list(self.depends.get(net, [])) + [record_id]
+                   for net in {item[0] for item in items}}
+        first = len(self.records)
+        found = self.search(occurrences, depends)
+        made = [record for record in self.records[first:] if record.status == "applied"]
+        doubled = found.variant >= 0
+        return {"targets": {key_of(item): bool(doubled[row]) for row, item in enumerate(targets)},
+                "others": len(items) - len(targets),
+                "others_doubled": int(doubled[len(targets):].sum()),
+                "records": made}
+
+
+def superseded(context, records):
+    """Records among records whose net a later reroute of the stage has redrawn."""
+    redrawn = {}
+    for record in context.changes.applied(STAGE):
+        if record.kind == "reroute":
+            for name in record.after.get("wires", {}):
+                redrawn[name] = max(redrawn.get(name, ""), record.id)
+    return {record.id for record in records
+            if redrawn.get(record.objects["net"], "") > record.id}
+
+
+def leftovers_by_layer(context):
+    found = {}
+    for leftover in context.leftovers:
+        if leftover.kind == "single_via" and leftover.stage == STAGE:
+            layer = found.setdefault(leftover.objects["layer"], {})
+            layer[leftover.blocker] = layer.get(leftover.blocker, 0) + 1
+    return found
+
+
 def run(context):
+    from .vias_neighbours import NeighbourPass
+
     clock = {}
     started = time.monotonic()
     kit = kit_for(context)
     everything, single, touchable = gather(context, kit)
     start_layers, _, _ = tally(kit, everything, np.zeros(len(everything), bool))
-    for row in np.nonzero(single & ~touchable)[0].tolist():
-        leave_single(context, everything.items[row], "dont_touch",
-                     "The net is dont-touch, so its vias stay as they are.")
     rows = np.nonzero(touchable)[0]
     open_vias = Occurrences(kit, everything.subset(rows))
-    priority = priorities(context, open_vias)
-    depends = earlier_records(context)
-    standing = {}
-    record_of = {}
-    timing_seconds = [0.0]
-    refused = []
+    doubling = Doubling(context, kit, earlier_records(context))
     clock["prepare"] = time.monotonic() - started
 
-    def apply_round(chosen, variants):
-        kept = []
-        for first in range(0, len(chosen), BATCH):
-            part = chosen[first:first + BATCH]
-            records = make_records(context, kit, open_vias, part, variants[first:first + BATCH],
-                                   depends)
-            apply_records(context, kit, records, standing)
-            begun = time.monotonic()
-            verdicts = context.timing.try_changes(records)
-            timing_seconds[0] += time.monotonic() - begun
-            row_of = {id(record): row for record, row in zip(records, part.tolist())}
-            if sorted(id(verdict.record) for verdict in verdicts) != sorted(row_of):
-                raise CheckFailed("the timer did not answer exactly once for each swap")
-            refused_now = []
-            for verdict in verdicts:
-                record = verdict.record
-                row = row_of[id(record)]
-                record.timing = verdict.deltas
-                record_of[row] = record
-                if verdict.ok:
-                    kept.append(row)
-                else:
-                    record.status = "undone"
-                    record.reason = f"timing: {verdict.reason}"
-                    refused_now.append(record)
-            if refused_now:
-                # a redraw stands on the wire of the records before it on its net
-                gone = {record.id for record in refused_now}
-                cascade = [record for record in records if record.status == "applied"
-                           and gone.intersection(record.depends_on)]
-                for record in cascade:
-                    record.status = "undone"
-                    record.reason = f"depends on {sorted(gone.intersection(record.depends_on))[0]}, undone"
-                    kept.remove(row_of[id(record)])
-                undo_records(context, kit, refused_now + cascade)
-                if cascade:
-                    context.timing.forget(cascade)
-                refused.extend(refused_now + cascade)
-        return np.array(kept, np.int64)
-
     begun = time.monotonic()
-    found = search(kit, open_vias, priority, apply_round)
-    clock["screen_and_apply"] = time.monotonic() - begun - timing_seconds[0]
-    clock["timing"] = timing_seconds[0]
+    found = doubling.search(open_vias, doubling.depends)
+    clock["screen_and_apply"] = time.monotonic() - begun - doubling.timing_seconds
+
+    # second cuts that need a neighbouring wire moved
+    begun = time.monotonic()
+    blocked = np.nonzero((found.variant < 0) & np.isin(found.blocker, MOVING_REASONS))[0]
+    blocked = np.array([row for row in blocked.tolist()
+                        if not isinstance(doubling.fate.get(key_of(open_vias.items[row])),
+                                          ChangeRecord)], np.int64)
+    timing_before = doubling.timing_seconds
+    if context.settings.neighbour_reroute:
+        neighbours = NeighbourPass(context, kit, doubling).run(open_vias, blocked)
+    else:
+        neighbours = {"on": False, "blocked": len(blocked), "reroute_seconds": 0.0,
+                      "router_check_seconds": 0.0}
+    clock["neighbours"] = (time.monotonic() - begun - neighbours["reroute_seconds"]
+                           - (doubling.timing_seconds - timing_before))
+    clock["timing"] = doubling.timing_seconds
 
     # second cuts add cut area, so the antenna rule is checked again
     begun = time.monotonic()
-    standing_records = [r for r in record_of.values() if r.status == "applied"]
+    standing_records = [r for r in doubling.records if r.status == "applied"]
+    gone = superseded(context, standing_records)
+    standing_records = [r for r in standing_records if r.id not in gone]
     standing_records.sort(key=lambda r: r.id)
     failing = antenna_failures(context, {r.objects["net"] for r in standing_records})
     antenna_undone = []
@@ -2728,26 +2827,33 @@ def run(context):
         stage_undone.extend(undone)
     clock["stage_end"] = time.monotonic() - begun
 
-    # leftovers and figures
+    # leftovers and figures, from the block as it now stands
+    after, after_single, after_touchable = gather(context, kit)
     leftovers = {}
-    for local, row in enumerate(rows.tolist()):
-        record = record_of.get(local)
-        if record is not None and record.status == "applied":
-            continue
-        if record is not None:
-            blocker = "rule" if record.reason.startswith("antenna") else "timing"
-            detail = f"{record.kind} {record.id} was {record.status}: {record.reason}"
+    for row in np.nonzero(after_single)[0].tolist():
+        item = after.items[row]
+        if not after_touchable[row]:
+            blocker, detail = "dont_touch", "The net is dont-touch, so its vias stay as they are."
         else:
-            blocker = BLOCKER_OF.get(found.blocker[local], "no_space")
-            detail = found.detail[local] or "No variant fits."
-            if found.tried[local] > 1:
-                detail = f"{detail}; {found.tried[local]} variants were tried"
+            fate = doubling.fate.get(key_of(item))
+            if isinstance(fate, ChangeRecord):
+                blocker = "rule" if fate.reason.startswith("antenna") else "timing"
+                detail = f"{fate.kind} {fate.id} was {fate.status}: {fate.reason}"
+                if fate.status == "applied":
+                    blocker, detail = "neighbor", f"{fate.kind} {fate.id} was replaced by a reroute"
+            elif fate is not None:
+                blocker, detail = fate
+            else:
+                blocker, detail = "no_space", "The via was not screened."
         leftovers[blocker] = leftovers.get(blocker, 0) + 1
-        leave_single(context, everything.items[row], blocker, detail)
-    after = Occurrences(kit, signal_vias(kit))
+        leave_single(context, item, blocker, detail)
     end_layers, end_masters, _ = tally(kit, after, np.zeros(len(after), bool))
-    multi = int(sum(not kit.master_list[m].single for m in after.master.tolist()))
-    kept = [r for r in record_of.values() if r.status == "applied"]
+    multi = int((~after_single).sum())
+    kept = [r for r in doubling.records if r.status == "applied" and r.id not in gone]
+    reroutes = [r for r in context.changes.applied(STAGE) if r.kind == "reroute"]
+    neighbours["reroutes_kept"] = len(reroutes)
+    neighbours["moved_nets_kept"] = sum(len(r.nets) for r in reroutes)
+    total = time.monotonic() - started
     return {
         "start": {"by_layer": start_layers, "vias": len(everything),
                   "multi": int((~single).sum()),
@@ -2755,12 +2861,18 @@ def run(context):
         "end": {"by_layer": end_layers, "by_master": end_masters, "vias": len(after),
                 "multi": multi, "multi_pct": _share(multi, len(after))},
         "target_pct": context.settings.double_cut_target_pct,
-        "swaps": {"applied": len(kept), "timing_rejected": len(refused),
+        "swaps": {"applied": len(kept), "timing_rejected": len(doubling.refused),
                   "antenna_undone": len(antenna_undone), "stage_end_undone": len(stage_undone),
                   "generated": sum(1 for r in kept if r.after.get("params")),
-                  "redraws": sum(1 for r in kept if r.kind == "via_redraw")},
+                  "redraws": sum(1 for r in kept if r.kind == "via_redraw"),
+                  "replaced_by_reroute": len(gone)},
+        "neighbours": neighbours,
         "leftovers": leftovers,
+        "leftovers_by_layer": leftovers_by_layer(context),
         "rounds": found.rounds,
         "seconds": {key: round(value, 1) for key, value in clock.items()},
-        "total_seconds": round(time.monotonic() - started, 1),
+        "reroute_seconds": neighbours["reroute_seconds"],
+        "total_seconds": round(total, 1),
+        "seconds_without_router": round(total - neighbours["reroute_seconds"]
+                                        - neighbours["router_check_seconds"], 1),
     }
