@@ -181,3 +181,10 @@ not run again with larger batches after the fixes, and the core was not run with
 antenna stage first after them. The signoff judge was not run on any of these blocks.
 The second method of the task (a pin-blocked Via1 at another access point with the
 Metal2 landing redrawn) was not built.
+
+## In release 1.0
+
+Since closing undid the whole gain on the core and the finished share came out below the
+main search's, the pass is off by default (`vias.neighbour_reroute`, with
+`vias.neighbour_nets_per_call` and `vias.neighbour_calls` for its batches), and neither
+test block's settings turn it on.
