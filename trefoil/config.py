@@ -238,6 +238,10 @@ def load(path):
             if names.count(name) > 1:
                 raise InputError(f"duplicate {what} name {name}")
 
+    for key in ("neighbour_nets_per_call", "neighbour_calls"):
+        if tables["vias"][key] < 0:
+            raise InputError(f"vias.{key}: expected 0 or more")
+
     kit = tables["kit"]
     timing = tables["timing"]
     scene_names = {f"{m.name}/{c.name}" for m in modes for c in corners}

@@ -10,7 +10,7 @@ from .antenna import Neighbours
 from .base import EDITORS, undo_record
 
 STAGE = "vias"
-# blocker nets the router takes in one call, router calls per stage, blocker nets per via
+# blocker nets per via
 MOST_BLOCKERS = 2
 # nets whose wire lies this close to a blocked via are taken out of the index when its pair
 # is planned, which covers every placement of both families
@@ -34,8 +34,7 @@ def movable_nets(context):
     """Signal nets the pass may reroute: never dont-touch nets, never clock nets, because
     a detour on a clock net moves the skew that the clock tree was built for, and never
     nets that the antenna stage rerouted or gave a diode."""
-    timing = context.timing
-    clock = set(timing.clock_nets()) if hasattr(timing, "clock_nets") else set()
+    clock = set(context.timing.clock_nets())
 
     # the antenna stage chose these wires, often with a layer range of their own
     repaired = set()
@@ -285,8 +284,6 @@ class NeighbourPass:
             problem = f"the router moved dont-touch net {result.dont_touch_moved[0]}"
         elif held:
             problem = f"the router moved {held[0]}, whose pair it had to route around"
-        elif result.dont_touch_moved:
-            problem = f"the router moved dont-touch net {result.dont_touch_moved[0]}"
         elif result.unrouted:
             problem = f"the router left {result.unrouted[0]} unrouted"
         elif result.drc > 0 and result.drc > self.drc_baseline():
