@@ -40,7 +40,9 @@ Full-size runs are make targets run outside CI:
 The core test block (`tests/cases/core`) is an in-order RV32IM pipeline with split
 instruction and data caches and a bus interface on the core clock divided by two,
 specified in `doc/core.rst`. `cpu_core_full` has ten kit SRAMs and
-`cpu_core_small`, the CI configuration, has two. Both go through the stock
+`cpu_core_small`, the CI configuration, has four (one-way caches of four sets,
+its register file in two 2-port SRAMs) and 11,681 standard cells against the full
+core's 17,097 (`runs/core-small-reduced.md`). Both go through the stock
 OpenROAD-flow-scripts flow for ihp-sg13g2 with the settings in
 `tests/cases/core/flow`, and are judged by signoff, the kit's KLayout antenna deck
 and an endpoint table timed in a fresh OpenROAD session for each mode and corner
@@ -107,27 +109,30 @@ Each item names the bar or part it concerns. A key in backquotes (`block:bar`) m
 a missed acceptance bar that `tools/bars.py` accepts as listed.
 
 - Double-cut share (`core:double_cut`, `core-small:double_cut`). The via stage
-  doubles 88.3% of signal vias on the core and 86.5% on core-small against
-  the bar of 95%, after three attempts: the kit's double-cut vias in place (63% to 76%
+  doubles @@CORE_DC@@ of signal vias on the core and 87.07% on core-small against
+  the bar of 95%, after four attempts: the kit's double-cut vias in place (63% to 76%
   on the first blocks), generated two-cut pairs on the line of the router's cut with
-  their own minimal metal (82%), and pairs beside the cut or moved within the pin
-  (86.5% on core-small, 88.3% on the core). What is left needs a neighbouring wire
-  moved. On the core, 7,403 of the 12,256 single vias are blocked by a wire of another
-  net, 4,152 by the pin (Via1 on cell pins ringed by other pins and obstructions, where
-  the pair needs 0.62 um of Metal1), 663 by a rule and 26 by dont-touch nets. Every
-  single via is reported with its blocker (`doc/stage-vias.rst`).
-- Antenna leftovers (`core:antenna_openroad`, `core:antenna_deck`,
-  `core-small:antenna_openroad`). On the core one violating net is left, `test_mode`, which
-  is dont-touch; the kit deck's 12 markers on the finished core are all on that net.
-  The stock baseline put a diode on it only after the flow lifted the flag.
-  On core-small one net (`req_ready`) keeps its OpenROAD violation after its only
-  candidate, a diode, passed timing without clearing it; the kit deck finds no marker
-  there. Both are reported with their blockers.
+  their own minimal metal (82%), pairs beside the cut or moved within the pin (88.3%
+  on the core), and rerouting the nets whose wires block a planned pair
+  (`runs/double-cut-neighbours.md`). The last raised the core's share in the stage
+  from 88.29% to 89.35%, but closing's deck found seven new Metal2 and Metal3 spacing
+  markers and undid all three reroutes with their dependents (88.16% at the end), so
+  it is off by default (`vias.neighbour_reroute`); the markers' cause is not found.
+  95% leaves room for 5,243 single vias on the core, and the pin, rule, macro and
+  dont-touch leftovers alone are 4,853 (4.6%). Of the 7,403 `neighbor` leftovers,
+  3,305 are Via1 beside a cell's own shapes, which no reroute moves, so clearing every
+  net-blocked via would reach about 92.2%. The pin-blocked Via1 at another access
+  point of its pin was not built. Every single via is reported with its blocker
+  (`doc/stage-vias.rst`).
+- Antenna leftovers (`core:antenna_openroad`, `core:antenna_deck`). On the core one
+  violating net is left, `test_mode`, which is dont-touch; the kit deck's 12 markers on
+  the finished core are all on that net. The stock baseline put a diode on it only
+  after the flow lifted the flag. It is reported with its blocker. On core-small the
+  clock mux sits beside the `test_mode` port, and no antenna violation is left.
 - Metal density (`core-small:density_metal`). On core-small the fill stage leaves
-  Metal2 at 28.6% and Metal3 at 31.6% against the deck's 35% global minimum, for want
-  of space: the filler rules leave room for about 2 and 3 points more beside the cells'
-  own metal. Metal4 reaches 36.0% since keep-outs count hold slack on clock-path nets
-  only (`runs/fill-keepouts.md`). Both are reported with their blocker.
+  Metal2 at 34.14% against the deck's 35% global minimum: the filler it lacks would
+  lie within the timing keep-outs of nets with little slack (blocker `timing`). Every
+  other metal layer reaches 36% or its own limit.
 - TNS bar on core-small (`core-small:tns_cost`). CI builds no stock baseline for
   the small block, so the TNS bar against the baseline is judged on the full core
   only.
@@ -143,19 +148,25 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   when a batch fails, which costs probes. It was not exercised, since no batch failed
   on either block.
 - Core size. The full core has 17,097 standard cells against an estimate of about
-  30,000, and core-small has 20,069, more than the full core, because its
-  register file and tags are flip-flops. Neither was padded or cut.
+  30,000, and was neither padded nor cut. The CI configuration has 11,681, 68% of the
+  full core and not under half of it, since the pipeline is most of the logic and no
+  parameter of the core shrinks it (`runs/core-small-reduced.md`).
 - The core's bench does not reach signoff's mutants bar of 85% (25 of 30 caught on
-  core-small, 22 of 30 on the full core, in a run on copies of the configurations).
+  the earlier CI configuration, 22 of 30 on the full core, in a run on copies of the
+  configurations; not run again on the reduced CI configuration).
   The survivors are illegal decodes that the programs never execute, guards with
   no effect at the ports, and replacement choices that change only refill order.
-- CI time. `.ci/run` took 33.5 minutes in a rehearsal of commit 8ddb6fb on this
-  machine (44 minutes in the two before it, one beside a full-core run), against an
-  aim of twenty minutes. The via stage on core-small is most of it, and its time
-  varied between 657 s and 968 s over the last three rehearsals with the same result.
+- CI time. `.ci/run` passed in 21.5 minutes in a fresh clone of the release commit
+  with an empty HOME, against an aim of twenty, while the full core's release run
+  used the same machine (load about 20 on 15 cores); the commit before the last tool
+  changes took 23.8 minutes beside other runs. No rehearsal ran on an idle machine.
+  The flow took 6.9 minutes, the tool 12 (antenna 3.5 with 1.9 of router calls, vias
+  4.7, fill 1.1, closing 2.4) and the judge of the finished block and the bars 2.6,
+  with the unit tests, the faults and the start's judge beside them.
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are
   noise in its reports.
-- Not built: the L2 slice test block, and a run of `finish --replay` on a core
-  netlist drop of a few hundred changed cells (the second release).
+- Second release, not done: the L2 slice test block has its RTL, bench, flow and
+  judged start (`tests/cases/l2`, `doc/l2.rst`, `runs/l2-start.md`), but the tool has
+  not been run on it, and the core netlist drop with `finish --replay` is not built.
