@@ -9,6 +9,7 @@ unit:
 	$(PYTHON) -m pytest -q tests/unit
 
 include tests/cases/core/Makefile.inc
+include tests/cases/l2/Makefile.inc
 include tests/cases/tool.mk
 
 # The flow's own makefile is not safe in parallel, so the block is built first. Then the unit
