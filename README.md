@@ -63,45 +63,60 @@ Each flow stage keeps a digest of its inputs in `stage.json` beside its results 
 runs again only when that digest changes. Both blocks run at 11.7 ns (core clock)
 and 23.4 ns (bus clock) in the func and test modes.
 
-## Status
+## Test block: L2 slice
 
-The core's figures come from the frozen start (inputs digest
-`c8a25a2160271d2e...`, `runs/core-start.md`), rebuilt identically from a clean
-checkout of commit 199e48e with `make core-all` in 34 minutes
-(`runs/core-clean-rebuild.md`).
+The L2 cache slice (`tests/cases/l2`, specified in the L2 slice reference) holds
+eleven kit SRAMs for data, check bytes and tags, SECDED ECC on 64-bit words, an
+8-entry request queue and a memory interface on its clock divided by two, with the
+same two modes and clock mux as the core. Its start, baseline and reference are
+built and judged as the core's are (`runs/l2-start.md`); the tool has not been run
+on it yet.
+
+| target | result |
+| --- | --- |
+| `make l2-start`, `l2-baseline`, `l2-reference` | the three results, defined as the core's |
+| `make l2-judge-start` (`-baseline`, `-reference`) | their judgements |
+| `make l2-all` | every L2 result and its judgement, and their comparison |
+| `make l2-tb` | the self-checking bench, 8 runs |
+
+## Release 1.0
+
+Release 1.0 is commit `bacd9f9` (version 1.0.0). Its figures come from `make
+core-all` and `make core-bars` in a fresh clone of that commit with an empty build
+folder (30.4 and 44.9 minutes), and from `.ci/run` in another fresh clone with an
+empty HOME (passed in 21.5 minutes beside the full-core run), recorded in
+`runs/release-1.0.md`. Later commits add tests, documents and the neighbour reroutes'
+settings checks; the run records name their commits.
+
+On the full core (17,097 cells, ten SRAMs, two modes):
 
 | result | setup WNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | double-cut vias | diodes |
 | --- | --- | --- | --- | --- | --- | --- |
-| start | +0.166 ns | +0.095 ns | 50 / 34 | 7 | 0% | 0 |
+| start | +0.166 ns | +0.096 ns | 50 / 34 | 7 | 0% | 0 |
 | stock baseline | +0.109 ns | +0.096 ns | 0 / 0 | 4 | 0% | 133, 724 um2 |
-| stock reference | +0.185 ns | +0.096 ns | 0 / 0 | 4 | 0% | 42, 229 um2 |
+| stock reference | +0.185 ns | +0.097 ns | 0 / 0 | 4 | 0% | 42, 229 um2 |
+| finished by the tool | +0.177 ns | +0.093 ns | 1 / 12 | 0 | 88.3% | 39, 212 um2 |
 
-The tool finished the full core from a clean checkout of commit 74b181b (`make
-core-bars`, 62 minutes for the flow, the tool, three judgements and the replay), and
-again with commit 4572d8a, whose figures are the same (`runs/core-finish.md`):
-
-| result | setup WNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | double-cut vias | diodes |
-| --- | --- | --- | --- | --- | --- | --- |
-| finished by the tool | +0.093 ns | +0.093 ns | 1 / 12 | 0 | 88.3% | 18, 98 um2 |
-
-No endpoint fails in any scene, the setup TNS cost is 0.000 ns everywhere (the
+Met: no endpoint fails in any scene, the setup TNS cost is 0.000 ns everywhere (the
 baseline's is 0 too), slew, capacitance and fanout stay clean, the router and the
-KLayout deck find no marker, placement and netlist equivalence pass, one pass took
-20.0 minutes without reroutes (22.4 on a shared machine with 4572d8a), and the replay of all 92,768 records on the start gave
-an identical block. The one antenna net left is the dont-touch `test_mode` (its 12
-deck markers are that net's). The tool's own extraction and timing equal signoff's on
-every endpoint of the finished block in every scene (0.000 ps), as they do on the start
-(`runs/correlation-core.md`). `tools/bars.py` finds every bar met or listed below.
+KLayout deck find no marker, placement and netlist equivalence pass, every metal
+density window is within limits, the diodes take 4.8% of their 2% budget, one pass
+took 18.7 minutes without the router's 16.3, and the replay of all 92,845 records on
+the start gave an identical block. Open: the double-cut share (88.3% against 95%) and
+the dont-touch `test_mode`, the one antenna net left (its 12 deck markers are that
+net's). The tool's own extraction and timing equal signoff's on every endpoint of the
+start and the finished block in every scene (`runs/correlation-core.md`, measured
+before the release).
 
-On core-small, in CI rehearsals of commits 4572d8a and ab4e53b (`.ci/run` in a fresh
-clone with an empty HOME, each passed in 44 minutes with the same finished block;
-`runs/core-small-finish.md`), the tool took the
-OpenROAD antenna checker from 15 violating nets to 1 and the kit deck from 38 markers
-to 0 with 15 diodes (81.6 um2 against a limit of 5,702.7), doubled 86.5% of the signal
-vias, left Metal2 and Metal3 below their global density minimum, made no endpoint fail
-in any scene (setup TNS cost 0.000 ns everywhere), kept slew, capacitance, fanout,
-router and KLayout DRC clean, and replayed all 108,283 records to an identical block.
-One pass took 20.8 minutes without reroutes (24.2 at ab4e53b).
+On the CI block (core-small, 11,681 cells, four SRAMs, both modes) the tool cleared
+all 28 OpenROAD antenna nets (the deck found none at the start) with 22 diodes, left
+one density window (Metal2 at 34.14% against 35%, kept out for timing), doubled 87.07%
+of the signal vias, made no endpoint fail, kept every other bar, took 9.8 minutes for
+a pass and replayed all 63,240 records to an identical block.
+
+Earlier runs of the core (commits 199e48e, 74b181b and 4572d8a) are in
+`runs/core-clean-rebuild.md` and `runs/core-finish.md`; their figures were the same
+except those the release changed (setup WNS +0.093 ns, 18 diodes).
 
 ## Known issues
 
@@ -109,11 +124,11 @@ Each item names the bar or part it concerns. A key in backquotes (`block:bar`) m
 a missed acceptance bar that `tools/bars.py` accepts as listed.
 
 - Double-cut share (`core:double_cut`, `core-small:double_cut`). The via stage
-  doubles @@CORE_DC@@ of signal vias on the core and 87.07% on core-small against
+  doubles 88.3% of signal vias on the core and 87.07% on core-small against
   the bar of 95%, after four attempts: the kit's double-cut vias in place (63% to 76%
   on the first blocks), generated two-cut pairs on the line of the router's cut with
   their own minimal metal (82%), pairs beside the cut or moved within the pin (88.3%
-  on the core), and rerouting the nets whose wires block a planned pair
+  on the core, the release's method), and rerouting the nets whose wires block a planned pair
   (`runs/double-cut-neighbours.md`). The last raised the core's share in the stage
   from 88.29% to 89.35%, but closing's deck found seven new Metal2 and Metal3 spacing
   markers and undid all three reroutes with their dependents (88.16% at the end), so

@@ -4,6 +4,69 @@ The release commit is `bacd9f9` (version 1.0.0). Both runs below were made from 
 clones of it with empty build folders on this machine, started together, so each ran
 beside the other (load about 20 on 15 cores while both were in their flows).
 
+## Full core
+
+`make core-all` took 30.4 minutes and `make core-bars` 44.9 more, both with exit 0.
+The start's judged figures are the same as the frozen start's of earlier runs in every
+row of the judge's summary but the run times.
+
+| stage | seconds |
+| --- | --- |
+| clock tree (`core-cts`) | 187 |
+| start | 339 |
+| judge of the start | 242 |
+| baseline | 158 |
+| judge of the baseline | 323 |
+| reference | 295 |
+| judge of the reference | 273 |
+| the tool (`core-tool-finish`) | 2,138 |
+| stream of the finished block | 65 |
+| judge of the finished block | 328 |
+| replay on the start | 161 |
+
+The tool's stages, with the router's time apart:
+
+| stage | seconds | router seconds | records applied | undone |
+| --- | --- | --- | --- | --- |
+| antenna | 248.4 | 980.9 | 63 | 230 |
+| vias | 435.6 | 0 | 92,690 | 0 |
+| fill | 197.9 | 0 | 92 | 0 |
+| closing | 240.3 | 0 | 0 | 0 |
+
+The antenna stage ranked 45 nets (a net within the screening margin, or beside one,
+has its candidates timed and takes the cheapest), so most of its undone records are
+trials. One pass took 18.7 minutes without the router.
+
+| figure | start | stock baseline | stock reference | finished by the tool |
+| --- | --- | --- | --- | --- |
+| OpenROAD antenna checker, violating nets | 50 | 0 | 0 | 1 (`test_mode`, dont-touch) |
+| kit antenna deck, markers | 34 | 0 | 0 | 12 (all on `test_mode`) |
+| density markers, all layers | 8 | 5 | 5 | 0 |
+| double-cut share of signal vias | 0% | 0% | 0% | 88.32% |
+| setup WNS slow (func, test) | +0.1659 ns | +0.1092 ns | +0.1849 ns | +0.1774 ns |
+| hold WNS fast (func, test) | +0.0955 ns | +0.0956 ns | +0.0965 ns | +0.0933 ns |
+| endpoints newly failing | | 0 | 0 | 0 |
+| setup TNS cost in every scene | | 0.000 ns | 0.000 ns | 0.000 ns |
+| slew, capacitance, fanout violations | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| router / KLayout DRC markers, density aside | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| diodes | 0 | 133, 724.0 um2 | 42, 228.6 um2 | 39, 212.3 um2 (limit 4,382.8 um2) |
+| placement, equivalence | pass, pass | pass, pass | pass, pass | pass, pass |
+| replay on the start | | | | 92,845 applied, 0 rejected, identical (`92b6a0438a3285a7`) |
+
+The tool's own table agrees: setup WNS at the slow corner went from +0.1659 to +0.1578
+ns in the antenna stage and to +0.1774 ns in the via stage, where it stayed (+0.1643
+with the fill counted as grounded metal, which sign-off does not see). Closing's tiled
+deck found no new marker (30 tiles, 60 runs, 160 s). Three changed nets were named by
+no record, against two in the runs before the release. Single vias left: 7,402
+`neighbor`, 4,159 `pin`, 655 `rule`, 26 `dont_touch`, 12 `macro`; by cut layer Via1
+84.30%, Via2 90.77%, Via3 94.97% and Via4 95.13% doubled. `tools/bars.py` found every
+bar met or listed (`core:antenna_openroad`, `core:antenna_deck`, `core:double_cut`).
+
+Against the runs before the release (`runs/core-finish.md`, 4572d8a), the setup WNS
+at the slow corner is +0.1774 ns against +0.093 ns, now above the start's, with 39
+diodes against 18 (still under 5% of the limit), and the antenna stage's router time
+is 981 s against about 370 s, because ranked nets are routed once for each candidate.
+
 ## CI block (core-small)
 
 `.ci/run` in a fresh clone with `env -i` and an empty HOME passed (exit 0) in 21.5
