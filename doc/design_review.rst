@@ -275,3 +275,15 @@ block and a study of the full core's setup margin.
      - minor
      - It is rejected before it applies, naming the missing dependency.
      - ``test_commands``
+   * - T5
+     - The router moves about one net it was not asked for with each blocker net
+       it reroutes for a second cut, and the deck then finds spacing markers on
+       the new wires. Closing undoes the markers' records, and since a reroute
+       depends on every earlier record of its nets, the whole reroute and its
+       13,550 dependents went (88.29% to 89.35% in the stage, 88.16% at the end).
+     - serious
+     - The neighbour reroutes are off by default (``vias.neighbour_reroute``).
+       Open: the cause of the markers, and a closing undo that keeps a reroute
+       when the marker lies on an earlier record that it replaced.
+     - ``test_vias_neighbours`` (records, order, dependencies, undo);
+       ``runs/double-cut-neighbours.md``

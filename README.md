@@ -182,6 +182,11 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are
   noise in its reports.
-- Second release, not done: the L2 slice test block has its RTL, bench, flow and
-  judged start (`tests/cases/l2`, `doc/l2.rst`, `runs/l2-start.md`), but the tool has
-  not been run on it, and the core netlist drop with `finish --replay` is not built.
+- Second release, not done. The L2 slice test block has its RTL, bench, flow and
+  judged start, baseline and reference (`tests/cases/l2`, `doc/l2.rst`,
+  `runs/l2-start.md`), but its clock is not yet at its limit: at 17.0 ns the start
+  misses setup by 0.667 ns on 8 endpoints, 3.9% of the period against the 2% the
+  block's definition allows (the limit is estimated near 17.4 ns). It has 29,330
+  standard cells against an estimate of about 24,000 (4,207 tie cells and 2,738 hold
+  buffers among them) at 69.0% utilisation. The tool has not been run on it, and the
+  core netlist drop with `finish --replay` is not built.
