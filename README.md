@@ -84,8 +84,8 @@ on it yet.
 Release 1.0 is commit `bacd9f9` (version 1.0.0). Its figures come from `make
 core-all` and `make core-bars` in a fresh clone of that commit with an empty build
 folder (30.4 and 44.9 minutes), and from `.ci/run` in another fresh clone with an
-empty HOME (passed in 21.5 minutes beside the full-core run), recorded in
-`runs/release-1.0.md`. Later commits add tests, documents and the neighbour reroutes'
+empty HOME (passed in 21.5 minutes beside the full-core run; 15.4 minutes at
+ec9a8b5 on a quiet machine), recorded in `runs/release-1.0.md`. Later commits add tests, documents and the neighbour reroutes'
 settings checks; the run records name their commits.
 
 On the full core (17,097 cells, ten SRAMs, two modes):
@@ -171,13 +171,10 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   configurations; not run again on the reduced CI configuration).
   The survivors are illegal decodes that the programs never execute, guards with
   no effect at the ports, and replacement choices that change only refill order.
-- CI time. `.ci/run` passed in 21.5 minutes in a fresh clone of the release commit
-  with an empty HOME, against an aim of twenty, while the full core's release run
-  used the same machine (load about 20 on 15 cores); the commit before the last tool
-  changes took 23.8 minutes beside other runs. No rehearsal ran on an idle machine.
-  The flow took 6.9 minutes, the tool 12 (antenna 3.5 with 1.9 of router calls, vias
-  4.7, fill 1.1, closing 2.4) and the judge of the finished block and the bars 2.6,
-  with the unit tests, the faults and the start's judge beside them.
+- CI time. `.ci/run` passed in 15.4 minutes in a fresh clone of commit ec9a8b5 with an
+  empty HOME on an otherwise quiet machine, within the aim of twenty. At the release
+  commit it took 21.5 minutes beside the full-core release run (load about 20 on 15
+  cores), so the aim holds only when CI has the machine to itself.
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are

@@ -106,3 +106,12 @@ Single vias left: 5,604 `neighbor`, 2,838 `pin`, 920 `rule`, 13 `dont_touch`, 3
 keep-outs of nets with little slack (blocker `timing`). `tools/bars.py` found every bar
 met or listed (`core-small:density_metal`, `core-small:double_cut`, and
 `core-small:tns_cost`, which needs a baseline).
+
+## CI after the release
+
+`.ci/run` of commit ec9a8b5 (the release plus tests, documents, the L2 block's files and
+the neighbour reroutes' settings checks) in a fresh clone with an empty HOME, on a machine
+running nothing else, passed in 15.4 minutes: the flow 4 minutes (clock tree 61 s, routing
+168 s), the tool 9.5 minutes (one pass 7.9 minutes), 567 unit tests and 8 of 8 faults beside
+it, and the same finished block as at the release (replay of 63,240 records identical,
+`9369edc1a6975fc5`).
