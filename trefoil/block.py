@@ -144,14 +144,20 @@ def check_routed(block):
         raise InputError(f"{len(unrouted)} signal nets are not routed (first: {unrouted[0]})")
 
 
+def diode_master(db, name):
+    """The diode master named in kit and its one signal pin."""
+    master = db.findMaster(name)
+    if master is None:
+        raise InputError(f"kit.diode: no master {name}")
+    pins = [term for term in master.getMTerms() if term.getSigType() == "SIGNAL"]
+    if len(pins) != 1:
+        raise InputError(f"kit.diode: {name} must have exactly one signal pin")
+    return master, pins[0]
+
+
 def check_kit_cells(db, settings):
     """The diode and every filler named in kit are masters of the libraries read."""
-    diode = db.findMaster(settings.diode)
-    if diode is None:
-        raise InputError(f"kit.diode: no master {settings.diode}")
-    pins = [term for term in diode.getMTerms() if term.getSigType() == "SIGNAL"]
-    if len(pins) != 1:
-        raise InputError(f"kit.diode: {settings.diode} must have exactly one signal pin")
+    diode_master(db, settings.diode)
     for name in settings.filler_cells:
         master = db.findMaster(name)
         if master is None:

@@ -672,13 +672,9 @@ def cell_area_um2(block):
 
 
 def diode_master(context):
-    master = context.db.findMaster(context.settings.diode)
-    if master is None:
-        raise InputError(f"kit.diode: no master {context.settings.diode}")
-    pins = [mterm for mterm in master.getMTerms() if mterm.getSigType() == "SIGNAL"]
-    if len(pins) != 1:
-        raise InputError(f"kit.diode: {context.settings.diode} must have exactly one signal pin")
-    return master, pins[0]
+    from .. import block
+
+    return block.diode_master(context.db, context.settings.diode)
 
 
 def find_violations(context, folder, label, deck=None, changed=None):
@@ -1301,17 +1297,10 @@ class Stage:
             records.append(record)
         others = sorted(set(result.moved) - owned)
         if others:
-            record = ChangeRecord(
-                id=changes.new_id(STAGE), stage=STAGE, kind="reroute",
-                objects={"batch": [member.record.id for member in applied]},
-                expect={"wires": {name: result.before[name]["digest"] for name in others}},
-                after={"wires": {name: result.moved[name] for name in others}},
-                nets=others,
-                affected_nets=sorted(set(others).union(*(around.get(name, set())
-                                                         for name in others))))
+            record = reroute_record(changes, STAGE, {"batch": [member.record.id for member in applied]},
+                                    result, others, around)
             record.depends_on = sorted(set(self.earlier(record))
                                        | {member.record.id for member in applied})
-            EDITORS["reroute"].keep(record, {name: result.before[name] for name in others})
             changes.add(record)
             records.append(record)
         return records
@@ -1673,6 +1662,19 @@ class Stage:
         self.context.leave(Leftover(kind="antenna", objects={
             "net": name, "pins": sorted(entry["pins"]), "layers": sorted(entry["layers"]),
             "checkers": sorted(entry["checkers"])}, blocker=blocker, detail=detail, stage=STAGE))
+
+
+def reroute_record(changes, stage, objects, result, names, around):
+    """One record for the nets in names that a router call moved: their wires before and
+    after, and the nets beside either."""
+    record = ChangeRecord(
+        id=changes.new_id(stage), stage=stage, kind="reroute", objects=objects,
+        expect={"wires": {name: result.before[name]["digest"] for name in names}},
+        after={"wires": {name: result.moved[name] for name in names}},
+        nets=names,
+        affected_nets=sorted(set(names).union(*(around.get(name, set()) for name in names))))
+    EDITORS["reroute"].keep(record, {name: result.before[name] for name in names})
+    return record
 
 
 def run(context):

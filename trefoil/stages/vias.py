@@ -2640,7 +2640,6 @@ class Doubling:
         self.refused = []
         self.timing_seconds = 0.0
         self.recorded = set()
-        self.antenna_failures = antenna_failures
 
     def apply_round(self, occurrences, depends):
         context, kit = self.context, self.kit

@@ -5,8 +5,7 @@ import numpy as np
 
 from .. import routing, shapes, wires
 from ..errors import CheckFailed
-from ..records import ChangeRecord
-from .antenna import Neighbours
+from .antenna import Neighbours, reroute_record
 from .base import EDITORS, undo_record
 
 STAGE = "vias"
@@ -237,7 +236,7 @@ class NeighbourPass:
         return figures
 
     def route_batch(self, occurrences, batch):
-        from .vias import resolve_via, rewrite_vias
+        from .vias import antenna_failures, resolve_via, rewrite_vias
 
         context, block, kit = self.context, self.block, self.kit
         figures = self.figures
@@ -259,7 +258,7 @@ class NeighbourPass:
             saved[net_name] = wires.state(block, net)
             rewrite_vias(net, changes)
         jobs = [routing.RouteJob(name, self.low, self.high) for name in sorted(batch.blockers)]
-        failing_before = self.stage.antenna_failures(context, batch.blockers)
+        failing_before = antenna_failures(context, batch.blockers)
         try:
             result = routing.route(context, jobs, self.folder, batch.label, fixed=sorted(swaps))
         except CheckFailed as error:
@@ -334,7 +333,8 @@ class NeighbourPass:
     def new_antenna_failures(self, result, checked, failing_before):
         """Moved nets that the antenna check flags now and did not before the call. A net the
         router moved unasked was not checked before, so the call is undone to check it."""
-        check = self.stage.antenna_failures
+        from .vias import antenna_failures as check
+
         failing = check(self.context, set(result.moved))
         unknown = failing - set(checked)
         if unknown:
@@ -425,19 +425,13 @@ class NeighbourPass:
         around = self.neighbours.of({name: old + new for name, (old, new) in result.shapes.items()})
         targets = [[occurrences.items[row][0], occurrences.items[row][3].cut,
                     occurrences.items[row][1], occurrences.items[row][2]] for row in batch.targets]
-        record = ChangeRecord(
-            id=changes.new_id(STAGE), stage=STAGE, kind="reroute",
-            objects={"nets": sorted(batch.blockers), "vias": targets},
-            expect={"wires": {name: result.before[name]["digest"] for name in moved}},
-            after={"wires": {name: result.moved[name] for name in moved}},
-            nets=moved,
-            affected_nets=sorted(set(moved).union(*(around.get(name, set()) for name in moved))))
+        record = reroute_record(changes, STAGE, {"nets": sorted(batch.blockers), "vias": targets},
+                                result, moved, around)
         # the reroute stands on every applied record that drew the moved nets' wires
         wanted = set(moved)
         record.depends_on = sorted(
             other.id for other in changes.records if other.status == "applied"
             and (wanted.intersection(other.nets) or wanted.intersection(other.after.get("wires", {}))))
-        EDITORS["reroute"].keep(record, {name: result.before[name] for name in moved})
         changes.add(record)
         batch.record = record
         return record
