@@ -51,6 +51,11 @@ def tns_costs(start, other):
     return costs, result
 
 
+def tns_met(ours, theirs):
+    """A cost is signed: where the stock finishing gained slack, the tool must gain more."""
+    return ours <= 0 if theirs == 0 else ours < theirs
+
+
 def bars(start, baseline, finished, tables, report, replay):
     rows = []
 
@@ -78,9 +83,8 @@ def bars(start, baseline, finished, tables, report, replay):
             ours, theirs = finished_cost[scene], baseline_cost.get(scene)
             if theirs is None:
                 raise Unreadable(f"the baseline has no scene {scene}")
-            met = ours == 0 if theirs <= 0 else ours < theirs
             bar(f"tns_cost:{scene}", f"setup TNS cost {scene}: below the baseline's "
-                f"({theirs:.4f} ns), 0 where that is 0", f"{ours:.4f} ns", met)
+                f"({theirs:.4f} ns), none where that is 0", f"{ours:.4f} ns", tns_met(ours, theirs))
     else:
         bar("tns_cost", "setup TNS cost against the baseline", "no baseline judged", False)
 

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# usage: finish.sh SETTINGS OUTPUT
+# usage: finish.sh SETTINGS OUTPUT [FINISH OPTIONS]
 # Runs the tool. A run that ends with missed bars (exit 1) still counts as run once its
 # report is complete; the bars are judged afterwards against the known issues.
 set -uo pipefail
 settings=$1
 output=$2
-bin/trefoil finish "$settings" --output "$output"
+shift 2
+bin/trefoil finish "$settings" --output "$output" "$@"
 status=$?
 echo "$status" > "$output/exit_status"
 case $status in

@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
 # usage: stream.sh SIZE VARIANT FINISHED.odb [EXTRA.gds ...]
+# SIZE is the core's flow size (full, small) or l2.
 # Puts a finished database where the flow's last stages expect a routed one, and
 # lets the flow write its final database, DEF, netlist and GDS as it does for the start.
 set -euo pipefail
-source "$(dirname "$0")/../core/flow/orfs.sh" "$1"
+cases=$(cd "$(dirname "$0")/.." && pwd)
+case $1 in
+  l2) source "$cases/l2/flow/orfs.sh" ;;
+  *) source "$cases/core/flow/orfs.sh" "$1" ;;
+esac
 variant=$2
 finished=$3
 shift 3

@@ -2,7 +2,8 @@
 
 Run inside openroad -python from the project's root:
     openroad -python -no_splash -exit tools/probes/timing/correlate.py SETTINGS JUDGE_TIMING OUT \
-        [--corner NAME=JUDGE_CORNER ...]
+        [--corner NAME=JUDGE_CORNER ...] [--odb LAYOUT]
+--odb times another database of the same block (a finished one) in place of the settings' own.
 JUDGE_TIMING is signoff's timing folder (it holds MODE/CORNER/sta.tsv)."""
 
 import argparse
@@ -73,7 +74,20 @@ def main():
     parser.add_argument("judge_timing")
     parser.add_argument("out")
     parser.add_argument("--corner", action="append", default=[], help="settings corner=judge corner")
+    parser.add_argument("--odb")
     arguments = parser.parse_args()
+    if arguments.odb:
+        load = cli.config.load
+        layout = Path(arguments.odb).resolve()
+        if not layout.is_file():
+            print(f"correlate: {layout} does not exist", file=sys.stderr)
+            return 1
+
+        def load_other(path):
+            settings = load(path)
+            settings.odb = layout
+            return settings
+        cli.config.load = load_other
     corners = dict(item.split("=", 1) for item in arguments.corner)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
