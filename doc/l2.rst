@@ -274,7 +274,7 @@ clocks the memory domain and drives ``mem_clk``. The divider has no reset, so
 controller uses ``u_memory_divider`` directly as the phase: an l2 cycle in which
 it is 1 ends with a falling edge of the memory clock.
 
-The l2 clock period is 17.0 ns in both modes, and the memory clock's 34.0 ns.
+The l2 clock period is 17.2 ns in both modes, and the memory clock's 34.4 ns.
 
 
 Resets

@@ -6,12 +6,12 @@ max_delay_ns = 10.0
 
 [[timing.clock]]
 name = ["memory_clock", "mem_clk"]
-period_ns = 34.0
+period_ns = 34.4
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
 name = "*"
-period_ns = 17.0
+period_ns = 17.2
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.port]]

@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-set l2_period 17.0
+set l2_period 17.2
 set memory_period [expr {2 * $l2_period}]
 set l2_source [dict get {func clk_func test clk_test} $l2_mode]
 
