@@ -6,7 +6,8 @@ module cpu_core #(
   parameter bit TAGS_IN_SRAM    = 1'b1,
   parameter bit REGFILE_IN_SRAM = 1'b1,
   parameter int NUM_REGS        = 32,
-  parameter bit HAS_MULDIV      = 1'b1
+  parameter bit HAS_MULDIV      = 1'b1,
+  parameter bit HAS_COUNTERS    = 1'b0
 ) (
   input  logic        clk_func,
   input  logic        clk_test,
@@ -111,8 +112,9 @@ module cpu_core #(
   logic        memory_ready;
 
   cpu_pipeline #(
-    .NUM_REGS   (NUM_REGS),
-    .HAS_MULDIV (HAS_MULDIV)
+    .NUM_REGS     (NUM_REGS),
+    .HAS_MULDIV   (HAS_MULDIV),
+    .HAS_COUNTERS (HAS_COUNTERS)
   ) u_pipeline (
     .clock                   (core_clock),
     .reset_n                 (core_reset_n),

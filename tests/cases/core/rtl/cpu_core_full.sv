@@ -19,13 +19,21 @@ module cpu_core_full (
   output logic        halted
 );
 
+  // the netlist drop of the second release, with the base counters
+`ifdef CORE_COUNTERS
+  localparam bit HAS_COUNTERS = 1'b1;
+`else
+  localparam bit HAS_COUNTERS = 1'b0;
+`endif
+
   cpu_core #(
     .WAYS            (2),
     .SETS            (256),
     .TAGS_IN_SRAM    (1'b1),
     .REGFILE_IN_SRAM (1'b1),
     .NUM_REGS        (32),
-    .HAS_MULDIV      (1'b1)
+    .HAS_MULDIV      (1'b1),
+    .HAS_COUNTERS    (HAS_COUNTERS)
   ) u_core (
     .clk_func   (clk_func),
     .clk_test   (clk_test),

@@ -2,7 +2,8 @@
 
 module cpu_pipeline #(
   parameter int NUM_REGS   = 32,
-  parameter bit HAS_MULDIV = 1'b1
+  parameter bit HAS_MULDIV = 1'b1,
+  parameter bit HAS_COUNTERS = 1'b0
 ) (
   input  logic        clock,
   input  logic        reset_n,
@@ -209,7 +210,9 @@ module cpu_pipeline #(
   logic        uses_rs1;
   logic        uses_rs2;
   logic        writes_rd;
+  logic        writes_rd_base;
   logic        legal;
+  logic        legal_base;
   logic        register_out_of_range;
   logic [31:0] immediate;
 
@@ -238,13 +241,13 @@ module cpu_pipeline #(
 
   assign uses_rs1  = is_jalr || is_branch || is_load || is_store || is_immediate || is_register || is_muldiv;
   assign uses_rs2  = is_branch || is_store || is_register || is_muldiv;
-  assign writes_rd = (is_lui || is_auipc || is_jal || is_jalr || is_load || is_immediate || is_register || is_muldiv)
-                     && rd != 5'd0;
+  assign writes_rd_base = (is_lui || is_auipc || is_jal || is_jalr || is_load || is_immediate || is_register || is_muldiv)
+                          && rd != 5'd0;
 
   // registers above NUM_REGS are illegal, as in RV32E
   assign register_out_of_range = NUM_REGS < 32 && ((uses_rs1 && rs1[4]) || (uses_rs2 && rs2[4]) || (writes_rd && rd[4]));
-  assign legal = (is_lui || is_auipc || is_jal || is_jalr || is_branch || is_load || is_store || is_immediate
-                  || is_register || is_muldiv || is_fence) && !register_out_of_range;
+  assign legal_base = (is_lui || is_auipc || is_jal || is_jalr || is_branch || is_load || is_store || is_immediate
+                       || is_register || is_muldiv || is_fence) && !register_out_of_range;
 
   always_comb begin
     immediate = {{21{id_instruction[31]}}, id_instruction[30:20]};
@@ -288,13 +291,14 @@ module cpu_pipeline #(
   logic        muldiv_done;
   logic        ex_stall;
   logic        load_use;
+  logic        load_use_base;
   logic [31:0] rs1_forward;
   logic [31:0] rs2_forward;
 
   assign ex_stall = ex_valid && ((ex_is_muldiv && !muldiv_done)
                                  || ((ex_is_load || ex_is_store) && ((mem_valid && mem_is_store) || (wb_valid && wb_is_store))));
-  assign load_use = ex_valid && ex_is_load && ex_writes_rd && decode_enable
-                    && ((uses_rs1 && rs1 == ex_rd) || (uses_rs2 && rs2 == ex_rd));
+  assign load_use_base = ex_valid && ex_is_load && ex_writes_rd && decode_enable
+                         && ((uses_rs1 && rs1 == ex_rd) || (uses_rs2 && rs2 == ex_rd));
   assign stall_id = id_valid && (load_use || ex_stall);
 
   always_ff @(posedge clock or negedge reset_n)
@@ -517,7 +521,9 @@ module cpu_pipeline #(
       default: load_value = load_shifted;
     endcase
 
-  assign wb_write_data = wb_is_load ? load_value : wb_result;
+  logic [31:0] wb_write_data_base;
+
+  assign wb_write_data_base = wb_is_load ? load_value : wb_result;
 
   assign regfile_write_enable  = wb_complete && wb_writes_rd;
   assign regfile_write_address = wb_rd;
@@ -545,6 +551,75 @@ module cpu_pipeline #(
   assign memory_request_store    = wb_is_store;
   assign memory_request_uncached = !wb_fetch_miss && wb_address[31];
   assign memory_request_address  = wb_fetch_miss ? wb_pc : wb_address;
+
+  // base counters, read in writeback like a load so that every older instruction has retired;
+  // with rs1 at x0 the address adder leaves the csr number in wb_address. An instruction cache miss
+  // marker completes in writeback but retires nothing, since its instruction is fetched again.
+  if (HAS_COUNTERS) begin : counters
+    localparam logic [6:0] OPCODE_SYSTEM = 7'b1110011;
+
+    logic        is_counter;
+    logic        ex_is_counter;
+    logic        mem_is_counter;
+    logic        wb_is_counter;
+    logic [63:0] cycle_count;
+    logic [63:0] retired_count;
+    logic [31:0] counter_value;
+
+    // csrrs rd, csr, x0 on cycle (0xC00), instret (0xC02), cycleh (0xC80) and instreth (0xC82)
+    assign is_counter = opcode == OPCODE_SYSTEM && funct3 == 3'b010 && rs1 == 5'd0
+                        && {id_instruction[31:28], id_instruction[26:22], id_instruction[20]} == 10'b1100_00000_0;
+
+    assign writes_rd = writes_rd_base || (is_counter && rd != 5'd0);
+    assign legal     = legal_base || (is_counter && !register_out_of_range);
+    assign load_use  = load_use_base || (ex_valid && ex_is_counter && ex_writes_rd && decode_enable
+                                         && ((uses_rs1 && rs1 == ex_rd) || (uses_rs2 && rs2 == ex_rd)));
+
+    always_ff @(posedge clock)
+      if (!ex_stall)
+        ex_is_counter <= decode_enable && is_counter;
+
+    always_ff @(posedge clock) begin
+      mem_is_counter <= ex_is_counter;
+      if (!wb_hold)
+        wb_is_counter <= mem_is_counter;
+    end
+
+    // each counter counts in two halves, the upper one when the lower one is all ones, so that no
+    // carry chain is longer than 32 bits
+    logic retire;
+
+    assign retire = wb_complete && !wb_fetch_miss;
+
+    always_ff @(posedge clock or negedge reset_n)
+      if (!reset_n) begin
+        cycle_count   <= '0;
+        retired_count <= '0;
+      end else begin
+        cycle_count[31:0] <= cycle_count[31:0] + 32'd1;
+        if (&cycle_count[31:0])
+          cycle_count[63:32] <= cycle_count[63:32] + 32'd1;
+        if (retire)
+          retired_count[31:0] <= retired_count[31:0] + 32'd1;
+        if (retire && &retired_count[31:0])
+          retired_count[63:32] <= retired_count[63:32] + 32'd1;
+      end
+
+    always_comb
+      case ({wb_address[7], wb_address[1]})
+        2'b00:   counter_value = cycle_count[31:0];
+        2'b01:   counter_value = retired_count[31:0];
+        2'b10:   counter_value = cycle_count[63:32];
+        default: counter_value = retired_count[63:32];
+      endcase
+
+    assign wb_write_data = wb_is_counter ? counter_value : wb_write_data_base;
+  end else begin : no_counters
+    assign writes_rd     = writes_rd_base;
+    assign legal         = legal_base;
+    assign load_use      = load_use_base;
+    assign wb_write_data = wb_write_data_base;
+  end
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)
