@@ -538,6 +538,11 @@ Parameters
      - 1
      - 0
      - M extension present
+   * - ``HAS_COUNTERS``
+     - 0
+     - 0
+     - base counters present (see `Base counters`_); ``cpu_core_full`` sets it
+       to 1 when ``CORE_COUNTERS`` is defined
 
 
 Macros
@@ -661,6 +666,93 @@ at the left edge, and ``test_mode`` is placed beside it. The net is dont-touch,
 so it can take neither a buffer nor a diode. Placed freely, the mux went to the
 middle of the band, and the 600 um wire from the port broke the antenna rule at
 its select pin.
+
+
+Base counters
+-------------
+
+The second release of the full block adds the base counters of the RISC-V
+unprivileged specification (its chapter on counters), as a late change to a routed
+block would come. ``cpu_core_full`` builds them when the Verilog macro
+``CORE_COUNTERS`` is defined, by setting ``HAS_COUNTERS`` of ``cpu_core``.
+Without the macro the block synthesizes to exactly the netlist of the first
+release, so both configurations are built from the same sources and keep the
+top ``cpu_core_full``. The flow configuration of the drop is
+``tests/cases/core/flow/drop.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - register
+     - bits
+     - function
+   * - ``u_pipeline.counters.cycle_count``
+     - 64
+     - Core clock cycles since the core domain left reset. It counts in
+       every cycle, halted or not.
+   * - ``u_pipeline.counters.retired_count``
+     - 64
+     - Instructions retired since the core domain left reset. An
+       instruction retires in the cycle in which it completes in writeback.
+       A stopping instruction and an instruction cache miss marker do not
+       retire.
+   * - ``u_pipeline.counters.ex_is_counter``,
+       ``mem_is_counter``, ``wb_is_counter``
+     - 1 each
+     - A counter read in execute, memory and writeback.
+
+Both counters are cleared by ``rst_n`` and cannot be written. Only
+``csrrs rd, csr, x0`` reads them (the ``rdcycle``, ``rdcycleh``, ``rdinstret``
+and ``rdinstreth`` pseudo-instructions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - csr
+     - name
+     - value written to ``rd``
+   * - ``0xC00``
+     - ``cycle``
+     - ``cycle_count[31:0]``
+   * - ``0xC80``
+     - ``cycleh``
+     - ``cycle_count[63:32]``
+   * - ``0xC02``
+     - ``instret``
+     - ``retired_count[31:0]``
+   * - ``0xC82``
+     - ``instreth``
+     - ``retired_count[63:32]``
+
+Every other SYSTEM encoding still stops the core as described in `Pipeline`_,
+including the ``time`` and ``timeh`` counters, any other csr number, a read
+whose ``rs1`` is not ``x0`` (a write), and ``csrrw``, ``csrrc`` and the
+immediate forms. With ``rd`` at ``x0`` the read writes nothing and the
+instruction retires.
+
+A counter read is decoded as a legal instruction that writes ``rd``, and it
+takes its value in writeback, where every older instruction has retired. So
+``instret`` holds exactly the number of instructions before the read, and a
+read never counts itself. The value joins the writeback result ahead of the
+register file and the forwarding network, like load data, and the next
+instruction that uses it waits one cycle in decode as after a load. Because
+``rs1`` is ``x0``, the address adder of execute leaves the csr number in
+``wb_address``, whose bits 7 and 1 select the word. A program reads a 64-bit
+counter on this 32-bit core by reading the high half, the low half and the
+high half again until both high reads agree.
+
+Each counter steps in 16-bit segments. A segment counts when every segment
+below it is all ones, which gives the same value as one 64-bit increment. Each
+segment keeps an all-ones flag in a register of its own (``cycle_ones``,
+``retired_ones``), set when the segment steps from ``16'hfffe``, so that the
+step enables read four flags and no carry or enable chain is longer than one
+segment.
+
+The drop adds 139 flip-flops. Its synthesized netlist has 13,255 cells
+against the first release's 12,409. The routed block takes the change as a
+functional ECO, described in the run record of the drop's start.
 
 
 Simulation

@@ -5,7 +5,8 @@ root=$(cd "$flow/../../../.." && pwd)
 case $size in
   full) work=$root/build/core ;;
   small) work=$root/build/core-small ;;
-  *) echo "orfs.sh: size is full or small, not '$size'" >&2; exit 2 ;;
+  drop) work=$root/build/core-drop ;;
+  *) echo "orfs.sh: size is full, small or drop, not '$size'" >&2; exit 2 ;;
 esac
 results=$work/results/ihp-sg13g2/core
 

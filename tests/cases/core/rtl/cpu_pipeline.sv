@@ -585,24 +585,36 @@ module cpu_pipeline #(
         wb_is_counter <= mem_is_counter;
     end
 
-    // each counter counts in two halves, the upper one when the lower one is all ones, so that no
-    // carry chain is longer than 32 bits
-    logic retire;
+    // each counter counts in 16-bit segments, and a segment steps when every segment below it is
+    // all ones. Those flags are registers kept with the segments, so that no carry or enable
+    // chain is longer than one segment.
+    logic       retire;
+    logic [3:0] cycle_ones;
+    logic [3:0] retired_ones;
+    logic [3:0] cycle_step;
+    logic [3:0] retired_step;
 
-    assign retire = wb_complete && !wb_fetch_miss;
+    assign retire       = wb_complete && !wb_fetch_miss;
+    assign cycle_step   = {&cycle_ones[2:0], &cycle_ones[1:0], cycle_ones[0], 1'b1};
+    assign retired_step = {4{retire}} & {&retired_ones[2:0], &retired_ones[1:0], retired_ones[0], 1'b1};
 
     always_ff @(posedge clock or negedge reset_n)
       if (!reset_n) begin
         cycle_count   <= '0;
         retired_count <= '0;
+        cycle_ones    <= '0;
+        retired_ones  <= '0;
       end else begin
-        cycle_count[31:0] <= cycle_count[31:0] + 32'd1;
-        if (&cycle_count[31:0])
-          cycle_count[63:32] <= cycle_count[63:32] + 32'd1;
-        if (retire)
-          retired_count[31:0] <= retired_count[31:0] + 32'd1;
-        if (retire && &retired_count[31:0])
-          retired_count[63:32] <= retired_count[63:32] + 32'd1;
+        for (int segment = 0; segment < 4; segment++) begin
+          if (cycle_step[segment]) begin
+            cycle_count[16*segment +: 16] <= cycle_count[16*segment +: 16] + 16'd1;
+            cycle_ones[segment]           <= cycle_count[16*segment +: 16] == 16'hfffe;
+          end
+          if (retired_step[segment]) begin
+            retired_count[16*segment +: 16] <= retired_count[16*segment +: 16] + 16'd1;
+            retired_ones[segment]           <= retired_count[16*segment +: 16] == 16'hfffe;
+          end
+        end
       end
 
     always_comb

@@ -60,6 +60,9 @@
   int minimum_writebacks = 0;
   int minimum_rereads = 0;
   int minimum_code_refetches = 0;
+  int cycle_first = 0;
+  int cycle_words = 0;
+  longint last_cycle_value = 0;
 
   // bench state
   int errors = 0;
@@ -219,6 +222,8 @@
     minimum_writebacks = expected[8];
     minimum_rereads = expected[9];
     minimum_code_refetches = expected[10];
+    cycle_first = expected[11];
+    cycle_words = expected[12];
     if (!FULL && program_flags[1:0] != 2'b00) begin
       fail($sformatf("test %s needs M instructions or x16-x31, which %s does not have", test_name, DESIGN));
     end
@@ -469,6 +474,19 @@
     return data;
   endfunction
 
+  // A cycle count that the program stores is known only within bounds: it must exceed the one stored
+  // before it and cannot exceed the core clock edges since rst_n was released.
+  function automatic bit cycle_word(input logic [31:0] address);
+    return address >= SIGNATURE_BASE + 4 * cycle_first && address < SIGNATURE_BASE + 4 * (cycle_first + cycle_words);
+  endfunction
+
+  function automatic void check_cycle_word(input logic [31:0] value);
+    if (longint'(value) <= last_cycle_value || longint'(value) > core_cycles - cycles_at_release)
+      fail($sformatf("cycle count %0d stored after %0d, with %0d core cycles since rst_n release", value,
+                     last_cycle_value, core_cycles - cycles_at_release));
+    last_cycle_value = longint'(value);
+  endfunction
+
   function automatic logic [31:0] uncached_access(input logic [31:0] address, input logic [31:0] data);
     logic [31:0] entry_kind;
     logic [31:0] entry_address;
@@ -493,7 +511,8 @@
       entry_data = expected[IO_OFFSET + 3 * index + 2];
       mask = strobe_mask(entry_kind[7:4]);
       found = sampled_req_write == entry_kind[0] && address == entry_address &&
-                (!entry_kind[0] || sampled_req_wstrb == entry_kind[7:4] && (sampled_req_wdata & mask) == (entry_data & mask));
+                (!entry_kind[0] || sampled_req_wstrb == entry_kind[7:4] &&
+                 (cycle_word(address) || (sampled_req_wdata & mask) == (entry_data & mask)));
       if (found && back == 0) io_index++;
     end
     retry_allowed = 1'b0;
@@ -526,6 +545,7 @@
       index = (address - SIGNATURE_BASE) >> 2;
       if (sampled_req_write) signature[index] = signature[index] & ~mask | sampled_req_wdata & mask;
       else data = signature[index];
+      if (sampled_req_write && cycle_word(address)) check_cycle_word(sampled_req_wdata);
     end else if (address >= SCRATCH_BASE && address < SCRATCH_BASE + 4 * SCRATCH_WORDS) begin
       index = (address - SCRATCH_BASE) >> 2;
       if (sampled_req_write) scratch[index] = scratch[index] & ~mask | sampled_req_wdata & mask;
@@ -615,6 +635,7 @@
     rst_n = 1'b1;
     last_reset_event = $realtime;
     cycles_at_release = core_cycles;
+    last_cycle_value = 0;
     io_index = 0;
     retry_allowed = 1'b0;
     tohost_seen = 1'b0;
@@ -730,6 +751,7 @@
       fail($sformatf("%0d of the program's %0d uncached accesses seen", io_index, io_count));
     mismatches = 0;
     for (int index = 0; index < signature_count; index++) begin
+      if (index >= cycle_first && index < cycle_first + cycle_words) continue;
       if (signature[index] !== expected[SIGNATURE_OFFSET + index]) begin
         mismatches++;
         if (mismatches <= 5)

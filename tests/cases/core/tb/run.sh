@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: tests/cases/core/tb/run.sh full|small [verilator|icarus|both] [pattern]
+# usage: tests/cases/core/tb/run.sh full|small|drop [verilator|icarus|both] [pattern]
+# drop is the full block with the base counters (CORE_COUNTERS), and runs runs_drop.txt.
 # PERIOD_NS sets the clock period (default 10), JOBS the parallel runs (default 3).
 set -euo pipefail
 
@@ -7,8 +8,8 @@ top=${1:-}
 simulators=${2:-both}
 pattern=${3:-.}
 case "$top" in
-  full|small) ;;
-  *) echo "usage: $0 full|small [verilator|icarus|both] [pattern]" >&2; exit 2 ;;
+  full|small|drop) ;;
+  *) echo "usage: $0 full|small|drop [verilator|icarus|both] [pattern]" >&2; exit 2 ;;
 esac
 case "$simulators" in
   verilator|icarus|both) ;;
@@ -22,7 +23,7 @@ rtl=tests/cases/core/rtl
 build=build/tb/$top
 period=${PERIOD_NS:-10}
 jobs=${JOBS:-3}
-bench=cpu_core_${top}_tb
+bench=cpu_core_${top/drop/full}_tb
 mkdir -p "$build"
 
 : "${PDK_ROOT:?PDK_ROOT is not set}"
@@ -59,6 +60,7 @@ done
 
 # kit models need FUNCTIONAL, which bypasses their timing-check wrappers
 defines=(-DFUNCTIONAL)
+[ "$top" = drop ] && defines+=(-DCORE_COUNTERS)
 files=("${sources[@]}" "${models[@]}" "$tb/$bench.sv")
 
 # Verilator drives the delayed nets of $setuphold but not those of $recrem, which leaves every

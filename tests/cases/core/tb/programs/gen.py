@@ -41,6 +41,7 @@ OPERATIONS = {"add": (0, 0x00), "sub": (0, 0x20), "sll": (1, 0x00), "slt": (2, 0
               "div": (4, 0x01), "divu": (5, 0x01), "rem": (6, 0x01), "remu": (7, 0x01)}
 MULDIV = {"mul", "mulh", "mulhsu", "mulhu", "div", "divu", "rem", "remu"}
 FIXED = {"ebreak": 0x00100073, "fence": 0x0FF0000F, "fence.i": 0x0000100F, "nop": 0x00000013}
+COUNTERS = {"cycle": 0xC00, "instret": 0xC02, "cycleh": 0xC80, "instreth": 0xC82}
 
 
 class AssemblyError(Exception):
@@ -84,6 +85,8 @@ class Program:
         self.lines = []
         self.labels = 0
         self.minimum = {"writebacks": 0, "rereads": 0, "code_refetches": 0}
+        self.cycle_first = 0
+        self.cycle_words = 0
 
     def __call__(self, *lines):
         self.lines.extend(lines)
@@ -182,6 +185,10 @@ def expand(mnemonic, operands, line, symbols):
         "ble": lambda o: [("bge", [o[1], o[0], o[2]])],
         "bgtu": lambda o: [("bltu", [o[1], o[0], o[2]])],
         "bleu": lambda o: [("bgeu", [o[1], o[0], o[2]])],
+        "rdcycle": lambda o: [("csrr", [o[0], "cycle"])],
+        "rdcycleh": lambda o: [("csrr", [o[0], "cycleh"])],
+        "rdinstret": lambda o: [("csrr", [o[0], "instret"])],
+        "rdinstreth": lambda o: [("csrr", [o[0], "instreth"])],
     }
     if mnemonic == "jal" and len(operands) == 1:
         return [("jal", ["ra", operands[0]])]
@@ -235,6 +242,11 @@ def encode(mnemonic, operands, address, symbols, line):
             raise AssemblyError(f"shift amount out of range in {line!r}")
         funct3, funct7 = SHIFTS[mnemonic]
         return encode_r(funct7, amount, rs1, funct3, rd, 0x13), [rd, rs1]
+    if mnemonic == "csrr":
+        rd = parse_register(operands[0], line)
+        if operands[1] not in COUNTERS:
+            raise AssemblyError(f"unknown counter in {line!r}")
+        return encode_i(signed(COUNTERS[operands[1]] << 20) >> 20, 0, 2, rd, 0x73, line), [rd]
     if mnemonic in OPERATIONS:
         rd, rs1, rs2 = (parse_register(word, line) for word in operands)
         funct3, funct7 = OPERATIONS[mnemonic]
@@ -501,6 +513,12 @@ class Machine:
             self.write_register(rd, muldiv(funct3, a, b))
         elif word in (FIXED["fence"], FIXED["fence.i"]):
             pass
+        elif opcode == 0x73 and funct3 == 2 and rs1 == 0 and (word >> 20) in COUNTERS.values():
+            # the cycle count is not known here: the program only stores it into the cycle words,
+            # which the bench checks against its own count
+            counter = word >> 20
+            value = {0xC02: self.retired, 0xC82: self.retired >> 32}.get(counter, 0)
+            self.write_register(rd, value)
         else:
             raise SimulationError(f"unsupported instruction {word:#010x} at {pc:#x}")
         self.retired += 1
@@ -557,6 +575,7 @@ class Signature:
     def __init__(self, program):
         self.program = program
         self.offset = 0
+        self.count = 0
         program(f"li {SIGNATURE_REGISTER}, {SIGNATURE_BASE:#x}")
 
     def __call__(self, register):
@@ -565,6 +584,7 @@ class Signature:
             self.offset = 0
         self.program(f"sw {register}, {self.offset}({SIGNATURE_REGISTER})")
         self.offset += 4
+        self.count += 1
 
 
 def finish(program):
@@ -901,7 +921,49 @@ def workload(small):
     return program
 
 
-PROGRAMS = [arithmetic(False), arithmetic(True), caches(True), workload(False), workload(True)]
+def counters():
+    """instret after every kind of instruction and stall, and cycle reads for the bench to bound"""
+    program = Program("counters", False)
+    program(".org 0", "start:")
+    signature = Signature(program)
+    program("rdinstret a0", "rdinstreth a1", "rdcycleh a2", "rdcycle s2")
+    for register in ("a0", "a1", "a2"):
+        signature(register)
+
+    # back to back, and the result used at once and one instruction later
+    program("rdinstret a0", "rdinstret a1", "rdinstret a2", "addi a3, a2, 100", "add a4, a3, a2", "rdinstret a5",
+            "nop", "sub a6, a5, a0")
+    for register in ("a0", "a1", "a2", "a3", "a4", "a5", "a6"):
+        signature(register)
+
+    # a taken loop, a call into a line that misses, and a result as a branch operand
+    program("li t0, 21", "rdcycle s3", "count:", "addi t0, t0, -1", "bnez t0, count", "rdinstret a0",
+            "call far", "rdinstret a2", "rdinstret t1", "beq t1, a2, skip", "addi a2, a2, 1", "skip:")
+    for register in ("a0", "a1", "a2"):
+        signature(register)
+
+    # multiply, divide, a data cache miss, an uncached load and a fence
+    program(f"li s0, {DATA_BASE:#x}", f"li tp, {SCRATCH_BASE:#x}", "li t0, 12345", "li t1, 678",
+            "mul t2, t0, t1", "rdinstret a0", "div t2, t2, t1", "rdinstret a1", "lw t3, 0(s0)", "rdinstret a2",
+            "lw t4, 4(tp)", "rdinstret a3", "fence", "rdinstret a4", "rdcycle s4", "rdinstreth a5", "rdcycleh a6")
+    for register in ("t2", "a0", "a1", "a2", "a3", "a4", "a5", "a6"):
+        signature(register)
+
+    # cycle reads last, in the order they were taken
+    program.cycle_first = signature.count
+    for register in ("s2", "s3", "s4"):
+        signature(register)
+    program("rdcycle s5")
+    signature("s5")
+    program.cycle_words = signature.count - program.cycle_first
+    finish(program)
+
+    program(".org 0x3000", "far:", "rdinstret a1", "ret")
+    program(f".org {DATA_BASE:#x}", ".word 0x600DF00D, 0x0BADCAFE")
+    return program
+
+
+PROGRAMS = [arithmetic(False), arithmetic(True), caches(True), workload(False), workload(True), counters()]
 
 
 def build(program):
@@ -923,6 +985,8 @@ def build(program):
               machine.retired, machine.tohost, 0, text_end, program.minimum["writebacks"], program.minimum["rereads"],
               program.minimum["code_refetches"]]
     expect = {index: value for index, value in enumerate(header)}
+    if program.cycle_words:
+        expect |= {11: program.cycle_first, 12: program.cycle_words}
     expect |= {SIGNATURE_OFFSET + index: value for index, value in machine.signature.items()}
     for index, (write, strobes, address, data) in enumerate(machine.io):
         base = IO_OFFSET + 3 * index

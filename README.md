@@ -55,7 +55,7 @@ and an endpoint table timed in a fresh OpenROAD session for each mode and corner
 | `make core-reference` | the clock-tree database through the whole stock finishing, antenna repair at global route included |
 | `make core-judge-start` (`-baseline`, `-reference`) | signoff's timing, antenna, routing, placement, equivalence and DRC checks with density, the antenna deck, the endpoint table and a summary |
 | `make core-all` | every full-size result and its judgement, from committed files |
-| `make core-tool` | the tool on the core start, streamed through the flow's last stages, judged, and replayed on the start |
+| `make core-tool` | the tool on the core start, streamed through the flow's last stages, judged, replayed on the start, and its timing compared with the judge's on the start and the finished block |
 | `make core-bars` | the acceptance bars of the finished core against the start and the baseline |
 | `make core-small-bars` | the same for core-small, without a baseline (what CI runs) |
 
@@ -77,6 +77,8 @@ on it yet.
 | `make l2-start`, `l2-baseline`, `l2-reference` | the three results, defined as the core's |
 | `make l2-judge-start` (`-baseline`, `-reference`) | their judgements |
 | `make l2-all` | every L2 result and its judgement, and their comparison |
+| `make l2-tool` | the tool on the L2 start, streamed, judged, replayed, and its timing compared with the judge's |
+| `make l2-bars` | the acceptance bars of the finished L2 against its start and baseline |
 | `make l2-tb` | the self-checking bench, 8 runs |
 
 ## Release 1.0
