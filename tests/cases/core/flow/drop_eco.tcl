@@ -62,6 +62,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The new cells are spread by the global placer first, every other cell fixed. Legalized straight
+# from their seeds (the mean of the pins they connect), the counters and the copied cones landed
+# in a few bins of the pipeline's logic, and the global router sent their nets around that
+# hot spot: 2.0 times their half-perimeter in all, up to 26 times.
+set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) : 0}]
+set_placement_padding -global -left $pad -right $pad
+timed $times global_placement global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -71,8 +78,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the new logic is repaired as the stock flow repairs it after placement. Unchanged cells that the
-# repair resizes get their own masters back, and only new cells and buffers are legalized again.
+# The new logic is repaired as the stock flow repairs it after placement: slew, capacitance and
+# fanout, then setup and hold, with no buffer removed, so that every unchanged cell stays. An
+# unchanged cell that the repair resizes keeps its new size where it fits in its place (no wider
+# than before); a wider one gets its master back, and setup is repaired once more around it with
+# that cell dont-touch. Giving every resized unchanged cell its master back, as an earlier version
+# did, undid the repair on the paths through them.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 set masters {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
@@ -80,17 +92,77 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/eco_timing.rpt w]
+proc eco_timing {report step} {
+  puts $report "== $step"
+  foreach scene [sta::scenes] {
+    puts $report [format "%s setup WNS %s TNS %s hold WNS %s" $scene \
+      [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 3]]
+  }
+  flush $report
+}
+# resized unchanged cells: those wider than before get their masters back and are returned
+proc eco_restore_wider {block masters} {
+  set wider {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set now [$inst getMaster]
+    if {[$now getName] ne $master} {
+      set old [[ord::get_db] findMaster $master]
+      if {[$now getWidth] > [$old getWidth]} {
+        $inst swapMaster $old
+        lappend wider $inst
+      }
+    }
+  }
+  return $wider
+}
+eco_timing $report "placement estimate, before repair"
 timed $times repair_design repair_design_helper
 timed $times repair_timing_setup repair_timing_helper -setup
-set restored 0
+timed $times repair_timing_hold repair_timing_helper -hold
+eco_timing $report "placement estimate, after repair"
+set restored {}
+for {set round 1} {$round <= 2} {incr round} {
+  set wider [eco_restore_wider $block $masters]
+  puts "eco: round $round, [llength $wider] resized unchanged cells wider than their place, masters back"
+  if {[llength $wider] == 0} {
+    break
+  }
+  lappend restored {*}$wider
+  eco_timing $report "placement estimate, $round: wider unchanged cells restored"
+  foreach inst $restored {
+    $inst setDoNotTouch 1
+  }
+  # a repair that cannot buffer before a dont-touch pin stops with an error; what it did stands
+  if {[catch {timed $times repair_timing_setup_$round repair_timing_helper -setup} message]} {
+    puts "eco: setup repair around the restored cells stopped: $message"
+  }
+  foreach inst $restored {
+    $inst setDoNotTouch 0
+  }
+  eco_timing $report "placement estimate, $round: repaired around them"
+}
+set wider [eco_restore_wider $block $masters]
+puts "eco: [llength $wider] more wider cells given their masters back"
+set resized {}
+set removed 0
 dict for {name master} $masters {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr restored
+  if {$inst eq "NULL"} {
+    incr removed
+    puts "eco: unchanged cell removed by the repair: $name"
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    lappend resized $inst
   }
 }
-puts "eco: $restored resized unchanged cells given their masters back"
+puts "eco: [llength $resized] unchanged cells resized in place, [llength [lsort -unique $restored]] restored, $removed removed"
+eco_timing $report "placement estimate, final sizes"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
@@ -118,13 +190,22 @@ if {$moved > 0} {
 }
 
 # nets to route again: every signal net whose pins differ from before, since the repair also swaps
-# pins, clones gates and removes buffers among the unchanged cells
+# pins and clones gates among the unchanged cells, and every net of a resized cell, whose pin shapes
+# changed
 set reroute [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] eq "SIGNAL"
       && (![dict exists $wired $name] || [dict get $wired $name] ne [connections $net])} {
     dict set reroute $name 1
+  }
+}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set reroute [$net getName] 1
+    }
   }
 }
 set rerouted 0
@@ -140,11 +221,22 @@ foreach name [dict keys $reroute] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route"
-# The incremental global route crashed on this patch at its end (SIGSEGV in updateDirtyRoutes), so
-# every net gets its guides again from a full global route. The routed nets keep their wires, and
-# a little overflow is left to the detailed router.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-timed $times global_route global_route -allow_congestion -congestion_iterations 30 -verbose
+# Only the nets to route get guides. The global router counts every wire already in the block as
+# a blockage, so the unchanged nets' wires take their real room; routing them again as well, as a
+# full global route did in an earlier version, counted them twice and sent the new nets around
+# congestion that was not there (their routed length was 1.93 times their half-perimeter, and up
+# to 19 times). For the same reason the flow's layer adjustments, which keep room for the nets
+# still to be routed in a full route, are left out. The incremental global route crashed on this
+# patch at its end (SIGSEGV in updateDirtyRoutes), so it is not used.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    grt::add_net_to_route $net
+  }
+}
+timed $times global_route global_route -allow_congestion -verbose
+close $report
 
 # the same router arguments as detail_route.tcl
 set additional_args ""
