@@ -30,9 +30,14 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+# every net that the router draws: signal, clock and reset nets alike. Comparing signal nets alone
+# left the clock nets that gained a leaf buffer with their old wires, the new pin unconnected
+proc routed_net {net} {
+  return [expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
 set wired {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[routed_net $net]} {
     dict set wired [$net getName] [connections $net]
   }
 }
@@ -189,13 +194,13 @@ if {$moved > 0} {
   error "eco: $moved unchanged cells moved"
 }
 
-# nets to route again: every signal net whose pins differ from before, since the repair also swaps
+# nets to route again: every routed net whose pins differ from before, since the repair also swaps
 # pins and clones gates among the unchanged cells, and every net of a resized cell, whose pin shapes
 # changed
 set reroute [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net getSigType] eq "SIGNAL"
+  if {[routed_net $net]
       && (![dict exists $wired $name] || [dict get $wired $name] ne [connections $net])} {
     dict set reroute $name 1
   }
@@ -203,7 +208,7 @@ foreach net [$block getNets] {
 foreach inst $resized {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [routed_net $net]} {
       dict set reroute [$net getName] 1
     }
   }
