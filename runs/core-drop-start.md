@@ -3,10 +3,12 @@
 The drop is the full core with the base counters (`CORE_COUNTERS`, see the core specification, section "Base
 counters"). Its start is the routed core start with the change brought in as a functional ECO: the unchanged cells
 stay where they are, and only what changed is placed and routed. The baseline is the core's stock baseline
-(`baseline.sh`: the stock post-route antenna loop, filler cells and density fill) on the drop's start. They were
-made with `make core-drop-start` and `make core-drop-baseline` and judged with `make core-drop-judge-start` and
-`make core-drop-judge-baseline` (tests/cases/core/Makefile.inc), all with `CORE_DROP_BASE=` so that the existing
-core start was taken as it is (its stamp still counts), since the RTL edit changes the core stages' input digest.
+(`baseline.sh`: the stock post-route antenna loop, filler cells and density fill) on the drop's start. The figures
+below come from a clean clone of commit `1dcecfb`, where `make core-drop-start` and `make core-drop-compare`
+(tests/cases/core/Makefile.inc) made and judged both. The core's start and its finish by the tool were made in a
+clean clone of `cf6db97`, whose core sources, flow and tool are those of `1dcecfb`, and copied into the build
+folder: the stages' digests matched ("up to date"). That core start has the first release's cell area (219,140
+um2), and its finish the first release's 39 diodes.
 
 ## RTL and synthesis
 
@@ -74,14 +76,24 @@ summary (`patch.json`), under `build/core-drop/eco`.
    hang in groups of eight on new leaf buffers (`eco_clkbuf_*`, the tree's `sg13g2_buf_16`), each on the nearest
    branch of the clock tree with room.
 
-`tests/cases/core/flow/drop_eco.tcl` then runs as a flow variant (`start` of `build/core-drop`): fillers removed,
-the patch, `global_connect`, `detailed_placement` with every unchanged cell `LOCKED` (`PLACED` again after), a
-check that no unchanged cell moved, `odb::dbWire_destroy` on every net of the patch and of a new cell, a full
-`global_route -allow_congestion` with the flow's layer adjustments, and `detailed_route` with the flow's arguments.
+`tests/cases/core/flow/drop_eco.tcl` then runs as a flow variant (`start` of `build/core-drop`):
+
+1. Fillers are removed and the patch applied (`global_connect` after it). Every unchanged placed cell is `LOCKED`.
+2. `global_placement -skip_initial_place` at the flow's `PLACE_DENSITY` (0.65) moves the new cells alone from their
+   seeds, and `detailed_placement` legalizes them.
+3. The new logic is repaired as the stock flow repairs it after placement: `repair_design`, then `repair_timing`
+   for setup and for hold, on the placement estimate, with no buffer removed (`SKIP_BUFFER_REMOVAL`), so that no
+   unchanged cell goes. An unchanged cell that the repair resized wider than its place gets its master back, and
+   setup is repaired once more with those cells dont-touch (two rounds). `detailed_placement` legalizes the new
+   cells and buffers again, and the script stops if an unchanged cell moved.
+4. Every net that the router draws (signal, clock and reset nets) whose pins differ from the start, and every net
+   of a cell resized in place, loses its wires. Those nets alone are given to `global_route -allow_congestion`,
+   which counts the wires of every other net as blockages, without the flow's layer adjustments. `detailed_route`
+   runs with the flow's arguments.
+
 ORFS then places filler cells and writes the final files (`do-5_3_fillcell do-5_route do-5_route.sdc do-finish
-do-gds`, no antenna repair, no fill). The incremental global route (`-start_incremental` before the patch,
-`-end_incremental` after the wires are destroyed) routed the first, larger patch, but crashed on the final one (see
-below), so the router now works from new guides for every net.
+do-gds`, no antenna repair, no fill). The section "ECO versions" below gives the versions that led here and what
+each was judged at.
 
 While the patch was developed, each version was checked before placement with `signoff run signoff/core-drop.toml
 --only equiv` on the patched, unplaced database, which caught one fault (below). The judged start's check passed.
@@ -95,127 +107,158 @@ every accepted pair is proved, and the final equivalence check covers the whole 
 
 ## The patch
 
-From `build/core-drop/eco/patch.json` (the proof rounds took 10 s, the whole patch with the netlist and database
-dumps about 30 s):
+From `build/core-drop/eco/patch.json` (the proof rounds took about 10 s, the whole patch with the netlist and
+database dumps about 30 s):
 
 | figure | value |
 | --- | --- |
-| gates of the drop's netlist, proved equal to a core net | 5,923 of 11,942 |
-| proved equal with the new registers at zero (candidates for points) | 2,125 more |
+| gates of the drop's netlist, proved equal to a core net | 5,827 of 11,897 |
+| proved equal with the new registers at zero (candidates for points) | 2,129 more |
 | rectification points (named), their duplicates and complements | 32, 22 |
-| proved equal after rectification | 8,075 |
+| proved equal after rectification | 7,975 |
 | pins of existing registers and macros rewired | 145 (`id_instruction`, `id_pc`, `fetch_address`, the instruction cache addresses, the register file read addresses, five decode flags) |
-| cells added: rectification, cone copies, flip-flops, clock leaf buffers | 1,550: 424, 978, 131, 17 |
-| cells removed, as left without loads | 827 (605 synthesis gates, 100 `place*`, 89 `wire*` and 33 `hold*` buffers) |
+| cells added: rectification, cone copies, flip-flops, clock leaf buffers | 1,586: 409, 1,022, 137, 18 |
+| cells removed, as left without loads | 845 |
 | drivers moved to a fresh net | 2 |
-| unchanged cells moved by the legalizer | 0 |
-| nets whose wires were destroyed (the patch's and those of new cells) | 2,158 |
-| nets whose wiring differs from the core start (signoff's `nets_rerouted`) | 3,716 |
 
 The rewired pins are those behind the load-use stall (`id_*`, `fetch_address`, the instruction cache and register
 file read addresses) and behind the decode of a legal instruction that writes `rd`. Their new cones are copied
 whole, since no core net was proved equal to the new stall or decode terms.
 
+## ECO versions
+
+Each version was run with `make core-drop-start CORE_DROP_BASE=` and, where the table gives judged figures,
+judged with `make core-drop-judge-start`; the setup figures are the slow corner's in the func mode (the test
+mode's are the same). The placement estimate is the flow's own (`estimate_parasitics -placement`, slow corner),
+written by the script to `reports/.../start/eco_timing.rpt`. The routed length ratio is the total routed length
+of the nets named `eco_*` or `*counters*` over their total half-perimeter, from the routed database.
+
+| version | commit | placement and routing | placement estimate after repair | routed length ratio | judged setup WNS / TNS, failing endpoints |
+| --- | --- | --- | --- | --- | --- |
+| 1 | `cf6db97` | legalized from the seeds; every resized unchanged cell given its master back after repair; full global route of every net with the flow's layer adjustments | not written | not measured | -11.305 ns / -1,069.5 ns, 280 of 2,177; 12 clock nets open |
+| 2a | not committed | as 1, only cells resized wider than their place given their masters back, setup repaired around them | -0.506 ns | 1.93 (up to 19 for one net) | not judged; -11.002 ns by the global route's estimate |
+| 2b | not committed | as 2a, only the nets to route given to the global router, without layer adjustments | -0.506 ns | 2.04 (up to 26) | not judged (see "What failed") |
+| 3 | `42d542e` | as 2b, the new cells spread by `global_placement` first | +0.018 ns | 1.06 | -1.455 ns / -20.62 ns, 47 of 2,177; 12 clock nets open |
+| 4 | `1dcecfb` | as 3, clock and reset nets with changed pins routed again too | +0.018 ns | not measured | -1.520 ns / -23.86 ns, 51 of 2,177 (the start below) |
+
+Version 1 was the first start of this record's earlier revision and was judged again from a clean clone of
+`cf6db97` on the day of the release (the same figures). Its worst path ran through copied cone gates whose nets
+the global router had sent around a congested spot: one two-pin net of `eco_c765` carried 0.514 pF. In
+versions 2a and 2b the new nets were routed at about twice their half-perimeter, up to 2,780 um for a net of
+106 um, with guides reaching across the instruction cache macros. Counting the block's own wires as blockages
+instead of routing them again (2b) did not change that; the global router still found an overflow of 742 for
+the 2,935 nets it routed (801,172 um). The nets' ends lay in a few bins of the pipeline's logic between the
+register file banks, where the legalizer had packed the new cells from their seeds: Nesterov placement of the new
+cells alone started from an overflow of 0.65 and ended at 0.10 with a shorter wirelength, and the global route
+of version 3 had no overflow (324,302 um for 2,734 nets).
+
+Versions 1 to 3 compared only signal nets with the start to choose the nets to route, so the twelve clock nets
+that gained a leaf buffer kept their old wires, and the leaf buffers' inputs were open. Signoff's parasitics
+check found it in both judged versions (12 nets with partial parasitics, the leaf buffers absent from their
+SPEF sections), and the tool refused the start of version 3 as input (`timing: 12 net without parasitics`, exit
+2). Version 4 routes clock and reset nets too.
+
 ## Start
 
-The start routed with no router DRC marker: 10,045 markers after the first pass of `detailed_route`, 0 after the
-seventh (538 s on 8 threads), after a full global route of 73 s that left an overflow of 443. ORFS's filler cells
-and final stage took 31 s more, and the stage 676 s. Judged by `make core-drop-judge-start`, beside the core's start:
+Version 4, made and judged in a clean clone of `1dcecfb` (`make core-drop-start`, then `make core-drop-compare`,
+with the core's start and finish copied from a clean clone of `cf6db97`, whose core inputs are the same: both
+stages reported "up to date"). The legalizer moved no unchanged cell; 38 unchanged cells that the repair had
+resized wider were given their masters back, none was resized in place, and none was removed. 2,746 nets were
+routed again: the global route had no overflow (328,600 um), and the detailed route left no marker after its
+fifth pass (715 s on 10 threads). Beside the core's start:
 
 | figure | core start | drop start |
 | --- | --- | --- |
-| standard cells / area | 17,097 / 219,140 um2 | 17,820 / 231,171 um2 |
-| setup WNS / TNS, slow, func and test | +0.166 ns / 0 | -25.360 ns / -3,145.5 ns, 503 of 2,165 endpoints |
-| setup WNS, typical / fast | +4.701 / +4.812 ns | -9.359 ns (115 endpoints) / -0.877 ns (7) |
-| hold WNS, fast / typical / slow | +0.096 / +0.176 / +0.322 ns | -0.169 ns (12 endpoints) / -0.091 ns (6) / +0.069 ns |
-| slew, capacitance, fanout violations | 0, 0, 0 | 175, 60, 91 |
-| nets breaking the LEF antenna rules / kit antenna deck markers | 50 / 34 | 87 / 34 |
+| standard cells / area | 17,097 / 219,140 um2 | 18,241 / 236,195 um2 |
+| setup WNS / TNS, slow, func and test | +0.166 ns / 0 | -1.520 ns / -23.86 ns, 51 of 2,177 endpoints |
+| setup WNS, typical / fast | +4.701 / +4.812 ns | +3.711 / +4.812 ns |
+| hold WNS, fast / typical / slow | +0.096 / +0.176 / +0.322 ns | +0.095 / +0.176 / +0.302 ns |
+| slew, capacitance, fanout violations | 0, 0, 0 | 6, 0, 6 |
+| nets breaking the LEF antenna rules / kit antenna deck markers | 50 / 34 | 48 / 34 |
 | density markers (no fill) | 8 | 8 |
-| signal vias, single / double cut | 104,676 / 0 | 124,945 / 0 |
 | router DRC markers, other KLayout DRC markers | 0, 0 | 0, 0 |
-| signoff placement / equiv | pass / pass | pass / pass |
+| signoff placement / equiv / parasitics | pass / pass / pass | pass / pass / pass |
 
 From the judge's log (`build/core-drop/judge/start/signoff.log`):
 
-    fail setup/func/slow_1p08V_125C: -25.36 ns (at least 0), u_core.u_pipeline.wb_fetch_miss$_DFFE_PN_/Q to u_core.u_pipeline.counters.retired_count[50]$_DFFE_PN0P_/D; 483 of 1757 endpoints miss, by 3136 ns in all
-    fail slew/func/slow_1p08V_125C: 175 pins over; worst u_core.u_icache.ways.u_way0.tag.u_sram/A_ADDR[4] 7.093 ns (at most 0.5952), ...
-    fail fanout/func/slow_1p08V_125C: 91 pins over; worst place6732/X 22 (at most 8), wire7027/X 22 (at most 8)
+    fail setup/func/slow_1p08V_125C: -1.5196 ns (at least 0), u_core.u_pipeline.wb_address[0]$_DFFE_PN_/Q to u_core.u_icache.ways.u_way0.tag.u_sram/A_ADDR[4]; 51 of 1763 endpoints miss, by 23.86 ns in all
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst u_core.u_regfile.macro.u_bank_a/A_DIN[18] 0.8396 ns (at most 0.5952), ...
+    fail fanout/func/slow_1p08V_125C: 6 pins over; worst eco_c350/X 10 (at most 8), eco_c351/X 10 (at most 8)
 
-The equivalence check against the drop's synthesized netlist passed. `signoff run signoff/core-drop.toml --only
-frozen` against the core's start passed with the listed exceptions (the counter flip-flops, the 17 clock leaf
-buffers and the 827 removed cells), with the figures `cells_added=1550 cells_removed=827 cells_resized=0
-cells_moved=0 nets_rerouted=3716`. Without the exceptions it failed (placement: 824 removed cells, clock tree: 131
-added flip-flops, on the earlier patch).
-
-The start is not a start in the sense of the requirements yet: the stock flow would have repaired the new logic,
-and this ECO could not. The copied gates keep the drive strengths that ABC chose for the synthesized netlist,
-without the buffering and sizing of the flow. The worst path runs from `wb_fetch_miss` through the retire enable to
-`retired_count[50]`, and the worst slew is on an instruction cache address pin that a copied gate now drives. The
-503 failing endpoints at the slow corner are the counters (93), the registers and macro pins behind the load-use
-stall (`fetch_address`, `id_pc`, `id_instruction` and the instruction cache addresses, 132), and 278 behind the
-rectified writeback result and its forwarding (`mem_result`, `mem_address`, the multiplier operands,
-`ex_rs*_value`, the data cache and register file pins). Repair after the ECO placement was tried and failed (see
-below); it is the next step.
+The worst path runs from the writeback address through the rectification gates behind the writeback result
+(`eco_r46` to `eco_r51`, with an old hold buffer, `hold7507`, 0.71 ns, between them) and the old forwarding and
+address logic to the instruction cache's tag address. The repair met setup on the placement estimate (+0.018 ns),
+which takes every unchanged net at its estimated length rather than its routed one; the 1.5 ns between that and
+the judge is the ECO's open item. The start is the drop's start as a block owner would receive it from this
+flow: it fails setup by 13% of the period on 51 endpoints, so the tool's setup bars on it are read against that.
 
 ## Baseline
 
-The stock post-route antenna loop took two rounds: 178 diodes and a detailed route (297 s on 4 threads), then 5
-diodes and another (129 s), after which `check_antennas` found nothing. Filler cells, density fill and the final
-stage followed; the stage took 496 s.
+The core's stock baseline (`baseline.sh drop`) on the start above, in the same clean clone: the stock post-route
+antenna loop put 123 diodes in one round, its detailed route left no marker after the fifth pass, and
+`check_antennas` found nothing more; filler cells, density fill and the final stage followed (478 s in all).
 
 | figure | start | baseline |
 | --- | --- | --- |
-| nets breaking the LEF antenna rules / kit antenna deck markers | 87 / 34 | 0 / 0 |
+| nets breaking the LEF antenna rules / kit antenna deck markers | 48 / 34 | 0 / 0 |
 | density markers | 8 | 5 |
-| antenna diodes / area | 0 | 183 / 996 um2 (0.43% of the start's 231,171 um2) |
-| signal vias, single / double cut | 124,945 / 0 | 125,438 / 0 |
-| setup WNS / TNS, slow, func and test | -25.360 / -3,145.5 ns, 503 endpoints | -25.129 / -3,048.2 ns, 491 endpoints |
-| setup WNS, typical / fast | -9.359 / -0.877 ns | -9.226 / -0.801 ns |
-| hold WNS, fast / typical | -0.169 / -0.091 ns | -0.174 / -0.097 ns |
-| slew, capacitance, fanout violations | 175, 60, 91 | 173, 54, 91 |
+| antenna diodes / area | 0 | 123 / 670 um2 (0.28% of the start's 236,195 um2) |
+| signal vias, single / double cut | 116,697 / 0 | 117,040 / 0 |
+| setup WNS / TNS, slow, func and test | -1.520 / -23.86 ns, 51 endpoints | -1.711 / -25.23 ns, 54 endpoints |
+| setup WNS, typical / fast | +3.711 / +4.812 ns | +3.611 / +4.812 ns |
+| hold WNS, fast / typical / slow | +0.095 / +0.176 / +0.302 ns | +0.096 / +0.177 / +0.305 ns |
+| slew, capacitance, fanout violations | 6, 0, 6 | 6, 0, 6 |
 | router DRC markers, other KLayout DRC markers | 0, 0 | 0, 0 |
 
-From `tools/judge/compare.py build/core-drop/judge/start/endpoints.tsv build/core-drop/judge/baseline/endpoints.tsv`
-(func mode; test mode gives the same figures):
+From `build/core-drop/judge/baseline/compare_start.md` (`make core-drop-compare`; the test mode's figures are the
+func mode's):
 
 | corner | check | TNS cost of the baseline | failing, start / baseline | slack lost | worst loss |
 | --- | --- | --- | --- | --- | --- |
-| slow_1p08V_125C | setup | -97.284 ns | 503 / 491 | 34.98 ns | 0.663 ns |
-| slow_1p08V_125C | hold | 0 | 0 / 0 | 25.70 ns | 1.323 ns |
-| typ_1p20V_25C | setup | -20.118 ns | 115 / 115 | 18.73 ns | 0.366 ns |
-| typ_1p20V_25C | hold | +0.054 ns | 6 / 6 | 14.58 ns | 0.756 ns |
-| fast_1p32V_m40C | setup | -1.126 ns | 7 / 7 | 11.07 ns | 0.215 ns |
-| fast_1p32V_m40C | hold | +0.069 ns | 12 / 12 | 8.66 ns | 0.453 ns |
+| slow_1p08V_125C | setup | 1.374 ns | 51 / 54 | 18.26 ns | 0.266 ns |
+| slow_1p08V_125C | hold | 0 | 0 / 0 | 6.57 ns | 0.174 ns |
+| typ_1p20V_25C | setup | 0 | 0 / 0 | 10.63 ns | 0.158 ns |
+| typ_1p20V_25C | hold | 0 | 0 / 0 | 3.56 ns | 0.096 ns |
+| fast_1p32V_m40C | setup | 0 | 0 / 0 | 6.30 ns | 0.102 ns |
+| fast_1p32V_m40C | hold | 0 | 0 / 0 | 2.07 ns | 0.060 ns |
 
-One endpoint passes in the start and fails in the baseline: `u_core.u_pipeline.mem_result[29]$_DFF_P_/D` at the
-typical corner, +0.011 to -0.029 ns. The baseline's setup TNS is better than the start's at every corner. With
-the start's new nets unrepaired and failing by up to 25 ns, these figures say little about the stock repair's cost
-on a closed block. They stand as the run's record, not as a bar for the tool, until the start is repaired.
+Three endpoints that pass in the start fail in the baseline, in each mode, all instruction cache address pins at
+the slow corner (`u_way0.data` `A_ADDR[9]` +0.010 to -0.014 ns, `u_way1.data` `A_ADDR[1]` +0.095 to -0.006 ns,
+`A_ADDR[6]` +0.013 to -0.016 ns). The stock repair costs 1.374 ns of setup TNS at the slow corner, so the tool's
+setup TNS bar on the drop is a cost below that there, and none at the typical and fast corners.
 
 ## Run times
+
+From the clean clone of `1dcecfb`, with the L2's tool run and another drop run sharing the 15 cores (load 12 to
+15):
 
 | step | time |
 | --- | --- |
 | patch (netlist and database dumps, matching, proofs, odb commands) | about 30 s |
-| patch applied, legalization | 0.1 s, 1.5 s |
-| global route (full) / detailed route, 8 threads | 73 s / 538 s |
-| filler cells and final stage | 31 s |
-| core-drop-start stage | 676 s |
-| core-drop-baseline stage, 4 threads | 496 s |
-| judge of the start / of the baseline | 232 s / 274 s |
+| patch applied / global placement of the new cells / legalization | 0.2 s / 7.4 s / 0.5 s |
+| repair: design / setup / hold / setup around restored cells (two rounds) / legalization | 4.5 s / 63.0 s / 14.0 s / 25.2 s / 0.3 s |
+| global route of the 2,746 nets / detailed route, 10 threads | 6.0 s / 715 s |
+| filler cells and final stage | about 150 s |
+| core-drop-start stage | 1,015 s |
+| core-drop-baseline stage | 478 s |
+| judge of the start / of the baseline | 599 s / 795 s |
 
 ## Not run or open
 
-* Repair of the new logic after the ECO placement, so the start fails setup, hold and the electrical limits on the
-  new and rewired nets. This is the first open item.
-* The incremental global route on the final patch (it crashed); the full global route reroutes nets that the
-  patch did not touch (3,716 nets differ from the core start against 2,158 whose wires were destroyed).
+* The start fails setup at the slow corner by 1.520 ns on 51 endpoints. The repair met setup on the placement
+  estimate, which takes the unchanged nets at their estimated length; a repair on the routed block's own
+  parasitics, or with the unchanged nets' routed lengths, was not tried.
+* Six fanout and six slew violations remain at the start: `eco_c350` to `eco_c355` drive ten loads each, and
+  the register file's `A_DIN[18]` pins see a slew of 0.84 ns. The repair does not see them on the placement
+  estimate.
 * Rectification points are chosen by hand; the stall and decode changes are copied as whole cones.
 * Icarus runs of the drop, the drop's gate-level simulation, coverage and mutants, and a full `signoff run` of
-  `signoff/core-drop.toml`. Only the judge's groups (timing, antenna, routing, placement, equiv, drc), `frozen`,
-  `design` and `bench` were run.
-* The default core was not rebuilt: its synthesis was compared with the release's netlist, and its start,
-  baseline and reference were taken from `build/core` as they are.
+  `signoff/core-drop.toml`. Only the judge's groups (timing, antenna, routing, placement, equiv, drc, parasitics),
+  `frozen`, `design` and `bench` were run.
+* `signoff run signoff/core-drop.toml --only frozen` on this start failed at the release commit, on its except
+  list, which was an earlier patch's (59 removed cells missing, 41 names matching nothing); no cell moved. With
+  the list generated from the patch (`tests/cases/core/eco/frozen_except.py`, commit `7a49f3d`) it passed:
+  `cells_added=1989 cells_removed=845 cells_resized=0 cells_moved=0 nets_rerouted=4114`.
 
 ## What failed on the way
 
@@ -232,3 +275,6 @@ on a closed block. They stand as the run's record, not as a bar for the tool, un
 | repair after the ECO placement, old cells dont-touch | RSZ-3006, no buffer before a dont-touch load | left out |
 | repair with old cells' masters restored afterwards | `global_route -end_incremental` crashed (SIGSEGV in updateDirtyRoutes) | left out |
 | full `global_route` on the routed block | overflow 404, GRT-0116 | incremental global route kept |
+| first drop start (this record's earlier revision) | setup -11.3 ns: the new cells packed into a few bins, their nets routed around them at up to 19 times their length | new cells spread by global placement (versions 2 and 3 above) |
+| ECO versions 1 to 3 | twelve clock nets open: only signal nets were compared with the start | clock and reset nets compared and routed too (version 4) |
+| judging version 2b | `make core-drop-judge-start` started before the start's stage had written its stamp; the judge's make ran the start again, which emptied the results of the running one | judges started only after the start's stage ends (the release scripts wait for it) |
