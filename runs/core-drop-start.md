@@ -165,7 +165,9 @@ with the core's start and finish copied from a clean clone of `cf6db97`, whose c
 stages reported "up to date"). The legalizer moved no unchanged cell; 38 unchanged cells that the repair had
 resized wider were given their masters back, none was resized in place, and none was removed. 2,746 nets were
 routed again: the global route had no overflow (328,600 um), and the detailed route left no marker after its
-fifth pass (715 s on 10 threads). Beside the core's start:
+fifth pass (715 s on 10 threads). `runs/core-drop-placement.png` is the flow's own final placement image of this
+start (`reports/ihp-sg13g2/core/start/final_placement.webp.png` in `build/core-drop`), reduced with `convert IMAGE
+-resize 1000x -colors 32 -strip PNG8:runs/core-drop-placement.png`. Beside the core's start:
 
 | figure | core start | drop start |
 | --- | --- | --- |
