@@ -287,3 +287,83 @@ block and a study of the full core's setup margin.
        when the marker lies on an earlier record that it replaced.
      - ``test_vias_neighbours`` (records, order, dependencies, undo);
        ``runs/double-cut-neighbours.md``
+
+
+Fourth round
+------------
+
+The cases of this round came from the tool's first run on two more blocks: the L2
+slice, whose start fails setup at its clock limit, and the core after its netlist
+drop, finished with the released core's change list replayed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - On the L2 the stock antenna loop gains 0.250 ns of setup TNS at the slow
+       corner: seven diodes on the check macro's clock leaf net delay its capture
+       clock by 94 ps. The TNS bar, read as a signed cost, then asks the tool to
+       gain more than a clock skew that the stock repair made by accident.
+     - serious
+     - None in the tool, which neither skews clocks nor repairs timing. The bar
+       is kept as specified and read signed (``tools/bars.py``).
+     - ``test_bars``; ``runs/l2-start.md``; ``runs/l2-finish.md``
+   * - U2
+     - Antenna router calls on the L2 take up to 44 minutes. In the first run,
+       3 of the first 12 calls spent 13.5, 35 and 44 minutes in the detailed
+       router's "guides tiles" pass, which ran on one thread (its CPU time equal
+       to its elapsed time) over the 85 to 94 violations left after the second
+       pass; the other calls took 4 to 6.5 minutes, with that pass under 2.5
+       minutes or a plain third pass of 20 s. The stock loop's full routes clear
+       up to 188 such violations in 13 s.
+     - serious
+     - Not found: what makes the router choose the slow pass was not found.
+       The router's time is outside the run-time bar, but such a call is far
+       beyond what a block owner waits for.
+     - ``runs/l2-finish.md``
+   * - U3
+     - After a batch whose trial undid 106 of 132 reroutes, the next batch's
+       extraction changed 10,839 nets that no record names; 8,571 of them couple
+       to a record's net and are blamed on it. The L2's first run showed the same
+       counts as an earlier, interrupted run of the same block, and on the drop
+       the tool's report counts 7,146 changed nets that no record explains.
+     - minor
+     - Not found. Tracing still owns every changed net, so no change goes
+       unjudged, but the count suggests that the undone reroutes leave the held
+       parasitics out of step with the database.
+     - ``runs/l2-finish.md``; ``runs/core-drop-finish.md``
+   * - U4
+     - ``finish --replay`` on the drop wrote the wires recorded on the core for
+       three replayed antenna diodes, and they short nets that the drop's ECO had
+       rerouted: 6 shorts, 21 router markers on the finished drop, where the
+       start had none. Replay checks a record's own net and site, not the wires
+       it writes against other nets, and closing's KLayout deck has no check
+       between nets.
+     - critical
+     - Not fixed in this release. A replayed record's wires need the same
+       check against other nets as a via's second cut (``illegal: metal
+       short``), and closing needs a check between nets (the router's own
+       checker).
+     - ``runs/core-drop-finish.md``; README known issue ``core-drop:drc``
+   * - U5
+     - On the drop, whose start fails setup on 51 endpoints, none of the tool's
+       own antenna records stayed: 44 of 45 nets were ranked, 178 records were
+       undone, and 42 of the 45 leftovers name one protected endpoint (+0.0102 ns
+       at the start) at the same -0.0056 ns whatever net the trial moved.
+     - serious
+     - Not found: why every trial sees the same loss on that endpoint.
+     - ``runs/core-drop-finish.md``; ``core-drop:antenna_openroad``
+   * - U6
+     - ``trefoil replay`` of the drop's finished list (a run that began with
+       ``--replay``) on the drop's start rejected 78 of 101,959 records (32
+       ``via moved``, 15 ``metal short``), so the finished list is not
+       replayable on its own block.
+     - serious
+     - Not found.
+     - ``runs/core-drop-finish.md``; ``core-drop:replay``

@@ -69,8 +69,8 @@ The L2 cache slice (`tests/cases/l2`, specified in the L2 slice reference) holds
 eleven kit SRAMs for data, check bytes and tags, SECDED ECC on 64-bit words, an
 8-entry request queue and a memory interface on its clock divided by two, with the
 same two modes and clock mux as the core. Its start, baseline and reference are
-built and judged as the core's are (`runs/l2-start.md`); the tool has not been run
-on it yet.
+built and judged as the core's are (`runs/l2-start.md`). The tool's first run on
+it is recorded in `runs/l2-finish.md`.
 
 | target | result |
 | --- | --- |
@@ -80,6 +80,60 @@ on it yet.
 | `make l2-tool` | the tool on the L2 start, streamed, judged, replayed, and its timing compared with the judge's |
 | `make l2-bars` | the acceptance bars of the finished L2 against its start and baseline |
 | `make l2-tb` | the self-checking bench, 8 runs |
+
+## Test block: core after its netlist drop
+
+The drop is the full core with the base counters (`CORE_COUNTERS`, the core
+specification's section "Base counters"), built from the same sources. Its start
+is the routed core start with the change brought in as a functional ECO: a patch
+computed from both synthesized netlists and proved net by net, the new cells
+spread by global placement with every unchanged cell fixed, then legalized and
+repaired, and only the nets whose pins changed routed again
+(`tests/cases/core/eco`, `tests/cases/core/flow/drop_eco.tcl`,
+`runs/core-drop-start.md`). No unchanged cell moves. Its baseline is the core's
+stock baseline on that start. The tool finishes it with the core's change list
+replayed first (`finish --replay`).
+
+| target | result |
+| --- | --- |
+| `make core-drop-start`, `core-drop-baseline` | the drop's start and baseline |
+| `make core-drop-judge-start` (`-baseline`) | their judgements |
+| `make core-drop-tool` | `finish --replay` with the core's change list on the drop's start, streamed, judged, replayed, and its timing compared with the judge's |
+| `make core-drop-bars` | the acceptance bars of the finished drop against its start and baseline |
+
+## Release 2.0
+
+Release 2.0 is commit `1dcecfb` (the tool's version string is still 1.0.0). It adds
+two full-size blocks: the L2 slice, and the core after a netlist drop. Its figures
+come from clean clones, recorded in `runs/release-2.0.md`, `runs/core-drop-start.md`,
+`runs/core-drop-finish.md` and `runs/l2-finish.md`. The machine was shared by these
+runs throughout (load 12 to 15 on 15 cores).
+
+On the core after its drop (18,241 cells), made and judged in a clean clone of
+`1dcecfb` (`make core-drop-start`, `core-drop-compare`, `core-drop-bars`):
+
+| result | setup WNS / TNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | double-cut vias | router markers | diodes |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| start | -1.520 / -23.86 ns, 51 endpoints | +0.095 ns | 48 / 34 | 7 | 0% | 0 | 0 |
+| stock baseline | -1.711 / -25.23 ns, 54 endpoints | +0.096 ns | 0 / 0 | 4 | 0% | 0 | 123, 670 um2 |
+| finished by the tool | -1.483 / -22.88 ns, 50 endpoints | +0.097 ns | 41 / 34 | 0 | 87.23% | 21 (6 shorts) | 3, 16 um2 |
+
+`finish --replay` took the core's change list from the same release run (92,845
+applied records): 75,019 applied and 17,826 were rejected, by reason in
+`runs/core-drop-finish.md`. Met: no endpoint that passed fails, the setup TNS
+improved by 0.979 ns at the slow corner where the stock baseline lost 1.374 ns,
+no metal density marker, capacitance and fanout no worse, placement and
+equivalence pass, 16 um2 of diodes. Missed, each in the known issues: the antenna
+nets, the double-cut share, one more slew violation, 21 router markers (6 shorts
+written by replayed antenna records), the pass time (52.2 minutes) and the replay
+of the finished list (78 of 101,959 records rejected).
+
+The L2 slice's start, baseline and reference were rebuilt and judged in a clean
+clone of `cf6db97`, whose L2 sources, flow, settings and tool are those of
+`1dcecfb`, and reproduced `runs/l2-start.md` exactly. The tool's first run on the
+L2 had not finished when this section was written: after four hours it was still
+in its antenna stage, with 20 router calls made (`runs/l2-finish.md`). Its bars are
+not judged.
 
 ## Release 1.0
 
@@ -181,11 +235,44 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are
   noise in its reports.
-- Second release, not done. The L2 slice test block has its RTL, bench, flow and
-  judged start, baseline and reference (`tests/cases/l2`, `doc/l2.rst`,
-  `runs/l2-start.md`), but its clock is not yet at its limit: at 17.0 ns the start
-  misses setup by 0.667 ns on 8 endpoints, 3.9% of the period against the 2% the
-  block's definition allows (the limit is estimated near 17.4 ns). It has 29,330
-  standard cells against an estimate of about 24,000 (4,207 tie cells and 2,738 hold
-  buffers among them) at 69.0% utilisation. The tool has not been run on it, and the
-  core netlist drop with `finish --replay` is not built.
+- The drop's antenna repair (`core-drop:antenna_openroad`, `core-drop:antenna_deck`).
+  On the drop 41 of 48 antenna nets are left (34 deck markers). The drop's own
+  antenna work applied nothing: its start fails setup, so 44 of the 45 nets were
+  ranked (each candidate routed and timed in turn, 178 records undone), and 42 of
+  the 45 leftovers are blocked by one protected endpoint, an instruction cache
+  address pin (`u_way0.data` `A_ADDR[9]`, +0.0102 ns at the start) that every
+  trial finds at -0.0056 ns whatever net it moves. Why one endpoint blames every
+  candidate is not found. The nine antenna records applied are all replayed from
+  the core's list.
+- Shorts from replayed records (`core-drop:drc`). The finished drop has 21 router
+  markers, 6 of them shorts on Metal3 to Metal5, where the start had none. They lie
+  on nets of replayed antenna records (diodes on `net5588`,
+  `u_core.lookup_address[28]` and `net5535`): a replayed record writes the wires
+  recorded on the core, and replay checks the net's own wire and the site but not
+  those wires against other nets, which the ECO had rerouted. Closing's KLayout
+  deck has no check between nets, so the tool did not see them. This is the
+  release's most serious open defect.
+- Replay of a replaying run's list (`core-drop:replay`). `trefoil replay` of the
+  drop's finished list on the drop's start rejected 78 of 101,959 records (32 via
+  moved, 18 depending on those, 15 metal short, 8 fill rule, 5 others). The list of
+  a run that began with `--replay` does not replay on its own; cause not found.
+- Double-cut share on the drop (`core-drop:double_cut`): 87.23%, for the causes
+  given for the core above.
+- Slew on the drop (`core-drop:electrical_slew`): 7 violations against the start's
+  6; the added one was not traced.
+- Pass time on the drop (`core-drop:run_time`): 52.2 minutes without the router's
+  36.5, against 40, on a machine shared with two other runs (load 12 to 15 on 15
+  cores). The antenna stage took 21 minutes outside the router for its ranked nets.
+  On the core the same pass took 18.7 minutes on a quiet machine.
+- The drop's start fails setup by 1.520 ns at the slow corner on 51 endpoints: the
+  ECO's repair met setup on the placement estimate, which takes the unchanged nets
+  at their estimated length (`runs/core-drop-start.md`). The drop's bars are read
+  against that start and its baseline.
+- The L2's first tool run is not finished. It ran for over four hours beside the
+  drop's runs and was still in its antenna stage: 3 of its first 12 router calls
+  spent 13 to 44 minutes in one single-threaded pass of the detailed router
+  (`runs/l2-finish.md`). The L2's bars are not judged, and the second release is not
+  done until they are. The L2 has 29,324 standard cells against an estimate of
+  about 24,000 (4,207 tie cells and 2,676 hold buffers among them) at 69.0%
+  utilisation, and runs at 17.2 ns, where its start fails setup on 3 endpoints by
+  0.217 ns (1.3% of the period).

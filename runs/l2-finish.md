@@ -1,0 +1,60 @@
+# L2 slice: the tool's first run
+
+The tool's first run on the L2 slice, unchanged from the release that was built on the core, with the L2's
+sources and settings frozen in `runs/l2-start.md` (commit `336fb87`). The result is recorded as it is.
+
+## Runs
+
+The L2 was built, judged and finished in a clean clone of commit `cf6db97` (`make l2-all`, then `make
+l2-tool-finish`, started beside the reference once the start was judged). Its build folder was then copied into a
+clean clone of the release commit `1dcecfb`, where `make l2-bars` judged the finished block, replayed its change
+list and compared the tool's timing with the judge's. The L2's sources, flow, settings and the tool are the same
+at both commits (the commits between them change the core's netlist drop and documents only), and every stage
+that `make l2-bars` needed reported "up to date" by its input digest. The machine (15 cores) was shared with the
+core's and the drop's runs throughout, at a load of 12 to 15.
+
+The start, baseline and reference reproduced the figures frozen in `runs/l2-start.md` exactly (setup at the slow
+corner -0.2172 / -0.1169 / -0.0489 ns with 3 / 2 / 2 failing endpoints, 315 / 0 / 0 antenna nets, 473 and 223
+diodes, the baseline's setup TNS gain of 0.250 ns at the slow corner).
+
+| stage | seconds | threads |
+| --- | --- | --- |
+| synthesis to clock tree (`l2-cts`) | 464 | 5 |
+| start (`l2-start`) | 2,007 | 5 |
+| judge of the start | 992 | 5 |
+| baseline (`l2-baseline`) | 878 | 5 |
+| judge of the baseline | 1,401 | 5 |
+| reference (`l2-reference`) | 2,790 | 5 |
+| judge of the reference | 1,353 | 5 |
+
+## The tool's run (not finished)
+
+`make l2-tool-finish` started at 14:06 UTC. When this record was written (18:30 UTC) it was still in its antenna
+stage, which had made 20 router calls and 31 extractions. Its log so far (`build/l2/finish/trefoil.log`) shows
+batches of 2 to 201 records, some rejected as a batch (`201 records, 136 rejected, 24 probes`; `132 records, 106
+rejected, 24 probes`), and once `10839 changed nets are named by no record`, the same figures an earlier,
+interrupted run of the same block had shown.
+
+The first 12 router calls (`build/l2/finish/antenna/route/batch*.log`):
+
+| call | nets | seconds | violations after the 2nd pass | 3rd pass |
+| --- | --- | --- | --- | --- |
+| 1 | 80 | 261 | 50 | guides tiles, 39 s |
+| 2 | 76 | 344 | 46 | guides tiles, 33 s |
+| 3 | 200 | 2,357 | 94 | guides tiles, 35 min 27 s |
+| 4 | 60 | 2,893 | 89 | guides tiles, 44 min 16 s |
+| 5 | 200 | 292 | 101 | optimization, 20 s |
+| 6 | 16 | 281 | 64 | guides tiles, 59 s |
+| 7 | 131 | 330 | 142 | (4th pass guides tiles, 3 s) |
+| 8 | 33 | 304 | 54 | guides tiles, 24 s |
+| 9 | 200 | 287 | 101 | (4th pass guides tiles, under 1 s) |
+| 10 | 60 | 1,121 | 85 | guides tiles, 13 min 30 s |
+| 11 | 65 | 384 | 43 | guides tiles, 2 min 26 s |
+| 12 | 127 | 288 | 73 | optimization |
+
+The slow "guides tiles" passes ran on one thread (CPU time equal to elapsed time, against 7 to 8 minutes of CPU in
+under a minute for the first passes on 12 threads). What makes the router take that pass, and why some take 44
+minutes on 89 violations where others take seconds, was not found (the review table's row U2).
+
+Not yet recorded, since the run had not ended: the finished block's judgement, the bars, the replay of its list,
+the correlation and the per-stage times. The L2's bars are therefore not judged, and the second release is not done.
