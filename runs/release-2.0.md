@@ -20,7 +20,9 @@ commits after `1dcecfb` change the drop's frozen-check configuration (`signoff/c
 list), documents and run records only.
 
 The unit tests (`python3 -m pytest -q tests/unit`) passed at `7a49f3d`: 578 tests, 19.6 minutes with the
-machine loaded.
+machine loaded. `.ci/run` passed in a fresh clone of `66de32a` with an empty HOME (`env -i HOME=$(mktemp -d)
+PATH=... bash .ci/run`): 578 unit tests, 8 of 8 faults caught, core-small's bars met or listed, in 39.1 minutes
+beside the drop's judge and the L2's tool run (load about 15 to 25 on 15 cores).
 
 ## What each run decided
 
