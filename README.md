@@ -229,8 +229,8 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   no effect at the ports, and replacement choices that change only refill order.
 - CI time. `.ci/run` passed in 15.4 minutes in a fresh clone of commit ec9a8b5 with an
   empty HOME on an otherwise quiet machine, within the aim of twenty. At the release
-  commit it took 21.5 minutes beside the full-core release run (load about 20 on 15
-  cores), so the aim holds only when CI has the machine to itself At release 2.0 (a fresh
+  1.0 commit it took 21.5 minutes beside the full-core release run (load about 20 on 15
+  cores), so the aim holds only when CI has the machine to itself. At release 2.0 (a fresh
   clone of `66de32a`) it passed in 39.1 minutes beside the drop's judge and the L2's
   tool run.
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
