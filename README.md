@@ -131,9 +131,8 @@ of the finished list (78 of 101,959 records rejected).
 The L2 slice's start, baseline and reference were rebuilt and judged in a clean
 clone of `cf6db97`, whose L2 sources, flow, settings and tool are those of
 `1dcecfb`, and reproduced `runs/l2-start.md` exactly. The tool's first run on the
-L2 had not finished when this section was written: after four hours it was still
-in its antenna stage, with 20 router calls made (`runs/l2-finish.md`). Its bars are
-not judged.
+L2 took 5.7 hours and ended with exit 0 (`runs/l2-finish.md`); its judgement and
+bars had not ended when this section was written, so the L2's bars are not judged.
 
 ## Release 1.0
 
@@ -270,10 +269,13 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   ECO's repair met setup on the placement estimate, which takes the unchanged nets
   at their estimated length (`runs/core-drop-start.md`). The drop's bars are read
   against that start and its baseline.
-- The L2's first tool run is not finished. It ran for over four hours beside the
-  drop's runs and was still in its antenna stage: 3 of its first 12 router calls
-  spent 13 to 44 minutes in one single-threaded pass of the detailed router
-  (`runs/l2-finish.md`). The L2's bars are not judged, and the second release is not
+- The L2's bars are not judged. The tool's first run on the L2 ended after 5.7 hours
+  (exit 0), 3.6 of them in 22 antenna router calls, 3 of which spent 13 to 44 minutes
+  in one single-threaded pass of the detailed router (`runs/l2-finish.md`). By the
+  tool's own figures its pass took 120.6 minutes against 40, it doubled 83.96% of the
+  signal vias and gained 0.198 ns of setup TNS at the slow corner against the stock
+  baseline's 0.250 ns, left 13 antenna nets and no density window. Its judgement
+  (`make l2-bars`) had not ended when the session stopped, and the second release is not
   done until they are. The L2 has 29,324 standard cells against an estimate of
   about 24,000 (4,207 tie cells and 2,676 hold buffers among them) at 69.0%
   utilisation, and runs at 17.2 ns, where its start fails setup on 3 endpoints by

@@ -27,13 +27,35 @@ diodes, the baseline's setup TNS gain of 0.250 ns at the slow corner).
 | reference (`l2-reference`) | 2,790 | 5 |
 | judge of the reference | 1,353 | 5 |
 
-## The tool's run (not finished)
+## The tool's run
 
-`make l2-tool-finish` started at 14:06 UTC. When this record was written (18:30 UTC) it was still in its antenna
-stage, which had made 20 router calls and 31 extractions. Its log so far (`build/l2/finish/trefoil.log`) shows
-batches of 2 to 201 records, some rejected as a batch (`201 records, 136 rejected, 24 probes`; `132 records, 106
-rejected, 24 probes`), and once `10839 changed nets are named by no record`, the same figures an earlier,
-interrupted run of the same block had shown.
+`make l2-tool-finish` ran from 14:06 to 19:48 UTC (20,466 s) and ended with exit status 0. The antenna stage alone
+ran until 18:26. From the tool's own report (`build/l2/finish/report.json`), not yet the judge's:
+
+| stage | seconds outside the router | router |
+| --- | --- | --- |
+| antenna | 2,564 | 13,058 s in 22 calls |
+| vias | 2,875 | |
+| fill | 872 | |
+| closing | 927 | |
+| one pass | 7,238 (120.6 minutes) | |
+
+| figure | value |
+| --- | --- |
+| antenna records applied | 290 diodes (1,579 um2, 0.38% of the start's 415,521 um2), 37 layer jumps, 14 reroutes |
+| antenna nets planned as ranked / records undone / leftovers | 262 / 936 / 13 (11 blocked by timing, 1 by a rule, 1 dont-touch) |
+| signal vias double cut, by the tool's count | 158,434 of 188,712 (83.96%) |
+| single vias left, by blocker | neighbour 21,628, pin 6,792, rule 1,836, dont-touch 16, macro 6 |
+| fill records | 167 applied; no density window out of limits at the end (7 metal windows at the start) |
+| closing DRC | 10,752 markers at the start and at the end, 0 new |
+| setup TNS at the slow corner, by the tool's workers | -0.2832 ns against the start's -0.4816 ns (0.198 ns gained) |
+| timing: calls / extractions / records / rejected / probes | 33 / 50 / 159,894 / 242 / 48 |
+| changed nets that no record names (largest batch) | 10,839 |
+
+The tool's own gain of 0.198 ns at the slow corner is less than the stock baseline's 0.250 ns, so the judged TNS
+bar is likely missed; the one-pass time (120.6 minutes against 40) and the double-cut share are missed by the
+tool's own count. `make l2-bars` (judge, replay, correlation, bars) started at 19:48 UTC in the clone of
+`1dcecfb` and had not ended when this was written.
 
 The first 12 router calls (`build/l2/finish/antenna/route/batch*.log`):
 
@@ -56,5 +78,5 @@ The slow "guides tiles" passes ran on one thread (CPU time equal to elapsed time
 under a minute for the first passes on 12 threads). What makes the router take that pass, and why some take 44
 minutes on 89 violations where others take seconds, was not found (the review table's row U2).
 
-Not yet recorded, since the run had not ended: the finished block's judgement, the bars, the replay of its list,
-the correlation and the per-stage times. The L2's bars are therefore not judged, and the second release is not done.
+Not yet recorded: the finished block's judgement, the bars, the replay of its list and the correlation. The L2's
+bars are therefore not judged, and the second release is not done.
