@@ -131,8 +131,13 @@ of the finished list (78 of 101,959 records rejected).
 The L2 slice's start, baseline and reference were rebuilt and judged in a clean
 clone of `cf6db97`, whose L2 sources, flow, settings and tool are those of
 `1dcecfb`, and reproduced `runs/l2-start.md` exactly. The tool's first run on the
-L2 took 5.7 hours and ended with exit 0 (`runs/l2-finish.md`); its judgement and
-bars had not ended when this section was written, so the L2's bars are not judged.
+L2 took 5.7 hours and ended with exit 0 (`runs/l2-finish.md`). Judged in the clone
+of `1dcecfb`, it met 13 bars (no new failing endpoint, density, slew, capacitance,
+fanout, DRC, diodes 1,579 um2, placement, equivalence, TNS at the typical and fast
+corners) and missed 6, listed in the known issues: 13 antenna nets (112 deck
+markers), 83.96% double cut, a setup TNS gain of 0.240 ns against the baseline's
+0.250 ns at the slow corner, and a 120.6-minute pass. Its replay and correlation
+had not ended when the session stopped.
 
 ## Release 1.0
 
@@ -269,14 +274,17 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   ECO's repair met setup on the placement estimate, which takes the unchanged nets
   at their estimated length (`runs/core-drop-start.md`). The drop's bars are read
   against that start and its baseline.
-- The L2's bars are not judged. The tool's first run on the L2 ended after 5.7 hours
-  (exit 0), 3.6 of them in 22 antenna router calls, 3 of which spent 13 to 44 minutes
-  in one single-threaded pass of the detailed router (`runs/l2-finish.md`). By the
-  tool's own figures its pass took 120.6 minutes against 40, it doubled 83.96% of the
-  signal vias and gained 0.198 ns of setup TNS at the slow corner against the stock
-  baseline's 0.250 ns, left 13 antenna nets and no density window. Its judgement
-  (`make l2-bars`) had not ended when the session stopped, and the second release is not
-  done until they are. The L2 has 29,324 standard cells against an estimate of
+- The L2's bars (`l2:antenna_openroad`, `l2:antenna_deck`, `l2:double_cut`,
+  `l2:tns_cost:func/slow_1p08V_125C`, `l2:tns_cost:test/slow_1p08V_125C`,
+  `l2:run_time`). The tool's first run on the L2 ended after 5.7 hours (exit 0), 3.6
+  of them in 22 antenna router calls, 3 of which spent 13 to 44 minutes in one
+  single-threaded pass of the detailed router (`runs/l2-finish.md`, review row U2).
+  Judged in the clone of `1dcecfb`: 13 of 315 antenna nets are left (112 deck
+  markers; 11 of the 13 blocked by timing, the start failing setup), 83.96% of the
+  signal vias are double cut, setup TNS at the slow corner improved by 0.240 ns
+  where the stock baseline's clock-leaf diodes gained 0.250 ns (review row U1), and
+  the pass took 120.6 minutes against 40. The replay of its list had not ended when
+  the session stopped, so the replay bar and the correlation are not judged.
   about 24,000 (4,207 tie cells and 2,676 hold buffers among them) at 69.0%
   utilisation, and runs at 17.2 ns, where its start fails setup on 3 endpoints by
   0.217 ns (1.3% of the period).

@@ -78,5 +78,42 @@ The slow "guides tiles" passes ran on one thread (CPU time equal to elapsed time
 under a minute for the first passes on 12 threads). What makes the router take that pass, and why some take 44
 minutes on 89 violations where others take seconds, was not found (the review table's row U2).
 
-Not yet recorded: the finished block's judgement, the bars, the replay of its list and the correlation. The L2's
-bars are therefore not judged, and the second release is not done.
+## Judged
+
+`make l2-bars` in the clean clone of `1dcecfb` (the L2's build copied in; every stage "up to date") streamed the
+finished block and judged it (`build/l2/judge/finished`, the judge's own run took about 24 minutes). The bars
+below were computed by hand with `tools/bars.py --block l2` on the start's, the baseline's and the finished
+block's judgements and the tool's report, without the replay, whose run (the `l2-tool-replay` step of `make l2-bars`) had not ended when this was written; the correlation had not run.
+
+| figure | start | baseline | finished |
+| --- | --- | --- | --- |
+| setup WNS / TNS, slow, func and test | -0.2172 / -0.4816 ns, 3 | -0.1169 / -0.2316 ns, 2 | -0.1220 / -0.2418 ns, 2 |
+| setup WNS typical / fast | +4.616 / +4.761 ns | +4.615 / +4.760 ns | +4.679 / +4.798 ns |
+| hold WNS fast / slow | +0.103 / +0.366 ns | +0.106 / +0.369 ns | +0.102 / +0.365 ns |
+| antenna nets, OpenROAD / kit deck markers | 315 / 1,868 | 0 / 60 | 13 / 112 |
+| density markers (all layers) | 8 | 5 | 0 |
+| double-cut share of signal vias | 0% | 0% | 83.96% |
+| slew, capacitance, fanout violations | 4, 0, 0 | 5, 0, 0 | 4, 0, 0 |
+| router markers / other KLayout DRC markers | 0 / 0 | 0 / 0 | 0 / 0 |
+| diodes / area | 0 | 473 / 2,575 um2 | 290 / 1,579 um2 |
+
+No endpoint that passed at the start fails (`compare.txt`).
+
+| bar | figure | met |
+| --- | --- | --- |
+| antenna violations, OpenROAD checker / kit deck: 0 | 13 / 112 | no |
+| density markers on metal layers: 0 | 0 | yes |
+| double-cut share of signal vias: at least 95% | 83.96% | no |
+| endpoints passing at the start and failing after: 0 | 0 | yes |
+| setup TNS cost, slow, func and test: below the baseline's (-0.250 ns) | -0.2398 / -0.2397 ns | no |
+| setup TNS cost, typical and fast: none | 0 | yes |
+| slew / capacitance / fanout: no more than the start's (4 / 0 / 0) | 4 / 0 / 0 | yes |
+| router and KLayout DRC markers: no more than the start's (0) | 0 | yes |
+| added diode area: at most 2% (8,310.4 um2) | 1,578.5 um2 | yes |
+| placement legal / netlist equal | pass / pass | yes |
+| one pass within 40 minutes, reroutes excluded | 120.6 min | no |
+| replay on the same block | not judged (not ended) | not judged |
+
+The TNS bar is missed by 10 ps: the baseline's gain came from seven diodes that delay a capture clock (review row
+U1). Each missed bar is in the README's known issues with an `l2:` key; the replay and the correlation remain to be
+recorded, and until they are the second release is not done.
