@@ -83,7 +83,7 @@ minutes on 89 violations where others take seconds, was not found (the review ta
 `make l2-bars` in the clean clone of `1dcecfb` (the L2's build copied in; every stage "up to date") streamed the
 finished block and judged it (`build/l2/judge/finished`, the judge's own run took about 24 minutes). The bars
 below were computed by hand with `tools/bars.py --block l2` on the start's, the baseline's and the finished
-block's judgements and the tool's report, without the replay, whose run (the `l2-tool-replay` step of `make l2-bars`) had not ended when this was written; the correlation had not run.
+block's judgements and the tool's report, then again with the replay once `make l2-bars` had replayed the list and compared the timing (it ended at 20:31 UTC and exited 1, since the clone's known-issues list does not yet name the L2's missed bars; with the current list `tools/bars.py` exits 0).
 
 | figure | start | baseline | finished |
 | --- | --- | --- | --- |
@@ -112,8 +112,13 @@ No endpoint that passed at the start fails (`compare.txt`).
 | added diode area: at most 2% (8,310.4 um2) | 1,578.5 um2 | yes |
 | placement legal / netlist equal | pass / pass | yes |
 | one pass within 40 minutes, reroutes excluded | 120.6 min | no |
-| replay on the same block | not judged (not ended) | not judged |
+| replay on the same block: every record applies, identical result | 158,942 applied, 0 rejected, identical (`459a7ef140a869c2`) | yes |
 
 The TNS bar is missed by 10 ps: the baseline's gain came from seven diodes that delay a capture clock (review row
-U1). Each missed bar is in the README's known issues with an `l2:` key; the replay and the correlation remain to be
-recorded, and until they are the second release is not done.
+U1). Each missed bar is in the README's known issues with an `l2:` key.
+
+## Correlation
+
+`tools/probes/timing/correlate.py` on the start and on the finished block: in func/slow, func/fast, test/slow and
+test/fast, 3,813 (start) and 3,814 (finished) setup and 3,809 hold checks each, largest difference 0.000 ps, none
+unmatched ("SAME AS JUDGE"), 128 s and 116 s.
