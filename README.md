@@ -132,7 +132,7 @@ The L2 slice's start, baseline and reference were rebuilt and judged in a clean
 clone of `cf6db97`, whose L2 sources, flow, settings and tool are those of
 `1dcecfb`, and reproduced `runs/l2-start.md` exactly. The tool's first run on the
 L2 took 5.7 hours and ended with exit 0 (`runs/l2-finish.md`). Judged in the clone
-of `1dcecfb`, it met 13 bars (no new failing endpoint, density, slew, capacitance,
+of `1dcecfb`, it met 14 bars (no new failing endpoint, density, slew, capacitance,
 fanout, DRC, diodes 1,579 um2, placement, equivalence, TNS at the typical and fast
 corners, replay) and missed 6, listed in the known issues: 13 antenna nets (112 deck
 markers), 83.96% double cut, a setup TNS gain of 0.240 ns against the baseline's

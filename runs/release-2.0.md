@@ -7,7 +7,7 @@ commit checked out, `build` a link to an empty folder) on one machine of 15 core
 | --- | --- | --- | --- |
 | L2 | `cf6db97` | `make l2-all` | start, baseline and reference built and judged, figures equal to `runs/l2-start.md` |
 | L2 | `cf6db97` | `make l2-tool-finish` | 20,466 s, exit 0 (`runs/l2-finish.md`) |
-| release | `1dcecfb` | `make l2-bars`, with the L2's build copied | started 19:48 UTC, not ended when this was written |
+| release | `1dcecfb` | `make l2-bars`, with the L2's build copied | 19:48 to 20:31 UTC; judged, replayed (identical), correlated (0.000 ps); exit 1 only because the clone's known-issues list did not yet name the L2's six missed bars |
 | core | `cf6db97` | `make core-start core-tool-finish` | 708 s and 4,756 s; the core's finish has the first release's 39 diodes |
 | core | `cf6db97` | `make core-drop-synth core-drop-compare` (stopped after the start's judge) | ECO version 1's drop start, judged at -11.305 ns (`runs/core-drop-start.md`) |
 | release | `42d542e` | `make core-drop-compare`, `core-drop-tool-finish` | version 3's start judged with 12 open clock nets; the tool refused it as input (exit 2); stopped |
