@@ -285,6 +285,6 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   where the stock baseline's clock-leaf diodes gained 0.250 ns (review row U1), and
   the pass took 120.6 minutes against 40. Its list replays on the start to an
   identical block, and the tool's timing equals the judge's on every endpoint.
-  about 24,000 (4,207 tie cells and 2,676 hold buffers among them) at 69.0%
-  utilisation, and runs at 17.2 ns, where its start fails setup on 3 endpoints by
-  0.217 ns (1.3% of the period).
+  The L2 has 29,324 standard cells against an estimate of about 24,000 (4,207 tie
+  cells and 2,676 hold buffers among them) at 69.0% utilisation, and runs at 17.2
+  ns, where its start fails setup on 3 endpoints by 0.217 ns (1.3% of the period).

@@ -52,10 +52,10 @@ ran until 18:26. From the tool's own report (`build/l2/finish/report.json`), not
 | timing: calls / extractions / records / rejected / probes | 33 / 50 / 159,894 / 242 / 48 |
 | changed nets that no record names (largest batch) | 10,839 |
 
-The tool's own gain of 0.198 ns at the slow corner is less than the stock baseline's 0.250 ns, so the judged TNS
-bar is likely missed; the one-pass time (120.6 minutes against 40) and the double-cut share are missed by the
-tool's own count. `make l2-bars` (judge, replay, correlation, bars) started at 19:48 UTC in the clone of
-`1dcecfb` and had not ended when this was written.
+The tool's own gain of 0.198 ns at the slow corner is less than the stock baseline's 0.250 ns, and the judge
+found the bar missed too (0.240 ns, below); the one-pass time (120.6 minutes against 40) and the double-cut share
+are missed by the tool's own count as well. `make l2-bars` (judge, replay, correlation, bars) ran from 19:48 to
+20:31 UTC in the clone of `1dcecfb`.
 
 The first 12 router calls (`build/l2/finish/antenna/route/batch*.log`):
 
@@ -83,7 +83,9 @@ minutes on 89 violations where others take seconds, was not found (the review ta
 `make l2-bars` in the clean clone of `1dcecfb` (the L2's build copied in; every stage "up to date") streamed the
 finished block and judged it (`build/l2/judge/finished`, the judge's own run took about 24 minutes). The bars
 below were computed by hand with `tools/bars.py --block l2` on the start's, the baseline's and the finished
-block's judgements and the tool's report, then again with the replay once `make l2-bars` had replayed the list and compared the timing (it ended at 20:31 UTC and exited 1, since the clone's known-issues list does not yet name the L2's missed bars; with the current list `tools/bars.py` exits 0).
+block's judgements and the tool's report, then again with the replay once `make l2-bars` had replayed the list
+and compared the timing (it ended at 20:31 UTC and exited 1, since the clone's known-issues list does not yet
+name the L2's missed bars; with the current list `tools/bars.py` exits 0).
 
 | figure | start | baseline | finished |
 | --- | --- | --- | --- |

@@ -18,7 +18,7 @@ commit checked out, `build` a link to an empty folder) on one machine of 15 core
 The core's start and finish were copied from the core clone into the release clones' build folders; the core's
 sources, flow and tool are the same at `cf6db97` and `1dcecfb`, and their stages reported "up to date". The
 commits after `1dcecfb` change the drop's frozen-check configuration (`signoff/core-drop.toml`, generated except
-list), documents and run records only.
+list, and its generator `tests/cases/core/eco/frozen_except.py`), documents and run records only.
 
 The unit tests (`python3 -m pytest -q tests/unit`) passed at `7a49f3d`: 578 tests, 19.6 minutes with the
 machine loaded. `.ci/run` passed in a fresh clone of `66de32a` with an empty HOME (`env -i HOME=$(mktemp -d)
