@@ -9,7 +9,7 @@ from pathlib import Path
 
 from . import config, kitrules, records, report
 from .context import Context, StageClock
-from .errors import InputError, Rejected
+from .errors import CheckFailed, InputError, Rejected
 
 ORDER = ("antenna", "vias", "fill")
 
@@ -136,17 +136,59 @@ def replay_stage(context, old, stage, failed):
             outcome[record.id]["reason"] = reason
         else:
             applied.append(record)
-    if applied:
-        for verdict in context.timing.try_changes(applied):
-            if not verdict.ok:
-                EDITORS[verdict.record.kind].undo(context, verdict.record)
-                verdict.record.status = "rejected"
-                verdict.record.reason = f"replay: {verdict.reason}"
-                failed.add(verdict.record.id)
-                outcome[verdict.record.id].update(status="rejected",
-                                                  reason=verdict.record.reason)
+    if not applied:
+        context.figures.setdefault("replay", []).extend(outcome.values())
+        return list(outcome.values())
+
+    refused = {}
+    for verdict in context.timing.try_changes(applied):
+        if not verdict.ok:
+            refused[verdict.record.id] = f"replay: {verdict.reason}"
+
+    # a record that stands on a refused one goes with it, although the timer kept it
+    kept_by_timer = []
+    for record in applied:
+        lost = sorted(set(refused).intersection(record.depends_on))
+        if record.id not in refused and lost:
+            refused[record.id] = f"replay: depends on rejected {lost[0]}"
+            kept_by_timer.append(record)
+
+    # latest first: an editor's undo puts back what the block held just before its record,
+    # so undoing a chain on one net in list order would leave the wire of its middle
+    for record in reversed(applied):
+        if record.id not in refused:
+            continue
+        EDITORS[record.kind].undo(context, record)
+        record.status = "rejected"
+        record.reason = refused[record.id]
+        failed.add(record.id)
+        outcome[record.id].update(status="rejected", reason=record.reason)
+    if kept_by_timer:
+        context.timing.forget(kept_by_timer)
+    check_put_back(context, applied, refused)
     context.figures.setdefault("replay", []).extend(outcome.values())
     return list(outcome.values())
+
+
+def check_put_back(context, applied, refused):
+    """Each net's wire must be back as the first refused record on it found it, unless a
+    later record that stays has changed it since. Otherwise the run's own list would not
+    replay to the block it leaves."""
+    from . import wires
+
+    first = {}
+    for index, record in enumerate(applied):
+        if record.id in refused:
+            for name, expected in record.expect.get("wires", {}).items():
+                first.setdefault(name, (index, record.id, expected))
+    for name, (index, record_id, expected) in sorted(first.items()):
+        if any(name in record.nets or record.objects.get("net") == name
+               for record in applied[index + 1:] if record.id not in refused):
+            continue
+        net = context.block.findNet(name)
+        if net is None or wires.digest(wires.items_of(net)) != expected:
+            raise CheckFailed(f"replay: undoing {record_id} and the records after it did not "
+                              f"put back the wire of {name}")
 
 
 def write_outputs(context, folder):
@@ -166,6 +208,8 @@ def command_finish(arguments):
             raise InputError(f"--stages: unknown stage {name}")
     stages = [name for name in ORDER if name in stages]
     old = records.ChangeList.read(arguments.replay) if arguments.replay else None
+    if old is not None:
+        context.changes.reserve(old)
     context.timing.start()
     folder = open_output(context)
     failed = set()

@@ -88,6 +88,13 @@ class ChangeList:
         self.counters[prefix] = max(self.counters.get(prefix, 0), number)
         return record
 
+    def reserve(self, other):
+        """Number new records above every id of another list, so that no record of this
+        list shares its id with a different record of that one."""
+        for record in other.records:
+            prefix, number = record.id[0], int(record.id[1:])
+            self.counters[prefix] = max(self.counters.get(prefix, 0), number)
+
     def applied(self, stage=None):
         return [r for r in self.records
                 if r.status == "applied" and (stage is None or r.stage == stage)]
