@@ -38,20 +38,40 @@ Commands
    * - ``trefoil replay SETTINGS CHANGES``
      - Applies a change list to the block named in the settings, and reports
        which records applied and which were rejected, each with its reason.
-       Refused when the output folder holds the change list (see `Replay`_).
    * - ``trefoil finish SETTINGS --replay CHANGES``
      - On a new netlist drop: applies the earlier list's records at the start of
        their own stage, as ordinary changes, then runs the stages on what
        remains.
+   * - ``trefoil --version``
+     - Prints the version, ``trefoil 2.1.0`` in this release.
 
 ``--output DIR`` on ``finish`` and ``replay`` replaces ``block.output``. The
 change list given to ``replay`` or ``finish --replay`` and the folder given to
 ``--output`` are resolved from the working folder, not from the folder of the
 settings file as the paths inside the settings file are.
 
-The exit status is 0 when the command ran to its end, 1 when it ran but a bar of
-the run (see `Exit conditions`_) is missed, and 2 on bad input. On bad input
-nothing is written except the message on standard error.
+The results of ``finish`` and ``replay`` are the block (``NAME.odb``,
+``NAME.def``, ``NAME.v``), the front-end overlay ``NAME.frontend_fill.gds``,
+``changes.jsonl``, ``report.json``, ``report.txt`` and ``replay.json``, and those
+of ``check`` are ``check.json`` and ``check.txt``. When a command starts writing,
+it removes its results left in the output folder by an earlier run, so that the
+folder never shows a result that this run did not make. A run has finished only
+when its report (``report.json``, ``replay.json`` or ``check.json``) is written,
+which is its last result.
+
+The output folder is refused as bad input, before anything is written, when
+
+- it holds the change list that ``replay`` or ``finish --replay`` reads,
+- one of the results would replace the block's own input (``block.odb``,
+  ``block.def`` or ``block.verilog``), or
+- for ``replay`` only, it holds a finished run (``report.json``) or a
+  ``changes.jsonl`` that no replay wrote (no ``replay.json`` beside it).
+
+A replay may therefore write into a new or empty folder, or over an earlier
+replay. A finished run is replayed with ``--output`` naming another folder. A
+``finish`` may write over an earlier ``finish`` in its own output folder.
+
+The exit status is given in `Exit conditions`_.
 
 
 Inputs
@@ -319,7 +339,9 @@ JSON Lines. The first line is a header::
      "start_digest": "..."}
 
 ``start_digest`` identifies the block the list was made on. Every other line is
-one change record. Coordinates are integers in database units.
+one change record, in the order in which the records were applied, so a record
+always follows the records it depends on. Coordinates are integers in database
+units.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +349,9 @@ one change record. Coordinates are integers in database units.
    * - field
      - meaning
    * - ``id``
-     - unique, a stage letter and a number (``A000012``, ``V001234``, ``F000077``)
+     - unique, a stage letter and a number (``A000012``, ``V001234``, ``F000077``).
+       A replayed record keeps its id, and a run's own records are numbered
+       above every id of the list it replays.
    * - ``stage``
      - ``antenna``, ``vias``, ``fill`` or ``closing``
    * - ``kind``
@@ -408,11 +432,9 @@ front-end fill on the replayed block as the fill stage draws it, and writes it a
 ``NAME.frontend_fill.gds``, the overlay that the stream step merges. On the same
 block this overlay holds the same shapes as the finished block's.
 
-The output folder is ``block.output`` unless ``--output`` is given. A replay
-whose output folder holds the change list it reads is refused as bad input
-(status 2) before anything is written, because its block and ``changes.jsonl``
-would overwrite the run being replayed. A finished run is therefore replayed with
-``--output`` naming another folder.
+The output folder is ``block.output`` unless ``--output`` is given, and it is
+refused as given in `Commands`_, because the replay's block and
+``changes.jsonl`` would overwrite the run being replayed or another finished run.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +461,22 @@ would overwrite the run being replayed. A finished run is therefore replayed wit
 On a new netlist drop (``finish --replay``) the start table and the ledger are
 taken before any record applies, and old records are applied at the beginning of
 their own stage as ordinary changes: those that apply are timed together, and
-each that the timer refuses is undone and rejected with the timer's reason. The
-stage then runs on what remains, so diodes, second cuts and fill keep the stage
-order, and the fill stage writes the overlay as in any finish. The report's
+each that the timer refuses is rejected with the timer's reason, together with
+every old record of the stage that depends on it (reason ``replay: depends on
+rejected ID``). The rejected records are undone latest first. An editor's undo
+puts back what the block held just before its record, so a chain of records on
+one net is undone in reverse and the net's wire returns to the one that the
+chain's first record found. That is checked for every net named in a rejected
+record's ``expect``, and a wire that is not put back stops the run with status 3.
+The stage then runs on what remains, so diodes, second cuts and fill keep the
+stage order, and the fill stage writes the overlay as in any finish. The report's
 ``replay`` part lists every old record with its outcome.
+
+The run's own list holds the old records that applied, with their old ids and
+their old ``expect`` and ``after``, followed by the stage's own records, and the
+old records that the timer or a dependency rejected, with status ``rejected``.
+Replayed on the drop's start, it gives the finished block, like the list of any
+other run.
 
 
 Report
@@ -502,6 +536,38 @@ counts, each antenna violation and the deck runs are in the JSON only.
 
 Exit conditions
 ---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+     - written
+   * - 0
+     - the command ran to its end and, for ``finish``, every bar below held
+     - all results
+   * - 1
+     - ``finish`` ran to its end but a bar below is missed, or its report lacks
+       a part
+     - all results
+   * - 2
+     - bad input, including a refused output folder (see `Commands`_)
+     - nothing
+   * - 3
+     - a check inside the run failed or could not run: a tool that failed,
+       timed out or is missing, a timing worker that died or answered out of
+       protocol, a report or file that could not be read or written, or a replay
+       that did not put back a wire
+     - the log, and the stages' own working files
+   * - 4
+     - an internal error of the tool, with its traceback on standard error
+     - the log, and the stages' own working files
+
+Status 2 and 3 print one line on standard error, ``trefoil: error: ...``, and
+status 3 begins it with ``check failed:``. Status 4 prints the traceback and then
+``trefoil: internal error: ...``. On status 3 and 4 the run's results (see
+`Commands`_) are removed from the output folder, an earlier run's included, so
+nothing is reported as finished, and the timing workers are stopped.
 
 ``finish`` exits with status 1 when, judged by its own closing checks, an
 endpoint that passed at the start fails, a scene is outside its ledger, an

@@ -1,13 +1,14 @@
 import argparse
+import contextlib
 import importlib
 import logging
 import shlex
-import shutil
+import subprocess
 import sys
-import time
+import traceback
 from pathlib import Path
 
-from . import config, kitrules, records, report
+from . import __version__, config, kitrules, records, report
 from .context import Context, StageClock
 from .errors import CheckFailed, InputError, Rejected
 
@@ -58,27 +59,85 @@ def check_stage_inputs(context):
         layout.Limits(context.rules, layer)
 
 
-def open_output(context):
+def result_names(settings):
+    """Files that finish and replay leave as their result."""
+    name = settings.name
+    return (f"{name}.odb", f"{name}.def", f"{name}.v", f"{name}.frontend_fill.gds",
+            "changes.jsonl", "report.json", "report.txt", "replay.json")
+
+
+CHECK_RESULTS = ("check.json", "check.txt")
+
+
+def clear_results(folder, names):
+    for name in names:
+        (Path(folder) / name).unlink(missing_ok=True)
+
+
+def refuse_output(settings, changes=None, replay=False):
+    """Output folders that a run may not write into; a refused run writes nothing."""
+    output = Path(settings.output).resolve()
+    if changes and Path(changes).resolve().parent == output:
+        raise InputError(f"the output folder {output} holds the change list {changes}, which "
+                         f"the run would overwrite; give --output another folder")
+    results = {(output / name) for name in result_names(settings)}
+    for key in ("odb", "def_file", "verilog"):
+        path = getattr(settings, key, None)
+        if path is not None and Path(path).resolve() in results:
+            raise InputError(f"the output folder {output} holds the block's input {path}, "
+                             f"which the run would overwrite; give --output another folder")
+    if not replay:
+        return
+    if (output / "report.json").exists():
+        raise InputError(f"replay: the output folder {output} holds a finished run "
+                         f"(report.json); give --output another folder")
+    if (output / "changes.jsonl").exists() and not (output / "replay.json").exists():
+        raise InputError(f"replay: the output folder {output} holds a change list that no "
+                         f"replay wrote; give --output another folder")
+
+
+def open_output(context, results):
+    """Create the output folder and remove an earlier run's results from it, so that the
+    folder never shows a result that this run did not make."""
     folder = context.settings.output
     folder.mkdir(parents=True, exist_ok=True)
+    clear_results(folder, results)
     handler = logging.FileHandler(folder / "trefoil.log", mode="w")
     handler.setFormatter(logging.Formatter("%(asctime)s %(levelname)s %(message)s"))
     context.log.addHandler(handler)
     return folder
 
 
+@contextlib.contextmanager
+def failing_cleanly(context, results):
+    """On any failure after the inputs were read: stop the timing workers, log the error and
+    remove the results, then let the error reach main."""
+    try:
+        yield
+    except BaseException as error:
+        context.log.error("stopped: %s: %s", type(error).__name__, error)
+        with contextlib.suppress(Exception):
+            context.timing.close()
+        folder = Path(context.settings.output)
+        if folder.is_dir():
+            clear_results(folder, results)
+        raise
+
+
 def command_check(arguments):
     context = prepare(arguments.settings)
-    context.timing.start()
-    folder = open_output(context)
-    figures = {"timing": context.timing.summary()}
-    for name in ORDER:
-        figures[name] = stage_module(name).census(context)
-    result = {"format": "trefoil-check/1", "block": context.settings.name, **figures}
-    context.figures = figures
-    (folder / "check.json").write_text(report.json.dumps(result, indent=1, sort_keys=True) + "\n")
-    (folder / "check.txt").write_text(report.check_text(result))
-    context.timing.close()
+    with failing_cleanly(context, CHECK_RESULTS):
+        context.timing.start()
+        folder = open_output(context, CHECK_RESULTS)
+        figures = {"timing": context.timing.summary()}
+        for name in ORDER:
+            figures[name] = stage_module(name).census(context)
+        result = {"format": "trefoil-check/1", "block": context.settings.name, **figures}
+        context.figures = figures
+        (folder / "check.json").write_text(report.json.dumps(result, indent=1, sort_keys=True)
+                                           + "\n")
+        (folder / "check.txt").write_text(report.check_text(result))
+        context.timing.close()
     return 0
 
 
@@ -207,11 +266,18 @@ def command_finish(arguments):
         if name not in ORDER:
             raise InputError(f"--stages: unknown stage {name}")
     stages = [name for name in ORDER if name in stages]
+    refuse_output(context.settings, arguments.replay)
     old = records.ChangeList.read(arguments.replay) if arguments.replay else None
     if old is not None:
         context.changes.reserve(old)
+    results = result_names(context.settings)
+    with failing_cleanly(context, results):
+        return finish_stages(context, arguments, stages, old, results)
+
+
+def finish_stages(context, arguments, stages, old, results):
     context.timing.start()
-    folder = open_output(context)
+    folder = open_output(context, results)
     failed = set()
     for name in stages:
         if old is not None:
@@ -244,18 +310,21 @@ def command_finish(arguments):
 
 def command_replay(arguments):
     context = prepare(arguments.settings, arguments.output)
+    # a replay writes changes.jsonl and the block, so it must not write over the run it
+    # replays or any other finished run
+    refuse_output(context.settings, arguments.changes, replay=True)
     old = records.ChangeList.read(arguments.changes)
-    # a replay writes changes.jsonl and the block, so in the list's own folder it would
-    # overwrite the run it replays
-    output = Path(context.settings.output).resolve()
-    if Path(arguments.changes).resolve().parent == output:
-        raise InputError(f"replay: the output folder {output} holds the change list "
-                         f"{arguments.changes}; give --output another folder")
     for name in ORDER:
         stage_module(name)
+    results = result_names(context.settings)
+    with failing_cleanly(context, results):
+        return replay_list(context, arguments, old, results)
+
+
+def replay_list(context, arguments, old, results):
     # the start table and the ledger are taken from the block before any record applies
     context.timing.start()
-    folder = open_output(context)
+    folder = open_output(context, results)
     wanted = [record for record in old.records if record.status == "applied"]
     outcome = []
     for record, reason in apply_listed(context, wanted, set()):
@@ -285,6 +354,7 @@ def command_replay(arguments):
 
 def main(argv):
     parser = argparse.ArgumentParser(prog="trefoil")
+    parser.add_argument("--version", action="version", version=f"trefoil {__version__}")
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("check")
     check.add_argument("settings")
@@ -307,3 +377,10 @@ def main(argv):
     except InputError as error:
         print(f"trefoil: error: {error}", file=sys.stderr)
         return 2
+    except (CheckFailed, OSError, subprocess.SubprocessError) as error:
+        print(f"trefoil: error: check failed: {error}", file=sys.stderr)
+        return 3
+    except Exception as error:
+        traceback.print_exc()
+        print(f"trefoil: internal error: {type(error).__name__}: {error}", file=sys.stderr)
+        return 4
