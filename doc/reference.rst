@@ -339,9 +339,9 @@ JSON Lines. The first line is a header::
      "start_digest": "..."}
 
 ``start_digest`` identifies the block the list was made on. Every other line is
-one change record, in the order in which the records were applied, so a record
-always follows the records it depends on. Coordinates are integers in database
-units.
+one change record, in the order in which the run made or replayed the records,
+so a record always follows the records it depends on. Coordinates are integers in
+database units.
 
 .. list-table::
    :header-rows: 1
@@ -467,16 +467,18 @@ rejected ID``). The rejected records are undone latest first. An editor's undo
 puts back what the block held just before its record, so a chain of records on
 one net is undone in reverse and the net's wire returns to the one that the
 chain's first record found. That is checked for every net named in a rejected
-record's ``expect``, and a wire that is not put back stops the run with status 3.
+record's ``expect`` and in no later record of the stage that stays, and a wire
+that is not put back stops the run with status 3.
 The stage then runs on what remains, so diodes, second cuts and fill keep the
 stage order, and the fill stage writes the overlay as in any finish. The report's
 ``replay`` part lists every old record with its outcome.
 
-The run's own list holds the old records that applied, with their old ids and
-their old ``expect`` and ``after``, followed by the stage's own records, and the
-old records that the timer or a dependency rejected, with status ``rejected``.
-Replayed on the drop's start, it gives the finished block, like the list of any
-other run.
+In the run's own list each stage's records begin with the old records of that
+stage that applied, with their old ids, ``expect`` and ``after``, those rejected
+afterwards by the timer or a dependency among them with status ``rejected``, and
+go on with the stage's own records. Old records that did not apply are only in
+the report's ``replay`` part. Replayed on the drop's start, the list gives the
+finished block, like the list of any other run.
 
 
 Report
