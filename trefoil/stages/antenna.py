@@ -1700,13 +1700,30 @@ class WireEditor(Editor):
                 raise Rejected(f"net missing: {name}")
             wires.check_digest(net, expected)
 
-    def apply_wires(self, context, record):
+    def apply_wires(self, context, record, instances=()):
+        """Write the record's wires; those that short or crowd another net are taken
+        back and the record is rejected."""
+        from .. import netcheck
+
         block = context.block
+        check = netcheck.for_context(context)
         saved = {}
+        before = {}
         for name in record.after.get("wires", {}):
-            saved[name] = wires.state(block, block.findNet(name))
-        for name, state in sorted(record.after.get("wires", {}).items()):
-            wires.restore(block, block.findNet(name), state)
+            net = block.findNet(name)
+            saved[name] = wires.state(block, net)
+            before[name] = wires.shapes(net)
+        try:
+            added = []
+            for name, state in sorted(record.after.get("wires", {}).items()):
+                net = block.findNet(name)
+                wires.restore(block, net, state)
+                added += netcheck.added_rows(before[name], wires.shapes(net))
+            check.screen(record, added, sorted(saved), instances)
+        except Rejected:
+            for name, state in sorted(saved.items()):
+                wires.restore(block, block.findNet(name), state)
+            raise
         routing.refresh_index(context, saved)
         self.keep(record, saved)
 
@@ -1749,7 +1766,10 @@ class DiodeEditor(WireEditor):
             inst = block.findInst(row["name"])
             if inst is None or filler_row(inst) != row:
                 raise Rejected(f"site taken: filler {row['name']} is not where it was")
+        from .. import netcheck
+
         self.check(context, record)
+        check = netcheck.for_context(context)
         for row in record.expect.get("fillers", []):
             drop(context, row["name"])
         inst = put(context, diode)
@@ -1758,7 +1778,16 @@ class DiodeEditor(WireEditor):
         connect_supplies(block, inst, diode.get("supplies", {}))
         inst.findITerm(diode["pin"]).connect(net)
         reindex(context, inst)
-        self.apply_wires(context, record)
+
+        # the diode's pins against other nets' wires, then its net's new wires
+        supplies = sorted(set(diode.get("supplies", {}).values()))
+        try:
+            check.screen(record, netcheck.instance_rows(check.index, inst.getName()),
+                         [net.getName(), *supplies], [inst.getName()], netcheck.ROUTED_KINDS)
+            self.apply_wires(context, record, [inst.getName()])
+        except Rejected:
+            self.unplace(context, record)
+            raise
 
     def undo(self, context, record):
         super().undo(context, record)
