@@ -35,6 +35,7 @@ def build(context, command):
         "diodes": figures.get("diodes"),
         "parasitics": figures.get("parasitics"),
         "drc": figures.get("drc"),
+        "router_drc": figures.get("router_drc"),
         "leftovers": [asdict(item) for item in context.leftovers],
         "replay": figures.get("replay"),
     }
@@ -322,6 +323,13 @@ def text(report):
                  item.get("new"), item.get("seconds")] for number, item in enumerate(report["drc"], 1)]
         parts += ["Closing DRC", table(rows, ["pass", "tiles", "runs", "start markers", "markers",
                                               "new", "seconds"]), ""]
+    if report.get("router_drc"):
+        rows = [[number, "whole block" if item.get("whole_block") else
+                 " ".join(map(str, item.get("box") or [])) or "none", item.get("start"),
+                 item.get("now"), item.get("new"), item.get("seconds")]
+                for number, item in enumerate(report["router_drc"], 1)]
+        parts += ["Closing router check", table(rows, ["pass", "box", "start markers", "markers",
+                                                       "new", "seconds"]), ""]
     if isinstance(report.get("antenna"), dict):
         parts += antenna_part(report["antenna"])
     if isinstance(report.get("diodes"), dict):

@@ -22,8 +22,9 @@ def undo_all(context, records, reason):
 
 
 def deck_markers(context, start_layouts):
-    """New markers of the kit deck in windows around the applied records, each with
-    the records it overlaps; None when the settings name no deck."""
+    """New markers of the kit deck in windows around the applied records and of the
+    router's check between nets over their area, each with the records it overlaps;
+    None when the settings name no deck."""
     if context.settings.drc_deck is None:
         return None
     from .. import drc
@@ -40,8 +41,25 @@ def deck_markers(context, start_layouts):
     context.log.info("closing DRC: %d tiles, %d runs, %d markers at the start, %d now, %d new, %.1f s",
                      result.get("tiles", 0), result.get("runs", 0), result.get("start", 0),
                      result.get("now", 0), len(markers), result.get("seconds", 0.0))
+    markers += router_markers(context, applied, folder / "router")
     for marker in markers:
         marker.records = [context.changes.by_id[i] for i in marker.records]
+    return markers
+
+
+def router_markers(context, applied, folder):
+    """New markers of the router's check (shorts and spacing between nets among them)
+    over the area of the applied records, each with the ids of the records at fault."""
+    from .. import netcheck
+
+    result = netcheck.router_check(context, applied, folder)
+    markers = result.pop("new")
+    context.figures.setdefault("router_drc", []).append({**result, "new": len(markers)})
+    context.log.info("closing router check: %d markers at the start, %d now, %d new, %.1f s",
+                     result["start"], result["now"], len(markers), result["seconds"])
+    for marker in markers:
+        context.log.info("closing router check: new %s %s at %s, records %s", marker.rule,
+                         marker.text, list(marker.box), ", ".join(marker.records) or "none")
     return markers
 
 
