@@ -225,7 +225,8 @@ def read_router_report(path, dbu):
     markers = []
     for kind, sources, x0, y0, x1, y1, layer in MARKER.findall(path.read_text()):
         box = tuple(int(round(float(value) * dbu)) for value in (x0, y0, x1, y1))
-        names = " ".join(sorted(sources.replace("\\", "").split()))
+        # the sources keep the database's escapes, as the records' net names do
+        names = " ".join(sorted(sources.split()))
         markers.append(Marker(f"{kind.strip()}/{layer}", box, names))
     return markers
 
