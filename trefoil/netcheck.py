@@ -171,11 +171,21 @@ def router_script(source, threads, layers, box, report):
     else:
         lines = [f"read_db {{{source}}}"]
     low, high = layers
-    lines += [f"set_thread_count {threads}",
+    # a block read without a global routing grid gets one of 15 tracks, as global_route makes
+    lines += ["set block [ord::get_db_block]",
+              'if {[$block getGCellGrid] eq "NULL"} {',
+              "    set grid [odb::dbGCellGrid_create $block]",
+              "    set die [$block getDieArea]",
+              f"    set step [expr {{max(1, min(15 * [[[ord::get_db_tech] findLayer {low}] getPitch], "
+              "[$die dx] / 2, [$die dy] / 2))}]",
+              "    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step",
+              "    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step",
+              "}",
+              f"set_thread_count {threads}",
               f"set_routing_layers -signal {low}-{high} -clock {low}-{high}",
               f"drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {{{report}}} "
               "-marker_name trefoil",
-              "set category [[ord::get_db_block] findMarkerCategory trefoil]",
+              "set category [$block findMarkerCategory trefoil]",
               'puts "MARKERS [expr {$category eq {NULL} ? 0 : [$category getMarkerCount]}]"']
     return "\n".join(lines) + "\n"
 
