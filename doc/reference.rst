@@ -305,9 +305,24 @@ Closing
 After the last stage the block is extracted again and every scene is timed in
 full. The kit's DRC deck runs on windows around every changed shape, and each
 marker that the start did not have is mapped to its change record by overlap and
-resolved. The router's check and both antenna checks run on the whole block. A
-late edit is followed by another pass of extraction, full timing, DRC and antenna
-checks, and closing ends only after a pass that makes no edit.
+resolved. Both antenna checks run on the whole block. A late edit is followed by
+another pass of extraction, full timing, DRC and antenna checks, and closing ends
+only after a pass that makes no edit.
+
+The deck has no rule between two nets, so closing also runs the router's own
+check (``drt::check_drc``), which sees shorts and spacing between nets. It runs
+in a process of its own on the block as it stands, over the bounding box of the
+deck's windows around the applied records, or over the whole block when that box
+covers more than half of it. The start is checked once over the whole block. A
+marker of the block now is new when the start has no marker of the same type,
+layer, sources and box. Each new marker is mapped to the applied records whose
+boxes it overlaps and, when the marker names nets, that change one of them (in
+``nets`` or as their ``net``). Those records are undone with the reason
+``closing: TYPE/LAYER`` (for example ``closing: Short/Metal3``), as for a deck
+marker, and a new marker that matches no record is left with its rule. A check
+that stops, runs past 60 minutes or writes a report whose markers do not add up
+to the router's own count fails the run. The check's time counts in closing's
+run time, and its figures are in the report's ``router_drc`` part.
 
 
 Change list
@@ -391,8 +406,10 @@ Replay
 ``trefoil replay`` reads the change list and applies its applied records in
 order. A record applies only where every object it names exists and every
 expectation holds, and its new shapes pass the same legality screen as a
-candidate. Otherwise it is rejected with the reason (``net missing``, ``via
-moved``, ``wire changed``, ``site taken``, ``illegal: RULE``). A record whose
+candidate and keep clear of every other net (see `Shapes against other nets`_).
+Otherwise it is rejected with the reason (``net missing``, ``via moved``, ``wire
+changed``, ``site taken``, ``illegal: metal short``, ``illegal: metal spacing``,
+``illegal: RULE``). A record whose
 dependency was rejected is rejected too, and so is one whose dependency is not
 in the run (a record of a stage that ``finish --stages`` leaves out). The records are not timed. The timer is
 still loaded on the block as given before the first record applies, so a block
@@ -435,6 +452,64 @@ would overwrite the run being replayed. A finished run is therefore replayed wit
    * - ``records``
      - each applied record of the list in order, with its ``id``, ``status`` and,
        when rejected, ``reason``
+
+Shapes against other nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The records of one block can meet other nets on another block, because a netlist
+drop reroutes nets that the records never saw. Every shape that a replayed record
+writes is therefore compared with the shapes of the other nets in the shape index
+before the record is kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - shapes compared
+     - compared with
+   * - ``reroute``, ``layer_jump``, and the stub of a ``diode``
+     - the wire segments, patches and via boxes of each net's new wire that its old
+       wire did not hold
+     - wires, vias, pins, cell obstructions and supply straps of other owners
+   * - ``diode``
+     - the pins of the diode as placed
+     - wires and vias of other nets
+   * - ``via_swap``, ``via_redraw``
+     - the new via's cuts and metal, in the via stage's legality screen
+     - as in the stage
+   * - ``fill``
+     - the filler rectangles, in the fill stage's screen
+     - all drawn metal, at the fill-to-metal spacing (``illegal: MnFil.c``)
+
+The shapes of the record's own nets are left out, since the record replaces their
+wires, and so are the pins of the record's own diode. A shape that touches or
+overlaps a shape of another owner is a short. On a metal layer a shape closer to
+one of another owner than the technology LEF's spacing table gives for the wider
+of the two and their parallel run length breaks spacing, with the spacing of a
+non-default rule of the record's nets where that is larger. Corners are measured
+diagonally. On a cut layer the kit's cut spacing applies. The reasons are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - when
+   * - ``illegal: metal short``
+     - a written shape touches or overlaps a shape of another net, pin or
+       obstruction on its layer
+   * - ``illegal: metal spacing``
+     - a written metal shape is closer to a shape of another owner than the
+       spacing table allows, and no written shape shorts
+   * - ``illegal: RULE``
+     - a written cut is closer to a cut of another net than the kit's cut spacing
+       (``illegal: V2.b``)
+
+A short is reported ahead of spacing. The wires are written, compared and, when a
+shape fails, written back as they were, and a diode whose pins or wires fail is
+removed and its fillers placed again, so a rejected record leaves the block and
+the shape index as they were. Each rejection is logged with the other owner, the
+layer and the shape. Only records that write wires or diodes are compared here, so
+a list of 100,000 via swaps costs no more than before.
 
 On a new netlist drop (``finish --replay``) the start table and the ledger are
 taken before any record applies, and old records are applied at the beginning of
@@ -484,6 +559,10 @@ parts:
    * - ``drc``
      - for each closing pass: windows, whether the whole chip was checked, tiles,
        deck runs, markers at the start and now, new markers and seconds
+   * - ``router_drc``
+     - for each closing pass, the router's check: whether the whole block was
+       checked or else the ``box``, markers at the start and now, new markers and
+       seconds
    * - ``leftovers``
      - every violation and single via left behind: kind, objects, blocker
        (``rule``, ``neighbor``, ``dont_touch``, ``timing``, ``no_space``,

@@ -460,6 +460,12 @@ expected digest (``wire changed``); its block vias are created where missing, an
 an existing via of the same name must have the same definition. The new wires are
 then rebuilt item by item and must come back with their recorded digests.
 
+The shapes that the new wires add to each net, and the pins of a new diode, must
+then keep clear of every other net in the shape index (``illegal: metal short``,
+``illegal: metal spacing``), as the reference manual's replay section describes.
+A record that fails gets its old wires back, and its diode is removed and its
+fillers placed again before it is rejected.
+
 
 Leftovers
 ---------

@@ -5,7 +5,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import shapes
+from . import shapes, wires
 from .errors import CheckFailed, Rejected
 
 # shapes of other owners that a written shape is held against
@@ -113,17 +113,59 @@ class NetCheck:
             else:
                 need = np.full(len(query), reach)
                 reason = rule
-            close = ~short & (distance < need)
+            # spacing to pins, obstructions and supply straps is the cells' and the grid's
+            # own, which the router's check judges with their context
+            routed = np.isin(found.kind[shape], ROUTED_KINDS)
+            close = ~short & routed & (distance < need)
             for pick, why in ((short, "metal short"), (close, reason)):
-                for at in np.nonzero(pick)[0][:1].tolist():
+                for at in np.nonzero(pick)[0].tolist():
                     owner = int(found.owner[shape[at]])
-                    faults.append((why != "metal short", why, layer, owners.describe(owner),
-                                   new[at].tolist(), int(distance[at]), int(need[at])))
+                    faults.append((why != "metal short", why, layer, owner,
+                                   int(found.kind[shape[at]]), new[at].tolist(),
+                                   int(distance[at]), int(need[at])))
+        faults = [fault for fault in faults if not self.replaced_later(record, fault)]
         if faults:
             faults.sort(key=lambda fault: fault[0])
-            _, why, layer, other, box, distance, need = faults[0]
-            raise Fault(f"illegal: {why}", f"{why} to {other} on {layer} at {box} "
-                        f"({distance} against {need} dbu)")
+            _, why, layer, owner, _, box, distance, need = faults[0]
+            raise Fault(f"illegal: {why}", f"{why} to {owners.describe(owner)} on {layer} at "
+                        f"{box} ({distance} against {need} dbu)")
+
+    def replaced_later(self, record, fault):
+        """Whether the other net's wire that the fault meets is replaced by a later record of
+        the list, which expects it exactly as it stands. The records of one router call
+        each carry their own net, so until the last of them applies, a new wire can lie on
+        a mate's old one; the later record's new wire is then held against this one."""
+        plan = getattr(self.context, "net_plan", None)
+        owner, kind = fault[3], fault[4]
+        if plan is None or kind not in (shapes.WIRE, shapes.VIA):
+            return False
+        owners = self.index.owners
+        if owners.kinds[owner] != "net":
+            return False
+        name = owners.names[owner]
+        here = plan["position"].get(record.id)
+        later = [entry for entry in plan["rewrites"].get(name, []) if here is not None and entry[0] > here]
+        if not later:
+            return False
+        net = self.context.block.findNet(name)
+        if net is None or wires.digest(wires.items_of(net)) != later[0][2]:
+            return False
+        self.context.log.info("net check: %s meets the wire of %s that %s replaces", record.id,
+                              name, later[0][1])
+        return True
+
+
+def plan(context, records):
+    """Note, for a list about to be replayed, where each record stands and which later
+    records replace the wire of each net, with the digest they expect."""
+    position = {}
+    rewrites = {}
+    for number, record in enumerate(records):
+        position[record.id] = number
+        for name, digest in record.expect.get("wires", {}).items():
+            if name in record.after.get("wires", {}):
+                rewrites.setdefault(name, []).append((number, record.id, digest))
+    context.net_plan = {"position": position, "rewrites": rewrites}
 
 
 def for_context(context):

@@ -73,7 +73,7 @@ def test_written_shapes_against_other_nets(name):
 
 
 def test_wide_metal_needs_the_wide_spacing():
-    wide = ("Metal2", (1000, 1000, 9000, 1600), shapes.SPECIAL, "net VDD")
+    wide = ("Metal2", (1000, 1000, 9000, 1600), shapes.WIRE, "net wide")
     check = make_check(wide)
     assert outcome(check, [("Metal2", 1000, 1820, 9000, 2020)]) == "illegal: metal spacing"
     assert outcome(check, [("Metal2", 1000, 1840, 9000, 2040)]) == "applied"
@@ -87,6 +87,15 @@ def test_the_records_own_instance_and_nets_are_no_fault():
     assert outcome(check, rows) == "illegal: metal short"
     assert outcome(check, rows, instances=["trefoil_diode_A000001"]) == "applied"
     assert outcome(check, [("Metal2", 5000, 0, 5200, 5000)], nets=["mine", "other"]) == "applied"
+
+
+def test_spacing_counts_against_routed_shapes_only():
+    rail = ("Metal2", (1000, 1000, 9000, 1600), shapes.SPECIAL, "net VDD")
+    pin = ("Metal2", (1000, 3000, 1300, 3400), shapes.PIN, "net other")
+    check = make_check(rail, pin)
+    assert outcome(check, [("Metal2", 1000, 1700, 9000, 1900)]) == "applied"
+    assert outcome(check, [("Metal2", 1400, 3000, 1600, 3400)]) == "applied"
+    assert outcome(check, [("Metal2", 1000, 1500, 9000, 1700)]) == "illegal: metal short"
 
 
 def test_routed_kinds_leave_pins_out():

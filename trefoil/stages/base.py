@@ -45,7 +45,16 @@ class Editor:
         return []
 
 
+def plan_listed(context, records):
+    """Before a list is replayed record by record: let the check of written shapes against
+    other nets know which later records replace which nets' wires."""
+    from .. import netcheck
+
+    netcheck.plan(context, list(records))
+
+
 def apply_record(context, record):
+    """Apply one record; its written shapes are held against the other nets by its editor."""
     if record.kind not in EDITORS:
         raise Rejected(f"unsupported kind {record.kind}")
     EDITORS[record.kind].apply(context, record)
