@@ -458,7 +458,7 @@ Shapes against other nets
 
 The records of one block can meet other nets on another block, because a netlist
 drop reroutes nets that the records never saw. Every shape that a replayed record
-writes is therefore compared with the shapes of the other nets in the shape index
+writes is therefore compared with the shapes of other owners in the shape index
 before the record is kept:
 
 .. list-table::
@@ -482,12 +482,15 @@ before the record is kept:
      - all drawn metal, at the fill-to-metal spacing (``illegal: MnFil.c``)
 
 The shapes of the record's own nets are left out, since the record replaces their
-wires, and so are the pins of the record's own diode. A shape that touches or
-overlaps a shape of another owner is a short. On a metal layer a shape closer to
-one of another owner than the technology LEF's spacing table gives for the wider
-of the two and their parallel run length breaks spacing, with the spacing of a
-non-default rule of the record's nets where that is larger. Corners are measured
-diagonally. On a cut layer the kit's cut spacing applies. The reasons are:
+wires, and so is the record's own diode. A shape that touches or overlaps a shape
+of another owner is a short. A metal shape closer to a wire or via of another net
+than the technology LEF's spacing table gives, for the wider of the two and their
+parallel run length, breaks spacing. Non-default rules are not applied, as in
+the router's check. Corners are measured diagonally. On a cut
+layer the kit's cut spacing applies between cuts of different nets. Spacing to
+pins, cell obstructions and supply straps is not judged here, because the cells
+and the grid are drawn to it with their own context, and the router's check in
+closing judges it. The reasons are:
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +498,9 @@ diagonally. On a cut layer the kit's cut spacing applies. The reasons are:
    * - reason
      - when
    * - ``illegal: metal short``
-     - a written shape touches or overlaps a shape of another net, pin or
-       obstruction on its layer
+     - a written shape touches or overlaps a shape of another owner on its layer
    * - ``illegal: metal spacing``
-     - a written metal shape is closer to a shape of another owner than the
+     - a written metal shape is closer to a wire or via of another net than the
        spacing table allows, and no written shape shorts
    * - ``illegal: RULE``
      - a written cut is closer to a cut of another net than the kit's cut spacing
@@ -508,8 +510,18 @@ A short is reported ahead of spacing. The wires are written, compared and, when 
 shape fails, written back as they were, and a diode whose pins or wires fail is
 removed and its fillers placed again, so a rejected record leaves the block and
 the shape index as they were. Each rejection is logged with the other owner, the
-layer and the shape. Only records that write wires or diodes are compared here, so
-a list of 100,000 via swaps costs no more than before.
+layer and the shape.
+
+One router call moves several nets, and each of its records carries only its own
+net's wire, so on the block the list was made on a record's new wire can lie on
+the old wire of a net that a later record of the same call replaces. Before a
+list is applied, the replay therefore notes, for every net, the later records that
+replace its wire and the digest they expect. A meeting with a wire or via of
+another net is waived when the next record that replaces that net's wire expects
+it exactly as it stands, and that record's new wire is then held against this
+one's when it applies. When that later record is rejected for a reason of its
+own, the meeting stays on the block, and the router's check in closing
+(see `Closing`_) finds it in a ``finish --replay``.
 
 On a new netlist drop (``finish --replay``) the start table and the ledger are
 taken before any record applies, and old records are applied at the beginning of

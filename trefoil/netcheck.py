@@ -43,18 +43,6 @@ class NetCheck:
                 rules = read_cut_rules(context.rules, tech, cut)
                 self.cuts[cut] = (rules.spacing, rules.names.get("spacing", f"{cut} spacing"))
 
-    def ndr_spacing(self, names, layer):
-        """The widest spacing that the non-default rules of the named nets set on a layer."""
-        found = 0
-        tech_layer = self.tech.findLayer(layer)
-        for name in names:
-            net = self.context.block.findNet(name)
-            rule = net.getNonDefaultRule() if net is not None else None
-            layer_rule = rule.getLayerRule(tech_layer) if rule is not None else None
-            if layer_rule is not None:
-                found = max(found, int(layer_rule.getSpacing() or 0))
-        return found
-
     def screen(self, record, rows, nets, instances=(), kinds=METAL_KINDS):
         """Raise Fault when a shape in rows (layer, x0, y0, x1, y1) shorts or comes too
         close to a shape of kinds whose owner is neither one of nets nor one of instances."""
@@ -85,8 +73,7 @@ class NetCheck:
                 continue
             table = self.tables.get(layer)
             if table is not None:
-                ndr = self.ndr_spacing(nets, layer)
-                reach = max(table.largest, ndr)
+                reach = table.largest
             elif layer in self.cuts:
                 reach, rule = self.cuts[layer]
             else:
@@ -108,7 +95,7 @@ class NetCheck:
                 run = np.where(dx > 0, np.where(dy > 0, -1, y_run), x_run)
                 width = np.maximum(np.minimum(new[:, 2] - new[:, 0], new[:, 3] - new[:, 1]),
                                    np.minimum(other[:, 2] - other[:, 0], other[:, 3] - other[:, 1]))
-                need = np.maximum(table.lookup(width, run), ndr)
+                need = table.lookup(width, run)
                 reason = "metal spacing"
             else:
                 need = np.full(len(query), reach)
