@@ -321,6 +321,7 @@ def router_check(context, records, folder):
 
     from .routing import signal_layers
 
+    started = time.monotonic()
     settings = context.settings
     block = context.block
     dbu = block.getDbUnitsPerMicron()
@@ -328,7 +329,6 @@ def router_check(context, records, folder):
     box = checked_box(records, (die.xMin(), die.yMin(), die.xMax(), die.yMax()), dbu)
     if box == ():
         return {"whole_block": False, "box": [], "start": 0, "now": 0, "new": [], "seconds": 0.0}
-    started = time.monotonic()
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     threads = settings.threads
