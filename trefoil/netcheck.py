@@ -279,16 +279,24 @@ def marker_nets(marker):
 
 
 def checked_box(records, die, dbu):
-    """The box that the records' windows span, or None for the whole block when it covers
-    more than half of it."""
+    """The bounding box of the deck's windows around the records, () when there are none,
+    or None for the whole block when it covers more than half of it."""
     from . import drc
 
-    area = drc.windows(records, dbu)
-    if area.is_empty():
+    point = int(round(drc.POINT_UM * dbu))
+    halo = int(round(drc.HALO_UM * dbu))
+    low_x = low_y = high_x = high_y = None
+    for record in records:
+        for x0, y0, x1, y1 in drc.record_boxes(record, point):
+            if low_x is None:
+                low_x, low_y, high_x, high_y = x0, y0, x1, y1
+                continue
+            low_x, low_y = min(low_x, x0), min(low_y, y0)
+            high_x, high_y = max(high_x, x1), max(high_y, y1)
+    if low_x is None:
         return ()
-    bbox = area.bbox()
-    box = (max(bbox.left, die[0]), max(bbox.bottom, die[1]), min(bbox.right, die[2]),
-           min(bbox.top, die[3]))
+    box = (max(low_x - halo, die[0]), max(low_y - halo, die[1]), min(high_x + halo, die[2]),
+           min(high_y + halo, die[3]))
     whole = (die[2] - die[0]) * (die[3] - die[1])
     if (box[2] - box[0]) * (box[3] - box[1]) > drc.WHOLE_SHARE * whole:
         return None
