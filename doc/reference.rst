@@ -520,8 +520,9 @@ replace its wire and the digest they expect. A meeting with a wire or via of
 another net is waived when the next record that replaces that net's wire expects
 it exactly as it stands, and that record's new wire is then held against this
 one's when it applies. When that later record is rejected for a reason of its
-own, the meeting stays on the block, and the router's check in closing
-(see `Closing`_) finds it in a ``finish --replay``.
+own, the meeting stays on the block and the log names the records that stay on
+the old wire. In a ``finish --replay`` the router's check in closing (see
+`Closing`_) then finds the short and undoes them.
 
 On a new netlist drop (``finish --replay``) the start table and the ledger are
 taken before any record applies, and old records are applied at the beginning of

@@ -139,6 +139,7 @@ class NetCheck:
             return False
         self.context.log.info("net check: %s meets the wire of %s that %s replaces", record.id,
                               name, later[0][1])
+        plan["waived"].setdefault(later[0][1], set()).add(record.id)
         return True
 
 
@@ -152,7 +153,17 @@ def plan(context, records):
         for name, digest in record.expect.get("wires", {}).items():
             if name in record.after.get("wires", {}):
                 rewrites.setdefault(name, []).append((number, record.id, digest))
-    context.net_plan = {"position": position, "rewrites": rewrites}
+    context.net_plan = {"position": position, "rewrites": rewrites, "waived": {}}
+
+
+def rejected(context, record):
+    """Log the records that were kept because this one, now rejected, was to replace the
+    wire they meet; they stay on that wire."""
+    plan = getattr(context, "net_plan", None)
+    kept = sorted(plan["waived"].get(record.id, ())) if plan else []
+    if kept:
+        context.log.warning("net check: %s is rejected, so %s stay on the wire it was to "
+                            "replace", record.id, ", ".join(kept))
 
 
 def for_context(context):

@@ -55,9 +55,15 @@ def plan_listed(context, records):
 
 def apply_record(context, record):
     """Apply one record; its written shapes are held against the other nets by its editor."""
+    from .. import netcheck
+
     if record.kind not in EDITORS:
         raise Rejected(f"unsupported kind {record.kind}")
-    EDITORS[record.kind].apply(context, record)
+    try:
+        EDITORS[record.kind].apply(context, record)
+    except Rejected:
+        netcheck.rejected(context, record)
+        raise
 
 
 def apply_in_order(context, records, failed=()):
