@@ -34,7 +34,6 @@ class NetCheck:
         self.index = shapes.index_for(context)
         TOTALS["index_seconds"] += time.monotonic() - started
         tech = context.block.getTech()
-        self.tech = tech
         self.tables = {layer.getName(): SpacingTable(layer) for layer in tech.getLayers()
                        if layer.getType() == "ROUTING"}
         self.cuts = {}
@@ -131,7 +130,8 @@ class NetCheck:
             return False
         name = owners.names[owner]
         here = plan["position"].get(record.id)
-        later = [entry for entry in plan["rewrites"].get(name, []) if here is not None and entry[0] > here]
+        later = [entry for entry in plan["rewrites"].get(name, [])
+                 if here is not None and entry[0] > here]
         if not later:
             return False
         net = self.context.block.findNet(name)

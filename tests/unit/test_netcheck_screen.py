@@ -33,7 +33,6 @@ def make_check(*placed):
     check = netcheck.NetCheck.__new__(netcheck.NetCheck)
     check.context = SimpleNamespace(block=Block(), log=logging.getLogger("test"))
     check.index = index
-    check.tech = SimpleNamespace(findLayer=lambda name: None)
     check.tables = {"Metal2": Table()}
     check.cuts = {"Via2": (220, "V2.b")}
     return check
