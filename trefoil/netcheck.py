@@ -211,8 +211,16 @@ def router_script(source, threads, layers, box, report):
     else:
         lines = [f"read_db {{{source}}}"]
     low, high = layers
-    # a block read without a global routing grid gets one of 15 tracks, as global_route makes
+    # a block read without routing tracks or a global routing grid gets the LEF's tracks and
+    # a grid of 15 of them, as the flow makes them, since the check needs both
     lines += ["set block [ord::get_db_block]",
+              "set tracks 1",
+              "foreach layer [[ord::get_db_tech] getLayers] {",
+              '    if {[$layer getType] eq "ROUTING" && [$block findTrackGrid $layer] eq "NULL"} {',
+              "        set tracks 0",
+              "    }",
+              "}",
+              "if {!$tracks} { make_tracks }",
               'if {[$block getGCellGrid] eq "NULL"} {',
               "    set grid [odb::dbGCellGrid_create $block]",
               "    set die [$block getDieArea]",
