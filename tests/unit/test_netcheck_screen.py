@@ -126,3 +126,38 @@ def test_added_rows_are_the_new_shapes_only():
     before = [("Metal2", 0, 0, 10, 10), ("Metal3", 0, 0, 10, 10)]
     after = [("Metal2", 0, 0, 10, 10), ("Metal3", 0, 0, 10, 20)]
     assert netcheck.added_rows(before, after) == [("Metal3", 0, 0, 10, 20)]
+
+
+def listed(identifier, net, expected):
+    return SimpleNamespace(id=identifier, expect={"wires": {net: expected}},
+                           after={"wires": {net: {"items": []}}})
+
+
+@pytest.mark.parametrize("standing, expected", [("d1", "applied"), ("d0", "illegal: metal short")])
+def test_a_wire_that_a_later_record_replaces_as_it_stands_is_waived(monkeypatch, standing,
+                                                                    expected):
+    check = make_check(OTHER_WIRE)
+    check.context.block = SimpleNamespace(findNet=lambda name: name)
+    monkeypatch.setattr(netcheck.wires, "items_of", lambda net: [standing])
+    monkeypatch.setattr(netcheck.wires, "digest", lambda items: items[0])
+    first, mate = listed("A000001", "mine", "m0"), listed("A000002", "other", "d1")
+    netcheck.plan(check.context, [first, mate])
+    try:
+        check.screen(first, [("Metal2", 4000, 0, 4200, 5000)], ["mine"])
+        found = "applied"
+    except Rejected as error:
+        found = error.reason
+    assert found == expected
+    waived = check.context.net_plan["waived"]
+    assert waived == ({"A000002": {"A000001"}} if expected == "applied" else {})
+
+
+def test_a_wire_replaced_by_an_earlier_record_is_not_waived(monkeypatch):
+    check = make_check(OTHER_WIRE)
+    check.context.block = SimpleNamespace(findNet=lambda name: name)
+    monkeypatch.setattr(netcheck.wires, "items_of", lambda net: ["d1"])
+    monkeypatch.setattr(netcheck.wires, "digest", lambda items: items[0])
+    mate, last = listed("A000001", "other", "d1"), listed("A000002", "mine", "m0")
+    netcheck.plan(check.context, [mate, last])
+    with pytest.raises(Rejected, match="illegal: metal short"):
+        check.screen(last, [("Metal2", 4000, 0, 4200, 5000)], ["mine"])
