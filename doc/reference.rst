@@ -583,8 +583,8 @@ parts:
        sentence of detail
 
 ``report.txt`` gives the same figures as tables: the stages, the timing of each
-scene at the start and after each stage with the TNS ledger, the closing DRC
-passes, antenna violations and nets by checker at the start and at the end with
+scene at the start and after each stage with the TNS ledger, the passes of the
+closing DRC and router checks, antenna violations and nets by checker at the start and at the end with
 the repairs applied, the diodes, signal vias by layer with the double-cut share
 against its target and the single vias left by blocker, density before and after
 fill with the windows out of limits by layer and rule, the parasitic figures, and
