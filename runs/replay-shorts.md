@@ -110,6 +110,18 @@ with `illegal: metal spacing`, and leaves the block as it was. With the short wr
 closing's router check finds one new `Short/Metal2` marker between `mid` and `out` over a box of 32.6 by 17.3 um
 and undoes the record.
 
+## A finish of the CI block
+
+`bin/trefoil finish` on core-small (the CI build's start, 4 threads, commit `61b3b0f`) ended with status 0 in
+2,489 s. Closing's router check found no marker at the start and none at the end over the whole block, in 118.7 s
+of closing's 630 s; the deck's pass took 371.5 s. From `report.txt`:
+
+    Closing router check
+    pass  box          start markers  markers  new  seconds
+    1     whole block  0              0        0    118.7
+
+The unit tests (597) pass; `tools/faults/plant.py --only F009` catches the new fault row.
+
 ## Not done
 
 The replay loop (`apply_listed`) is not changed here, so `bin/trefoil replay` and `finish --replay` run unplanned
