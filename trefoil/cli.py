@@ -162,8 +162,10 @@ def blocks_digest(context):
 def apply_listed(context, records, failed):
     """Apply records in order, each only when its expectations hold and no record it
     depends on failed; yields (record, reason), with '' for a record that applied."""
-    from .stages.base import apply_record
+    from .stages.base import apply_record, plan_listed
 
+    records = list(records)
+    plan_listed(context, records)
     for record in records:
         try:
             lost = failed.intersection(record.depends_on)
