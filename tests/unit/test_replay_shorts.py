@@ -2,17 +2,21 @@ import json
 import os
 import subprocess
 import tomllib
+from pathlib import Path
 
 import klayout.db as kdb
 import pytest
 
 import short_block
+import tiny_block
 from conftest import ROOT, need_tool, openroad_result
 
 SHORT = "illegal: metal short"
 SPACING = "illegal: metal spacing"
 RULES = tomllib.loads((ROOT / "trefoil" / "kit" / "sg13g2.rules.toml").read_text())
 METAL3_SPACE = round(RULES["layer"]["Metal3"]["space"]["value"] * 1000)
+DRC_DECK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / \
+    "klayout" / "tech" / "drc" / "ihp-sg13g2.drc"
 
 
 def trefoil(*arguments, cwd):
@@ -107,3 +111,41 @@ def test_trefoil_replay_rejects_the_short_and_goes_on(shorts):
     assert outcome["A000002"]["status"] == "applied", outcome
     assert (summary["applied"], summary["rejected"]) == (1, 1)
     assert summary["digest"] == shorts["west"]["replayed"]
+
+
+# closing's check between nets
+
+@pytest.fixture(scope="module")
+def closing_runs(shorts):
+    """Closing after the short and the legal record were drawn in as a stage draws them,
+    and after the legal record alone."""
+    need_tool("klayout")
+    if not DRC_DECK.is_file():
+        pytest.fail(f"the kit's DRC deck {DRC_DECK} is missing")
+    root = shorts["root"]
+    data = tiny_block.settings_data()
+    data["kit"]["drc_deck"] = str(DRC_DECK)
+    found = {}
+    for name in ("short", "west"):
+        folder = root / f"closing_{name}"
+        short_block.write_settings(folder, "stub", data)
+        found[name] = openroad_result("closing_short.py", folder / "block.toml",
+                                      shorts["lists"][name]["path"], cwd=folder, timeout=600)
+    return found
+
+
+def test_closing_undoes_a_record_that_left_a_short(closing_runs):
+    result = closing_runs["short"]
+    assert result["planted"] != result["start"]
+    record = result["records"]["A000001"]
+    assert record["status"] == "undone", result
+    assert record["reason"].startswith("closing:"), record
+    assert "short" in record["reason"].lower(), record
+    assert result["records"]["A000002"]["status"] == "applied", result["records"]
+
+
+def test_closing_undoes_nothing_without_a_short(closing_runs):
+    result = closing_runs["west"]
+    assert result["records"] == {"A000002": {"status": "applied", "reason": ""}}, result
+    assert result["closed"] == result["planted"] != result["start"]
+    assert result["verdict"] is True, result

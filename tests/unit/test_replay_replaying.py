@@ -1,0 +1,86 @@
+import json
+import os
+import subprocess
+from pathlib import Path
+
+import pytest
+
+import tight_block
+import tiny_block
+from conftest import ROOT, need_tool, openroad_result
+
+DECKS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout" / \
+    "tech" / "drc"
+
+
+def trefoil(*arguments, cwd):
+    need_tool("openroad")
+    need_tool("klayout")
+    return subprocess.run([str(ROOT / "bin" / "trefoil"), *map(str, arguments)],
+                          capture_output=True, text=True, cwd=cwd, timeout=600,
+                          env=dict(os.environ, PYTHONDONTWRITEBYTECODE="1"), errors="replace")
+
+
+def explain(result):
+    return f"exit {result.returncode}\n{result.stderr[-3000:]}"
+
+
+@pytest.fixture(scope="module")
+def replaying(tmp_path_factory):
+    """An earlier list whose two chained reroutes of mid the timer refuses on the block,
+    replayed first by a finish; that finish's own list is then replayed on the same
+    start."""
+    root = tmp_path_factory.mktemp("replaying")
+    data = tiny_block.settings_data()
+    for deck, key in (("ihp-sg13g2.drc", "drc_deck"), ("rule_decks/antenna.drc", "antenna_deck")):
+        if not (DECKS / deck).is_file():
+            pytest.fail(f"the kit's deck {DECKS / deck} is missing")
+        data["kit"][key] = str(DECKS / deck)
+    for variant in ("routed", "jump", "detour"):
+        tight_block.write_settings(root / variant, variant, data)
+    start = root / "routed" / "block.toml"
+    chain = [{"id": "A000001", "kind": "reroute", "net": "mid",
+              "target": str(root / "jump" / "block.toml")},
+             {"id": "A000002", "kind": "reroute", "net": "mid",
+              "source": str(root / "jump" / "block.toml"),
+              "target": str(root / "detour" / "block.toml"), "depends_on": ["A000001"]}]
+    openroad_result("wire_records.py", start, root / "earlier.jsonl", json.dumps(chain), cwd=root)
+    found = {"root": root}
+    found["finish"] = trefoil("finish", start, "--replay", root / "earlier.jsonl", "--output",
+                              root / "finish", cwd=root)
+    found["replay"] = trefoil("replay", start, root / "finish" / "changes.jsonl", "--output",
+                              root / "replay", cwd=root)
+    return found
+
+
+def test_replaying_finish_ran_and_the_timer_refused_the_chain(replaying):
+    assert replaying["finish"].returncode == 0, explain(replaying["finish"])
+    report = json.loads((replaying["root"] / "finish" / "report.json").read_text())
+    outcome = {item["id"]: item for item in report["replay"]}
+    for number in ("A000001", "A000002"):
+        assert outcome[number]["status"] == "rejected", outcome
+        assert outcome[number]["reason"].startswith("replay: func/slow setup"), outcome
+
+
+def test_list_of_a_replaying_finish_replays_without_rejection(replaying):
+    assert replaying["replay"].returncode == 0, explain(replaying["replay"])
+    summary = json.loads((replaying["root"] / "replay" / "replay.json").read_text())
+    rejected = [item for item in summary["records"] if item["status"] != "applied"]
+    assert rejected == [], rejected
+    assert summary["applied"] > 0
+
+
+def test_replay_of_a_replaying_finish_gives_its_block(replaying):
+    assert replaying["replay"].returncode == 0, explain(replaying["replay"])
+    report = json.loads((replaying["root"] / "finish" / "report.json").read_text())
+    summary = json.loads((replaying["root"] / "replay" / "replay.json").read_text())
+    assert summary["digest"] == report["digest"]
+
+
+def test_chain_that_the_timer_refused_leaves_its_net_as_at_the_start(replaying):
+    start_vias = {(6250, 10000), (6250, 13000), (24480, 13000), (24480, 9660)}
+    lines = (replaying["root"] / "finish" / "changes.jsonl").read_text().splitlines()[1:]
+    points = {tuple(record["objects"]["point"]) for record in map(json.loads, lines)
+              if record["kind"] == "via_swap" and record["objects"]["net"] == "mid"}
+    assert points, "no second cut on mid, so the case proves nothing"
+    assert points <= start_vias, sorted(points - start_vias)
