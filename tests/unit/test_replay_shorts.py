@@ -2,6 +2,7 @@ import json
 import os
 import subprocess
 import tomllib
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import klayout.db as kdb
@@ -125,13 +126,14 @@ def closing_runs(shorts):
     root = shorts["root"]
     data = tiny_block.settings_data()
     data["kit"]["drc_deck"] = str(DRC_DECK)
-    found = {}
-    for name in ("short", "west"):
-        folder = root / f"closing_{name}"
-        short_block.write_settings(folder, "stub", data)
-        found[name] = openroad_result("closing_short.py", folder / "block.toml",
-                                      shorts["lists"][name]["path"], cwd=folder, timeout=600)
-    return found
+    runs = {}
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        for name in ("short", "west"):
+            folder = root / f"closing_{name}"
+            short_block.write_settings(folder, "stub", data)
+            runs[name] = pool.submit(openroad_result, "closing_short.py", folder / "block.toml",
+                                     shorts["lists"][name]["path"], cwd=folder, timeout=600)
+    return {name: run.result() for name, run in runs.items()}
 
 
 def test_closing_undoes_a_record_that_left_a_short(closing_runs):
