@@ -184,12 +184,15 @@ Timing a batch
    batch already broke a limit, an endpoint counts only where the batch made it worse.
 6. Each violation is traced (see `Tracing`_) and the records owning a traced net are the
    culprits. They are hidden by reading their nets' earlier sections back and undoing their
-   netlist edits. A net goes back only when every record that owns it is hidden.
+   netlist edits. A net goes back only when every record that owns it is hidden. A net whose
+   own wire a record moved (it is in that record's ``nets``) follows the records that moved it
+   alone, because its new section carries the move. Otherwise a record that merely lies beside
+   the net would be shown with another record's reroute and rejected for it.
 7. With the culprits hidden the batch is timed again. If it still fails, every culprit is
    rejected. If it passes, the culprits are shown again group by group. A record on a net within
    ``timing.screen_margin_ns`` of failing is shown alone, and the rest are shown together and
    halved whenever a group brings a failure back. A single record that brings it back is
-   rejected.
+   rejected, with the worst violation of its own probe as the reason.
 8. When tracing finds no culprit, the whole batch is hidden. If the failure stays, it is not the
    batch's, and the batch is kept. Otherwise the batch is isolated as in step 7.
 9. Steps 5 to 8 repeat until a timing shows no violation.
@@ -228,6 +231,14 @@ that fail at the start and lost slack.
 ``forget`` undoes the netlist edits of records that the caller undid in the database. If the
 workers held a forgotten record's parasitics, they are brought in line by a full extraction and
 a partial read before the next ``criticality`` or ``try_changes``.
+
+The judge keeps the set of records whose parasitics the workers hold. A full extraction that
+brings the workers in line holds every record applied in the database at that moment, a trial's
+rejected records that the caller has yet to undo included. Any record of that set that is no
+longer applied puts the workers out of step, whether or not the caller forgot it, and the next
+question brings them in line first. The workers therefore never keep the wires of an undone
+batch, and the next batch is compared with the database it was applied to. The next question
+must still come before the next batch is applied, or that batch would be part of its baseline.
 
 Stage end
 ~~~~~~~~~

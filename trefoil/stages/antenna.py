@@ -1161,6 +1161,16 @@ class Stage:
 
         # a trial's cost also counts the slack lost on nets near their limit, which the
         # deltas miss wherever a worse net that did not move shares the record's set
+        if trial:
+            # the refused records leave the database first, so that the slacks after are
+            # those of the records the judge kept
+            refused = [record for record in records
+                       if id(record) in verdicts and not verdicts[id(record)].ok]
+            for record in reversed(refused):
+                EDITORS[record.kind].undo(context, record)
+                record.status = "undone"
+                record.reason = "trial"
+            context.timing.forget(refused)
         after = context.timing.criticality() if trial else None
         shared = {name for record in collateral for name in record.nets + record.affected_nets}
         bad, costs = [], {}

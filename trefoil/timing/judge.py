@@ -289,7 +289,7 @@ class Judge(TimingJudge):
     # what the stages ask
 
     def criticality(self):
-        if self.stale or self.spliced:
+        if self.out_of_step():
             self.resync()
         merged = {}
         for table in self.net_slacks.values():
@@ -307,17 +307,31 @@ class Judge(TimingJudge):
             found.update(self.to_block(net) for net in answer)
         return found
 
+    def holds_undone(self):
+        """Whether the workers hold a record that is no longer applied in the database."""
+        records = self.context.changes.by_id
+        return any(number in records and records[number].status != "applied"
+                   for number in self.in_workers)
+
+    def out_of_step(self):
+        return self.stale or self.spliced or self.holds_undone()
+
     def resync(self):
         """After records were undone, bring the workers to the database as it now stands."""
+        reason = "records undone" if self.stale or self.holds_undone() else "a batch with rejections"
         variant = "grounded" if self.has_fill() else "blind"
         extractions, _ = self.extractor.run(self.context.db, (variant,))
         self.stats["extractions"] += 1
-        self.read_changes(extractions[variant], variant)
+        nets = self.read_changes(extractions[variant], variant)
         self.tables = self.fetch_tables()
         self.refresh_net_slacks()
-        self.in_workers = set()
+        # the extraction holds every record applied now, the rejected ones of a trial that
+        # the caller has yet to undo included, so undoing any of them later puts the workers
+        # out of step again
+        self.in_workers = {record.id for record in self.context.changes.applied()}
         self.stale = False
         self.spliced = False
+        log.info("timing: workers brought to the database after %s, %d nets read", reason, len(nets))
 
     def forget(self, records):
         for record in records:
@@ -355,7 +369,7 @@ class Judge(TimingJudge):
         if not records:
             return []
         started = time.monotonic()
-        if self.stale or self.spliced:
+        if self.out_of_step():
             self.resync()
         self.stats["calls"] += 1
         self.stats["records"] += len(records)
@@ -379,12 +393,15 @@ class Judge(TimingJudge):
         self.variant = variant
 
         owners = {}
+        movers = {}
         nets_of = {}
         for index, record in enumerate(records):
             nets = {self.to_worker(net) for net in list(record.nets) + list(record.affected_nets)}
             nets_of[index] = nets
             for net in nets:
                 owners.setdefault(net, []).append(index)
+            for net in record.nets:
+                movers.setdefault(self.to_worker(net), []).append(index)
         unexplained = [net for net in changed if net not in owners]
         self.stats["unexplained_nets"] += len(unexplained)
         if unexplained:
@@ -403,7 +420,7 @@ class Judge(TimingJudge):
                 owners[net] = indices or None
             log.info("timing: %d of them couple to a record's net", sum(1 for v in claimed.values() if v))
 
-        trial = Trial(self, records, nets_of, owners, changed, baseline, new, edits)
+        trial = Trial(self, records, nets_of, owners, changed, baseline, new, edits, movers)
         trial.run()
 
         self.rebase(new, changed)
@@ -583,7 +600,7 @@ class Judge(TimingJudge):
     def update_error(self, stage, extractions):
         """How far the per-net updates the workers hold lie from a full extraction of the same block."""
         entry = {"stage": stage}
-        if self.stale:
+        if self.stale or self.holds_undone():
             entry["skipped"] = "records were undone since the last update, so the workers hold them still"
             return entry
         variant = "grounded" if "grounded" in extractions else "blind"
@@ -674,7 +691,7 @@ class Trial:
     """One try_changes call: the joint state is timed, failures are traced to records, and the
     records on failing paths are isolated by probes that show or hide their nets."""
 
-    def __init__(self, judge, records, nets_of, owners, changed, baseline, new, edits):
+    def __init__(self, judge, records, nets_of, owners, changed, baseline, new, edits, movers=None):
         self.judge = judge
         self.records = records
         self.nets_of = nets_of
@@ -688,6 +705,8 @@ class Trial:
         self.reasons = {}
         self.blamed = {}
         self.probes = 0
+        self.seen = ""
+        self.movers = movers or {}
         self.first_slacks = None
         self.before = judge.tables
         settings = judge.settings
@@ -764,7 +783,7 @@ class Trial:
             if self.passes():
                 continue
             if len(group) == 1:
-                self.reject(group[0], traced, cause)
+                self.reject(group[0], traced, self.seen or cause)
                 continue
             self.set_hidden(self.hidden | set(group))
             half = len(group) // 2
@@ -782,6 +801,13 @@ class Trial:
         self.probes += 1
         self.judge.stats["probes"] += 1
         failures, outside = self.judge.violations(self.judge.fetch_tables(), self.judge.variant, self.before)
+        # a record rejected alone gets the failure of its own probe, not the batch's
+        if failures:
+            self.seen = min(failures, key=lambda item: item.now - item.limit).sentence()
+        elif outside:
+            self.seen = f"{outside[0]['scene']} left its TNS ledger"
+        else:
+            self.seen = ""
         return not failures and not outside
 
     def set_hidden(self, hidden):
@@ -804,6 +830,10 @@ class Trial:
         sources = {}
         for net in self.changed:
             claims = self.owners.get(net, [])
+            # a net whose own wire a record moved follows that record alone, because its new
+            # section carries the move, and a neighbour shown without it would be blamed for it
+            if net in self.movers:
+                claims = self.movers[net]
             if claims is None:
                 back = bool(hidden)
             else:
