@@ -199,6 +199,18 @@ Timing a batch
 
 Each probe of steps 7 and 8 is a partial SPEF read and a full timing update. One call spends at
 most 24 probes. Any group left over then is rejected as a whole, with a reason that says so.
+
+Sections taken from the extraction of the whole batch are exact only when every record or none
+is shown. A net that did not move but lies beside several records carries all of their coupling
+in its new section, and it is shown as soon as one of them is, so a record shown alone can fail
+on its neighbours' changes. A batch of at most 500 wire records (reroutes, layer jumps and
+diodes), each on nets of its own, is therefore probed exactly. For every probe that hides some
+of its records, those records are undone in the database, the block is extracted, and the
+records are applied again. The nets whose sections differ from what the workers hold are read
+from that extraction. Each such probe costs one more extraction, and a state probed twice is
+extracted once. Other batches, such as via swaps, are probed with the sections of the whole
+batch as described in step 6.
+
 The workers keep the accepted records. The caller undoes the rejected ones in the database, and
 the workers hold those nets' earlier sections already. Where a net was owned both by a rejected
 and by an accepted record, the workers keep its new section, which can carry the rejected

@@ -7,7 +7,7 @@ import tempfile
 import time
 from pathlib import Path
 
-from ..errors import CheckFailed, InputError
+from ..errors import CheckFailed, InputError, Rejected
 from ..extract import Extractor
 from .interface import StageTiming, TimingJudge, Verdict
 from .pool import Pool, WorkerError
@@ -19,6 +19,9 @@ EPSILON = 1e-6
 PROBE_BUDGET = 24
 # endpoints traced for each scene and kind of violation
 TRACE_LIMIT = 200
+# a trial of at most this many wire records times each probe on an extraction of its own state
+EXACT_LIMIT = 500
+EXACT_KINDS = ("reroute", "layer_jump", "diode")
 
 INFINITE = math.inf
 log = logging.getLogger("trefoil")
@@ -98,7 +101,7 @@ class Judge(TimingJudge):
         self.parasitics = {"stage_ends": []}
         self.stats = {"calls": 0, "records": 0, "rejected": 0, "probes": 0, "extractions": 0,
                       "unexplained_nets": 0, "untraced_failures": 0, "seconds": 0.0,
-                      "probe_budget_spent": 0}
+                      "probe_budget_spent": 0, "exact_probes": 0}
         self.loads = {}
         self.liberty = {}
 
@@ -422,8 +425,9 @@ class Judge(TimingJudge):
 
         trial = Trial(self, records, nets_of, owners, changed, baseline, new, edits, movers)
         trial.run()
+        trial.materialize()
 
-        self.rebase(new, changed)
+        self.rebase(new, set(changed) | trial.extra)
 
         self.refresh_net_slacks()
         self.tables = self.fetch_tables()
@@ -687,6 +691,24 @@ class Judge(TimingJudge):
             self.folder = None
 
 
+def exact_possible(records):
+    """Whether hiding records can be done in the database itself: few wire records, each on
+    nets of its own, so that undoing some and applying them again leaves the others alone."""
+    if len(records) > EXACT_LIMIT:
+        return False
+    seen = set()
+    for record in records:
+        if record.kind not in EXACT_KINDS:
+            return False
+        nets = set(record.after.get("wires", {}))
+        if "net" in record.objects:
+            nets.add(record.objects["net"])
+        if nets & seen:
+            return False
+        seen |= nets
+    return True
+
+
 class Trial:
     """One try_changes call: the joint state is timed, failures are traced to records, and the
     records on failing paths are isolated by probes that show or hide their nets."""
@@ -707,6 +729,10 @@ class Trial:
         self.probes = 0
         self.seen = ""
         self.movers = movers or {}
+        self.unread = False
+        self.extra = set()
+        self.extractions = {}
+        self.exact = exact_possible(records)
         self.first_slacks = None
         self.before = judge.tables
         settings = judge.settings
@@ -745,6 +771,7 @@ class Trial:
                     return
                 self.set_hidden(set(self.rejected))
                 self.isolate(pending, traced, listed, cause)
+            self.materialize()
             failures, outside = judge.violations(judge.fetch_tables(), judge.variant, self.before)
             if self.passes_after_reject(failures, outside):
                 return
@@ -800,6 +827,7 @@ class Trial:
     def passes(self):
         self.probes += 1
         self.judge.stats["probes"] += 1
+        self.materialize()
         failures, outside = self.judge.violations(self.judge.fetch_tables(), self.judge.variant, self.before)
         # a record rejected alone gets the failure of its own probe, not the batch's
         if failures:
@@ -827,14 +855,32 @@ class Trial:
             elif index not in hidden and was:
                 judge.send_edits(forward)
                 self.shown_edits_hidden.discard(index)
+        self.hidden = hidden
+        self.unread = True
+
+    def materialize(self):
+        """Read the sections of the state set by set_hidden into the workers."""
+        if not self.unread:
+            return
+        self.unread = False
+        judge = self.judge
+        hidden = self.hidden
+        if self.exact and hidden and len(hidden) < len(self.records):
+            extraction = self.extraction_without(hidden)
+            nets = changed_nets(judge.held, extraction)
+            self.extra.update(set(nets) - self.changed)
+            judge.show({net: extraction for net in nets})
+            return
         sources = {}
-        for net in self.changed:
+        for net in self.changed | self.extra:
             claims = self.owners.get(net, [])
             # a net whose own wire a record moved follows that record alone, because its new
             # section carries the move, and a neighbour shown without it would be blamed for it
             if net in self.movers:
                 claims = self.movers[net]
-            if claims is None:
+            if net not in self.changed:
+                back = False
+            elif claims is None:
                 back = bool(hidden)
             else:
                 back = bool(claims) and all(index in hidden for index in claims)
@@ -844,7 +890,35 @@ class Trial:
             if judge.held.get(net) is not wanted:
                 sources[net] = wanted
         judge.show(sources)
-        self.hidden = hidden
+
+    def extraction_without(self, hidden):
+        """The block extracted with the hidden records undone in the database, which is put
+        back as it was before the answer."""
+        from ..stages.base import EDITORS
+
+        key = frozenset(hidden)
+        if key in self.extractions:
+            return self.extractions[key]
+        judge = self.judge
+        context = judge.context
+        records = [self.records[index] for index in sorted(hidden)]
+        undone = []
+        try:
+            try:
+                for record in reversed(records):
+                    EDITORS[record.kind].undo(context, record)
+                    undone.append(record)
+                extractions, _ = judge.extractor.run(context.db, (judge.variant,))
+            finally:
+                for record in reversed(undone):
+                    EDITORS[record.kind].apply(context, record)
+        except Rejected as error:
+            raise CheckFailed(f"timing: a probe without {len(records)} records of the batch could "
+                              f"not undo and apply them again: {error.reason}") from None
+        judge.stats["extractions"] += 1
+        judge.stats["exact_probes"] += 1
+        self.extractions[key] = extractions[judge.variant]
+        return self.extractions[key]
 
     @property
     def shown_edits_hidden(self):
