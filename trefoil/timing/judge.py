@@ -839,8 +839,8 @@ class Trial:
         return not failures and not outside
 
     def set_hidden(self, hidden):
-        """Show every changed net as extracted unless all the records that claim it are hidden,
-        and keep the netlist edits of the shown records alone."""
+        """Hide the given records and show the others: their netlist edits at once, their
+        sections with the next timing."""
         judge = self.judge
         hidden = set(hidden)
         for index in sorted(set(self.hidden) | hidden):
