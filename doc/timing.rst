@@ -184,18 +184,33 @@ Timing a batch
    batch already broke a limit, an endpoint counts only where the batch made it worse.
 6. Each violation is traced (see `Tracing`_) and the records owning a traced net are the
    culprits. They are hidden by reading their nets' earlier sections back and undoing their
-   netlist edits. A net goes back only when every record that owns it is hidden.
+   netlist edits. A net goes back only when every record that owns it is hidden. A net whose
+   own wire a record moved (it is in that record's ``nets``) follows the records that moved it
+   alone, because its new section carries the move. Otherwise a record that merely lies beside
+   the net would be shown with another record's reroute and rejected for it.
 7. With the culprits hidden the batch is timed again. If it still fails, every culprit is
    rejected. If it passes, the culprits are shown again group by group. A record on a net within
    ``timing.screen_margin_ns`` of failing is shown alone, and the rest are shown together and
    halved whenever a group brings a failure back. A single record that brings it back is
-   rejected.
+   rejected, with the worst violation of its own probe as the reason.
 8. When tracing finds no culprit, the whole batch is hidden. If the failure stays, it is not the
    batch's, and the batch is kept. Otherwise the batch is isolated as in step 7.
 9. Steps 5 to 8 repeat until a timing shows no violation.
 
 Each probe of steps 7 and 8 is a partial SPEF read and a full timing update. One call spends at
 most 24 probes. Any group left over then is rejected as a whole, with a reason that says so.
+
+Sections taken from the extraction of the whole batch are exact only when every record or none
+is shown. A net that did not move but lies beside several records carries all of their coupling
+in its new section, and it is shown as soon as one of them is, so a record shown alone can fail
+on its neighbours' changes. A batch of at most 500 wire records (reroutes, layer jumps and
+diodes), each on nets of its own, is therefore probed exactly. For every probe that hides some
+of its records, those records are undone in the database, the block is extracted, and the
+records are applied again. The nets whose sections differ from what the workers hold are read
+from that extraction. Each such probe costs one more extraction, and a state probed twice is
+extracted once. Other batches, such as via swaps, are probed with the sections of the whole
+batch as described in step 6.
+
 The workers keep the accepted records. The caller undoes the rejected ones in the database, and
 the workers hold those nets' earlier sections already. Where a net was owned both by a rejected
 and by an accepted record, the workers keep its new section, which can carry the rejected
@@ -228,6 +243,14 @@ that fail at the start and lost slack.
 ``forget`` undoes the netlist edits of records that the caller undid in the database. If the
 workers held a forgotten record's parasitics, they are brought in line by a full extraction and
 a partial read before the next ``criticality`` or ``try_changes``.
+
+The judge keeps the set of records whose parasitics the workers hold. A full extraction that
+brings the workers in line holds every record applied in the database at that moment, a trial's
+rejected records that the caller has yet to undo included. Any record of that set that is no
+longer applied puts the workers out of step, whether or not the caller forgot it, and the next
+question brings them in line first. The workers therefore never keep the wires of an undone
+batch, and the next batch is compared with the database it was applied to. The next question
+must still come before the next batch is applied, or that batch would be part of its baseline.
 
 Stage end
 ~~~~~~~~~
