@@ -9,9 +9,13 @@ FS = 1e-6
 
 # single: a trial on chain a, undone as a trial is. stage_end_pair: batches on chains a and c
 # kept, both named at the stage end and undone in turn. dependent: two batches on chain a, the
-# second building on the first, and the first undone with its dependent. Each is followed by
-# trials on chains b and d, which nothing else touched.
-SCENARIOS = ("single", "stage_end_pair", "dependent")
+# second building on the first, and the first undone with its dependent. rejected_trial: a
+# trial on chains a and c in which chain c's tight output refuses its record, undone, and then
+# chain a's record kept. Each is followed by trials on chains b and d, which nothing else
+# touched.
+SCENARIOS = ("single", "stage_end_pair", "dependent", "rejected_trial")
+START = {"rejected_trial": "tight"}
+REFUSED = {"rejected_trial": {"mid_c"}}
 LATER = {"later_b": "out_b", "later_d": "out_d"}
 
 
@@ -20,14 +24,16 @@ def case(tmp_path_factory):
     root = tmp_path_factory.mktemp("trial_state")
     for variant in ("routed", "detour", "detour2"):
         chains_block.write_settings(root / variant, variant)
+    chains_block.write_settings(root / "tight", "routed", tight=("c",))
     return root
 
 
 @pytest.fixture(scope="module", params=SCENARIOS)
 def scenario(request, case):
     name = request.param
+    start = case / START.get(name, "routed")
     snapshots = case / f"snapshots_{name}"
-    result = openroad_result("trial_state.py", case / "routed" / "block.toml",
+    result = openroad_result("trial_state.py", start / "block.toml",
                              case / "detour" / "block.toml", case / "detour2" / "block.toml",
                              name, snapshots, cwd=case)
 
@@ -37,7 +43,7 @@ def scenario(request, case):
         data = chains_block.settings_data()
         data["block"]["odb"] = taken["odb"]
         del data["block"]["def"], data["block"]["lef"]
-        paths[point] = settings.write(case / "routed", data, f"fresh_{name}_{point}.toml")
+        paths[point] = settings.write(start, data, f"fresh_{name}_{point}.toml")
     fresh = openroad_result("fresh_timing.py", *paths.values(), cwd=case)
     result["fresh"] = {point: fresh[str(path)] for point, path in paths.items()}
     result["name"] = name
@@ -67,10 +73,15 @@ def differences(held, fresh):
     return found
 
 
-def test_every_record_of_the_scenario_was_timed_and_accepted(scenario):
+def test_every_record_of_the_scenario_was_timed_and_judged_as_planned(scenario):
+    refused = set()
     for item in scenario["steps"]:
         assert item["timed"], item["label"]
-        assert all(verdict["ok"] for verdict in item["verdicts"].values()), item
+        assert sorted(item["verdicts"]) == sorted(item["records"]), item["label"]
+        for verdict in item["verdicts"].values():
+            if not verdict["ok"]:
+                refused.update(verdict["nets"])
+    assert refused == REFUSED.get(scenario["name"], set())
     assert {"later_b", "later_d"} <= {item["label"] for item in scenario["steps"]}
 
 

@@ -4,7 +4,7 @@ Chain k is in_k -> u1_k -> mid_k -> u2_k -> out_k, drawn as the tiny block draws
 and moved PITCH to the right of chain k - 1, so that about 20 um lie between the wires of two
 chains, several times the coupling reach of the extraction rules. The variant detour takes every
 mid_k the long way round on Metal3 near the top of the die, and the variant detour2 takes it
-round at y = DETOUR2_Y instead.
+round at y = DETOUR2_Y instead. The outputs of the chains named tight have little setup slack.
 """
 from pathlib import Path
 
@@ -17,10 +17,22 @@ DIE = (PITCH * len(CHAINS), 30000)
 DETOUR_Y = 25000
 DETOUR2_Y = 20000
 
-# one virtual clock; every output is a setup and a hold endpoint
-SDC = "create_clock -name virtual -period 2.0\n" + "".join(
-    f"set_input_delay 0.2 -clock virtual [get_ports in_{k}]\n"
-    f"set_output_delay 0.2 -clock virtual [get_ports out_{k}]\n" for k in CHAINS)
+# an output of a tight chain keeps about 30 ps of setup slack, so that a detour of its mid
+# net (about 20 ps at the slow corner) takes it below the judge's 20 ps margin
+TIGHT_OUTPUT_DELAY = 1.586
+
+
+def sdc(tight=()):
+    """One virtual clock, with every output a setup and a hold endpoint."""
+    lines = ["create_clock -name virtual -period 2.0"]
+    for k in CHAINS:
+        lines.append(f"set_input_delay 0.2 -clock virtual [get_ports in_{k}]")
+        if k in tight:
+            lines.append(f"set_output_delay -max {TIGHT_OUTPUT_DELAY} -clock virtual [get_ports out_{k}]")
+            lines.append(f"set_output_delay -min 0.2 -clock virtual [get_ports out_{k}]")
+        else:
+            lines.append(f"set_output_delay 0.2 -clock virtual [get_ports out_{k}]")
+    return "\n".join(lines) + "\n"
 
 
 def mid_route(dx, top=None):
@@ -95,9 +107,9 @@ def settings_data(output="out"):
     return data
 
 
-def write_settings(folder, variant="routed"):
+def write_settings(folder, variant="routed", tight=()):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "chains.def").write_text(def_text(variant))
-    (folder / "chains.sdc").write_text(SDC)
+    (folder / "chains.sdc").write_text(sdc(tight))
     return settings.write(folder, settings_data())

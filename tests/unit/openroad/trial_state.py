@@ -20,7 +20,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("settings")
 parser.add_argument("detour", help="settings of the block with every mid on its detour")
 parser.add_argument("detour2", help="settings of the block with every mid on its second detour")
-parser.add_argument("scenario", choices=["single", "stage_end_pair", "dependent"])
+parser.add_argument("scenario", choices=["single", "stage_end_pair", "dependent", "rejected_trial"])
 parser.add_argument("snapshots", help="folder for the blocks written at each snapshot")
 arguments = parser.parse_args()
 
@@ -118,8 +118,9 @@ def time_batch(label, records, trial=False):
         "own": sorted(own), "allowed": sorted(allowed), "changed": sorted(entry["changed"]),
         "unexplained": judge.stats["unexplained_nets"] - unexplained,
         "timed": len(trials) > trials_before, "moved": moved,
-        "verdicts": {verdict.record.id: {"ok": verdict.ok, "reason": verdict.reason,
-                                         "deltas": verdict.deltas} for verdict in verdicts}})
+        "verdicts": {verdict.record.id: {"nets": verdict.record.nets, "ok": verdict.ok,
+                                         "reason": verdict.reason, "deltas": verdict.deltas}
+                     for verdict in verdicts}})
     return batch
 
 
@@ -155,12 +156,19 @@ try:
         judge.stage_end("antenna")
         undo(first, "suspect at the stage end")
         undo(second, "suspect at the stage end")
-    else:
+    elif arguments.scenario == "dependent":
         # the second batch moves the first one's net again, so it depends on it
         first = time_batch("first", [reroute("mid_a", "detour")])
         time_batch("second", [reroute("mid_a", "detour2")])
         undo(first, "suspect at the stage end")
+    else:
+        # a trial of two nets of which the judge refuses one, then the other one kept
+        first = time_batch("first", [reroute("mid_a", "detour"), reroute("mid_c", "detour")],
+                           trial=True)
+        undo(first, "trial")
     snapshot("undone")
+    if arguments.scenario == "rejected_trial":
+        time_batch("chosen", [reroute("mid_a", "detour")])
 
     # two trials on chains that nothing else touched, each undone as a trial is
     later = time_batch("later_b", [reroute("mid_b", "detour")], trial=True)
