@@ -1,6 +1,8 @@
+import re
 import time
 from bisect import bisect_right
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
@@ -15,6 +17,9 @@ SIGNAL_TYPES = ("SIGNAL", "CLOCK")
 DIRECTIONS = ((1, 0), (-1, 0), (0, 1), (0, -1))
 BIG_LENGTH = 10 ** 7
 BATCH = 20000
+# candidates that one screen call takes, which bounds its memory: every placement and
+# metal option of the L2's blocked vias at once took the coordinator past 9.7 GB
+SCREEN_CHUNK = 200000
 # query boxes a neighbour search joins at once, which bounds its memory
 NEIGHBOUR_CHUNK = 20000
 # offsets of the first cut of a redrawn pair from the router's cut, in cut pitches
@@ -29,6 +34,9 @@ MOVING_REASONS = ("spacing", "short", "cut_spacing")
 # a redraw is taken only where no swap fits
 REDRAW_COST = 1e12
 NO_BOX = (0, 0, 0, 0)
+# more nets than this are checked for antennas in one run on the whole block
+NETS_CHECKED_ONE_BY_ONE = 500
+NET_LINE = re.compile(r"^Net:\s+(\S+)\s*$", re.M)
 
 # leftover blocker for the reason that stopped a via's first variant
 BLOCKER_OF = {
@@ -1705,8 +1713,11 @@ def screen_menu(kit, occurrences, menu, local, prune=True):
         items = len(item_place)
         blocked = np.ones((count, items), bool)
         reason = np.full((count, items), "pruned", object)
-        pick, item = np.nonzero(alive[:, item_place] if prune else np.ones((count, items), bool))
-        if len(pick):
+        every_pick, every_item = np.nonzero(alive[:, item_place] if prune
+                                            else np.ones((count, items), bool))
+        for first in range(0, len(every_pick), SCREEN_CHUNK):
+            pick = every_pick[first:first + SCREEN_CHUNK]
+            item = every_item[first:first + SCREEN_CHUNK]
             expanded = rows[pick]
             size = len(expanded)
             bottom = np.broadcast_to(np.array(master.bottom_box, np.int64), (size, 4))
@@ -2601,18 +2612,39 @@ def earlier_records(context):
 
 
 def antenna_failures(context, nets):
-    """Nets among nets that OpenROAD's antenna checker finds in violation."""
+    """Nets among nets that OpenROAD's antenna checker finds in violation.
+
+    A check of one net costs about as much as walking the whole block (13 ms on a block
+    of 30,000 nets), so many nets are checked at once: one run on the whole block, whose
+    report lists the failing nets only.
+    """
     design = getattr(context, "design", None)
     if design is None:
         raise CheckFailed("the antenna check needs the block in OpenROAD's own database")
-    failing = set()
-    for name in sorted(nets):
-        answer = str(design.evalTclString(f"check_antennas -net {{{name}}}")).strip()
-        if not answer.isdigit():
-            raise CheckFailed(f"check_antennas -net {name} answered {answer!r}")
-        if int(answer):
-            failing.add(name)
-    return failing
+    if len(nets) <= NETS_CHECKED_ONE_BY_ONE:
+        failing = set()
+        for name in sorted(nets):
+            answer = str(design.evalTclString(f"check_antennas -net {{{name}}}")).strip()
+            if not answer.isdigit():
+                raise CheckFailed(f"check_antennas -net {name} answered {answer!r}")
+            if int(answer):
+                failing.add(name)
+        return failing
+
+    report = Path(context.settings.output) / "vias" / "antenna.rpt"
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.unlink(missing_ok=True)
+    design.evalTclString("utl::redirectStringBegin")
+    try:
+        answer = str(design.evalTclString(f"check_antennas -report_file {report}")).strip()
+    finally:
+        design.evalTclString("utl::redirectStringEnd")
+    if not answer.isdigit() or not report.is_file():
+        raise CheckFailed(f"check_antennas answered {answer!r} and wrote no report {report}")
+    listed = set(NET_LINE.findall(report.read_text()))
+    if len(listed) != int(answer):
+        raise CheckFailed(f"check_antennas counted {answer} nets, its report {len(listed)}")
+    return listed & set(nets)
 
 
 def leave_single(context, item, blocker, detail):
