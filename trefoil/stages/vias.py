@@ -17,8 +17,8 @@ SIGNAL_TYPES = ("SIGNAL", "CLOCK")
 DIRECTIONS = ((1, 0), (-1, 0), (0, 1), (0, -1))
 BIG_LENGTH = 10 ** 7
 BATCH = 20000
-# candidates that one screen call takes, which bounds its memory: every placement and
-# metal option of the L2's blocked vias at once took the coordinator past 9.7 GB
+# candidates that one screen call takes, which bounds its memory: with every placement
+# and metal option of the L2's blocked vias at once the coordinator reached 9.7 GB
 SCREEN_CHUNK = 200000
 # query boxes a neighbour search joins at once, which bounds its memory
 NEIGHBOUR_CHUNK = 20000
