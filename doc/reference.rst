@@ -465,6 +465,15 @@ parts:
    * - ``stages``
      - for each stage: run time (reroutes apart), changes applied, undone and
        rejected
+   * - ``run_time``
+     - the pass time without the router against ``run.time_limit_minutes``; by
+       stage, the router's calls and seconds, its slowest call and that call's
+       slowest detailed-routing pass; the thread setting, the coordinator's CPU
+       seconds, the CPU seconds of the child processes that have ended, and the
+       machine's load average when the report was written
+   * - ``router``
+     - every router call: stage, label, nets asked for and moved, seconds in all,
+       in global and in detailed routing, and the slowest detailed-routing pass
    * - ``timing``
      - for each scene, at the start and after each stage: setup and hold WNS,
        TNS and failing endpoints; endpoints newly failing; the ledger
@@ -490,14 +499,21 @@ parts:
        ``macro``, ``pin``, ``diode_budget``, ``router``, ``unsupported``) and a
        sentence of detail
 
-``report.txt`` gives the same figures as tables: the stages, the timing of each
+``report.txt`` gives the same figures as tables: the stages, the run time with
+the router's time per stage beside the pass time, the timing of each
 scene at the start and after each stage with the TNS ledger, the closing DRC
 passes, antenna violations and nets by checker at the start and at the end with
 the repairs applied, the diodes, signal vias by layer with the double-cut share
 against its target and the single vias left by blocker, density before and after
 fill with the windows out of limits by layer and rule, the parasitic figures, and
 every violation and single via left behind with its blocker. The per-master via
-counts, each antenna violation and the deck runs are in the JSON only.
+counts, each antenna violation, each router call and the deck runs are in the
+JSON only.
+
+The run time is elapsed time, so it stretches when other jobs load the machine.
+The load average and the CPU seconds beside it show how far. Child processes
+that are still running when the report is written (the timing workers) are not
+in the CPU figure.
 
 
 Exit conditions

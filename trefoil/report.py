@@ -1,4 +1,6 @@
 import json
+import os
+import time
 from collections import Counter
 from dataclasses import asdict
 from pathlib import Path
@@ -28,6 +30,8 @@ def build(context, command):
         "settings": str(context.settings.path),
         "command": command,
         "stages": stages,
+        "run_time": run_time(context, stages),
+        "router": figures.get("router") or [],
         "timing": figures.get("timing"),
         "antenna": figures.get("antenna"),
         "vias": figures.get("vias"),
@@ -37,6 +41,39 @@ def build(context, command):
         "drc": figures.get("drc"),
         "leftovers": [asdict(item) for item in context.leftovers],
         "replay": figures.get("replay"),
+    }
+
+
+def run_time(context, stages):
+    """The pass against its limit with the router's time beside it, and what the machine
+    was doing, since a shared machine stretches elapsed time."""
+    calls = context.figures.get("router") or []
+    by_stage = {}
+    for stage in stages:
+        mine = [call for call in calls if call["stage"] == stage["name"]]
+        slowest = max(mine, key=lambda call: call["seconds"]) if mine else {}
+        by_stage[stage["name"]] = {
+            "seconds": stage["seconds"], "router_calls": len(mine),
+            "router_seconds": stage["reroute_seconds"],
+            "slowest_call": slowest.get("call", ""),
+            "slowest_call_seconds": slowest.get("seconds", 0.0),
+            "slowest_iteration": slowest.get("slowest_iteration", ""),
+            "slowest_iteration_seconds": slowest.get("slowest_seconds", 0)}
+    seconds = round(sum(stage["seconds"] for stage in stages), 1)
+    limit = getattr(context.settings, "time_limit_minutes", None)
+    times = os.times()
+    return {
+        "pass_seconds": seconds,
+        "pass_minutes": round(seconds / 60.0, 1),
+        "router_seconds": round(sum(stage["reroute_seconds"] for stage in stages), 1),
+        "router_calls": len(calls),
+        "limit_minutes": limit,
+        "within_limit": None if limit is None else seconds <= 60.0 * limit,
+        "threads": getattr(context.settings, "threads", None),
+        "cpu_seconds": round(time.process_time(), 1),
+        "children_cpu_seconds": round(times.children_user + times.children_system, 1),
+        "load_average": [round(value, 2) for value in os.getloadavg()],
+        "by_stage": by_stage,
     }
 
 
@@ -309,6 +346,29 @@ def timing_part(timing):
     return parts
 
 
+def run_time_part(part):
+    if not part:
+        return []
+    rows = [[name, item["seconds"], item["router_calls"], item["router_seconds"],
+             item["slowest_call"] or "-", item["slowest_call_seconds"],
+             item["slowest_iteration"] or "-", item["slowest_iteration_seconds"]]
+            for name, item in mapping(part.get("by_stage")).items()]
+    limit = part.get("limit_minutes")
+    verdict = "" if limit is None else (f", within its limit of {limit:g} min" if part["within_limit"]
+                                        else f", over its limit of {limit:g} min")
+    load = " ".join(str(value) for value in part.get("load_average") or []) or "-"
+    return ["Run time",
+            table(rows, ["stage", "seconds", "router calls", "router s", "slowest call",
+                         "call s", "slowest router pass", "pass s"]),
+            "",
+            f"pass: {part['pass_seconds']} s ({part['pass_minutes']} min) without the router"
+            f"{verdict}; router: {part['router_calls']} calls, {part['router_seconds']} s",
+            f"threads {part.get('threads')}, coordinator CPU {part.get('cpu_seconds')} s, "
+            f"finished child processes' CPU {part.get('children_cpu_seconds')} s, "
+            f"load average at the end {load}",
+            ""]
+
+
 def text(report):
     parts = [f"trefoil report: {report['block']} ({report['command']})", ""]
     if report.get("stages"):
@@ -316,6 +376,7 @@ def text(report):
                  s["rejected"]] for s in report["stages"]]
         parts += ["Stages", table(rows, ["stage", "seconds", "reroute s", "applied", "undone",
                                           "rejected"]), ""]
+    parts += run_time_part(mapping(report.get("run_time")))
     parts += timing_part(mapping(report.get("timing")))
     if report.get("drc"):
         rows = [[number, item.get("tiles"), item.get("runs"), item.get("start"), item.get("now"),
