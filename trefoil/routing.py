@@ -1,4 +1,5 @@
 import json
+import re
 import subprocess
 import sys
 import time
@@ -14,6 +15,8 @@ SIGNAL_TYPES = ("SIGNAL", "CLOCK")
 
 WORKER_TIMEOUT_SECONDS = 6 * 3600
 MIN_LAYER_SHARE = 0.01
+# longest guide the detailed router is given, in gcells (its own worker tile is 7 by 7)
+GUIDE_PIECE_GCELLS = 7
 
 
 @dataclass
@@ -176,6 +179,7 @@ def route(context, jobs, folder, label, fixed=()):
         "fixed": sorted(set(fixed) - set(context.dont_touch)),
         "drc": str(folder / f"{label}.drc.rpt"),
         "result": str(folder / f"{label}.json"),
+        "guide_piece_gcells": GUIDE_PIECE_GCELLS,
     }
     request_path = folder / f"{label}.request.json"
     request_path.write_text(json.dumps(request, indent=1))
@@ -218,7 +222,46 @@ def route(context, jobs, folder, label, fixed=()):
     refresh_index(context, names)
     result.dont_touch_moved = sorted(set(names) & context.dont_touch)
     result.seconds = time.monotonic() - started
+    note_call(context, label, request, answer, result, log_path)
     return result
+
+
+ITERATION = re.compile(r"Start (\d+)\w\w ([a-z ]+) iteration")
+STEP_TIME = re.compile(r"DRT-0267\] cpu time = (\d+):(\d+):(\d+), elapsed time = (\d+):(\d+):(\d+)")
+
+
+def iterations(log_path):
+    """The detailed router's iterations as [number, kind, elapsed s, cpu s], from its log."""
+    found, current = [], None
+    for line in Path(log_path).read_text(errors="replace").splitlines():
+        if match := ITERATION.search(line):
+            current = [int(match[1]), match[2]]
+        elif current is not None and (match := STEP_TIME.search(line)):
+            hours, minutes, seconds = (int(value) for value in match.groups()[3:])
+            cpu_hours, cpu_minutes, cpu_seconds = (int(value) for value in match.groups()[:3])
+            found.append(current + [hours * 3600 + minutes * 60 + seconds,
+                                    cpu_hours * 3600 + cpu_minutes * 60 + cpu_seconds])
+            current = None
+    return found
+
+
+def note_call(context, label, request, answer, result, log_path):
+    """One line of the report's router part for each call."""
+    passes = iterations(log_path)
+    slowest = max(passes, key=lambda item: item[2]) if passes else None
+    router = answer.get("seconds") if isinstance(answer.get("seconds"), dict) else {}
+    context.figures.setdefault("router", []).append({
+        "stage": context.clocks[-1].name if context.clocks else "",
+        "call": label,
+        "nets": sum(len(group["nets"]) for group in request["groups"]),
+        "moved": len(result.moved),
+        "seconds": round(result.seconds, 1),
+        "global_seconds": round(float(router.get("global", 0.0)), 1),
+        "detailed_seconds": round(float(router.get("detailed", 0.0)), 1),
+        "iterations": len(passes),
+        "slowest_iteration": f"{slowest[0]} {slowest[1]}" if slowest else "",
+        "slowest_seconds": slowest[2] if slowest else 0,
+    })
 
 
 def undo(context, result):
@@ -287,6 +330,37 @@ def check_drc(context, folder, label):
     return drc_count(report)
 
 
+def cut_points(lines, low, high, step):
+    inside = [line for line in lines if low < line < high]
+    return [low] + inside[step - 1::step] + [high] if step > 0 else [low, high]
+
+
+def split_guides(block, step):
+    """Cut every guide longer than step gcells at gcell lines, so that the detailed router's
+    guides-tiles pass, which routes the union of the guides under each marker in one
+    worker, gets tiles near the marker instead of whole channels. The guide preprocessor
+    merges the pieces again for routing. Returns the guides as they were, by net."""
+    grid = block.getGCellGrid()
+    columns, rows = list(grid.getGridX()), list(grid.getGridY())
+    original = {}
+    for net in routed_nets(block):
+        guides = guides_of(net)
+        pieces = []
+        for layer, via, x1, y1, x2, y2, congested, jumper, term in guides:
+            if x2 - x1 >= y2 - y1:
+                cuts = cut_points(columns, x1, x2, step)
+                pieces += [[layer, via, a, y1, b, y2, congested, jumper, term]
+                           for a, b in zip(cuts, cuts[1:])]
+            else:
+                cuts = cut_points(rows, y1, y2, step)
+                pieces += [[layer, via, x1, a, x2, b, congested, jumper, term]
+                           for a, b in zip(cuts, cuts[1:])]
+        if len(pieces) != len(guides):
+            original[net.getName()] = guides
+            set_guides(block, net, pieces)
+    return original
+
+
 def worker(request_path):
     import odb
     import openroad
@@ -332,6 +406,10 @@ def worker(request_path):
         set_guides(block, block.findNet(name), rows)
     global_seconds = time.monotonic() - started
 
+    whole = {}
+    if request.get("guide_piece_gcells", 0) > 0:
+        whole = split_guides(block, request["guide_piece_gcells"])
+
     low, high = request["layers"]
     evaluate(f"set_routing_layers -signal {low}-{high} -clock {low}-{high}")
     started = time.monotonic()
@@ -365,7 +443,7 @@ def worker(request_path):
             rewritten.append(name)
             continue
         moved[name] = wires.state(block, net)
-        guides[name] = guides_of(net)
+        guides[name] = whole.get(name) or guides_of(net)
         if not items:
             unrouted.append(name)
     answer = {"moved": moved, "guides": guides, "unrouted": unrouted, "rewritten": rewritten,
