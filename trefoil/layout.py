@@ -101,6 +101,7 @@ class BlockLayout:
         self.fills = {name: {} for name in ROUTING}
         self._via_templates = {}
         self._regions = {}
+        self._rows = {}
 
         self.top = self.layout.create_cell(self._top_name(block.getName()))
         self._place_instances()
@@ -407,8 +408,17 @@ class BlockLayout:
         return self.cells_region("TRANS")
 
     def net_rows(self, layer):
-        """Wires, vias and pins of every net on one layer: x0, y0, x1, y1, net index."""
-        return np.concatenate([self.wires[layer].array, self.pins[layer].array])
+        """Wires, vias and pins of every net on one layer: x0, y0, x1, y1, net index.
+
+        The tables only grow, so the joined array is kept until one of them does; the
+        fill editor asks for it once for every record and layer it checks.
+        """
+        size = (len(self.wires[layer]), len(self.pins[layer]))
+        kept = self._rows.get(layer)
+        if kept is None or kept[0] != size:
+            kept = (size, np.concatenate([self.wires[layer].array, self.pins[layer].array]))
+            self._rows[layer] = kept
+        return kept[1]
 
     def net_boxes(self, layer):
         """The same for signal and clock nets only."""

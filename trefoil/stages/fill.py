@@ -561,13 +561,23 @@ def near_rows(rows, box):
     return rows[mask]
 
 
+def unmerged(region):
+    """The region read shape by shape. It is only asked what it touches, which merging
+    it first does not change, at about 2.6 times the cost (the L2's fill records)."""
+    region.merged_semantics = False
+    return region
+
+
 def screen_checks(layout, fill_rules, layer, search):
     """What filler in the search box keeps clear of, in the editor's order: (shapes,
     distance, rule)."""
-    return [(layout.drawn_near(layer, search), fill_rules.to_metal, fill_rules.rule("space_to_metal")),
-            (layout.blocked_near(layer, search), fill_rules.to_metal, "filler over a blockage or nofill area"),
+    return [(unmerged(layout.drawn_near(layer, search)), fill_rules.to_metal,
+             fill_rules.rule("space_to_metal")),
+            (unmerged(layout.blocked_near(layer, search)), fill_rules.to_metal,
+             "filler over a blockage or nofill area"),
             (layout.trans(), fill_rules.to_trans, fill_rules.rule("space_to_trans")),
-            (rects_region(near_rows(layout.fill_rows(layer), search)), fill_rules.space, fill_rules.rule("space"))]
+            (unmerged(rects_region(near_rows(layout.fill_rows(layer), search))), fill_rules.space,
+             fill_rules.rule("space"))]
 
 
 def faulty_rects(layout, fill_rules, layer, rects):
@@ -633,7 +643,10 @@ class FillEditor(Editor):
                   int(array[:, 2].max()) + reach, int(array[:, 3].max()) + reach)
         shapes = rects_region(rects)
         for region, clearance, rule in screen_checks(layout, fill_rules, layer, search):
-            if not region.is_empty() and shapes.sized(clearance - 1).interacting(region).count():
+            if region.is_empty():
+                continue
+            grown = unmerged(shapes.sized(clearance - 1))
+            if grown.interacting(region).count():
                 raise Rejected(f"illegal: {rule}")
 
         owners = {layout.net_index[net]: distance for net, distance in keepout.items() if net in layout.net_index}
