@@ -220,6 +220,11 @@ def overlaps(a, b, grow=0):
 
 def new_markers(start, now, tolerance=0):
     """Markers of now that the start does not have (same rule at the same place)."""
+    if tolerance == 0:
+        # the same place is the same box, so a set answers (the L2's 10,752 markers
+        # compared pair by pair took 60 s)
+        seen = {(marker.rule, tuple(marker.box)) for marker in start}
+        return [marker for marker in now if (marker.rule, tuple(marker.box)) not in seen]
     by_rule = {}
     for marker in start:
         by_rule.setdefault(marker.rule, []).append(marker.box)
@@ -276,7 +281,11 @@ def fill_shorts(layout, boxes=None):
                 area.insert(kdb.Box(*box))
             fill = fill.interacting(area)
         short = ("TM" + layer[-1]) if layer.startswith("Top") else ("M" + layer[-1])
-        for polygon in fill.interacting(layout.drawn(layer)).each():
+        # the drawn metal is only asked what it touches, so it is not merged first (263 s
+        # against 124 s on the finished L2)
+        drawn = layout.cells_region(layer) + layout.routing_region(layer)
+        drawn.merged_semantics = False
+        for polygon in fill.interacting(drawn).each():
             box = polygon.bbox()
             found.append(Marker(f"{short}Fil.overlap", (box.left, box.bottom, box.right, box.top),
                                 "filler on drawn metal of its layer"))
