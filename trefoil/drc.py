@@ -181,16 +181,42 @@ def record_boxes(record, reach):
     return sorted(set(found))
 
 
-def windows(records, dbu, halo_um=HALO_UM):
+def window_boxes(records, dbu, halo_um=HALO_UM):
+    halo = int(round(halo_um * dbu))
+    return [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for record in records
+            for x0, y0, x1, y1 in record_boxes(record, int(round(POINT_UM * dbu)))]
+
+
+def windows(records, dbu, halo_um=HALO_UM, boxes=None):
     """The area to check: every record's boxes grown by the halo, merged."""
     import klayout.db as kdb
 
-    halo = int(round(halo_um * dbu))
     region = kdb.Region()
-    for record in records:
-        for x0, y0, x1, y1 in record_boxes(record, int(round(POINT_UM * dbu))):
-            region.insert(kdb.Box(x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+    for box in window_boxes(records, dbu, halo_um) if boxes is None else boxes:
+        region.insert(kdb.Box(*box))
     return region.merged()
+
+
+def covered_area(boxes, chip, step):
+    """Area of the chip that the boxes cover, counted in whole squares of step on a
+    side, so never more than the exact area."""
+    import numpy as np
+
+    columns, rows = max(1, chip.width() // step), max(1, chip.height() // step)
+    array = np.asarray(boxes, np.int64).reshape(-1, 4)
+    x0 = np.clip(-(-(array[:, 0] - chip.left) // step), 0, columns)
+    y0 = np.clip(-(-(array[:, 1] - chip.bottom) // step), 0, rows)
+    x1 = np.clip((array[:, 2] - chip.left) // step, 0, columns)
+    y1 = np.clip((array[:, 3] - chip.bottom) // step, 0, rows)
+    keep = (x1 > x0) & (y1 > y0)
+    x0, y0, x1, y1 = x0[keep], y0[keep], x1[keep], y1[keep]
+    edges = np.zeros((rows + 1, columns + 1), np.int32)
+    np.add.at(edges, (y0, x0), 1)
+    np.add.at(edges, (y0, x1), -1)
+    np.add.at(edges, (y1, x0), -1)
+    np.add.at(edges, (y1, x1), 1)
+    covered = np.cumsum(np.cumsum(edges, axis=0), axis=1)[:rows, :columns] > 0
+    return float(covered.sum()) * step * step
 
 
 def clip_boxes(region):
@@ -253,6 +279,8 @@ def rule_layers(rule):
 def map_to_records(markers, records, dbu, halo_um=0.5):
     """Each marker gets the ids of the records whose shapes it overlaps; a record that
     names its layer is left out for markers of rules on other layers."""
+    if not markers:
+        return markers
     halo = int(round(halo_um * dbu))
     point = int(round(POINT_UM * dbu))
     shapes = [(record, box) for record in records for box in record_boxes(record, point)]
@@ -362,11 +390,18 @@ def check(context, layout, start_layout, records, folder, threads=1, feol=False)
     import klayout.db as kdb
 
     dbu = layout.dbu
-    area = windows(records, dbu)
-    if area.is_empty():
+    boxes = window_boxes(records, dbu)
+    if not boxes:
         return {"windows": 0, "new": [], "seconds": 0.0}
     chip = layout.chip()
-    whole = float(area.area()) > WHOLE_SHARE * float(chip.width()) * float(chip.height())
+    half = WHOLE_SHARE * float(chip.width()) * float(chip.height())
+    # merging the L2's 565,000 via windows took 147 s; where whole squares of a micron
+    # already cover over half the chip, the whole chip is checked and the merge is skipped
+    if covered_area(boxes, chip, int(round(dbu))) > half:
+        area, whole = kdb.Region(chip), True
+    else:
+        area = windows(records, dbu, boxes=boxes)
+        whole = float(area.area()) > half
     checked = kdb.Region(chip) if whole else area & kdb.Region(chip)
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)

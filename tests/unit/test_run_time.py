@@ -123,3 +123,16 @@ def test_a_pass_over_its_limit_says_so():
     built = report.build(context, "trefoil finish block.toml")
     assert built["run_time"]["within_limit"] is False
     assert "over its limit of 40 min" in report.text(built)
+
+
+def test_covered_area_counts_whole_squares_only():
+    import klayout.db as kdb
+
+    from trefoil import drc
+
+    chip = kdb.Box(0, 0, 10000, 5000)
+    assert drc.covered_area([(0, 0, 4000, 5000)], chip, 1000) == 4000 * 5000
+    assert drc.covered_area([(0, 0, 4000, 5000), (2000, 0, 6000, 5000)], chip, 1000) == 6000 * 5000
+    assert drc.covered_area([(500, 500, 1999, 1999)], chip, 1000) == 0
+    assert drc.covered_area([(-3000, -3000, 1500, 20000)], chip, 1000) == 1000 * 5000
+
