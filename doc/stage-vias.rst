@@ -355,8 +355,9 @@ Second cuts add cut and metal area, which the antenna rules count. After the
 search, OpenROAD's antenna checker runs on every net with a standing record. More
 than 500 nets are checked in one run of ``check_antennas`` on the whole block,
 whose report lists the failing nets, because each ``check_antennas -net`` call
-costs about as much as walking the whole block (13 ms on the L2, so 1,046 s for
-its nets in release 2.0). Fewer nets are checked one by one. The two give the
+costs about as much as walking the whole block (13 ms a call on the L2, whose via
+stage spent 1,046 s on this check in release 2.0). Fewer nets are checked one by
+one. The two give the
 same verdicts (3,275 nets of the L2 start compared, every failing net among
 them). The records of each failing net are undone, the latest first, and the
 net is checked again. A net that still fails failed before the stage, so its
