@@ -1443,6 +1443,8 @@ class FillStage:
             named.update(getattr(verdict, "nets", None) or [])
         self.stats["rejected"] += len(rejected)
         if rejected:
+            # bring the workers to the database before the next fill is placed
+            context.timing.criticality()
             escalate(context, sorted(named or self.near_critical(rejected)), self.escalated, self.start)
             for record in rejected:
                 redo.setdefault(record.objects["layer"], set()).add(self.tile_of(record))
@@ -1473,6 +1475,7 @@ class FillStage:
                 undo_record(context, record)
                 record.reason = "filler on a failing path; replaced with wider keep-outs"
             context.timing.forget(suspects)
+            context.timing.criticality()
             open_tiles = {}
             for record in suspects:
                 open_tiles.setdefault(record.objects["layer"], set()).add(self.tile_of(record))

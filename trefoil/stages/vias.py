@@ -2715,6 +2715,9 @@ class Doubling:
                     undo_records(context, kit, refused_now + cascade)
                     if cascade:
                         context.timing.forget(cascade)
+                    # the workers still hold the refused swaps, and a resync at the next
+                    # batch would take that batch in with them, so it is done here
+                    context.timing.criticality()
                     self.refused.extend(refused_now + cascade)
             return np.array(kept, np.int64)
         return apply_round

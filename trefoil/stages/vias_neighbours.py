@@ -307,6 +307,7 @@ class NeighbourPass:
             record.status = "undone"
             record.reason = f"timing: {verdict[0].reason}"
             context.timing.forget([record])
+            context.timing.criticality()
             return self.fail(occurrences, batch, f"the reroute {record.id} costs timing: "
                                                   f"{verdict[0].reason}")
         figures["batches_kept"] += 1
@@ -324,6 +325,7 @@ class NeighbourPass:
             undo_record(self.context, record)
             record.reason = "no target via was doubled after the reroute"
             context.timing.forget([record, *found["records"]])
+            context.timing.criticality()
             figures["batches_kept"] -= 1
             figures["moved_nets"] -= len(result.moved)
             figures["new_doubled"] -= found["others_doubled"]
