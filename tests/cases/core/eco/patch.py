@@ -209,13 +209,14 @@ class Database:
         return name != "PIN" and function(self.instances[name]["master"]) in TRANSPARENT
 
     def equivalents(self, net):
-        """The net and every net behind buffers on it, as the clock tree, the reset tree and repair left them."""
+        """The net and every net behind buffers on it, as the clock tree, the reset tree and repair left them.
+        Hold delay cells are not passed: a load behind one waits for it (0.7 ns at the slow corner)."""
         found, stack = [], [net]
         while stack:
             current = stack.pop()
             found.append(current)
             for name, pin in self.loads.get(current, []):
-                if self.transparent(name):
+                if self.transparent(name) and function(self.instances[name]["master"]) == "sg13g2_buf":
                     out = [n for p, (d, n) in self.instances[name]["pins"].items() if d == "OUTPUT" and n]
                     stack.extend(out)
         return found
@@ -227,10 +228,57 @@ class Database:
 
 
 
-def rectify(old_side, new, match, points):
+def order(netlist, bits):
+    """Combinational bits of netlist, each after the bits that drive its gate."""
+    placed, result = set(), []
+    for start in bits:
+        stack = [(start, False)]
+        while stack:
+            bit, ready = stack.pop()
+            if bit in placed:
+                continue
+            if ready:
+                placed.add(bit)
+                result.append(bit)
+                continue
+            stack.append((bit, True))
+            name, _ = netlist.driver[bit]
+            cell = netlist.cells[name]
+            for pin, inputs in cell["connections"].items():
+                if cell["port_directions"][pin] == "input":
+                    stack += [(b, False) for b in inputs if b in bits and b not in placed]
+    return result
+
+
+def frontier(new, proved, candidates):
+    """Rectification points where the change first enters the old logic: nets of new with a partner in the old
+    logic that they equal while the change is held inactive (candidates), but not otherwise (proved holds the
+    nets proved equal to the old logic as it stands). Only the first such net on each path is taken; nets behind
+    a point wait for the next round, when the old logic carries the point's new logic."""
+    netlist = new.netlist
+    state, found = {}, []
+    for bit in order(netlist, set(new.comb_bits())):
+        name, _ = netlist.driver[bit]
+        cell = netlist.cells[name]
+        inputs = [b[0] for p, b in cell["connections"].items() if cell["port_directions"][p] == "input"]
+        if bit in proved:
+            state[bit] = "matched"
+        elif any(state.get(b) in ("point", "behind") for b in inputs):
+            state[bit] = "behind"
+        elif bit in candidates:
+            state[bit] = "point"
+            found.append((bit, candidates[bit]))
+        else:
+            state[bit] = "new"
+    return found
+
+
+def rectify(old_side, new, match, points, settled=None):
     """A copy of old in which each point's old net is driven by a copy of the new logic of its partner.
     The old driver then drives a fresh net, which the copied logic may read. A matched net behind a point
-    is read from the point's fresh net where it equals the point, else its new logic is copied too."""
+    is read from the point's fresh net where it equals the point, else its new logic is copied too. Nets of
+    settled were proved equal to old nets of the rectified copy and are read from those."""
+    settled = settled or {}
     old = old_side.netlist
     by_value = defaultdict(list)
     for bit in old_side.comb_bits():
@@ -309,6 +357,8 @@ def rectify(old_side, new, match, points):
         nonlocal fresh
         if bit in ("0", "1", "x") or bit in copies:
             return copies.get(bit, bit)
+        if bit in settled and bit not in target:
+            return settled[bit]
         if bit in match and bit not in target:
             if match[bit] not in behind:
                 return kept.get(match[bit], match[bit])
@@ -390,6 +440,10 @@ def main():
     parser.add_argument("work", type=Path)
     parser.add_argument("--point", action="append", default=[],
                         help="net of the new netlist (* allowed) where the change enters the old logic")
+    parser.add_argument("--hold", action="append", default=[],
+                        help="register of both netlists held at zero with the new ones, where the change is inactive")
+    parser.add_argument("--frontier", type=int, default=0,
+                        help="rounds of points found where the change first enters the old logic, after the named ones")
     options = parser.parse_args()
     options.work.mkdir(parents=True, exist_ok=True)
     sys.setrecursionlimit(100000)
@@ -490,9 +544,80 @@ def main():
             continue
         used.add(old_bit)
         points.append((bit, old_bit))
-    patched_netlist, kept, duplicates, rectified, copies, points = rectify(old, new, match, points)
+    named = len(points)
+
+    # Further points where the change first enters the old logic, a round at a time. A net that equals an old net
+    # on every simulated pattern but is not proved equal to it differs on rare inputs, such as a new decode, and is
+    # a point where it is proved equal with the --hold registers at zero as well. One that equals an old net only
+    # with the new registers at zero is a point where that is proved.
+    settled = {}
+    if options.frontier:
+        holds = {new.source(bit) for name, cell in new_netlist.cells.items()
+                 if is_state(cell["type"]) and new_netlist.keys[name] in options.hold
+                 for pin, bits in cell["connections"].items() if cell["port_directions"][pin] == "output" for bit in bits}
+        if len(holds) < len(options.hold):
+            sys.exit(f"patch: --hold named {len(options.hold)} registers, {len(holds)} were found")
+        for round_number in range(options.frontier):
+            patched_netlist, _, duplicates, _, _, effective = rectify(old, new, match, points)
+            taken = {b for _, old_bit in effective for b in [old_bit] + duplicates[old_bit]}
+            taken_values = {old.value(b) for b in taken} | {~old.value(b) & MASK for b in taken}
+            reference = Side(patched_netlist, functions, "o")
+            reference_held = Side(patched_netlist, functions, "o", zero)
+
+            # each net is proved against a net of the old netlist where one has its values, not against a copy
+            by_value, by_value_held = {}, {}
+            for bit in reference.comb_bits():
+                for table, side in ((by_value, reference), (by_value_held, reference_held)):
+                    if bit in old_netlist.driver or side.value(bit) not in table:
+                        table[side.value(bit)] = bit
+            for name, cell in reference.netlist.cells.items():
+                if is_state(cell["type"]) or public(name):
+                    for pin, bits in cell["connections"].items():
+                        if cell["port_directions"][pin] == "output":
+                            for bit in bits:
+                                by_value[reference.value(bit)] = bit
+            work = f"frontier{round_number}"
+            round_pairs = [(bit, by_value[new.value(bit)]) for bit in new.comb_bits() if new.value(bit) in by_value]
+            round_proved = {round_pairs[i][0] for i in prove(reference, new, round_pairs, options.work / f"{work}_full")}
+
+            def allowed(bit):
+                return (bit in old_netlist.driver and bit not in taken and database_net(bit, old) is not None
+                        and old.value(bit) not in taken_values)
+
+            rare = [(n, o) for n, o in round_pairs if n not in round_proved and allowed(o)]
+            rare = [rare[i] for i in prove(reference, new, rare, options.work / f"{work}_held", zero | holds)]
+            paired = {n for n, _ in round_pairs}
+            fresh = [(bit, by_value_held[held.value(bit)]) for bit in new.comb_bits()
+                     if bit not in paired and held.value(bit) not in (0, MASK) and held.value(bit) in by_value_held
+                     and allowed(by_value_held[held.value(bit)])]
+            fresh = [fresh[i] for i in prove(reference, new, fresh, options.work / f"{work}_zero", zero)]
+            found, values = [], set()
+            for new_bit, old_bit in frontier(new, round_proved, dict(rare + fresh)):
+                value = old.value(old_bit)
+                if value not in values:
+                    found.append((new_bit, old_bit))
+                    values.update({value, ~value & MASK})
+            progress(f"{len(found)} more rectification points ({len(rare)} rare, {len(fresh)} at zero)")
+            for new_bit, old_bit in found:
+                print(f"patch: point {new_netlist.net_name(new_bit)} on {old_netlist.net_name(old_bit)}", file=sys.stderr)
+            if not found:
+                settled = {n: o for n, o in round_pairs if n in round_proved and n not in match
+                           and o in old_netlist.driver and o not in taken}
+                break
+            points += found
+            used.update(old_bit for _, old_bit in found)
+    # The points' logic is copied down to the nets that the last round proved equal to the rectified old
+    # logic, unless that closes a loop; otherwise down to the first match.
+    patched_netlist, kept, duplicates, rectified, copies, points = rectify(old, new, match, points, settled)
     patched = Side(patched_netlist, functions, "o")
-    progress(f"{len(zero_match)} proved, {len(points)} rectification points, {len(rectified)} gates")
+    try:
+        for bit in patched.comb_bits():
+            patched.value(bit)
+    except RuntimeError as error:
+        progress(f"{error}; the points' logic is copied down to the first match")
+        patched_netlist, kept, duplicates, rectified, copies, points = rectify(old, new, match, points)
+        patched = Side(patched_netlist, functions, "o")
+    progress(f"{len(zero_match)} proved, {len(points)} rectification points ({named} named), {len(rectified)} gates")
 
     # match against the rectified netlist
     pairs = candidates(patched, new)
