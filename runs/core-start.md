@@ -75,6 +75,18 @@ The judge ran `--only timing,antenna,routing,placement,equiv,drc` with the kit's
 release of over 10,000 cells. Function, gate simulation, crossings, LVS, power and IR drop were not run on it. The
 stricter copy of the antenna deck that signoff's notes describe was not run.
 
+The SDC's hold multicycle from the core to the bus domain (`get_cells u_core.u_cache_controller.xfer_*` in
+`core.sdc`) finds 39 of the 69 transfer flip-flops that `cpu_cache_controller.sv` declares in this start:
+`xfer_valid`, `xfer_tag`, `xfer_write`, the 32 of `xfer_wdata` and the 4 of `xfer_wstrb`. Synthesis numbered the 30
+of `xfer_address` (`_22179_` to `_22208_`, whose outputs keep the names `u_core.u_bus_interface.xfer_address[*]`),
+so their hold check toward `bus_clock` stays at the bus edge itself rather than one core cycle later. That is the
+stricter check, and no check is lost. Its cost is in the layout: the flow's hold repair put 351 delay cells
+(`sg13g2_dlygate4sd3_1`, 5,732 um2, 2.6% of the cell area) between them and the bus interface's `req_addr`
+flip-flops, about twelve on each path, which then meet hold at the fast corner by +0.14 ns at least, against
++8.85 ns on the paths that the multicycle reaches (this start extracted with the kit's rules in one session of
+both corners). The start was not rebuilt for it. Finding the registers by the nets that their outputs drive, as
+the L2's SDC does, would reach all 69.
+
 ## Frozen inputs
 
 Block sources and flow settings are recorded by the digest of each stage's inputs in `stage.json` beside its
