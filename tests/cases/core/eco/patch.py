@@ -753,18 +753,37 @@ def main():
         old_net = db.instances[inst]["pins"][pin][1]
         driver.pop(old_net, None)
         driver[net] = (inst, pin)
-    for inst, pin, _ in rewires:
+    for inst, pin, target in rewires:
         loads[db.instances[inst]["pins"][pin][1]].remove((inst, pin))
+        loads.setdefault(target[1], []).append((inst, pin))
     for item in instances:
         for pin, target in item["pins"].items():
             if target and target[0] in ("old", "eco") and pin not in item["outputs"]:
                 loads.setdefault(target[1], []).append((item["name"], pin))
     moved_to = {(inst, pin): net for inst, pin, net in moves}
-    swept = []
-    stack = [db.instances[inst]["pins"][pin][1] for inst, pin, _ in rewires] + [net for _, _, net in moves]
+    # A new gate whose outputs nobody reads goes too: a point's net can lose its last load to the sweep.
+    by_name = {item["name"]: item for item in instances}
+    new_driver = {item["pins"][pin][1]: item["name"] for item in instances for pin in item["outputs"]
+                  if item["pins"].get(pin) and item["pins"][pin][0] in ("old", "eco")}
+    swept, dropped = [], set()
+    stack = [db.instances[inst]["pins"][pin][1] for inst, pin, _ in rewires] + [net for _, _, net in moves] \
+        + list(new_driver)
     while stack:
         net = stack.pop()
-        if loads.get(net) or net not in driver:
+        if loads.get(net):
+            continue
+        if net in new_driver:
+            item = by_name[new_driver[net]]
+            outputs = [item["pins"][p][1] for p in item["outputs"] if item["pins"].get(p)]
+            if item["name"] in dropped or is_state(item["master"]) or any(loads.get(n) for n in outputs):
+                continue
+            dropped.add(item["name"])
+            for pin, target in item["pins"].items():
+                if pin not in item["outputs"] and target and target[0] in ("old", "eco"):
+                    loads[target[1]].remove((item["name"], pin))
+                    stack.append(target[1])
+            continue
+        if net not in driver:
             continue
         name, _ = driver[net]
         inst = db.instances.get(name)
@@ -778,6 +797,7 @@ def main():
             if direction != "OUTPUT" and input_net:
                 loads[input_net].remove((name, pin))
                 stack.append(input_net)
+    instances = [item for item in instances if item["name"] not in dropped]
     moved_to = {(inst, pin): net for inst, pin, net in moves}
     dead = {moved_to.get((name, p), n) for name in swept for p, (d, n) in db.instances[name]["pins"].items()
             if d == "OUTPUT" and n}
@@ -940,7 +960,8 @@ def main():
         "rectification_gates": len(rectified), "matched_after_rectification": len(final),
         "sinks_changed": len([r for r in rewires]), "registers_added": len(new_registers),
         "gates_copied": len(gates), "tie_cells": ties, "cells_added": len(instances) + ties,
-        "cells_swept": len(swept), "drivers_moved": len(moves), "old_nets_touched": len(touched),
+        "cells_swept": len(swept), "new_cells_dropped": len(dropped), "drivers_moved": len(moves),
+        "old_nets_touched": len(touched),
         "changed_sinks": sorted("/".join(key) for key in changed),
         "points": sorted(new_netlist.net_name(bit) for bit, _ in points),
         "swept": swept,

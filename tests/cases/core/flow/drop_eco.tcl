@@ -312,6 +312,13 @@ foreach name [dict keys $reroute] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  # a net left with one pin gets no new guides, and its old ones stop the detailed router (DRT-0222)
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    $net clearGuides
+    dict unset reroute $name
+    puts "eco: $name has one pin left, not routed"
+    continue
+  }
   incr rerouted
 }
 puts "eco: $rerouted nets to route"
