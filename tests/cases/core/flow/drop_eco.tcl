@@ -161,13 +161,21 @@ proc eco_repair {block masters report label} {
 }
 
 # The routed block is extracted as sign-off extracts it: the kit's rules, with the capacitance scaled by
-# 1.12 at the slow corner and 0.88 at the fast one (see rc.tcl). Placement estimates are made first, so that
-# the nets which the repair changes are estimated again while every other net keeps its extracted parasitics.
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# 1.12 at the slow corner and 0.88 at the fast one (see rc.tcl). The extraction runs in a process of its own
+# on the written database, because OpenRCX reorders the wires it reads, and the detailed router then stops on
+# the jogs that it leaves at pins (DRT-1010). Placement estimates are made first, so that the nets which the
+# repair changes are estimated again while every other net keeps its extracted parasitics.
+proc eco_extract {name odb} {
   set spef $::env(OBJECTS_DIR)/$name.spef
-  write_spef $spef
+  set script $::env(OBJECTS_DIR)/$name.tcl
+  set stream [open $script w]
+  puts $stream [list read_db $odb]
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream [list extract_parasitics -ext_model_file \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
+  puts $stream [list write_spef $spef]
+  close $stream
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >& $::env(LOG_DIR)/$name.log
   set stream [open $spef]
   set text [read $stream]
   close $stream
@@ -234,7 +242,7 @@ if {$step eq "place"} {
   # found -1.520 ns on the routed block.
   set wired [wiring $block]
   set wired_states [cell_states $block]
-  timed $times extraction eco_extract eco_estimate_routed
+  timed $times extraction eco_extract eco_estimate_routed $::env(RESULTS_DIR)/5_2_route_estimate.odb
   # the nets that this repair changes are timed on their estimate until they are routed, so setup is
   # repaired with a margin
   set ::env(SETUP_SLACK_MARGIN) 0.1
@@ -363,10 +371,10 @@ report_design_area
 if {$step eq "place"} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_estimate.odb
 } else {
-  # what sign-off will see, for the record
-  timed $times extraction_final eco_extract eco_final_routed
-  eco_timing $report "extracted, after the route of the repair"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  # what sign-off will see, for the record
+  timed $times extraction_final eco_extract eco_final_routed $::env(RESULTS_DIR)/5_2_route.odb
+  eco_timing $report "extracted, after the route of the repair"
 }
 close $report
 close $times
