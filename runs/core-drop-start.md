@@ -272,7 +272,34 @@ balanced select tree is a change of the new logic's synthesis and placement rath
 The core's stock baseline (`baseline.sh drop`, `make core-drop-baseline`, 523 s) on the start above. Its antenna
 loop left `check_antennas` with no violation, and its detailed route no marker.
 
-@@BASETABLE@@
+| figure | start | baseline |
+| --- | --- | --- |
+| nets breaking the LEF antenna rules / kit antenna deck markers | 50 / 34 | 0 / 0 |
+| density markers | 8 | 5 |
+| antenna diodes / area | 0 | 132 / 719 um2 (0.30% of the start's 235,776 um2) |
+| signal vias, single / double cut | 115,957 / 0 | 116,307 / 0 |
+| setup WNS / TNS, slow, func and test | -0.946 / -32.39 ns, 76 endpoints | -0.976 / -33.88 ns, 79 endpoints |
+| setup WNS, typical / fast | +4.110 / +4.812 ns | +4.091 / +4.812 ns |
+| hold WNS, fast / typical / slow | +0.101 / +0.176 / +0.308 ns | +0.103 / +0.179 / +0.312 ns |
+| slew, capacitance, fanout violations | 0, 0, 4 | 0, 0, 4 |
+| router DRC markers, other KLayout DRC markers | 0, 0 | 0, 0 |
+
+From `build/core-drop/judge/baseline/compare_start.md` (`make core-drop-compare`; the test mode's figures are the
+func mode's):
+
+| corner | check | TNS cost of the baseline | failing, start / baseline | slack lost | worst loss |
+| --- | --- | --- | --- | --- | --- |
+| slow_1p08V_125C | setup | 1.496 ns | 76 / 79 | 87.66 ns | 0.189 ns |
+| slow_1p08V_125C | hold | 0 | 0 / 0 | 6.30 ns | 0.277 ns |
+| typ_1p20V_25C | setup | 0 | 0 / 0 | 51.20 ns | 0.114 ns |
+| typ_1p20V_25C | hold | 0 | 0 / 0 | 3.34 ns | 0.153 ns |
+| fast_1p32V_m40C | setup | 0 | 0 / 0 | 30.07 ns | 0.067 ns |
+| fast_1p32V_m40C | hold | 0 | 0 / 0 | 1.92 ns | 0.096 ns |
+
+Three endpoints that pass in the start fail in the baseline, in each mode, all at the slow corner: the instruction
+cache's `u_way1.tag` `A_ADDR[2]` (+0.025 to -0.006 ns), `fetch_valid` (+0.007 to -0.002 ns) and the divider's
+`accumulator[31]` (+0.0004 to -0.015 ns). The stock repair costs 1.496 ns of setup TNS at the slow corner, so the
+tool's setup TNS bar on this start is a cost below that there, and none at the typical and fast corners.
 
 ## Run times
 
@@ -286,7 +313,7 @@ Version 5, in this build folder, with NUM_CORES=8 on a machine shared with seven
 | second session: extraction / repair on extracted parasitics / global route of 61 nets / detailed route / extraction | 21.5 s / 51 s / 4.1 s / 269 s / 14.6 s |
 | core-drop-start stage | 2,510 s |
 | core-drop-baseline stage | 523 s |
-| judge of the start | 701 s |
+| judge of the start / of the baseline | 701 s / 725 s |
 
 ## What the method can and cannot do
 
