@@ -166,15 +166,21 @@ least one file. An unknown key is an error.
    * - ``timing.setup_margin_ns``, ``timing.hold_margin_ns``
      - 0.02
      - protection margin: an endpoint that passes at the start must keep at
-       least this slack, or its start slack if that is smaller
+       least this slack, or its start slack if that is smaller. The antenna
+       stage may go into it where its ranking allows, and the later stages
+       then keep what it left (see the antenna stage's timing policy).
    * - ``timing.screen_margin_ns``
      - 0.3
      - nets whose worst slack in every scene exceeds this take their changes in
        batches (see `Screening`_)
    * - ``timing.tns_budget_ns``
      - 0 for every scene
-     - the setup TNS cost allowed for each scene (key ``mode/corner``), set
-       below the stock finishing's measured cost on the same block
+     - the setup TNS cost that the finished block may show in each scene (key
+       ``mode/corner``, in ns, signed, so a negative value asks for a gain). Set
+       it from the stock finishing judged on the same routed start: 0 where the
+       stock finishing costs nothing in the scene, and its cost less 0.001 ns
+       elsewhere. The antenna stage spends from it without being held to it;
+       the via and fill stages and closing are held to it.
    * - ``antenna.diode_area_pct``
      - 2.0
      - diode area allowed, as a share of the start's standard-cell area
@@ -248,8 +254,8 @@ The stages run in a fixed order because they compete for the same space:
 antenna repair first, since it needs cell sites and may reroute; second cuts on
 the final wires; fill in the space that is left; then closing. Each stage ends
 with a full extraction, full timing and its own resolution. An endpoint that
-passed at the start and now fails, or a scene whose TNS cost leaves the ledger,
-is traced through its data path, its launch and capture clock paths and any
+passed at the start and now fails, or, after any stage but antenna repair, an
+endpoint below its limit or a scene whose TNS cost leaves the ledger, is traced through its data path, its launch and capture clock paths and any
 generated clock's source path to the changes whose ``affected_nets`` lie on them.
 Those changes are undone or replaced before the next stage uses the space.
 Undoing a change first undoes the changes that depend on it.
@@ -467,10 +473,12 @@ parts:
        rejected
    * - ``timing``
      - for each scene, at the start and after each stage: setup and hold WNS,
-       TNS and failing endpoints; endpoints newly failing; the ledger
+       TNS and failing endpoints; endpoints newly failing; the ledger (see
+       below)
    * - ``antenna``
-     - violations at the start and at the end by checker, and each one left
-       with its reason
+     - violations at the start and at the end by checker, each one left with
+       its reason, and the stage's ``policy`` figures (see the antenna stage's
+       figures)
    * - ``vias``
      - signal vias, double-cut and single, by layer and by master; each single
        via left with what blocks it
@@ -490,8 +498,36 @@ parts:
        ``macro``, ``pin``, ``diode_budget``, ``router``, ``unsupported``) and a
        sentence of detail
 
+``timing.ledger`` holds one entry for each scene. Every TNS and cost is in ns,
+taken from the full timing of a stage end in the blind variant, and a cost is the
+earlier TNS less the later one, so that a gain is negative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``start_tns``, ``now_tns``
+     - setup TNS at the start and at the last stage end
+   * - ``budget``
+     - ``timing.tns_budget_ns`` of the scene
+   * - ``spent``
+     - for each stage that ran (``antenna``, ``vias``, ``fill``, ``closing``),
+       the TNS at the stage end before it (the start for the first) less the TNS
+       at its own stage end
+   * - ``cost``, ``within``
+     - ``start_tns`` less ``now_tns``, and whether it is at or within the
+       budget (a difference below 1e-6 ns counts as within)
+   * - ``grounded``
+     - where the block holds fill, the same keys for the grounded variant
+       against its own start table
+
+The spent values add up to the cost. ``timing.ledger.SCENE.spent.antenna`` is the
+setup TNS that the antenna stage spent (positive) or gained (negative) in the scene.
+
 ``report.txt`` gives the same figures as tables: the stages, the timing of each
-scene at the start and after each stage with the TNS ledger, the closing DRC
+scene at the start and after each stage, the TNS ledger with one row for each
+scene and the columns start TNS, budget, spent by each stage, cost and within, the closing DRC
 passes, antenna violations and nets by checker at the start and at the end with
 the repairs applied, the diodes, signal vias by layer with the double-cut share
 against its target and the single vias left by blocker, density before and after
@@ -504,9 +540,11 @@ Exit conditions
 ---------------
 
 ``finish`` exits with status 1 when, judged by its own closing checks, an
-endpoint that passed at the start fails, a scene is outside its ledger, an
-antenna violation or density window is left that is not shown to be unfixable,
-or the diode area exceeds its limit.
+endpoint that passed at the start fails or ends below its limit, a scene is
+outside its ledger, an antenna violation or density window is left that is not
+shown to be unfixable, or the diode area exceeds its limit. An endpoint's limit
+is the one the antenna stage left (see its timing policy), and a scene is outside
+its ledger whatever stage spent the cost.
 
 
 Acceptance

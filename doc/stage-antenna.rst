@@ -242,42 +242,330 @@ decaps (``CORE SPACER``), tap and end cells, macros and pads.
 Timing
 ~~~~~~
 
-Every change is timed through the judge (``try_changes``), which keeps every
-endpoint that passes within its margin in every scene and every scene within its
-TNS ledger. A diode reaches the judge's workers as the netlist edits of the worker
-protocol, ``make_instance`` (instance, master) and ``connect`` (instance, signal
-pin, net); its supply pins are not sent. The judge undoes them with
-``delete_instance`` and ``disconnect``.
-
-A verdict's ``deltas`` give, for each scene, the change of the worst setup and hold
-slack over the record's ``nets`` and ``affected_nets``; they are kept as the
-record's ``timing``. The deltas see only the worst net of that set, and a net that
-did not move can hide a loss on another. The setup cost of a trial is therefore the
-sum over scenes of the setup loss in its deltas plus the largest loss of worst setup
-slack (from ``criticality``, before and after the trial) among its nets, its
-neighbours and the nets the router moved in its batch, counted on the nets that end
-below ``timing.screen_margin_ns``. A loss that leaves every endpoint within its
-margin is still a cost, because the margin is shared by every later change.
-
-A net is ranked when its worst setup slack from ``criticality`` is below 0 in some
-scene, or when it or a neighbour of its present wire (see `Neighbours`_) has a setup
-slack below ``timing.screen_margin_ns``. A candidate's new wire couples to the nets
-around it, so a net of ample slack can still cost a path that is close to its
-limit. A ranked net has each of its candidates routed, timed and undone in turn
-(``trial``). The cheapest candidate that passed its verdict and cleared its violation
-is then applied in the same round, and the others follow it in order of cost should
-it fail when applied. A later candidate goes first only when it is cheaper by more
-than ``COST_TOLERANCE_NS`` (1 ps), so that timing noise does not trade a wire edit for
-a diode. Other nets take their first candidate that passes.
-
-The trials of all ranked nets for the same place in their lists share one router
-call and one verdict, so a trial's cost can include what another net's trial did to
-the same paths. A candidate is also routed afresh when it is applied, beside other
-nets than in its trial, and its cost then is the one its record keeps.
+Every change is timed through the judge. A diode reaches the judge's workers as the
+netlist edits of the worker protocol, ``make_instance`` (instance, master) and
+``connect`` (instance, signal pin, net); its supply pins are not sent. The judge
+undoes them with ``delete_instance`` and ``disconnect``. Which candidate a net takes,
+and what timing may refuse, are set by the stage's timing policy (see `Timing
+policy`_).
 
 After a batch is undone, ``criticality`` is asked at once, before the next batch is
 applied, because the judge brings its workers to the database on its next
 question and would otherwise take the next batch as its baseline.
+
+
+Timing policy
+-------------
+
+Antenna repair is the tool's first requirement, so timing decides which candidate a
+net takes and never whether the net is repaired, with one exception: a candidate
+that makes a passing endpoint fail is refused. A violation therefore stays only
+where every candidate makes a passing endpoint fail, breaks a rule (it leaves the
+violation, the router fails or leaves markers, no diode fits or the diode area is
+spent) or touches a dont-touch net. Setup TNS that the stage spends is drawn from
+the ledger and reported, but the ledger refuses no candidate of this stage. The
+acceptance bar allows a setup TNS cost below the stock repair's and forbids only a
+passing endpoint that fails, and a stage that refuses every cost on a failing
+endpoint leaves violations that are not unfixable: on the L2 slice, whose start
+fails setup, 11 of the 13 nets left in release 2.0 were blocked by timing, and on
+the core's netlist drop none of the tool's own antenna records stayed.
+
+Effects and what they decide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An endpoint is protected when its start slack is at least 0 in that scene and
+check. Its limit is ``timing.setup_margin_ns`` or ``timing.hold_margin_ns``, or its
+start slack where that is smaller (see the timing method). The effects of a change
+are judged by the antenna stage and by the later stages as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - effect, in any scene
+     - antenna stage
+     - vias, fill and closing
+   * - a protected endpoint ends below 0 ns
+     - refused
+     - refused
+   * - a protected endpoint ends at or above 0 ns but below its limit
+     - ranked (intrusion), kept if chosen
+     - refused
+   * - an endpoint that fails hold at the start loses hold slack
+     - ranked (hold cost), kept if chosen
+     - refused
+   * - the setup TNS falls (a cost)
+     - ranked (setup cost), spent from the ledger
+     - refused where the scene ends beyond its ledger
+   * - the setup TNS rises (a gain)
+     - ranked (a negative setup cost), credited to the ledger
+     - credited to the ledger
+
+A slack or TNS difference of less than 1e-6 ns is no change, since slacks are read
+to 1 fs. At the end of the stage every protected endpoint takes as its limit the
+smaller of its limit and its slack after the stage, and every endpoint that fails
+hold at the start takes its hold slack after the stage as the slack it must not
+lose. The later stages and closing judge against these limits, so what the stage
+spent of a margin is kept and never spent twice, and closing's exit condition on a
+newly failing endpoint still means a slack below 0 against the start. The ledger is
+not reset: it counts from the start table in every stage.
+
+Measuring a candidate
+~~~~~~~~~~~~~~~~~~~~~
+
+A net is ranked when its worst setup slack from ``criticality`` is below 0 in some
+scene, or when it or a neighbour of its present wire (see `Neighbours`_) has a setup
+slack below ``timing.screen_margin_ns`` in some scene. Every other net takes its
+first candidate that passes its verdict, because neither it nor a net beside its
+present wire lies on a path within the screening margin.
+
+The trials of all ranked nets for the same place in their lists share one router
+call, as before, but each candidate is measured alone. After the call the records
+are applied to the judge's workers (``try_changes`` in measuring mode), and the
+workers are timed in these states, each a partial SPEF read, the netlist edits of
+the diodes shown and a full timing update (one probe):
+
+1. the reference: the batch record of the nets the router moved besides the
+   members is shown, and every member is hidden;
+2. for each member in turn, that member shown alone on top of the reference.
+
+A changed net goes back to its earlier section only when every record that owns it
+is hidden, as in the trial of a batch, so a net owned by a member and by the batch
+record is part of the reference. A changed net that no record owns and that couples
+to no record's net is hidden in every state. The probe budget of a batch's trial
+(24) does not apply, and a measurement spends one probe more than the batch has
+members. On the core a full timing update takes 1.0 to 1.6 s for the four scenes
+(see the timing method's costs), so a trial of 45 members adds about a minute.
+
+Every effect of a member is taken against the reference's endpoint tables (R), not
+against the state before the router call, so that what the router did to other nets
+and what the workers held before is not charged to the member. For each scene ``s``,
+with ``C`` the member's tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition (ns)
+   * - breaks
+     - some protected endpoint has ``C < 0`` and ``C < R - 1e-6``, in setup or
+       hold
+   * - intrusion
+     - the sum over protected endpoints, both checks and every scene, of
+       ``max(0, min(limit, R) - max(C, 0))``, where ``C`` is below ``limit``
+   * - hold cost
+     - the sum over scenes of the hold TNS of ``R`` less the hold TNS of ``C``,
+       counted over the endpoints that fail hold at the start
+   * - setup cost ``c(s)``
+     - the setup TNS of ``R`` less the setup TNS of ``C``, positive for a loss
+       and negative for a gain
+   * - near-margin loss
+     - the largest ``R - C`` of setup slack, over every scene and every endpoint
+       whose ``C`` is below ``timing.screen_margin_ns``, and 0 where none lost
+       slack
+
+A member that breaks an endpoint is refused, and the reason names the scene, the
+endpoint, the check and both slacks. A member that breaks nothing passes its trial
+whatever it costs. The record's ``timing`` keeps, for every scene, ``setup`` and
+``hold`` (the change of the worst slack over the record's nets, as before) and
+``tns``, which is ``-c(s)``, so that a positive value is a gain as in the other
+fields.
+
+Ranking
+~~~~~~~
+
+The members of a ranked net that cleared their violation and were not refused are
+ranked by a key compared element by element. Each element is rounded to a whole
+number of picoseconds (``round(value_ns * 1000)`` in Python, halves to even), so
+that the order is total and timing noise below 1 ps does not decide it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - element
+     - reason
+   * - 1
+     - intrusion
+     - the margin guards the bar on newly failing endpoints, which has no
+       allowance, and every later stage shares it
+   * - 2
+     - hold cost
+     - a failing hold path fails at every frequency, and no later change can pay
+       it back
+   * - 3
+     - the largest ``c(s)`` over the scenes that fail setup at the start
+     - the TNS bar is judged scene by scene, so the worst scene decides whether it
+       holds
+   * - 4
+     - the sum of ``c(s)`` over those scenes
+     - among candidates of equal worst scene, the one that spends least in all
+   * - 5
+     - near-margin loss
+     - on a start that passes, the setup slack kept on paths near their limit
+   * - 6
+     - the place in the net's list (jump, diode, reroutes, second diode)
+     - the tie goes to the earlier candidate, so that noise does not trade a wire
+       edit for a diode
+
+Elements 3 and 4 run over the scenes whose setup TNS at the start is below 0. In a
+scene that passes setup at the start, ``c(s)`` is 0 for every member that is not
+refused, since an endpoint that passes can only add to TNS by failing, and a max
+over such scenes would hide every gain behind a 0. Where no scene fails setup,
+elements 3 and 4 are 0. A gain is a negative cost and wins over a cost of 0.
+
+The first member of the order is applied in the same round, and the others follow in
+the order of the key should it be refused when applied.
+
+A hold cost on a clock net is treated like any other. A candidate on a capture
+clock's leaf net that delays the clock gains setup at the registers it captures
+and loses setup at the paths they launch, and ``c(s)`` holds the sum of both. The
+hold slack that it takes from the same registers is free while every such endpoint
+stays at or above its limit. It ranks behind every candidate without an intrusion
+as soon as one endpoint goes below its limit, and it is refused when one goes below
+0. A setup gain never buys hold margin. On the L2 slice the stock repair gained
+0.250 ns of setup TNS at the slow corner with seven diodes on the check macro's
+clock leaf net, whose capture clock they delayed by 94 ps, and the hold WNS at the
+fast corner was +0.106 ns after it (+0.103 ns at the start). Such a diode ranks as
+a gain of 0.250 ns in element 3 as long as the hold endpoints it delays keep
+0.02 ns.
+
+Applying the choice
+~~~~~~~~~~~~~~~~~~~
+
+A batch of chosen and unranked members is timed with every member shown. Only a
+protected endpoint below 0 is a violation in this stage, and the margins and the
+ledger are not checked. When no protected endpoint ends below 0 that did not before the
+router call, every member stands. Otherwise the batch is measured as a trial is, and
+judged in this order:
+
+1. If the reference makes a protected endpoint fail, the router's moves of other
+   nets are at fault: the batch is undone and split in halves, and a single member
+   whose call still fails so is refused with the blocker ``timing``.
+2. A member that breaks an endpoint against the reference is refused and goes on to
+   its next candidate.
+3. If the state with every remaining member shown makes a protected endpoint fail
+   that the reference and every member alone keep, the members that own a net on
+   its traced path are split in halves and retried in later batches, without a
+   blocker, down to single members.
+
+A member is therefore refused for timing only by its own measurement. The judge's
+probe budget and its rule that rejects every record on a traced path when hiding
+them all does not clear the failure are not used in this stage, because neither
+measures a record's own effect. Of the 42 nets left on the core's netlist drop that
+name the same protected endpoint, 16 were rejected when a call's 24 probes were spent
+and 26 by that rule, all with the first failure of their call as the reason.
+
+An applied record keeps the worst-slack changes of its verdict and, for a ranked
+net, the ``tns`` of its trial. The key is not computed again on the applied batch.
+Records replayed at the start of the stage (``finish --replay``) are judged by the
+same rules as an applied batch.
+
+The judge's stage end names as suspects only the records that own a traced net of a
+protected endpoint that ends below 0. A scene beyond its ledger and an endpoint
+within its margin make no suspect in this stage.
+
+Ledger
+~~~~~~
+
+The ledger of a scene is the setup TNS at the start less the setup TNS now, the
+scene's cost, held against ``timing.tns_budget_ns`` of the scene. Each variant of
+the parasitics is held against its own start table. The antenna stage spends from it
+and credits its gains to it but is never refused by it. The antenna stage's spend in
+a scene is the setup TNS at the start less the setup TNS at its stage end, from the
+fresh workers of the stage end. The via stage, the fill stage and closing keep the
+rule of the timing method: a batch that ends with the scene beyond its budget is
+refused, and where the scene is beyond it already, a batch may not make it worse.
+Closing exits with status 1 when a scene ends beyond its budget. A cost that the
+antenna stage spends can thus be paid back only by gains of the later stages, and
+the via stage gained setup TNS at the slow corner on both blocks that fail setup
+(0.036 ns on the L2 slice, 0.985 ns on the core's drop, by the tool's own stage ends
+in release 2.0).
+
+The block owner sets the budget from the stock finishing (the baseline) judged on
+the same routed start. For each scene, the baseline's cost is the start's setup TNS
+less the baseline's:
+
+- where that cost is 0, the budget is 0, and so is the key's default;
+- otherwise the budget is the cost less 0.001 ns, so that the tool's cost at or
+  within the budget is below the baseline's. A baseline that gains gives a negative
+  budget, and the tool must then gain more than it.
+
+On a scene that passes setup at the start, the budget is 0 and the tool's cost
+there is 0 whatever the other rules do, because the setup TNS of a scene without
+failing endpoints falls only when an endpoint fails, and that is refused in every
+stage. A start that passes everywhere (the core) is held at a cost of exactly 0 in
+every scene for the whole tool.
+
+On a start that fails setup and keeps the default of 0, the antenna stage still
+takes each ranked net's cheapest candidate, the via and fill stages may then only
+spend what has been gained, and ``finish`` exits with status 1 when the antenna
+stage's spend is not paid back by the end. The same holds in a scene that fails
+setup at the start where the baseline costs exactly nothing: its budget is 0, the
+antenna stage's spend is not held to it, and the run can end beyond it.
+
+Worked cases
+~~~~~~~~~~~~
+
+The figures below show the rules at work and are not measurements. Costs are in
+picoseconds after rounding, in the order ``func/slow``, ``test/slow``.
+
+A start fails setup by 1.5 ns on 51 endpoints at the slow corner in both modes and
+passes at the fast corner. A violating driven net lies on a failing path, so it is
+ranked. The jump costs (4, 4), the diode (11, 11), the low reroute takes a hold
+endpoint of ``func/fast`` from +0.012 ns to -0.001 ns and the high reroute gains
+(-2, -1). The low reroute is refused. None of the others intrudes or costs hold,
+so element 3 decides: -1 for the high reroute, 4 for the jump, 11 for the diode. The
+high reroute is applied, and it credits about 2 ps to the ledger of ``func/slow``
+and 1 ps to that of ``test/slow``.
+
+Every candidate of a net costs setup: the jump (6, 6), the diode (2, 7), the high
+reroute (5, 5). The high reroute is taken by its worst scene, 5 against 6 and 7,
+although the diode's sum (9) is below the reroute's (10). With the default budget
+and no earlier gain, the stage ends 5 ps beyond the ledger in both scenes. The via
+and fill stages may then make neither scene worse, and ``finish`` exits with status
+1 unless later gains bring both scenes back within 0.
+
+A diode on a capture clock's leaf net gains (-250, -250) and takes the hold slack of
+a fast-corner endpoint from +0.103 ns to +0.043 ns. The hold endpoint stays above
+its limit of 0.02 ns, so the diode's key is (0, 0, -250, -500, 0, 2) and it wins
+over a jump whose key is (0, 0, 0, 0, 0, 1). Had the hold slack ended at +0.012 ns,
+the intrusion of 8 ps would rank the diode behind the jump. Had it ended at -0.001
+ns, the diode would be refused.
+
+On a start that passes in every scene (the core), every member that is not refused
+has a setup cost of 0 everywhere. Intrusion and near-margin loss order the
+candidates, then their place in the list. The budget is 0, the stage's spend is
+exactly 0 in every scene, and the report shows it.
+
+Report
+~~~~~~
+
+The stage's spend in each scene is given in ``report.json`` under
+``timing.ledger.SCENE.spent.antenna`` and in the ``spent`` column of the ledger table
+of ``report.txt`` (see the reference manual's report). The stage's figures add
+``policy`` (see `Figures`_), and a net left with the blocker ``timing`` gives in its
+detail, for each candidate, the scene, endpoint, check and slacks that refused it.
+
+Screening before routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is a statement of method to be measured, not a measured result. Ranking routes
+every candidate of a ranked net once, which raised the core's antenna router time
+from about 370 s to 981 s in release 1.0. A screen before routing can keep the
+ranking's result exactly where it only decides which trials can be skipped. Before
+routing, the timer can give the worst slack of the net and of every net within the
+coupling reach of its present wire in every scene (``criticality``), and, for a
+diode, the cost of its pin capacitance, by sending the diode's netlist edits to the
+workers on the present parasitics with no new wire. Neither bounds a wire's cost,
+since the new wire and the diode's join are unknown until the router has drawn them,
+so a candidate must still be routed whenever its cost could change the order. An
+exact rule is to measure the candidates of a ranked net in list order and stop at
+the first whose key is the least that any candidate can reach: all elements 0 on a
+start that passes setup, and on a start that fails, only where neither the net nor
+its neighbours lie on a failing path, since only there can no later candidate gain.
+The router calls are shared by place in the lists, so the saving is in the calls
+that no net needs any more, and how many calls the core and the L2 slice would save
+has to be measured.
 
 
 Batches and the router
@@ -327,8 +615,8 @@ and on the members' nets, the only nets whose ratios the batch can change, and a
 of the batch's records are timed. A member stands when its verdict passes and its
 violation is gone: for a diode, its gate pin is clear; for a jump or a reroute, the
 net is clear. A violation that only the deck saw counts as gone here, and the deck
-judges it at the end. A member that fails its timing verdict or leaves its violation
-is no repair. The batch is then undone, the failing members go on to their next
+judges it at the end. A member that is refused for timing (see `Applying the
+choice`_) or leaves its violation is no repair. The batch is then undone, the failing members go on to their next
 candidate, and the others are retried as a new batch, so that a candidate which did
 not clear its violation never stays in the block or counts as a change. Its record
 stays ``undone`` with the reason ``KIND left the violation in place``. When only the
@@ -344,7 +632,7 @@ Rounds and stage end
 A round gives every open net that is not ranked its next candidate, and every
 ranked net its trials and then its cheapest candidate. Up to 4 rounds run, then the
 judge's stage end (full extraction and timing) names the records that made
-endpoints fail; the batch of each is undone, its members are reopened and a
+endpoints that passed at the start fail; the batch of each is undone, its members are reopened and a
 suspect member goes on to its next candidate. OpenROAD's checker with the macro
 pins then runs on every net that a record of the stage changed, and a net that it
 still flags goes on to its next candidate. When anything was reopened, a second
@@ -478,7 +766,8 @@ Every violation left at the end is reported with one blocker:
    * - ``no_space``
      - no filler run fits the diode within reach, or the legalizer moved it
    * - ``timing``
-     - every remaining candidate failed its timing verdict or was a stage-end suspect
+     - every remaining candidate made an endpoint that passed at the start fail,
+       in its own measurement or as a stage-end suspect (see `Timing policy`_)
    * - ``router``
      - the router failed, left the net unrouted or left DRC markers
    * - ``rule``
@@ -516,6 +805,12 @@ the stage's start check; in one process it is made once and shared with ``run``.
    * - ``changes``, ``undone``, ``ranked``
      - records applied by kind, records undone, and the nets whose candidates were
        ranked by cost
+   * - ``policy``
+     - candidates measured, probes spent on measurement, candidates refused for a
+       failing endpoint and by the router's moves, members retried without a
+       blocker, nets whose choice intrudes on a margin or costs hold, and for each
+       scene the stage's spend (as in the ledger) and the endpoints whose limit
+       was lowered at the stage end
    * - ``router_calls``, ``reroute_seconds``, ``router_check_seconds``,
        ``router_drc``, ``dont_touch_restored``
      - router calls and their time (outside the stage's time budget), the time of

@@ -151,7 +151,9 @@ An endpoint whose start slack is at least 0 is protected. It must keep ``timing.
 endpoint that fails at the start must not lose slack. A setup endpoint that fails at the start
 is held by the scene's ledger alone: the setup TNS may not fall by more than
 ``timing.tns_budget_ns`` of the scene (0 by default) below the start's. TNS is the sum of the
-negative setup slacks of the endpoints. Differences below 1e-6 ns are no change, because slacks
+negative setup slacks of the endpoints. The antenna stage judges these effects by its own timing
+policy, in which only an endpoint that passed at the start and now fails refuses a change, and it
+leaves the limits that the later stages keep. Differences below 1e-6 ns are no change, because slacks
 are read to 1 fs. Each variant is held against its own start table.
 
 Criticality
