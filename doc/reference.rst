@@ -176,11 +176,13 @@ least one file. An unknown key is an error.
    * - ``timing.tns_budget_ns``
      - 0 for every scene
      - the setup TNS cost that the finished block may show in each scene (key
-       ``mode/corner``, in ns, signed, so a negative value asks for a gain). Set
-       it from the stock finishing judged on the same routed start: 0 where the
-       stock finishing costs nothing in the scene, and its cost less 0.001 ns
-       elsewhere. The antenna stage spends from it without being held to it;
-       the via and fill stages and closing are held to it.
+       ``mode/corner``, a finite number of ns, signed, so a negative value asks
+       for a gain). Set it from the stock finishing judged on the same routed
+       start, whose cost is its start TNS less its finished TNS: the larger of 0
+       and that cost less 0.001 ns where the cost is at or above 0 (a cost below
+       1e-6 ns counting as 0), and the cost less 0.001 ns where it is below 0.
+       The antenna stage ranks by it without being held to it, and the via and
+       fill stages and closing are held to it.
    * - ``antenna.diode_area_pct``
      - 2.0
      - diode area allowed, as a share of the start's standard-cell area
@@ -255,10 +257,14 @@ antenna repair first, since it needs cell sites and may reroute; second cuts on
 the final wires; fill in the space that is left; then closing. Each stage ends
 with a full extraction, full timing and its own resolution. An endpoint that
 passed at the start and now fails, or, after any stage but antenna repair, an
-endpoint below its limit or a scene whose TNS cost leaves the ledger, is traced through its data path, its launch and capture clock paths and any
-generated clock's source path to the changes whose ``affected_nets`` lie on them.
-Those changes are undone or replaced before the next stage uses the space.
-Undoing a change first undoes the changes that depend on it.
+endpoint below its limit or a scene whose TNS cost leaves the ledger, is traced
+through its data path, its launch and capture clock paths and any generated
+clock's source path to the changes whose ``affected_nets`` lie on them. The
+changes traced are those of the stage that ends, and in closing those of the via
+and fill stages, never the antenna stage's, whose limits the later stages keep
+(see the antenna stage's timing policy). Those changes are undone or replaced
+before the next stage uses the space. Undoing a change first undoes the changes
+that depend on it.
 
 Antenna repair
 ~~~~~~~~~~~~~~
@@ -499,8 +505,10 @@ parts:
        sentence of detail
 
 ``timing.ledger`` holds one entry for each scene. Every TNS and cost is in ns,
-taken from the full timing of a stage end in the blind variant, and a cost is the
-earlier TNS less the later one, so that a gain is negative:
+rounded to 6 decimals, taken from the full timing of a stage end in the blind
+variant, and a cost is the earlier TNS less the later one, so that a gain is
+negative. A stage that ends more than once (a second attempt, closing's passes)
+counts from its last stage end:
 
 .. list-table::
    :header-rows: 1
@@ -516,19 +524,20 @@ earlier TNS less the later one, so that a gain is negative:
        the TNS at the stage end before it (the start for the first) less the TNS
        at its own stage end
    * - ``cost``, ``within``
-     - ``start_tns`` less ``now_tns``, and whether it is at or within the
-       budget (a difference below 1e-6 ns counts as within)
+     - ``start_tns`` less ``now_tns``, and whether the cost is at most the
+       budget plus 1e-6 ns
    * - ``grounded``
      - where the block holds fill, the same keys for the grounded variant
-       against its own start table
+       against its own start table, a stage end without fill counting with its
+       blind TNS
 
-The spent values add up to the cost. ``timing.ledger.SCENE.spent.antenna`` is the
+The spent values add up to the cost within 1e-6 ns. ``timing.ledger.SCENE.spent.antenna`` is the
 setup TNS that the antenna stage spent (positive) or gained (negative) in the scene.
 
 ``report.txt`` gives the same figures as tables: the stages, the timing of each
 scene at the start and after each stage, the TNS ledger with one row for each
-scene and the columns start TNS, budget, spent by each stage, cost and within, the closing DRC
-passes, antenna violations and nets by checker at the start and at the end with
+scene and the columns start TNS, budget, one ``spent STAGE`` column for each
+stage that ran, cost and within (``yes`` or ``no``), the closing DRC passes, antenna violations and nets by checker at the start and at the end with
 the repairs applied, the diodes, signal vias by layer with the double-cut share
 against its target and the single vias left by blocker, density before and after
 fill with the windows out of limits by layer and rule, the parasitic figures, and

@@ -260,29 +260,33 @@ Timing policy
 Antenna repair is the tool's first requirement, so timing decides which candidate a
 net takes and never whether the net is repaired, with one exception: a candidate
 that makes a passing endpoint fail is refused. A violation therefore stays only
-where every candidate makes a passing endpoint fail, breaks a rule (it leaves the
+where every candidate makes a passing endpoint fail (in its own measurement, through
+the router's moves of other nets in its own call, or against the stage's earlier
+records after the net was retried without them), breaks a rule (it leaves the
 violation, the router fails or leaves markers, no diode fits or the diode area is
-spent) or touches a dont-touch net. Setup TNS that the stage spends is drawn from
-the ledger and reported, but the ledger refuses no candidate of this stage. The
-acceptance bar allows a setup TNS cost below the stock repair's and forbids only a
-passing endpoint that fails, and a stage that refuses every cost on a failing
-endpoint leaves violations that are not unfixable: on the L2 slice, whose start
-fails setup, 11 of the 13 nets left in release 2.0 were blocked by timing, and on
-the core's netlist drop none of the tool's own antenna records stayed.
+spent), touches a dont-touch net, or appeared after the last round. Setup TNS that
+the stage spends is drawn from the ledger and reported, but the ledger refuses no
+ranked candidate of this stage. The acceptance bar allows a setup TNS cost below the
+stock repair's and forbids only a passing endpoint that fails, and a stage that
+refuses every cost on a failing endpoint leaves violations that are not unfixable:
+on the L2 slice, whose start fails setup, 11 of the 13 nets left in release 2.0 were
+blocked by timing, and on the core's netlist drop none of the tool's own antenna
+records stayed.
 
 Effects and what they decide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An endpoint is protected when its start slack is at least 0 in that scene and
 check. Its limit is ``timing.setup_margin_ns`` or ``timing.hold_margin_ns``, or its
-start slack where that is smaller (see the timing method). The effects of a change
-are judged by the antenna stage and by the later stages as follows:
+start slack where that is smaller (see the timing method). The effects of a ranked
+member are judged by the antenna stage, and those of every change of the later
+stages, as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - effect, in any scene
-     - antenna stage
+     - antenna stage, ranked member
      - vias, fill and closing
    * - a protected endpoint ends below 0 ns
      - refused
@@ -300,46 +304,68 @@ are judged by the antenna stage and by the later stages as follows:
      - ranked (a negative setup cost), credited to the ledger
      - credited to the ledger
 
+A member of a net that is not ranked is judged by the whole verdict of the timing
+method (margins, failing hold and the ledger, as in the later stages). A member that
+this verdict refuses for timing gets no blocker: its net becomes ranked, keeps its
+candidates, this one included, and has them measured in the same round.
+
 A slack or TNS difference of less than 1e-6 ns is no change, since slacks are read
-to 1 fs. At the end of the stage every protected endpoint takes as its limit the
-smaller of its limit and its slack after the stage, and every endpoint that fails
-hold at the start takes its hold slack after the stage as the slack it must not
-lose. The later stages and closing judge against these limits, so what the stage
-spent of a margin is kept and never spent twice, and closing's exit condition on a
-newly failing endpoint still means a slack below 0 against the start. The ledger is
-not reset: it counts from the start table in every stage.
+to 1 fs.
+
+The stage leaves limits that the later stages keep. They are taken from the last
+stage end of the stage, after which it undoes nothing, in both parasitics variants.
+Where that stage end has only the blind variant (a start without fill), the grounded
+variant takes the blind slacks.
+
+- A protected endpoint whose slack there is at or above 0 takes the smaller of its
+  limit and that slack. One below 0 keeps its limit.
+- An endpoint that fails hold at the start takes its hold slack there as the slack
+  it must not lose.
+- An endpoint that fails setup at the start is traced for the ledger, in the later
+  stages, when it lost slack against its slack there.
+
+The later stages and closing judge against these limits, so what the stage spent of
+a margin is kept and never spent twice, and closing's exit condition on a newly
+failing endpoint still means a slack below 0 against the start. The ledger is not
+reset: it counts from the start table in every stage.
 
 Measuring a candidate
 ~~~~~~~~~~~~~~~~~~~~~
 
 A net is ranked when its worst setup slack from ``criticality`` is below 0 in some
-scene, or when it or a neighbour of its present wire (see `Neighbours`_) has a setup
-slack below ``timing.screen_margin_ns`` in some scene. Every other net takes its
-first candidate that passes its verdict, because neither it nor a net beside its
-present wire lies on a path within the screening margin.
+scene, when it or a neighbour of its present wire (see `Neighbours`_) has a setup
+slack below ``timing.screen_margin_ns`` in some scene, when the whole verdict
+refused one of its members (see above), or when replay rejected its record for
+timing (see `Replay on a new netlist`_). Every other net takes its first candidate
+that passes the whole verdict.
 
 The trials of all ranked nets for the same place in their lists share one router
 call, as before, but each candidate is measured alone. After the call the records
-are applied to the judge's workers (``try_changes`` in measuring mode), and the
-workers are timed in these states, each a partial SPEF read, the netlist edits of
-the diodes shown and a full timing update (one probe):
+are applied to the judge's workers (``try_changes`` in measuring mode). A changed
+net is claimed by the members that name it in ``nets`` or ``affected_nets``. A net
+that the router moved besides the members (a net of the batch record) is also
+claimed by every member whose net lies within its coupling reach, that is, by every
+member whose net is among the neighbours of its old or new wire, and such a member
+lists it in its ``affected_nets``. A changed net that no record names is claimed by
+the members whose nets it couples to in either extraction. The workers are timed in
+these states, each a partial SPEF read, the netlist edits of the diodes shown and a
+full timing update (one probe):
 
-1. the reference: the batch record of the nets the router moved besides the
-   members is shown, and every member is hidden;
-2. for each member in turn, that member shown alone on top of the reference.
+1. the reference: every changed net that the batch record names and that no member
+   claims is shown, and every member's claims and diodes are hidden;
+2. for each member in turn, the reference with that member's claimed nets and its
+   diode shown.
 
-A changed net goes back to its earlier section only when every record that owns it
-is hidden, as in the trial of a batch, so a net owned by a member and by the batch
-record is part of the reference. A changed net that no record owns and that couples
-to no record's net is hidden in every state. The probe budget of a batch's trial
-(24) does not apply, and a measurement spends one probe more than the batch has
-members. On the core a full timing update takes 1.0 to 1.6 s for the four scenes
-(see the timing method's costs), so a trial of 45 members adds about a minute.
+A changed net that no record names and that couples to no record's net is hidden in
+every state. The probe budget of a batch's trial (24) does not apply, and a
+measurement spends one probe more than the batch has members. On the core a full
+timing update takes 1.0 to 1.6 s for the four scenes (see the timing method's
+costs), so a trial of 45 members adds about a minute.
 
 Every effect of a member is taken against the reference's endpoint tables (R), not
-against the state before the router call, so that what the router did to other nets
-and what the workers held before is not charged to the member. For each scene ``s``,
-with ``C`` the member's tables:
+against the state before the router call, so that what the router did to nets far
+from the member and what the workers held before is not charged to the member. For
+each scene ``s``, with ``C`` the member's tables:
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +380,8 @@ with ``C`` the member's tables:
        ``max(0, min(limit, R) - max(C, 0))``, where ``C`` is below ``limit``
    * - hold cost
      - the sum over scenes of the hold TNS of ``R`` less the hold TNS of ``C``,
-       counted over the endpoints that fail hold at the start
+       where the hold TNS of a state is the sum of its negative hold slacks over
+       the endpoints that fail hold at the start
    * - setup cost ``c(s)``
      - the setup TNS of ``R`` less the setup TNS of ``C``, positive for a loss
        and negative for a gain
@@ -364,19 +391,27 @@ with ``C`` the member's tables:
        slack
 
 A member that breaks an endpoint is refused, and the reason names the scene, the
-endpoint, the check and both slacks. A member that breaks nothing passes its trial
-whatever it costs. The record's ``timing`` keeps, for every scene, ``setup`` and
-``hold`` (the change of the worst slack over the record's nets, as before) and
-``tns``, which is ``-c(s)``, so that a positive value is a gain as in the other
-fields.
+endpoint, the check and both slacks. The nets on the worst path of that endpoint
+in the member's state are kept with the refusal (see `Retry without earlier
+records`_). A member that breaks nothing passes its trial whatever it costs. The
+record's ``timing`` keeps, for every scene, ``setup`` and ``hold`` (the change of
+the worst slack over the record's nets, as before) and ``tns``, which is ``-c(s)``
+rounded to 6 decimals, so that a positive value is a gain as in the other fields.
 
 Ranking
 ~~~~~~~
 
 The members of a ranked net that cleared their violation and were not refused are
-ranked by a key compared element by element. Each element is rounded to a whole
-number of picoseconds (``round(value_ns * 1000)`` in Python, halves to even), so
-that the order is total and timing noise below 1 ps does not decide it.
+ranked by a key compared element by element. Each element is first rounded to whole
+femtoseconds (``round(value_ns * 1e6)`` in Python) and then to whole picoseconds
+away from zero, so that a cost of 1 fs counts as 1 ps and a gain of 1 fs as -1 ps.
+A cost therefore never ties with a gain or with 0, and the place in the list decides
+only between figures within the same picosecond. Sums and maxima over scenes are
+formed from the femtosecond values and rounded once.
+
+The ledger's spend of a scene, ``spent(s)``, is the scene's setup TNS at the start
+less its setup TNS in the workers when the net is chosen, after every trial of the
+round is undone, and ``budget(s)`` is ``timing.tns_budget_ns`` of the scene.
 
 .. list-table::
    :header-rows: 1
@@ -385,33 +420,39 @@ that the order is total and timing noise below 1 ps does not decide it.
      - element
      - reason
    * - 1
+     - overrun: the largest ``max(0, spent(s) + c(s) - budget(s))`` over the scenes
+       that fail setup at the start
+     - the TNS bar is judged scene by scene against the stock finishing, so a
+       candidate that keeps every scene within its budget is worth more than any
+       margin
+   * - 2
      - intrusion
      - the margin guards the bar on newly failing endpoints, which has no
        allowance, and every later stage shares it
-   * - 2
+   * - 3
      - hold cost
      - a failing hold path fails at every frequency, and no later change can pay
        it back
-   * - 3
-     - the largest ``c(s)`` over the scenes that fail setup at the start
-     - the TNS bar is judged scene by scene, so the worst scene decides whether it
-       holds
    * - 4
+     - the largest ``c(s)`` over the scenes that fail setup at the start
+     - within the budget, the worst scene still decides how much is left for the
+       later stages
+   * - 5
      - the sum of ``c(s)`` over those scenes
      - among candidates of equal worst scene, the one that spends least in all
-   * - 5
+   * - 6
      - near-margin loss
      - on a start that passes, the setup slack kept on paths near their limit
-   * - 6
+   * - 7
      - the place in the net's list (jump, diode, reroutes, second diode)
-     - the tie goes to the earlier candidate, so that noise does not trade a wire
-       edit for a diode
+     - the tie goes to the earlier candidate, so that a wire edit is not traded
+       for a diode on less than 1 ps
 
-Elements 3 and 4 run over the scenes whose setup TNS at the start is below 0. In a
-scene that passes setup at the start, ``c(s)`` is 0 for every member that is not
+Elements 1, 4 and 5 run over the scenes whose setup TNS at the start is below 0. In
+a scene that passes setup at the start, ``c(s)`` is 0 for every member that is not
 refused, since an endpoint that passes can only add to TNS by failing, and a max
 over such scenes would hide every gain behind a 0. Where no scene fails setup,
-elements 3 and 4 are 0. A gain is a negative cost and wins over a cost of 0.
+elements 1, 4 and 5 are 0. A gain is a negative cost and wins over a cost of 0.
 
 The first member of the order is applied in the same round, and the others follow in
 the order of the key should it be refused when applied.
@@ -420,49 +461,81 @@ A hold cost on a clock net is treated like any other. A candidate on a capture
 clock's leaf net that delays the clock gains setup at the registers it captures
 and loses setup at the paths they launch, and ``c(s)`` holds the sum of both. The
 hold slack that it takes from the same registers is free while every such endpoint
-stays at or above its limit. It ranks behind every candidate without an intrusion
-as soon as one endpoint goes below its limit, and it is refused when one goes below
-0. A setup gain never buys hold margin. On the L2 slice the stock repair gained
-0.250 ns of setup TNS at the slow corner with seven diodes on the check macro's
-clock leaf net, whose capture clock they delayed by 94 ps, and the hold WNS at the
-fast corner was +0.106 ns after it (+0.103 ns at the start). Such a diode ranks as
-a gain of 0.250 ns in element 3 as long as the hold endpoints it delays keep
-0.02 ns.
+stays at or above its limit. Within the budget it ranks behind every candidate
+without an intrusion as soon as one endpoint goes below its limit, and it is refused
+when one goes below 0. On the L2 slice the stock repair gained 0.250 ns of setup TNS
+at the slow corner with seven diodes on the check macro's clock leaf net, whose
+capture clock they delayed by 94 ps, and the hold WNS at the fast corner was
++0.106 ns after it (+0.103 ns at the start). With the budget set from that baseline
+(-0.251 ns), such a diode is the only candidate whose overrun is 0.
 
 Applying the choice
 ~~~~~~~~~~~~~~~~~~~
 
-A batch of chosen and unranked members is timed with every member shown. Only a
-protected endpoint below 0 is a violation in this stage, and the margins and the
-ledger are not checked. When no protected endpoint ends below 0 that did not before the
-router call, every member stands. Otherwise the batch is measured as a trial is, and
-judged in this order:
+The chosen members of ranked nets go in batches of their own, apart from the members
+of nets that are not ranked. A batch of chosen members is timed with every member
+shown, and then measured as a trial is, whatever the joint state shows. The record
+keeps the ``tns`` of this applied measurement, and the key of each member is formed
+again from it (with ``spent(s)`` taken before the batch). The batch is judged in
+this order:
 
-1. If the reference makes a protected endpoint fail, the router's moves of other
-   nets are at fault: the batch is undone and split in halves, and a single member
-   whose call still fails so is refused with the blocker ``timing``.
+1. If the reference makes a protected endpoint fail that passed before the router
+   call, the router's moves of other nets are at fault: the batch is undone and
+   split in halves, and a single member whose call still does so is refused with
+   the blocker ``timing``. Its detail names the moved net on the endpoint's traced
+   path, the scene, the endpoint and the check.
 2. A member that breaks an endpoint against the reference is refused and goes on to
    its next candidate.
-3. If the state with every remaining member shown makes a protected endpoint fail
-   that the reference and every member alone keep, the members that own a net on
-   its traced path are split in halves and retried in later batches, without a
-   blocker, down to single members.
+3. A member whose applied key is greater than the trial key of the next candidate
+   in its net's order is undone without a blocker and its net takes that candidate.
+   This happens once for a net in the stage, and the candidate taken then is kept
+   whatever its applied key, unless rule 1, 2 or 4 refuses it.
+4. If the joint state makes a protected endpoint fail that the reference and every
+   member alone keep, the members that own a net on its traced path are split in
+   halves and retried in later batches, without a blocker, down to single members.
 
-A member is therefore refused for timing only by its own measurement. The judge's
-probe budget and its rule that rejects every record on a traced path when hiding
-them all does not clear the failure are not used in this stage, because neither
-measures a record's own effect. Of the 42 nets left on the core's netlist drop that
-name the same protected endpoint, 16 were rejected when a call's 24 probes were spent
-and 26 by that rule, all with the first failure of their call as the reason.
+Whenever a member is refused or undone, the batch is undone and its other members are
+routed again as a new batch, as for a member that leaves its violation. A member is
+therefore refused for timing only by its own measurement or by the reference of a
+call of its own. The judge's probe budget and its rule that rejects every record on a
+traced path when hiding them all does not clear the failure are not used for ranked
+members, because neither measures a record's own effect. Of the 42 nets left on the
+core's netlist drop that name the same protected endpoint, 16 were rejected when a
+call's 24 probes were spent and 26 by that rule, all with the first failure of their
+call as the reason.
 
-An applied record keeps the worst-slack changes of its verdict and, for a ranked
-net, the ``tns`` of its trial. The key is not computed again on the applied batch.
-Records replayed at the start of the stage (``finish --replay``) are judged by the
-same rules as an applied batch.
+Retry without earlier records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The judge's stage end names as suspects only the records that own a traced net of a
-protected endpoint that ends below 0. A scene beyond its ledger and an endpoint
-within its margin make no suspect in this stage.
+Whether a candidate breaks an endpoint can depend on the stage's records applied
+before it. Before a net is given the blocker ``timing``, the stage looks for the
+applied records of the stage, of other nets, that own a net on the traced path of an
+endpoint that one of its candidates broke. Where there are such records, the net is
+retried once in the stage: the batches of those records are undone, their nets are
+reopened with the candidate they had, and the retried net takes its whole candidate
+list again and goes first in the next round, in batches before every other net. The
+reopened nets then meet the retried net's repair in their own measurement and may
+move on to their next candidates. A net that is left with the blocker ``timing``
+after its retry, or without one because the stage had no round left, names in its
+detail the records it conflicted with.
+
+The judge's stage end names as suspects only records of the antenna stage that own a
+traced net of a protected endpoint that ends below 0. A scene beyond its ledger and
+an endpoint within its margin make no suspect in this stage. When the last stage end
+of the second attempt names suspects, they are undone and one more stage end is
+taken, so that the limits left for the later stages are those of the block as the
+stage leaves it.
+
+Replay on a new netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Records replayed at the start of the stage (``finish --replay``) on the block whose
+start digest is the change list's own are judged as an applied batch of chosen
+members by rules 1, 2 and 4, so that a replay on the same block gives the same block.
+On a block whose start digest differs (a new netlist), the replayed antenna records
+are judged by the whole verdict, as members of nets that are not ranked. A record
+that it refuses is rejected with the timer's reason, and its net is ranked when the
+stage finds its violation again.
 
 Ledger
 ~~~~~~
@@ -470,25 +543,34 @@ Ledger
 The ledger of a scene is the setup TNS at the start less the setup TNS now, the
 scene's cost, held against ``timing.tns_budget_ns`` of the scene. Each variant of
 the parasitics is held against its own start table. The antenna stage spends from it
-and credits its gains to it but is never refused by it. The antenna stage's spend in
-a scene is the setup TNS at the start less the setup TNS at its stage end, from the
-fresh workers of the stage end. The via stage, the fill stage and closing keep the
-rule of the timing method: a batch that ends with the scene beyond its budget is
-refused, and where the scene is beyond it already, a batch may not make it worse.
-Closing exits with status 1 when a scene ends beyond its budget. A cost that the
-antenna stage spends can thus be paid back only by gains of the later stages, and
-the via stage gained setup TNS at the slow corner on both blocks that fail setup
-(0.036 ns on the L2 slice, 0.985 ns on the core's drop, by the tool's own stage ends
-in release 2.0).
+and credits its gains to it, ranks its candidates by the overrun they would cause,
+and refuses a member by it only when the net is not ranked. The antenna stage's
+spend in a scene is the setup TNS at the start less the setup TNS at its last stage
+end, from the fresh workers of that stage end. The via stage, the fill stage and
+closing keep the rule of the timing method: a batch that ends with the scene beyond
+its budget is refused, and where the scene is beyond it already, a batch may not make
+it worse. At the stage end of the via or fill stage, and in closing, only records of
+the via and fill stages are suspects, and only those of the stage itself at its own
+stage end. A stage whose own records did not cause an overrun keeps them, and the
+overrun is reported: closing exits with status 1 when a scene ends beyond its budget.
+A cost that the antenna stage spends can thus be paid back only by gains of the later
+stages, and the via stage gained setup TNS at the slow corner on both blocks that
+fail setup (0.036 ns on the L2 slice, 0.985 ns on the core's drop, by the tool's own
+stage ends in release 2.0).
 
 The block owner sets the budget from the stock finishing (the baseline) judged on
 the same routed start. For each scene, the baseline's cost is the start's setup TNS
 less the baseline's:
 
-- where that cost is 0, the budget is 0, and so is the key's default;
-- otherwise the budget is the cost less 0.001 ns, so that the tool's cost at or
-  within the budget is below the baseline's. A baseline that gains gives a negative
-  budget, and the tool must then gain more than it.
+- where that cost is at or above 0, the budget is the larger of 0 and the cost less
+  0.001 ns, and a cost below 1e-6 ns counts as 0;
+- where it is below 0 (the baseline gains), the budget is the cost less 0.001 ns,
+  and the tool must then gain more than the baseline did.
+
+The tool's cost at or within the budget is then below the baseline's wherever the
+baseline costs more than 0.001 ns, and exactly 0 wherever it costs nothing. Where the
+baseline costs between 1e-6 ns and 0.001 ns, the budget of 0 asks for no cost at all,
+which is below the baseline's.
 
 On a scene that passes setup at the start, the budget is 0 and the tool's cost
 there is 0 whatever the other rules do, because the setup TNS of a scene without
@@ -496,41 +578,55 @@ failing endpoints falls only when an endpoint fails, and that is refused in ever
 stage. A start that passes everywhere (the core) is held at a cost of exactly 0 in
 every scene for the whole tool.
 
-On a start that fails setup and keeps the default of 0, the antenna stage still
-takes each ranked net's cheapest candidate, the via and fill stages may then only
-spend what has been gained, and ``finish`` exits with status 1 when the antenna
-stage's spend is not paid back by the end. The same holds in a scene that fails
-setup at the start where the baseline costs exactly nothing: its budget is 0, the
-antenna stage's spend is not held to it, and the run can end beyond it.
+On a start that fails setup and keeps the default of 0, the antenna stage takes each
+ranked net's candidate of least overrun, which is one that gains or costs nothing
+where there is one, the via and fill stages may then only spend what has been
+gained, and ``finish`` exits with status 1 when the antenna stage's spend is not
+paid back by the end.
 
 Worked cases
 ~~~~~~~~~~~~
 
 The figures below show the rules at work and are not measurements. Costs are in
-picoseconds after rounding, in the order ``func/slow``, ``test/slow``.
+picoseconds after rounding, in the order ``func/slow``, ``test/slow``, and keys in
+the order of the ranking's elements.
 
 A start fails setup by 1.5 ns on 51 endpoints at the slow corner in both modes and
-passes at the fast corner. A violating driven net lies on a failing path, so it is
-ranked. The jump costs (4, 4), the diode (11, 11), the low reroute takes a hold
-endpoint of ``func/fast`` from +0.012 ns to -0.001 ns and the high reroute gains
-(-2, -1). The low reroute is refused. None of the others intrudes or costs hold,
-so element 3 decides: -1 for the high reroute, 4 for the jump, 11 for the diode. The
-high reroute is applied, and it credits about 2 ps to the ledger of ``func/slow``
-and 1 ps to that of ``test/slow``.
+passes at the fast corner, and the budget is 0 with nothing spent. A violating
+driven net lies on a failing path, so it is ranked. The jump costs (4, 4), the diode
+(11, 11), the low reroute takes a hold endpoint of ``func/fast`` from +0.012 ns to
+-0.001 ns and the high reroute gains (-2, -1). The low reroute is refused. The
+overruns are 4 for the jump, 11 for the diode and 0 for the high reroute, which is
+applied, and it credits about 2 ps to the ledger of ``func/slow`` and 1 ps to that
+of ``test/slow``.
 
 Every candidate of a net costs setup: the jump (6, 6), the diode (2, 7), the high
-reroute (5, 5). The high reroute is taken by its worst scene, 5 against 6 and 7,
-although the diode's sum (9) is below the reroute's (10). With the default budget
-and no earlier gain, the stage ends 5 ps beyond the ledger in both scenes. The via
-and fill stages may then make neither scene worse, and ``finish`` exits with status
-1 unless later gains bring both scenes back within 0.
+reroute (5, 5). With the default budget and nothing spent, the overrun is the
+largest cost, and the high reroute is taken, 5 against 6 and 7, although the
+diode's sum (9) is below the reroute's (10). The stage ends 5 ps beyond the ledger
+in both scenes. The via and fill stages may then make neither scene worse, and
+``finish`` exits with status 1 unless later gains bring both scenes back within 0.
+
+The budgets are 0.799 ns for ``func/slow`` and 0 for ``test/slow``, nothing is
+spent, and a net's jump costs (5, 0) while its diode costs (0, 2). The jump's overrun
+is 0 and the diode's 2, so the jump is taken, and both scenes stay within their
+budgets, where the largest cost alone would have taken the diode.
+
+A reroute gains (-2, -2) and takes a protected setup endpoint from +5 ps to +1 ps
+(intrusion 4), the jump costs (3, 3) and the diode (1, 1), with the budget 0 and
+nothing spent. The reroute's key is (0, 4, 0, -2, -4, 4, 3), the diode's
+(1, 0, 0, 1, 2, 1, 2) and the jump's (3, 0, 0, 3, 6, 3, 1): the reroute is taken,
+keeps the endpoint passing and the ledger within its budget.
 
 A diode on a capture clock's leaf net gains (-250, -250) and takes the hold slack of
 a fast-corner endpoint from +0.103 ns to +0.043 ns. The hold endpoint stays above
-its limit of 0.02 ns, so the diode's key is (0, 0, -250, -500, 0, 2) and it wins
-over a jump whose key is (0, 0, 0, 0, 0, 1). Had the hold slack ended at +0.012 ns,
-the intrusion of 8 ps would rank the diode behind the jump. Had it ended at -0.001
-ns, the diode would be refused.
+its limit of 0.02 ns, so with the budget 0 the diode's key is
+(0, 0, 0, -250, -500, 0, 2) and it wins over a jump whose key is
+(0, 0, 0, 0, 0, 0, 1). Had the hold slack ended at +0.012 ns, the intrusion of 8 ps
+would rank the diode behind the jump, both having no overrun. With the budget at
+-0.251 ns the jump's overrun is 251 and the diode's 1, so the diode would still be
+taken, and at -0.249 ns the diode's overrun is 0 whatever its intrusion. Had the
+hold slack ended at -0.001 ns, the diode would be refused.
 
 On a start that passes in every scene (the core), every member that is not refused
 has a setup cost of 0 everywhere. Intrusion and near-margin loss order the
@@ -541,10 +637,11 @@ Report
 ~~~~~~
 
 The stage's spend in each scene is given in ``report.json`` under
-``timing.ledger.SCENE.spent.antenna`` and in the ``spent`` column of the ledger table
-of ``report.txt`` (see the reference manual's report). The stage's figures add
-``policy`` (see `Figures`_), and a net left with the blocker ``timing`` gives in its
-detail, for each candidate, the scene, endpoint, check and slacks that refused it.
+``timing.ledger.SCENE.spent.antenna`` and in the ``spent antenna`` column of the
+ledger table of ``report.txt`` (see the reference manual's report). The stage's
+figures add ``policy`` (see `Figures`_), and a net left with the blocker ``timing``
+gives in its detail, for each candidate, the scene, endpoint, check and slacks that
+refused it, and the records it conflicted with.
 
 Screening before routing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -629,14 +726,16 @@ a net cleared earlier that a later batch breaks again is reopened.
 Rounds and stage end
 ~~~~~~~~~~~~~~~~~~~~
 
-A round gives every open net that is not ranked its next candidate, and every
-ranked net its trials and then its cheapest candidate. Up to 4 rounds run, then the
-judge's stage end (full extraction and timing) names the records that made
-endpoints that passed at the start fail; the batch of each is undone, its members are reopened and a
-suspect member goes on to its next candidate. OpenROAD's checker with the macro
-pins then runs on every net that a record of the stage changed, and a net that it
-still flags goes on to its next candidate. When anything was reopened, a second
-attempt of up to 4 rounds and a second stage end follow.
+A round first runs the nets retried without earlier records (see `Retry without
+earlier records`_), then gives every other open net that is not ranked its next
+candidate, and every ranked net its trials and then its least candidate. Up to 4
+rounds run, then the judge's stage end (full extraction and timing) names the
+records of the stage that made endpoints that passed at the start fail. The batch of
+each is undone, its members are reopened and a suspect member goes on to its next
+candidate. OpenROAD's checker with the macro pins then runs on every net that a
+record of the stage changed, and a net that it still flags goes on to its next
+candidate. When anything was reopened, a second attempt of up to 4 rounds and a
+second stage end follow, and a third stage end when the second named suspects.
 
 OpenROAD's checker with the macro pins then runs on the whole block and the kit's
 deck on the changed nets in its scope. A net that either still flags goes on to its
@@ -746,7 +845,8 @@ location and orientation) are found and the diode's name is free (``net missing`
 ``site taken``). Every record with wires applies only when each net's wire has the
 expected digest (``wire changed``); its block vias are created where missing, and
 an existing via of the same name must have the same definition. The new wires are
-then rebuilt item by item and must come back with their recorded digests.
+then rebuilt item by item and must come back with their recorded digests. How the
+replayed records are timed is given in `Replay on a new netlist`_.
 
 
 Leftovers
@@ -767,7 +867,9 @@ Every violation left at the end is reported with one blocker:
      - no filler run fits the diode within reach, or the legalizer moved it
    * - ``timing``
      - every remaining candidate made an endpoint that passed at the start fail,
-       in its own measurement or as a stage-end suspect (see `Timing policy`_)
+       in its own measurement, through the router's moves of other nets in a call
+       of its own, or as a stage-end suspect, also after its retry without the
+       stage's earlier records (see `Timing policy`_)
    * - ``router``
      - the router failed, left the net unrouted or left DRC markers
    * - ``rule``
@@ -806,11 +908,7 @@ the stage's start check; in one process it is made once and shared with ``run``.
      - records applied by kind, records undone, and the nets whose candidates were
        ranked by cost
    * - ``policy``
-     - candidates measured, probes spent on measurement, candidates refused for a
-       failing endpoint and by the router's moves, members retried without a
-       blocker, nets whose choice intrudes on a margin or costs hold, and for each
-       scene the stage's spend (as in the ledger) and the endpoints whose limit
-       was lowered at the stage end
+     - the figures of the timing policy (see below)
    * - ``router_calls``, ``reroute_seconds``, ``router_check_seconds``,
        ``router_drc``, ``dont_touch_restored``
      - router calls and their time (outside the stage's time budget), the time of
@@ -819,6 +917,38 @@ the stage's start check; in one process it is made once and shared with ``run``.
    * - ``leftovers``, ``seconds``, ``seconds_without_router``
      - violations left, the stage's time, and that time without the router's
        calls and checks
+
+``policy`` holds counts and, for each scene, the spend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``measured``, ``probes``
+     - members measured alone, in trials and in applied batches, and the probes
+       spent on measuring (references, members and joint states)
+   * - ``refused_break``
+     - members refused because they broke a protected endpoint against their
+       reference
+   * - ``refused_reference``
+     - members of a call of their own refused because its reference broke one
+   * - ``split_joint``
+     - members split and retried because the joint state of their batch broke one
+   * - ``promoted``
+     - members that the whole verdict refused, whose nets became ranked
+   * - ``swapped``
+     - chosen members undone because their applied key was greater than the next
+       candidate's trial key
+   * - ``retried``
+     - nets retried without the stage's earlier records
+   * - ``intruding``, ``hold_costing``
+     - nets whose kept member, as measured when applied, has an intrusion or a hold
+       cost of 1 ps or more
+   * - ``scenes``
+     - for each scene ``spent``, the stage's spend in ns as in the ledger (6
+       decimals), and ``limits_lowered``, the protected endpoints (counted once
+       for each check) whose limit the stage lowered in the blind variant
 
 The stage writes its working files under ``OUTPUT/antenna``: ``start`` holds the
 start's checker report, the deck copy, the GDS and the deck's report database;

@@ -151,9 +151,11 @@ An endpoint whose start slack is at least 0 is protected. It must keep ``timing.
 endpoint that fails at the start must not lose slack. A setup endpoint that fails at the start
 is held by the scene's ledger alone: the setup TNS may not fall by more than
 ``timing.tns_budget_ns`` of the scene (0 by default) below the start's. TNS is the sum of the
-negative setup slacks of the endpoints. The antenna stage judges these effects by its own timing
-policy, in which only an endpoint that passed at the start and now fails refuses a change, and it
-leaves the limits that the later stages keep. Differences below 1e-6 ns are no change, because slacks
+negative setup slacks of the endpoints. The antenna stage judges the effects of a ranked net's
+changes by its own timing policy, in which only an endpoint that passed at the start and now fails
+refuses a change, and it leaves the limits that the later stages keep: the margins it spent, the
+hold slack that a failing hold endpoint must not lose, and the setup slack against which a failing
+setup endpoint is traced for the ledger. Differences below 1e-6 ns are no change, because slacks
 are read to 1 fs. Each variant is held against its own start table.
 
 Criticality
@@ -171,7 +173,9 @@ clock's path in the same way. Nets without a constrained path are left out.
 Timing a batch
 ~~~~~~~~~~~~~~
 
-``try_changes`` receives records that are already applied to the database:
+``try_changes`` receives records that are already applied to the database. In measuring mode,
+which the antenna stage uses for its ranked nets, it times the states that the antenna stage's
+timing policy gives. Otherwise it works in these steps:
 
 1. The records' netlist edits (diodes) are sent to every worker.
 2. The block is extracted in full, grounded where it holds fill and blind otherwise.
@@ -222,7 +226,8 @@ launch clock path (the pins of the path end's path), the capture clock path (the
 path), and the walk of `Criticality`_ above the first pin of each, which adds the source paths of
 generated clocks. At most 200 endpoints are traced for each scene and kind of violation, the
 furthest below their limits first. For a scene outside its ledger the endpoints traced are those
-that fail at the start and lost slack.
+that fail at the start and lost slack, against the start before the antenna stage ends and against
+the antenna stage's last stage end after it.
 
 ``forget`` and resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,10 +251,13 @@ Stage end
    compared with its start table. Then the grounded parasitics are read where there is fill, and
    that table is compared with its own start table.
 4. Every violation is traced in the sessions of its variant.
-5. The suspects are the applied records, of any stage, that own a traced net, or that own a net
-   coupled to a traced net whose parasitics moved since the start and that no record owns.
+5. The suspects are the applied records that own a traced net, or that own a net coupled to a
+   traced net whose parasitics moved since the start and that no record owns. They are taken from
+   the records of the stage that ends, and in closing from those of the via and fill stages. At
+   the antenna stage's end only protected endpoints below 0 are traced.
 6. The figures of each scene are stored under the stage's name, and under ``STAGE, fill
    grounded`` for the grounded variant.
+7. At the antenna stage's end, the limits that the later stages keep are set from its tables.
 
 It returns the scene figures, the violations as new failures (scene, parasitics variant,
 endpoint, check, start slack, slack, limit, kind and the traced nets), the scenes outside the
