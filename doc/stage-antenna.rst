@@ -531,7 +531,8 @@ Replay on a new netlist
 
 Records replayed at the start of the stage (``finish --replay``) on the block whose
 start digest is the change list's own are judged as an applied batch of chosen
-members by rules 1, 2 and 4, so that a replay on the same block gives the same block.
+members by rules 1 and 2 alone, each refused record being rejected, so that a replay
+on the same block gives the same block.
 On a block whose start digest differs (a new netlist), the replayed antenna records
 are judged by the whole verdict, as members of nets that are not ranked. A record
 that it refuses is rejected with the timer's reason, and its net is ranked when the

@@ -137,7 +137,12 @@ def replay_stage(context, old, stage, failed):
         else:
             applied.append(record)
     if applied:
-        for verdict in context.timing.try_changes(applied):
+        # antenna records replayed on their own start keep the stage's policy, and on a new
+        # netlist get the whole verdict, so that a costly old repair is ranked afresh
+        mode = "verdict"
+        if stage == "antenna" and old.header.get("start_digest") == context.changes.header.get("start_digest"):
+            mode = "choice"
+        for verdict in context.timing.try_changes(applied, mode=mode):
             if not verdict.ok:
                 EDITORS[verdict.record.kind].undo(context, verdict.record)
                 verdict.record.status = "rejected"

@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import tomllib
@@ -248,8 +249,9 @@ def load(path):
     for key, value in timing["tns_budget_ns"].items():
         if key not in scene_names:
             raise InputError(f"timing.tns_budget_ns: {key} is no scene (mode/corner)")
-        if not isinstance(value, (int, float)) or value < 0:
-            raise InputError(f"timing.tns_budget_ns.{key}: expected a cost of 0 ns or more")
+        # a negative budget asks for a gain, where the stock finishing gained
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            raise InputError(f"timing.tns_budget_ns.{key}: expected a finite cost in ns")
     run = tables["run"]
     for stage in run["stages"]:
         if stage not in STAGES:

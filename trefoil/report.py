@@ -272,6 +272,31 @@ def parasitics_part(part):
     return section("Parasitics", others(part, {"stage_ends"}), stage_ends)
 
 
+def ledger_tables(ledger):
+    """One row for each scene: start TNS, budget, the spend of each stage, cost and within;
+    the grounded variant in a table of its own where there is fill."""
+    parts = []
+    for variant, title in (("blind", "TNS ledger (ns)"), ("grounded", "TNS ledger, fill grounded (ns)")):
+        entries = {scene: (item if variant == "blind" else item.get("grounded"))
+                   for scene, item in ledger.items() if isinstance(item, dict)}
+        entries = {scene: item for scene, item in entries.items() if isinstance(item, dict)}
+        if not entries:
+            continue
+        stages = []
+        for item in entries.values():
+            stages += [stage for stage in mapping(item.get("spent")) if stage not in stages]
+        rows = []
+        for scene, item in entries.items():
+            within = item.get("within")
+            rows.append([scene, shown(item.get("start_tns")), shown(item.get("budget")),
+                         *(shown(mapping(item.get("spent")).get(stage)) for stage in stages),
+                         shown(item.get("cost")),
+                         "-" if within is None else ("yes" if within else "no")])
+        parts += [title, table(rows, ["scene", "start TNS", "budget",
+                                      *(f"spent {stage}" for stage in stages), "cost", "within"]), ""]
+    return parts
+
+
 def timing_part(timing):
     parts = []
     if timing.get("scenes"):
@@ -285,12 +310,7 @@ def timing_part(timing):
                                               "failing", "hold WNS", "hold TNS", "failing"]), ""]
     ledger = mapping(timing.get("ledger"))
     if ledger:
-        keys = []
-        for item in ledger.values():
-            keys += [key for key in item if key not in keys]
-        rows = [[scene, *(item.get(key, "-") for key in keys)] for scene, item in ledger.items()]
-        parts += ["TNS ledger (ns)", table(rows, ["scene", *(k.replace("_", " ") for k in keys)]),
-                  ""]
+        parts += ledger_tables(ledger)
     rows = [[load, scene, item.get("derate", "-"), item.get("load_ms", "-"),
              item.get("update_ms", "-")]
             for load, scenes in mapping(timing.get("workers")).items()

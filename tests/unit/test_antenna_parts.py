@@ -163,14 +163,35 @@ def test_cell_area_leaves_out_fill_decap_tap_end_cells_macros_and_pads():
     assert antenna.cell_area_um2(block) == pytest.approx((1.92 + 11.04) * 3.78)
 
 
-# the TNS cost that ranks the candidates of a failing net
+# the ranking key's rounding
 
-def test_tns_cost_sums_the_setup_loss_over_scenes():
-    deltas = {"func/slow": {"setup": -0.010, "hold": -0.5},
-              "func/fast": {"tns": -0.050, "setup": -0.002},
-              "test/slow": {"setup": 0.020, "hold": 0.0}}
-    assert antenna.tns_cost(deltas) == pytest.approx(0.060)
-    assert antenna.tns_cost({}) == 0
+def measure(costs, intrusion=0.0, hold=0.0, near=0.0):
+    return {"setup_cost": dict(costs), "intrusion": intrusion, "hold_cost": hold,
+            "near_loss": near}
+
+
+def test_key_elements_round_to_whole_picoseconds_away_from_zero():
+    assert antenna.whole_ps(0.0004) == 1
+    assert antenna.whole_ps(-0.0004) == -1
+    assert antenna.whole_ps(0.0) == 0
+    assert antenna.whole_ps(1e-10) == 0
+    assert antenna.whole_ps(0.0015) == 2
+    assert antenna.whole_ps(-0.0015) == -2
+
+
+def test_key_gives_overrun_then_margins_then_setup_cost():
+    failing = ["func/slow", "test/slow"]
+    budget = {"func/slow": 0.799, "test/slow": 0.0}
+    jump = antenna.ranking_key(measure({"func/slow": 0.005, "test/slow": 0.0}), {}, budget, failing, 1)
+    diode = antenna.ranking_key(measure({"func/slow": 0.0, "test/slow": 0.002}), {}, budget, failing, 2)
+    assert jump == (0, 0, 0, 5, 5, 0, 1)
+    assert diode == (2, 0, 0, 2, 2, 0, 2)
+    assert jump < diode
+
+
+def test_key_without_a_failing_scene_leaves_the_setup_elements_at_zero():
+    key = antenna.ranking_key(measure({"func/slow": 0.0}, intrusion=0.004, near=0.0021), {}, {}, [], 3)
+    assert key == (0, 4, 0, 0, 0, 3, 3)
 
 
 # the diode's spot
@@ -288,36 +309,54 @@ def test_candidate_starting_at_the_top_of_the_range_is_dropped():
     assert ("reroute", ("Metal2", "Metal4")) in found
 
 
-# the cheapest timed candidate, with a tolerance that keeps the earlier one on a tie
+# the least key of a ranked net's measured candidates
+
+ORDER = [("layer_jump", ("Metal3", "Metal5")), ("diode", None), ("reroute", ("Metal2", "Metal3")),
+         ("diode", "Metal4")]
+
+
+def chooser(spent=None):
+    timing = SimpleNamespace(ledger={"func/slow": {"start_tns": {"blind": -1.5}, "budget": 0.0}},
+                             spent=lambda: dict(spent or {}))
+    stage = antenna.Stage.__new__(antenna.Stage)
+    stage.context = SimpleNamespace(timing=timing)
+    return stage
+
 
 def ranked_work(trials):
     work = antenna.Work("n", {}, {}, set(), True, False)
-    work.trials = list(trials)
+    work.order = list(ORDER)
+    work.trials = [(measure({"func/slow": cost}), kind, target) for cost, kind, target in trials]
     work.near = True
     return work
 
 
-def test_cheapest_timed_candidate_goes_first():
+def test_least_key_goes_first():
     work = ranked_work([(0.040, "layer_jump", ("Metal3", "Metal5")), (0.000, "diode", "Metal4"),
                         (0.020, "diode", None)])
-    antenna.Stage.choose(None, work)
+    chooser().choose(work)
     assert work.candidates == [("diode", "Metal4"), ("diode", None), ("layer_jump", ("Metal3", "Metal5"))]
     assert work.trials == []
-    assert not work.ranked
+    assert work.chosen and work.ranked
 
 
-def test_later_candidate_within_the_tolerance_does_not_go_first():
-    tolerance = antenna.COST_TOLERANCE_NS
-    work = ranked_work([(0.0100, "layer_jump", ("Metal3", "Metal5")),
-                        (0.0100 - tolerance / 2, "diode", None)])
-    antenna.Stage.choose(None, work)
+def test_later_candidate_within_the_same_picosecond_does_not_go_first():
+    work = ranked_work([(0.0100, "layer_jump", ("Metal3", "Metal5")), (0.0095, "diode", None)])
+    chooser().choose(work)
     assert work.candidates[0] == ("layer_jump", ("Metal3", "Metal5"))
 
 
-@pytest.mark.parametrize("saving", [2, 5])
-def test_later_candidate_cheaper_by_more_than_the_tolerance_goes_first(saving):
-    tolerance = antenna.COST_TOLERANCE_NS
-    work = ranked_work([(0.0100, "layer_jump", ("Metal3", "Metal5")),
-                        (0.0100 - saving * tolerance, "diode", None)])
-    antenna.Stage.choose(None, work)
+@pytest.mark.parametrize("saving", [0.002, 0.005])
+def test_later_candidate_cheaper_by_a_picosecond_or_more_goes_first(saving):
+    work = ranked_work([(0.0100, "layer_jump", ("Metal3", "Metal5")), (0.0100 - saving, "diode", None)])
+    chooser().choose(work)
     assert work.candidates[0] == ("diode", None)
+
+
+def test_a_gain_never_ties_with_a_cost():
+    work = ranked_work([(0.0004, "layer_jump", ("Metal3", "Metal5")),
+                        (-0.0004, "reroute", ("Metal2", "Metal3"))])
+    chooser().choose(work)
+    assert work.candidates[0] == ("reroute", ("Metal2", "Metal3"))
+
+

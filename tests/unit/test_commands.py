@@ -30,7 +30,7 @@ class Judge:
     def criticality(self):
         return {}
 
-    def try_changes(self, records):
+    def try_changes(self, records, mode="verdict"):
         self.log.append(("try", [r.id for r in records]))
         return []
 

@@ -62,6 +62,12 @@ def test_tns_budget_defaults_to_zero_for_every_scene(inputs):
     assert {name: loaded.tns_budget_ns[name] for name in names} == dict.fromkeys(names, 0.0)
 
 
+def test_negative_tns_budget_asks_for_a_gain(inputs):
+    data = edit(lambda d: d.setdefault("timing", {}).update(tns_budget_ns={"func/slow": -0.251}),
+                settings.minimal())
+    assert load(inputs, data).tns_budget_ns["func/slow"] == pytest.approx(-0.251)
+
+
 def test_tns_budget_set_for_one_scene_leaves_the_others_at_zero(inputs):
     data = edit(lambda d: d.setdefault("timing", {}).update(tns_budget_ns={"func/fast": 0.25}),
                 settings.full())
@@ -281,7 +287,8 @@ BAD = {
                                                        "rc": "min"}), "slow"),
     "budget for no scene": (put("timing", tns_budget_ns={"func/typ": 0.1}), "func/typ"),
     "budget key without corner": (put("timing", tns_budget_ns={"func": 0.1}), "func"),
-    "negative budget": (put("timing", tns_budget_ns={"func/slow": -0.1}), "func/slow"),
+    "infinite budget": (put("timing", tns_budget_ns={"func/slow": float("inf")}), "func/slow"),
+    "budget as bool": (put("timing", tns_budget_ns={"func/slow": True}), "func/slow"),
     "unknown stage": (put("run", stages=["antenna", "density"]), "density"),
 }
 

@@ -13,8 +13,6 @@ from .base import EDITORS, Editor, editor
 STAGE = "antenna"
 MAX_ROUNDS = 4
 INFINITE = float("inf")
-# setup cost, summed over scenes, by which a later candidate must beat an earlier one
-COST_TOLERANCE_NS = 0.001
 # a diode away from its gate still protects it, because the route leaves the gate only
 # its stub below the layer that joins the diode, so a wider search follows the near one
 DIODE_REACH_UM = (25.0, 100.0)
@@ -946,10 +944,18 @@ class Work:
     note: str = ""
     blocker: str = ""
     near: bool = False
+    promoted: bool = False
+    chosen: bool = False
+    keys: dict = field(default_factory=dict)
+    order: list = field(default_factory=list)
+    conflicts: set = field(default_factory=set)
+    retried: bool = False
+    swapped: bool = False
+    first: bool = False
 
     @property
     def ranked(self):
-        return self.failing or self.near
+        return self.failing or self.near or self.promoted
 
 
 @dataclass
@@ -1036,13 +1042,29 @@ def room(block, low, high):
     return low is not None and routing.level(block, low) < routing.level(block, high)
 
 
-def tns_cost(deltas):
-    cost = 0.0
-    for values in (deltas or {}).values():
-        if isinstance(values, dict):
-            change = values.get("tns", values.get("setup", 0.0))
-            cost += max(0.0, -float(change))
-    return cost
+def whole_ps(value_ns):
+    """A key element: rounded to whole femtoseconds, then to whole picoseconds away from
+    zero, so that a cost never ties with a gain or with 0."""
+    return away(round(value_ns * 1e6))
+
+
+def away(femtoseconds):
+    if femtoseconds > 0:
+        return (femtoseconds + 999) // 1000
+    if femtoseconds < 0:
+        return -((-femtoseconds + 999) // 1000)
+    return 0
+
+
+def ranking_key(measure, spent, budget, failing, place):
+    """Overrun, intrusion, hold cost, worst and summed setup cost over the scenes that fail
+    setup at the start, near-margin loss and the place in the net's list."""
+    cost = {scene: round(measure["setup_cost"].get(scene, 0.0) * 1e6) for scene in failing}
+    overrun = max((max(0, round((spent.get(scene, 0.0) - budget.get(scene, 0.0)) * 1e6) + cost[scene])
+                   for scene in failing), default=0)
+    return (away(overrun), whole_ps(measure["intrusion"]), whole_ps(measure["hold_cost"]),
+            away(max(cost.values(), default=0)), away(sum(cost.values())),
+            whole_ps(measure["near_loss"]), place)
 
 
 class Stage:
@@ -1072,6 +1094,12 @@ class Stage:
         self.restored = set()
         self.neighbours = Neighbours(context)
         self.ranked_nets = 0
+        self.applied_keys = {}
+        self.policy = dict.fromkeys(("measured", "probes", "refused_break", "refused_reference",
+                                     "split_joint", "promoted", "swapped", "retried"), 0)
+        self.replay_refused = {record.objects.get("net") for record in context.changes.records
+                               if record.stage == STAGE and record.status == "rejected"
+                               and record.reason.startswith("replay: ") and record.objects.get("net")}
 
     # members
 
@@ -1102,10 +1130,12 @@ class Stage:
 
     # one batch: apply, route once, record, check, time, then keep or undo
 
-    def run_batch(self, members, trial):
+    def run_batch(self, members, kind):
+        """kind: "plain" for nets that are not ranked, "trial" for a ranked net's candidates,
+        "choice" for the chosen candidates of ranked nets."""
         context = self.context
+        trial = kind == "trial"
         label = f"batch{self.router_calls + 1:03d}"
-        before = context.timing.criticality() if trial else None
         applied = []
         for member in members:
             try:
@@ -1127,7 +1157,7 @@ class Stage:
         except CheckFailed as error:
             for member in applied:
                 self.remove_diode(member, "not routed")
-            self.split(applied, "router", str(error), trial)
+            self.split(applied, "router", str(error), kind)
             return
         self.router_seconds += result.seconds
         self.restored.update(result.restored)
@@ -1141,12 +1171,13 @@ class Stage:
                 self.remove_diode(member, "batch undone")
             if result.dont_touch_moved:
                 self.split(applied, "dont_touch",
-                           f"the router moved dont-touch net {result.dont_touch_moved[0]}", trial)
+                           f"the router moved dont-touch net {result.dont_touch_moved[0]}", kind)
             else:
                 self.split(applied, "router", f"the router left {result.unrouted[0]} unrouted "
-                           f"or with DRC markers", trial)
+                           f"or with DRC markers", kind)
             return
 
+        spent = self.spent() if kind == "choice" else None
         records = self.make_records(applied, result)
         batch = {"label": label, "members": applied, "records": records, "trial": trial}
         self.batches.append(batch)
@@ -1156,24 +1187,28 @@ class Stage:
         # antenna check after every batch
         now = collect(context, checker_violations(context, self.folder, f"{label}_openroad",
                                                   self.changed_by(applied, result)))
-        verdicts = {id(verdict.record): verdict for verdict in context.timing.try_changes(records)}
+        mode = {"plain": "verdict", "trial": "measure", "choice": "choice"}[kind]
+        verdicts = {id(verdict.record): verdict
+                    for verdict in context.timing.try_changes(records, mode=mode)}
         collateral = [record for record in records if record.objects.get("batch")]
+        measurement = getattr(context.timing, "last_measurement", None) if mode != "verdict" else None
+        if measurement is not None:
+            self.policy["probes"] += measurement["probes"]
 
-        # a trial's cost also counts the slack lost on nets near their limit, which the
-        # deltas miss wherever a worse net that did not move shares the record's set
-        after = context.timing.criticality() if trial else None
-        shared = {name for record in collateral for name in record.nets + record.affected_nets}
-        bad, costs = [], {}
+        bad = []
         for member in applied:
             verdict = verdicts.get(id(member.record))
-            deltas = verdict.deltas if verdict is not None else {}
-            member.record.timing = deltas
-            costs[member.work.net] = tns_cost(deltas)
-            if trial:
-                nets = set(member.record.nets) | set(member.record.affected_nets) | shared
-                costs[member.work.net] += self.slack_loss(nets, before, after)
+            member.record.timing = dict(verdict.deltas) if verdict is not None else {}
+            measure = getattr(verdict, "measure", None)
+            if measure is not None:
+                self.policy["measured"] += 1
+                for scene, cost in measure["setup_cost"].items():
+                    member.record.timing.setdefault(scene, {})["tns"] = round(-cost, 6)
             if verdict is None or not verdict.ok:
                 bad.append((member, "timing", verdict.reason if verdict else "no timing verdict"))
+                if measure is not None:
+                    self.policy["refused_break"] += 1
+                    self.note_conflicts(member, measure, batch)
             elif not self.cleared(member, now):
                 bad.append((member, "rule", f"{member.kind} left the violation in place"))
         collateral_ok = all(verdicts[id(record)].ok for record in collateral
@@ -1191,24 +1226,66 @@ class Stage:
                         member.record.reason = reason
                     self.advance(member.work, blocker, reason)
                 else:
-                    member.work.trials.append((costs[member.work.net], member.kind, member.target))
+                    measure = verdicts[id(member.record)].measure
+                    member.work.trials.append((measure, member.kind, member.target))
                     member.work.candidates = member.work.candidates[1:]
             return
-        # a member that failed its timing or left its violation is no repair, so the batch
-        # is undone and the others are routed again without it
-        if bad or not collateral_ok:
+
+        if kind == "choice":
+            if not collateral_ok:
+                # the router's moves of other nets broke an endpoint in the reference
+                self.undo_batch(batch, "rejected in its batch")
+                reason = verdicts[id(collateral[0])].reason
+                if len(applied) == 1:
+                    self.policy["refused_reference"] += 1
+                self.split(applied, "timing", reason, kind)
+                return
+            swapped, joint = self.judge_choice(applied, verdicts, spent, bad, measurement)
+            if bad or swapped or joint:
+                self.undo_batch(batch, "rejected in its batch")
+                failed = [entry[0] for entry in bad] + swapped + joint
+                for member, blocker, reason in bad:
+                    if blocker == "rule":
+                        member.record.reason = reason
+                    self.advance(member.work, blocker, reason)
+                for member in swapped:
+                    member.work.swapped = True
+                    self.advance(member.work, "", "its applied cost ranked behind the next "
+                                 "candidate's measured cost")
+                if joint:
+                    self.policy["split_joint"] += len(joint)
+                    half = max(1, len(joint) // 2)
+                    for part in (joint[:half], joint[half:]):
+                        if part:
+                            self.requeue.append(([Member(m.work, m.kind, m.target) for m in part], kind))
+                kept = [Member(member.work, member.kind, member.target) for member in applied
+                        if member not in failed]
+                if kept:
+                    self.requeue.append((kept, kind))
+                return
+        elif bad or not collateral_ok:
+            # a member that failed its timing or left its violation is no repair, so the batch
+            # is undone and the others are routed again without it; a net whose member the
+            # whole verdict refused becomes ranked and has its candidates measured
             self.undo_batch(batch, "rejected in its batch")
             failed = [entry[0] for entry in bad]
             for member, blocker, reason in bad:
                 if blocker == "rule":
                     member.record.reason = reason
-                self.advance(member.work, blocker, reason)
+                    self.advance(member.work, blocker, reason)
+                elif not member.work.promoted:
+                    member.work.promoted = True
+                    member.work.note = f"ranked after the verdict refused its {member.kind}: {reason}"
+                    self.policy["promoted"] += 1
+                    self.ranked_nets += 1
+                else:
+                    self.advance(member.work, blocker, reason)
             kept = [Member(member.work, member.kind, member.target) for member in applied
                     if member not in failed]
             if not bad:
-                self.split(applied, "timing", "nets the router moved cost timing", False)
+                self.split(applied, "timing", "nets the router moved cost timing", kind)
             elif kept:
-                self.requeue.append((kept, False))
+                self.requeue.append((kept, kind))
             return
 
         for member in applied:
@@ -1228,17 +1305,62 @@ class Stage:
                 work.pins, work.layers = dict(entry["pins"]), dict(entry["layers"])
                 work.note = "broken again when the router moved it for another net"
 
-    def slack_loss(self, nets, before, after):
-        """The largest loss of worst setup slack among the nets that end below the
-        screening margin."""
-        margin = self.settings.screen_margin_ns
-        loss = 0.0
-        for name in nets:
-            was = before.get(name, (INFINITE,))[0]
-            now = after.get(name, (INFINITE,))[0]
-            if now < margin and now < was < INFINITE:
-                loss = max(loss, was - now)
-        return loss
+    def judge_choice(self, applied, verdicts, spent, bad, measurement):
+        """Rules 3 and 4 of an applied batch of chosen members: the members whose applied key
+        ranks behind their next candidate's trial key, and those on the traced path of an
+        endpoint that only the joint state breaks."""
+        refused = {id(entry[0]) for entry in bad}
+        swapped = []
+        for member in applied:
+            if id(member) in refused:
+                continue
+            work = member.work
+            measure = verdicts[id(member.record)].measure
+            key = self.key_of(work, measure, member.kind, member.target, spent)
+            self.applied_keys[member.record.id] = key
+            following = work.candidates[1] if len(work.candidates) > 1 else None
+            if not work.swapped and following in work.keys and key > work.keys[following]:
+                swapped.append(member)
+        joint = []
+        if measurement and measurement["joint_breaks"] and not bad and not swapped:
+            traced = {self.context.timing.to_block(net) for item in measurement["joint_breaks"]
+                      for net in item.nets}
+            joint = [member for member in applied
+                     if traced & (set(member.record.nets) | set(member.record.affected_nets))]
+            if len(joint) < 2:
+                joint = []
+        return swapped, joint
+
+    def note_conflicts(self, member, measure, batch):
+        """The stage's applied records of other nets that own a net on the traced path of the
+        endpoint that the member broke."""
+        traced = set(measure.get("traced") or [])
+        if not traced:
+            return
+        for record in self.context.changes.applied(STAGE):
+            if self.batch_of.get(record.id) is batch:
+                continue
+            if record.objects.get("net") == member.work.net:
+                continue
+            if traced & (set(record.nets) | set(record.affected_nets)):
+                member.work.conflicts.add(record.id)
+
+    def spent(self):
+        timing = self.context.timing
+        return timing.spent() if hasattr(timing, "spent") else {}
+
+    def failing_scenes(self):
+        ledger = getattr(self.context.timing, "ledger", {}) or {}
+        return sorted(scene for scene, entry in ledger.items()
+                      if entry["start_tns"]["blind"] < -EXACT)
+
+    def budgets(self):
+        ledger = getattr(self.context.timing, "ledger", {}) or {}
+        return {scene: entry["budget"] for scene, entry in ledger.items()}
+
+    def key_of(self, work, measure, kind, target, spent):
+        place = work.order.index((kind, target)) + 1 if (kind, target) in work.order else len(work.order) + 1
+        return ranking_key(measure, spent, self.budgets(), self.failing_scenes(), place)
 
     def changed_by(self, applied, result):
         """Nets whose antenna ratios a batch can have changed: the nets the router moved
@@ -1262,14 +1384,14 @@ class Stage:
             return member.pin not in entry["pins"]
         return False
 
-    def split(self, applied, blocker, reason, trial):
+    def split(self, applied, blocker, reason, kind):
         if len(applied) == 1:
             self.advance(applied[0].work, blocker, reason)
             return
         half = len(applied) // 2
         for part in (applied[:half], applied[half:]):
             self.requeue.append(([Member(member.work, member.kind, member.target)
-                                  for member in part], trial))
+                                  for member in part], kind))
 
     # records
 
@@ -1282,6 +1404,7 @@ class Stage:
                 name = member.diode["instance"]["name"]
                 touched[member.work.net] = touched.get(member.work.net, []) + self.neighbours.cell(name)
         around = self.neighbours.of(touched)
+        others = set(result.moved) - {member.work.net for member in applied}
         records, owned = [], set()
         for member in applied:
             net, record = member.work.net, member.record
@@ -1291,7 +1414,9 @@ class Stage:
                 owned.add(net)
                 EDITORS[record.kind].keep(record, {net: result.before[net]})
             record.nets = [net]
-            record.affected_nets = sorted({net} | around.get(net, set()))
+            # a net that the router moved beside the member's wire is the member's cost as well
+            beside = {other for other in others if net in around.get(other, set())}
+            record.affected_nets = sorted({net} | around.get(net, set()) | beside)
             record.depends_on = self.earlier(record)
             changes.add(record)
             records.append(record)
@@ -1473,35 +1598,25 @@ class Stage:
 
     # the stage
 
-    def run_batches(self, members, trial):
+    def run_batches(self, members, kind):
         size = max(1, self.settings.reroute_batch)
         for index in range(0, len(members), size):
-            self.run_batch(members[index:index + size], trial)
+            self.run_batch(members[index:index + size], kind)
         while self.requeue:
-            part, is_trial = self.requeue.pop(0)
-            self.run_batch(part, is_trial)
+            part, part_kind = self.requeue.pop(0)
+            self.run_batch(part, part_kind)
 
     def rounds(self, criticality):
         for _ in range(MAX_ROUNDS):
             queue = [work for work in self.works.values() if not work.done and work.candidates]
             if not queue and not self.requeue:
                 return
-            self.run_batches([self.member(work) for work in queue if not work.ranked], False)
-
-            # a ranked net has each candidate routed, timed and undone in turn, then the
-            # cheapest that cleared its violation is applied in the same round
-            ranked = [work for work in queue if work.ranked]
-            while True:
-                trial = [self.member(work) for work in ranked if work.candidates]
-                if not trial:
-                    break
-                self.run_batches(trial, True)
-            chosen = []
-            for work in ranked:
-                if work.trials:
-                    self.choose(work)
-                    chosen.append(self.member(work))
-            self.run_batches(chosen, False)
+            first = [work for work in queue if work.first]
+            for group in (first, [work for work in queue if not work.first]):
+                for work in group:
+                    work.first = False
+                self.round_of(group)
+            self.retry_conflicts()
 
             for name, entry in sorted(self.extra_nets.items()):
                 if name in self.works or name in self.context.dont_touch:
@@ -1510,21 +1625,61 @@ class Stage:
                 work.note = "made by the router while it moved another net"
             self.extra_nets = {}
 
+    def round_of(self, group):
+        self.run_batches([self.member(work) for work in group if not work.ranked], "plain")
+
+        # a ranked net has each candidate routed, measured and undone in turn, then the
+        # least by the ranking key that cleared its violation is applied in the same round
+        ranked = [work for work in group if work.ranked and not work.done and work.candidates]
+        fresh = [work for work in ranked if not work.chosen]
+        while True:
+            trial = [self.member(work) for work in fresh if work.candidates]
+            if not trial:
+                break
+            self.run_batches(trial, "trial")
+        for work in fresh:
+            if work.trials:
+                self.choose(work)
+        self.run_batches([self.member(work) for work in ranked
+                          if work.chosen and not work.done and work.candidates], "choice")
+
     def choose(self, work):
-        """Order a ranked net's timed candidates by cost. A later candidate goes first only
-        when it is cheaper by more than COST_TOLERANCE_NS, so that timing noise does not
-        trade a wire edit for a diode."""
-        best = work.trials[0]
-        for entry in work.trials[1:]:
-            if entry[0] < best[0] - COST_TOLERANCE_NS:
-                best = entry
-        others = sorted((entry for entry in work.trials if entry is not best),
-                        key=lambda entry: entry[0])
-        work.candidates = [(kind, target) for _, kind, target in [best] + others]
-        work.note = (f"cheapest of {len(work.trials)} timed candidates "
-                     f"({best[1]}, setup cost {best[0]:.4f} ns)")
+        """Order a ranked net's measured candidates by the ranking key."""
+        spent = self.spent()
+        keyed = sorted((self.key_of(work, measure, kind, target, spent), kind, target)
+                       for measure, kind, target in work.trials)
+        work.keys = {(kind, target): key for key, kind, target in keyed}
+        work.candidates = [(kind, target) for _, kind, target in keyed]
+        best = keyed[0]
+        work.note = (f"least key of {len(keyed)} measured candidates ({best[1]}, key "
+                     f"{', '.join(str(value) for value in best[0])})")
         work.trials = []
-        work.failing = work.near = False
+        work.chosen = True
+
+    def retry_conflicts(self):
+        """A net left with the blocker timing whose broken endpoint lies on a path of the
+        stage's earlier records is retried once without them, ahead of every other net."""
+        for work in list(self.works.values()):
+            if work.done or work.candidates or work.blocker != "timing" or work.retried:
+                continue
+            live = [record_id for record_id in sorted(work.conflicts)
+                    if self.context.changes.by_id[record_id].status == "applied"]
+            if not live:
+                continue
+            for record_id in live:
+                batch = self.batch_of.get(record_id)
+                if batch is None or batch.get("undone"):
+                    continue
+                self.undo_batch(batch, f"undone to retry {work.net} without it")
+                for member in batch["members"]:
+                    member.work.done = False
+            work.candidates = list(work.order)
+            work.trials, work.keys = [], {}
+            work.chosen = False
+            work.retried = work.first = True
+            work.blocker = ""
+            work.note = f"retried without {', '.join(live)}"
+            self.policy["retried"] += 1
 
     def near_margin(self, name, criticality):
         """Whether the net or a net beside its present wire has a setup slack within the
@@ -1544,8 +1699,10 @@ class Stage:
         work = Work(name, dict(entry["pins"]), dict(entry["layers"]), set(entry["checkers"]),
                     driven, setup < 0)
         work.near = self.near_margin(name, criticality)
+        work.promoted = name in self.replay_refused
         self.ranked_nets += work.ranked
         work.candidates = candidates_for(self.block, entry, driven, self.low, self.high)
+        work.order = list(work.candidates)
         self.works[name] = work
         return work
 
@@ -1584,6 +1741,9 @@ class Stage:
             again = any(not work.done and work.candidates for work in self.works.values())
             if not again and not suspects:
                 break
+            if attempt == 1 and suspects:
+                # the limits left for the later stages come from the block as the stage leaves it
+                context.timing.stage_end(STAGE)
         if self.batches:
             final = find_violations(context, self.folder, "end", deck, self.touched())
             self.reopen(final, "a checker still flags the net at the end of the stage")
@@ -1600,6 +1760,8 @@ class Stage:
             else:
                 blocker = work.blocker or "rule"
                 detail = work.note or "no candidate cleared the violation"
+                if blocker == "timing" and work.conflicts:
+                    detail += f"; it conflicted with {', '.join(sorted(work.conflicts))}"
             self.leave(name, entry, blocker, detail)
         # with no router call the wires are as they came, and so is the router's count
         router_drc = None
@@ -1621,6 +1783,7 @@ class Stage:
             "undone": sum(1 for record in context.changes.records
                           if record.stage == STAGE and record.status == "undone"),
             "ranked": self.ranked_nets,
+            "policy": self.policy_figures(applied),
             "router_calls": self.router_calls,
             "reroute_seconds": round(self.router_seconds, 1),
             "router_check_seconds": round(self.check_seconds, 1),
@@ -1630,6 +1793,19 @@ class Stage:
             "seconds": round(seconds, 1),
             "seconds_without_router": round(seconds - self.router_seconds - self.check_seconds, 1),
         }
+
+    def policy_figures(self, applied):
+        figures = dict(self.policy)
+        kept = [self.applied_keys[record.id] for record in applied if record.id in self.applied_keys]
+        figures["intruding"] = sum(1 for key in kept if key[1] >= 1)
+        figures["hold_costing"] = sum(1 for key in kept if key[2] >= 1)
+        timing = self.context.timing
+        ledger = timing.ledger_figures() if hasattr(timing, "ledger_figures") else {}
+        lowered = timing.limits_lowered() if hasattr(timing, "limits_lowered") else {}
+        figures["scenes"] = {scene: {"spent": entry["spent"].get(STAGE, 0.0),
+                                     "limits_lowered": lowered.get(scene, 0)}
+                             for scene, entry in ledger.items()}
+        return figures
 
     def reopen(self, found, reason):
         """Nets the stage took as done that a checker still flags go on to their next

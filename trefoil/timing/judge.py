@@ -44,7 +44,7 @@ def figures(table):
 
 
 def setup_tns(table):
-    return sum(pair[0] for pair in table.values() if pair[0] is not None and pair[0] < 0)
+    return sum((pair[0] for pair in table.values() if pair[0] is not None and pair[0] < 0), 0.0)
 
 
 def as_table(answer):
@@ -92,13 +92,15 @@ class Judge(TimingJudge):
         self.tables = {}
         self.net_slacks = {}
         self.ledger = {}
+        self.lowered = None
+        self.stage_now = ""
         self.points = {scene: {} for scene in self.scenes}
         self.last_failures = []
         self.last_outside = []
         self.parasitics = {"stage_ends": []}
         self.stats = {"calls": 0, "records": 0, "rejected": 0, "probes": 0, "extractions": 0,
                       "unexplained_nets": 0, "untraced_failures": 0, "seconds": 0.0,
-                      "probe_budget_spent": 0}
+                      "probe_budget_spent": 0, "measured": 0, "measure_probes": 0}
         self.loads = {}
         self.liberty = {}
 
@@ -350,13 +352,19 @@ class Judge(TimingJudge):
 
     # try_changes
 
-    def try_changes(self, records):
+    def try_changes(self, records, mode="verdict"):
+        """mode: "verdict" judges the batch by the limits and the ledger; "measure" times the
+        reference and each member alone (a ranked net's trial); "choice" times the joint state
+        first and then measures as "measure" does (a batch of chosen members)."""
         records = list(records)
         if not records:
             return []
+        if mode not in ("verdict", "measure", "choice"):
+            raise ValueError(f"try_changes: unknown mode {mode}")
         started = time.monotonic()
         if self.stale or self.spliced:
             self.resync()
+        self.stage_now = records[0].stage
         self.stats["calls"] += 1
         self.stats["records"] += len(records)
         before = self.net_slacks
@@ -403,6 +411,10 @@ class Judge(TimingJudge):
                 owners[net] = indices or None
             log.info("timing: %d of them couple to a record's net", sum(1 for v in claimed.values() if v))
 
+        if mode != "verdict":
+            return self.measured(records, nets_of, owners, changed, baseline, new, edits, before,
+                                 mode, started)
+
         trial = Trial(self, records, nets_of, owners, changed, baseline, new, edits)
         trial.run()
 
@@ -432,6 +444,44 @@ class Judge(TimingJudge):
                  len(trial.rejected), trial.probes, time.monotonic() - started)
         return verdicts
 
+    def measured(self, records, nets_of, owners, changed, baseline, new, edits, before, mode,
+                 started):
+        measurement = Measurement(self, records, nets_of, owners, changed, baseline, new, edits)
+        measurement.run(joint=(mode == "choice"))
+        self.rebase(new, changed)
+        self.refresh_net_slacks()
+        self.tables = self.fetch_tables()
+        verdicts = []
+        for index, record in enumerate(records):
+            figures_of = measurement.results.get(index)
+            if figures_of is None:
+                ok = not measurement.reference_breaks
+                reason = measurement.reference_reason
+            else:
+                ok = not figures_of["breaks"]
+                reason = figures_of["reason"]
+            verdict = Verdict(record=record, ok=ok, reason=reason,
+                              deltas=self.deltas(nets_of[index], before, self.net_slacks))
+            verdict.nets = []
+            verdict.measure = figures_of
+            verdicts.append(verdict)
+            self.in_workers.add(record.id)
+        self.last_measurement = measurement.summary()
+        self.stats["measured"] += len(measurement.results)
+        self.stats["measure_probes"] += measurement.probes
+        self.stats["seconds"] += time.monotonic() - started
+        log.info("timing: %d records measured, %d break an endpoint, %d probes, %.1f s",
+                 len(records), sum(1 for item in measurement.results.values() if item["breaks"]),
+                 measurement.probes, time.monotonic() - started)
+        return verdicts
+
+    def spent(self):
+        """Each scene's setup TNS at the start less its setup TNS in the workers now."""
+        if self.stale or self.spliced:
+            self.resync()
+        return {scene: self.ledger[scene]["start_tns"][self.variant] - setup_tns(self.tables[scene])
+                for scene in self.scenes}
+
     def deltas(self, nets, before, after):
         result = {}
         for scene in self.scenes:
@@ -448,26 +498,35 @@ class Judge(TimingJudge):
 
     # violations against the start
 
-    def violations(self, tables, variant, baseline=None):
+    def violations(self, tables, variant, baseline=None, stage=None, breaks_only=False):
         """Endpoints below their protected limit and scenes outside their ledger. With a baseline
-        (the tables before a batch), what was already broken there counts only where it got worse."""
+        (the tables before a batch), what was already broken there counts only where it got worse.
+        After the antenna stage the limits are those it left. With breaks_only, only protected
+        endpoints below 0 count, as at the antenna stage's end."""
         found = []
         outside = []
         margins = (self.settings.setup_margin_ns, self.settings.hold_margin_ns)
         start_tables = self.start_tables[variant]
+        stage = self.stage_now if stage is None else stage
+        lowered = self.lowered.get(variant) if self.lowered and stage != "antenna" else None
         for scene in self.scenes:
             start = start_tables[scene]
             before_batch = baseline[scene] if baseline else {}
+            left = lowered[scene] if lowered else {}
             worsened = []
             for pin, pair in tables[scene].items():
                 before = start.get(pin, (None, None))
                 earlier = before_batch.get(pin, (None, None))
+                ended = left.get(pin, (None, None))
                 for index, check in enumerate(("setup", "hold")):
                     now = pair[index]
                     if now is None:
                         continue
                     was = INFINITE if before[index] is None else before[index]
-                    limit = min(margins[index], was) if was >= 0 else was
+                    if breaks_only:
+                        limit = 0.0 if was >= 0 else -INFINITE
+                    else:
+                        limit = self.limit_of(was, ended[index], margins[index])
                     if now >= limit - EPSILON:
                         continue
                     if earlier[index] is not None and earlier[index] < limit - EPSILON and now >= earlier[index] - EPSILON:
@@ -475,9 +534,9 @@ class Judge(TimingJudge):
                     if was >= 0:
                         found.append(Violation(scene, variant, pin, check, was, now, limit, "protected"))
                     elif check == "hold":
-                        found.append(Violation(scene, variant, pin, check, was, now, was, "failing hold"))
+                        found.append(Violation(scene, variant, pin, check, was, now, limit, "failing hold"))
                     else:
-                        worsened.append(Violation(scene, variant, pin, check, was, now, was, "ledger"))
+                        worsened.append(Violation(scene, variant, pin, check, was, now, limit, "ledger"))
             ledger = self.ledger[scene]
             cost = ledger["start_tns"][variant] - setup_tns(tables[scene])
             if baseline:
@@ -489,8 +548,28 @@ class Judge(TimingJudge):
                 outside.append({"scene": scene, "parasitics": variant,
                                 "start_tns": ledger["start_tns"][variant],
                                 "now_tns": round(setup_tns(tables[scene]), 6), "cost": round(cost, 6),
-                                "budget": ledger["budget"], "endpoints": worsened})
+                                "budget": ledger["budget"],
+                                "endpoints": [] if breaks_only else worsened})
         return found, outside
+
+    @staticmethod
+    def limit_of(start, ended, margin):
+        """The slack an endpoint must keep: its protection limit, lowered to what the antenna
+        stage left where that is at or above 0, or for an endpoint that fails at the start, its
+        slack at the start or where the antenna stage left it."""
+        if start >= 0:
+            limit = min(margin, start)
+            if ended is not None and ended >= 0:
+                limit = min(limit, ended)
+            return limit
+        return start if ended is None else ended
+
+    def protected_limit(self, variant, scene, pin, index):
+        start = self.start_tables[variant][scene].get(pin, (None, None))[index]
+        if start is None or start < 0:
+            return None
+        margin = (self.settings.setup_margin_ns, self.settings.hold_margin_ns)[index]
+        return min(margin, start)
 
     def trace(self, violations):
         """Fill in the nets on the worst path of each violating endpoint."""
@@ -522,16 +601,20 @@ class Judge(TimingJudge):
         extractions = self.extract_all()
         error = self.update_error(stage, extractions)
         self.reload(extractions)
-        failures, outside = self.violations(self.tables, "blind")
+        self.stage_now = stage
+        antenna = stage == "antenna"
+        failures, outside = self.violations(self.tables, "blind", stage=stage, breaks_only=antenna)
         traced = self.trace(failures + [item for entry in outside for item in entry["endpoints"]])
         if "grounded" in extractions:
             self.ground(extractions)
-            more, beyond = self.violations(self.tables, "grounded")
+            more, beyond = self.violations(self.tables, "grounded", stage=stage, breaks_only=antenna)
             traced |= self.trace(more + [item for entry in beyond for item in entry["endpoints"]])
             failures += more
             outside += beyond
         self.record_point(stage)
-        suspects = self.blame(traced, extractions["blind"])
+        suspects = self.blame(traced, extractions["blind"], stage)
+        if antenna:
+            self.lower_limits()
         for item in failures[:10]:
             log.info("timing: %s (%s, start %s)", item.sentence(), item.kind,
                      "none" if item.start == INFINITE else f"{item.start:.4f} ns")
@@ -552,11 +635,42 @@ class Judge(TimingJudge):
         return StageTiming(scenes=scenes, new_failures=self.last_failures,
                            outside_ledger=self.last_outside, suspects=suspects)
 
-    def blame(self, traced, extraction):
-        """Applied records that own a traced net, or own a net coupled to a traced net whose
-        parasitics moved since the start and that no record owns."""
+    def lower_limits(self):
+        """The antenna stage's last stage end sets the limits of the later stages, in both
+        variants; without fill the grounded variant takes the blind slacks."""
+        blind = self.tables_by_variant["blind"]
+        grounded = self.tables_by_variant.get("grounded", blind)
+        self.lowered = {"blind": {scene: dict(table) for scene, table in blind.items()},
+                        "grounded": {scene: dict(table) for scene, table in grounded.items()}}
+
+    def limits_lowered(self):
+        """Protected (endpoint, check) pairs of each scene whose limit the antenna stage lowered,
+        in the blind variant."""
+        counts = {scene: 0 for scene in self.scenes}
+        if not self.lowered:
+            return counts
+        margins = (self.settings.setup_margin_ns, self.settings.hold_margin_ns)
+        for scene in self.scenes:
+            start = self.start_tables["blind"][scene]
+            for pin, pair in self.lowered["blind"][scene].items():
+                for index in (0, 1):
+                    was = start.get(pin, (None, None))[index]
+                    if was is None or was < 0 or pair[index] is None:
+                        continue
+                    if self.limit_of(was, pair[index], margins[index]) < min(margins[index], was) - EPSILON:
+                        counts[scene] += 1
+        return counts
+
+    def blame(self, traced, extraction, stage=None):
+        """Applied records of the stage that ends (in closing, of the via and fill stages) that
+        own a traced net, or own a net coupled to a traced net whose parasitics moved since the
+        start and that no record owns."""
         owners = {}
         applied = self.context.changes.applied()
+        if stage == "closing":
+            applied = [record for record in applied if record.stage != "antenna"]
+        elif stage is not None:
+            applied = [record for record in applied if record.stage == stage]
         for record in applied:
             for net in list(record.nets) + list(record.affected_nets):
                 owners.setdefault(self.to_worker(net), []).append(record)
@@ -638,12 +752,33 @@ class Judge(TimingJudge):
 
     # report
 
-    def summary(self):
+    def ledger_figures(self):
+        """Each scene's ledger from the stage ends' full timing: the spend of every stage,
+        the cost and whether it is within the budget, in both variants where there is fill."""
         ledger = {}
         for scene, entry in self.ledger.items():
-            now = self.tables.get(scene)
-            ledger[scene] = {"start_tns": entry["start_tns"]["blind"], "budget": entry["budget"],
-                             "now_tns": round(setup_tns(now), 6) if now is not None else None}
+            points = self.points[scene]
+            stages = [point for point in points if point != "start" and "," not in point]
+            ledger[scene] = self.ledger_chain(entry, "blind", points, stages, "")
+            if self.has_fill():
+                ledger[scene]["grounded"] = self.ledger_chain(entry, "grounded", points, stages,
+                                                              ", fill grounded")
+        return ledger
+
+    @staticmethod
+    def ledger_chain(entry, variant, points, stages, suffix):
+        start = entry["start_tns"][variant]
+        earlier, spent = start, {}
+        for stage in stages:
+            tns = points.get(stage + suffix, points[stage])["setup_tns"]
+            spent[stage] = round(earlier - tns, 6)
+            earlier = tns
+        cost = round(start - earlier, 6)
+        return {"start_tns": round(start, 6), "now_tns": round(earlier, 6), "budget": entry["budget"],
+                "spent": spent, "cost": cost, "within": cost <= entry["budget"] + EPSILON}
+
+    def summary(self):
+        ledger = self.ledger_figures()
         return {
             "scenes": self.points,
             "new_failures": self.last_failures,
@@ -821,3 +956,175 @@ class Trial:
         if not hasattr(self, "_edits_hidden"):
             self._edits_hidden = set()
         return self._edits_hidden
+
+
+def hold_tns(table, failing):
+    return sum(min(0.0, table[pin][1]) for pin in failing
+               if pin in table and table[pin][1] is not None)
+
+
+class Measurement:
+    """A measuring call: the reference (the nets that only the batch record claims) and each
+    member alone on top of it, and for a batch of chosen members the joint state first."""
+
+    def __init__(self, judge, records, nets_of, owners, changed, baseline, new, edits):
+        self.judge = judge
+        self.records = records
+        self.nets_of = nets_of
+        self.changed = set(changed)
+        self.baseline = baseline
+        self.new = new
+        self.edits = edits
+        self.members = [index for index, record in enumerate(records) if not record.objects.get("batch")]
+        self.collateral = [index for index in range(len(records)) if index not in self.members]
+        # a net that a member claims goes with that member, never into the reference
+        self.claims = {}
+        for net in self.changed:
+            indices = owners.get(net, [])
+            if indices is None:
+                self.claims[net] = None
+                continue
+            mine = [index for index in indices if index in self.members]
+            self.claims[net] = mine or [index for index in indices if index in self.collateral]
+        self.before = judge.tables
+        self.edits_shown = set(edits)
+        self.probes = 0
+        self.results = {}
+        self.reference_breaks = []
+        self.reference_reason = ""
+        self.reference_nets = []
+        self.joint_breaks = []
+
+    def show(self, members, everything=False):
+        """Show the reference and the given members' claims and diodes; with everything, the
+        block as the database holds it."""
+        judge = self.judge
+        for index, record in enumerate(self.records):
+            if record.id not in self.edits:
+                continue
+            forward, inverse = self.edits[record.id]
+            wanted = everything or index in members
+            if wanted and record.id not in self.edits_shown:
+                judge.send_edits(forward)
+                self.edits_shown.add(record.id)
+            elif not wanted and record.id in self.edits_shown:
+                judge.send_edits(inverse)
+                self.edits_shown.discard(record.id)
+        sources = {}
+        for net in self.changed:
+            claims = self.claims[net]
+            if everything:
+                shown = True
+            elif claims is None:
+                shown = False
+            else:
+                shown = any(index in members or index in self.collateral for index in claims)
+            wanted = self.new if shown else (self.baseline.get(net) or self.new)
+            if judge.held.get(net) is not wanted:
+                sources[net] = wanted
+        judge.show(sources)
+
+    def timed(self):
+        self.probes += 1
+        self.judge.stats["probes"] += 1
+        return self.judge.fetch_tables()
+
+    def run(self, joint=False):
+        judge = self.judge
+        variant = judge.variant
+        if joint:
+            tables = self.timed()
+            self.joint_breaks = self.breaks(self.before, tables, variant)
+            if self.joint_breaks:
+                self.traced(self.joint_breaks)
+        self.show(set())
+        reference = self.timed()
+        if self.collateral:
+            self.reference_breaks = self.breaks(self.before, reference, variant)
+            if self.reference_breaks:
+                worst = self.reference_breaks[0]
+                nets = self.traced([worst])
+                moved = sorted(judge.to_block(net) for net in nets
+                               if net in self.changed and self.claims.get(net)
+                               and all(index in self.collateral for index in self.claims[net]))
+                self.reference_nets = moved
+                self.reference_reason = (f"the router's moves of other nets: {worst.sentence()}"
+                                         + (f" (moved net {moved[0]} on its path)" if moved else ""))
+        for index in self.members:
+            self.show({index})
+            tables = self.timed()
+            self.results[index] = self.figures(reference, tables, variant)
+            if self.results[index]["breaks"]:
+                self.results[index]["traced"] = sorted(judge.to_block(net) for net in
+                                                       self.traced(self.results[index]["breaks"][:1]))
+        self.show(set(), everything=True)
+        self.joint_breaks = [item for item in self.joint_breaks
+                             if not any((item.scene, item.endpoint, item.check) in
+                                        {(b.scene, b.endpoint, b.check) for b in result["breaks"]}
+                                        for result in self.results.values())
+                             and not any((item.scene, item.endpoint, item.check) ==
+                                         (b.scene, b.endpoint, b.check) for b in self.reference_breaks)]
+
+    def traced(self, violations):
+        nets = self.judge.trace(violations)
+        return nets
+
+    def breaks(self, reference, tables, variant):
+        """Protected endpoints that end below 0 and below the reference."""
+        start_tables = self.judge.start_tables[variant]
+        found = []
+        for scene in self.judge.scenes:
+            start, was = start_tables[scene], reference[scene]
+            for pin, pair in tables[scene].items():
+                for index, check in enumerate(("setup", "hold")):
+                    now = pair[index]
+                    first = start.get(pin, (None, None))[index]
+                    if now is None or first is None or first < 0 or now >= 0:
+                        continue
+                    old = was.get(pin, (None, None))[index]
+                    if old is not None and now >= old - EPSILON:
+                        continue
+                    item = Violation(scene, variant, pin, check, first, now, 0.0, "protected")
+                    item.reference = old
+                    found.append(item)
+        found.sort(key=lambda item: item.now)
+        return found
+
+    def figures(self, reference, tables, variant):
+        """A member's effects against the reference, in ns: breaks, intrusion, hold cost, setup
+        cost c(s) by scene and near-margin loss."""
+        judge = self.judge
+        start_tables = judge.start_tables[variant]
+        margins = (judge.settings.setup_margin_ns, judge.settings.hold_margin_ns)
+        screen = judge.settings.screen_margin_ns
+        intrusion = hold = near = 0.0
+        setup_cost = {}
+        for scene in judge.scenes:
+            start, was, now = start_tables[scene], reference[scene], tables[scene]
+            for pin, pair in now.items():
+                old = was.get(pin, (None, None))
+                first = start.get(pin, (None, None))
+                for index in (0, 1):
+                    if pair[index] is None or first[index] is None or first[index] < 0:
+                        continue
+                    limit = min(margins[index], first[index])
+                    if pair[index] < limit - EPSILON and old[index] is not None:
+                        intrusion += max(0.0, min(limit, old[index]) - max(pair[index], 0.0))
+                if pair[0] is not None and pair[0] < screen and old[0] is not None:
+                    near = max(near, old[0] - pair[0])
+            failing = [pin for pin, pair in start.items() if pair[1] is not None and pair[1] < 0]
+            hold += hold_tns(was, failing) - hold_tns(now, failing)
+            setup_cost[scene] = setup_tns(was) - setup_tns(now)
+        found = self.breaks(reference, tables, variant)
+        reason = ""
+        if found:
+            worst = found[0]
+            reason = (f"{worst.scene} {worst.check} at {worst.endpoint} is {worst.now:.4f} ns "
+                      f"against {worst.reference:.4f} ns in its reference"
+                      if worst.reference is not None else worst.sentence())
+        return {"breaks": found, "reason": reason, "intrusion": intrusion, "hold_cost": hold,
+                "setup_cost": setup_cost, "near_loss": near, "traced": []}
+
+    def summary(self):
+        return {"joint_breaks": self.joint_breaks, "reference_breaks": self.reference_breaks,
+                "reference_nets": self.reference_nets, "probes": self.probes}

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("settings")
 parser.add_argument("--changes", default="")
 parser.add_argument("--stage-end", default="")
+parser.add_argument("--mode", default="verdict", choices=["verdict", "measure", "choice"])
 parser.add_argument("--untimed", action="store_true",
                     help="apply the records without asking the judge, as a late edit would")
 arguments = parser.parse_args()
@@ -31,14 +32,23 @@ try:
             context.changes.add(record)
             records.append(record)
         if not arguments.untimed:
-            verdicts = judge.try_changes(records)
+            verdicts = judge.try_changes(records, mode=arguments.mode)
             result["verdicts"] = {v.record.id: {"ok": v.ok, "reason": v.reason,
                                                 "deltas": v.deltas} for v in verdicts}
+            for verdict in verdicts:
+                measure = getattr(verdict, "measure", None)
+                if measure is not None:
+                    result["verdicts"][verdict.record.id]["measure"] = {
+                        **{key: value for key, value in measure.items() if key != "breaks"},
+                        "breaks": [item.as_dict() for item in measure["breaks"]]}
+            result["spent"] = judge.spent()
     if arguments.stage_end:
         end = judge.stage_end(arguments.stage_end)
         result["stage_end"] = {"new_failures": end.new_failures,
                                "outside_ledger": end.outside_ledger,
                                "suspects": [record.id for record in end.suspects]}
+        result["ledger"] = judge.ledger_figures()
+        result["limits_lowered"] = judge.limits_lowered()
 finally:
     judge.close()
 orkit.emit(result)

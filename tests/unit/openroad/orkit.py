@@ -54,15 +54,23 @@ class Judge:
         found.update(self.slacks)
         return found
 
-    def try_changes(self, records_):
+    def try_changes(self, records_, mode="verdict"):
         self.asked += [record.id for record in records_]
         verdicts = []
         for record in records_:
             refused = record.id in self.refuse
-            verdicts.append(Verdict(record=record, ok=not refused,
-                                    reason="func/slow setup -0.010 ns" if refused else "",
-                                    deltas={"func/slow": {"setup": -0.01 if refused else 0.0,
-                                                          "hold": 0.0}}))
+            verdict = Verdict(record=record, ok=not refused,
+                              reason="func/slow setup -0.010 ns" if refused else "",
+                              deltas={"func/slow": {"setup": -0.01 if refused else 0.0,
+                                                    "hold": 0.0}})
+            if mode != "verdict":
+                # measuring mode: every member costs nothing against its reference
+                verdict.measure = {"setup_cost": {"func/slow": 0.0}, "intrusion": 0.0,
+                                   "hold_cost": 0.0, "near_loss": 0.0, "breaks": [],
+                                   "reason": verdict.reason, "traced": []}
+            verdicts.append(verdict)
+        self.last_measurement = {"joint_breaks": [], "reference_breaks": [], "reference_nets": [],
+                                 "probes": 0}
         return verdicts
 
     def forget(self, records_):
