@@ -119,9 +119,11 @@ def test_swap_on_a_capture_clock_branch_is_judged_by_hold(clock_branch):
     assert "hold" in verdict["reason"]
 
 
-def test_stage_end_traces_a_failure_through_the_capture_clock_to_its_change(clock_branch):
-    end = clock_branch["untimed"]["stage_end"]
-    failing = [item for item in end["new_failures"] if item["endpoint"] == "u3/D"]
-    assert failing and failing[0]["check"] == "hold"
-    assert "clk" in failing[0]["nets"]
-    assert end["suspects"] == ["A000001"]
+def test_antenna_stage_end_keeps_a_margin_intrusion_and_lowers_the_limit(clock_branch):
+    # the antenna stage's end names only endpoints below 0, and the hold endpoint that the
+    # clock diode took into its margin keeps the slack it has as its limit
+    result = clock_branch["untimed"]
+    end = result["stage_end"]
+    assert [item for item in end["new_failures"] if item["endpoint"] == "u3/D"] == []
+    assert end["suspects"] == []
+    assert result["limits_lowered"]["func/slow"] >= 1

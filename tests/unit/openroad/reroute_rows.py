@@ -107,12 +107,12 @@ if arguments.case == "neighbour":
     # the same reroute as the stage runs it, batch and all
     work = reroute_member(stage, arguments.net).work
     work.candidates = [work.candidates[0]]
-    stage.run_batch([stage.member(work)], trial=False)
+    stage.run_batch([stage.member(work)], "plain")
     result["batch"] = {"blocks": every_net(block), "records": record_rows(context.changes),
                        "note": work.note, "blocker": work.blocker, "done": work.done}
 else:
     member = reroute_member(stage, arguments.net)
-    stage.run_batch([member], trial=False)
+    stage.run_batch([member], "plain")
     result["rerouted"] = every_net(block)
     result["reroute"] = record_rows(context.changes)
     for name in ("vias", "fill"):
