@@ -407,7 +407,9 @@ femtoseconds (``round(value_ns * 1e6)`` in Python) and then to whole picoseconds
 away from zero, so that a cost of 1 fs counts as 1 ps and a gain of 1 fs as -1 ps.
 A cost therefore never ties with a gain or with 0, and the place in the list decides
 only between figures within the same picosecond. Sums and maxima over scenes are
-formed from the femtosecond values and rounded once.
+formed from the femtosecond values and rounded once. The overrun of a scene is
+formed in femtoseconds as ``max(0, round((spent(s) - budget(s)) * 1e6) +
+round(c(s) * 1e6))``.
 
 The ledger's spend of a scene, ``spent(s)``, is the scene's setup TNS at the start
 less its setup TNS in the workers when the net is chosen, after every trial of the
@@ -467,7 +469,8 @@ when one goes below 0. On the L2 slice the stock repair gained 0.250 ns of setup
 at the slow corner with seven diodes on the check macro's clock leaf net, whose
 capture clock they delayed by 94 ps, and the hold WNS at the fast corner was
 +0.106 ns after it (+0.103 ns at the start). With the budget set from that baseline
-(-0.251 ns), such a diode is the only candidate whose overrun is 0.
+(-0.251 ns), such a diode has an overrun of 1 ps against 251 ps for a candidate that
+gains nothing, so it is taken.
 
 Applying the choice
 ~~~~~~~~~~~~~~~~~~~

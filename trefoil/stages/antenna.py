@@ -1274,15 +1274,14 @@ class Stage:
                     member.record.reason = reason
                     self.advance(member.work, blocker, reason)
                 elif not member.work.promoted:
-                    member.work.promoted = True
-                    member.work.note = f"ranked after the verdict refused its {member.kind}: {reason}"
-                    self.policy["promoted"] += 1
-                    self.ranked_nets += 1
+                    self.promote(member, reason)
                 else:
                     self.advance(member.work, blocker, reason)
             kept = [Member(member.work, member.kind, member.target) for member in applied
                     if member not in failed]
-            if not bad:
+            if not bad and len(applied) == 1 and not applied[0].work.promoted:
+                self.promote(applied[0], "nets the router moved cost timing")
+            elif not bad:
                 self.split(applied, "timing", "nets the router moved cost timing", kind)
             elif kept:
                 self.requeue.append((kept, kind))
@@ -1304,6 +1303,12 @@ class Stage:
                 work.done = False
                 work.pins, work.layers = dict(entry["pins"]), dict(entry["layers"])
                 work.note = "broken again when the router moved it for another net"
+
+    def promote(self, member, reason):
+        member.work.promoted = True
+        member.work.note = f"ranked after the verdict refused its {member.kind}: {reason}"
+        self.policy["promoted"] += 1
+        self.ranked_nets += 1
 
     def judge_choice(self, applied, verdicts, spent, bad, measurement):
         """Rules 3 and 4 of an applied batch of chosen members: the members whose applied key
