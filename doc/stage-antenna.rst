@@ -909,8 +909,8 @@ the stage's start check; in one process it is made once and shared with ``run``.
    * - ``diodes``
      - count, area, limit and the cell area
    * - ``changes``, ``undone``, ``ranked``
-     - records applied by kind, records undone, and the nets whose candidates were
-       ranked by cost
+     - records applied by kind, records undone, and the nets ranked (see `Measuring
+       a candidate`_), those that became ranked during the stage included
    * - ``policy``
      - the figures of the timing policy (see below)
    * - ``router_calls``, ``reroute_seconds``, ``router_check_seconds``,

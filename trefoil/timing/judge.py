@@ -38,7 +38,7 @@ def figures(table):
         values = [pair[index] for pair in table.values() if pair[index] is not None]
         failing = [value for value in values if value < 0]
         result[f"{check}_wns"] = round(min(values), 6) if values else None
-        result[f"{check}_tns"] = round(sum(failing), 6)
+        result[f"{check}_tns"] = round(sum(failing, 0.0), 6)
         result[f"{check}_failing"] = len(failing)
     return result
 
