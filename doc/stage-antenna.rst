@@ -342,14 +342,17 @@ that passes the whole verdict.
 The trials of all ranked nets for the same place in their lists share one router
 call, as before, but each candidate is measured alone. After the call the records
 are applied to the judge's workers (``try_changes`` in measuring mode). A changed
-net is claimed by the members that name it in ``nets`` or ``affected_nets``. A net
-that the router moved besides the members (a net of the batch record) is also
-claimed by every member whose net lies within its coupling reach, that is, by every
-member whose net is among the neighbours of its old or new wire, and such a member
-lists it in its ``affected_nets``. A changed net that no record names is claimed by
-the members whose nets it couples to in either extraction. The workers are timed in
-these states, each a partial SPEF read, the netlist edits of the diodes shown and a
-full timing update (one probe):
+net is claimed by the members that name it in ``nets`` or ``affected_nets``, except
+a net that the router moved besides the members (a net of the batch record). Such a
+net is claimed by the members whose net lies within coupling reach of its changed
+shapes, the wire shapes in its old wire or in its new wire but not in both, and
+each of them lists it in its ``affected_nets``. A member that lies only beside its
+unchanged wire does not claim it, because the router redraws some nets in the same
+way on every call (on the core, the clock root ``u_core.core_clock`` at the clock
+multiplexer's output pin) and that redraw is no member's cost. A changed net that
+no record names is claimed by the members whose nets it couples to in either
+extraction. The workers are timed in these states, each a partial SPEF read, the
+netlist edits of the diodes shown and a full timing update (one probe):
 
 1. the reference: every changed net that the batch record names and that no member
    claims is shown, and every member's claims and diodes are hidden;
@@ -364,8 +367,11 @@ costs), so a trial of 45 members adds about a minute.
 
 Every effect of a member is taken against the reference's endpoint tables (R), not
 against the state before the router call, so that what the router did to nets far
-from the member and what the workers held before is not charged to the member. For
-each scene ``s``, with ``C`` the member's tables:
+from the member and what the workers held before is not charged to the member. Note
+that one extraction serves every state, so the coupling of a member's new wire onto
+a net that the router moved elsewhere is in that net's new section and stays in the
+reference. It is seen at the stage end only. For each scene ``s``, with ``C`` the
+member's tables:
 
 .. list-table::
    :header-rows: 1

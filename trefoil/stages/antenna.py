@@ -1410,6 +1410,14 @@ class Stage:
                 touched[member.work.net] = touched.get(member.work.net, []) + self.neighbours.cell(name)
         around = self.neighbours.of(touched)
         others = set(result.moved) - {member.work.net for member in applied}
+        # a moved net is charged to the members beside the part of it that the router
+        # changed, never to those that only lie beside its unchanged wire (the clock root
+        # that the router redraws at the multiplexer on every call)
+        changed = {}
+        for name in others:
+            old, new = result.shapes.get(name, ([], []))
+            changed[name] = sorted(set(map(tuple, old)) ^ set(map(tuple, new)))
+        near_change = self.neighbours.of({name: rows for name, rows in changed.items() if rows})
         records, owned = [], set()
         for member in applied:
             net, record = member.work.net, member.record
@@ -1419,9 +1427,9 @@ class Stage:
                 owned.add(net)
                 EDITORS[record.kind].keep(record, {net: result.before[net]})
             record.nets = [net]
-            # a net that the router moved beside the member's wire is the member's cost as well
-            beside = {other for other in others if net in around.get(other, set())}
+            beside = {other for other in others if net in near_change.get(other, set())}
             record.affected_nets = sorted({net} | around.get(net, set()) | beside)
+            record.charged_nets = sorted(beside)
             record.depends_on = self.earlier(record)
             changes.add(record)
             records.append(record)

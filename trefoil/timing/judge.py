@@ -467,6 +467,15 @@ class Judge(TimingJudge):
             verdicts.append(verdict)
             self.in_workers.add(record.id)
         self.last_measurement = measurement.summary()
+        broken = {}
+        for item in measurement.results.values():
+            for found in item["breaks"][:1]:
+                key = f"{found.scene} {found.check} at {found.endpoint}"
+                broken[key] = broken.get(key, 0) + 1
+        for key, count in sorted(broken.items(), key=lambda pair: -pair[1])[:5]:
+            log.info("timing: %d members break %s", count, key)
+        for item in measurement.reference_breaks[:3]:
+            log.info("timing: the reference breaks %s", item.sentence())
         self.stats["measured"] += len(measurement.results)
         self.stats["measure_probes"] += measurement.probes
         self.stats["seconds"] += time.monotonic() - started
@@ -977,14 +986,21 @@ class Measurement:
         self.edits = edits
         self.members = [index for index, record in enumerate(records) if not record.objects.get("batch")]
         self.collateral = [index for index in range(len(records)) if index not in self.members]
-        # a net that a member claims goes with that member, never into the reference
+        # a net that a member claims goes with that member, never into the reference; a net
+        # that the router moved goes with a member only where the member is charged with it
+        moved = {judge.to_worker(net) for index in self.collateral for net in records[index].nets}
+        charged = {}
+        for index in self.members:
+            names = getattr(records[index], "charged_nets", None)
+            charged[index] = None if names is None else {judge.to_worker(net) for net in names}
         self.claims = {}
         for net in self.changed:
             indices = owners.get(net, [])
             if indices is None:
                 self.claims[net] = None
                 continue
-            mine = [index for index in indices if index in self.members]
+            mine = [index for index in indices if index in self.members
+                    and (net not in moved or charged[index] is None or net in charged[index])]
             self.claims[net] = mine or [index for index in indices if index in self.collateral]
         self.before = judge.tables
         self.edits_shown = set(edits)
