@@ -993,6 +993,7 @@ class Measurement:
         for index in self.members:
             names = getattr(records[index], "charged_nets", None)
             charged[index] = None if names is None else {judge.to_worker(net) for net in names}
+        own = {judge.to_worker(net): index for index in self.members for net in records[index].nets}
         self.claims = {}
         for net in self.changed:
             indices = owners.get(net, [])
@@ -1001,7 +1002,15 @@ class Measurement:
                 continue
             mine = [index for index in indices if index in self.members
                     and (net not in moved or charged[index] is None or net in charged[index])]
-            self.claims[net] = mine or [index for index in indices if index in self.collateral]
+            # one extraction gives a neighbour one new section with the coupling of every
+            # member beside it, so a neighbour of several members is left out of every
+            # measured state and only the joint state sees it
+            if net in own:
+                self.claims[net] = [own[net]]
+            elif len(mine) > 1:
+                self.claims[net] = None
+            else:
+                self.claims[net] = mine or [index for index in indices if index in self.collateral]
         self.before = judge.tables
         self.edits_shown = set(edits)
         self.probes = 0
