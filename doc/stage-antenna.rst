@@ -351,8 +351,13 @@ unchanged wire does not claim it, because the router redraws some nets in the sa
 way on every call (on the core, the clock root ``u_core.core_clock`` at the clock
 multiplexer's output pin) and that redraw is no member's cost. A changed net that
 no record names is claimed by the members whose nets it couples to in either
-extraction. The workers are timed in these states, each a partial SPEF read, the
-netlist edits of the diodes shown and a full timing update (one probe):
+extraction. A member's own net is claimed by that member alone. A changed net that
+two or more members claim and that is none of theirs is left out of every measured
+state, because its one new section holds the coupling of every member beside it and
+would charge each of them with all of it. Only the joint state of an applied batch
+shows it (see `Applying the choice`_). The workers are timed in these states, each a
+partial SPEF read, the netlist edits of the diodes shown and a full timing update
+(one probe):
 
 1. the reference: every changed net that the batch record names and that no member
    claims is shown, and every member's claims and diodes are hidden;
@@ -360,7 +365,7 @@ netlist edits of the diodes shown and a full timing update (one probe):
    diode shown.
 
 A changed net that no record names and that couples to no record's net is hidden in
-every state. The probe budget of a batch's trial (24) does not apply, and a
+every measured state as well. The probe budget of a batch's trial (24) does not apply, and a
 measurement spends one probe more than the batch has members. On the core a full
 timing update takes 1.0 to 1.6 s for the four scenes (see the timing method's
 costs), so a trial of 45 members adds about a minute.
@@ -502,6 +507,9 @@ this order:
 4. If the joint state makes a protected endpoint fail that the reference and every
    member alone keep, the members that own a net on its traced path are split in
    halves and retried in later batches, without a blocker, down to single members.
+   This is how the coupling of several members onto one neighbour is judged, and a
+   single member claims its neighbours alone, so its measurement holds all of its
+   own effect.
 
 Whenever a member is refused or undone, the batch is undone and its other members are
 routed again as a new batch, as for a member that leaves its violation. A member is
