@@ -7,7 +7,7 @@ import tempfile
 import time
 from pathlib import Path
 
-from ..errors import CheckFailed, InputError
+from ..errors import CheckFailed, InputError, Rejected
 from ..extract import Extractor
 from .interface import StageTiming, TimingJudge, Verdict
 from .pool import Pool, WorkerError
@@ -19,6 +19,9 @@ EPSILON = 1e-6
 PROBE_BUDGET = 24
 # endpoints traced for each scene and kind of violation
 TRACE_LIMIT = 200
+# a trial of at most this many wire records times each probe on an extraction of its own state
+EXACT_LIMIT = 500
+EXACT_KINDS = ("reroute", "layer_jump", "diode")
 
 INFINITE = math.inf
 log = logging.getLogger("trefoil")
@@ -100,7 +103,7 @@ class Judge(TimingJudge):
         self.parasitics = {"stage_ends": []}
         self.stats = {"calls": 0, "records": 0, "rejected": 0, "probes": 0, "extractions": 0,
                       "unexplained_nets": 0, "untraced_failures": 0, "seconds": 0.0,
-                      "probe_budget_spent": 0, "measured": 0, "measure_probes": 0}
+                      "probe_budget_spent": 0, "exact_probes": 0, "measured": 0, "measure_probes": 0}
         self.loads = {}
         self.liberty = {}
 
@@ -291,7 +294,7 @@ class Judge(TimingJudge):
     # what the stages ask
 
     def criticality(self):
-        if self.stale or self.spliced:
+        if self.out_of_step():
             self.resync()
         merged = {}
         for table in self.net_slacks.values():
@@ -309,17 +312,31 @@ class Judge(TimingJudge):
             found.update(self.to_block(net) for net in answer)
         return found
 
+    def holds_undone(self):
+        """Whether the workers hold a record that is no longer applied in the database."""
+        records = self.context.changes.by_id
+        return any(number in records and records[number].status != "applied"
+                   for number in self.in_workers)
+
+    def out_of_step(self):
+        return self.stale or self.spliced or self.holds_undone()
+
     def resync(self):
         """After records were undone, bring the workers to the database as it now stands."""
+        reason = "records undone" if self.stale or self.holds_undone() else "a batch with rejections"
         variant = "grounded" if self.has_fill() else "blind"
         extractions, _ = self.extractor.run(self.context.db, (variant,))
         self.stats["extractions"] += 1
-        self.read_changes(extractions[variant], variant)
+        nets = self.read_changes(extractions[variant], variant)
         self.tables = self.fetch_tables()
         self.refresh_net_slacks()
-        self.in_workers = set()
+        # the extraction holds every record applied now, the rejected ones of a trial that
+        # the caller has yet to undo included, so undoing any of them later puts the workers
+        # out of step again
+        self.in_workers = {record.id for record in self.context.changes.applied()}
         self.stale = False
         self.spliced = False
+        log.info("timing: workers brought to the database after %s, %d nets read", reason, len(nets))
 
     def forget(self, records):
         for record in records:
@@ -362,7 +379,7 @@ class Judge(TimingJudge):
         if mode not in ("verdict", "measure", "choice"):
             raise ValueError(f"try_changes: unknown mode {mode}")
         started = time.monotonic()
-        if self.stale or self.spliced:
+        if self.out_of_step():
             self.resync()
         self.stage_now = records[0].stage
         self.stats["calls"] += 1
@@ -387,12 +404,15 @@ class Judge(TimingJudge):
         self.variant = variant
 
         owners = {}
+        movers = {}
         nets_of = {}
         for index, record in enumerate(records):
             nets = {self.to_worker(net) for net in list(record.nets) + list(record.affected_nets)}
             nets_of[index] = nets
             for net in nets:
                 owners.setdefault(net, []).append(index)
+            for net in record.nets:
+                movers.setdefault(self.to_worker(net), []).append(index)
         unexplained = [net for net in changed if net not in owners]
         self.stats["unexplained_nets"] += len(unexplained)
         if unexplained:
@@ -415,10 +435,11 @@ class Judge(TimingJudge):
             return self.measured(records, nets_of, owners, changed, baseline, new, edits, before,
                                  mode, started)
 
-        trial = Trial(self, records, nets_of, owners, changed, baseline, new, edits)
+        trial = Trial(self, records, nets_of, owners, changed, baseline, new, edits, movers)
         trial.run()
+        trial.materialize()
 
-        self.rebase(new, changed)
+        self.rebase(new, set(changed) | trial.extra)
 
         self.refresh_net_slacks()
         self.tables = self.fetch_tables()
@@ -486,7 +507,7 @@ class Judge(TimingJudge):
 
     def spent(self):
         """Each scene's setup TNS at the start less its setup TNS in the workers now."""
-        if self.stale or self.spliced:
+        if self.out_of_step():
             self.resync()
         return {scene: self.ledger[scene]["start_tns"][self.variant] - setup_tns(self.tables[scene])
                 for scene in self.scenes}
@@ -706,7 +727,7 @@ class Judge(TimingJudge):
     def update_error(self, stage, extractions):
         """How far the per-net updates the workers hold lie from a full extraction of the same block."""
         entry = {"stage": stage}
-        if self.stale:
+        if self.stale or self.holds_undone():
             entry["skipped"] = "records were undone since the last update, so the workers hold them still"
             return entry
         variant = "grounded" if "grounded" in extractions else "blind"
@@ -814,11 +835,29 @@ class Judge(TimingJudge):
             self.folder = None
 
 
+def exact_possible(records):
+    """Whether hiding records can be done in the database itself: few wire records, each on
+    nets of its own, so that undoing some and applying them again leaves the others alone."""
+    if len(records) > EXACT_LIMIT:
+        return False
+    seen = set()
+    for record in records:
+        if record.kind not in EXACT_KINDS:
+            return False
+        nets = set(record.after.get("wires", {}))
+        if "net" in record.objects:
+            nets.add(record.objects["net"])
+        if nets & seen:
+            return False
+        seen |= nets
+    return True
+
+
 class Trial:
     """One try_changes call: the joint state is timed, failures are traced to records, and the
     records on failing paths are isolated by probes that show or hide their nets."""
 
-    def __init__(self, judge, records, nets_of, owners, changed, baseline, new, edits):
+    def __init__(self, judge, records, nets_of, owners, changed, baseline, new, edits, movers=None):
         self.judge = judge
         self.records = records
         self.nets_of = nets_of
@@ -832,6 +871,12 @@ class Trial:
         self.reasons = {}
         self.blamed = {}
         self.probes = 0
+        self.seen = ""
+        self.movers = movers or {}
+        self.unread = False
+        self.extra = set()
+        self.extractions = {}
+        self.exact = exact_possible(records)
         self.first_slacks = None
         self.before = judge.tables
         settings = judge.settings
@@ -870,6 +915,7 @@ class Trial:
                     return
                 self.set_hidden(set(self.rejected))
                 self.isolate(pending, traced, listed, cause)
+            self.materialize()
             failures, outside = judge.violations(judge.fetch_tables(), judge.variant, self.before)
             if self.passes_after_reject(failures, outside):
                 return
@@ -908,7 +954,7 @@ class Trial:
             if self.passes():
                 continue
             if len(group) == 1:
-                self.reject(group[0], traced, cause)
+                self.reject(group[0], traced, self.seen or cause)
                 continue
             self.set_hidden(self.hidden | set(group))
             half = len(group) // 2
@@ -925,7 +971,15 @@ class Trial:
     def passes(self):
         self.probes += 1
         self.judge.stats["probes"] += 1
+        self.materialize()
         failures, outside = self.judge.violations(self.judge.fetch_tables(), self.judge.variant, self.before)
+        # a record rejected alone gets the failure of its own probe, not the batch's
+        if failures:
+            self.seen = min(failures, key=lambda item: item.now - item.limit).sentence()
+        elif outside:
+            self.seen = f"{outside[0]['scene']} left its TNS ledger"
+        else:
+            self.seen = ""
         return not failures and not outside
 
     def set_hidden(self, hidden):
@@ -945,10 +999,32 @@ class Trial:
             elif index not in hidden and was:
                 judge.send_edits(forward)
                 self.shown_edits_hidden.discard(index)
+        self.hidden = hidden
+        self.unread = True
+
+    def materialize(self):
+        """Read the sections of the state set by set_hidden into the workers."""
+        if not self.unread:
+            return
+        self.unread = False
+        judge = self.judge
+        hidden = self.hidden
+        if self.exact and hidden and len(hidden) < len(self.records):
+            extraction = self.extraction_without(hidden)
+            nets = changed_nets(judge.held, extraction)
+            self.extra.update(set(nets) - self.changed)
+            judge.show({net: extraction for net in nets})
+            return
         sources = {}
-        for net in self.changed:
+        for net in self.changed | self.extra:
             claims = self.owners.get(net, [])
-            if claims is None:
+            # a net whose own wire a record moved follows that record alone, because its new
+            # section carries the move, and a neighbour shown without it would be blamed for it
+            if net in self.movers:
+                claims = self.movers[net]
+            if net not in self.changed:
+                back = False
+            elif claims is None:
                 back = bool(hidden)
             else:
                 back = bool(claims) and all(index in hidden for index in claims)
@@ -958,7 +1034,35 @@ class Trial:
             if judge.held.get(net) is not wanted:
                 sources[net] = wanted
         judge.show(sources)
-        self.hidden = hidden
+
+    def extraction_without(self, hidden):
+        """The block extracted with the hidden records undone in the database, which is put
+        back as it was before the answer."""
+        from ..stages.base import EDITORS
+
+        key = frozenset(hidden)
+        if key in self.extractions:
+            return self.extractions[key]
+        judge = self.judge
+        context = judge.context
+        records = [self.records[index] for index in sorted(hidden)]
+        undone = []
+        try:
+            try:
+                for record in reversed(records):
+                    EDITORS[record.kind].undo(context, record)
+                    undone.append(record)
+                extractions, _ = judge.extractor.run(context.db, (judge.variant,))
+            finally:
+                for record in reversed(undone):
+                    EDITORS[record.kind].apply(context, record)
+        except Rejected as error:
+            raise CheckFailed(f"timing: a probe without {len(records)} records of the batch could "
+                              f"not undo and apply them again: {error.reason}") from None
+        judge.stats["extractions"] += 1
+        judge.stats["exact_probes"] += 1
+        self.extractions[key] = extractions[judge.variant]
+        return self.extractions[key]
 
     @property
     def shown_edits_hidden(self):
