@@ -68,7 +68,10 @@ trial:
 The last three are the applied batch of chosen members. Each time some members left their
 violation in place after the joint route (5, then 2, then 2 violations in the batch's
 OpenROAD report), so the batch was undone and the rest routed again, at about 10 minutes a
-call.
+call. Seven more calls of the applied members followed by 02:48 (16, 17, 9, 13, 13, 7 and 7
+records, none breaking an endpoint), each routed and measured in 5 to 7 minutes. Undoing a
+whole batch for one member that leaves its violation costs a router call every time, and on
+the drop it took longer than all the trials together.
 
 | figure (drop)                          | release 2.0      | this run |
 |----------------------------------------|------------------|----------|
@@ -80,8 +83,8 @@ call.
 
 ## What was not run or is not finished
 
-The drop's stage had not ended when this record was written (02:10, after 1 hour 40 minutes,
-in its third call of the applied batch), so its end figures, the leftovers' blockers and the
+The drop's stage had not ended when this record was written (02:51, after 2 hours 22
+minutes, in its fourteenth router call), so its end figures, the leftovers' blockers and the
 spend per scene are not in this record. Its output is kept in the build folder
 (`runs/core-drop/out`). The via and fill stages and closing were not run with the new
 policy, so the ledger rules of the later stages (suspects of their own stage only, limits
