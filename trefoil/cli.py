@@ -201,8 +201,13 @@ def replay_stage(context, old, stage, failed):
         context.figures.setdefault("replay", []).extend(outcome.values())
         return list(outcome.values())
 
+    # antenna records replayed on their own start keep the stage's policy, and on a new
+    # netlist get the whole verdict, so that a costly old repair is ranked afresh
+    mode = "verdict"
+    if stage == "antenna" and old.header.get("start_digest") == context.changes.header.get("start_digest"):
+        mode = "choice"
     refused = {}
-    for verdict in context.timing.try_changes(applied):
+    for verdict in context.timing.try_changes(applied, mode=mode):
         if not verdict.ok:
             refused[verdict.record.id] = f"replay: {verdict.reason}"
 
@@ -227,6 +232,9 @@ def replay_stage(context, old, stage, failed):
     if kept_by_timer:
         context.timing.forget(kept_by_timer)
     check_put_back(context, applied, refused)
+    if refused:
+        # the workers drop the refused records before the stage applies its first batch
+        context.timing.criticality()
     context.figures.setdefault("replay", []).extend(outcome.values())
     return list(outcome.values())
 
