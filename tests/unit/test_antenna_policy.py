@@ -59,13 +59,18 @@ def test_settings_refuse_a_budget_that_is_not_finite(inputs, budget):
 # out round a detour about 8 ps more
 
 FAILING_BY = 0.030
+# a start slack inside the diode's reach of the setup margin, and a budget that the diode
+# keeps and the via record then exceeds
+NEAR_MARGIN = 0.024
+BETWEEN_RECORDS = 0.015
 
 
-def ledger_probe(root, name, output_delay, budget, records):
+def ledger_probe(root, name, output_delay, budget, records, later=True, ends="vias,closing"):
     folder = root / name
     policy_case.write_ledger_block(folder, "fillers", output_delay, budget)
+    options = ["--later", records["vias"]] if later else []
     return openroad_result("policy_ledger.py", folder / "block.toml", "--antenna",
-                           records["antenna"], "--later", records["vias"], cwd=root)
+                           records["antenna"], *options, "--ends", ends, cwd=root)
 
 
 @pytest.fixture(scope="module")
@@ -85,9 +90,14 @@ def ledger_runs(tmp_path_factory):
     plain = openroad_result("judge_probe.py", folders["start"] / "block.toml", cwd=root)
     slack = plain["start"]["scenes"]["func/slow"]["start"]["setup_wns"]
     tight = 0.2 + slack + FAILING_BY
+    near = 0.2 + slack - NEAR_MARGIN
     return {"passing": ledger_probe(root, "passing", 0.2, None, records),
             "failing": ledger_probe(root, "failing", tight, None, records),
-            "failing_with_budget": ledger_probe(root, "failing_with_budget", tight, 1.0, records)}
+            "failing_with_budget": ledger_probe(root, "failing_with_budget", tight, 1.0, records),
+            "failing_within_antenna": ledger_probe(root, "failing_within_antenna", tight,
+                                                   BETWEEN_RECORDS, records),
+            "near_margin": ledger_probe(root, "near_margin", near, None, records, later=False,
+                                        ends="vias")}
 
 
 def test_ledger_case_fails_setup_and_both_records_cost(ledger_runs):
@@ -117,6 +127,34 @@ def test_via_stage_end_names_only_its_own_records(ledger_runs):
     end = ledger_runs["failing"]["vias"]
     assert end["outside_ledger"], end
     assert end["suspects"] == ["V000001"]
+
+
+# Timing policy, Ledger: a via batch that ends with the scene beyond its budget is refused
+def test_via_record_that_takes_the_scene_beyond_its_ledger_is_refused(ledger_runs):
+    result = ledger_runs["failing_within_antenna"]
+    antenna = result["antenna"]["ledger"]["func/slow"]
+    assert antenna["start_tns"] - antenna["now_tns"] < BETWEEN_RECORDS, antenna
+    assert result["antenna"]["outside_ledger"] == []
+    assert not result["verdicts"]["V000001"]["ok"], result["verdicts"]
+    assert result["vias"]["suspects"] == ["V000001"]
+
+
+# reference manual, Stage order: closing traces to the records of the via and fill stages
+def test_closing_names_no_antenna_record(ledger_runs):
+    end = ledger_runs["failing"]["closing"]
+    assert end["outside_ledger"], end
+    assert end["suspects"] == ["V000001"]
+
+
+# Timing policy, Effects: a protected endpoint that stays at or above 0 within its margin
+# makes no suspect at the antenna stage's end, and the later stages keep that slack as its
+# limit
+def test_intrusion_left_by_the_antenna_stage_is_kept_by_the_next_stage(ledger_runs):
+    result = ledger_runs["near_margin"]
+    after = result["summary"]["scenes"]["func/slow"]["antenna"]["setup_wns"]
+    assert 0 <= after < 0.02, result["summary"]["scenes"]
+    assert result["antenna"]["suspects"] == []
+    assert result["vias"]["new_failures"] == [] and result["vias"]["suspects"] == []
 
 
 def test_via_record_within_the_budget_is_kept(ledger_runs):

@@ -13,7 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("settings")
 parser.add_argument("--antenna", default="")
 parser.add_argument("--later", default="")
-parser.add_argument("--later-stage", default="vias")
+parser.add_argument("--ends", default="vias", help="stage ends taken after the later records")
 arguments = parser.parse_args()
 
 for stage in ("antenna", "vias", "fill"):
@@ -58,7 +58,8 @@ try:
         for record in refused:
             record.status = "applied"
             base.apply_record(context, record)
-        result[arguments.later_stage] = ended(arguments.later_stage)
+    for stage in filter(None, arguments.ends.split(",")):
+        result[stage] = ended(stage)
     result["summary"] = judge.summary()
 finally:
     judge.close()
