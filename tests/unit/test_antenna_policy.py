@@ -376,18 +376,24 @@ def test_refused_diode_is_counted_in_the_policy_figures(antenna_runs):
 # the ranked case: mid's path fails setup by 30 ps and mid violates on its Metal2 drop; its
 # layer jump and its high reroute both gain (no filler lies near, so no diode is tried)
 
+# a start slack within timing.screen_margin_ns, so that mid is ranked on a start that passes
+SCREENED = 0.100
+
+
 @pytest.fixture(scope="module")
-def ranked_run(tmp_path_factory):
+def ranked_runs(tmp_path_factory):
     root = tmp_path_factory.mktemp("policy_ranked")
     plain = policy_case.write_ranked_block(root / "plain")
     slack = openroad_result("judge_probe.py", plain, cwd=root)["start"]["scenes"]["func/slow"][
         "start"]["setup_wns"]
-    folder = root / "tight"
-    policy_case.write_ranked_block(folder, 0.2 + slack + FAILING_BY)
-    result = openroad_result("policy_stage.py", folder / "block.toml", folder / "changes.jsonl",
-                             cwd=folder)
-    result["records"] = records_of(folder / "changes.jsonl")
-    return result
+    found = {}
+    for name, start_slack in (("failing", -FAILING_BY), ("passing", SCREENED)):
+        folder = root / name
+        policy_case.write_ranked_block(folder, 0.2 + slack - start_slack)
+        found[name] = openroad_result("policy_stage.py", folder / "block.toml",
+                                      folder / "changes.jsonl", cwd=folder)
+        found[name]["records"] = records_of(folder / "changes.jsonl")
+    return found
 
 
 def picoseconds(value_ns):
@@ -401,7 +407,8 @@ def candidate(record):
     return record["kind"], objects.get("min_layer"), objects.get("max_layer")
 
 
-def test_ranked_case_fails_setup_and_its_net_is_ranked(ranked_run):
+def test_ranked_case_fails_setup_and_its_net_is_ranked(ranked_runs):
+    ranked_run = ranked_runs["failing"]
     assert ranked_run["start"]["scenes"]["func/slow"]["start"]["setup_wns"] == pytest.approx(
         -FAILING_BY, abs=0.002)
     trials = [r for r in ranked_run["records"] if r["reason"] == "trial"]
@@ -409,7 +416,8 @@ def test_ranked_case_fails_setup_and_its_net_is_ranked(ranked_run):
 
 
 # Timing policy, Measuring a candidate: every measured record keeps tns to 6 decimals
-def test_every_trial_keeps_its_setup_cost_as_tns(ranked_run):
+def test_every_trial_keeps_its_setup_cost_as_tns(ranked_runs):
+    ranked_run = ranked_runs["failing"]
     for record in ranked_run["records"]:
         if record["reason"] == "trial":
             tns = record["timing"]["func/slow"].get("tns")
@@ -423,8 +431,8 @@ def test_every_trial_keeps_its_setup_cost_as_tns(ranked_run):
 # overrun, intrusion, hold cost and near-margin loss are 0 and the key is decided by the
 # setup cost and the list place. This rule is tested through the stage's choice because the
 # specification names no function for the key.
-def test_ranked_net_takes_the_trial_of_least_key(ranked_run):
-    records = [r for r in ranked_run["records"] if r["objects"].get("net") == "mid"]
+def test_ranked_net_takes_the_trial_of_least_key(ranked_runs):
+    records = [r for r in ranked_runs["failing"]["records"] if r["objects"].get("net") == "mid"]
     trials = [r for r in records if r["reason"] == "trial"]
     for record in trials:
         assert "tns" in record["timing"]["func/slow"], record["timing"]
@@ -436,3 +444,34 @@ def test_ranked_net_takes_the_trial_of_least_key(ranked_run):
     chosen = [r for r in records if r["reason"] != "trial"]
     assert chosen, "no candidate was applied"
     assert candidate(chosen[0]) == candidate(best), [(key, candidate(r)) for key, r in keys]
+
+
+# Timing policy, Ranking: where no scene fails setup, elements 1, 4 and 5 are 0, a gain
+# counts as no near-margin loss, and the earlier candidate is taken
+def test_start_that_passes_takes_the_earlier_of_two_gains(ranked_runs):
+    run = ranked_runs["passing"]
+    assert run["start"]["scenes"]["func/slow"]["start"]["setup_wns"] == pytest.approx(
+        SCREENED, abs=0.002)
+    records = [r for r in run["records"] if r["objects"].get("net") == "mid"]
+    trials = [r for r in records if r["reason"] == "trial"]
+    assert len(trials) >= 2, [(r["id"], r["status"], r["reason"]) for r in records]
+    assert all(r["timing"]["func/slow"]["setup"] > 0 for r in trials), "a trial did not gain"
+    chosen = [r for r in records if r["reason"] != "trial"]
+    assert chosen and candidate(chosen[0]) == candidate(trials[0])
+
+
+# Timing policy, Ledger: on a start that passes the stage's spend is exactly 0
+def test_ranked_repair_on_a_start_that_passes_spends_nothing(ranked_runs):
+    entry = ranked_runs["passing"]["summary"]["ledger"]["func/slow"]
+    assert entry.get("spent") == {"antenna": 0} and entry.get("cost") == 0, entry
+
+
+# Timing policy, Figures: the stage's policy figures
+def test_policy_figures_have_every_key(antenna_runs):
+    policy = antenna_runs["failing"]["report"]["antenna"].get("policy") or {}
+    keys = {"measured", "probes", "refused_break", "refused_reference", "split_joint",
+            "promoted", "swapped", "retried", "intruding", "hold_costing", "scenes"}
+    assert not keys - set(policy), sorted(keys - set(policy))
+    scene = policy["scenes"]["func/slow"]
+    assert {"spent", "limits_lowered"} <= set(scene), scene
+    assert scene["spent"] == round(scene["spent"], 6)
