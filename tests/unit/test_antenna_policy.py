@@ -197,7 +197,9 @@ def test_start_that_passes_keeps_a_cost_of_exactly_zero(ledger_runs):
     assert result["verdicts"]["V000001"]["ok"], result["verdicts"]
     for scene, entry in result["summary"]["ledger"].items():
         assert entry.get("cost") == 0, (scene, entry)
-        assert entry.get("spent") == {"antenna": 0, "vias": 0}, (scene, entry)
+        spent = entry.get("spent") or {}
+        assert {"antenna", "vias"} <= set(spent), (scene, entry)
+        assert all(value == 0 for value in spent.values()), (scene, entry)
         assert entry.get("within") is True, (scene, entry)
 
 
