@@ -321,11 +321,29 @@ class Judge(TimingJudge):
     def out_of_step(self):
         return self.stale or self.spliced or self.holds_undone()
 
-    def resync(self):
-        """After records were undone, bring the workers to the database as it now stands."""
+    def resync(self, without=()):
+        """After records were undone, bring the workers to the database as it now stands,
+        or as it stood before the records in without."""
+        from ..stages.base import EDITORS
+
         reason = "records undone" if self.stale or self.holds_undone() else "a batch with rejections"
         variant = "grounded" if self.has_fill() else "blind"
-        extractions, _ = self.extractor.run(self.context.db, (variant,))
+        undone = []
+        try:
+            try:
+                for record in reversed(without):
+                    EDITORS[record.kind].undo(self.context, record)
+                    undone.append(record)
+                extractions, _ = self.extractor.run(self.context.db, (variant,))
+            finally:
+                for record in reversed(undone):
+                    EDITORS[record.kind].apply(self.context, record)
+        except Rejected as error:
+            raise CheckFailed(f"timing: bringing the workers in step without a batch of "
+                              f"{len(without)} records could not apply them again: "
+                              f"{error.reason}") from None
+        if without:
+            self.stats["resyncs_without_batch"] = self.stats.get("resyncs_without_batch", 0) + 1
         self.stats["extractions"] += 1
         nets = self.read_changes(extractions[variant], variant)
         self.tables = self.fetch_tables()
@@ -333,10 +351,12 @@ class Judge(TimingJudge):
         # the extraction holds every record applied now, the rejected ones of a trial that
         # the caller has yet to undo included, so undoing any of them later puts the workers
         # out of step again
-        self.in_workers = {record.id for record in self.context.changes.applied()}
+        kept_out = {record.id for record in without}
+        self.in_workers = {record.id for record in self.context.changes.applied()} - kept_out
         self.stale = False
         self.spliced = False
-        log.info("timing: workers brought to the database after %s, %d nets read", reason, len(nets))
+        log.info("timing: workers brought to the database after %s, %d nets read%s", reason,
+                 len(nets), f", {len(kept_out)} records of the next batch kept out" if kept_out else "")
 
     def forget(self, records):
         for record in records:
@@ -380,7 +400,9 @@ class Judge(TimingJudge):
             raise ValueError(f"try_changes: unknown mode {mode}")
         started = time.monotonic()
         if self.out_of_step():
-            self.resync()
+            # the batch is in the database already, so it is taken out while the workers
+            # are brought in step, or it would become its own baseline and cost nothing
+            self.resync(without=records)
         self.stage_now = records[0].stage
         self.stats["calls"] += 1
         self.stats["records"] += len(records)
