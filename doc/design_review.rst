@@ -316,28 +316,38 @@ drop, finished with the released core's change list replayed first.
      - ``test_bars``; ``runs/l2-start.md``; ``runs/l2-finish.md``
    * - U2
      - Antenna router calls on the L2 take up to 44 minutes. In the first run,
-       3 of the first 12 calls spent 13.5, 35 and 44 minutes in the detailed
-       router's "guides tiles" pass, which ran on one thread (its CPU time equal
-       to its elapsed time) over the 85 to 94 violations left after the second
-       pass; the other calls took 4 to 6.5 minutes, with that pass under 2.5
-       minutes or a plain third pass of 20 s. The stock loop's full routes clear
-       up to 188 such violations in 13 s.
+       4 of the 22 calls (batches 3, 4, 10 and 12) spent 6,424 s of the router's
+       12,389 s in the detailed router's "guides tiles" pass, which ran on one
+       thread over the 85 to 94 violations left after the second pass.
      - serious
-     - Not found: what makes the router choose the slow pass was not found.
-       The router's time is outside the run-time bar, but such a call is far
-       beyond what a block owner waits for.
-     - ``runs/l2-finish.md``
+     - Found: every call starts with 34 to 49 router markers on pins whose
+       connections the router draws again, so it reaches a fourth pass, and at 94
+       or fewer violations it takes the guides-tiles pass, which routes the union
+       of the global guides under each marker in one worker. The L2's channel
+       nets have single guides up to 1,390 um long, so those unions span whole
+       channels. The router worker now cuts every guide longer than 7 gcells at
+       gcell lines before detailed routing. Batch 4 run again from its request on
+       the L2 start: that pass 1,533 s to 19 s, the call 2,668 s to 1,225 s, both
+       clean. Not yet run in a whole L2 finish. The report gives the router's
+       time per stage beside the pass time.
+     - ``runs/pass-time-l2.md``; ``test_run_time``; open for a whole L2 finish
    * - U3
      - After a batch whose trial undid 106 of 132 reroutes, the next batch's
        extraction changed 10,839 nets that no record names; 8,571 of them couple
-       to a record's net and are blamed on it. The L2's first run showed the same
-       counts as an earlier, interrupted run of the same block, and on the drop
-       the tool's report counts 7,146 changed nets that no record explains.
-     - minor
-     - Not found. Tracing still owns every changed net, so no change goes
-       unjudged, but the count suggests that the undone reroutes leave the held
-       parasitics out of step with the database.
-     - ``runs/l2-finish.md``; ``runs/core-drop-finish.md``
+       to a record's net and are blamed on it. On the drop the tool's report
+       counts 7,146 changed nets that no record explains.
+     - serious
+     - Found and fixed. After a trial with a rejection the stage asked for the
+       slacks with the whole batch still applied, and the judge re-extracted and
+       emptied its set of records that the workers hold, so the undo that
+       followed did not put the workers out of step and they kept the undone
+       batch. The judge now counts every record applied at a full extraction as
+       held, and a held record that is no longer applied makes it extract again
+       before its next answer. On the drop's start the workers then equal fresh
+       sessions after the undo (0 endpoints and 0 nets apart, against 14,893 and
+       6,447 with the release code), and the next trial finds no unnamed net.
+     - ``test_trial_state`` (seen failing on the release 2.0 code in 8 cases);
+       ``runs/antenna-trial-state.md``
    * - U4
      - ``finish --replay`` on the drop wrote the wires recorded on the core for
        three replayed antenna diodes, and they short nets that the drop's ECO had
@@ -346,24 +356,245 @@ drop, finished with the released core's change list replayed first.
        it writes against other nets, and closing's KLayout deck has no check
        between nets.
      - critical
-     - Not fixed in this release. A replayed record's wires need the same
-       check against other nets as a via's second cut (``illegal: metal
-       short``), and closing needs a check between nets (the router's own
-       checker).
-     - ``runs/core-drop-finish.md``; README known issue ``core-drop:drc``
+     - Fixed. Every wire and diode pin that a replayed record writes is checked
+       against the other nets' shapes (``illegal: metal short``, ``illegal: metal
+       spacing``), and closing runs the router's own check over the applied
+       records' area against the start's markers and undoes the records that a
+       new marker names. The core's list on the drop's start now rejects 19
+       antenna records for shorts, the three at fault among them, and the
+       replayed block has no router marker (174 before). On the release's
+       finished drop the closing check finds 23 new markers and maps 16 to the
+       three diodes; the other 7 lie on the two wires of row U6. The drop has not
+       been finished again with the fix.
+     - ``test_replay_shorts``, ``test_netcheck_screen`` (seen failing on the
+       release 2.0 code); fault F009; ``runs/replay-shorts.md``; open for a
+       finished drop
    * - U5
      - On the drop, whose start fails setup on 51 endpoints, none of the tool's
        own antenna records stayed: 44 of 45 nets were ranked, 178 records were
        undone, and 42 of the 45 leftovers name one protected endpoint (+0.0102 ns
        at the start) at the same -0.0056 ns whatever net the trial moved.
      - serious
-     - Not found: why every trial sees the same loss on that endpoint.
-     - ``runs/core-drop-finish.md``; ``core-drop:antenna_openroad``
+     - Found. The -0.0056 ns was the first violation of one applied batch,
+       stamped on all 40 of its records; those candidates had passed a trial
+       judged on workers that still held the previous trial (row U3), and the
+       others were rejected when a call's 24 probes ran out or by the rule that
+       rejects every record on a traced path. The loss itself is real: the diode
+       on ``net6344``, on the endpoint's data path, costs 19.7 ps alone. With the
+       antenna timing policy each candidate is measured alone against its router
+       call's reference, a neighbour of several members is judged only in the
+       joint state, and a member is refused only when an endpoint that passed
+       fails. On the drop's start no member then broke that endpoint in any
+       trial, but the stage did not end in the time given (see row U10).
+     - ``test_trial_state``; ``test_antenna_policy``;
+       ``runs/antenna-trial-state.md``; ``runs/antenna-policy.md``; open for a
+       finished drop
    * - U6
      - ``trefoil replay`` of the drop's finished list (a run that began with
        ``--replay``) on the drop's start rejected 78 of 101,959 records (32
        ``via moved``, 15 ``metal short``), so the finished list is not
        replayable on its own block.
      - serious
-     - Not found.
-     - ``runs/core-drop-finish.md``; ``core-drop:replay``
+     - Found and fixed. ``finish --replay`` undid the records that the timer
+       refused in list order, and each wire editor's undo puts back the wire
+       that the net had just before its own record, so two chains of replayed
+       diodes left the core's intermediate wires on ``net5870`` and
+       ``net5976``. The drop's own vias and fill were then placed on those wires,
+       which no record holds. Refused records and those that stand on them are
+       now undone latest first, every net they named is checked to be back
+       (status 3 otherwise), and the run's own records are numbered above the
+       replayed list's ids. The release list with the two missing wires added as
+       one record replays with 0 rejected.
+     - ``test_replay_replaying`` (seen failing on the release 2.0 code);
+       ``runs/replay-replaying.md``; open for a finished drop
+   * - U7
+     - The records of one router call each carry only their own net's wire, so
+       when a list is replayed record by record, a record's new wire can lie on
+       the old wire of a net that a later record of the same call replaces.
+       Checked record by record against other nets, the core's own list on its
+       start lost 11 antenna records (527 with those that depend on them).
+     - serious
+     - The replay plans the list before it applies it, and the check of written
+       shapes waives a meeting with a wire that a later record replaces exactly
+       as it stands. Where that later record is rejected, the meeting is left and
+       closing's router check finds it. The core's list on its start then
+       replays with 0 rejected to an identical block.
+     - ``test_netcheck_screen``; ``runs/replay-shorts.md``
+   * - U8
+     - The via stage, the neighbour reroutes and the fill stage undo the records
+       that the judge refused and apply their next batch without a question in
+       between. The judge brings its workers to the database at the start of the
+       next ``try_changes``, when that batch is applied already, so the batch
+       becomes its own baseline and is accepted at no cost (a detour costing
+       20.2 ps and failing an endpoint accepted at 0.0 ps on a unit block).
+     - serious
+     - Fixed in both places: the stages ask the judge once after such an undo,
+       and a ``try_changes`` that finds the workers out of step takes its own
+       batch out of the database while it brings them in step. No via batch was
+       refused in the release runs, so no released figure is known to be
+       affected.
+     - ``test_judged_after_refusal`` (seen failing on the release 2.0 code)
+   * - U9
+     - Every antenna router call on the drop redraws the core clock's root nets
+       at the clock multiplexer, which costs the protected SRAM address endpoint
+       1.2 ps, and that endpoint's limit is its start slack (+0.0102 ns).
+     - serious
+     - The policy's measurement keeps the router's moves of nets that no member
+       lies beside in the reference, so the cost is not charged to a member. The
+       router still moves those nets, and holding them fixed in the router call
+       was not tried.
+     - ``runs/antenna-trial-state.md``; open
+   * - U10
+     - On the drop, members of an applied batch of chosen candidates leave their
+       violation after the joint route, and each time the whole batch is undone
+       and routed again: 14 router calls in the time the run was given, and the
+       stage did not end.
+     - serious
+     - Not fixed: a member that leaves its violation should leave the batch
+       without undoing the others.
+     - ``runs/antenna-policy.md``; open
+   * - U11
+     - A diode record's undo, and its rejection in replay, put back the filler
+       cells that it had removed without connecting their supply pins.
+     - minor
+     - Not fixed. Filler cells have no signal pins and the finished blocks pass
+       the equivalence and routing checks, but the supply connections in the
+       database are incomplete.
+     - open
+   * - U12
+     - The core's SDC sets its hold multicycle on ``u_core.u_cache_controller.xfer_*``,
+       which finds 39 of the 69 transfer registers; synthesis gave the 30
+       ``xfer_address`` flip-flops numbered names.
+     - minor
+     - The 30 keep the stricter hold check, which is the safe side. It cost 351
+       delay cells (5,732 um2, 2.6% of cell area) in the frozen core start, which
+       is not rebuilt for it. Selecting them by the nets their outputs drive, as
+       the L2's SDC does, would reach all 69.
+     - ``runs/core-start.md``; open
+
+Fifth round
+-----------
+
+The antenna stage's timing policy for a start that fails setup was reviewed from
+the requirements and its section of the antenna stage's reference before it was
+built, by working concrete cases through it: a start failing setup by 1.5 ns on 51
+endpoints, a net whose every candidate costs, a clock-leaf diode that gains setup
+and costs hold, a start that passes everywhere, two nets whose repairs conflict, and
+the ledger across stages. The text was mended for every row before the code was
+written. In the table, c(s) is a candidate's setup TNS cost in a scene.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A diode costs 2 ps on a failing path with a budget of 0; the via stage
+       gains 0.5 ps and ends outside the ledger, and its tracing blames the diode
+       (undoing the repair after the only stage that makes it) or the via records
+       on the path, which gained.
+     - critical
+     - A stage end names suspects only among its own records, and closing only
+       among via and fill records. After the antenna stage, lost slack is
+       measured against its last stage end. A stage whose records caused no
+       overrun keeps them, and closing reports the overrun (exit 1).
+     - ``test_antenna_policy`` (suspects by stage, seen failing on the release
+       2.0 code); open for a full finish of a failing start
+   * - P2
+     - Two failing scenes with budgets 0.799 and 0 ns; X costs (5, 0) ps and Y
+       (0, 2) ps. Ranking by the worst c(s) takes Y and overruns the zero
+       budget, where X keeps both scenes within.
+     - serious
+     - A first key element, the overrun: the largest over failing scenes of
+       max(0, spent + c(s) - budget), in fs.
+     - ``test_antenna_parts`` (key order, written with the code)
+   * - P3
+     - A reroute that gains 2 ps but takes a passing endpoint from +5 to +1 ps
+       ranks behind a diode costing 1 ps, which overruns a zero budget; a clock
+       diode gaining 260 ps loses to a jump for 1 ps of hold on an endpoint
+       failing at the start.
+     - serious
+     - The overrun ranks ahead of intrusion and hold cost; both cases are worked
+       in the reference.
+     - ``test_antenna_parts`` (written with the code); open for the L2
+   * - P4
+     - A reroute's router call moves a failing-path net by a 30 ps detour, which
+       goes into the reference and is never charged to the reroute; a net beside
+       two members carries both couplings.
+     - serious
+     - A moved net is charged to the members beside its changed shapes, and a
+       neighbour of several members is judged only in the joint state, split
+       down to single members. The coupling of a member onto a net moved
+       elsewhere stays in the reference and is seen at the stage end.
+     - ``runs/antenna-policy.md`` (28 false breaks on the drop before, 0 after)
+   * - P5
+     - A chosen reroute routed afresh in the applied batch costs 30 ps and takes
+       a hold endpoint from 25 to 3 ps, where its trial gained 2 ps; the record
+       keeps the trial's figures.
+     - serious
+     - Every applied batch of chosen members is measured again, the record keeps
+       the applied cost, and a member whose applied key is worse than the next
+       candidate's trial key is swapped once.
+     - ``test_antenna_policy`` (the applied cost kept); the swap is open
+   * - P6
+     - Two nets whose cheapest repairs each keep an endpoint at +3 ps but
+       together fail it: which net is left with blocker ``timing`` depends on the
+       order of a split, though another candidate repairs both.
+     - serious
+     - Before a net takes the blocker ``timing`` it is retried once without the
+       earlier records of other nets on the traced path, and the detail names
+       them.
+     - open
+   * - P7
+     - An unranked net's jump runs 200 um beside a failing-path net (80 ps of
+       TNS), or takes a hold-critical net to +2 ps, unranked and unmeasured.
+     - serious
+     - Unranked members get the judge's whole verdict, and a refusal makes the
+       net ranked, measured in the same round.
+     - open
+   * - P8
+     - On a netlist drop a replayed diode costs 40 ps on a path that now fails,
+       where a jump would cost 2 ps, and is kept because replay refuses only a
+       break.
+     - serious
+     - Replay on the same start keeps the policy's rules; on a new netlist a
+       replayed record gets the whole verdict, and a net whose record is
+       rejected is ranked.
+     - open for a finished drop
+   * - P9
+     - A baseline cost of 0.4 ps gives a budget of -0.6 ps, so a tool cost of 0
+       is outside the ledger.
+     - minor
+     - For a cost of 0 or more the budget is max(0, cost - 0.001 ns), a cost
+       below 1e-6 ns counting as 0.
+     - ``test_config``
+   * - P10
+     - A cost of +0.4 ps and a gain of 0.4 ps both round to 0 and tie, and float
+       sums decide exact halves.
+     - minor
+     - Key elements are rounded to fs, then to whole ps away from zero.
+     - ``test_antenna_parts`` (written with the code); ``test_antenna_policy``
+   * - P11
+     - A member refused because its router call's moves of other nets fail an
+       endpoint is reported as refused by its own measurement.
+     - minor
+     - The blocker's definition and detail name the moved net, the endpoint and
+       the scene.
+     - open
+   * - P12
+     - Limits lowered at the antenna stage end are not said to apply to the
+       grounded variant, so fill near the endpoint is refused and traced.
+     - minor
+     - They apply to both variants; without fill the grounded variant takes the
+       blind slacks.
+     - ``test_judge`` (the blind variant); open for the grounded variant
+   * - P13
+     - The list of reasons a violation may stay omits the router's moves, the
+       retry and violations that appear after the last round.
+     - minor
+     - Added to the reference's list.
+     - text only

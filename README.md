@@ -88,9 +88,10 @@ specification's section "Base counters"), built from the same sources. Its start
 is the routed core start with the change brought in as a functional ECO: a patch
 computed from both synthesized netlists and proved net by net, the new cells
 spread by global placement with every unchanged cell fixed, then legalized and
-repaired, and only the nets whose pins changed routed again
-(`tests/cases/core/eco`, `tests/cases/core/flow/drop_eco.tcl`,
-`runs/core-drop-start.md`). No unchanged cell moves. Its baseline is the core's
+repaired, the nets whose pins changed routed again, and the routed block repaired
+once more on its own extracted parasitics with the nets that repair changed routed
+again (`tests/cases/core/eco`, `tests/cases/core/flow/drop_eco.tcl`,
+`runs/core-drop-start.md`, ECO version 5). No unchanged cell moves. Its baseline is the core's
 stock baseline on that start. The tool finishes it with the core's change list
 replayed first (`finish --replay`).
 
@@ -101,6 +102,36 @@ replayed first (`finish --replay`).
 | `make core-drop-tool` | `finish --replay` with the core's change list on the drop's start, streamed, judged, replayed, and its timing compared with the judge's |
 | `make core-drop-bars` | the acceptance bars of the finished drop against its start and baseline |
 
+## Release 2.1, not yet released
+
+The tool's version string is 2.1.0. Since release 2.0 the tool checks every wire and
+diode pin that a replayed record writes against the other nets, and closing runs the
+router's own check between nets over the changed area (review row U4); a run that
+began with `--replay` writes a list that replays on its own start (U6); the timing
+workers no longer keep an undone batch (U3, U8); the antenna stage follows a timing
+policy for starts that fail setup, in which a candidate is refused only where an
+endpoint that passed fails and the cheapest by its signed cost in every scene is taken
+(U5, review rows P1 to P13); the via, fill and closing stages' parts that grew faster
+than the block were fixed and the router's guides are cut before its slow pass (U2);
+and a check that fails inside a run exits 3 with one line on standard error. Each of
+these has a test that was seen to fail on the release 2.0 code (`doc/design_review.rst`,
+fourth and fifth rounds).
+
+The drop's start was rebuilt as ECO version 5 (`runs/core-drop-start.md`), frozen and
+judged; its baseline too:
+
+| result | setup WNS / TNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | fanout | changed cells |
+| --- | --- | --- | --- | --- | --- | --- |
+| start, ECO version 5 | -0.946 / -32.39 ns, 76 endpoints | +0.101 ns | 50 / 34 | 8 | 4 | 1,186 added, 246 removed |
+| stock baseline | -0.976 / -33.88 ns, 79 endpoints | +0.103 ns | 0 / 0 | 5 | 4 | 132 diodes, 719 um2 |
+
+Not yet run with this tool: the core, the L2 and the drop finished and judged from a
+clean clone of a release commit. The figures of the work above come from the unit
+tests and from the probes and partial runs recorded in `runs/replay-shorts.md`,
+`runs/replay-replaying.md`, `runs/antenna-trial-state.md`, `runs/antenna-policy.md` and
+`runs/pass-time-l2.md`, each of which says what it ran. The README's figures for
+releases 1.0 and 2.0 below are unchanged.
+
 ## Release 2.0
 
 Release 2.0 is commit `1dcecfb` (the tool's version string is still 1.0.0). It adds
@@ -109,7 +140,8 @@ come from clean clones, recorded in `runs/release-2.0.md`, `runs/core-drop-start
 `runs/core-drop-finish.md` and `runs/l2-finish.md`. The machine was shared by these
 runs throughout (load 12 to 15 on 15 cores).
 
-On the core after its drop (18,241 cells), made and judged in a clean clone of
+On the core after its drop (18,241 cells, ECO version 4, the start that release 2.0's
+finish was made on), made and judged in a clean clone of
 `1dcecfb` (`make core-drop-start`, `core-drop-compare`, `core-drop-bars`):
 
 | result | setup WNS / TNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | double-cut vias | router markers | diodes |
@@ -242,26 +274,37 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   same at the start and the end, so closing never counts them as new, but they are
   noise in its reports.
 - The drop's antenna repair (`core-drop:antenna_openroad`, `core-drop:antenna_deck`).
-  On the drop 41 of 48 antenna nets are left (34 deck markers). The drop's own
-  antenna work applied nothing: its start fails setup, so 44 of the 45 nets were
-  ranked (each candidate routed and timed in turn, 178 records undone), and 42 of
-  the 45 leftovers are blocked by one protected endpoint, an instruction cache
-  address pin (`u_way0.data` `A_ADDR[9]`, +0.0102 ns at the start) that every
-  trial finds at -0.0056 ns whatever net it moves. Why one endpoint blames every
-  candidate is not found. The nine antenna records applied are all replayed from
-  the core's list.
-- Shorts from replayed records (`core-drop:drc`). The finished drop has 21 router
-  markers, 6 of them shorts on Metal3 to Metal5, where the start had none. They lie
-  on nets of replayed antenna records (diodes on `net5588`,
-  `u_core.lookup_address[28]` and `net5535`): a replayed record writes the wires
-  recorded on the core, and replay checks the net's own wire and the site but not
-  those wires against other nets, which the ECO had rerouted. Closing's KLayout
-  deck has no check between nets, so the tool did not see them. This is the
-  release's most serious open defect.
-- Replay of a replaying run's list (`core-drop:replay`). `trefoil replay` of the
-  drop's finished list on the drop's start rejected 78 of 101,959 records (32 via
-  moved, 18 depending on those, 15 metal short, 8 fill rule, 5 others). The list of
-  a run that began with `--replay` does not replay on its own; cause not found.
+  In release 2.0, 41 of 48 antenna nets were left on the drop (34 deck markers), 42
+  of the 45 leftovers naming one protected endpoint, an instruction cache address pin
+  (`u_way0.data` `A_ADDR[9]`, +0.0102 ns at the start), at -0.0056 ns. The cause
+  was found (review rows U3 and U5): the timing workers kept an undone trial batch,
+  and one applied batch's first violation was stamped on all its records. Both are
+  fixed and the antenna timing policy is built, but the drop's antenna stage was not
+  run to its end with them: members of an applied batch that leave their violation
+  undo the whole batch and route it again (review row U10, 14 router calls before the
+  run was stopped), and every router call moves the core clock's root nets (U9).
+- The antenna timing policy's default budget of 0 on a start that fails setup means
+  that the antenna stage's spend must be paid back by later stages' gains, or
+  `finish` exits with status 1. The measurement leaves the coupling of a member's new
+  wire onto a net that the router moved elsewhere in the reference, where only the
+  stage end sees it. The retry before the `timing` blocker (P6), the promotion of
+  refused unranked nets (P7), the swap of a chosen member (P5), the replay verdict on
+  a new netlist (P8) and the grounded variant's lowered limits (P12) have no test of
+  their own.
+- Shorts from replayed records (`core-drop:drc`). Release 2.0's finished drop has 21
+  router markers, 6 of them shorts on Metal3 to Metal5, where the start had none: a
+  replayed record wrote the wires recorded on the core, and neither replay nor
+  closing checked them against other nets. Replay now checks written wires and diode
+  pins against other nets, and closing runs the router's check between nets: the
+  core's list on the drop's start rejects the three diodes at fault (19 records in
+  all) and leaves no router marker, and closing's check finds all 23 new markers on
+  release 2.0's finished drop (`runs/replay-shorts.md`). The drop has not been
+  finished again, so the bar stays listed.
+- Replay of a replaying run's list (`core-drop:replay`). `trefoil replay` of release
+  2.0's finished drop list on the drop's start rejected 78 of 101,959 records. The
+  cause was the order in which `finish --replay` undid the records that the timer
+  refused (review row U6), now fixed; the drop has not been finished again, so the
+  bar stays listed (`runs/replay-replaying.md`).
 - Double-cut share on the drop (`core-drop:double_cut`): 87.23%, for the causes
   given for the core above.
 - Slew on the drop (`core-drop:electrical_slew`): 7 violations against the start's
@@ -270,10 +313,34 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   36.5, against 40, on a machine shared with two other runs (load 12 to 15 on 15
   cores). The antenna stage took 21 minutes outside the router for its ranked nets.
   On the core the same pass took 18.7 minutes on a quiet machine.
-- The drop's start fails setup by 1.520 ns at the slow corner on 51 endpoints: the
-  ECO's repair met setup on the placement estimate, which takes the unchanged nets
-  at their estimated length (`runs/core-drop-start.md`). The drop's bars are read
-  against that start and its baseline.
+- The drop's start. Release 2.0's start (ECO version 4) failed setup by 1.520 ns at
+  the slow corner on 51 endpoints, its repair made on the placement estimate only.
+  The frozen start is now version 5, repaired again on the routed block's extracted
+  parasitics, and fails setup by 0.946 ns on 76 endpoints (TNS -32.39 ns against
+  -23.86 ns). That repair times the nets it changes with no wire, because their
+  parasitics are dropped when a cell on them is edited and the session has no global
+  routes; a probe with the database's guides loaded reached -0.646 ns. Its worst
+  path runs through the counter select's buffer chain and an unchanged hold delay
+  cell on the writeback result, which the ECO may not remove or move
+  (`runs/core-drop-start.md`). The tool has not been run on version 5.
+- The drop's start has 4 fanout violations (clock leaf buffers with 9 loads against
+  8): the patch attaches some new clock leaf buffers to leaf nets of the tree
+  instead of its branches.
+- Drop size. The drop changes 1,432 cells (1,186 added, 246 removed) against the
+  requirement's few hundred; synthesis alone adds 846 cells and 131 flip-flops for
+  the two 64-bit counters, and the patch now copies only the counters' own logic.
+- The core's SDC sets its hold multicycle on `u_core.u_cache_controller.xfer_*`,
+  which finds 39 of the 69 transfer registers: the 30 `xfer_address` flip-flops
+  have numbered names after synthesis and keep the stricter hold check, which cost
+  351 delay cells (2.6% of cell area) in the frozen core start (review row U12).
+- A diode record's undo, and its rejection in replay, put back the filler cells it
+  had removed without connecting their supply pins (review row U11).
+- Pass time after the fixes. The via stage's antenna check (1,046 s to 55 s on the
+  L2), fill's region tests and closing's marker comparison were fixed, and the router
+  cuts guides before its slow pass (one L2 call 2,668 s to 1,225 s). No whole L2 or
+  drop pass was run with them; the L2's antenna stage outside the router (2,486 s, a
+  whole-block extraction and timing after each of its 22 router calls) alone exceeds
+  the 40 minutes (`runs/pass-time-l2.md`).
 - The L2's bars (`l2:antenna_openroad`, `l2:antenna_deck`, `l2:double_cut`,
   `l2:tns_cost:func/slow_1p08V_125C`, `l2:tns_cost:test/slow_1p08V_125C`,
   `l2:run_time`). The tool's first run on the L2 ended after 5.7 hours (exit 0), 3.6
