@@ -119,8 +119,14 @@ the router and the KLayout decks. The defaults are 4 workers and 8 threads. On a
 machine that runs other jobs, set both to the cores the run may take.
 
 ``timing.tns_budget_ns`` stays at its default of zero for every scene unless the
-block already fails setup. In that case set it, per scene, below what the stock
-finishing costs on the same routed block.
+block already fails setup. In that case judge the stock finishing on the same routed
+block and set each scene's budget from its cost (the start's setup TNS less the
+baseline's): 0 where that cost is below 1 fs, the cost less 0.001 ns otherwise, and
+a negative budget where the baseline gains. The antenna stage repairs regardless of
+the budget, spending from it or adding its gains, and the later stages may spend only
+what is left, so with the default of 0 on a failing start ``finish`` exits with 1
+unless the later stages win back what the antenna stage spent. The report's ledger
+table gives each stage's spend in every scene.
 
 Running
 -------
@@ -139,7 +145,9 @@ Then finish the block::
 The output folder then holds the finished database, DEF and netlist (named after
 the block), ``changes.jsonl``, ``report.txt`` and ``report.json``. The exit status
 is 0 when every bar of the run held, 1 when the report lists a bar that did not,
-and 2 on bad input.
+2 on bad input or a refused output folder (nothing is written), 3 when a check
+inside the run failed or could not run, and 4 on an internal error of the tool. On
+3 and 4 no finished result is left in the output folder.
 
 ``check`` and ``finish`` write to the same folder (``block.output``), and
 ``finish`` leaves ``check.txt`` and ``check.json`` in place. The folder also
