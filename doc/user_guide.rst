@@ -121,8 +121,9 @@ machine that runs other jobs, set both to the cores the run may take.
 ``timing.tns_budget_ns`` stays at its default of zero for every scene unless the
 block already fails setup. In that case judge the stock finishing on the same routed
 block and set each scene's budget from its cost (the start's setup TNS less the
-baseline's): 0 where that cost is below 1 fs, the cost less 0.001 ns otherwise, and
-a negative budget where the baseline gains. The antenna stage repairs regardless of
+baseline's): the larger of 0 and the cost less 0.001 ns where the cost is 0 or more
+(a cost below 1e-6 ns counting as 0), and the cost less 0.001 ns, a negative budget,
+where the baseline gains. The antenna stage repairs regardless of
 the budget, spending from it or adding its gains, and the later stages may spend only
 what is left, so with the default of 0 on a failing start ``finish`` exits with 1
 unless the later stages win back what the antenna stage spent. The report's ledger
