@@ -95,7 +95,7 @@ must replay on its own start. As in the release run, the timer refused 24 of the
 antenna records replayed (`timing: 33 records, 24 rejected, 24 probes, 278.9 s`), the two
 chains among them, and the put-back check passed for every net they named.
 
-The finish ran to its end with status 0 (antenna 9 applied, of them all replayed, vias
+The finish ran to its end with status 0 (antenna 9 applied, all of them replayed, vias
 101,817 applied, fill 117 applied, closing undid nothing). Its list held 101,943 applied
 records. `bin/trefoil replay` of that list on the drop's start, with `--output` another
 folder:
