@@ -404,7 +404,9 @@ drop, finished with the released core's change list replayed first.
        now undone latest first, every net they named is checked to be back
        (status 3 otherwise), and the run's own records are numbered above the
        replayed list's ids. The release list with the two missing wires added as
-       one record replays with 0 rejected.
+       one record replays with 0 rejected, and a drop finished by the fixed tool
+       with antenna reroutes off replays all 101,943 records to an identical
+       block.
      - ``test_replay_replaying`` (seen failing on the release 2.0 code);
        ``runs/replay-replaying.md``; open for a finished drop
    * - U7

@@ -303,8 +303,10 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
 - Replay of a replaying run's list (`core-drop:replay`). `trefoil replay` of release
   2.0's finished drop list on the drop's start rejected 78 of 101,959 records. The
   cause was the order in which `finish --replay` undid the records that the timer
-  refused (review row U6), now fixed; the drop has not been finished again, so the
-  bar stays listed (`runs/replay-replaying.md`).
+  refused (review row U6), now fixed: a drop finished by the fixed tool with antenna
+  reroutes off replays all 101,943 records to an identical block. The drop has not
+  been finished again with its own settings, so the bar stays listed
+  (`runs/replay-replaying.md`).
 - Double-cut share on the drop (`core-drop:double_cut`): 87.23%, for the causes
   given for the core above.
 - Slew on the drop (`core-drop:electrical_slew`): 7 violations against the start's
