@@ -473,6 +473,26 @@ drop, finished with the released core's change list replayed first.
        is not rebuilt for it. Selecting them by the nets their outputs drive, as
        the L2's SDC does, would reach all 69.
      - ``runs/core-start.md``; open
+   * - U13
+     - ``finish --replay`` of a jump and a detour standing on it, on a unit block
+       whose output passes by 0.4 ps at the start: the detour is refused, but
+       the jump, which fails the output by 0.9 ps, stays; the antenna stage end
+       names it as a suspect and does not undo it, the via stage's suspects
+       (its own vias on the net) are undone instead, and the run ends with a
+       newly failing endpoint (exit 1).
+     - serious
+     - Not fixed. Found when the replay test's clock was set for the antenna
+       timing policy, under which the margin no longer refuses an antenna
+       record.
+     - ``test_replayed_break`` (listed as a known failure); open
+   * - U14
+     - The block digest read the fill shapes in database order, which an undone
+       fill record changes, so a replay that gives the same block could report
+       another digest (the unit case of ``test_replay_replaying``).
+     - minor
+     - Fill shapes are digested in sorted order. A start holds no fill, so the
+       start digests of earlier lists do not change.
+     - ``test_replay_replaying``
 
 Fifth round
 -----------

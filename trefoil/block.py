@@ -176,10 +176,15 @@ def block_digest(block):
                      f"{inst.getOrient()}\n".encode())
     for net in sorted(signal_nets(block), key=lambda n: n.getName()):
         state.update(f"{net.getName()} {wire_digest(wire_items(net))}\n".encode())
+    # fill shapes are taken in sorted order, since the database reuses the slots of
+    # removed ones and an undone fill record changes their order but not the block
+    fills = []
     for fill in block.getFills():
         box = fill.getRect()
-        state.update(f"fill {fill.getTechLayer().getName()} {box.xMin()} {box.yMin()} "
-                     f"{box.xMax()} {box.yMax()}\n".encode())
+        fills.append((fill.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(),
+                      box.yMax()))
+    for layer, x0, y0, x1, y1 in sorted(fills):
+        state.update(f"fill {layer} {x0} {y0} {x1} {y1}\n".encode())
     return state.hexdigest()[:16]
 
 

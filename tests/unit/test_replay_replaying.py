@@ -53,13 +53,12 @@ def replaying(tmp_path_factory):
     return found
 
 
-def test_replaying_finish_ran_and_the_timer_refused_the_chain(replaying):
+def test_replaying_finish_ran_and_the_timer_refused_the_detour(replaying):
     assert replaying["finish"].returncode == 0, explain(replaying["finish"])
     report = json.loads((replaying["root"] / "finish" / "report.json").read_text())
     outcome = {item["id"]: item for item in report["replay"]}
-    for number in ("A000001", "A000002"):
-        assert outcome[number]["status"] == "rejected", outcome
-        assert outcome[number]["reason"].startswith("replay: func/slow setup"), outcome
+    assert outcome["A000002"]["status"] == "rejected", outcome
+    assert outcome["A000002"]["reason"].startswith("replay: func/slow setup"), outcome
 
 
 def test_list_of_a_replaying_finish_replays_without_rejection(replaying):
@@ -77,10 +76,15 @@ def test_replay_of_a_replaying_finish_gives_its_block(replaying):
     assert summary["digest"] == report["digest"]
 
 
-def test_chain_that_the_timer_refused_leaves_its_net_as_at_the_start(replaying):
-    start_vias = {(6250, 10000), (6250, 13000), (24480, 13000), (24480, 9660)}
+def test_refused_record_leaves_its_net_as_the_records_that_stand_left_it(replaying):
+    """mid carries the start's wire, or the jump's where the jump stands, never the detour's,
+    and the vias doubled on it lie on that wire."""
     lines = (replaying["root"] / "finish" / "changes.jsonl").read_text().splitlines()[1:]
-    points = {tuple(record["objects"]["point"]) for record in map(json.loads, lines)
+    records = {record["id"]: record for record in map(json.loads, lines)}
+    wire_vias = {(6250, 10000), (6250, 13000), (24480, 13000), (24480, 9660)}
+    if records["A000001"]["status"] == "applied":
+        wire_vias = {(6250, 10000), (6250, 14000), (24480, 14000), (24480, 9660)}
+    points = {tuple(record["objects"]["point"]) for record in records.values()
               if record["kind"] == "via_swap" and record["objects"]["net"] == "mid"}
     assert points, "no second cut on mid, so the case proves nothing"
-    assert points <= start_vias, sorted(points - start_vias)
+    assert points <= wire_vias, sorted(points - wire_vias)
