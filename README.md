@@ -268,7 +268,11 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   1.0 commit it took 21.5 minutes beside the full-core release run (load about 20 on 15
   cores), so the aim holds only when CI has the machine to itself. At release 2.0 (a fresh
   clone of `66de32a`) it passed in 39.1 minutes beside the drop's judge and the L2's
-  tool run.
+  tool run. At `105865c` it passed in 49.6 minutes in a fresh clone with an empty HOME
+  (load 1 to 7): the unit tests took 27.7 minutes (685 tests, 37 more than before the
+  release 2.1 work) and core-small's pass 23.2 minutes beside them, against 9.8 minutes
+  in release 1.0. Why core-small's pass grew was not traced; the via stage took 683 s
+  of it in an earlier rehearsal.
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are
