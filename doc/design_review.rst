@@ -484,7 +484,8 @@ drop, finished with the released core's change list replayed first.
      - Not fixed. Found when the replay test's clock was set for the antenna
        timing policy, under which the margin no longer refuses an antenna
        record.
-     - ``test_replayed_break`` (listed as a known failure); open
+     - ``test_replay_replaying``, its case at 0.5845 ns (listed as a known
+       failure); open
    * - U14
      - The block digest read the fill shapes in database order, which an undone
        fill record changes, so a replay that gives the same block could report

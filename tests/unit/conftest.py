@@ -44,6 +44,15 @@ def openroad_result(script, *arguments, cwd=None, timeout=300):
     return json.loads(found[0][len("RESULT "):])
 
 
+def run_trefoil(*arguments, cwd, timeout=600, tools=("openroad",)):
+    """bin/trefoil in a process of its own; its result is the caller's to judge."""
+    for tool in tools:
+        need_tool(tool)
+    return subprocess.run([str(ROOT / "bin" / "trefoil"), *map(str, arguments)],
+                          capture_output=True, text=True, cwd=cwd, timeout=timeout,
+                          env=dict(os.environ, PYTHONDONTWRITEBYTECODE="1"), errors="replace")
+
+
 def known_failures():
     listed = {}
     path = ROOT / "tests" / "known_failures.txt"

@@ -1,24 +1,19 @@
 import json
 import os
-import subprocess
 from pathlib import Path
 
 import pytest
 
 import settings
 import tiny_block
-from conftest import ROOT, need_tool, openroad_result
+from conftest import openroad_result, run_trefoil
 
 DECKS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout" / \
     "tech" / "drc"
 
 
 def trefoil(*arguments, cwd):
-    need_tool("openroad")
-    need_tool("klayout")
-    return subprocess.run([str(ROOT / "bin" / "trefoil"), *map(str, arguments)],
-                          capture_output=True, text=True, cwd=cwd, timeout=600,
-                          env=dict(os.environ, PYTHONDONTWRITEBYTECODE="1"), errors="replace")
+    return run_trefoil(*arguments, cwd=cwd, timeout=600, tools=('openroad', 'klayout'))
 
 
 def tiny_settings(folder, output, stages=None):

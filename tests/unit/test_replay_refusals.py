@@ -1,7 +1,6 @@
 import json
 import os
 import shutil
-import subprocess
 from pathlib import Path
 
 import pytest
@@ -9,17 +8,14 @@ import pytest
 import routable_block
 import settings
 import tiny_block
-from conftest import ROOT, need_tool
+from conftest import need_tool, run_trefoil
 
 DECKS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout" / \
     "tech" / "drc"
 
 
 def trefoil(*arguments, cwd):
-    need_tool("openroad")
-    return subprocess.run([str(ROOT / "bin" / "trefoil"), *map(str, arguments)],
-                          capture_output=True, text=True, cwd=cwd, timeout=300,
-                          env=dict(os.environ, PYTHONDONTWRITEBYTECODE="1"), errors="replace")
+    return run_trefoil(*arguments, cwd=cwd, timeout=300)
 
 
 def contents(folder):

@@ -1,43 +1,35 @@
 import json
 import os
-import subprocess
 from pathlib import Path
 
 import pytest
 
 import tight_block
 import tiny_block
-from conftest import ROOT, need_tool, openroad_result
+from conftest import openroad_result, run_trefoil
 
 DECKS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout" / \
     "tech" / "drc"
 
 
 def trefoil(*arguments, cwd):
-    need_tool("openroad")
-    need_tool("klayout")
-    return subprocess.run([str(ROOT / "bin" / "trefoil"), *map(str, arguments)],
-                          capture_output=True, text=True, cwd=cwd, timeout=600,
-                          env=dict(os.environ, PYTHONDONTWRITEBYTECODE="1"), errors="replace")
+    return run_trefoil(*arguments, cwd=cwd, timeout=600, tools=('openroad', 'klayout'))
 
 
 def explain(result):
     return f"exit {result.returncode}\n{result.stderr[-3000:]}"
 
 
-@pytest.fixture(scope="module")
-def replaying(tmp_path_factory):
-    """An earlier list whose two chained reroutes of mid the timer refuses on the block,
-    replayed first by a finish; that finish's own list is then replayed on the same
-    start."""
-    root = tmp_path_factory.mktemp("replaying")
+def replaying_finish(root, period=tight_block.PERIOD_NS):
+    """A jump of mid and a detour standing on it, as an earlier list, replayed first by a
+    finish of the tight block at the given clock period; returns that finish's result."""
     data = tiny_block.settings_data()
     for deck, key in (("ihp-sg13g2.drc", "drc_deck"), ("rule_decks/antenna.drc", "antenna_deck")):
         if not (DECKS / deck).is_file():
             pytest.fail(f"the kit's deck {DECKS / deck} is missing")
         data["kit"][key] = str(DECKS / deck)
     for variant in ("routed", "jump", "detour"):
-        tight_block.write_settings(root / variant, variant, data)
+        tight_block.write_settings(root / variant, variant, data, period=period)
     start = root / "routed" / "block.toml"
     chain = [{"id": "A000001", "kind": "reroute", "net": "mid",
               "target": str(root / "jump" / "block.toml")},
@@ -45,12 +37,28 @@ def replaying(tmp_path_factory):
               "source": str(root / "jump" / "block.toml"),
               "target": str(root / "detour" / "block.toml"), "depends_on": ["A000001"]}]
     openroad_result("wire_records.py", start, root / "earlier.jsonl", json.dumps(chain), cwd=root)
-    found = {"root": root}
-    found["finish"] = trefoil("finish", start, "--replay", root / "earlier.jsonl", "--output",
-                              root / "finish", cwd=root)
-    found["replay"] = trefoil("replay", start, root / "finish" / "changes.jsonl", "--output",
-                              root / "replay", cwd=root)
+    return trefoil("finish", start, "--replay", root / "earlier.jsonl", "--output",
+                   root / "finish", cwd=root)
+
+
+@pytest.fixture(scope="module")
+def replaying(tmp_path_factory):
+    """The chain replayed first by a finish, whose own list is then replayed on the same
+    start."""
+    root = tmp_path_factory.mktemp("replaying")
+    found = {"root": root, "finish": replaying_finish(root)}
+    found["replay"] = trefoil("replay", root / "routed" / "block.toml",
+                              root / "finish" / "changes.jsonl", "--output", root / "replay",
+                              cwd=root)
     return found
+
+
+@pytest.fixture(scope="module")
+def replayed_break(tmp_path_factory):
+    """The chain at 0.5845 ns, where out passes by 0.4 ps at the start and the jump fails
+    it."""
+    root = tmp_path_factory.mktemp("replayed_break")
+    return {"root": root, "finish": replaying_finish(root, period=0.5845)}
 
 
 def test_replaying_finish_ran_and_the_timer_refused_the_detour(replaying):
@@ -88,3 +96,11 @@ def test_refused_record_leaves_its_net_as_the_records_that_stand_left_it(replayi
               if record["kind"] == "via_swap" and record["objects"]["net"] == "mid"}
     assert points, "no second cut on mid, so the case proves nothing"
     assert points <= wire_vias, sorted(points - wire_vias)
+
+
+def test_replayed_record_that_fails_a_passing_endpoint_does_not_stay(replayed_break):
+    report = json.loads((replayed_break["root"] / "finish" / "report.json").read_text())
+    outcome = {item["id"]: item["status"] for item in report["replay"]}
+    ledger = report["timing"]["ledger"]["func/slow"]
+    assert ledger["now_tns"] >= -1e-6, (outcome, ledger)
+    assert replayed_break["finish"].returncode == 0, explain(replayed_break["finish"])

@@ -1,6 +1,5 @@
 import json
 import os
-import subprocess
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -10,7 +9,7 @@ import pytest
 
 import short_block
 import tiny_block
-from conftest import ROOT, need_tool, openroad_result
+from conftest import ROOT, need_tool, openroad_result, run_trefoil
 
 SHORT = "illegal: metal short"
 SPACING = "illegal: metal spacing"
@@ -21,10 +20,7 @@ DRC_DECK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.t
 
 
 def trefoil(*arguments, cwd):
-    need_tool("openroad")
-    return subprocess.run([str(ROOT / "bin" / "trefoil"), *map(str, arguments)],
-                          capture_output=True, text=True, cwd=cwd, timeout=300,
-                          env=dict(os.environ, PYTHONDONTWRITEBYTECODE="1"), errors="replace")
+    return run_trefoil(*arguments, cwd=cwd, timeout=300)
 
 
 def wire_list(root, name, *records):

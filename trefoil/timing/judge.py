@@ -103,7 +103,8 @@ class Judge(TimingJudge):
         self.parasitics = {"stage_ends": []}
         self.stats = {"calls": 0, "records": 0, "rejected": 0, "probes": 0, "extractions": 0,
                       "unexplained_nets": 0, "untraced_failures": 0, "seconds": 0.0,
-                      "probe_budget_spent": 0, "exact_probes": 0, "measured": 0, "measure_probes": 0}
+                      "probe_budget_spent": 0, "exact_probes": 0, "measured": 0, "measure_probes": 0,
+                      "resyncs_without_batch": 0}
         self.loads = {}
         self.liberty = {}
 
@@ -343,7 +344,7 @@ class Judge(TimingJudge):
                               f"{len(without)} records could not apply them again: "
                               f"{error.reason}") from None
         if without:
-            self.stats["resyncs_without_batch"] = self.stats.get("resyncs_without_batch", 0) + 1
+            self.stats["resyncs_without_batch"] += 1
         self.stats["extractions"] += 1
         nets = self.read_changes(extractions[variant], variant)
         self.tables = self.fetch_tables()

@@ -342,7 +342,7 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
 - A replayed antenna record that makes an endpoint that passed fail can stay: on a
   unit block a replayed jump that fails the output by 0.9 ps was kept, the antenna
   stage end named it without undoing it, and the run ended with exit 1 (review row
-  U13; `test_replayed_break` is listed as a known failure).
+  U13; its test in `test_replay_replaying` is listed as a known failure).
 - A diode record's undo, and its rejection in replay, put back the filler cells it
   had removed without connecting their supply pins (review row U11).
 - Pass time after the fixes. The via stage's antenna check (1,046 s to 55 s on the
