@@ -621,3 +621,41 @@ written. In the table, c(s) is a candidate's setup TNS cost in a scene.
      - minor
      - Added to the reference's list.
      - text only
+
+Sixth round
+-----------
+
+The cases of this round came from the release 2.1 runs of the core, the L2 slice and
+the core's netlist drop, each in a fresh clone of the release commit
+(``runs/release-2.1.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The antenna timing policy measures every candidate of a ranked net alone. On
+       the core, whose start passes every scene but is within the screening margin,
+       45 ranked nets cost 305 measured records and the stage took 2,212 s outside
+       the router against 248 s in release 1.0, with nothing spent: the pass took
+       60.3 minutes against 40 (18.7 in release 1.0). On the L2 a probe takes about
+       6 s and ten trial rounds took 7,005 s, more than the router's 13 calls, and
+       the trials had not ended after 3 hours 49 minutes.
+     - serious
+     - Not fixed.
+     - ``runs/release-2.1.md``; open
+   * - V2
+     - On the drop a protected endpoint starts at +0.0004 ns, and in 35 of 43 trial
+       rounds the router's moves of nets that no member lies beside (the core
+       clock's root and delay nets among them, row U9) broke it by under 1 ps. Each
+       such batch is split and routed again, so from the 22nd router call on each
+       call carried one or two nets, and the antenna stage had not ended after 46
+       calls and 3 hours.
+     - serious
+     - Not fixed.
+     - ``runs/release-2.1.md``; open

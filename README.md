@@ -102,35 +102,47 @@ replayed first (`finish --replay`).
 | `make core-drop-tool` | `finish --replay` with the core's change list on the drop's start, streamed, judged, replayed, and its timing compared with the judge's |
 | `make core-drop-bars` | the acceptance bars of the finished drop against its start and baseline |
 
-## Release 2.1, not yet released
+## Release 2.1
 
-The tool's version string is 2.1.0. Since release 2.0 the tool checks every wire and
-diode pin that a replayed record writes against the other nets, and closing runs the
-router's own check between nets over the changed area (review row U4); a run that
+Release 2.1 is commit `d573f22` (version 2.1.0). Since release 2.0 the tool checks every
+wire and diode pin that a replayed record writes against the other nets, and closing runs
+the router's own check between nets over the changed area (review row U4); a run that
 began with `--replay` writes a list that replays on its own start (U6); the timing
 workers no longer keep an undone batch (U3, U8); the antenna stage follows a timing
-policy for starts that fail setup, in which a candidate is refused only where an
-endpoint that passed fails and the cheapest by its signed cost in every scene is taken
-(U5, review rows P1 to P13); the via, fill and closing stages' parts that grew faster
-than the block were fixed and the router's guides are cut before its slow pass (U2);
-and a check that fails inside a run exits 3 with one line on standard error. Each of
-these has a test that was seen to fail on the release 2.0 code (`doc/design_review.rst`,
-fourth and fifth rounds).
+policy for starts that fail setup (U5, review rows P1 to P13); the via, fill and closing
+stages' parts that grew faster than the block were fixed and the router's guides are cut
+before its slow pass (U2); and a check that fails inside a run exits 3. Each of these has
+a test that was seen to fail on the release 2.0 code (`doc/design_review.rst`).
 
-The drop's start was rebuilt as ECO version 5 (`runs/core-drop-start.md`), frozen and
-judged; its baseline too:
+The three blocks were run in fresh clones of `d573f22` on one shared machine
+(`runs/release-2.1.md`):
 
-| result | setup WNS / TNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | fanout | changed cells |
+- The core was built, finished and judged (`make core-all`, `core-bars`). Every bar is
+  met or listed, and one is a regression: the pass took 60.3 minutes against 40 (18.7 in
+  release 1.0), because the antenna stage's timing policy measures every candidate of
+  its 45 ranked nets alone (review row V1). The rebuilt start equals release 2.0's.
+
+| result | setup WNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | double-cut vias | diodes |
+| --- | --- | --- | --- | --- | --- | --- |
+| start | +0.1659 ns | +0.0955 ns | 50 / 34 | 7 | 0% | 0 |
+| stock baseline | +0.1092 ns | +0.0956 ns | 0 / 0 | 4 | 0% | 133, 724 um2 |
+| finished by the tool | +0.1374 ns | +0.0926 ns | 1 / 12 | 0 | 88.31% | 17, 93 um2 |
+
+On the core no endpoint fails, the setup TNS cost is 0.000 ns in every scene, slew, capacitance,
+fanout, DRC, placement and equivalence pass, all 92,791 records replay to an identical
+block and the tool's timing equals the judge's on every endpoint (0.000 ps).
+- The drop's start (ECO version 5) and baseline were rebuilt from the clean clone equal to
+  the frozen ones and judged (below). `finish --replay` with the core's list was stopped
+  in its antenna stage after 3 hours 4 minutes and 46 router calls (review row V2), so the
+  drop is not judged with this release.
+- The L2's tool run was stopped in its antenna stage after 3 hours 49 minutes, its trials
+  not ended (V1), so the L2 is not judged with this release; its release 2.0 figures below
+  stand.
+
+| drop result | setup WNS / TNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | fanout | changed cells |
 | --- | --- | --- | --- | --- | --- | --- |
 | start, ECO version 5 | -0.946 / -32.39 ns, 76 endpoints | +0.101 ns | 50 / 34 | 8 | 4 | 1,186 added, 246 removed |
 | stock baseline | -0.976 / -33.88 ns, 79 endpoints | +0.103 ns | 0 / 0 | 5 | 4 | 132 diodes, 719 um2 |
-
-Not yet run with this tool: the core, the L2 and the drop finished and judged from a
-clean clone of a release commit. The figures of the work above come from the unit
-tests and from the probes and partial runs recorded in `runs/replay-shorts.md`,
-`runs/replay-replaying.md`, `runs/antenna-trial-state.md`, `runs/antenna-policy.md` and
-`runs/pass-time-l2.md`, each of which says what it ran. The README's figures for
-releases 1.0 and 2.0 below are unchanged.
 
 ## Release 2.0
 
@@ -328,7 +340,7 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   routes; a probe with the database's guides loaded reached -0.646 ns. Its worst
   path runs through the counter select's buffer chain and an unchanged hold delay
   cell on the writeback result, which the ECO may not remove or move
-  (`runs/core-drop-start.md`). The tool has not been run on version 5.
+  (`runs/core-drop-start.md`). The tool's release 2.1 run on version 5 was stopped in its antenna stage (review row V2).
 - The drop's start has 4 fanout violations (clock leaf buffers with 9 loads against
   8): the patch attaches some new clock leaf buffers to leaf nets of the tree
   instead of its branches.
@@ -345,6 +357,18 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   U13; its test in `test_replay_replaying` is listed as a known failure).
 - A diode record's undo, and its rejection in replay, put back the filler cells it
   had removed without connecting their supply pins (review row U11).
+- Pass time on the core (`core:run_time`). The release 2.1 run took 60.3 minutes for a
+  pass against 40, met in release 1.0 (18.7 minutes): a regression. The antenna stage took
+  2,212 s outside the router (248 s in release 1.0) measuring each of 305 candidates of its
+  45 ranked nets alone, on a start that passes every scene, and spent no TNS (review row
+  V1). The machine was shared with the drop's and the L2's runs (load 15.8 on average).
+- Release 2.1 runs not finished. The L2's and the drop's tool runs were stopped in their
+  antenna stages (3 hours 49 minutes and 3 hours 4 minutes), so neither block is judged with
+  release 2.1; the L2's bars below are release 2.0's. On the L2 the policy's measurement
+  (about 6 s a probe, 7,005 s in ten trial rounds) outgrew the router (V1); on the drop a
+  protected endpoint at +0.0004 ns, broken by the router's moves of the clock's root nets,
+  split the batches to one net a call (V2, U9). No stage time of the three runs was
+  measured alone on a quiet machine (`runs/release-2.1.md`).
 - Pass time after the fixes. The via stage's antenna check (1,046 s to 55 s on the
   L2), fill's region tests and closing's marker comparison were fixed, and the router
   cuts guides before its slow pass (one L2 call 2,668 s to 1,225 s). No whole L2 or
