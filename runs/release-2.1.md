@@ -113,7 +113,7 @@ and settings are the same at `1dcecfb` and at the release commit (`git diff 1dce
 tools/judge signoff/l2.toml designs` is empty), and `make l2-compare` reported every stage up to date by its input
 digest in 10 s. `make l2-tool-finish` then ran from 05:59 to 09:48, when it was stopped by hand, still in the
 antenna stage, so that the drop's run had the machine: it could not have ended, been judged and recorded within
-the time this session had left. No L2 bar is judged in this release.
+the time left for the release runs. No L2 bar is judged in this release.
 
 What the run did in 3 hours 47 minutes (`trefoil.log` and the router calls' own records, kept outside the
 repository):
