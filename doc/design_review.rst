@@ -652,10 +652,10 @@ the core's netlist drop, each in a fresh clone of the release commit
    * - V2
      - On the drop a protected endpoint starts at +0.0004 ns, and in 35 of 43 trial
        rounds the router's moves of nets that no member lies beside (the core
-       clock's root and delay nets among them, row U9) broke it by under 1 ps. Each
-       such batch is split and routed again, so from the 22nd router call on each
-       call carried one or two nets, and the antenna stage had not ended after 46
-       calls and 3 hours.
+       clock's root and delay nets among them, row U9) broke it by under 1 ps. From
+       the 22nd router call on each call carried one or two nets (whether through
+       splits after these breaks or the nets' longer candidate lists was not
+       traced), and the antenna stage had not ended after 46 calls and 3 hours.
      - serious
      - Not fixed.
      - ``runs/release-2.1.md``; open

@@ -131,6 +131,7 @@ The three blocks were run in fresh clones of `d573f22` on one shared machine
 On the core no endpoint fails, the setup TNS cost is 0.000 ns in every scene, slew, capacitance,
 fanout, DRC, placement and equivalence pass, all 92,791 records replay to an identical
 block and the tool's timing equals the judge's on every endpoint (0.000 ps).
+
 - The drop's start (ECO version 5) and baseline were rebuilt from the clean clone equal to
   the frozen ones and judged (below). `finish --replay` with the core's list was stopped
   in its antenna stage after 3 hours 4 minutes and 46 router calls (review row V2), so the
@@ -365,9 +366,10 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
 - Release 2.1 runs not finished. The L2's and the drop's tool runs were stopped in their
   antenna stages (3 hours 49 minutes and 3 hours 4 minutes), so neither block is judged with
   release 2.1; the L2's bars below are release 2.0's. On the L2 the policy's measurement
-  (about 6 s a probe, 7,005 s in ten trial rounds) outgrew the router (V1); on the drop a
-  protected endpoint at +0.0004 ns, broken by the router's moves of the clock's root nets,
-  split the batches to one net a call (V2, U9). No stage time of the three runs was
+  (about 6 s a probe, 7,005 s in ten trial rounds) outgrew the router (V1); on the drop the
+  router's moves of other nets, the clock's root nets among them, broke a protected endpoint
+  at +0.0004 ns in 35 of 43 trial rounds, and the calls came down to one or two nets each
+  (V2, U9). No stage time of the three runs was
   measured alone on a quiet machine (`runs/release-2.1.md`).
 - Pass time after the fixes. The via stage's antenna check (1,046 s to 55 s on the
   L2), fill's region tests and closing's marker comparison were fixed, and the router

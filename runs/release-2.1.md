@@ -46,8 +46,8 @@ averaging 15.8 over the run (at most 35.8):
 The antenna stage ranked 45 nets, as in release 1.0: the start's worst setup slack (+0.166 ns) is below
 `timing.screen_margin_ns` (0.3 ns), and a net is ranked when it or a neighbour has a setup slack below that
 margin. What changed is the measurement of the antenna stage's timing policy: every candidate of a ranked net is
-now measured alone, 305 records in 319 probes, in eight trial rounds of 160 to 270 s each besides their router
-calls; the judge took 1,796.5 s of the pass. No candidate broke an endpoint and no TNS was spent in any scene. In
+now measured alone, 305 records in 319 probes, in nine trial rounds (seven of 158 to 266 s, two of 68 and 73 s)
+besides their router calls; the judge took 1,796.5 s of the pass. No candidate broke an endpoint and no TNS was spent in any scene. In
 release 1.0 (`runs/release-1.0.md`) the stage took 248.4 s outside the router and 980.9 s in it, with 230 records
 undone; here 2,212.3 s and 2,524.7 s in 10 calls, with 265 undone. The via stage (435.6 s in release 1.0, 675.4 s
 here), fill (197.9 s, 357.9 s) and closing (240.3 s, 372.9 s) also took longer; release 1.0's run shared the
@@ -93,17 +93,17 @@ stage: the time left could not hold the via and fill stages, closing, the judge 
 judged in this release.
 
 - Replay: 24 of the core's records were rejected by the net check for metal shorts to the drop's new or moved
-  nets (review row U4's check, which release 2.0 lacked), and 4 of the 20 replayed antenna records that were timed
-  were refused by the timer.
-- The antenna stage then made 46 router calls (6,114 s of routing, 130 to 420 s each) and 44 trial rounds (390
+  nets (review row U4's check, which release 2.0 lacked), and of the 20 replayed records timed before the antenna
+  stage 4 were refused by the timer.
+- The antenna stage then made 46 router calls (6,114 s of routing in all) and 44 trial rounds (390
   records measured in 430 probes, 2,175 s).
 - In 35 of the first 43 rounds, the router's moves of nets that no member lies beside broke one protected
   endpoint, `u_core.u_pipeline.muldiv.u_muldiv.accumulator[31]$_DFFE_PP_/D`, whose start slack is +0.0004 ns,
-  by 0.3 to 0.6 ps ("the reference breaks"), and in 24 rounds a member did. Every call moves the core clock's
+  below 0 ("the reference breaks", -0.0003 and -0.0006 ns in the lines read), and in 24 rounds a member did. Every call moves the core clock's
   root and delay nets (`u_core.core_clock` restored as dont-touch, `clknet_0_u_core.core_clock` and
-  `delaynet_*_core_clock` rewritten; review row U9). A batch whose reference breaks an endpoint is split and
-  routed again, so from the 22nd call on each call carried the trials of one or two nets, at one router call
-  each.
+  `delaynet_*_core_clock` rewritten; review row U9). From the 22nd call on each call carried the trials of one or two nets.
+  Whether the batches shrank because the breaks split them or because the nets left had the longest candidate
+  lists was not traced.
 
 ## The L2 slice
 
@@ -115,7 +115,7 @@ digest in 10 s. `make l2-tool-finish` then ran from 05:59 to 09:48, when it was 
 antenna stage, so that the drop's run had the machine: it could not have ended, been judged and recorded within
 the time left for the release runs. No L2 bar is judged in this release.
 
-What the run did in 3 hours 47 minutes (`trefoil.log` and the router calls' own records, kept outside the
+What the run did in 3 hours 49 minutes (the antenna stage from 06:01) (`trefoil.log` and the router calls' own records, kept outside the
 repository):
 
 | figure | value |
@@ -129,7 +129,8 @@ repository):
 The router's time per call no longer limits the L2: cutting guides before the router's slow pass (review row U2)
 held every call to under seven minutes. The antenna timing policy's measurement does: every candidate of a ranked
 net is applied, timed in the four scenes and taken out alone, about 6 s a probe on the L2's 29,324 cells, and a
-start that fails setup, as the L2's does, ranks most of its 315 antenna nets (262 in release 2.0). The stage spent
+start that fails setup, as the L2's does, ranks many nets (262 of 315 in release 2.0; this run was stopped before
+its report gave the count). The stage spent
 more time measuring (1 hour 57 minutes) than routing (1 hour 1 minute), and its trials had not ended. At that
 rate the L2 pass cannot meet the 40-minute bar and a run of the whole tool takes longer than release 2.0's 5.7
 hours.
@@ -141,8 +142,9 @@ hours.
   scene and spent nothing (review row V1).
 - On the L2 the router is no longer the limit (13 calls, none over seven minutes); the policy's measurement is
   (about 6 s a probe, 7,005 s in 10 rounds), and its trials had not ended after 3 hours 49 minutes (V1).
-- On the drop, a protected endpoint at +0.0004 ns and the router's moves of the clock's root nets split the
-  antenna stage's batches down to one net a call (V2, with U9 and U10 of the fourth round).
+- On the drop, the router's moves of other nets, the clock's root nets among them, broke a protected endpoint at
+  +0.0004 ns in most trial rounds, and the router calls came down to one or two nets each (V2, with U9 and U10 of
+  the fourth round).
 - No block was finished with this release except the core; the L2 and the drop are not judged, and the
   three runs were never measured stage by stage on a quiet machine.
 
