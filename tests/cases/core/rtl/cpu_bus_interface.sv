@@ -28,47 +28,74 @@ module cpu_bus_interface (
   input  logic [31:0] resp_rdata
 );
 
+  // The core domain samples bus_done, bus_tag, bus_idle and bus_rdata, so they come from registers
+  // that change only at rising edges of bus_clock, the reset included. requesting and responding
+  // are req_valid and resp_ready as the core domain sees them; the ports fall at once in a reset.
   logic start;
+  logic requesting;
+  logic responding;
+  logic requesting_next;
+  logic responding_next;
+  logic bus_done_next;
 
   // a new transfer is taken when idle, or when a completed one is followed by a new tag
-  assign bus_idle = !req_valid && !resp_ready && !bus_done;
+  assign bus_idle = !requesting && !responding && !bus_done;
   assign start    = xfer_valid && (bus_idle || (bus_done && xfer_tag != bus_tag));
+
+  always_comb begin
+    requesting_next = requesting;
+    responding_next = responding;
+    bus_done_next   = bus_done;
+    if (start) begin
+      requesting_next = 1'b1;
+      bus_done_next   = 1'b0;
+    end else if (bus_done && !xfer_valid)
+      bus_done_next = 1'b0;
+    if (requesting && req_ready) begin
+      requesting_next = 1'b0;
+      responding_next = 1'b1;
+    end
+    if (responding && resp_valid) begin
+      responding_next = 1'b0;
+      bus_done_next   = 1'b1;
+    end
+  end
+
+  always_ff @(posedge bus_clock)
+    if (!bus_reset_n) begin
+      requesting <= 1'b0;
+      responding <= 1'b0;
+      bus_done   <= 1'b0;
+      bus_tag    <= 1'b0;
+    end else begin
+      requesting <= requesting_next;
+      responding <= responding_next;
+      bus_done   <= bus_done_next;
+      if (start)
+        bus_tag <= xfer_tag;
+    end
 
   always_ff @(posedge bus_clock or negedge bus_reset_n)
     if (!bus_reset_n) begin
       req_valid  <= 1'b0;
       resp_ready <= 1'b0;
-      bus_done   <= 1'b0;
-      bus_tag    <= 1'b0;
       req_write  <= 1'b0;
       req_addr   <= 32'b0;
       req_wdata  <= 32'b0;
       req_wstrb  <= 4'b0;
     end else begin
+      req_valid  <= requesting_next;
+      resp_ready <= responding_next;
       if (start) begin
-        req_valid <= 1'b1;
-        bus_done  <= 1'b0;
-        bus_tag   <= xfer_tag;
         req_write <= xfer_write;
         req_addr  <= {xfer_address, 2'b00};
         req_wdata <= xfer_wdata;
         req_wstrb <= xfer_wstrb;
-      end else if (bus_done && !xfer_valid)
-        bus_done <= 1'b0;
-
-      if (req_valid && req_ready) begin
-        req_valid  <= 1'b0;
-        resp_ready <= 1'b1;
-      end
-
-      if (resp_ready && resp_valid) begin
-        resp_ready <= 1'b0;
-        bus_done   <= 1'b1;
       end
     end
 
   always_ff @(posedge bus_clock)
-    if (resp_ready && resp_valid)
+    if (responding && resp_valid)
       bus_rdata <= resp_rdata;
 
 endmodule

@@ -195,24 +195,24 @@ module cpu_cache_controller #(
         end
       end
     end
+    // the reset clears the transfer at such an edge too, and so does a controller that is not
+    // active, which covers a reset seen by the sequencer but not here
+    if (bus_clock_high && (!reset_n || state != ACTIVE)) begin
+      xfer_valid_next = 1'b0;
+      xfer_tag_next   = 1'b0;
+    end
   end
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
-      xfer_valid   <= 1'b0;
-      xfer_tag     <= 1'b0;
-      xfer_write   <= 1'b0;
-      xfer_address <= '0;
-      xfer_wdata   <= '0;
-      xfer_wstrb   <= '0;
-    end else begin
-      xfer_valid   <= xfer_valid_next;
-      xfer_tag     <= xfer_tag_next;
-      xfer_write   <= xfer_write_next;
-      xfer_address <= xfer_address_next;
-      xfer_wdata   <= xfer_wdata_next;
-      xfer_wstrb   <= xfer_wstrb_next;
-    end
+  // no asynchronous reset: the bus domain must never see these registers change between the
+  // edges above, also when reset_n falls
+  always_ff @(posedge clock) begin
+    xfer_valid   <= xfer_valid_next;
+    xfer_tag     <= xfer_tag_next;
+    xfer_write   <= xfer_write_next;
+    xfer_address <= xfer_address_next;
+    xfer_wdata   <= xfer_wdata_next;
+    xfer_wstrb   <= xfer_wstrb_next;
+  end
 
   // the bus domain samples these registers where bus_clock rises, so they may change
   // only at the other core edges, which the SDC relies on; case equality lets unknown
@@ -223,27 +223,24 @@ module cpu_cache_controller #(
               === {xfer_valid, xfer_tag, xfer_write, xfer_address, xfer_wdata, xfer_wstrb});
 
   // control
-  always_ff @(posedge clock or negedge reset_n)
+  // The sequencer (state, beat) feeds the next values of the transfer registers, so it resets at
+  // core edges: an asynchronous clear could change them within the setup window of the edge at
+  // which the transfer registers load.
+  always_ff @(posedge clock)
     if (!reset_n) begin
-      state       <= TAGS_IN_SRAM ? SWEEP : IDLE;
-      sweep_index <= '0;
-      lfsr        <= 8'h01;
-      beat        <= '0;
-    end else begin
+      state <= TAGS_IN_SRAM ? SWEEP : IDLE;
+      beat  <= '0;
+    end else
       case (state)
-        SWEEP: begin
-          sweep_index <= sweep_index + 1'b1;
+        SWEEP:
           if (sweep_index == INDEX_BITS'(SETS - 1))
             state <= IDLE;
-        end
         IDLE:
           // leave idle at the end of a bus_clock high cycle, so the first write-back word
           // is read in the low cycle before the bus interface needs it
           if (request && bus_clock_high) begin
             state <= ACTIVE;
             beat  <= '0;
-            if (!request_uncached)
-              lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]};
           end
         ACTIVE:
           if (move) begin
@@ -255,6 +252,16 @@ module cpu_cache_controller #(
         default:
           state <= IDLE;
       endcase
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      sweep_index <= '0;
+      lfsr        <= 8'h01;
+    end else begin
+      if (state == SWEEP)
+        sweep_index <= sweep_index + 1'b1;
+      if (state == IDLE && request && bus_clock_high && !request_uncached)
+        lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]};
     end
 
   always_ff @(posedge clock) begin

@@ -20,3 +20,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/cpu_pipeline.sv" -match "*'target'*"
 
 // the quotient step keeps the remainder below the divisor, so bit 32 is always zero when used
 lint_off -rule UNUSEDSIGNAL -file "*/cpu_muldiv.sv" -match "*'difference'*"
+
+// each synchronized reset clears its domain's other flops at once, and at clock edges the registers
+// that the other clock domain samples and the sequencer that feeds them
+lint_off -rule SYNCASYNCNET -file "*/cpu_core.sv" -match "*reset_n*"

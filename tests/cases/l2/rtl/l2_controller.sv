@@ -139,6 +139,8 @@ module l2_controller #(
   logic [1:0]   lookup_double;
   logic         writeback;
   logic [18:0]  victim_tag;
+  logic [18:0]  miss_tag;
+  logic [7:0]   miss_set;
   logic [2:0]   lookup_lru;
 
   always_ff @(posedge clock)
@@ -152,6 +154,10 @@ module l2_controller #(
       victim_way    <= next_victim;
       writeback     <= way_valid[next_victim] && way_dirty[next_victim];
       victim_tag    <= way_tag[next_victim];
+      // the line's address for the transfer: the queue head moves at once when the l2 reset clears
+      // the queue, and the transfer registers must not see that between edges
+      miss_tag      <= head_tag;
+      miss_set      <= head_set;
     end
 
   // hit handling
@@ -233,34 +239,34 @@ module l2_controller #(
         xfer_tag_next   = !xfer_tag;
         if (writeback && !beat[2]) begin
           xfer_write_next   = 1'b1;
-          xfer_address_next = {victim_tag, head_set, beat[1:0]};
+          xfer_address_next = {victim_tag, miss_set, beat[1:0]};
           xfer_wdata_next   = line_data[beat[1:0]];
           xfer_poison_next  = line_poison[beat[1:0]];
         end else begin
           xfer_write_next   = 1'b0;
-          xfer_address_next = {head_tag, head_set, beat[1:0]};
+          xfer_address_next = {miss_tag, miss_set, beat[1:0]};
           xfer_poison_next  = 1'b0;
         end
       end
     end
+    // the reset clears the transfer at such an edge too, and so does a controller that is not
+    // transferring, which covers a reset seen by the sequencer but not here
+    if (memory_clock_high && (!reset_n || state != TRANSFER)) begin
+      xfer_valid_next = 1'b0;
+      xfer_tag_next   = 1'b0;
+    end
   end
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
-      xfer_valid   <= 1'b0;
-      xfer_tag     <= 1'b0;
-      xfer_write   <= 1'b0;
-      xfer_address <= '0;
-      xfer_wdata   <= '0;
-      xfer_poison  <= 1'b0;
-    end else begin
-      xfer_valid   <= xfer_valid_next;
-      xfer_tag     <= xfer_tag_next;
-      xfer_write   <= xfer_write_next;
-      xfer_address <= xfer_address_next;
-      xfer_wdata   <= xfer_wdata_next;
-      xfer_poison  <= xfer_poison_next;
-    end
+  // no asynchronous reset: the memory domain must never see these registers change between the
+  // edges above, also when reset_n falls
+  always_ff @(posedge clock) begin
+    xfer_valid   <= xfer_valid_next;
+    xfer_tag     <= xfer_tag_next;
+    xfer_write   <= xfer_write_next;
+    xfer_address <= xfer_address_next;
+    xfer_wdata   <= xfer_wdata_next;
+    xfer_poison  <= xfer_poison_next;
+  end
 
   // the memory domain samples these registers where memory_clock rises, so they may change only at the other
   // l2 edges, which the SDC relies on; case equality lets unknown write data pass
@@ -281,21 +287,27 @@ module l2_controller #(
     end
 
   // control
+  // The sequencer (state, victim_step, beat) feeds the next values of the transfer registers, so it
+  // resets at l2 edges: an asynchronous clear could change them within the setup window of the edge
+  // at which the transfer registers load.
   logic [7:0] sweep_set;
 
   always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      sweep_set <= '0;
+    else if (state == SWEEP)
+      sweep_set <= sweep_set + 1'b1;
+
+  always_ff @(posedge clock)
     if (!reset_n) begin
       state       <= SWEEP;
-      sweep_set   <= '0;
       victim_step <= '0;
       beat        <= '0;
     end else begin
       case (state)
-        SWEEP: begin
-          sweep_set <= sweep_set + 1'b1;
+        SWEEP:
           if (sweep_set == 8'd255)
             state <= IDLE;
-        end
         IDLE:
           if (!queue_empty && !response_full)
             state <= LOOKUP;

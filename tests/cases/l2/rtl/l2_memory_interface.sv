@@ -28,47 +28,75 @@ module l2_memory_interface (
   input  logic [63:0] mem_resp_rdata
 );
 
+  // The l2 domain samples memory_done, memory_tag, memory_idle and memory_rdata, so they come from
+  // registers that change only at rising edges of memory_clock, the reset included. requesting and
+  // responding are mem_req_valid and mem_resp_ready as the l2 domain sees them; the ports fall at
+  // once in a reset.
   logic start;
+  logic requesting;
+  logic responding;
+  logic requesting_next;
+  logic responding_next;
+  logic memory_done_next;
 
   // a transfer is taken when idle, or when a finished one is followed by one with a new tag
-  assign memory_idle = !mem_req_valid && !mem_resp_ready && !memory_done;
+  assign memory_idle = !requesting && !responding && !memory_done;
   assign start       = xfer_valid && (memory_idle || (memory_done && xfer_tag != memory_tag));
+
+  always_comb begin
+    requesting_next  = requesting;
+    responding_next  = responding;
+    memory_done_next = memory_done;
+    if (start) begin
+      requesting_next  = 1'b1;
+      memory_done_next = 1'b0;
+    end else if (memory_done && !xfer_valid)
+      memory_done_next = 1'b0;
+    if (requesting && mem_req_ready) begin
+      requesting_next = 1'b0;
+      responding_next = 1'b1;
+    end
+    if (responding && mem_resp_valid) begin
+      responding_next  = 1'b0;
+      memory_done_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge memory_clock)
+    if (!memory_reset_n) begin
+      requesting  <= 1'b0;
+      responding  <= 1'b0;
+      memory_done <= 1'b0;
+      memory_tag  <= 1'b0;
+    end else begin
+      requesting  <= requesting_next;
+      responding  <= responding_next;
+      memory_done <= memory_done_next;
+      if (start)
+        memory_tag <= xfer_tag;
+    end
 
   always_ff @(posedge memory_clock or negedge memory_reset_n)
     if (!memory_reset_n) begin
       mem_req_valid  <= 1'b0;
       mem_resp_ready <= 1'b0;
-      memory_done    <= 1'b0;
-      memory_tag     <= 1'b0;
       mem_req_write  <= 1'b0;
       mem_req_addr   <= '0;
       mem_req_wdata  <= '0;
       mem_req_poison <= 1'b0;
     end else begin
+      mem_req_valid  <= requesting_next;
+      mem_resp_ready <= responding_next;
       if (start) begin
-        mem_req_valid  <= 1'b1;
-        memory_done    <= 1'b0;
-        memory_tag     <= xfer_tag;
         mem_req_write  <= xfer_write;
         mem_req_addr   <= xfer_address;
         mem_req_wdata  <= xfer_wdata;
         mem_req_poison <= xfer_poison;
-      end else if (memory_done && !xfer_valid)
-        memory_done <= 1'b0;
-
-      if (mem_req_valid && mem_req_ready) begin
-        mem_req_valid  <= 1'b0;
-        mem_resp_ready <= 1'b1;
-      end
-
-      if (mem_resp_ready && mem_resp_valid) begin
-        mem_resp_ready <= 1'b0;
-        memory_done    <= 1'b1;
       end
     end
 
   always_ff @(posedge memory_clock)
-    if (mem_resp_ready && mem_resp_valid)
+    if (responding && mem_resp_valid)
       memory_rdata <= mem_resp_rdata;
 
 endmodule

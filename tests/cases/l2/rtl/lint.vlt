@@ -15,3 +15,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/l2_ecc_decode.sv" -match "*expected*"
 // constant functions for code positions, evaluated at elaboration
 lint_off -rule UNUSEDSIGNAL -file "*/l2_ecc_encode.sv" -match "*check_bit*"
 lint_off -rule VARHIDDEN -file "*/l2_ecc_*.sv" -match "*data_position*"
+
+// each synchronized reset clears its domain's other flops at once, and at clock edges the registers
+// that the other clock domain samples and the sequencer that feeds them
+lint_off -rule SYNCASYNCNET -file "*/l2_slice.sv" -match "*reset_n*"
