@@ -163,8 +163,8 @@ Memory map
      - Cacheable. Instruction fetch and data accesses go through the caches.
    * - ``0x8000_0000`` to ``0xFFFF_FFFF``
      - Uncached I/O. Every load and store is one bus transfer of one word, with
-       the byte enables of the access. Instruction fetch from here stops the
-       core.
+       the byte enables of a store, or none for a load. Instruction fetch from
+       here stops the core.
 
 The reset vector is ``0x0000_0000``. The caches ignore address bit 31, so the
 cacheable region holds 2 GB.
@@ -240,7 +240,9 @@ Hazards are resolved as follows.
 
 Because every access to memory waits in writeback until it has completed, no
 store is left buffered behind the pipeline. FENCE and FENCE.I are executed as
-no-ops. FENCE has nothing to drain, since no write buffer exists, and it does
+no-ops. FENCE, FENCE.TSO included, and FENCE.I ignore their ``rd``, ``rs1``,
+``fm`` and immediate fields, as the RISC-V specification has base
+implementations do. FENCE has nothing to drain, since no write buffer exists, and it does
 not write dirty lines back: data written through the data cache reaches the bus
 only when its line is evicted. FENCE.I does not make stores visible to fetch, so
 code that writes its own instructions is not supported.
@@ -250,7 +252,7 @@ SYSTEM instruction, an illegal or unsupported encoding (an M instruction when
 ``HAS_MULDIV`` is 0, a register number of ``NUM_REGS`` or more), a load or store
 that is not aligned to its size, a taken jump or branch whose target has bit 1
 set, and a fetch from the uncached region. The stopping instruction writes
-nothing, every older instruction has completed, and ``halted`` is set at the
+nothing and makes no bus transfer, every older instruction has completed, and ``halted`` is set at the
 next core clock edge. The core then stays idle, with its bus interface idle,
 until ``rst_n``.
 
@@ -300,8 +302,11 @@ timing.
 
 **Replacement.** The data cache refills an invalid way of the set if it has one,
 else the way chosen by an 8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1, seed 1) that
-advances once for every cacheable miss of either cache. The instruction cache
-takes the LFSR's way alone. With one way there is no choice.
+advances once for every cacheable miss of either cache. With both ways invalid
+the data cache fills way 0. The LFSR shifts toward bit 7, with bit 7 ^ bit 5 ^
+bit 4 ^ bit 3 entering bit 0, and a miss takes the way named by bit 0 before the
+step (way 1 for the first miss after reset). The instruction cache takes the
+LFSR's way alone. With one way there is no choice.
 
 **Store hit.** A store that hits writes its bytes into the data array with the
 macro's bit mask, and rewrites the tag entry with the dirty bit set, both in the
@@ -311,7 +316,7 @@ writeback cycle.
 time, in this order:
 
 1. If the victim line is valid and dirty, it is written back as four single-word
-   writes, word 0 first. Each word is read from the data array in the cycle
+   writes with all four byte enables set, word 0 first. Each word is read from the data array in the cycle
    before it is handed to the bus interface.
 2. The line is refilled by four single-word reads, word 0 first. Each word is
    written into the victim way as it arrives. For a store miss the store's bytes

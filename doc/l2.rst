@@ -1,7 +1,7 @@
 L2 cache slice test block
 =========================
 
-The L2 slice is a 16 KB, four-way, write-back cache with SECDED on its data, a
+The L2 slice is a 32 KB, four-way, write-back cache with SECDED on its data, a
 request queue in front of it and a memory port on a clock of half its rate. It is
 the second block that trefoil-dfm is judged on. Most of its area is SRAM: eleven
 kit macros in two rows that face one logic band, which carries the long wires
@@ -132,13 +132,19 @@ a handshake are high. ``req_ready`` does not depend on ``req_valid``, and
 ``resp_valid`` does not depend on ``resp_ready``. Every request gets exactly one
 response, reads and writes alike, and responses come in the order of the
 requests. A read returns the 16-byte beat at ``req_addr``. A write stores the
-bytes whose enables are set and returns a response without data.
+bytes whose enables are set and returns a response without data. A write with no
+byte enabled changes no data and leaves the line's dirty bit as it was, and if
+it misses, the line is still refilled. ``resp_valid`` and the response stay
+unchanged until the response is taken, an l2 reset aside, and a request may
+change or be withdrawn while ``req_ready`` is low.
 
 The request queue (``u_request_queue``) holds up to eight requests and the
 response queue (``u_response_queue``) two responses. A request is looked up
 only while the response queue has room, so with ``resp_ready`` held low the slice
-takes ten requests and then holds ``req_ready`` low. A hit is answered three
-cycles after it reaches the head of the queue. A miss first writes back the
+takes ten requests and then holds ``req_ready`` low. For a hit, ``resp_valid``
+rises at the third l2 clock edge after the edge that puts the request at the head
+of the queue (for an empty queue, the edge that takes it), so the response can be
+taken at the fourth. A miss first writes back the
 victim if it is dirty, refills the line and then looks the request up again.
 
 
@@ -151,7 +157,7 @@ clock, and it carries one transfer of a 64-bit word at a time. It raises
 the memory takes the request, then raises ``mem_resp_ready`` until the memory
 gives the response, and registers the read data. A write gets a response too,
 whose data is ignored. A write-back is four write transfers of the victim's
-words in address order, a refill four read transfers. Each transfer takes at
+words in address order, a refill four read transfers in the same order. Each transfer takes at
 least three memory cycles.
 
 Inside the slice, the controller holds a transfer in registers of the l2 domain
@@ -380,7 +386,7 @@ The sets, ways and word widths follow from the macros and are fixed.
 Sizes
 -----
 
-A way of 4 KB is 256 sets of two 16-byte beats, 512 words of 64 bits in each of
+A way of 8 KB is 256 sets of two 16-byte beats, 512 words of 64 bits in each of
 its two data macros. The check bytes of a word address fill one more 512x64
 macro, and two tag entries fit one word of a 256x48 macro, with room for the LRU
 bits in one of the two.
