@@ -436,25 +436,34 @@ second. The divider has no reset.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The whole core domain resets at once: the pipeline empties, ``halted``
-       falls, the cache controller drops ``xfer_valid``, and with tags in
-       flip-flops the valid bits clear. A transfer the bus interface has already
-       issued completes on the bus with a normal handshake, and its response is
-       discarded. No new transfer starts while ``rst_n`` is low. The core leaves
+     - The core domain resets at once: the pipeline empties, ``halted`` falls,
+       and with tags in flip-flops the valid bits clear. The cache controller's
+       sequencer resets at the next core clock edge, and the controller drops
+       ``xfer_valid`` at the first core clock edge where ``bus_clk`` falls. A
+       transfer the bus interface has already issued completes on the bus with a
+       normal handshake, and its response is discarded. The same holds for a
+       transfer that the controller handed over at the last such edge before the
+       reset took effect, which the bus interface can still issue, whole, at the
+       next rising edge of ``bus_clk``. No new transfer starts while ``rst_n`` is
+       low. The core leaves
        reset at the second core clock edge after ``rst_n`` rises. With tags in
        SRAM it sweeps the tags first. It then fetches from ``0x0``: the first
        fetch misses and requests the refill of line 0 once it has reached
        writeback, and once the bus interface is idle.
    * - ``bus_rst_n`` alone
      - ``req_valid`` and ``resp_ready`` fall at once and the bus interface forgets
-       the transfer in flight. The core keeps its transfer registers and waits,
+       the transfer in flight. A transfer is in flight until the rising edge of
+       ``bus_clk`` at which the bus interface takes its response. The core takes
+       that response at the next falling edge even if ``bus_rst_n`` has fallen in
+       between, and the transfer is not issued again. The core keeps its transfer registers and waits,
        without losing or repeating any instruction. After release, the bus
        interface issues the waiting transfer again from the start:
        ``req_valid`` rises after the third rising edge of ``bus_clk`` that
        follows the release (two edges for the synchronizer, one for the bus
        interface to start), so the device sees it high at the fourth. A write that the
        device took before the reset is issued a second time. The device is
-       expected to reset with ``bus_rst_n``.
+       expected to reset with ``bus_rst_n``, and to change its outputs only just
+       after rising edges of ``bus_clk``, in its reset too.
    * - both
      - As each alone. The bus clock keeps running. After both are released the
        core issues its first request as described for ``rst_n``, once the bus
@@ -464,12 +473,24 @@ No port takes part in a transfer while the logic behind it is in reset:
 ``resp_ready`` is low throughout a bus reset, and the core issues no request
 while the core domain is in reset.
 
-The assertion of a reset reaches the other domain asynchronously: the transfer
-registers can fall at any time within a bus clock cycle, and ``bus_done`` within a
-core clock cycle. This reset-domain crossing is not synchronized. A reset
-asserted within the setup and hold window of the other domain's clock edge can
-leave that domain's sampling flip-flops undefined for a cycle. A zero-delay
-simulation does not show this.
+Any reset pulse that the reset pins of its synchronizer accept has the full
+effect. The synchronizer holds its output low until the second edge of its clock
+after the input rises, and the registers that reset at clock edges take the
+reset within that time, except ``xfer_valid``, which the controller drops at the
+latest at the third core clock edge after ``rst_n`` rises. The bus clock stops
+only when the core clock stops, which leaves both domains as they are, so the
+edges always come.
+
+A reset reaches the other domain only through registers that change at fixed
+edges, in a reset as at any other time. The transfer registers have no
+asynchronous reset and change only at core clock edges where ``bus_clk`` falls,
+and the sequencer that feeds them (``state`` and ``beat``) resets at core clock
+edges. ``bus_done``, ``bus_tag``, ``bus_idle`` and the read data come from
+registers that take ``bus_reset_n`` at rising edges of ``bus_clk``, while the
+port registers behind ``req_valid`` and ``resp_ready`` keep their asynchronous
+reset. Whatever the moment of a reset, the bus interface therefore takes a
+transfer whole or not at all, and the core sees each completion and its read
+data whole or not at all.
 
 
 Timing exceptions
@@ -493,16 +514,19 @@ time step.
 An immediate assertion in ``cpu_cache_controller`` checks the rule at every core
 clock edge: in a cycle in which ``u_bus_divider`` is 0, the next state of every
 transfer register must equal its present state. It needs no reset qualifier,
-because in reset both are the reset values.
+because the reset clears the transfer registers only at edges where the bus
+clock falls.
 
 **Bus domain to core domain.** ``bus_done``, ``bus_tag``, ``bus_idle`` and the
-read data change at rising edges of the bus clock and are sampled by the core at
-the following core edge, one core period later. No exception is needed.
+read data change at rising edges of the bus clock, in a bus reset too, and are
+sampled by the core at the following core edge, one core period later. No
+exception is needed.
 
 **Resets.** The raw reset inputs drive only the asynchronous resets of their
 synchronizers. Only their delay to those flip-flops needs a bound; the
 synchronizer outputs are timed normally, including recovery and removal of
-every flip-flop they reset.
+every flip-flop they reset asynchronously and setup and hold of those they reset
+at clock edges.
 
 No other path in the RTL needs an exception. There is no multicycle or false
 path inside the core clock or inside the bus clock.

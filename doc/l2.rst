@@ -299,10 +299,15 @@ output of its domain's synchronizer.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The whole l2 domain resets at once. ``req_ready`` and ``resp_valid`` fall,
-       the queued requests and responses are lost, and the controller drops
-       ``xfer_valid``. A transfer the memory interface has already issued
-       completes on the memory port, and its response is discarded. The contents
+     - The l2 domain resets at once. ``req_ready`` and ``resp_valid`` fall, and
+       the queued requests and responses are lost. The controller's sequencer
+       resets at the next l2 clock edge, and the controller drops ``xfer_valid``
+       at the first l2 clock edge where ``mem_clk`` falls. A transfer the memory
+       interface has already issued completes on the memory port, and its
+       response is discarded. The same holds for a transfer that the controller
+       handed over at the last such edge before the reset took effect, which the
+       memory interface can still issue, whole, at the next rising edge of
+       ``mem_clk``. The contents
        of the macros stay, but the slice then sweeps the tags, one set a cycle
        for 256 cycles, which invalidates every line: dirty data that was not
        written back is lost. ``req_ready`` rises at the second l2 edge after
@@ -310,13 +315,18 @@ output of its domain's synchronizer.
        It is looked up once the sweep has ended.
    * - ``mem_rst_n`` alone
      - ``mem_req_valid`` and ``mem_resp_ready`` fall at once and the memory
-       interface forgets the transfer in flight. The l2 domain keeps its transfer
+       interface forgets the transfer in flight. A transfer is in flight until
+       the rising edge of ``mem_clk`` at which the memory interface takes its
+       response. The l2 domain takes that response at the next falling edge even
+       if ``mem_rst_n`` has fallen in between, and the transfer is not issued
+       again. The l2 domain keeps its transfer
        registers and waits, and requests that hit go on being served. After
        release, the memory interface issues the waiting transfer again from the
        start: ``mem_req_valid`` rises after the third rising edge of ``mem_clk``
        that follows the release, so the memory sees it high at the fourth. A
        write that the memory took before the reset is issued a second time. The
-       memory is expected to reset with ``mem_rst_n``.
+       memory is expected to reset with ``mem_rst_n``, and to change its outputs
+       only just after rising edges of ``mem_clk``, in its reset too.
    * - both
      - As each alone. The memory clock keeps running.
 
@@ -324,10 +334,26 @@ No port takes part in a transfer while the logic behind it is in reset:
 ``req_ready`` and ``resp_valid`` are low throughout an l2 reset, and
 ``mem_req_valid`` and ``mem_resp_ready`` throughout a memory reset.
 
-The assertion of a reset reaches the other domain asynchronously: the transfer
-registers can fall at any time within a memory clock cycle, and ``memory_done``
-within an l2 clock cycle. This reset-domain crossing is not synchronized, and a
-zero-delay simulation does not show its hazard.
+Any reset pulse that the reset pins of its synchronizer accept has the full
+effect. The synchronizer holds its output low until the second edge of its clock
+after the input rises, and the registers that reset at clock edges take the
+reset within that time, except ``xfer_valid``, which the controller drops at the
+latest at the third l2 clock edge after ``rst_n`` rises. The memory clock stops
+only when the l2 clock stops, which leaves both domains as they are, so the
+edges always come.
+
+A reset reaches the other domain only through registers that change at fixed
+edges, in a reset as at any other time. The transfer registers have no
+asynchronous reset and change only at l2 clock edges where ``mem_clk`` falls.
+The sequencer that feeds them (``state``, ``victim_step`` and ``beat``) resets
+at l2 clock edges, and the address of the missing line is taken into registers
+at the lookup, not read from the head of the request queue, which an l2 reset
+moves at once. ``memory_done``, ``memory_tag``, ``memory_idle`` and the read
+data come from registers that take ``memory_reset_n`` at rising edges of
+``mem_clk``, while the port registers behind ``mem_req_valid`` and
+``mem_resp_ready`` keep their asynchronous reset. Whatever the moment of a
+reset, the memory interface therefore takes a transfer whole or not at all, and
+the l2 domain sees each completion and its read data whole or not at all.
 
 
 Timing exceptions
@@ -348,11 +374,13 @@ names. An immediate assertion in ``l2_controller`` checks the rule at every l2
 edge.
 
 **Memory domain to l2 domain.** ``memory_done``, ``memory_tag``,
-``memory_idle`` and the read data change at rising edges of the memory clock and
-are sampled at the next l2 edge. No exception is needed.
+``memory_idle`` and the read data change at rising edges of the memory clock, in
+a memory reset too, and are sampled at the next l2 edge. No exception is needed.
 
 **Resets.** Only the delay of ``rst_n`` and ``mem_rst_n`` to their
-synchronizers is bounded (5 ns). The synchronizer outputs are timed normally.
+synchronizers is bounded (5 ns). The synchronizer outputs are timed normally,
+as resets where they reset flip-flops asynchronously and as data where they
+reset them at clock edges.
 
 The request port is timed against the l2 clock's mean arrival at the registers,
 with 30% of the period outside the slice on each side. The memory port is timed
