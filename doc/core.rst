@@ -507,7 +507,9 @@ edge of the bus clock. The setup check is therefore one core period, which is
 what the timer assumes by default. The hold check at the core edge where the
 bus clock rises compares a launch that never happens with the capture at that
 edge, so it can be moved one core cycle earlier with a multicycle hold of 1
-measured from the start clock. The rule also keeps zero-delay simulation correct,
+measured from the start clock. Synthesis renames most of these flip-flops, so
+the SDC finds them by the nets that their outputs drive, which keep the names of
+the transfer registers or of the bus interface's inputs. The rule also keeps zero-delay simulation correct,
 because the bus clock rises after the core flip-flops have updated in the same
 time step.
 

@@ -52,8 +52,12 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports halted]
 # core to bus domain
 # The transfer registers change only at core edges where the bus clock does not rise, which an assertion in
 # cpu_cache_controller checks, so the bus domain never samples them as they change. Their hold check is moved
-# to the core edge where they do change, one core cycle after the bus edge.
-set_multicycle_path -hold -start 1 -from [get_cells u_core.u_cache_controller.xfer_*] -to [get_clocks bus_clock]
+# to the core edge where they do change, one core cycle after the bus edge. Synthesis renames most of these
+# flip-flops and may give their outputs the bus interface's port names, so they are found by those nets.
+set xfer_registers [get_cells -of_objects \
+  [get_pins -of_objects [get_nets {u_core.u_cache_controller.xfer_* u_core.u_bus_interface.xfer_*}] \
+    -filter "direction == output && lib_pin_name == Q"]]
+set_multicycle_path -hold -start 1 -from $xfer_registers -to [get_clocks bus_clock]
 
 # resets
 # rst_n and bus_rst_n are asserted asynchronously and released through two-flop synchronizers,
