@@ -468,11 +468,9 @@ drop, finished with the released core's change list replayed first.
        which finds 39 of the 69 transfer registers; synthesis gave the 30
        ``xfer_address`` flip-flops numbered names.
      - minor
-     - The 30 keep the stricter hold check, which is the safe side. It cost 351
-       delay cells (5,732 um2, 2.6% of cell area) in the frozen core start, which
-       is not rebuilt for it. Selecting them by the nets their outputs drive, as
-       the L2's SDC does, would reach all 69.
-     - ``runs/core-start.md``; open
+     - The SDC now selects them by the nets their outputs drive, as the L2's SDC
+       does, which finds all 69 (row W4).
+     - ``runs/core-start.md``, ``runs/reset-crossing.md``
    * - U13
      - ``finish --replay`` of a jump and a detour standing on it, on a unit block
        whose output passes by 0.4 ps at the start: the detour is refused, but
@@ -659,3 +657,75 @@ the core's netlist drop, each in a fresh clone of the release commit
      - serious
      - Not fixed.
      - ``runs/release-2.1.md``; open
+
+Seventh round
+-------------
+
+The cases of this round came from a reading of both test blocks' resets, in which a
+reset of one clock domain falls within the setup and hold window of the other
+domain's clock edge, and from the layouts rebuilt after the fix
+(``runs/reset-crossing.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Core: ``rst_n`` falls in the core cycle after the cache controller handed a
+       write-back word to the bus interface, and its clear reaches the request
+       registers' inputs before the next rising edge of ``bus_clk`` but
+       ``xfer_valid`` after it. The device takes a write of zero to address 0.
+       The L2 has the same case with ``rst_n``.
+     - serious
+     - The transfer registers have no asynchronous reset, and ``xfer_valid`` and
+       ``xfer_tag`` clear at a core (l2) edge where the bus (memory) clock falls.
+       The sequencer that feeds them resets at clock edges, and the L2 takes the
+       missing line's address into registers at the lookup instead of reading the
+       queue head, which the reset moves at once.
+     - ``make core-tb-resets`` and ``make l2-tb-resets``, their ``rst_n``
+       sweeps (``runs/reset-crossing.md``)
+   * - W2
+     - Core: ``bus_rst_n`` falls 50 ps before the core edge that takes a refill
+       word, and ``move`` reaches ``beat`` later than the transfer registers. Word
+       1 of the line is never fetched and the line holds a stale word under a
+       valid tag. The L2 has the same case with ``mem_rst_n``.
+     - serious
+     - ``bus_done``, ``bus_tag``, ``bus_idle`` and the read data (``memory_*``)
+       come from registers that take the reset at rising edges of their own clock;
+       the port registers behind ``req_valid`` and ``resp_ready`` still fall at
+       once.
+     - ``make core-tb-resets`` and ``make l2-tb-resets``, their ``bus_rst_n``
+       and ``mem_rst_n`` sweeps (``runs/reset-crossing.md``)
+   * - W3
+     - A device (memory) that changes ``resp_valid`` or the read data
+       asynchronously in its own reset can still make the bus interface register a
+       response and the read data from different values.
+     - minor
+     - Not fixed in the blocks: the specifications require the device to change its
+       outputs only just after rising edges of its clock, in its reset too.
+     - the specifications' "Resets"; no test
+   * - W4
+     - Without their reset, synthesis renamed 63 of the core's 69 transfer
+       registers, and the SDC's hold multicycle, set by cell name, covered 6. The
+       first core-small start of the fixed RTL failed setup by 2.418 ns on 37
+       endpoints.
+     - serious
+     - The SDC finds the registers by the nets their outputs drive (69 of 69), and
+       the start met setup by 0.7305 ns. How the missing exception caused the
+       setup loss was not traced.
+     - ``runs/reset-crossing.md``
+   * - W5
+     - The rebuilt core start fails setup by 0.2651 ns on two instruction cache
+       address pins (it passed by 0.1659 ns before), and the rebuilt L2 start by
+       1.4137 ns on 33 endpoints (0.217 ns on 3 before), on paths of the kinds that
+       were worst before.
+     - minor
+     - Not fixed. The starts are the tool's test inputs, and core-small still
+       passes setup where the others fail it. The share of the L2's loss due to
+       its new address registers was not measured.
+     - ``runs/reset-crossing.md``; open

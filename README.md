@@ -41,8 +41,8 @@ The core test block (`tests/cases/core`) is an in-order RV32IM pipeline with spl
 instruction and data caches and a bus interface on the core clock divided by two,
 specified in `doc/core.rst`. `cpu_core_full` has ten kit SRAMs and
 `cpu_core_small`, the CI configuration, has four (one-way caches of four sets,
-its register file in two 2-port SRAMs) and 11,681 standard cells against the full
-core's 17,097 (`runs/core-small-reduced.md`). Both go through the stock
+its register file in two 2-port SRAMs) and 11,388 standard cells against the full
+core's 17,096 (`runs/core-small-reduced.md`, `runs/reset-crossing.md`). Both go through the stock
 OpenROAD-flow-scripts flow for ihp-sg13g2 with the settings in
 `tests/cases/core/flow`, and are judged by signoff, the kit's KLayout antenna deck
 and an endpoint table timed in a fresh OpenROAD session for each mode and corner
@@ -101,6 +101,59 @@ replayed first (`finish --replay`).
 | `make core-drop-judge-start` (`-baseline`) | their judgements |
 | `make core-drop-tool` | `finish --replay` with the core's change list on the drop's start, streamed, judged, replayed, and its timing compared with the judge's |
 | `make core-drop-bars` | the acceptance bars of the finished drop against its start and baseline |
+
+## Reset crossing (after release 2.1)
+
+The core's and the L2's RTL were changed after release 2.1 so that a reset of one
+clock domain never lets the other sample a mixture of old and cleared values
+(commits `9e94474` and `8fe0e88`, review rows W1 to W5, `runs/reset-crossing.md`).
+The transfer registers lost their asynchronous reset and clear only at the edges
+where they may change, and the registers that the core (l2) domain samples reset
+at rising edges of the bus (memory) clock. The cycles that the specifications give
+did not move, and the benches pass with the same cycle counts. `make core-tb-resets`
+and `make l2-tb-resets` sweep each reset across the clock edges around a transfer
+on gate netlists whose flip-flops see it at different times; they fail on the
+RTL of release 2.1 and pass on the new one.
+
+Every block's start, baseline and reference was built again from that RTL and
+judged, at commit `8fe0e88` (the drop's judges at `380a9f8`) in a clone with an empty build folder. The drop is
+made by the same ECO scripts from the new core start, and its judge's list of
+cells that may move was generated again from the new patch; no ECO or metal-change
+script went out of use. The tables of the releases below are of the layouts before
+the change (the RTL of `d573f22`).
+
+| start | cells | setup WNS / TNS slow, failing endpoints | hold WNS fast | antenna nets (OpenROAD / deck) |
+| --- | --- | --- | --- | --- |
+| core | 17,096 | -0.2651 / -0.2773 ns, 2 | +0.1003 ns | 57 / 36 |
+| core-small | 11,388 | +0.7305 ns | +0.0608 ns | 29 / 12 |
+| drop | 18,189 | -0.3829 / -2.0657 ns, 14 | +0.1057 ns | 55 / 50 |
+| L2 | 30,116 | -1.4137 / -14.7088 ns, 33 | +0.0488 ns | 323 / 1,958 |
+
+The core and the drop now fail setup where they passed (the core by +0.1659 ns) or
+failed by more (the drop, -0.946 ns on 76), and the L2 fails by more than before
+(-0.217 ns on 3); the worst paths are of the kinds that were worst before (W5).
+
+The core was finished by the tool of release 2.1 on its new start and judged
+(`make core-tool-finish core-bars`):
+
+| core result | setup WNS / TNS slow | hold WNS fast | antenna nets (OpenROAD / deck) | metal density markers | double-cut vias | diodes |
+| --- | --- | --- | --- | --- | --- | --- |
+| start | -0.2651 / -0.2773 ns | +0.1003 ns | 57 / 36 | 7 | 0% | 0 |
+| stock baseline | -0.2771 / -0.3028 ns | +0.1003 ns | 0 / 0 | 4 | 0% | 117, 637 um2 |
+| stock reference | -0.2012 / -0.2012 ns | +0.0905 ns | 0 / 0 | 4 | 0% | 53, 288 um2 |
+| finished by the tool | -0.2530 / -0.2577 ns | +0.0973 ns | 1 / 12 | 1 | 87.77% | 21, 114 um2 |
+
+No endpoint that passed at the start fails, the setup TNS improves by 0.0196 ns where
+the baseline's costs 0.0255 ns, slew, capacitance, fanout, DRC, placement and
+equivalence keep their start's figures, all 91,931 records replay to an identical
+block, and the tool's timing equals the judge's on every endpoint. Missed and listed:
+the `test_mode` antenna net, the double-cut share, one TopMetal2 density window
+(`core:density_metal`, new) and the pass time (90.4 minutes on a machine with a load
+of 27 to 33). core-small, which CI builds, met or listed every bar (pass 26.3 minutes,
+87.87% double cut, no antenna violation left).
+
+The drop's and the L2's tool runs were not made on the new layouts: in release 2.1
+neither ended within a working window (V1, V2), and no tool code changed since.
 
 ## Release 2.1
 
@@ -229,7 +282,7 @@ Each item names the bar or part it concerns. A key in backquotes (`block:bar`) m
 a missed acceptance bar that `tools/bars.py` accepts as listed.
 
 - Double-cut share (`core:double_cut`, `core-small:double_cut`). The via stage
-  doubles 88.3% of signal vias on the core and 87.07% on core-small against
+  doubles 88.3% of signal vias on the core and 87.87% on core-small against
   the bar of 95%, after four attempts: the kit's double-cut vias in place (63% to 76%
   on the first blocks), generated two-cut pairs on the line of the router's cut with
   their own minimal metal (82%), pairs beside the cut or moved within the pin (88.3%
@@ -249,8 +302,13 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   the finished core are all on that net. The stock baseline put a diode on it only
   after the flow lifted the flag. It is reported with its blocker. On core-small the
   clock mux sits beside the `test_mode` port, and no antenna violation is left.
+- Metal density on the core (`core:density_metal`). On the core start of the reset
+  crossing change, which fails setup by 0.2651 ns, the fill stage leaves TopMetal2 at
+  24.32% against the deck's 25% global minimum (TM2.c), for the same reason as on
+  core-small below (blocker `timing`). The core's earlier start, which passed setup,
+  reached every limit.
 - Metal density (`core-small:density_metal`). On core-small the fill stage leaves
-  Metal2 at 34.14% against the deck's 35% global minimum: the filler it lacks would
+  Metal2 at 34.43% against the deck's 35% global minimum: the filler it lacks would
   lie within the timing keep-outs of nets with little slack (blocker `timing`). Every
   other metal layer reaches 36% or its own limit.
 - TNS bar on core-small (`core-small:tns_cost`). CI builds no stock baseline for
@@ -267,8 +325,8 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   every net within 5 um on any layer. Tracing then blames more records than needed
   when a batch fails, which costs probes. It was not exercised, since no batch failed
   on either block.
-- Core size. The full core has 17,097 standard cells against an estimate of about
-  30,000, and was neither padded nor cut. The CI configuration has 11,681, 68% of the
+- Core size. The full core has 17,096 standard cells against an estimate of about
+  30,000, and was neither padded nor cut. The CI configuration has 11,388, 67% of the
   full core and not under half of it, since the pipeline is most of the logic and no
   parameter of the core shrinks it (`runs/core-small-reduced.md`).
 - The core's bench does not reach signoff's mutants bar of 85% (25 of 30 caught on
@@ -285,7 +343,9 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   (load 1 to 7): the unit tests took 27.7 minutes (685 tests, 37 more than before the
   release 2.1 work) and core-small's pass 23.2 minutes beside them, against 9.8 minutes
   in release 1.0. Why core-small's pass grew was not traced; the via stage took 683 s
-  of it in an earlier rehearsal.
+  of it in an earlier rehearsal. At `380a9f8`, with the blocks of the reset crossing
+  change, it passed in 77.0 minutes beside other runs (load 14 to 44): unit tests 31.5
+  minutes, core-small's pass 30.5 minutes (`runs/reset-crossing.md`).
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are
@@ -348,10 +408,6 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
 - Drop size. The drop changes 1,432 cells (1,186 added, 246 removed) against the
   requirement's few hundred; synthesis alone adds 846 cells and 131 flip-flops for
   the two 64-bit counters, and the patch now copies only the counters' own logic.
-- The core's SDC sets its hold multicycle on `u_core.u_cache_controller.xfer_*`,
-  which finds 39 of the 69 transfer registers: the 30 `xfer_address` flip-flops
-  have numbered names after synthesis and keep the stricter hold check, which cost
-  351 delay cells (2.6% of cell area) in the frozen core start (review row U12).
 - A replayed antenna record that makes an endpoint that passed fail can stay: on a
   unit block a replayed jump that fails the output by 0.9 ps was kept, the antenna
   stage end named it without undoing it, and the run ended with exit 1 (review row
@@ -363,6 +419,8 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   2,212 s outside the router (248 s in release 1.0) measuring each of 305 candidates of its
   45 ranked nets alone, on a start that passes every scene, and spent no TNS (review row
   V1). The machine was shared with the drop's and the L2's runs (load 15.8 on average).
+  On the core start of the reset crossing change, which fails setup, the pass took 90.4
+  minutes (antenna stage 2,202 s outside the router), with the load at 27 to 33.
 - Release 2.1 runs not finished. The L2's and the drop's tool runs were stopped in their
   antenna stages (3 hours 49 minutes and 3 hours 4 minutes), so neither block is judged with
   release 2.1; the L2's bars below are release 2.0's. On the L2 the policy's measurement
@@ -371,6 +429,17 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   at +0.0004 ns in 35 of 43 trial rounds, and the calls came down to one or two nets each
   (V2, U9). No stage time of the three runs was
   measured alone on a quiet machine (`runs/release-2.1.md`).
+- Starts of the reset crossing change (review row W5). The rebuilt core start fails
+  setup by 0.2651 ns on two instruction cache address pins, the drop's by 0.3829 ns
+  on 14 endpoints and the L2's by 1.4137 ns on 33, where the earlier starts gave
+  +0.1659 ns, -0.946 ns and -0.217 ns. The worst paths are of the kinds that were
+  worst before; the share of the L2's loss due to its new address registers on the
+  queue head was not measured. The drop and the L2 were not finished by the tool on
+  these starts, and no stage time was measured alone (`runs/reset-crossing.md`).
+- The bus device and the memory must change their outputs only just after rising
+  edges of their clock, also when they reset; one that drops `resp_valid`
+  asynchronously in its reset can still make the interface take a response and its
+  data from different values (review row W3). No test covers this.
 - Pass time after the fixes. The via stage's antenna check (1,046 s to 55 s on the
   L2), fill's region tests and closing's marker comparison were fixed, and the router
   cuts guides before its slow pass (one L2 call 2,668 s to 1,225 s). No whole L2 or

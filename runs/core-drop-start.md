@@ -219,9 +219,10 @@ cells their masters back, and changed 61 nets, which were routed in 269 s. Extra
 block read -0.946 ns and -32.39 ns (`reports/.../start/eco_timing_repair.rpt`). The frozen check on the start
 passed (`signoff run signoff/core-drop.toml --only frozen`, with the except list generated from this patch):
 `cells_added=1337 cells_removed=246 cells_resized=0 cells_moved=0 nets_rerouted=2437`. The routed length of the
-new nets is 1.07 times their half-perimeter. `runs/core-drop-placement.png` is the flow's own final placement
+new nets is 1.07 times their half-perimeter. `runs/core-drop-placement.png` was the flow's own final placement
 image of this start (`reports/ihp-sg13g2/core/start/final_placement.webp.png`), reduced with `convert IMAGE
--resize 1000x -colors 32 -strip PNG8:runs/core-drop-placement.png`.
+-resize 1000x -colors 32 -strip PNG8:runs/core-drop-placement.png`, since replaced by the start of
+`runs/reset-crossing.md` made in the same way.
 
 | figure | core start | version 4 (release 2.0) | version 5 |
 | --- | --- | --- | --- |

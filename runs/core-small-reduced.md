@@ -49,7 +49,7 @@ The 2-port macro is 702.83 um wide and sets the width: a 256x32 macro, a 20.16 u
 the core's 1140.48 um in each row. The icache data macro and register file copy A are placed upright along the top,
 register file copy B and the dcache data macro mirrored along the bottom, so every pin edge faces the band. The
 height gives the cells after hold repair (about 165,000 um2) 66% of the rows left outside the macros and their
-halos. The picture is `runs/core-small-placement.png`, the flow's `final_placement.webp.png` reduced with
+halos. The picture was `runs/core-small-placement.png` (since replaced by the start of `runs/reset-crossing.md`), the flow's `final_placement.webp.png` reduced with
 `convert IMAGE -resize 1000x -colors 32 -strip PNG8:runs/core-small-placement.png`.
 
 Three problems were met on the way:

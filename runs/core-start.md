@@ -11,7 +11,7 @@ upright and the lower row mirrored, so that every macro's pin edge faces the log
 keeps its data macros above or below its tag macros, and the two register file copies face each other across the
 band, where the pipeline is placed. The clocks run at 11.7 ns (core) and 23.4 ns (bus) in both modes.
 
-The placement of run 3 is in runs/core-placement.png, the flow's own final placement image
+The placement of run 3 was in runs/core-placement.png (since replaced by the start of `runs/reset-crossing.md`), the flow's own final placement image
 (`reports/ihp-sg13g2/core/start/final_placement.webp.png`) reduced with
 `convert IMAGE -resize 1600x -colors 32 -strip PNG8:runs/core-placement.png`.
 

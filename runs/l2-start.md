@@ -13,7 +13,7 @@ The die is 4473.6 x 661.5 um. The eleven SRAMs stand in two rows along the top a
 (data of ways 0 and 1, and the check macro in the middle) upright and the lower row (data of ways 2 and 3, and the
 two tag macros in the middle) mirrored, so that every macro's pin edge faces the logic band between them. The
 request port is on the left edge of the band and the memory port on the right. The clocks run at 17.2 ns (l2) and
-34.4 ns (memory) in both modes. The placement is in runs/l2-placement.png, the flow's own final placement image of
+34.4 ns (memory) in both modes. The placement was in runs/l2-placement.png (since replaced by the start of `runs/reset-crossing.md`), the flow's own final placement image of
 the start (`reports/ihp-sg13g2/l2/start/final_placement.webp.png`) reduced with
 `convert IMAGE -resize 1000x -colors 32 -strip PNG8:runs/l2-placement.png`.
 
