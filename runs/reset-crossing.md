@@ -137,7 +137,24 @@ takes, and every response, with a reset-free run checked by the instruction-set 
 memory model): whole transfers only, the same transfers before the reset, a complete restart after `rst_n`, at
 most one repeat after `bus_rst_n`, and no unknown value on the ports.
 
-SWEEP_RESULTS
+Both targets were run at `7ddad58` on the new RTL and, with `--rtl`, on the RTL of `7457862` (before the change),
+four runs side by side at the end of the block runs (default netlists: core-small seed 1 and the full core seed
+2; the L2 seeds 1 and 2):
+
+| run | sweep points | trials failed | checked transfers | minutes | exit |
+| --- | --- | --- | --- | --- | --- |
+| `make core-tb-resets`, new RTL | 2,184 | 0 | 127,002 | 38.7 | 0 |
+| core, RTL before the change | 2,184 | 90, in all 12 scenarios | 127,000 | 48.6 | 1 |
+| `make l2-tb-resets`, new RTL | 1,456 | 0 | 63,477 | 49.3 | 0 |
+| L2, RTL before the change | 1,456 | 62, in 6 of 8 scenarios | 63,533 | 62.7 | 1 |
+
+On the earlier RTL the core's device took, after `rst_n` fell 340 ps before the edge, a write-back word whose data
+mixed two words (`1 00001000 8b839000 f` where the reset-free run had `a0a0a000`, and `8b8b90.. e` with a strobe
+lost 50 ps later); the L2's memory took a write-back word with mixed data (`0616151412121110` for
+`1716151413121110`). On the L2's seed 2 the `rst_n` sweeps found no mixture on the earlier RTL; its
+`mem_rst_n` sweeps did. The sweeps cover the transfers and edges named above, not every cycle, and a delay bound
+of 400 ps; a mixture that needs a longer skew, or a reset at another point of a transfer, is not reached.
+The benches' README pages do not describe these targets yet.
 
 ## CI
 
