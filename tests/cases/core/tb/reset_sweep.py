@@ -228,14 +228,14 @@ class Block:
     extra_check: object = None
 
 
-def arguments_of(block, default_netlists):
+def arguments_of(block, default_netlists, default_max_ps=400):
     parser = argparse.ArgumentParser(description=f"reset sweep of the {block.name} on skewed gate netlists")
     parser.add_argument("--rtl", type=pathlib.Path, default=block.rtl, help="RTL folder with files.txt")
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path(f"build/tb/{block.name}-resets"))
     parser.add_argument("--netlists", default=default_netlists, help="comma-separated TOP:SEED pairs")
     parser.add_argument("--step-ps", type=int, default=50)
     parser.add_argument("--edges", type=int, default=3, help="clock edges swept before and after the transfer")
-    parser.add_argument("--max-ps", type=int, default=400, help="largest delay of a flip-flop or macro input")
+    parser.add_argument("--max-ps", type=int, default=default_max_ps, help="largest delay of a flip-flop or macro input")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", help="one scenario, as RESET:PROGRAM:TRANSFER")
     parser.add_argument("--at-ps", type=int, action="append", default=[], help="reset times for --only")
@@ -309,7 +309,7 @@ def sweep(block, arguments):
 
         # A reset is swept across each edge from the first time at which it reaches every flip-flop
         # before the edge to the last at which it reaches none: three delays (synchronizer, reset pin,
-        # D pin) long. Every batch is the window of one edge and starts with a trial without reset.
+        # D pin) long. Every batch holds the windows of two edges and starts with a trial without reset.
         offsets = edge_offsets(arguments.step_ps, -3 * arguments.max_ps - 40, 10)
         units = []
         batches = []
@@ -330,6 +330,8 @@ def sweep(block, arguments):
                 else:
                     windows = [[(kind, anchor + edge * block.period_ps + offset) for offset in offsets]
                                for edge in range(-arguments.edges, arguments.edges + 1)]
+                windows = [windows[index] + windows[index + 1] if index + 1 < len(windows) else windows[index]
+                           for index in range(0, len(windows), 2)]
                 for index, rows in enumerate(windows):
                     plan = arguments.build / top / f"{stem}.{index}.plan"
                     batches.append((unit, plan, pool.submit(run_batch, vvp, unit.plusargs, [(NONE, 0)] + rows, plan,

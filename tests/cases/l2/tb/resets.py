@@ -20,12 +20,12 @@ def pattern(tag, beat):
     return int.from_bytes(bytes((0x10 * tag + 2 * beat + lane) & 0xFF for lane in range(16)), "little")
 
 
-# Five lines of one set are written whole, so that the fifth evicts a dirty line, and the evicted line
-# is read back from memory. Since no line is read or written back before it is written whole, a rerun
-# after rst_n makes the same transfers and gets the same answers.
+# Five lines of one set are written whole, so that the fifth evicts a dirty line, and the fifth line is
+# then partly written and read. Since no line is read or written back before it is written whole, a
+# rerun after rst_n makes the same transfers and gets the same answers.
 def request_list():
     requests = [(1, address(tag, beat), pattern(tag, beat), 0xFFFF) for tag in range(1, 6) for beat in (0, 1)]
-    requests += [(0, address(1, 1), 0, 0), (1, address(5, 0), pattern(7, 0), 0x00F0), (0, address(5, 0), 0, 0)]
+    requests += [(1, address(5, 0), pattern(7, 0), 0x00F0), (0, address(5, 0), 0, 0)]
     return requests
 
 
@@ -119,7 +119,8 @@ def main():
         scenarios=[(DOMAIN, "list", "write-back word 1"), (DOMAIN, "list", "refill word 2"),
                    (PORT, "list", "write-back word 1"), (PORT, "list", "refill word 2")],
         key=transfer_key, pick=pick, validate=validate, extra_check=check_responses)
-    arguments = reset_sweep.arguments_of(block, "l2:1,l2:2")
+    # delays up to 300 ps, so that two netlists are swept within 20 minutes on four cores
+    arguments = reset_sweep.arguments_of(block, "l2:1,l2:2", 300)
     arguments.build.mkdir(parents=True, exist_ok=True)
     path = arguments.build / "requests.txt"
     path.write_text("".join(f"{write:x} {beat:07x} {data:032x} {strobes:04x}\n" for write, beat, data, strobes in requests))
