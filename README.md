@@ -436,6 +436,9 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   worst before; the share of the L2's loss due to its new address registers on the
   queue head was not measured. The drop and the L2 were not finished by the tool on
   these starts, and no stage time was measured alone (`runs/reset-crossing.md`).
+- The reset sweeps model one delay per flip-flop and no metastability, sweep one
+  reset at a time around one transfer of each kind, and cannot see a mixture that
+  stays inside a block (the testbench README pages).
 - The bus device and the memory must change their outputs only just after rising
   edges of their clock, also when they reset; one that drops `resp_valid`
   asynchronously in its reset can still make the interface take a response and its

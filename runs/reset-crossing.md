@@ -154,7 +154,10 @@ lost 50 ps later); the L2's memory took a write-back word with mixed data (`0616
 `1716151413121110`). On the L2's seed 2 the `rst_n` sweeps found no mixture on the earlier RTL; its
 `mem_rst_n` sweeps did. The sweeps cover the transfers and edges named above, not every cycle, and a delay bound
 of 400 ps; a mixture that needs a longer skew, or a reset at another point of a transfer, is not reached.
-The benches' README pages do not describe these targets yet.
+After these runs, `f99d954` put two edge windows in each batch and cut the L2's delays to 300 ps with a shorter
+request list, to bring its run near 13 minutes; at that version the sweeps gave, on a shared machine: core 2,184
+points, 0 failed on the new RTL and 90 on the earlier one; L2 1,120 points, 0 failed on the new RTL and 47 on the
+earlier one. The benches' README pages describe the targets, their checks and their limits.
 
 ## CI
 
