@@ -471,7 +471,8 @@ second. The divider has no reset.
 
 No port takes part in a transfer while the logic behind it is in reset:
 ``resp_ready`` is low throughout a bus reset, and the core issues no request
-while the core domain is in reset.
+while the core domain is in reset, other than the transfer handed over before
+the reset took effect (see ``rst_n`` alone).
 
 Any reset pulse that the reset pins of its synchronizer accept has the full
 effect. The synchronizer holds its output low until the second edge of its clock
