@@ -3,6 +3,7 @@
 module cpu_bus_interface (
   input  logic        bus_clock,
   input  logic        bus_reset_n,
+  input  logic        core_clock,
 
   // transfer held by the core domain
   input  logic        xfer_valid,
@@ -12,6 +13,7 @@ module cpu_bus_interface (
   input  logic [31:0] xfer_wdata,
   input  logic [3:0]  xfer_wstrb,
   output logic        bus_done,
+  output logic        bus_done_enable,
   output logic        bus_tag,
   output logic        bus_idle,
   output logic [31:0] bus_rdata,
@@ -97,5 +99,16 @@ module cpu_bus_interface (
   always_ff @(posedge bus_clock)
     if (responding && resp_valid)
       bus_rdata <= resp_rdata;
+
+  // The core domain takes bus_done and bus_rdata at the core edge where bus_clock falls, one core
+  // period after the rising edge of bus_clock that loaded them. A bus reset that falls just before
+  // that rising edge, with a device whose resp_valid falls at once, can reach the flip-flops behind
+  // them at different times and leave a completion with a mixed word. bus_done_enable samples
+  // bus_reset_n at the falling core clock edge between the two edges, when any such reset has
+  // reached it, and is settled before the core takes the completion. The core takes a completion
+  // only while bus_done_enable is high; otherwise the bus interface, held in reset past its next
+  // rising edge, forgets the transfer and issues it again after the release.
+  always_ff @(negedge core_clock)
+    bus_done_enable <= bus_reset_n;
 
 endmodule

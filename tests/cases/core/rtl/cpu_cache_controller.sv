@@ -69,6 +69,7 @@ module cpu_cache_controller #(
   output logic [31:0]              xfer_wdata,
   output logic [3:0]               xfer_wstrb,
   input  logic                     bus_done,
+  input  logic                     bus_done_enable,
   input  logic                     bus_tag,
   input  logic                     bus_idle,
   input  logic [31:0]              bus_rdata
@@ -116,7 +117,9 @@ module cpu_cache_controller #(
   end
 
   // transfer sequencing
+  logic       bus_arrived;
   logic       bus_complete;
+  logic       arrive;
   logic       move;
   logic [3:0] beat_count;
   logic       all_issued;
@@ -128,7 +131,14 @@ module cpu_cache_controller #(
   logic       refill_finish;
   logic       sweeping;
 
-  assign bus_complete    = xfer_valid && bus_done && bus_tag == xfer_tag;
+  // A completion arrives when the bus interface reports the transfer's tag done. The sequencer
+  // takes it only with bus_done_enable (see cpu_bus_interface); a refill word and the line's tag are
+  // written to the arrays as they arrive, and written again when a transfer discarded by a bus reset
+  // is issued again, before the controller finishes, so that enable stays off the paths to the
+  // arrays.
+  assign bus_arrived     = xfer_valid && bus_done && bus_tag == xfer_tag;
+  assign bus_complete    = bus_arrived && bus_done_enable;
+  assign arrive          = state == ACTIVE && bus_clock_high && bus_arrived;
   assign move            = state == ACTIVE && bus_clock_high && (xfer_valid ? bus_complete : bus_idle);
   assign beat_count      = request_uncached ? 4'd1 : (writeback ? 4'd8 : 4'd4);
   assign all_issued      = beat == beat_count;
@@ -136,8 +146,8 @@ module cpu_cache_controller #(
   assign response_word   = response_beat[1:0];
   assign response_refill = !request_uncached && !(writeback && !response_beat[2]);
   assign issue_writeback = writeback && !beat[2];
-  assign refill_write    = move && xfer_valid && response_refill;
-  assign refill_finish   = move && xfer_valid && all_issued && !request_uncached;
+  assign refill_write    = arrive && response_refill;
+  assign refill_finish   = arrive && all_issued && !request_uncached;
   assign sweeping        = state == SWEEP;
 
   logic [31:4] victim_line;

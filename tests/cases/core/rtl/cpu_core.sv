@@ -265,6 +265,7 @@ module cpu_core #(
   logic [31:0] xfer_wdata;
   logic [3:0]  xfer_wstrb;
   logic        bus_done;
+  logic        bus_done_enable;
   logic        bus_tag;
   logic        bus_idle;
   logic [31:0] bus_rdata;
@@ -326,6 +327,7 @@ module cpu_core #(
     .xfer_wdata                (xfer_wdata),
     .xfer_wstrb                (xfer_wstrb),
     .bus_done                  (bus_done),
+    .bus_done_enable           (bus_done_enable),
     .bus_tag                   (bus_tag),
     .bus_idle                  (bus_idle),
     .bus_rdata                 (bus_rdata)
@@ -335,6 +337,7 @@ module cpu_core #(
   cpu_bus_interface u_bus_interface (
     .bus_clock    (bus_clock),
     .bus_reset_n  (bus_reset_n),
+    .core_clock   (core_clock),
     .xfer_valid   (xfer_valid),
     .xfer_tag     (xfer_tag),
     .xfer_write   (xfer_write),
@@ -342,6 +345,7 @@ module cpu_core #(
     .xfer_wdata   (xfer_wdata),
     .xfer_wstrb   (xfer_wstrb),
     .bus_done     (bus_done),
+    .bus_done_enable (bus_done_enable),
     .bus_tag      (bus_tag),
     .bus_idle     (bus_idle),
     .bus_rdata    (bus_rdata),

@@ -47,6 +47,7 @@ module l2_controller #(
   output logic [63:0]        xfer_wdata,
   output logic               xfer_poison,
   input  logic               memory_done,
+  input  logic               memory_done_enable,
   input  logic               memory_tag,
   input  logic               memory_idle,
   input  logic [63:0]        memory_rdata
@@ -202,19 +203,27 @@ module l2_controller #(
   logic         all_issued;
   logic [3:0]   response_beat;
   logic [1:0]   refill_word;
+  logic         memory_arrived;
   logic         memory_complete;
+  logic         arrive;
   logic         move;
   logic         refill_write;
   logic [63:0]  line_data [4];
   logic [3:0]   line_poison;
 
-  assign memory_complete = xfer_valid && memory_done && memory_tag == xfer_tag;
+  // A completion arrives when the memory interface reports the transfer's tag done. The sequencer
+  // takes it only with memory_done_enable (see l2_memory_interface); a refill word is written to the
+  // data array as it arrives, and written again when a transfer discarded by a memory reset is
+  // issued again, so that enable stays off the path to the array.
+  assign memory_arrived  = xfer_valid && memory_done && memory_tag == xfer_tag;
+  assign memory_complete = memory_arrived && memory_done_enable;
+  assign arrive          = state == TRANSFER && memory_clock_high && memory_arrived;
   assign move            = state == TRANSFER && memory_clock_high && (xfer_valid ? memory_complete : memory_idle);
   assign beat_count      = writeback ? 4'd8 : 4'd4;
   assign all_issued      = beat == beat_count;
   assign response_beat   = beat - 4'd1;
   assign refill_word     = response_beat[1:0];
-  assign refill_write    = move && xfer_valid && !(writeback && !response_beat[2]);
+  assign refill_write    = arrive && !(writeback && !response_beat[2]);
 
   // next transfer, registers change only in cycles where memory_clock_high is 1
   logic        xfer_valid_next;

@@ -3,6 +3,7 @@
 module l2_memory_interface (
   input  logic        memory_clock,
   input  logic        memory_reset_n,
+  input  logic        l2_clock,
 
   // transfer held by the l2 domain
   input  logic        xfer_valid,
@@ -12,6 +13,7 @@ module l2_memory_interface (
   input  logic [63:0] xfer_wdata,
   input  logic        xfer_poison,
   output logic        memory_done,
+  output logic        memory_done_enable,
   output logic        memory_tag,
   output logic        memory_idle,
   output logic [63:0] memory_rdata,
@@ -98,5 +100,17 @@ module l2_memory_interface (
   always_ff @(posedge memory_clock)
     if (responding && mem_resp_valid)
       memory_rdata <= mem_resp_rdata;
+
+  // The l2 domain takes memory_done and memory_rdata at the l2 edge where memory_clock falls, one l2
+  // period after the rising edge of memory_clock that loaded them. A memory reset that falls just
+  // before that rising edge, with a memory whose mem_resp_valid falls at once, can reach the
+  // flip-flops behind them at different times and leave a completion with a mixed word.
+  // memory_done_enable samples memory_reset_n at the falling l2 clock edge between the two edges,
+  // when any such reset has reached it, and is settled before the l2 domain takes the completion. The
+  // controller takes a completion only while memory_done_enable is high; otherwise the memory
+  // interface, held in reset past its next rising edge, forgets the transfer and issues it again after
+  // the release.
+  always_ff @(negedge l2_clock)
+    memory_done_enable <= memory_reset_n;
 
 endmodule

@@ -161,6 +161,7 @@ module l2_slice #(
   logic [63:0]  xfer_wdata;
   logic         xfer_poison;
   logic         memory_done;
+  logic         memory_done_enable;
   logic         memory_tag;
   logic         memory_idle;
   logic [63:0]  memory_rdata;
@@ -204,6 +205,7 @@ module l2_slice #(
     .xfer_wdata        (xfer_wdata),
     .xfer_poison       (xfer_poison),
     .memory_done       (memory_done),
+    .memory_done_enable(memory_done_enable),
     .memory_tag        (memory_tag),
     .memory_idle       (memory_idle),
     .memory_rdata      (memory_rdata)
@@ -233,6 +235,7 @@ module l2_slice #(
   l2_memory_interface u_memory_interface (
     .memory_clock   (memory_clock),
     .memory_reset_n (memory_reset_n),
+    .l2_clock       (l2_clock),
     .xfer_valid     (xfer_valid),
     .xfer_tag       (xfer_tag),
     .xfer_write     (xfer_write),
@@ -240,6 +243,7 @@ module l2_slice #(
     .xfer_wdata     (xfer_wdata),
     .xfer_poison    (xfer_poison),
     .memory_done    (memory_done),
+    .memory_done_enable (memory_done_enable),
     .memory_tag     (memory_tag),
     .memory_idle    (memory_idle),
     .memory_rdata   (memory_rdata),
