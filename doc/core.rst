@@ -452,18 +452,19 @@ second. The divider has no reset.
        writeback, and once the bus interface is idle.
    * - ``bus_rst_n`` alone
      - ``req_valid`` and ``resp_ready`` fall at once and the bus interface forgets
-       the transfer in flight. A transfer is in flight until the rising edge of
-       ``bus_clk`` at which the bus interface takes its response. The core takes
-       that response at the next falling edge even if ``bus_rst_n`` has fallen in
-       between, and the transfer is not issued again. The core keeps its transfer registers and waits,
-       without losing or repeating any instruction. After release, the bus
+       the transfer in flight. A transfer is in flight until the core takes its
+       response, at the falling edge of ``bus_clk`` after the rising edge at which
+       the bus interface took it. The core takes it only if ``bus_rst_n`` had not
+       fallen by the falling core clock edge between those two edges. Otherwise
+       the transfer is issued again after release, and a refill word written to
+       the cache from the discarded response is written again. The core keeps its
+       transfer registers and waits, without losing or repeating any instruction. After release, the bus
        interface issues the waiting transfer again from the start:
        ``req_valid`` rises after the third rising edge of ``bus_clk`` that
        follows the release (two edges for the synchronizer, one for the bus
        interface to start), so the device sees it high at the fourth. A write that the
        device took before the reset is issued a second time. The device is
-       expected to reset with ``bus_rst_n``, and to change its outputs only just
-       after rising edges of ``bus_clk``, in its reset too.
+       expected to reset with ``bus_rst_n``.
    * - both
      - As each alone. The bus clock keeps running. After both are released the
        core issues its first request as described for ``rst_n``, once the bus
@@ -489,9 +490,17 @@ and the sequencer that feeds them (``state`` and ``beat``) resets at core clock
 edges. ``bus_done``, ``bus_tag``, ``bus_idle`` and the read data come from
 registers that take ``bus_reset_n`` at rising edges of ``bus_clk``, while the
 port registers behind ``req_valid`` and ``resp_ready`` keep their asynchronous
-reset. Whatever the moment of a reset, the bus interface therefore takes a
-transfer whole or not at all, and the core sees each completion and its read
-data whole or not at all.
+reset. A bus reset that falls just before a rising edge of ``bus_clk`` can
+still reach the registers behind a completion at different times, for example
+through a device whose ``resp_valid`` falls at once. The core therefore takes a
+completion only while ``bus_done_enable`` is high, a copy of ``bus_reset_n``
+taken at the falling core clock edge after the edge that registered it, by which
+time such a reset has reached it. The SDC holds the reset pins' paths to 5 ns,
+less than half a core period, and the path from ``bus_done_enable`` into the
+core domain is timed over that half period. The cache arrays are written as a
+response arrives, so the enable stays off the paths to the SRAMs. Whatever the
+moment of a reset, the bus interface therefore takes a transfer whole or not at
+all, and the core sees each completion and its read data whole or not at all.
 
 
 Timing exceptions

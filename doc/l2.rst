@@ -316,17 +316,18 @@ output of its domain's synchronizer.
    * - ``mem_rst_n`` alone
      - ``mem_req_valid`` and ``mem_resp_ready`` fall at once and the memory
        interface forgets the transfer in flight. A transfer is in flight until
-       the rising edge of ``mem_clk`` at which the memory interface takes its
-       response. The l2 domain takes that response at the next falling edge even
-       if ``mem_rst_n`` has fallen in between, and the transfer is not issued
-       again. The l2 domain keeps its transfer
-       registers and waits, and requests that hit go on being served. After
+       the l2 domain takes its response, at the falling edge of ``mem_clk`` after
+       the rising edge at which the memory interface took it. The l2 domain takes
+       it only if ``mem_rst_n`` had not fallen by the falling l2 clock edge
+       between those two edges. Otherwise the transfer is issued again after
+       release, and a refill word written to the data array from the discarded
+       response is written again. The l2 domain keeps its transfer registers and
+       waits, and requests that hit go on being served. After
        release, the memory interface issues the waiting transfer again from the
        start: ``mem_req_valid`` rises after the third rising edge of ``mem_clk``
        that follows the release, so the memory sees it high at the fourth. A
        write that the memory took before the reset is issued a second time. The
-       memory is expected to reset with ``mem_rst_n``, and to change its outputs
-       only just after rising edges of ``mem_clk``, in its reset too.
+       memory is expected to reset with ``mem_rst_n``.
    * - both
      - As each alone. The memory clock keeps running.
 
@@ -351,8 +352,17 @@ at the lookup, not read from the head of the request queue, which an l2 reset
 moves at once. ``memory_done``, ``memory_tag``, ``memory_idle`` and the read
 data come from registers that take ``memory_reset_n`` at rising edges of
 ``mem_clk``, while the port registers behind ``mem_req_valid`` and
-``mem_resp_ready`` keep their asynchronous reset. Whatever the moment of a
-reset, the memory interface therefore takes a transfer whole or not at all, and
+``mem_resp_ready`` keep their asynchronous reset. A memory reset that falls just
+before a rising edge of ``mem_clk`` can still reach the registers behind a
+completion at different times, for example through a memory whose
+``mem_resp_valid`` falls at once. The controller therefore takes a completion
+only while ``memory_done_enable`` is high, a copy of ``memory_reset_n`` taken at
+the falling l2 clock edge after the edge that registered it, by which time such
+a reset has reached it. The SDC holds the reset pins' paths to 5 ns, less than
+half an l2 period, and the path from ``memory_done_enable`` into the l2 domain
+is timed over that half period. The data array is written as a response
+arrives, so the enable stays off the paths to the SRAMs. Whatever the moment of
+a reset, the memory interface therefore takes a transfer whole or not at all, and
 the l2 domain sees each completion and its read data whole or not at all.
 
 
