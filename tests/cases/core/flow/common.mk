@@ -41,7 +41,7 @@ export POST_CTS_TCL = $(CORE_FLOW)/post_cts.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.9
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 40
 export TNS_END_PERCENT = 100
