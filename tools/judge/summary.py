@@ -184,7 +184,8 @@ def run_times(folder):
         # the baseline routes in its own script, whose steps are timed in its table
         if not log.exists() or step == "5_2_route" and steps.exists():
             continue
-        match = re.search(r"Elapsed time: (?:(\d+):)?(\d+):(\d+\.\d+)\[h:\]min:sec", log.read_text(errors="replace"))
+        # GNU time gives hundredths of a second only below an hour (m:ss.ss, else h:mm:ss)
+        match = re.search(r"Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:sec", log.read_text(errors="replace"))
         if not match:
             raise Unreadable(f"{log} gives no elapsed time")
         times[step] = 3600 * int(match[1] or 0) + 60 * int(match[2]) + float(match[3])
