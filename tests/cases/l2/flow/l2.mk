@@ -21,7 +21,7 @@ export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(L2_MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(L2_MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 export CORNERS = slow fast
-export LAYER_PARASITICS_FILE = $(CORE_FLOW)/rc.tcl
+export LAYER_PARASITICS_FILE = $(L2_FLOW)/rc.tcl
 
 # synthesis
 export SYNTH_HIERARCHICAL = 0
@@ -62,7 +62,7 @@ export POST_CTS_TCL = $(L2_FLOW)/post_cts.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.8
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 40
 export TNS_END_PERCENT = 100
