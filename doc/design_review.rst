@@ -705,10 +705,9 @@ domain's clock edge, and from the layouts rebuilt after the fix
      - A device (memory) that changes ``resp_valid`` or the read data
        asynchronously in its own reset can still make the bus interface register a
        response and the read data from different values.
-     - minor
-     - Not fixed in the blocks: the specifications require the device to change its
-       outputs only just after rising edges of its clock, in its reset too.
-     - the specifications' "Resets"; no test
+     - serious
+     - Fixed as X1 (the severity was raised: wrong data at a reset).
+     - see X1
    * - W4
      - Without their reset, synthesis renamed 63 of the core's 69 transfer
        registers, and the SDC's hold multicycle, set by cell name, covered 6. The
@@ -725,7 +724,63 @@ domain's clock edge, and from the layouts rebuilt after the fix
        1.4137 ns on 33 endpoints (0.217 ns on 3 before), on paths of the kinds that
        were worst before.
      - minor
-     - Not fixed. The starts are the tool's test inputs, and core-small still
-       passes setup where the others fail it. The share of the L2's loss due to
-       its new address registers was not measured.
-     - ``runs/reset-crossing.md``; open
+     - Fixed as X2 and X3, with the blocks built again.
+     - see X2 and X3
+
+
+Eighth round
+------------
+
+The cases of this round came from a device that resets at once, from the starts
+rebuilt after the seventh round's fix, and from the runs that rebuilt them
+(``runs/reset-completion.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Core: the device's ``resp_valid`` falls at once with ``bus_rst_n``, 50 ps
+       before the rising edge of ``bus_clk`` that takes a refill response. It
+       reaches the load enables of ``bus_rdata[15:0]`` before that edge and those
+       of ``bus_rdata[31:16]`` and ``bus_done`` after it, and the core writes
+       0x11110237 for 0x11111111 into the line. The L2 has the same case with
+       ``mem_resp_valid`` and ``mem_rst_n``.
+     - serious
+     - A flip-flop on the falling core (l2) clock edge samples the synchronized
+       reset between the edge that registers a completion and the edge that takes
+       it, and the sequencer takes a completion only with that copy high. The
+       transfer is otherwise issued again after release, and its refill word
+       written again.
+     - ``make core-tb-resets`` and ``make l2-tb-resets``, the sweeps of a device
+       (memory) that resets at once
+   * - X2
+     - The core start of the seventh round fails setup by 0.2651 ns, the RTL before
+       it meeting by 0.1659 ns on the same machine. Hold repair at the clock tree
+       stage put a 0.99 ns delay cell on the worst path, where the placement
+       estimate showed 0.87 ns more slack than sign-off.
+     - minor
+     - A setup slack margin of 0.9 ns in the core's flow. The start meets setup by
+       0.9769 ns, hold by 0.0956 ns.
+     - ``runs/reset-completion.md``
+   * - X3
+     - The L2 start of the seventh round fails setup by 1.4137 ns, the RTL before it
+       by 0.2172 ns on the same machine. The judge's extracted capacitance is 1.20
+       times the flow's placement estimate (the core's 1.01), so repair took the
+       lookup paths for met; a margin of 0.8 ns alone made it worse (1.9361 ns).
+     - minor
+     - The L2's own layer figures, the capacitance 1.2 times the core's, and a
+       setup slack margin of 0.8 ns. The start meets setup by 1.0527 ns.
+     - ``runs/reset-completion.md``; open for a build of the committed L2 flow
+       from scratch (its runs read the same figures from a copy of the core's file)
+   * - X4
+     - The judge's summary stops with "gives no elapsed time" when a flow step ran
+       for an hour or more, since GNU time then gives whole seconds.
+     - minor
+     - The pattern takes seconds with or without a fraction.
+     - ``test_judge_run_times``
