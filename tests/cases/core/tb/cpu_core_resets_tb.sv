@@ -49,6 +49,7 @@ module cpu_core_resets_tb;
   int hold_cycles = 6;
   real period_ns = 10.0;
   int watchdog_cycles = 6000;
+  bit asynchronous_reset = 1'b0;
 
   // trials, one reset each: kind 0 none, 1 rst_n, 2 bus_rst_n, at a time from the trial's start
   int trial_count = 0;
@@ -80,6 +81,7 @@ module cpu_core_resets_tb;
     void'($value$plusargs("hold=%d", hold_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    asynchronous_reset = $test$plusargs("asynchronous_reset");
     if (image == "" || plan == "") begin
       $display("BENCH FAIL: +image and +plan are needed");
       $finish;
@@ -111,7 +113,8 @@ module cpu_core_resets_tb;
 
   // device: every request is taken at once and answered at the next rising edge of bus_clk. Its
   // outputs change only just after rising edges, like those of any bus_clk device, and it resets
-  // at an edge where bus_rst_n is low.
+  // at an edge where bus_rst_n is low. With +asynchronous_reset it also resets 1 ps after bus_rst_n
+  // falls (below).
   bit outstanding = 1'b0;
 
   function automatic logic [31:0] uncached_data(input logic [31:0] address);
@@ -147,6 +150,18 @@ module cpu_core_resets_tb;
       end
       resp_valid <= outstanding;
       req_ready <= 1'b1;
+    end
+  end
+
+  // The response is dropped at once and its data inverted, so that a bit which the design takes
+  // after the reset never matches the response, whatever its enable.
+  always @(negedge bus_rst_n) begin : device_reset
+    if (asynchronous_reset) begin
+      #0.001;
+      req_ready = 1'b0;
+      resp_valid = 1'b0;
+      resp_rdata = ~resp_rdata;
+      outstanding = 1'b0;
     end
   end
 

@@ -226,6 +226,8 @@ class Block:
     pick: object
     validate: object
     extra_check: object = None
+    devices: dict = dataclasses.field(default_factory=dict)
+    port_edges: int = 2
 
 
 def arguments_of(block, default_netlists, default_max_ps=400):
@@ -234,10 +236,12 @@ def arguments_of(block, default_netlists, default_max_ps=400):
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path(f"build/tb/{block.name}-resets"))
     parser.add_argument("--netlists", default=default_netlists, help="comma-separated TOP:SEED pairs")
     parser.add_argument("--step-ps", type=int, default=50)
+    parser.add_argument("--fine-step-ps", type=int, default=10,
+                        help="step at the response edge, with a device other than the default")
     parser.add_argument("--edges", type=int, default=3, help="clock edges swept before and after the transfer")
     parser.add_argument("--max-ps", type=int, default=default_max_ps, help="largest delay of a flip-flop or macro input")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--only", help="one scenario, as RESET:PROGRAM:TRANSFER")
+    parser.add_argument("--only", help="one scenario, as RESET:PROGRAM:TRANSFER[:DEVICE]")
     parser.add_argument("--at-ps", type=int, action="append", default=[], help="reset times for --only")
     return parser.parse_args()
 
@@ -266,13 +270,16 @@ def sweep(block, arguments):
         if top not in block.tops or not seed.isdigit():
             fail(f"bad netlist {item}, expected TOP:SEED with TOP one of {', '.join(block.tops)}")
         pairs.append((top, int(seed)))
-    scenarios = block.scenarios
+    scenarios = [scenario if len(scenario) == 4 else (*scenario, "") for scenario in block.scenarios]
     if arguments.only:
         names = {name: kind for kind, name in block.kinds.items()}
-        kind, program, what = arguments.only.split(":")
-        if kind not in names or program not in block.programs:
+        fields = arguments.only.split(":")
+        if len(fields) == 3:
+            fields.append("")
+        if len(fields) != 4 or fields[0] not in names or fields[1] not in block.programs or \
+                fields[3] and fields[3] not in block.devices:
             fail(f"bad scenario {arguments.only}")
-        scenarios = [(names[kind], program, what)]
+        scenarios = [(names[fields[0]], *fields[1:])]
 
     # netlists and benches
     benches = {}
@@ -311,25 +318,36 @@ def sweep(block, arguments):
         # before the edge to the last at which it reaches none: three delays (synchronizer, reset pin,
         # D pin) long. Every batch holds the windows of two edges and starts with a trial without reset.
         offsets = edge_offsets(arguments.step_ps, -3 * arguments.max_ps - 40, 10)
+
+        # A device that resets at once is swept at the rising edges of the port clock alone, since only
+        # they sample it, and a reset that falls before any other edge has reached every flip-flop by
+        # the next. Its response falls within one D-pin delay of the reset, so the edge that takes the
+        # response, one port clock period after the take, is also swept in finer steps over that delay.
+        fine = sorted(set(offsets) | set(edge_offsets(arguments.fine_step_ps, -arguments.max_ps - 10, 10)))
         units = []
         batches = []
         for (top, seed), vvp in benches.items():
-            for kind, name, what in scenarios:
+            for kind, name, what, device in scenarios:
                 reference = references[top, seed, name]
                 target = block.pick(reference.takes, what)
                 if target is None:
                     fail(f"{top}: program {name} makes no {what} transfer")
                 anchor = reference.takes[target][0]
                 watchdog = 3 * reference.halted // block.period_ps + 200
-                unit = Scenario(f"{top} seed {seed}, {block.kinds[kind]} around {what} of {name}", kind, name,
-                                reference, target, vvp, block.programs[name] + [f"+watchdog={watchdog}"])
+                label = f"{top} seed {seed}, {block.kinds[kind]} around {what} of {name}"
+                unit = Scenario(label + (f", {device} device" if device else ""), kind, name, reference, target, vvp,
+                                block.programs[name] + block.devices.get(device, []) + [f"+watchdog={watchdog}"])
                 units.append(unit)
-                stem = f"seed{seed}.{name}.{block.kinds[kind]}.{what.replace(' ', '_')}"
+                stem = f"seed{seed}.{name}.{block.kinds[kind]}.{what.replace(' ', '_')}{'.' + device if device else ''}"
                 if arguments.only and arguments.at_ps:
                     windows = [[(kind, at_ps) for at_ps in arguments.at_ps]]
                 else:
-                    windows = [[(kind, anchor + edge * block.period_ps + offset) for offset in offsets]
-                               for edge in range(-arguments.edges, arguments.edges + 1)]
+                    edges = range(-arguments.edges, arguments.edges + 1)
+                    if device:
+                        edges = [edge for edge in edges if edge % block.port_edges == 0]
+                    windows = [[(kind, anchor + edge * block.period_ps + offset)
+                                for offset in (fine if device and edge == block.port_edges else offsets)]
+                               for edge in edges]
                 windows = [windows[index] + windows[index + 1] if index + 1 < len(windows) else windows[index]
                            for index in range(0, len(windows), 2)]
                 for index, rows in enumerate(windows):
@@ -348,7 +366,7 @@ def sweep(block, arguments):
                 reason = check_trial(unit.reference.takes, trial,
                                      check_domain_reset if unit.kind == DOMAIN else check_port_reset)
                 if reason is None and block.extra_check:
-                    reason = block.extra_check(unit.reference, trial)
+                    reason = block.extra_check(unit.program, unit.reference, trial)
                 totals["trials"] += 1
                 totals["transfers"] += len(trial.takes)
                 totals["points"] += trial.kind != NONE

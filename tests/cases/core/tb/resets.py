@@ -24,6 +24,27 @@ REFILL = """
   .word 0x11111111, 0x22222222, 0x33333333, 0x44444444
 """
 
+# The refill program with a load of every word of the line and an uncached load, each stored to an
+# uncached address, so that a word that the line holds wrongly shows in the device's transfers.
+LINE = """
+.org 0
+  lui x1, 0x1
+  lw x2, 4(x1)
+  lw x3, 0(x1)
+  lw x5, 8(x1)
+  lw x6, 12(x1)
+  lui x4, 0x80000
+  lw x7, 0x40(x4)
+  sw x2, 0(x4)
+  sw x3, 4(x4)
+  sw x5, 8(x4)
+  sw x6, 12(x4)
+  sw x7, 16(x4)
+  ebreak
+.org 0x1000
+  .word 0x11111111, 0x22222222, 0x33333333, 0x44444444
+"""
+
 # Two dirty lines and a third in one set of both sizes, so that either core writes back. Every word of
 # a line that is written back is stored first, so a rerun after rst_n makes the same transfers.
 MIXED = """
@@ -108,6 +129,7 @@ def pick(takes, what):
         "write-back word 1": [index for index, key in enumerate(keys) if key[0] == "1" and cacheable[index]][1:2],
         "refill word 2": [index for index, key in enumerate(keys) if key[1] == "00003008"],
         "refill word 0": [index for index, key in enumerate(keys) if key[1] == "00001000"],
+        "refill word 3": [index for index, key in enumerate(keys) if key[1] == "0000100c"],
         "uncached store": [index for index, key in enumerate(keys) if key[0] == "1" and not cacheable[index]],
         "uncached load": [index for index, key in enumerate(keys) if key[0] == "0" and not cacheable[index]],
     }
@@ -132,11 +154,13 @@ def main():
         period_ps=10000, kinds={DOMAIN: "rst_n", PORT: "bus_rst_n"}, programs={},
         scenarios=[(DOMAIN, "mixed", "write-back word 1"), (DOMAIN, "mixed", "refill word 2"),
                    (DOMAIN, "mixed", "uncached store"), (PORT, "refill", "refill word 0"),
-                   (PORT, "mixed", "write-back word 1"), (PORT, "mixed", "uncached load")],
-        key=transfer_key, pick=pick, validate=validate)
+                   (PORT, "mixed", "write-back word 1"), (PORT, "mixed", "uncached load"),
+                   (PORT, "line", "refill word 0", "asynchronous"), (PORT, "line", "refill word 3", "asynchronous"),
+                   (PORT, "line", "uncached load", "asynchronous")],
+        key=transfer_key, pick=pick, validate=validate, devices={"asynchronous": ["+asynchronous_reset"]})
     arguments = reset_sweep.arguments_of(block, "small:1,full:2")
     arguments.build.mkdir(parents=True, exist_ok=True)
-    for name, text in (("refill", REFILL), ("mixed", MIXED)):
+    for name, text in (("refill", REFILL), ("mixed", MIXED), ("line", LINE)):
         try:
             image, expected[name] = program_image(name, text, arguments.build)
         except (gen.AssemblyError, gen.SimulationError) as error:

@@ -69,6 +69,7 @@ module l2_slice_resets_tb;
   int hold_cycles = 6;
   real period_ns = 10.0;
   int watchdog_cycles = 6000;
+  bit asynchronous_reset = 1'b0;
 
   // request list
   int request_count = 0;
@@ -113,6 +114,7 @@ module l2_slice_resets_tb;
     void'($value$plusargs("hold=%d", hold_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    asynchronous_reset = $test$plusargs("asynchronous_reset");
     if (requests == "" || plan == "") begin
       $display("BENCH FAIL: +requests and +plan are needed");
       $finish;
@@ -177,7 +179,8 @@ module l2_slice_resets_tb;
 
   // memory: every request is taken at once and answered at the next rising edge of mem_clk. Its
   // outputs change only just after rising edges, and it resets at an edge where mem_rst_n is low.
-  // Written words are kept for address bits 16:3 only, which covers tags 0 to 15.
+  // With +asynchronous_reset it also resets 1 ps after mem_rst_n falls (below). Written words are
+  // kept for address bits 16:3 only, which covers tags 0 to 15.
   logic [63:0] memory [0:16383];
   bit          written [0:16383];
   bit outstanding = 1'b0;
@@ -216,6 +219,18 @@ module l2_slice_resets_tb;
       end
       mem_resp_valid <= outstanding;
       mem_req_ready <= 1'b1;
+    end
+  end
+
+  // The response is dropped at once and its data inverted, so that a bit which the slice takes after
+  // the reset never matches the response, whatever its enable.
+  always @(negedge mem_rst_n) begin : memory_reset
+    if (asynchronous_reset) begin
+      #0.001;
+      mem_req_ready = 1'b0;
+      mem_resp_valid = 1'b0;
+      mem_resp_rdata = ~mem_resp_rdata;
+      outstanding = 1'b0;
     end
   end
 

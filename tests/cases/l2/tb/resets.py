@@ -29,6 +29,18 @@ def request_list():
     return requests
 
 
+# The five lines are written again, each word followed by its complement, and the first, which the
+# fifth has evicted, is then read whole. Its refill comes from memory, and every word of it differs in
+# every bit from the word before it, so that a word taken partly from the previous response shows.
+def read_back_list():
+    def alternating(tag, beat):
+        word = pattern(tag, beat) & WORD_MASK
+        return (word ^ WORD_MASK) << 64 | word
+
+    requests = [(1, address(tag, beat), alternating(tag, beat), 0xFFFF) for tag in range(1, 6) for beat in (0, 1)]
+    return requests + [(0, address(1, beat), 0, 0) for beat in (0, 1)]
+
+
 def initial_word(word):
     mask = (1 << 29) - 1
     return ((word ^ 0x0A5A5A5A) & mask) << 35 | 0b101 << 32 | (~word & mask) << 3 | 0b010
@@ -70,22 +82,27 @@ def pick(takes, what):
         after = [index for index, key in enumerate(keys) if key[0] == "0" and writes and index > writes[0]
                  and all(character in "0123456789abcdef" for character in key[1]) and int(key[1], 16) & 3 == 2]
         return after[0] if after else None
+    for word in (0, 3):
+        if what == f"last refill word {word}":
+            reads = [index for index, key in enumerate(keys) if key[0] == "0"
+                     and all(character in "0123456789abcdef" for character in key[1]) and int(key[1], 16) & 3 == word]
+            return reads[-1] if reads else None
     fail(f"unknown transfer {what}")
 
 
 def main():
-    requests = request_list()
-    responses = expected_responses(requests)
-    writes = [write for write, _, _, _ in requests]
+    lists = {"list": request_list(), "read-back": read_back_list()}
+    responses = {name: expected_responses(requests) for name, requests in lists.items()}
+    writes = {name: [write for write, _, _, _ in requests] for name, requests in lists.items()}
 
-    def response_keys(trial, since=None, until=None):
+    def response_keys(name, trial, since=None, until=None):
         """responses in order, each answering the request of its place in the list"""
         keys = []
         for event, when, fields in trial.events:
             if event != "response" or since is not None and when <= since or until is not None and when > until:
                 continue
             identity, status, data = fields
-            write = len(keys) < len(writes) and writes[len(keys)]
+            write = len(keys) < len(writes[name]) and writes[name][len(keys)]
             keys.append((identity, status, "-" if write else data))
         return keys
 
@@ -98,33 +115,38 @@ def main():
                                     seen[index] if index < len(seen) else None))
 
     def validate(name, trial):
-        return compare(responses, response_keys(trial))
+        return compare(responses[name], response_keys(name, trial))
 
-    def check_responses(reference, trial):
-        expected = response_keys(reference)
+    def check_responses(name, reference, trial):
+        expected = response_keys(name, reference)
         if trial.kind != DOMAIN:
-            return compare(expected, response_keys(trial))
+            return compare(expected, response_keys(name, trial))
         release = [when for event, when, _ in trial.events if event == "release"]
         if not release:
             return "no release of rst_n"
-        before = response_keys(trial, until=release[0])
+        before = response_keys(name, trial, until=release[0])
         if before != expected[:len(before)]:
             return f"before the restart, {compare(expected[:len(before)], before)}"
-        return compare(expected, response_keys(trial, since=release[0]))
+        return compare(expected, response_keys(name, trial, since=release[0]))
 
     block = reset_sweep.Block(
         name="l2", rtl=HERE.parent / "rtl", bench=HERE / "l2_slice_resets_tb.sv", bench_module="l2_slice_resets_tb",
         tops={"l2": ("l2_slice", [])}, clock_cells=["sg13g2_mux2_2", "sg13g2_buf_2"], starts={"u_memory_divider": 0},
         take_fields=4, period_ps=10000, kinds={DOMAIN: "rst_n", PORT: "mem_rst_n"}, programs={},
         scenarios=[(DOMAIN, "list", "write-back word 1"), (DOMAIN, "list", "refill word 2"),
-                   (PORT, "list", "write-back word 1"), (PORT, "list", "refill word 2")],
-        key=transfer_key, pick=pick, validate=validate, extra_check=check_responses)
+                   (PORT, "list", "write-back word 1"), (PORT, "list", "refill word 2"),
+                   (PORT, "read-back", "last refill word 0", "asynchronous"),
+                   (PORT, "read-back", "last refill word 3", "asynchronous")],
+        key=transfer_key, pick=pick, validate=validate, extra_check=check_responses,
+        devices={"asynchronous": ["+asynchronous_reset"]})
     # delays up to 300 ps, so that two netlists are swept within 20 minutes on four cores
     arguments = reset_sweep.arguments_of(block, "l2:1,l2:2", 300)
     arguments.build.mkdir(parents=True, exist_ok=True)
-    path = arguments.build / "requests.txt"
-    path.write_text("".join(f"{write:x} {beat:07x} {data:032x} {strobes:04x}\n" for write, beat, data, strobes in requests))
-    block.programs["list"] = [f"+requests={path}"]
+    for name, requests in lists.items():
+        path = arguments.build / f"{name}.txt"
+        path.write_text("".join(f"{write:x} {beat:07x} {data:032x} {strobes:04x}\n"
+                                for write, beat, data, strobes in requests))
+        block.programs[name] = [f"+requests={path}"]
     sys.exit(0 if reset_sweep.sweep(block, arguments) else 1)
 
 
