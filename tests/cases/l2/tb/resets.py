@@ -29,8 +29,8 @@ def request_list():
     return requests
 
 
-# The five lines are written again, each word followed by its complement, and the first, which the
-# fifth has evicted, is then read whole. Its refill comes from memory, and every word of it differs in
+# The five lines of the list above are written, each word followed by its complement, and the first,
+# which the fifth has evicted, is then read whole. Its refill comes from memory, and every word of it differs in
 # every bit from the word before it, so that a word taken partly from the previous response shows.
 def read_back_list():
     def alternating(tag, beat):
@@ -139,7 +139,7 @@ def main():
                    (PORT, "read-back", "last refill word 3", "asynchronous")],
         key=transfer_key, pick=pick, validate=validate, extra_check=check_responses,
         devices={"asynchronous": ["+asynchronous_reset"]})
-    # delays up to 300 ps, so that two netlists are swept within 20 minutes on four cores
+    # delays up to 300 ps, to shorten the sweep of two netlists
     arguments = reset_sweep.arguments_of(block, "l2:1,l2:2", 300)
     arguments.build.mkdir(parents=True, exist_ok=True)
     for name, requests in lists.items():
