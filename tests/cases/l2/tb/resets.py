@@ -29,9 +29,10 @@ def request_list():
     return requests
 
 
-# The five lines of the list above are written, each word followed by its complement, and the first,
-# which the fifth has evicted, is then read whole. Its refill comes from memory, and every word of it differs in
-# every bit from the word before it, so that a word taken partly from the previous response shows.
+# The five lines of the list above are written, each word followed by its complement, and the
+# first, which the fifth has evicted, is then read whole. Its refill comes from memory, and every
+# word of it differs in every bit from the word before it, so that a word taken partly from the
+# previous response shows.
 def read_back_list():
     def alternating(tag, beat):
         word = pattern(tag, beat) & WORD_MASK
