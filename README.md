@@ -9,7 +9,8 @@ OpenROAD.
 
 The specification is `doc/reference.rst`, the review table
 `doc/design_review.rst`, and the core test block's specification
-`doc/core.rst`.
+`doc/core.rst`. Its figures are of the commits named in each section; the current
+layouts are those of "Completions at a reset" below.
 
 ## Use
 
@@ -41,8 +42,8 @@ The core test block (`tests/cases/core`) is an in-order RV32IM pipeline with spl
 instruction and data caches and a bus interface on the core clock divided by two,
 specified in `doc/core.rst`. `cpu_core_full` has ten kit SRAMs and
 `cpu_core_small`, the CI configuration, has four (one-way caches of four sets,
-its register file in two 2-port SRAMs) and 11,388 standard cells against the full
-core's 17,096 (`runs/core-small-reduced.md`, `runs/reset-crossing.md`). Both go through the stock
+its register file in two 2-port SRAMs) and 11,595 standard cells against the full
+core's 17,065 (`runs/core-small-reduced.md`, `runs/reset-completion.md`). Both go through the stock
 OpenROAD-flow-scripts flow for ihp-sg13g2 with the settings in
 `tests/cases/core/flow`, and are judged by signoff, the kit's KLayout antenna deck
 and an endpoint table timed in a fresh OpenROAD session for each mode and corner
@@ -102,9 +103,55 @@ replayed first (`finish --replay`).
 | `make core-drop-tool` | `finish --replay` with the core's change list on the drop's start, streamed, judged, replayed, and its timing compared with the judge's |
 | `make core-drop-bars` | the acceptance bars of the finished drop against its start and baseline |
 
+## Completions at a reset, and the starts' timing (after release 2.1)
+
+The current layouts come from the RTL of `c7c2539` and the flow settings of
+`488aedc` (core) and `17f7741` (L2) (`runs/reset-completion.md`, review rows X1 to
+X4). A completion that the bus (memory) interface registers from a response flag
+that falls at once with its reset could mix two responses into a refilled word.
+The core (l2) domain now takes a completion only if a copy of the synchronized
+reset, sampled at the falling core (l2) clock edge after the registering edge, is
+high; otherwise the transfer is issued again after release. The device (memory)
+need no longer hold its outputs in reset. The cycles that the specifications give
+did not move, and the benches pass with the same cycle counts. `make core-tb-resets` and `make l2-tb-resets` now also sweep a device (memory) that
+resets at once across the edge that takes a refill word and (core) an uncached
+load: 113 and 54 trials fail on the RTL before the mend, none on the new one.
+
+The starts rebuilt after the reset-crossing change had lost setup. On one machine
+the RTL before that change gives its earlier figures exactly (core +0.1659 ns,
+L2 -0.2172 ns), so the losses came with the new netlists. On the core, hold
+repair had put a 0.99 ns delay cell on the worst path; on the L2, the flow's
+estimate of wire capacitance was 1.20 times too low, so repair took the lookup
+paths for met. The core's flow now has a setup slack margin of 0.9 ns, and the
+L2's its own layer figures with the capacitance raised by 1.2 and a margin of
+0.8 ns. Both starts now meet setup by more than they did before the change.
+
+| start | cells | setup WNS slow | hold WNS fast | antenna nets (OpenROAD / deck) |
+| --- | --- | --- | --- | --- |
+| core | 17,065 | +0.9769 ns | +0.0956 ns | 56 / 36 |
+| core-small | 11,595 | +1.0636 ns | +0.0394 ns | 25 / 0 |
+| drop | 18,126 | -0.5144 / -4.3882 ns, 30 failing | +0.1013 ns | 60 / 36 |
+| L2 | 30,407 | +1.0527 ns | +0.0955 ns | 297 / 1,830 |
+
+Apart from the drop's, no endpoint of these starts fails setup or hold at any corner
+in either mode. Before the reset-crossing change the core met by +0.1659 ns and the
+L2 failed by 0.217 ns; the drop, an ECO on the core start, failed by 0.946 ns then
+and by 0.3829 ns on the `8fe0e88` start.
+
+The core's stock baseline meets by +0.9470 ns and its reference by +1.0002 ns. The
+core was finished by the tool of release 2.1 (`make core-tool-finish core-bars`,
+bars met or listed): `test_mode` is the one antenna net left, 88.10% of the signal
+vias are double cut, every metal layer reaches its density limit, setup WNS ends at
++0.9858 ns with no endpoint that passed failing, all 91,466 records replay to an
+identical block, and the pass took 80.0 minutes without the router at a load near
+50. core-small's bars are met or listed as before (pass 35.0 minutes). The drop's
+and the L2's tool runs were not made. The L2 results were built in clones that read
+the raised figures from a copy of the core's `rc.tcl`; the committed flow, which reads
+the same figures from the L2's own file, was not run from scratch.
+
 ## Reset crossing (after release 2.1)
 
-The core's and the L2's RTL were changed after release 2.1 so that a reset of one
+This section's layouts were replaced by those of the section above. The core's and the L2's RTL were changed after release 2.1 so that a reset of one
 clock domain never lets the other sample a mixture of old and cleared values
 (commits `9e94474` and `8fe0e88`, review rows W1 to W5, `runs/reset-crossing.md`).
 The transfer registers lost their asynchronous reset and clear only at the edges
@@ -302,13 +349,8 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   the finished core are all on that net. The stock baseline put a diode on it only
   after the flow lifted the flag. It is reported with its blocker. On core-small the
   clock mux sits beside the `test_mode` port, and no antenna violation is left.
-- Metal density on the core (`core:density_metal`). On the core start of the reset
-  crossing change, which fails setup by 0.2651 ns, the fill stage leaves TopMetal2 at
-  24.32% against the deck's 25% global minimum (TM2.c), for the same reason as on
-  core-small below (blocker `timing`). The core's earlier start, which passed setup,
-  reached every limit.
 - Metal density (`core-small:density_metal`). On core-small the fill stage leaves
-  Metal2 at 34.43% against the deck's 35% global minimum: the filler it lacks would
+  Metal2 at 34.21% against the deck's 35% global minimum: the filler it lacks would
   lie within the timing keep-outs of nets with little slack (blocker `timing`). Every
   other metal layer reaches 36% or its own limit.
 - TNS bar on core-small (`core-small:tns_cost`). CI builds no stock baseline for
@@ -325,8 +367,8 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   every net within 5 um on any layer. Tracing then blames more records than needed
   when a batch fails, which costs probes. It was not exercised, since no batch failed
   on either block.
-- Core size. The full core has 17,096 standard cells against an estimate of about
-  30,000, and was neither padded nor cut. The CI configuration has 11,388, 67% of the
+- Core size. The full core has 17,065 standard cells against an estimate of about
+  30,000, and was neither padded nor cut. The CI configuration has 11,595, 68% of the
   full core and not under half of it, since the pipeline is most of the logic and no
   parameter of the core shrinks it (`runs/core-small-reduced.md`).
 - The core's bench does not reach signoff's mutants bar of 85% (25 of 30 caught on
@@ -420,7 +462,9 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   45 ranked nets alone, on a start that passes every scene, and spent no TNS (review row
   V1). The machine was shared with the drop's and the L2's runs (load 15.8 on average).
   On the core start of the reset crossing change, which fails setup, the pass took 90.4
-  minutes (antenna stage 2,202 s outside the router), with the load at 27 to 33.
+  minutes (antenna stage 2,202 s outside the router), with the load at 27 to 33. On
+  the start of the completion mend it took 80.0 minutes (antenna 749 s outside the
+  router, closing 2,513 s) at a load near 50; no stage was timed alone.
 - Release 2.1 runs not finished. The L2's and the drop's tool runs were stopped in their
   antenna stages (3 hours 49 minutes and 3 hours 4 minutes), so neither block is judged with
   release 2.1; the L2's bars below are release 2.0's. On the L2 the policy's measurement
@@ -429,20 +473,21 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   at +0.0004 ns in 35 of 43 trial rounds, and the calls came down to one or two nets each
   (V2, U9). No stage time of the three runs was
   measured alone on a quiet machine (`runs/release-2.1.md`).
-- Starts of the reset crossing change (review row W5). The rebuilt core start fails
-  setup by 0.2651 ns on two instruction cache address pins, the drop's by 0.3829 ns
-  on 14 endpoints and the L2's by 1.4137 ns on 33, where the earlier starts gave
-  +0.1659 ns, -0.946 ns and -0.217 ns. The worst paths are of the kinds that were
-  worst before; the share of the L2's loss due to its new address registers on the
-  queue head was not measured. The drop and the L2 were not finished by the tool on
-  these starts, and no stage time was measured alone (`runs/reset-crossing.md`).
+- The drop's start (`runs/reset-completion.md`). On the core start of the completion
+  mend the drop's start fails setup by 0.5144 ns on 30 endpoints, worse than on the
+  `8fe0e88` start (0.3829 ns on 14), better than before the reset change (0.946 ns on
+  76). Its worst path runs from `wb_is_load` to the fetch address registers; it was
+  not traced, and no attempt was made to recover it.
+- The L2 results were built with the raised capacitance figures in a copy of the
+  core's `rc.tcl`, the same commands that the L2's own file now holds; the committed
+  L2 flow was not run from scratch, so `make l2-all` builds the L2 again (review row
+  X3). The drop and the L2 were not finished by the tool on the new starts.
 - The reset sweeps model one delay per flip-flop and no metastability, sweep one
   reset at a time around one transfer of each kind, and cannot see a mixture that
   stays inside a block (the testbench README pages).
-- The bus device and the memory must change their outputs only just after rising
-  edges of their clock, also when they reset; one that drops `resp_valid`
-  asynchronously in its reset can still make the interface take a response and its
-  data from different values (review row W3). No test covers this.
+- The reset sweeps do not include the falling clock edge at which the completion
+  enable samples the reset (swept once by hand, passing), and `make l2-tb-resets`
+  takes about 58 minutes on a loaded machine (the testbench README pages).
 - Pass time after the fixes. The via stage's antenna check (1,046 s to 55 s on the
   L2), fill's region tests and closing's marker comparison were fixed, and the router
   cuts guides before its slow pass (one L2 call 2,668 s to 1,225 s). No whole L2 or
@@ -462,4 +507,5 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   identical block, and the tool's timing equals the judge's on every endpoint.
   The L2 has 29,324 standard cells against an estimate of about 24,000 (4,207 tie
   cells and 2,676 hold buffers among them) at 69.0% utilisation, and runs at 17.2
-  ns, where its start fails setup on 3 endpoints by 0.217 ns (1.3% of the period).
+  ns, where that start failed setup on 3 endpoints by 0.217 ns (1.3% of the period);
+  the present start meets it (`runs/reset-completion.md`).
