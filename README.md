@@ -387,7 +387,11 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   in release 1.0. Why core-small's pass grew was not traced; the via stage took 683 s
   of it in an earlier rehearsal. At `380a9f8`, with the blocks of the reset crossing
   change, it passed in 77.0 minutes beside other runs (load 14 to 44): unit tests 31.5
-  minutes, core-small's pass 30.5 minutes (`runs/reset-crossing.md`).
+  minutes, core-small's pass 30.5 minutes (`runs/reset-crossing.md`). At `17f7741`
+  (the completion mend and the new flow settings) it passed in 95.2 minutes in a fresh
+  clone with an empty HOME beside the L2's and the core's runs (load 45 to 70): 688
+  unit tests passed and one listed failure in 36.6 minutes, 9 of 9 faults caught,
+  core-small's bars met or listed with a pass of 24.0 minutes.
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are
