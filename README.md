@@ -138,7 +138,8 @@ in either mode. Before the reset-crossing change the core met by +0.1659 ns and 
 L2 failed by 0.217 ns; the drop, an ECO on the core start, failed by 0.946 ns then
 and by 0.3829 ns on the `8fe0e88` start.
 
-The core's stock baseline meets by +0.9470 ns and its reference by +1.0002 ns. The
+The core's stock baseline meets by +0.9470 ns and its reference by +1.0002 ns, the
+L2's by +1.0810 ns (20 deck antenna markers left) and +1.2251 ns. The
 core was finished by the tool of release 2.1 (`make core-tool-finish core-bars`,
 bars met or listed): `test_mode` is the one antenna net left, 88.10% of the signal
 vias are double cut, every metal layer reaches its density limit, setup WNS ends at

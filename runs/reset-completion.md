@@ -117,12 +117,14 @@ from the results' and a `make l2-all` builds the L2 again.
 | drop start (ECO version 5 on the new core start) | -0.5144 / -4.3882 ns | 30 | +0.1013 ns | 60 / 36 | 0 |
 | drop stock baseline | -0.5291 / -5.1877 ns | 31 | +0.1021 ns | 0 / 0 | 118, 642.30 um2 |
 | L2 start | +1.0527 ns | 0 | +0.0955 ns | 297 / 1,830 | 0 |
+| L2 stock baseline | +1.0810 ns | 0 | +0.1017 ns | 0 / 20 | 426, 2,318.80 um2 |
+| L2 stock reference | +1.2251 ns | 0 | +0.1075 ns | 0 / 0 | 227, 1,235.61 um2 |
 
 The drop's judge list of cells that may move was generated again from the new patch (1,152 cells added, 242
 removed), and its judges passed their frozen-cell check. The drop's start fails setup by more than on the
 `8fe0e88` start (-0.3829 ns on 14) and by less than before the reset change (-0.946 ns on 76); its worst path
 runs from `wb_is_load` to the fetch address registers, which the ECO's repair may not restructure. It was not
-traced further. The L2's baseline and reference were built in two clones of the L2 runs' state; their judges had not ended when this record was written.
+traced further. The L2's baseline and reference were built in two clones of the L2 runs' state and compared with the start (`make l2-compare`) after the reference was brought into the first.
 
 The core was finished by the tool of release 2.1 (`make core-tool-finish core-bars`): one antenna net left
 (`test_mode`, dont-touch, its 12 deck markers), 25 diodes (136.08 um2), 88.10% of the signal vias double cut, every
