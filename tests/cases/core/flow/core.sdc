@@ -60,7 +60,22 @@ set xfer_registers [get_cells -of_objects \
 set_multicycle_path -hold -start 1 -from $xfer_registers -to [get_clocks bus_clock]
 
 # resets
-# rst_n and bus_rst_n are asserted asynchronously and released through two-flop synchronizers,
-# so only their delay to the synchronizers and the reset pins behind them is bounded.
+# rst_n and bus_rst_n are asserted asynchronously and released through two-flop synchronizers. bus_done_enable
+# samples the bus reset synchronizer's output at the falling core clock edge, and a bus_rst_n that falls just
+# before a rising edge must reach it by then. The timer follows a reset through a flip-flop's clear pin to its
+# output only with preset and clear arcs on. They are turned on here, and off again on every flip-flop but that
+# synchronizer's second stage, so that a reset is followed through that clear alone. The flow's stages read the
+# SDC that the flow writes, which keeps the disabled arcs but not the variable: clear_arcs.tcl sets it there.
+set ::sta_preset_clear_arcs_enabled 1
+set bus_reset_release [get_cells {u_core.u_bus_reset_sync.reset_n$*}]
+if {[llength $bus_reset_release] != 1} {
+  error "[llength $bus_reset_release] cells match the bus reset synchronizer's second stage, not one"
+}
+set_disable_timing -from RESET_B \
+  [lsearch -all -inline -exact -not [get_cells -of_objects [get_pins */RESET_B]] [lindex $bus_reset_release 0]]
+# Every path from the reset pins is held to 5 ns: to the synchronizers and the reset pins behind them, and from
+# bus_rst_n through the synchronizer's clear to bus_done_enable and to the bus interface's synchronous resets.
+# With the enable's setup time taken from it, the limit lies 0.85 ns inside half a core period (5.85 ns), more
+# than the clock uncertainty (0.2 ns).
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n bus_rst_n}]
 set_false_path -hold -from [get_ports {rst_n bus_rst_n}]

@@ -22,6 +22,7 @@ export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(L2_MACROS),$(SRAM)/lib/$(macro)_
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(L2_MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(L2_FLOW)/rc.tcl
+export PLATFORM_TCL = $(CORE_FLOW)/clear_arcs.tcl
 
 # synthesis
 export SYNTH_HIERARCHICAL = 0

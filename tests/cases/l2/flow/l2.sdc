@@ -64,7 +64,22 @@ set xfer_registers [get_cells -of_objects \
 set_multicycle_path -hold -start 1 -from $xfer_registers -to [get_clocks memory_clock]
 
 # resets
-# rst_n and mem_rst_n are asserted asynchronously and released through two-flop synchronizers,
-# so only their delay to the synchronizers and the reset pins behind them is bounded.
+# rst_n and mem_rst_n are asserted asynchronously and released through two-flop synchronizers.
+# memory_done_enable samples the memory reset synchronizer's output at the falling l2 clock edge, and a mem_rst_n
+# that falls just before a rising edge must reach it by then. The timer follows a reset through a flip-flop's
+# clear pin to its output only with preset and clear arcs on. They are turned on here, and off again on every
+# flip-flop but that synchronizer's second stage, so that a reset is followed through that clear alone. The
+# flow's stages read the SDC that the flow writes, which keeps the disabled arcs but not the variable: the core's
+# clear_arcs.tcl sets it there.
+set ::sta_preset_clear_arcs_enabled 1
+set memory_reset_release [get_cells {u_memory_reset_sync.reset_n$*}]
+if {[llength $memory_reset_release] != 1} {
+  error "[llength $memory_reset_release] cells match the memory reset synchronizer's second stage, not one"
+}
+set_disable_timing -from RESET_B \
+  [lsearch -all -inline -exact -not [get_cells -of_objects [get_pins */RESET_B]] [lindex $memory_reset_release 0]]
+# Every path from the reset pins is held to 5 ns: to the synchronizers and the reset pins behind them, and from
+# mem_rst_n through the synchronizer's clear to memory_done_enable and to the memory interface's synchronous
+# resets. With the enable's setup time taken from it, the limit lies over 3 ns inside half an l2 period (8.6 ns).
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n mem_rst_n}]
 set_false_path -hold -from [get_ports {rst_n mem_rst_n}]
