@@ -1,11 +1,15 @@
 utl::set_metrics_stage "detailedroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
+# ECO_STEP: place; repair, on the block that place routed; repair_2, repair_3 ... on the block that the round
+# before routed
 set step $::env(ECO_STEP)
-if {$step eq "place"} {
-  load_design 6_final_core.odb 5_1_grt.sdc
-} else {
-  load_design 5_2_route_estimate.odb 5_1_grt.sdc
+switch -regexp -- $step {
+  {^place$} { set input 6_final_core.odb }
+  {^repair$} { set input 5_2_route_estimate.odb }
+  {^repair_\d+$} { set input 5_2_route.odb }
+  default { error "ECO_STEP is place, repair or repair_N, not '$step'" }
 }
+load_design $input 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set started [clock milliseconds]
@@ -242,7 +246,8 @@ if {$step eq "place"} {
   # found -1.520 ns on the routed block.
   set wired [wiring $block]
   set wired_states [cell_states $block]
-  timed $times extraction eco_extract eco_estimate_routed $::env(RESULTS_DIR)/5_2_route_estimate.odb
+  timed $times extraction eco_extract [expr {$step eq "repair" ? "eco_estimate_routed" : "eco_${step}_routed"}] \
+    $::env(RESULTS_DIR)/$input
   # the nets that this repair changes are timed on their estimate until they are routed, so setup is
   # repaired with a margin
   set ::env(SETUP_SLACK_MARGIN) 0.1

@@ -27,5 +27,38 @@ tail -n 1 "$patch/patch.log"
 orfs start ECO_PATCH="$patch/patch.tcl" ECO_STEP=place run RUN_SCRIPT="$flow/drop_eco.tcl" \
   RUN_LOG_NAME_STEM=5_2_route_estimate
 orfs start ECO_STEP=repair run RUN_SCRIPT="$flow/drop_eco.tcl" RUN_LOG_NAME_STEM=5_2_route
+
+# The nets that a repair changes are timed on their placement estimate until they are routed, and routing them
+# can lose more than the repair's margin: one start read +0.206 ns at the slow corner after the repair and
+# -0.514 ns once routed.
+# While the routed block fails setup there, the repair runs again on its own extracted parasitics and routes what
+# it changed, up to three more rounds; a round that does not improve the worst slack is taken back.
+reports=$work/reports/ihp-sg13g2/core/start
+routed_wns() {
+  local value
+  value=$(awk '/^== extracted, after the route of the repair$/ {found = 1; next}
+               found && $1 == "slow" && $2 == "setup" {print $4; exit}' "$reports/eco_timing_$1.rpt")
+  if ! [[ $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "drop_start: no routed slow setup WNS in $reports/eco_timing_$1.rpt" >&2
+    exit 1
+  fi
+  echo "$value"
+}
+wns=$(routed_wns repair)
+for round in 2 3 4; do
+  if awk -v wns="$wns" 'BEGIN {exit !(wns >= 0)}'; then
+    break
+  fi
+  cp "$results/start/5_2_route.odb" "$results/start/5_2_route_before_$round.odb"
+  orfs start ECO_STEP=repair_$round run RUN_SCRIPT="$flow/drop_eco.tcl" RUN_LOG_NAME_STEM=5_2_route_$round
+  after=$(routed_wns repair_$round)
+  echo "drop_start: repair round $round, routed slow setup WNS $wns -> $after ns"
+  if awk -v wns="$wns" -v after="$after" 'BEGIN {exit !(after <= wns)}'; then
+    cp "$results/start/5_2_route_before_$round.odb" "$results/start/5_2_route.odb"
+    echo "drop_start: round $round taken back"
+    break
+  fi
+  wns=$after
+done
 orfs start SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 USE_FILL=0 \
   do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
