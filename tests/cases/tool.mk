@@ -20,7 +20,7 @@ $(1)-tool-finish: $(1)-start $(9)
 
 $(1)-tool-judge: $(1)-tool-finish $(1)-judge-start
 	env -u MAKEFLAGS -u MFLAGS tests/cases/tool/stream.sh $(2) finished $$($(1)_FINISH)/$(1).odb $$($(1)_FINISH)/$(1).frontend_fill.gds
-	tools/judge/run.sh $(4) $(3)/judge/finished $$($(1)_RESULTS_DIR)/finished/6_final.odb \
+	tools/judge/run.sh --paths $$($(1)_JUDGE_PATHS) $(4) $(3)/judge/finished $$($(1)_RESULTS_DIR)/finished/6_final.odb \
 	  $$($(1)_RESULTS_DIR)/finished/6_final.gds
 	$(TOOL_PYTHON) tools/judge/compare.py $(3)/judge/start/endpoints.tsv $(3)/judge/finished/endpoints.tsv \
 	  > $(3)/judge/finished/compare.txt

@@ -1,5 +1,6 @@
 # Not standalone: endpoint_slacks.py puts ahead of it the ::so variables of signoff's own session script
-# (libs, odb, spef, sdc, vars, root, helper) and ::judge::rows, the file for the rows.
+# (libs, odb, spef, sdc, vars, root, helper), ::judge::rows, the file for the rows, and ::judge::paths, a list
+# of {name from to} whose worst setup path it writes to ::judge::path_rows.
 
 proc ::judge::read_parasitics {} {
   if {$::so::spef eq ""} {
@@ -68,6 +69,28 @@ foreach side {max min} {
   if {$count == 0} {
     error "no $side path is timed"
   }
+}
+puts $rows "end"
+close $rows
+
+# Each named path, from input ports to pins: its worst setup path, or 'none' where no path is timed.
+set rows [open $::judge::path_rows w]
+foreach path $::judge::paths {
+  lassign $path name from to
+  set ports [get_ports -quiet $from]
+  set pins [get_pins -quiet $to]
+  set ends {}
+  if {[llength $ports] && [llength $pins]} {
+    set ends [sta::find_timing_paths -path_delay max -from $ports -to $pins -group_path_count 1 -endpoint_path_count 1]
+  }
+  if {[llength $ends] == 0} {
+    puts $rows [join [list path $name none] \t]
+    continue
+  }
+  set end [lindex $ends 0]
+  puts $rows [join [list path $name [expr {[$end is_path_delay] ? "max_delay" : "clock"}] \
+    [format %.6f [expr {[$end slack] * 1e9}]] [format %.6f [expr {[$end data_arrival_time] * 1e9}]] \
+    [format %.6f [expr {[$end data_required_time] * 1e9}]] [sta::get_full_name [$end pin]]] \t]
 }
 puts $rows "end"
 close $rows

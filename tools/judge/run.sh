@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
-# usage: tools/judge/run.sh signoff/CONFIG.toml OUT ODB GDS [RUN_FOLDER]
+# usage: tools/judge/run.sh [--paths PATHS.toml] signoff/CONFIG.toml OUT ODB GDS [RUN_FOLDER]
 # Judges one routed block. RUN_FOLDER is the flow's results folder of that block, whose stage stamps and logs
-# give the run times; it is left out for a block that the flow did not make.
+# give the run times; it is left out for a block that the flow did not make. PATHS.toml names paths to time
+# at every mode and corner beside the endpoints (see endpoint_slacks.py); the judge fails where one is not timed.
 set -euo pipefail
 
+paths=
+if [ "${1:-}" = --paths ]; then
+  paths=$(realpath "$2")
+  shift 2
+fi
 config=$1
 out=$2
 odb=$3
@@ -21,7 +27,7 @@ for file in "$odb" "$gds"; do
   fi
 done
 mkdir -p "$out"
-rm -rf "$out/summary.md" "$out/summary.json" "$out/endpoints.tsv" "$out/antenna" "$out/database.json"
+rm -rf "$out/summary.md" "$out/summary.json" "$out/endpoints.tsv" "$out/paths.tsv" "$out/antenna" "$out/database.json"
 
 # the kit's antenna deck reads the GDS alone, so it runs beside signoff
 mkdir -p "$out/antenna"
@@ -45,7 +51,8 @@ if [ $status -gt 1 ] || [ ! -f "$out/signoff/report.json" ]; then
 fi
 
 # the endpoint table from signoff's own netlist and parasitics, and the database's figures
-python3 "$judge/endpoint_slacks.py" "$out/signoff" "$out/endpoints.tsv" -j "$cores"
+python3 "$judge/endpoint_slacks.py" "$out/signoff" "$out/endpoints.tsv" -j "$cores" \
+  ${paths:+--paths "$paths" --path-table "$out/paths.tsv"}
 openroad -python -no_splash -exit "$judge/db_figures.py" "$odb" "$out/database.json" > "$out/database.log" 2>&1 \
   || { echo "judge: db_figures failed, see $out/database.log" >&2; exit 1; }
 
@@ -55,4 +62,5 @@ if ! wait $antenna; then
 fi
 
 python3 "$judge/summary.py" --report "$out/signoff/report.json" --antenna "$out/antenna/antenna.lyrdb" \
-  --endpoints "$out/endpoints.tsv" --database "$out/database.json" ${run:+--run "$run"} --out "$out/summary"
+  --endpoints "$out/endpoints.tsv" --database "$out/database.json" ${run:+--run "$run"} \
+  ${paths:+--paths "$out/paths.tsv"} --out "$out/summary"

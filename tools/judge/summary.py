@@ -154,6 +154,30 @@ def endpoint_figures(path):
     return table
 
 
+def path_figures(path):
+    """{name: {scene: {bound, slack, arrival, required, endpoint}}} from endpoint_slacks.py's path table."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}") from None
+    if not lines or lines[0] != "path\tmode\tcorner\tbound\tslack\tarrival\trequired\tendpoint":
+        raise Unreadable(f"{path}: not a path table")
+    table = collections.defaultdict(dict)
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 8:
+            raise Unreadable(f"{path}:{number}: cannot be read")
+        try:
+            values = [float(field) for field in fields[4:7]]
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: no time") from None
+        table[fields[0]][f"{fields[1]}/{fields[2]}"] = dict(zip(("slack", "arrival", "required"), values),
+                                                          bound=fields[3], endpoint=fields[7])
+    if not table:
+        raise Unreadable(f"{path}: no path")
+    return {name: dict(sorted(scenes.items())) for name, scenes in sorted(table.items())}
+
+
 def database_figures(path):
     data = load_json(path)
     try:
@@ -223,6 +247,10 @@ def markdown(figures):
     for scene, values in figures["timing"].items():
         rows.append((f"{scene} WNS / TNS (ns) / failing endpoints",
                      f"{values['wns']:.4f} / {values['tns']:.4f} / {values['failing']} of {values['endpoints']}"))
+    for name, scenes in figures.get("paths", {}).items():
+        for scene, values in scenes.items():
+            rows.append((f"path {name}, {scene}: slack / arrival / required (ns), bound",
+                         f"{values['slack']:.4f} / {values['arrival']:.4f} / {values['required']:.4f}, {values['bound']}"))
     for kind, scenes in figures["electrical"].items():
         rows.append((f"{kind} violations, worst scene", max(scenes.values())))
     rows += [("router DRC markers", figures["router_markers"]),
@@ -246,6 +274,7 @@ def main():
     parser.add_argument("--endpoints", required=True, help="the endpoint table of endpoint_slacks.py")
     parser.add_argument("--database", required=True, help="the JSON of db_figures.py")
     parser.add_argument("--run", help="the flow's results folder of the block, for run times")
+    parser.add_argument("--paths", help="the path table of endpoint_slacks.py")
     parser.add_argument("--out", required=True, type=Path, help="stem of the .md and .json to write")
     options = parser.parse_args()
     try:
@@ -254,6 +283,8 @@ def main():
         figures["density_by_layer"] = density_by_layer(figures["density_markers"])
         figures["antenna_deck"] = antenna_deck(options.antenna)
         figures["timing"] = endpoint_figures(options.endpoints)
+        if options.paths:
+            figures["paths"] = path_figures(options.paths)
         figures.update(database_figures(options.database))
         if options.run:
             figures["run_times"] = run_times(options.run)
