@@ -495,9 +495,12 @@ still reach the registers behind a completion at different times, for example
 through a device whose ``resp_valid`` falls at once. The core therefore takes a
 completion only while ``bus_done_enable`` is high, a copy of ``bus_reset_n``
 taken at the falling core clock edge after the edge that registered it, by which
-time such a reset has reached it. The SDC holds the reset pins' paths to 5 ns,
-less than half a core period, and the path from ``bus_done_enable`` into the
-core domain is timed over that half period. The cache arrays are written as a
+time such a reset has reached it. The SDC bounds every path from ``bus_rst_n``,
+through the synchronizer's clear to ``bus_reset_n``, to ``bus_done_enable`` at
+5 ns. Less the flip-flop's setup time, which the timer takes from both, that
+lies 0.85 ns inside half a core period (5.85 ns), more than the clock
+uncertainty (0.2 ns), and the path from
+``bus_done_enable`` into the core domain is timed over that half period. The cache arrays are written as a
 response arrives, so the enable stays off the paths to the SRAMs. Whatever the
 moment of a reset, the bus interface therefore takes a transfer whole or not at
 all, and the core sees each completion and its read data whole or not at all.
@@ -535,10 +538,17 @@ sampled by the core at the following core edge, one core period later. No
 exception is needed.
 
 **Resets.** The raw reset inputs drive only the asynchronous resets of their
-synchronizers. Only their delay to those flip-flops needs a bound; the
-synchronizer outputs are timed normally, including recovery and removal of
-every flip-flop they reset asynchronously and setup and hold of those they reset
-at clock edges.
+synchronizers, and every path from them is held to 5 ns by a maximum delay, with
+no hold check. The bus reset is also followed through its synchronizer's clear
+to the output: the SDC turns the timer's preset and clear arcs on
+(``sta_preset_clear_arcs_enabled``) and disables them on every other flip-flop,
+so the 5 ns limit reaches ``bus_done_enable`` and the registers that take
+``bus_reset_n`` at clock edges. The flow sets the same variable in each of its
+OpenROAD stages (``clear_arcs.tcl``), and the judge reports the path from
+``bus_rst_n`` to ``bus_done_enable`` in every mode and corner. The synchronizer
+outputs are also timed from their clock, including recovery and removal of every
+flip-flop they reset asynchronously and setup and hold of those they reset at
+clock edges.
 
 No other path in the RTL needs an exception. There is no multicycle or false
 path inside the core clock or inside the bus clock.

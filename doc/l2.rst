@@ -358,9 +358,10 @@ completion at different times, for example through a memory whose
 ``mem_resp_valid`` falls at once. The controller therefore takes a completion
 only while ``memory_done_enable`` is high, a copy of ``memory_reset_n`` taken at
 the falling l2 clock edge after the edge that registered it, by which time such
-a reset has reached it. The SDC holds the reset pins' paths to 5 ns, less than
-half an l2 period, and the path from ``memory_done_enable`` into the l2 domain
-is timed over that half period. The data array is written as a response
+a reset has reached it. The SDC bounds every path from ``mem_rst_n``, through
+the synchronizer's clear to ``memory_reset_n``, to ``memory_done_enable`` at
+5 ns, over 3 ns inside half an l2 period (8.6 ns), and the path from
+``memory_done_enable`` into the l2 domain is timed over that half period. The data array is written as a response
 arrives, so the enable stays off the paths to the SRAMs. Whatever the moment of
 a reset, the memory interface therefore takes a transfer whole or not at all, and
 the l2 domain sees each completion and its read data whole or not at all.
@@ -387,10 +388,16 @@ edge.
 ``memory_idle`` and the read data change at rising edges of the memory clock, in
 a memory reset too, and are sampled at the next l2 edge. No exception is needed.
 
-**Resets.** Only the delay of ``rst_n`` and ``mem_rst_n`` to their
-synchronizers is bounded (5 ns). The synchronizer outputs are timed normally,
-as resets where they reset flip-flops asynchronously and as data where they
-reset them at clock edges.
+**Resets.** Every path from ``rst_n`` and ``mem_rst_n`` is held to 5 ns by a
+maximum delay, with no hold check. The memory reset is also followed through its
+synchronizer's clear to the output: the SDC turns the timer's preset and clear
+arcs on (``sta_preset_clear_arcs_enabled``) and disables them on every other
+flip-flop, so the 5 ns limit reaches ``memory_done_enable`` and the registers
+that take ``memory_reset_n`` at clock edges. The flow sets the same variable in
+each of its OpenROAD stages, and the judge reports the path from ``mem_rst_n``
+to ``memory_done_enable`` in every mode and corner. The synchronizer outputs are
+also timed from their clock, as resets where they reset flip-flops
+asynchronously and as data where they reset them at clock edges.
 
 The request port is timed against the l2 clock's mean arrival at the registers,
 with 30% of the period outside the slice on each side. The memory port is timed
