@@ -784,3 +784,46 @@ rebuilt after the seventh round's fix, and from the runs that rebuilt them
      - minor
      - The pattern takes seconds with or without a fraction.
      - ``test_judge_run_times``
+
+
+Ninth round
+-----------
+
+The cases of this round came from the constraints of the eighth round's fix and
+from the drop's start rebuilt on it (``runs/reset-path.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - Core: a ``bus_rst_n`` that falls just before a rising edge of ``bus_clk``
+       must reach ``bus_done_enable`` before the next falling core clock edge,
+       but the SDC's 5 ns limit ended at the synchronizers' ``RESET_B`` pins.
+       OpenSTA follows no clear arc to the synchronizer's output unless
+       ``sta_preset_clear_arcs_enabled`` is set, so ``report_checks -from
+       [get_ports bus_rst_n] -to`` the enable's D input found no path. The L2 has
+       the same case with ``mem_rst_n`` and ``memory_done_enable``.
+     - serious
+     - The SDCs turn clear arcs on and disable them on every flip-flop but the
+       synchronizer's second stage, so the 5 ns limit reaches the enable. The
+       flow sets the variable in every OpenROAD stage. The judge times the path
+       at every mode and corner and stops where it is not timed.
+     - The judge's path table (``signoff/core.paths.toml``,
+       ``signoff/l2.paths.toml``): no timed path with the SDC before the fix,
+       +3.678 ns after it on the same core start; ``test_judge``
+   * - Y2
+     - The drop's start, rebuilt on the eighth round's core start, fails setup by
+       0.5144 ns (30 endpoints), more than the 0.3829 ns stated before. Its
+       repair on the routed block's extracted parasitics read +0.206 ns at the
+       slow corner, and routing the nets that the repair changed, which it had
+       timed on their placement estimate, lost 0.72 ns.
+     - minor
+     - The repair runs again on each newly routed block while it fails setup,
+       up to three more rounds, and a round that does not gain is taken back.
+     - ``runs/reset-path.md``
