@@ -40,7 +40,7 @@ def read_paths(path):
     """[(name, from, to)] of a paths file: [[path]] tables with a name, input ports (from) and pins (to)."""
     try:
         entries = tomllib.loads(Path(path).read_text()).get("path")
-    except (OSError, tomllib.TOMLDecodeError) as error:
+    except (OSError, UnicodeDecodeError, tomllib.TOMLDecodeError) as error:
         raise Failed(f"{path}: {error}") from None
     if not entries or not isinstance(entries, list):
         raise Failed(f"{path} names no [[path]]")
@@ -124,6 +124,8 @@ def read_path_rows(path, label, names):
             raise Failed(f"{label}: {path}:{number} has no time: {line!r}") from None
         if any(math.isnan(value) for value in values):
             raise Failed(f"{label}: {path}:{number} has no time: {line!r}")
+        if fields[1] in found:
+            raise Failed(f"{label}: {path}:{number} gives {fields[1]!r} again")
         found[fields[1]] = (fields[2], *values, fields[6])
     if sorted(found) != sorted(names):
         raise Failed(f"{label}: {path} gives the paths {sorted(found)}, not {sorted(names)}")

@@ -158,7 +158,7 @@ def path_figures(path):
     """{name: {scene: {bound, slack, arrival, required, endpoint}}} from endpoint_slacks.py's path table."""
     try:
         lines = Path(path).read_text().splitlines()
-    except OSError as error:
+    except (OSError, UnicodeDecodeError) as error:
         raise Unreadable(f"{path}: {error}") from None
     if not lines or lines[0] != "path\tmode\tcorner\tbound\tslack\tarrival\trequired\tendpoint":
         raise Unreadable(f"{path}: not a path table")
@@ -171,6 +171,8 @@ def path_figures(path):
             values = [float(field) for field in fields[4:7]]
         except ValueError:
             raise Unreadable(f"{path}:{number}: no time") from None
+        if any(math.isnan(value) for value in values):
+            raise Unreadable(f"{path}:{number}: a time is not a number")
         table[fields[0]][f"{fields[1]}/{fields[2]}"] = dict(zip(("slack", "arrival", "required"), values),
                                                           bound=fields[3], endpoint=fields[7])
     if not table:

@@ -153,6 +153,159 @@ def test_db_figures_refuses_a_missing_database(tmp_path):
     assert result.returncode != 0 and not (tmp_path / "out.json").exists()
 
 
+PATHS = ('[[path]]\nname = "reset"\nfrom = "rst_ni"\nto = "sync/clear_reg/D"\n\n'
+         '[[path]]\nname = "enable"\nfrom = "scan_*"\nto = "core/enable_reg*/D"\n')
+PATH_ROWS = ("path\treset\tmax_delay\t-0.125000\t2.500000\t2.375000\tsync/clear_reg/D\n"
+             "path\tenable\tclock\t0.250000\t1.000000\t1.250000\tcore/enable_reg/D\n")
+PATH_HEADER = "path\tmode\tcorner\tbound\tslack\tarrival\trequired\tendpoint\n"
+
+
+def refused(error, function, *arguments):
+    try:
+        function(*arguments)
+    except error as caught:
+        return str(caught)
+    raise AssertionError(f"{function.__name__} took {arguments}")
+
+
+def test_paths_file_read_in_order(tmp_path):
+    sys.path.insert(0, str(HERE))
+    import endpoint_slacks
+
+    paths = tmp_path / "paths.toml"
+    paths.write_text(PATHS)
+    assert endpoint_slacks.read_paths(paths) == [("reset", "rst_ni", "sync/clear_reg/D"),
+                                                 ("enable", "scan_*", "core/enable_reg*/D")]
+
+
+def test_paths_file_refused(tmp_path):
+    sys.path.insert(0, str(HERE))
+    import endpoint_slacks
+
+    paths = tmp_path / "paths.toml"
+    refused(endpoint_slacks.Failed, endpoint_slacks.read_paths, paths)
+    refused(endpoint_slacks.Failed, endpoint_slacks.read_paths, tmp_path)
+    entry = '[[path]]\nname = "reset"\nfrom = "rst_ni"\nto = "sync/clear_reg/D"\n'
+    for text in ("[[path]\nname = 1\n", "", "title = \"core\"\n", "path = []\n", 'path = ["reset"]\n',
+                 entry.replace('name = "reset"\n', ""), entry.replace('from = "rst_ni"\n', ""),
+                 entry.replace('to = "sync/clear_reg/D"\n', ""), entry.replace('"reset"', '""'),
+                 entry.replace('"rst_ni"', "1"), entry.replace('"sync/clear_reg/D"', '["sync/clear_reg/D"]'),
+                 entry.replace("reset", "re\\tset"), entry.replace("rst_ni", "rst\\nni"),
+                 entry.replace("rst_ni", "{rst_ni}"), entry.replace("clear_reg", "clear_reg}")):
+        paths.write_text(text)
+        refused(endpoint_slacks.Failed, endpoint_slacks.read_paths, paths)
+    paths.write_text(entry + "\n" + entry.replace("rst_ni", "scan_en"))
+    assert "twice" in refused(endpoint_slacks.Failed, endpoint_slacks.read_paths, paths)
+
+
+def test_paths_file_refused_in_another_encoding(tmp_path):
+    sys.path.insert(0, str(HERE))
+    import endpoint_slacks
+
+    paths = tmp_path / "paths.toml"
+    paths.write_bytes(PATHS.replace("rst_ni", "rst_\xe9").encode("latin-1"))
+    refused(endpoint_slacks.Failed, endpoint_slacks.read_paths, paths)
+
+
+def test_path_rows_read(tmp_path):
+    sys.path.insert(0, str(HERE))
+    import endpoint_slacks
+
+    rows = tmp_path / "func.slow.paths"
+    rows.write_text(PATH_ROWS + "end\n")
+    assert endpoint_slacks.read_path_rows(rows, "func/slow", ["reset", "enable"]) == {
+        "reset": ("max_delay", -0.125, 2.5, 2.375, "sync/clear_reg/D"),
+        "enable": ("clock", 0.25, 1.0, 1.25, "core/enable_reg/D")}
+
+
+def test_path_rows_refused(tmp_path):
+    sys.path.insert(0, str(HERE))
+    import endpoint_slacks
+
+    rows = tmp_path / "func.slow.paths"
+    names = ["reset", "enable"]
+    assert "not written" in refused(endpoint_slacks.Failed, endpoint_slacks.read_path_rows, rows, "func/slow", names)
+    reset, enable = PATH_ROWS.splitlines(keepends=True)
+    for text in ("", PATH_ROWS, PATH_ROWS + "end\nend\n", reset + "end\n", PATH_ROWS + reset.replace("reset", "scan") + "end\n",
+                 reset + "path\tenable\tnone\nend\n", reset + enable.replace("\tcore/enable_reg/D", "") + "end\n",
+                 reset + enable.replace("\n", "\textra\n") + "end\n", reset + enable.replace("path", "max", 1) + "end\n",
+                 reset + enable.replace("clock", "setup") + "end\n", reset + enable.replace("0.250000", "slack") + "end\n",
+                 reset + enable.replace("1.000000", "") + "end\n", reset + enable.replace("1.250000", "nan") + "end\n",
+                 reset + enable.replace("1.250000", "NaN") + "end\n", reset + reset + enable + "end\n"):
+        rows.write_text(text)
+        refused(endpoint_slacks.Failed, endpoint_slacks.read_path_rows, rows, "func/slow", names)
+    rows.write_text(reset + "path\tenable\tnone\nend\n")
+    message = refused(endpoint_slacks.Failed, endpoint_slacks.read_path_rows, rows, "func/slow", names)
+    assert "no timed path" in message and "enable" in message
+    rows.write_text(PATH_ROWS)
+    assert "cut off" in refused(endpoint_slacks.Failed, endpoint_slacks.read_path_rows, rows, "func/slow", names)
+
+
+def path_results():
+    return {("func", "slow"): {"reset": ("max_delay", -0.125, 2.5, 2.375, "sync/clear_reg/D"),
+                               "enable": ("clock", 0.25, 1.0, 1.25, "core/enable_reg/D")},
+            ("test", "fast"): {"reset": ("clock", 0.0625, 0.5, 0.5625, "sync/clear_reg/D"),
+                               "enable": ("max_delay", 1.5, 0.75, 2.25, "core/enable_reg/D")}}
+
+
+def test_path_table_written(tmp_path):
+    sys.path.insert(0, str(HERE))
+    import endpoint_slacks
+
+    output = tmp_path / "paths.tsv"
+    endpoint_slacks.write_path_table(output, {("func", "slow"): {"reset": ("max_delay", -0.1234567, 2.5, 2.3765433,
+                                                                           "sync/clear_reg/D")},
+                                              ("test", "fast"): {"reset": ("clock", 0.0625, 0.5, 0.5625, "sync/clear_reg/D"),
+                                                                 "enable": ("clock", 1, 2, 3, "core/enable_reg/D")}})
+    lines = output.read_text().splitlines()
+    assert lines[0] + "\n" == PATH_HEADER
+    assert sorted(lines[1:]) == sorted(["reset\tfunc\tslow\tmax_delay\t-0.123457\t2.500000\t2.376543\tsync/clear_reg/D",
+                                        "reset\ttest\tfast\tclock\t0.062500\t0.500000\t0.562500\tsync/clear_reg/D",
+                                        "enable\ttest\tfast\tclock\t1.000000\t2.000000\t3.000000\tcore/enable_reg/D"])
+
+
+def test_path_table_round_trip(tmp_path):
+    sys.path.insert(0, str(HERE))
+    import endpoint_slacks
+    import summary
+
+    output = tmp_path / "paths.tsv"
+    endpoint_slacks.write_path_table(output, path_results())
+    expected = {}
+    for (mode, corner), found in path_results().items():
+        for name, (bound, slack, arrival, required, endpoint) in found.items():
+            expected.setdefault(name, {})[f"{mode}/{corner}"] = {"slack": slack, "arrival": arrival, "required": required,
+                                                                 "bound": bound, "endpoint": endpoint}
+    assert summary.path_figures(output) == expected
+
+
+def test_path_figures_refused(tmp_path):
+    sys.path.insert(0, str(HERE))
+    import summary
+
+    output = tmp_path / "paths.tsv"
+    refused(summary.Unreadable, summary.path_figures, output)
+    row = "reset\tfunc\tslow\tmax_delay\t-0.125000\t2.500000\t2.375000\tsync/clear_reg/D\n"
+    output.write_text(PATH_HEADER + row)
+    assert summary.path_figures(output)["reset"]["func/slow"]["slack"] == -0.125
+    for text in ("", PATH_HEADER, HEADER + row, PATH_HEADER.replace("bound", "limit") + row,
+                 PATH_HEADER + row.replace("\tsync/clear_reg/D", ""), PATH_HEADER + row.replace("\n", "\textra\n"),
+                 PATH_HEADER + row.replace("-0.125000", "slack"), PATH_HEADER + row.replace("2.500000", ""),
+                 PATH_HEADER + row.replace("2.375000", "x"), PATH_HEADER + row.replace("2.500000", "nan")):
+        output.write_text(text)
+        refused(summary.Unreadable, summary.path_figures, output)
+
+
+def test_endpoint_slacks_pairs_path_options(tmp_path):
+    paths = tmp_path / "paths.toml"
+    paths.write_text(PATHS)
+    for options in (["--paths", paths], ["--path-table", tmp_path / "paths.tsv"]):
+        result = run(HERE / "endpoint_slacks.py", tmp_path, tmp_path / "out.tsv", *options)
+        assert result.returncode == 2 and "usage:" in result.stderr and "--path-table" in result.stderr, options
+    result = run(HERE / "endpoint_slacks.py", tmp_path, tmp_path / "out.tsv", "--paths", paths, "--path-table", tmp_path / "paths.tsv")
+    assert result.returncode != 0 and "no timing session" in result.stderr
+
+
 if __name__ == "__main__":
     failed = 0
     for name, test in [(name, value) for name, value in globals().items() if name.startswith("test_")]:
