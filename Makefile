@@ -7,6 +7,7 @@ test: unit
 
 unit:
 	$(PYTHON) -m pytest -q tests/unit
+	$(PYTHON) tools/judge/test_judge.py
 
 include tests/cases/core/Makefile.inc
 include tests/cases/l2/Makefile.inc
