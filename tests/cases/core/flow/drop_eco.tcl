@@ -248,9 +248,8 @@ if {$step eq "place"} {
   set wired_states [cell_states $block]
   timed $times extraction eco_extract [expr {$step eq "repair" ? "eco_estimate_routed" : "eco_${step}_routed"}] \
     $::env(RESULTS_DIR)/$input
-  # the nets that this repair changes are timed on their estimate until they are routed, so setup is
-  # repaired with a margin
-  set ::env(SETUP_SLACK_MARGIN) 0.1
+  # The nets that this repair changes are timed on their estimate until they are routed, so setup is repaired
+  # with the core flow's margin. With 0.1 ns the routed repair lost 0.72 ns of its +0.206 ns.
   eco_repair $block [start_masters $block $start] $report "extracted"
 }
 set before [cell_states $block]

@@ -30,9 +30,10 @@ orfs start ECO_STEP=repair run RUN_SCRIPT="$flow/drop_eco.tcl" RUN_LOG_NAME_STEM
 
 # The nets that a repair changes are timed on their placement estimate until they are routed, and routing them
 # can lose more than the repair's margin: one start read +0.206 ns at the slow corner after the repair and
-# -0.514 ns once routed.
-# While the routed block fails setup there, the repair runs again on its own extracted parasitics and routes what
-# it changed, up to three more rounds; a round that does not improve the worst slack is taken back.
+# -0.514 ns once routed. While the routed block fails setup there, the repair runs again on its own extracted
+# parasitics and routes what it changed, up to three more rounds. A round that fails or does not improve the
+# worst slack is taken back; OpenROAD can stop in such a round with SIGSEGV in the global router's callback on
+# a resized cell (grt::GlobalRouter::addDirtyNet).
 reports=$work/reports/ihp-sg13g2/core/start
 routed_wns() {
   local value
@@ -50,7 +51,11 @@ for round in 2 3 4; do
     break
   fi
   cp "$results/start/5_2_route.odb" "$results/start/5_2_route_before_$round.odb"
-  orfs start ECO_STEP=repair_$round run RUN_SCRIPT="$flow/drop_eco.tcl" RUN_LOG_NAME_STEM=5_2_route_$round
+  if ! orfs start ECO_STEP=repair_$round run RUN_SCRIPT="$flow/drop_eco.tcl" RUN_LOG_NAME_STEM=5_2_route_$round; then
+    cp "$results/start/5_2_route_before_$round.odb" "$results/start/5_2_route.odb"
+    echo "drop_start: repair round $round failed, taken back (see 5_2_route_$round.log)"
+    break
+  fi
   after=$(routed_wns repair_$round)
   echo "drop_start: repair round $round, routed slow setup WNS $wns -> $after ns"
   if awk -v wns="$wns" -v after="$after" 'BEGIN {exit !(after <= wns)}'; then
