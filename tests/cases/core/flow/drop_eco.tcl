@@ -120,6 +120,11 @@ proc eco_restore_wider {block masters} {
 # earlier version did, undid the repair on the paths through them.
 proc eco_repair {block masters report label} {
   upvar times times
+  # The core's SDC as its flow wrote it turns the clear arcs off by name, so those of the patch's new flip-flops
+  # stay on and their clears would be timed as data. The block's own SDC is read again.
+  set ::clock_tree_built 1
+  source $::env(CORE_SDC)
+  set_propagated_clock [all_clocks]
   set ::env(SKIP_BUFFER_REMOVAL) 1
   eco_timing $report "$label, before repair"
   timed $times repair_design repair_design_helper
