@@ -776,8 +776,8 @@ rebuilt after the seventh round's fix, and from the runs that rebuilt them
      - minor
      - The L2's own layer figures, the capacitance 1.2 times the core's, and a
        setup slack margin of 0.8 ns. The start meets setup by 1.0527 ns.
-     - ``runs/reset-completion.md``; open for a build of the committed L2 flow
-       from scratch (its runs read the same figures from a copy of the core's file)
+     - ``runs/reset-completion.md``; the committed L2 flow built from scratch
+       with the ninth round's SDC: +1.3983 ns (``runs/reset-path.md``)
    * - X4
      - The judge's summary stops with "gives no elapsed time" when a flow step ran
        for an hour or more, since GNU time then gives whole seconds.
