@@ -824,6 +824,10 @@ from the drop's start rebuilt on it (``runs/reset-path.md``).
        slow corner, and routing the nets that the repair changed, which it had
        timed on their placement estimate, lost 0.72 ns.
      - minor
-     - The repair runs again on each newly routed block while it fails setup,
-       up to three more rounds, and a round that does not gain is taken back.
-     - ``runs/reset-path.md``
+     - The repair on the routed block keeps the core flow's setup margin
+       (0.9 ns). The ECO reads the block's own SDC again before each repair,
+       since the core's written SDC leaves the new flip-flops' clear arcs on.
+       Further repair rounds while the block fails setup stopped OpenROAD
+       (SIGSEGV in the global router's callback) and are taken back.
+     - ``runs/reset-path.md``: the drop start judged at -0.2590 ns on 7
+       endpoints; open for the loss in routing the repair's nets (1.23 ns)
