@@ -10,7 +10,7 @@ OpenROAD.
 The specification is `doc/reference.rst`, the review table
 `doc/design_review.rst`, and the core test block's specification
 `doc/core.rst`. Its figures are of the commits named in each section; the current
-layouts are those of "Completions at a reset" below.
+layouts are those of "The reset's path to the completion enable" below.
 
 ## Use
 
@@ -103,9 +103,55 @@ replayed first (`finish --replay`).
 | `make core-drop-tool` | `finish --replay` with the core's change list on the drop's start, streamed, judged, replayed, and its timing compared with the judge's |
 | `make core-drop-bars` | the acceptance bars of the finished drop against its start and baseline |
 
+## The reset's path to the completion enable (after release 2.1)
+
+The 5 ns limit on the reset ports ended at the synchronizers' reset pins, because
+OpenSTA follows a flip-flop's clear to its output only with preset and clear arcs
+enabled, so nothing bounded the bus (memory) reset's path on to the completion
+enable. The SDCs now turn those arcs on and disable them on every flip-flop but the
+synchronizer's second stage, the flow sets the variable in each OpenROAD stage, and
+the judge times the path in every mode and corner and stops where it is not timed
+(`runs/reset-path.md`, review row Y1). The drop's ECO reads the block's own SDC again
+before each repair and repairs the routed block with the core flow's setup margin
+(review row Y2); its further repair rounds stop OpenROAD and are taken back. The drop
+was built at `23aedd8` and the other blocks at `2c417b4`, each from committed files in
+an empty build folder, and all were judged with the judge of `fc28c4f`.
+
+| start | cells | setup WNS slow | hold WNS fast | reset path slack slow | antenna nets (OpenROAD / deck) |
+| --- | --- | --- | --- | --- | --- |
+| core | 17,111 | +0.2382 ns | +0.0782 ns | +3.7175 ns | 45 / 36 |
+| core-small | 11,628 | +1.2118 ns | +0.0525 ns | +2.8629 ns | 22 / 6 |
+| drop | 18,194 | -0.2590 / -0.7951 ns, 7 failing | +0.1009 ns | +3.7177 ns | 46 / 36 |
+| L2 | 30,811 | +1.3983 ns | +0.1001 ns | +2.8187 ns | 321 / 3,230 |
+
+Apart from the drop's, no endpoint of these starts fails setup or hold at any corner
+in either mode. The drop fails by less than the 0.3829 ns stated before the completion
+mend, and by less than the 0.5144 ns of the mend's own start; its stock baseline
+fails by 0.2454 ns on 7 endpoints. The core's stock
+baseline meets setup by +0.2449 ns and its reference by +0.3521 ns, and neither
+makes an endpoint that passed fail; the L2's meet by +1.3731 ns (one net over the
+OpenROAD antenna checker, no deck marker) and +1.4586 ns, with the same result. The core start meets
+setup by less than the +0.9769 ns stated for the completion mend's start: the
+placement changed with the SDC (timing-driven placement sees the new paths), hold
+repair after the clock tree put 1,499 delay cells where it had put 978, and the
+worst path again runs through one of them (`hold7820`, 0.71 ns) to an instruction
+cache address pin, with the repair after global routing reading +0.908 ns on its
+estimate. core-small was finished by the tool with every bar met or listed (pass
+39.0 minutes, 87.38% double cut, one Metal density marker, replay of 62,182 records
+identical, timing equal to the judge's on the start and the finished block). The
+core was finished by the tool on its new start (`make core-tool-finish`, exit 0): one
+antenna net left (12 deck markers), 88.26% of the signal vias double cut, Metal1 to
+Metal5 filled to a density of 0.36 or more and the top metals to 0.26, setup WNS +0.2588 ns at the end with no TNS spent,
+and a pass of 65.6 minutes without the router's 80.5 minutes (11 calls) at a load of
+20 to 55. Judged (`make core-bars`, exit 0), every bar is met or listed: setup WNS
++0.2588 ns with no endpoint that passed failing and no TNS cost, the reset path at
++3.6580 ns, 20 diodes (108.9 um2), no density marker on the metal layers, 92,596
+records replayed to an identical block, and the tool's timing equal to the judge's
+on the start and the finished block (0.000 ps).
+
 ## Completions at a reset, and the starts' timing (after release 2.1)
 
-The current layouts come from the RTL of `c7c2539` and the flow settings of
+The layouts of this section came from the RTL of `c7c2539` and the flow settings of
 `488aedc` (core) and `17f7741` (L2) (`runs/reset-completion.md`, review rows X1 to
 X4). A completion that the bus (memory) interface registers from a response flag
 that falls at once with its reset could mix two responses into a refilled word.
@@ -392,7 +438,11 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   (the completion mend and the new flow settings) it passed in 95.2 minutes in a fresh
   clone with an empty HOME beside the L2's and the core's runs (load 45 to 70): 688
   unit tests passed and one listed failure in 36.6 minutes, 9 of 9 faults caught,
-  core-small's bars met or listed with a pass of 24.0 minutes.
+  core-small's bars met or listed with a pass of 24.0 minutes. The commits of the
+  reset path fix had no rehearsal of `.ci/run`: in a clone, `make unit` passed (688
+  and one listed failure in 21.7 minutes, then the judge's 21), `core-small-start`
+  and `core-small-bars` passed (11.8 and 87.2 minutes beside the other block runs,
+  load 20 to 55), and `make faults` caught 9 of 9.
 - The tool's DRC layout carries `metal1_pin_Offgrid` markers at macro pin corners
   (1,024 on core-small) that signoff does not see in the flow's stream. They are the
   same at the start and the end, so closing never counts them as new, but they are
@@ -449,7 +499,7 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   path runs through the counter select's buffer chain and an unchanged hold delay
   cell on the writeback result, which the ECO may not remove or move
   (`runs/core-drop-start.md`). The tool's release 2.1 run on version 5 was stopped in its antenna stage (review row V2).
-- The drop's start has 4 fanout violations (clock leaf buffers with 9 loads against
+- The drop's start has 5 fanout violations (clock leaf buffers with 9 loads against
   8): the patch attaches some new clock leaf buffers to leaf nets of the tree
   instead of its branches.
 - Drop size. The drop changes 1,432 cells (1,186 added, 246 removed) against the
@@ -478,15 +528,23 @@ a missed acceptance bar that `tools/bars.py` accepts as listed.
   at +0.0004 ns in 35 of 43 trial rounds, and the calls came down to one or two nets each
   (V2, U9). No stage time of the three runs was
   measured alone on a quiet machine (`runs/release-2.1.md`).
-- The drop's start (`runs/reset-completion.md`). On the core start of the completion
-  mend the drop's start fails setup by 0.5144 ns on 30 endpoints, worse than on the
-  `8fe0e88` start (0.3829 ns on 14), better than before the reset change (0.946 ns on
-  76). Its worst path runs from `wb_is_load` to the fetch address registers; it was
-  not traced, and no attempt was made to recover it.
-- The L2 results were built with the raised capacitance figures in a copy of the
-  core's `rc.tcl`, the same commands that the L2's own file now holds; the committed
-  L2 flow was not run from scratch, so `make l2-all` builds the L2 again (review row
-  X3). The drop and the L2 were not finished by the tool on the new starts.
+- The drop's start (`runs/reset-path.md`). It fails setup by 0.2590 ns on 7 endpoints,
+  instruction cache address pins that also bind the core start. Its repair on the
+  routed block's extracted parasitics reached +0.973 ns, and routing the nets it
+  changed, timed on their placement estimate until then, lost 1.23 ns. The extra
+  repair rounds that `drop_start.sh` runs while the block fails setup stopped OpenROAD
+  with SIGSEGV in the global router's callback (`grt::GlobalRouter::addDirtyNet`) on
+  both starts tried, and are taken back, so the start is the first round's.
+- The core start's setup (`runs/reset-path.md`). Built with the SDC of `2c417b4`, the
+  start meets setup by +0.2382 ns, less than the +0.9769 ns stated for the start of
+  the completion mend with the same flow settings. Its worst path runs through a hold
+  delay cell (0.71 ns) that hold repair put on an instruction cache address path
+  after the clock tree, where the estimate after global routing read +0.908 ns: the
+  cause of review row X2 again, which the setup margin of 0.9 ns did not hold off on
+  this placement. No further attempt was made in this round.
+- The L2's `rc.tcl` repeats the core's line for line with other corner scales; one
+  file with a capacitance factor would serve both. The drop and the L2 were not
+  finished by the tool on the new starts.
 - The reset sweeps model one delay per flip-flop and no metastability, sweep one
   reset at a time around one transfer of each kind, and cannot see a mixture that
   stays inside a block (the testbench README pages).

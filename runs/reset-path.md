@@ -91,10 +91,14 @@ judged with the judge of `fc28c4f`. Times are the stages' own, under that load.
 | core reference | | +0.3521 ns | +0.0839 ns | +3.6837 ns | 0 / 0 | 30.9 min |
 | core-small start | 11,628 | +1.2118 ns | +0.0525 ns | +2.8629 (+4.2711) ns | 22 / 6 | 11.8 min |
 | drop start | 18,194 | -0.2590 ns, 7 failing | +0.1009 ns | +3.7177 ns | 46 / 36 | 39.4 min |
+| drop baseline | | -0.2454 ns, 7 failing | +0.0997 ns | | 0 / 0 | |
 | L2 start | 30,811 | +1.3983 ns | +0.1001 ns | +2.8187 (+4.1885) ns | 321 / 3,230 | 8.6 + 61.5 min |
+| L2 baseline | | +1.3731 ns | +0.1008 ns | +2.8183 ns | 1 / 0 | 65.3 min |
+| L2 reference | | +1.4586 ns | +0.1092 ns | +2.8588 ns | 0 / 0 | 73.0 min |
 
 The test mode's figures equal the func mode's. The core's baseline and reference make no endpoint that passed fail
-(`make core-compare`). core-small was finished by the tool (`make core-small-bars`): every bar met or listed, pass
+(`make core-compare`), nor do the L2's (`make l2-compare`). The L2 start, built for the first time from its committed
+flow, meets setup by +1.3983 ns, more than the +1.0527 ns stated before (review row X3). core-small was finished by the tool (`make core-small-bars`): every bar met or listed, pass
 39.0 minutes, 87.38% double cut, one metal density marker, 62,182 records replayed to an identical block, and the
 tool's timing equal to the judge's on the start and on the finished block (0.000 ps).
 
@@ -112,6 +116,10 @@ X2, which the margin of 0.9 ns held off on one placement and not on this one.
 
 ## Not done
 
-The core's finish by the tool on the new start, the L2's baseline and reference judgements and the drop's baseline
-are recorded in the README where they ended. The drop and the L2 were not finished by the tool. No attempt was made
+The drop's stock baseline makes 2 endpoints that passed at its start fail (setup TNS cost 0.0175 ns at the slow
+corner). The core was finished by the tool on its new start (`make core-tool-finish core-bars`, exit 0): one
+antenna net left (12 deck markers), 88.26% double cut, no density marker on the metal layers, setup WNS +0.2588 ns
+with no endpoint that passed failing, the reset path at +3.6580 ns, 92,596 records replayed to an identical block,
+and a pass of 65.6 minutes without the router (80.5 minutes in 11 calls) at a load of 20 to 55. Every bar is met
+or listed. The drop and the L2 were not finished by the tool. No attempt was made
 to recover the core start's setup figure in this round.
